@@ -1,0 +1,673 @@
+=========================================
+Zebrafinch-EDEC interface specification
+=========================================
+
+Zebrafinch-EDEC takes compressed code blocks on a 32-bit AXI4-Stream slave port and returns their decoded bitplanes
+on a 32-bit AXI4-Stream master port, both on the core clock ``clk``. A register port on ``reg_clk`` sets the
+configuration and reads status. This document gives everything that can be seen at these ports, enough to verify the
+block from them. The parameter NUM_ENGINES (3 to 5, 4 by default) shows in the ID register, in the busy bits of STATUS
+and in the number of performance register pairs.
+
+All outputs of the block are driven from flip-flops, and all inputs that carry data (``s_axis_*``,
+``m_axis_tready`` and ``reg_*``) is registered before it is used.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 7 12 25 8 22
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - 7.14 ns, 40 ns in shift mode
+     - west
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - asynchronous
+     - west
+     - Core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - 40 ns
+     - west
+     - Register port clock, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - ``reg_clk``
+     - asynchronous
+     - west
+     - Register reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``clk``
+     - 2.9 ns input delay
+     - north
+     - Stream data
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - 2.9 ns input delay
+     - north
+     - Stream valid
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - 2.9 ns input delay
+     - north
+     - Last word of a code block
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - 2.9 ns output delay
+     - north
+     - Stream ready
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk``
+     - 3.2 ns output delay
+     - south
+     - Sign and magnitude bits of a group
+   * - ``m_axis_tuser``
+     - out
+     - 25
+     - ``clk``
+     - 3.2 ns output delay
+     - south
+     - Tag, bitplane and group
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - 3.2 ns output delay
+     - south
+     - Output valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - 3.2 ns output delay
+     - south
+     - Last word of a code block
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - 3.2 ns input delay
+     - south
+     - Output ready
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - 18 ns input delay
+     - west
+     - Access request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - 18 ns input delay
+     - west
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 6
+     - ``reg_clk``
+     - 18 ns input delay
+     - west
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - 18 ns input delay
+     - west
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - 18 ns output delay
+     - west
+     - Access acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - 18 ns output delay
+     - west
+     - Read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - static in each mode
+     - west
+     - 1 in shift mode, opens the clock gates
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - static in each mode
+     - west
+     - 1 in shift mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - chain clock
+     - 18 ns in shift mode
+     - west
+     - Scan chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``reg_clk``
+   * - ``scan_out``
+     - out
+     - 8
+     - chain clock
+     - 18 ns in shift mode
+     - west
+     - Scan chain outputs (0 in functional simulation of the RTL)
+
+A budget is the delay outside the block, measured from the clock edge at the block's pin, so the block has the rest
+of the cycle less the clock uncertainty. The resets are asserted asynchronously and released inside the block through
+two-stage synchronizers on their clocks.
+
+Stream input
+============
+
+The input is an AXI4-Stream slave without ``tkeep`` or ``tstrb``. A word is transferred at a rising edge of
+``clk`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both high. Once the source raises ``s_axis_tvalid``, it must
+hold ``s_axis_tdata`` and ``s_axis_tlast`` stable until the transfer, as AXI4-Stream requires. The block may hold
+``s_axis_tready`` low for any number of cycles, for example while no engine can take the next block. During a
+payload it accepts about one word every two cycles.
+
+Code block format
+-----------------
+
+A code block is two header words followed by its payload, and ``s_axis_tlast`` marks its last word. That is header
+word 1 when the length is 0, and the last payload word otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Word
+     - Bits
+     - Field
+   * - Header word 0
+     - 31:20
+     - Sync pattern, ``0xEDC``
+   * -
+     - 19:8
+     - Tag of the code block
+   * -
+     - 7:5
+     - Reserved, ignored
+   * -
+     - 4:0
+     - Top bitplane, 0 to 30 (31 is a bad header)
+   * - Header word 1
+     - 31:28
+     - Reserved, ignored
+   * -
+     - 27:22
+     - Width - 1 (width 1 to 64)
+   * -
+     - 21:16
+     - Height - 1 (height 1 to 64)
+   * -
+     - 15:0
+     - Payload length in bytes, 0 to 65,535
+   * - Payload
+     -
+     - ceil(length/4) words. The first byte is in bits 31:24, then 23:16, 15:8 and 7:0. Unused bytes of the last
+       word are ignored.
+
+The payload is the MQ code of the block, as described in the specification (sections Context model and Arithmetic
+decoder). Bytes past the declared length are read as ``0xFF`` by the decoder.
+
+Stream example
+--------------
+
+A block with tag ``0x012``, top bitplane 2, width 5 and height 2 holds the coefficients below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * -
+     - Column 0
+     - Column 1
+     - Column 2
+     - Column 3
+     - Column 4
+   * - Row 0
+     - 5
+     - -3
+     - 0
+     - 1
+     - 0
+   * - Row 1
+     - 0
+     - 2
+     - -6
+     - 0
+     - 3
+
+An Annex C encoder with its standard flush codes them into the five bytes ``C3 6D A4 89 1F``. The block arrives as
+four words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 58
+
+   * - Word
+     - ``tdata``
+     - ``tlast``
+     - Content
+   * - 0
+     - ``0xEDC01202``
+     - 0
+     - Sync, tag ``0x012``, top bitplane 2
+   * - 1
+     - ``0x01010005``
+     - 0
+     - Width - 1 = 4, height - 1 = 1, length 5
+   * - 2
+     - ``0xC36DA489``
+     - 0
+     - Payload bytes 0 to 3
+   * - 3
+     - ``0x1F000000``
+     - 1
+     - Payload byte 4, three unused bytes
+
+Decoded output
+==============
+
+The output is an AXI4-Stream master. Once ``m_axis_tvalid`` is high, it stays high and ``m_axis_tdata``,
+``m_axis_tuser`` and ``m_axis_tlast`` stay stable until the word is transferred at a rising edge with
+``m_axis_tready`` high. ``m_axis_tvalid`` does not wait for ``m_axis_tready``. Any pattern of ``m_axis_tready`` is
+allowed, and each word is sent once, with no loss and no repetition.
+
+Output word
+-----------
+
+A decoded bitplane gives one word for each group of 16 coefficients of a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Bits
+     - Content
+   * - ``tdata[15:0]``
+     - Magnitude bits of the group in this bitplane. Bit i belongs to column 16q + i.
+   * - ``tdata[31:16]``
+     - Sign bits (1 for negative) of the coefficients that became significant in this bitplane, 0 for all other
+       coefficients. Bit 16 + i belongs to column 16q + i.
+   * - ``tuser[24:13]``
+     - Tag of the code block
+   * - ``tuser[12:8]``
+     - Bitplane, or 31 for an empty-block word
+   * - ``tuser[7:0]``
+     - Group, row * 4 + q, with q = column / 16
+   * - ``tlast``
+     - 1 on the last word of the code block
+
+A block of width W and height H has groups for rows 0 to H-1 and q = 0 to ceil(W/16)-1. Bits for columns at or
+beyond W are 0. The bitplanes run from the top bitplane down to the truncation bitplane that the block was given when
+it was accepted (see `Where requests meet`_).
+
+A block whose length is 0, or whose truncation bitplane is above its top bitplane, gives a single empty-block word:
+``tdata`` = 0, ``tuser`` = {tag, 5'd31, 8'd0}, ``tlast`` = 1.
+
+Output example
+--------------
+
+With TRUNC = 0 the example block gives six words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 10 10 16 22
+
+   * - Word
+     - ``tuser``
+     - Bitplane
+     - Group
+     - ``tlast``
+     - ``tdata``
+     - Meaning
+   * - 0
+     - ``0x0024200``
+     - 2
+     - 0
+     - 0
+     - ``0x00000001``
+     - Column 0 becomes significant, positive
+   * - 1
+     - ``0x0024204``
+     - 2
+     - 4
+     - 0
+     - ``0x00040004``
+     - Column 2 becomes significant, negative
+   * - 2
+     - ``0x0024100``
+     - 1
+     - 0
+     - 0
+     - ``0x00020002``
+     - Column 1 becomes significant, negative
+   * - 3
+     - ``0x0024104``
+     - 1
+     - 4
+     - 0
+     - ``0x00000016``
+     - Columns 1 and 4 become significant (positive), column 2 refines to 1
+   * - 4
+     - ``0x0024000``
+     - 0
+     - 0
+     - 0
+     - ``0x0000000B``
+     - Column 3 becomes significant (positive), columns 0 and 1 refine to 1
+   * - 5
+     - ``0x0024004``
+     - 0
+     - 4
+     - 1
+     - ``0x00000010``
+     - Column 4 refines to 1
+
+The block takes 36 decisions. With TRUNC = 1 it gives words 0 to 3 only, with ``tlast`` on word 3, in 25 decisions.
+With TRUNC = 3 it gives the single empty-block word ``tuser`` = ``0x0025F00``, ``tdata`` = 0, ``tlast`` = 1.
+
+Ordering
+--------
+
+The words of one block come in a fixed order: bitplanes from the top down, then rows from 0 up, then groups from
+q = 0 up. ``m_axis_tlast`` is set on the last word of each block and on no other word.
+
+The order between blocks is free. Blocks decode on different engines and finish in any order, and the words of
+different blocks may interleave word by word. The downstream logic must sort words by tag. Blocks with discarded
+headers (see `Stream errors`_) produce no words.
+
+Stream errors
+=============
+
+Each stream error sets STATUS bit 1, which stays set until the core reset, increments ERR_COUNT (saturating at
+``0xFFFF``) and writes the tag from the block's header word 0 and the error code to ERR_INFO. A block has at most one
+error. Codes 1 and 2 take precedence over code 3 on the same word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 55
+
+   * - Code
+     - Condition
+     - Outcome
+   * - 1
+     - Header word 0 has a sync field other than ``0xEDC``, or top bitplane 31.
+     - Words are accepted and discarded up to and including the next ``tlast``. No output.
+   * - 2
+     - Header word 1 has width - 1 above GEOM[5:0] or height - 1 above GEOM[13:8].
+     - Words are accepted and discarded up to and including the next ``tlast``. No output.
+   * - 3
+     - ``tlast`` on header word 0.
+     - The word is discarded. No output. The next word is a new header word 0.
+   * - 3
+     - ``tlast`` on header word 1 with a length above 0, or on a payload word before the last.
+     - The block is decoded as if the missing payload words were ``0xFFFFFFFF``, and its words are sent as usual.
+       The next word is a new header word 0.
+   * - 4
+     - No ``tlast`` on the block's last word.
+     - The words after the declared length are accepted and discarded up to and including ``tlast``. The block
+       decodes normally.
+
+Register port
+=============
+
+Handshake
+---------
+
+The register port uses a four-phase handshake on ``reg_clk``:
+
+1. The host sets ``reg_addr``, ``reg_we`` and ``reg_wdata`` and raises ``reg_req``. It holds all four until it sees
+   ``reg_ack`` high.
+2. The block performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` holds the data while ``reg_ack`` is
+   high. Its value at any other time has no meaning.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. The host may start the next access once it sees ``reg_ack`` low.
+
+The host must rely on the handshake, not on a cycle count. In this design a request seen at one edge is answered at
+the next, as in the example below of a host that changes its outputs just after the edge where it sees a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 66
+
+   * - Edge
+     - ``reg_req``
+     - ``reg_ack``
+     - Event at this edge of ``reg_clk``
+   * - 1
+     - 1
+     - 0
+     - The block registers the request (the host raised it after edge 0).
+   * - 2
+     - 1
+     - 1
+     - The write takes effect, or ``reg_rdata`` is loaded, and ``reg_ack`` rises.
+   * - 3
+     - 1
+     - 1
+     - The host sees ``reg_ack`` high and drops ``reg_req`` after this edge.
+   * - 4
+     - 0
+     - 1
+     - The block registers the dropped request.
+   * - 5
+     - 0
+     - 0
+     - ``reg_ack`` falls.
+   * - 6
+     - 0
+     - 0
+     - The host sees ``reg_ack`` low and may raise ``reg_req`` after this edge.
+
+Such a host completes one access every six cycles (240 ns).
+
+Register map
+------------
+
+Addresses are word addresses on ``reg_addr``. Reads of unmapped addresses return 0. Writes to read-only or unmapped
+addresses are ignored. Bits not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - ``0xEDEC0N01``
+     - [31:16] ``0xEDEC``, [11:8] NUM_ENGINES (N), [7:0] version 1. With four engines it reads ``0xEDEC0401``.
+   * - 0x01
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE. The block accepts a new code block only while the core's copy of ENABLE is 1.
+   * - 0x02
+     - TRUNC
+     - RW
+     - 0
+     - [4:0] truncation bitplane. Bitplanes below it are not decoded.
+   * - 0x03
+     - GEOM
+     - RW
+     - ``0x3F3F``
+     - [5:0] nominal width - 1, [13:8] nominal height - 1
+   * - 0x04
+     - STATUS
+     - RO
+     - see text
+     - [0] CFG_CURRENT, the core holds the values last written. [1] stream error seen since the core reset.
+       [2] core ready, the core reset is over and the configuration has arrived. [8 + e] engine e busy, for
+       e = 0 to NUM_ENGINES - 1.
+   * - 0x05
+     - ERR_COUNT
+     - RO
+     - 0
+     - [15:0] stream errors since the core reset, saturating
+   * - 0x06
+     - ERR_INFO
+     - RO
+     - 0
+     - [11:0] tag of the last errored block, [14:12] its error code
+   * - 0x07
+     - BLOCKS_IN
+     - RO
+     - 0
+     - Blocks assigned to an engine since the core reset, 32 bits, wrapping
+   * - 0x08
+     - BLOCKS_OUT
+     - RO
+     - 0
+     - Blocks whose word with ``tlast`` has been transferred since the core reset, 32 bits, wrapping
+   * - 0x10 + 2e
+     - PERF_DECISIONS[e]
+     - RO
+     - 0
+     - Decisions of engine e since the core reset, 32 bits, wrapping
+   * - 0x11 + 2e
+     - PERF_CYCLES[e]
+     - RO
+     - 0
+     - Cycles of engine e from each block's first decision to its last, inclusive, summed, 32 bits, wrapping
+
+TRUNC holds all 32 values of its field. A value of 31 lies above all top bitplanes, so each block then gives only
+its empty-block word.
+
+BLOCKS_IN counts each block that is assigned to an engine, including blocks with code 3 or 4 and empty blocks. It
+does not count blocks discarded with code 1 or 2, or a lone header word 0. Once the stream is idle and all words have
+been transferred, BLOCKS_IN equals BLOCKS_OUT. An engine is busy from the assignment of a block until the last word of
+its last held block has left the engine.
+
+Registers 0x04 to 0x1F, except STATUS bit 0, are a snapshot of the core, taken in one ``clk`` cycle of a crossing
+round and at most one round old. STATUS bit 0 is kept on the register side. After a register reset, and until the
+first round after it has completed, registers 0x04 to 0x1F read 0. The snapshot of a round is taken before that
+round's configuration is applied, so after a core reset STATUS bit 2 reads 1 from the second round on. After both
+resets, with no write since and no block received, STATUS reads ``0x00000001`` after the first round and
+``0x00000005`` after the second.
+
+Configuration crossing
+----------------------
+
+The configuration (ENABLE, TRUNC and GEOM) reaches the core through continuous crossing rounds, each of which
+delivers the whole configuration and brings back one status snapshot. A round takes 6 to 8 ``reg_clk`` cycles and 6 to
+8 ``clk`` cycles, about 0.3 to 0.4 us with the nominal clocks. A register write applies in the core at the first round
+that starts after the write. CFG_CURRENT falls when CTRL, TRUNC or GEOM is written, even with an unchanged value, and
+rises again when the register side has seen the acknowledge of that round. This takes at most two rounds, under 20
+``reg_clk`` cycles. A host that needs a new value to apply from a known point in the stream writes it, waits until
+CFG_CURRENT reads 1 and only then sends the next block.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Register write while engines decode
+     - The value applies to blocks whose header word 1 is accepted after the round that carries it. Blocks already
+       accepted keep the TRUNC that they were given, and their size check stands.
+   * - TRUNC or GEOM change against stream order
+     - Both are sampled from the core's copy when header word 1 is accepted. A block whose header word 1 is accepted
+       while CFG_CURRENT is 0 may get either the old or the new value.
+   * - ENABLE cleared during a block
+     - The block that has been started (header word 0 accepted) is received in full, including any discard after an
+       error. ``s_axis_tready`` then stays low at the next header word 0 until ENABLE is 1 again.
+   * - Two blocks for one engine
+     - Blocks are assigned one at a time in stream order. Each goes to the engine holding the fewest blocks among
+       those with a free header slot and enough free ring words, with ties to the lowest engine number. Until one
+       qualifies, the block takes at most a few more words into its input buffer and then holds
+       ``s_axis_tready`` low.
+   * - Two engines with output in the same cycle
+     - The merger takes one word per cycle in round-robin order. The order between blocks is free.
+   * - Read of a status register while it changes
+     - The read returns one whole snapshot value, at most one round old. All snapshot registers of one round are
+       taken in the same ``clk`` cycle, so they agree with each other (for example BLOCKS_OUT never exceeds
+       BLOCKS_IN). Two reads may come from different rounds.
+   * - Read after a write to the same register
+     - The handshake orders them. A read after the write's acknowledge returns the new value of CTRL, TRUNC or
+       GEOM.
+   * - Register access during ``reg_rst_n``
+     - No acknowledge. A request that is held high through the reset is served once the reset ends.
+   * - Register access in the first cycle after ``reg_rst_n``
+     - Served as usual. RW registers read their reset values and registers 0x04 to 0x1F read 0 until the first
+       round completes.
+   * - Stream word during ``rst_n``, or before the core has its configuration
+     - Not accepted, ``s_axis_tready`` is low. It is accepted once the first round after the reset has delivered
+       the configuration with ENABLE = 1. STATUS bit 2 shows this one round later.
+   * - Output back-pressure
+     - While ``m_axis_tready`` is low the word on ``m_axis`` is held. Nothing is lost or repeated. The engines stop
+       when their output buffers fill, and then ``s_axis_tready`` falls as rings and header slots fill.
+
+Resets at the ports
+===================
+
+Each reset can be applied alone and at any time. A reset is active from its asynchronous assertion until the second
+rising edge of its clock after its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Ports
+     - Core reset ``rst_n`` alone
+     - Register reset ``reg_rst_n`` alone
+   * - ``s_axis_tready``
+     - Low during the reset and until the first round after it has delivered the configuration with ENABLE = 1.
+     - Unchanged until the core receives ENABLE = 0, then low at the next header word 0 until the host sets
+       ENABLE again.
+   * - ``m_axis_*``
+     - ``m_axis_tvalid`` is low during the reset, and a word not yet transferred is lost. All blocks in flight are
+       lost. Output resumes with the words of new blocks.
+     - Unaffected. Blocks already accepted finish and their words are sent.
+   * - ``reg_ack``, ``reg_rdata``
+     - The port works throughout. During the reset no round completes, so registers 0x04 to 0x1F keep the snapshot
+       taken before it, and the first round after it brings the reset values of the counters.
+     - ``reg_ack`` is low during the reset. From the first cycle after it the port answers as usual.
+   * - Configuration
+     - Kept in the register file and delivered again by the first round after the reset.
+     - Returns to the reset values (ENABLE = 0, TRUNC = 0, GEOM = ``0x3F3F``). The core keeps its previous copy until
+       the next round delivers them. A round cut short by the reset delivers at most the complete configuration
+       loaded at its start, from before the reset.
