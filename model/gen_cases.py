@@ -195,29 +195,30 @@ def geometry():
     case = Case("geometry", trunc=0)
     rng = random.Random(400)
 
-    # With four engines the assignment rule places the blocks as follows. L1, L2 and L3 go to engines 0, 1
-    # and 2 (ties go to the lowest engine). Block A then goes to engine 3, the only one holding nothing.
-    # L4, L5 and L6 meet a tie at one held block and go to engines 0, 1 and 2, which then hold two blocks
-    # each. B can only go to engine 3, and C waits with s_axis_tready low until A finishes and then also
-    # goes to engine 3. The L blocks take 24,576 decisions each against 12,288 for A and about 5,800 for
-    # B, so engine 3 frees its slot first. The small blocks after C go to engine 3 while the L blocks run.
+    # With three engines the assignment rule places the blocks as follows. L1 and L2 go to engines 0 and 1
+    # (ties go to the lowest engine). Block A then goes to engine 2, the only one holding nothing. L3 and
+    # L4 meet a tie at one held block and go to engines 0 and 1, which then hold two blocks each. B can
+    # only go to engine 2, and C waits with s_axis_tready low until A finishes and then also goes to
+    # engine 2. The L blocks take 24,576 decisions each against 12,288 for A and about 5,800 for B, so
+    # engine 2 frees its slot first. The small blocks after C go to engine 2 while the L blocks run.
     # Other engine counts place them differently, which the output check does not depend on.
+    engines = 3
     long_block = constant_block(64, 64, -(1 << 4))
     tag = 0x040
-    for _ in range(3):
+    for _ in range(engines - 1):
         case.block(tag, 4, long_block, 0)
         tag += 1
     case.block(tag, 1, constant_block(64, 64, -2), 0)
-    case.note("tag 0x%03x: 64x64 block A, engine 3 with four engines" % tag)
+    case.note("tag 0x%03x: 64x64 block A, engine %d with %d engines" % (tag, engines - 1, engines))
     tag += 1
-    for _ in range(3):
+    for _ in range(engines - 1):
         case.block(tag, 4, long_block, 0)
         tag += 1
     case.block(tag, 2, dense_block(rng, 64, 28, 2, 0.25), 0)
-    case.note("tag 0x%03x: 64x28 block B, engine 3 with four engines" % tag)
+    case.note("tag 0x%03x: 64x28 block B, engine %d with %d engines" % (tag, engines - 1, engines))
     tag += 1
     case.block(tag, 2, dense_block(rng, 32, 64, 2, 0.25), 0)
-    case.note("tag 0x%03x: 32x64 block C, engine 3 with four engines" % tag)
+    case.note("tag 0x%03x: 32x64 block C, engine %d with %d engines" % (tag, engines - 1, engines))
     tag += 1
 
     # Edge geometries

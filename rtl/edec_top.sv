@@ -3,7 +3,7 @@
 // distributor and the merger, then the eastern engines. Every link that crosses an
 // engine tile gets one register stage in that tile, so no path spans more than one tile.
 module edec_top #(
-  parameter int NUM_ENGINES = 4
+  parameter int NUM_ENGINES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
