@@ -1,0 +1,168 @@
+# Shared set-up and queries of the layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $::env(LAYOUT_THREADS)
+
+proc read_views {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  read_lef $::env(SRAM_LEF)
+  foreach lib $::env(LAYOUT_SLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc read_timing {} {
+  read_sdc $::env(LAYOUT_SDC)
+  source $::env(RC_TCL)
+  set_dont_use $::dont_use_cells
+}
+
+# Constraint gaps stop the flow: unclocked or unconstrained ends, loops, ports without a delay
+proc check_constraints {report} {
+  file mkdir [file dirname $report]
+  check_setup -verbose > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set warnings {}
+  foreach line $lines {
+    if {[regexp {^Warning: (.*)} $line -> warning]} {
+      dict set warnings $warning {}
+    } elseif {[string trim $line] ne "" && [dict size $warnings] > 0} {
+      dict lappend warnings $warning [string trim $line]
+    }
+  }
+  set faults {}
+  dict for {warning names} $warnings {
+    set bounded [string match "*input ports missing set_input_delay*" $warning]
+    if {[llength $names] == 0} {
+      lappend faults $warning
+    }
+    foreach name $names {
+      if {!$bounded || $name ni $::delay_bounded_inputs} {
+        lappend faults "$warning $name"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    foreach fault [lrange $faults 0 19] {
+      puts "constraints: $fault"
+    }
+    error "constraints: [llength $faults] gaps, listed in $report"
+  }
+}
+
+proc load_stage {name} {
+  foreach lib $::env(LAYOUT_SLOW_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(LAYOUT_DIR)/$name.odb
+  read_timing
+}
+
+proc save_stage {name} {
+  file mkdir $::env(LAYOUT_DIR)
+  write_db $::env(LAYOUT_DIR)/$name.odb
+  write_def $::env(LAYOUT_DIR)/$name.def
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Every SRAM as {instance engine role}, role ring or bitmap, sorted by engine
+proc sram_list {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    set name [$inst getName]
+    if {![regexp $::engine_regex $name -> engine]} {
+      error "SRAM $name names no engine"
+    }
+    if {[regexp $::ring_sram_regex $name]} {
+      set role ring
+    } elseif {[regexp $::bitmap_sram_regex $name]} {
+      set role bitmap
+    } else {
+      error "SRAM $name is neither a ring nor a bitmap SRAM"
+    }
+    lappend result [list $inst $engine $role]
+  }
+  return [lsort -integer -index 1 $result]
+}
+
+# Instances below one unit of one engine, such as u_engine_2/u_mqdec
+proc unit_regex {unit} {
+  return "(^|\[./\])${unit}\[./\]"
+}
+
+proc engine_of {name} {
+  if {[regexp $::engine_regex $name -> engine]} {
+    return $engine
+  }
+  return -1
+}
+
+proc is_scan_flop {master} {
+  return [expr {[lsearch -exact [dict values $::scan_flops] [$master getName]] >= 0}]
+}
+
+# Synchronizers as first stage -> second stage: a scan flip-flop on a synchronizer's path whose output feeds only
+# the data pin of the next one
+proc sync_pairs {} {
+  set pairs [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop [$inst getMaster]] || ![regexp -nocase $::sync_regex [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ne "SCD"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D" &&
+        [is_scan_flop [[[lindex $loads 0] getInst] getMaster]]} {
+      dict set pairs $inst [[lindex $loads 0] getInst]
+    }
+  }
+  return $pairs
+}
+
+# The centre column's span between the ring SRAMs that flank it, in microns
+proc centre_span {} {
+  set srams [sram_list]
+  set engines [expr {[llength $srams] / 2}]
+  set west_engines [expr {($engines + 1) / 2}]
+  set left {}
+  set right {}
+  foreach entry $srams {
+    lassign $entry inst engine role
+    if {$role ne "ring"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$engine == $west_engines - 1} {
+      set left [microns [$box xMax]]
+    }
+    if {$engine == $west_engines} {
+      set right [microns [$box xMin]]
+    }
+  }
+  if {$left eq "" || $right eq ""} {
+    error "centre column: flanking SRAMs of engines [expr {$west_engines - 1}] and $west_engines not found"
+  }
+  return [list $left $right]
+}

@@ -1,0 +1,21 @@
+# Layout inputs, kit views and output folder, exported to the stage scripts
+
+# Design
+export DESIGN_NAME ?= edec_top
+export LAYOUT_NETLIST ?= build/synth/$(DESIGN_NAME).v
+export LAYOUT_SDC ?= constraints/edec_func.sdc
+export LAYOUT_DIR ?= build/edec
+export LAYOUT_THREADS ?= 4
+export PLACE_THREADS ?= 8
+
+# Kit views
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACRO ?= RM_IHPSG13_1P_256x32_c2_bm_bist
+export TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_LEF ?= $(SRAM_DIR)/lef/$(SRAM_MACRO).lef
+# The standard cells' Liberty is the platform's, which sign-off also reads.
+export LAYOUT_SLOW_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                           $(SRAM_DIR)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+export RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl

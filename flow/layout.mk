@@ -1,0 +1,81 @@
+# Layout stages, included by the Makefile after tools/tools.mk. Each stage restarts from the last one's database.
+
+include flow/config.mk
+
+LAYOUT_SETTINGS := flow/config.mk flow/settings.tcl flow/common.tcl flow/layout.mk
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
+
+PLACE_TARGET := layout-place
+PLACED_DEF := $(LAYOUT_DIR)/7_detail_place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
+FINAL_TARGET := layout-place
+LAYOUT_PICTURE := runs/edec_placement.png
+
+.PHONY: layout-place layout-report layout-picture layout-check layout-check-fails
+
+# $(call layout_stage,NAME) runs flow/NAME.tcl and keeps its log
+define layout_stage
+@mkdir -p $(LAYOUT_LOGS)
+$(PNR) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 || { tail -30 $(LAYOUT_LOGS)/$(1).log; exit 1; }
+@grep -h '^floorplan:\|^pins:\|^scan:\|^place:\|^report:\|^check:' $(LAYOUT_LOGS)/$(1).log || true
+endef
+
+# Stages
+# The netlist and constraints are followed by content, so that another netlist under the same name is noticed.
+$(LAYOUT_DIR)/inputs.stamp: $(LAYOUT_NETLIST) $(LAYOUT_SDC) FORCE
+	$(call content_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(PNR_VERSION) $(LAYOUT_NETLIST))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/inputs.stamp flow/1_floorplan.tcl $(LAYOUT_SETTINGS)
+	$(call layout_stage,1_floorplan)
+
+$(LAYOUT_DIR)/2_pins.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/2_pins.tcl
+	$(call layout_stage,2_pins)
+
+$(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_DIR)/2_pins.odb flow/3_scan_swap.tcl
+	$(call layout_stage,3_scan_swap)
+
+$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/3_scan_swap.odb flow/4_pdn.tcl
+	$(call layout_stage,4_pdn)
+
+$(LAYOUT_DIR)/5_global_place.odb: $(LAYOUT_DIR)/4_pdn.odb flow/5_global_place.tcl
+	$(call layout_stage,5_global_place)
+
+$(LAYOUT_DIR)/6_scan_stitch.odb: $(LAYOUT_DIR)/5_global_place.odb flow/6_scan_stitch.tcl
+	$(call layout_stage,6_scan_stitch)
+
+$(LAYOUT_DIR)/7_detail_place.odb: $(LAYOUT_DIR)/6_scan_stitch.odb flow/7_detail_place.tcl
+	$(call layout_stage,7_detail_place)
+
+$(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
+
+# Timing and utilization at placement
+$(LAYOUT_REPORTS)/7_detail_place_timing.rpt: $(LAYOUT_DIR)/7_detail_place.odb flow/8_report.tcl
+	$(call layout_stage,8_report)
+
+layout-place: $(PLACED_DEF) $(LAYOUT_REPORTS)/7_detail_place_timing.rpt
+layout-report: $(LAYOUT_REPORTS)/7_detail_place_timing.rpt
+
+# Picture of the placed layout
+$(LAYOUT_PICTURE): $(PLACED_DEF) flow/picture.tcl
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/picture.log; exit 1; }
+
+layout-picture: $(LAYOUT_PICTURE)
+
+# Floorplan and scan check, and its failure on a layout with a stream pin moved to the west edge
+$(LAYOUT_DIR)/bad_pin_side.def: $(PLACED_DEF) scripts/check_floorplan_bad.tcl
+	CHECK_DEF=$(PLACED_DEF) BAD_DEF=$@ $(PNR) -exit scripts/check_floorplan_bad.tcl > $(LAYOUT_LOGS)/bad_pin_side.log 2>&1 \
+		|| { tail -20 $(LAYOUT_LOGS)/bad_pin_side.log; exit 1; }
+
+layout-check: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) $(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_LOGS)/check_floorplan.log 2>&1; \
+		status=$$?; grep -h '^check' $(LAYOUT_LOGS)/check_floorplan.log; exit $$status
+
+layout-check-fails: $(LAYOUT_DIR)/bad_pin_side.def
+	CHECK_DEF=$< $(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_LOGS)/check_floorplan_bad.log 2>&1; \
+		status=$$?; grep -h '^check' $(LAYOUT_LOGS)/check_floorplan_bad.log; \
+		if [ $$status -eq 0 ]; then echo "check: passed a layout with a stream pin on the west edge"; exit 1; fi; \
+		grep -q '^check: FAIL pin s_axis_tdata\[0\]' $(LAYOUT_LOGS)/check_floorplan_bad.log
+
+CHECK_FLOORPLAN := $(MAKE) --no-print-directory layout-check layout-check-fails

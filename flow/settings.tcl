@@ -1,0 +1,83 @@
+# Layout settings by stage, read by the stage scripts and the floorplan check
+
+# Design structure
+set sram_master $::env(SRAM_MACRO)
+set engine_regex {engine[^0-9/]{0,3}([0-9]+)}
+set ring_sram_regex {u_ring_sram}
+set bitmap_sram_regex {u_bitmap_sram}
+set loop_units {u_mqdec u_ctx_table u_ctxsel}
+set ring_port_units {u_inbuf u_unstuff u_ring_sram}
+set bitmap_units {u_bitmap u_bitmap_sram}
+set sync_regex {sync}
+set clock_gate_master sg13g2_slgcp_1
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
+set delay_bounded_inputs {rst_n reg_rst_n}
+
+# Floorplan
+# Until the outline is frozen as {width height} in microns, the core follows the netlist's area.
+set core_size {}
+set utilization 0.52
+set aspect_ratio 4.0
+set core_margin 10.0
+set site_name CoreSite
+set west_column_share 0.045
+set centre_column_share 0.08
+set macro_halo 30.0
+set placement_growth 0.08
+set loop_region_density 0.65
+set edge_unit_density 0.55
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set top_track_layer TopMetal1
+set top_track_offset 1.64
+set top_track_pitch 2.28
+
+# Pins
+set stream_ports {s_axis_*}
+set output_ports {m_axis_*}
+set west_ports {clk rst_n reg_clk reg_rst_n reg_* scan_en test_mode scan_in* scan_out*}
+set clock_entry_port clk
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_span_margin 10.0
+
+# Scan
+set scan_flops {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chain_clocks {clk clk clk clk clk clk clk reg_clk}
+set scan_stripe_width 40.0
+set scan_out_buffer sg13g2_buf_2
+set max_port_fanout 8
+
+# Power grid
+set supply_net VDD
+set ground_net VSS
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 1.8
+set strap_pitch 30.0
+set strap_offset 7.5
+set stripe_layer TopMetal1
+set stripe_width 2.2
+set stripe_pitch 75.6
+set stripe_offset 20.0
+set sram_supply_pins {{VDD! VDD} {VDDARRAY! VDD} {VSS! VSS}}
+
+# Placement
+set signal_layers Metal2-Metal5
+set max_signal_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place_density 0.6
+set pin_register_fill 0.8
+set setup_margin 0.1
+
+# Timing report
+set sram_read_pin A_DOUT
