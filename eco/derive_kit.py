@@ -245,14 +245,13 @@ def scale_rcx(source, target):
 
 
 def main():
-    pdk_root = Path(os.environ.get("PDK_ROOT", ""))
     flow_home = Path(os.environ.get("FLOW_HOME", ""))
     output = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent.parent / "build" / "kit_eco"
     platform_dir = flow_home / "platforms/ihp-sg13g2"
     library_dir = platform_dir / "lib"
     for path in [library_dir, platform_dir / "setRC.tcl", platform_dir / "rcx_patterns.rules", platform_dir / "config.mk"]:
         if not path.exists():
-            fail(f"missing {path} (PDK_ROOT and FLOW_HOME must be set)")
+            fail(f"missing {path} (FLOW_HOME must be set)")
     output.mkdir(parents=True, exist_ok=True)
     manifest = [f"Kit update derived from {library_dir} and {platform_dir}", ""]
 

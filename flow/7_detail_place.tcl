@@ -10,40 +10,17 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Every port that switches gets a buffer of its own.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 
 # The scan enable tree is built once; later repair leaves it alone.
-set pending [list [[$block findBTerm $scan_enable_port] getNet]]
-set tree 0
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![[$inst getMaster] isCore]} {
-      continue
-    }
-    set inputs 0
-    set outputs {}
-    foreach pin [$inst getITerms] {
-      if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[[$pin getMTerm] getIoType] eq "INPUT"} {
-        incr inputs
-      } elseif {[$pin getNet] ne "NULL"} {
-        lappend outputs [$pin getNet]
-      }
-    }
-    if {$inputs == 1 && [llength $outputs] == 1} {
-      $inst setDoNotTouch 1
-      lappend pending [lindex $outputs 0]
-      incr tree
-    }
-  }
+set tree [scan_enable_tree]
+foreach inst $tree {
+  $inst setDoNotTouch 1
 }
-puts "scan: scan_en tree of $tree buffers"
+puts "scan: scan_en tree of [llength $tree] buffers"
 
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -54,12 +54,34 @@ proc check_constraints {report} {
   }
 }
 
-proc load_stage {name} {
+# Setup is repaired at the slow corner and hold at the fast one, so the stages from the clock tree on load both.
+proc read_corners {} {
+  define_corners slow fast
   foreach lib $::env(LAYOUT_SLOW_LIBS) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LAYOUT_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_stage {name {corners slow}} {
+  if {$corners eq "both"} {
+    read_corners
+  } else {
+    foreach lib $::env(LAYOUT_SLOW_LIBS) {
+      read_liberty $lib
+    }
   }
   read_db $::env(LAYOUT_DIR)/$name.odb
   read_timing
+}
+
+proc set_layout_layers {} {
+  set_routing_layers -signal $::signal_layers
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 proc save_stage {name} {
@@ -165,4 +187,37 @@ proc centre_span {} {
     error "centre column: flanking SRAMs of engines [expr {$west_engines - 1}] and $west_engines not found"
   }
   return [list $left $right]
+}
+
+# Buffers and inverters of the scan enable tree, from the port down to the scan flip-flops
+proc scan_enable_tree {} {
+  set pending [list [[[ord::get_db_block] findBTerm $::scan_enable_port] getNet]]
+  set tree {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![[$inst getMaster] isCore]} {
+        continue
+      }
+      set inputs 0
+      set outputs {}
+      foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[[$pin getMTerm] getIoType] eq "INPUT"} {
+          incr inputs
+        } elseif {[$pin getNet] ne "NULL"} {
+          lappend outputs [$pin getNet]
+        }
+      }
+      if {$inputs == 1 && [llength $outputs] == 1} {
+        lappend tree $inst
+        lappend pending [lindex $outputs 0]
+      }
+    }
+  }
+  return $tree
 }

@@ -7,6 +7,7 @@ export LAYOUT_SDC ?= constraints/edec_func.sdc
 export LAYOUT_DIR ?= build/edec
 export LAYOUT_THREADS ?= 4
 export PLACE_THREADS ?= 8
+export ROUTE_THREADS ?= 8
 
 # Kit views
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -18,4 +19,14 @@ export SRAM_LEF ?= $(SRAM_DIR)/lef/$(SRAM_MACRO).lef
 # The standard cells' Liberty is the platform's, which sign-off also reads.
 export LAYOUT_SLOW_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                            $(SRAM_DIR)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+export LAYOUT_FAST_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                           $(SRAM_DIR)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
+export LAYOUT_TYP_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                          $(SRAM_DIR)/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib
 export RC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
+export SC_GDS ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export SRAM_GDS ?= $(SRAM_DIR)/gds/$(SRAM_MACRO).gds
+export KLAYOUT_TECH ?= $(PLATFORM_DIR)/sg13g2.lyt
+export KLAYOUT_MAP ?= $(PLATFORM_DIR)/sg13g2.map
+export HANDOFF_DIR ?= build/handoff
+export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules

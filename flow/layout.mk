@@ -9,16 +9,19 @@ LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 PLACE_TARGET := layout-place
 PLACED_DEF := $(LAYOUT_DIR)/7_detail_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/7_detail_place.v
-FINAL_TARGET := layout-place
+FINAL_TARGET := layout-gds
 LAYOUT_PICTURE := runs/edec_placement.png
+ROUTED_PICTURE := runs/edec_routed.png
+KLAYOUT ?= klayout
 
-.PHONY: layout-place layout-report layout-picture layout-check layout-check-fails
+.PHONY: layout-place layout-report layout-picture layout-check layout-check-fails layout-cts layout-route layout-final \
+	layout-gds layout-routed-picture handoff
 
 # $(call layout_stage,NAME) runs flow/NAME.tcl and keeps its log
 define layout_stage
 @mkdir -p $(LAYOUT_LOGS)
 $(PNR) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 || { tail -30 $(LAYOUT_LOGS)/$(1).log; exit 1; }
-@grep -h '^floorplan:\|^pins:\|^scan:\|^place:\|^report:\|^check:' $(LAYOUT_LOGS)/$(1).log || true
+@grep -h '^floorplan:\|^pins:\|^scan:\|^place:\|^report:\|^check:\|^cts:\|^finish:' $(LAYOUT_LOGS)/$(1).log || true
 endef
 
 # Stages
@@ -47,7 +50,62 @@ $(LAYOUT_DIR)/6_scan_stitch.odb: $(LAYOUT_DIR)/5_global_place.odb flow/6_scan_st
 $(LAYOUT_DIR)/7_detail_place.odb: $(LAYOUT_DIR)/6_scan_stitch.odb flow/7_detail_place.tcl
 	$(call layout_stage,7_detail_place)
 
+$(LAYOUT_DIR)/9_cts.odb: $(LAYOUT_DIR)/7_detail_place.odb flow/9_cts.tcl
+	$(call layout_stage,9_cts)
+
+$(LAYOUT_DIR)/10_global_route.odb: $(LAYOUT_DIR)/9_cts.odb flow/10_global_route.tcl
+	$(call layout_stage,10_global_route)
+
+$(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/11_detail_route.tcl
+	$(call layout_stage,11_detail_route)
+
+# The final database and DEF, written before the timing report extracts parasitics
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/12_finish.tcl
+	$(call layout_stage,12_finish)
+
 $(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
+
+layout-cts: $(LAYOUT_DIR)/9_cts.odb
+layout-route: $(LAYOUT_DIR)/11_detail_route.odb
+layout-final: $(LAYOUT_DIR)/final.odb
+
+# GDS: the routed DEF merged with the cells' and SRAMs' layouts
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd in_def=$< -rd out_gds=$@ -rd top_name=$(DESIGN_NAME) \
+		-rd tech_file=$(KLAYOUT_TECH) -rd map_file=$(KLAYOUT_MAP) -rd lef_files='$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)' \
+		-rd cell_files='$(SC_GDS) $(SRAM_GDS)' > $(LAYOUT_LOGS)/gds.log 2>&1 || { grep -v '^Warning' $(LAYOUT_LOGS)/gds.log | tail -20; exit 1; }
+	@grep -h '^gds:' $(LAYOUT_LOGS)/gds.log
+
+layout-gds: $(LAYOUT_DIR)/final.gds
+
+# Hand-off views: GDS, abstract, timing view per corner, netlist, parasitics and constraints
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .spef .sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/$(DESIGN_NAME).spef &: \
+		$(LAYOUT_DIR)/final.odb flow/handoff.tcl
+	$(call layout_stage,handoff)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).v ;
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/final.odb flow/handoff_liberty.tcl $(LAYOUT_SDC)
+	@mkdir -p $(LAYOUT_LOGS)
+	HANDOFF_CORNER=$* $(PNR) -exit flow/handoff_liberty.tcl > $(LAYOUT_LOGS)/handoff_$*.log 2>&1 \
+		|| { tail -30 $(LAYOUT_LOGS)/handoff_$*.log; exit 1; }
+
+handoff: $(HANDOFF_VIEWS)
+
+# Picture of the routed layout
+$(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_LOGS)/routed_picture.log 2>&1 \
+		|| { tail -20 $(LAYOUT_LOGS)/routed_picture.log; exit 1; }
+
+layout-routed-picture: $(ROUTED_PICTURE)
 
 # Timing and utilization at placement
 $(LAYOUT_REPORTS)/7_detail_place_timing.rpt: $(LAYOUT_DIR)/7_detail_place.odb flow/8_report.tcl

@@ -79,5 +79,25 @@ set place_density 0.6
 set pin_register_fill 0.8
 set setup_margin 0.1
 
+# Clock tree
+# The trunk is balanced by stage count: every tap sits behind the same number of buffers, and no trunk wire is longer
+# than the repeater spacing.
+set clock_ports {clk reg_clk}
+set trunk_buffer sg13g2_buf_16
+set trunk_repeater_spacing 500.0
+set sram_clock_pin A_CLK
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set hold_margin 0.1
+
+# Routing
+# Placement estimates keep to Metal2 and up, because the platform's wire values give Metal1 no capacitance. The router
+# may use Metal1 as well.
+set route_layers Metal1-Metal5
+set routed_hold_margin 0.05
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
 # Timing report
 set sram_read_pin A_DOUT

@@ -492,6 +492,53 @@ def count_decisions(coeffs, top, trunc):
     return planes * len(coeffs) * len(coeffs[0]) + signs
 
 
+class _ShiftRecorder(PlainDecoder):
+    def __init__(self, payload, reach=None):
+        super().__init__(payload, reach)
+        self.shifts = []
+
+    def decode(self, cx):
+        position = self.position
+        decision = super().decode(cx)
+        self.shifts.append(self.position - position)
+        return decision
+
+
+def decision_shifts(payload, width, height, top, trunc):
+    """Bits that each decision of a block takes from the bit stream, in decoding order."""
+    recorders = []
+
+    class Recorder(_ShiftRecorder):
+        def __init__(self, payload, reach=None):
+            super().__init__(payload, reach)
+            recorders.append(self)
+
+    _decode_with(Recorder, payload, width, height, top, trunc, 0)
+    return recorders[0].shifts if recorders else []
+
+
+# Payload bytes that the unstuffer has always passed at the first decision, which waits for 30 bits
+FIXED_WINDOW_PAYLOAD = 3
+FIXED_WINDOW_SHIFT = 8
+
+
+def fixed_window_cycles(payload, width, height, top, trunc):
+    """Cycles of a block's decision window (its PERF_CYCLES share) where the specification fixes them, else None.
+
+    An empty block has no window. The specification fixes the window of a block of width 2 or more whose
+    payload has at most 3 bytes and no 0xFF and whose decisions take at most 8 bits each: it then holds one
+    decision per cycle, as long as the output does not hold the engine.
+    """
+    if trunc > top or not payload:
+        return 0
+    if width < 2 or len(payload) > FIXED_WINDOW_PAYLOAD or 0xFF in payload:
+        return None
+    shifts = decision_shifts(payload, width, height, top, trunc)
+    if max(shifts) > FIXED_WINDOW_SHIFT:
+        return None
+    return len(shifts)
+
+
 # Stream format
 
 def header_words(tag, top, width, height, length):

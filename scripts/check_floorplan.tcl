@@ -268,10 +268,10 @@ if {$misplaced == 0} {
 }
 
 # Routing layers: signals up to Metal5, supply pins on TopMetal1, nothing above it
-if {$max_signal_layer eq "Metal5" && [string match Metal?-Metal5 $signal_layers]} {
-  pass "signal layers $signal_layers"
+if {$max_signal_layer eq "Metal5" && [string match Metal?-Metal5 $signal_layers] && [string match Metal?-Metal5 $route_layers]} {
+  pass "signal layers $signal_layers in placement, $route_layers in routing"
 } else {
-  fail "signal layers $signal_layers, top $max_signal_layer"
+  fail "signal layers $signal_layers in placement, $route_layers in routing, top $max_signal_layer"
 }
 set above 0
 set top_level [[[$block getTech] findLayer $stripe_layer] getRoutingLevel]

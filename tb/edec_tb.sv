@@ -29,6 +29,7 @@ module edec_tb;
   localparam logic [31:0] TRUNC_MASK = 32'h0000_001F;
   localparam logic [31:0] GEOM_MASK = 32'h0000_3F3F;
   localparam logic [31:0] GEOM_RESET = 32'h0000_3F3F;
+  localparam logic [31:0] FIGURE_OPEN = 32'hFFFF_FFFF;
 
   // output ready patterns
   localparam int READY_ALWAYS = 0;
@@ -115,6 +116,7 @@ module edec_tb;
   logic [63:0] stim_mem [STIM_DEPTH];
   logic [63:0] exp_mem [EXP_DEPTH];
   logic [63:0] meta_mem [4];
+  logic [63:0] perf_mem [1 + ENGINES];
   byte stim_kind [STIM_DEPTH];
   string case_name = "";
   int exp_count = 0;
@@ -123,6 +125,11 @@ module edec_tb;
   longint meta_blocks = 0;
   longint meta_decisions = 0;
   longint meta_errors = 0;
+
+  // figures that the specification fixes for a case (FIGURE_OPEN where it does not)
+  logic [31:0] expected_window = FIGURE_OPEN;
+  logic [31:0] expected_decisions [ENGINES];
+  bit case_ready_always = 1'b0;
 
   // blocks the stream parse expects the design to accept
   int parse_blocks = 0;
@@ -488,6 +495,8 @@ module edec_tb;
       exp_mem[i] = 64'hD000_0000_0000_0000;
     foreach (meta_mem[i])
       meta_mem[i] = 64'hD000_0000_0000_0000;
+    foreach (perf_mem[i])
+      perf_mem[i] = 64'hD000_0000_0000_0000;
     foreach (tag_known[i]) begin
       tag_known[i] = 1'b0;
       tag_first[i] = 0;
@@ -499,7 +508,8 @@ module edec_tb;
     words_received = 0;
     blocks_received = 0;
 
-    if (!file_exists({base, ".stim.hex"}) || !file_exists({base, ".exp.hex"}) || !file_exists({base, ".meta.hex"})) begin
+    if (!file_exists({base, ".stim.hex"}) || !file_exists({base, ".exp.hex"}) || !file_exists({base, ".meta.hex"}) ||
+        !file_exists({base, ".perf.hex"})) begin
       fail($sformatf("case %s: a case file is missing under %s", name, case_dir));
       finish_run();
       return;
@@ -516,6 +526,18 @@ module edec_tb;
     meta_blocks = longint'(meta_mem[1]);
     meta_decisions = longint'(meta_mem[2]);
     meta_errors = longint'(meta_mem[3]);
+
+    $readmemh({base, ".perf.hex"}, perf_mem);
+    foreach (perf_mem[i])
+      if (perf_mem[i][63:60] == 4'hD) begin
+        fail($sformatf("case %s: perf file is short", name));
+        finish_run();
+        return;
+      end
+    expected_window = perf_mem[0][31:0];
+    for (int e = 0; e < ENGINES; e++)
+      expected_decisions[e] = perf_mem[1 + e][31:0];
+    case_ready_always = 1'b0;
 
     parse_stimulus();
 
@@ -852,12 +874,19 @@ module edec_tb;
     logic [31:0] expected_status;
     logic [31:0] expected_info;
     longint decision_sum;
+    longint cycle_sum;
+    bit window_fixed;
+    bit window_met;
+    bit engines_met;
     bit settled;
 
     expected_status = meta_errors != 0 ? 32'h7 : 32'h5;
     expected_info = '0;
     if (meta_errors != 0)
       expected_info = {17'd0, parse_error_code, parse_error_tag};
+
+    // The decision windows are fixed only while m_axis_tready stayed high for the whole case.
+    window_fixed = case_ready_always && expected_window != FIGURE_OPEN;
 
     settled = 1'b0;
     for (int attempt = 0; attempt < 12 && !settled; attempt++) begin
@@ -866,18 +895,34 @@ module edec_tb;
       reg_read(ADDR_BLOCKS_OUT, blocks_out);
       reg_read(ADDR_STATUS, status);
       decision_sum = 0;
+      cycle_sum = 0;
+      engines_met = 1'b1;
       for (int e = 0; e < ENGINES; e++) begin
         reg_read(ADDR_PERF + 6'(2 * e), decisions[e]);
         reg_read(ADDR_PERF + 6'(2 * e + 1), cycles[e]);
         decision_sum += longint'(decisions[e]);
+        cycle_sum += longint'(cycles[e]);
+        if (expected_decisions[e] != FIGURE_OPEN && decisions[e] != expected_decisions[e])
+          engines_met = 1'b0;
       end
+      window_met = !window_fixed || cycle_sum == longint'(expected_window);
       settled = longint'(errors) == meta_errors && longint'(blocks_in) == meta_blocks &&
-                longint'(blocks_out) == meta_blocks && decision_sum == meta_decisions && status == expected_status;
+                longint'(blocks_out) == meta_blocks && decision_sum == meta_decisions && status == expected_status &&
+                window_met && engines_met;
     end
     if (!settled)
       fail($sformatf("%s: ERR_COUNT %0d BLOCKS_IN %0d BLOCKS_OUT %0d decisions %0d STATUS %h, expected %0d %0d %0d %0d %h",
                      what, errors, blocks_in, blocks_out, decision_sum, status,
                      meta_errors, meta_blocks, meta_blocks, meta_decisions, expected_status));
+
+    // engine placement and decision windows that the case fixes
+    for (int e = 0; e < ENGINES; e++)
+      if (expected_decisions[e] != FIGURE_OPEN && decisions[e] != expected_decisions[e])
+        fail($sformatf("%s: engine %0d made %0d decisions, the assignment rule gives it blocks of %0d decisions",
+                       what, e, decisions[e], expected_decisions[e]));
+    if (!window_met)
+      fail($sformatf("%s: PERF_CYCLES add up to %0d over %0d decisions, the decision windows of these blocks hold %0d cycles",
+                     what, cycle_sum, decision_sum, expected_window));
 
     for (int e = 0; e < ENGINES; e++)
       if (decisions[e] > cycles[e])
@@ -921,9 +966,35 @@ module edec_tb;
     wait_core_ready();
   endtask
 
+  // A core reset between two cases of one run clears the counters that the second case is checked on.
+  task automatic restart_core();
+    logic [31:0] status;
+    logic [31:0] blocks_in;
+    bit restarted;
+
+    clk_drive();
+    rst_n = 1'b0;
+    repeat (4)
+      clk_drive();
+    rst_n = 1'b1;
+
+    // the snapshot from before the reset still shows the old counters, so wait for a cleared one
+    restarted = 1'b0;
+    for (int n = 0; n < 100 && !restarted; n++) begin
+      reg_read(ADDR_BLOCKS_IN, blocks_in);
+      reg_read(ADDR_STATUS, status);
+      restarted = blocks_in == 0 && status[2] && status[0];
+    end
+    if (!restarted) begin
+      fail("BLOCKS_IN and STATUS do not show a ready core with cleared counters after a core reset");
+      finish_run();
+    end
+  endtask
+
   task automatic run_case(input string name, input int ready, input bit gaps);
     load_case(name);
     ready_mode = ready;
+    case_ready_always = ready == READY_ALWAYS;
     clk_drive();
     drive_stimulus(gaps, 0);
     wait_all_output();
@@ -942,6 +1013,7 @@ module edec_tb;
     longint payload_max;
 
     load_case("workload");
+    case_ready_always = 1'b1;
     payload_total = 0;
     payload_min = 65536;
     payload_max = 0;
@@ -1351,8 +1423,18 @@ module edec_tb;
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
-      "truncation", "geometry", "errors", "large", "carry", "short_blocks":
+      "truncation", "errors", "carry", "short_blocks":
         run_case(test_name, READY_MOSTLY, 1'b1);
+      "geometry": begin
+        run_case("geometry", READY_MOSTLY, 1'b1);
+        restart_core();
+        run_case("narrow", READY_ALWAYS, 1'b0);
+      end
+      "large": begin
+        run_case("large", READY_MOSTLY, 1'b1);
+        restart_core();
+        run_case("credits", READY_ALWAYS, 1'b0);
+      end
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset("short_blocks");
       "stalls": run_stalls();
