@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout check-floorplan \
-	signoff bench ci FORCE
+	scan-flush scan-flush-fails xcheck xcheck-fails own-checks signoff bench ci FORCE
 
 include tools/tools.mk
 
@@ -97,6 +97,34 @@ early: early-layout
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN)
 
+# Scan flush and unknown outputs after reset
+# Each check is also run once on a bad input that it must reject.
+LAYOUT_DIR ?= $(BUILD)/edec
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+
+scan-flush: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BUILD)/scan_flush
+
+scan-flush-fails: $(SCAN_NETLIST)
+	@mkdir -p $(BUILD)/scan_flush
+	@if $(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--work $(BUILD)/scan_flush --break cut > $(BUILD)/scan_flush/cut.log 2>&1; then \
+		echo "scan flush passed a netlist with a cut chain"; exit 1; fi; \
+	grep -q '^scan_flush: CHAIN 3 clk .* BROKEN' $(BUILD)/scan_flush/cut.log && echo "scan flush rejects a cut chain"
+
+xcheck: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/xcheck.py --design rtl --work $(BUILD)/xcheck
+	$(PYTHON) scripts/xcheck.py --netlist $(SYNTH_NETLIST) --work $(BUILD)/xcheck
+
+xcheck-fails:
+	@mkdir -p $(BUILD)/xcheck
+	@if $(PYTHON) scripts/xcheck.py --design bad --work $(BUILD)/xcheck > $(BUILD)/xcheck/bad.log 2>&1; then \
+		echo "xcheck passed RTL without the reset of reg_ack"; exit 1; fi; \
+	grep -q '^xcheck bad: UNKNOWN reg_ack' $(BUILD)/xcheck/bad.log && echo "xcheck rejects a missing reset"
+
+own-checks: check-floorplan scan-flush scan-flush-fails xcheck xcheck-fails
+
 # Bench and model
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -115,10 +143,12 @@ sim:
 # Full sign-off, outside CI
 signoff: synth $(FINAL_TARGET)
 	$(call sign_off,$(BUILD)/signoff/edec)
+	$(MAKE) --no-print-directory own-checks
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench synth $(PLACE_TARGET) lec-layout early-layout check-floorplan model-test
+CI_STAGES := bench synth $(PLACE_TARGET) lec-layout early-layout check-floorplan scan-flush scan-flush-fails \
+	xcheck xcheck-fails model-test
 
 ci:
 	@passed=0; failed=0; \
