@@ -3,9 +3,9 @@ Design review
 =============
 
 The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets.
-Rows 1 to 9 are the faults found in that review, and rows 10 to 14 are further cases found while the design was
-detailed. Each row gives the failing case, its severity, the fix now in the design and the testbench run (``+test=``
-name) or flow step that covers it.
+Rows 1 to 9 are the faults found in that review, rows 10 to 14 are further cases found while the design was detailed,
+and row 15 came from the first synthesis. Each row gives the failing case, its severity, the fix now in the design and
+the testbench run (``+test=`` name) or flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -21,9 +21,9 @@ name) or flow step that covers it.
        priority, and no ready signal crosses the strip, so a 100-word payload streamed into a decoding engine lost a
        word each time the prefetch ran dry.
      - high
-     - Fixed slots on the ring port, writes on even cycles and reads on odd ones. The distributor sends any one
-       engine at most one word every two cycles.
-     - ``workload``, ``large``, and an assertion on the slot rule in the ring port
+     - Fixed slots on the ring port, writes on even cycles and reads on odd ones. The distributor sends at most one
+       word every two cycles on the whole write bus.
+     - ``workload``, ``large``, and assertions on the slot rule in the distributor and the ring port
    * - 2
      - The engine clock gate also stopped the ring write port, the ring SRAM clock and the credit receivers. After
        reset all engines are idle, so the first block was not written, and a credit returned during an output stall
@@ -53,7 +53,8 @@ name) or flow step that covers it.
        bits. The decoder then lost step without any sign.
      - high
      - Rows and columns outside the block read as zero and are not accessed. Blocks of four rows or fewer stay in the
-       cache, and a row is written back before it is prefetched again.
+       cache. A row is read only after it has been written back, and a row not yet written back is copied from the
+       cache.
      - ``geometry``
    * - 6
      - An early ``tlast`` left the engine waiting for bytes that did not come, or decoding the next block's bytes as
@@ -67,8 +68,8 @@ name) or flow step that covers it.
        quarter of the time while the loop figure still read 1000.
      - medium
      - The overall figure counts from the first accepted header to the last output word, the workload states its
-       payload sizes, and the specification derives the payload size above which the rate falls (1,365 bytes with
-       four engines).
+       payload sizes, and the specification derives the payload size above which the rate falls (1,536 bytes with
+       three engines).
      - ``workload`` figures, ``large``
    * - 8
      - The 0.3 ns loop margin at freeze was sized for the 12% wire capacitance only, but the ECO's cell replacements
@@ -76,7 +77,7 @@ name) or flow step that covers it.
      - medium
      - Before freeze, a trial of the ECO on the placed database must still show a non-negative loop slack at the
        slow corner.
-     - ECO trial recorded in ``runs/``
+     - ECO trial on the placed database, to be recorded in ``runs/`` before freeze
    * - 9
      - With three or five engines the middle of the north and south edges lies over an SRAM, whose blockage of Metal1
        to Metal4 makes pins there unreachable.
@@ -85,10 +86,12 @@ name) or flow step that covers it.
      - Floorplan check in CI
    * - 10
      - The MQ carry after ``0xFF``. In the bytes ``12 FF 85`` the top bit of ``0x85`` adds one to ``0x12FF``, and any
-       ``0xFF`` followed by ``0x80`` to ``0x8F`` does the same. A decoder that takes the byte as seven plain bits
-       decodes wrongly from there on.
+       ``0xFF`` followed by ``0x80`` to ``0x8F`` does the same. The carry can ripple over several bytes (in
+       ``12 FF 7F FF 85`` it reaches ``0x12``). A decoder that takes the byte as seven plain bits, or stops the carry
+       at the byte before the ``0xFF``, decodes wrongly from there on.
      - high
-     - The unstuffer resolves the carry into the true-value bit stream ahead of the decision loop.
+     - The unstuffer resolves the carry into the true-value bit stream ahead of the decision loop. It holds back the
+       last byte that is not all ones and counts the ones after it until the carry is known.
      - ``carry``
    * - 11
      - A block with no decoded bitplane (length 0, or TRUNC above its top bitplane) gave the inverse transform no end
@@ -113,5 +116,14 @@ name) or flow step that covers it.
      - A handshake from a gated decode unit into ungated logic stayed asserted when the clock stopped, so the event
        was taken again in each cycle of the stop.
      - high
-     - Each such handshake is qualified with the enable of the cycle that clocked the unit.
-     - ``stalls``, ``backpressure``, and assertions in the engine
+     - The ring port takes a word or a block release only with the engine gate open, and the packer's output valid
+       flag and credit counter sit on the ungated clock and count a send only with the gate open.
+     - ``stalls``, ``backpressure``, and assertions in the engine and the packer
+   * - 15
+     - The plan estimated 6,500 cells per engine and about 33,000 cells with four engines. The first synthesis gave
+       13,211 cells per engine and 63,983 cells with four engines, twice the plan, mostly in the bitmap cache, the
+       context table and the unstuffer.
+     - high
+     - NUM_ENGINES is 3, which comes nearest 33,000 cells (about 48,800 before scan). The peak rate falls to 420 M
+       decisions per second, and the payload size above which the rate falls rises to 1,536 bytes.
+     - First synthesis, recorded in ``runs/sizing.rst``

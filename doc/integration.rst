@@ -2,12 +2,12 @@
 Zebrafinch-EDEC integration notes
 =================================
 
-Zebrafinch-EDEC is delivered as a flat hard block, a strip with a core of about 2,840 x 710 um for four engines and an
-outline about 10 um larger on each side. It is placed between the stream front end to the north and the inverse
-wavelet transform to the south, with its long edges facing them. Its function and ports are described in the
-specification and the interface specification. These notes give what the chip needs in order to place, connect,
-constrain and test it. Sizes are planned estimates until the block's layout has been built, and the LEF view is the
-reference for exact positions.
+Zebrafinch-EDEC is delivered as a flat hard block with three decode engines, a 4:1 strip whose core is estimated at
+about 3,060 x 765 um, with an outline about 10 um larger on each side. It is placed between the stream front end to the
+north and the inverse wavelet transform to the south, with its long edges facing them. Its function and ports are
+described in the specification and the interface specification. These notes give what the chip needs in order to place,
+connect, constrain and test it. Sizes are planned estimates (see the specification, Core area and outline). The measured
+outline is recorded in ``runs/`` after layout, and the LEF view is the reference for exact positions.
 
 Pins and edges
 ==============
@@ -33,10 +33,11 @@ Pins and edges
      - none
      -
 
-The centre column sits after engine 1 with three or four engines and after engine 2 with five, so it is not at the
-middle of the strip for all engine counts. The north and south pins are placed on the vertical signal layer
-Metal4 and the west pins on the horizontal layer Metal3. The block uses Metal1 to Metal5 for signals. Over each SRAM,
-Metal1 to Metal4 are blocked inside the block, and the chip should not route on Metal1 to Metal5 across the block.
+From west to east the strip holds the west column, engines 0 and 1, the centre column and engine 2, so the stream and
+output pins lie east of the middle of the strip. With four engines the centre column would also follow engine 1, and
+with five engine 2. The north and south pins are placed on the vertical signal layer Metal4 and the west pins on the
+horizontal layer Metal3. The block uses Metal1 to Metal5 for signals. Over each SRAM, Metal1 to Metal4 are blocked
+inside the block, and the chip should not route on Metal1 to Metal5 across the block.
 
 Clocks
 ======
@@ -106,10 +107,10 @@ The chip's side of each interface must fit within it, and the block uses the res
      - ``sg13g2_buf_2``
      - 10 fF
 
-The budget holds in both directions, for inputs as an input delay and for outputs as an output delay, with a minimum
-of 0 ns for hold. All outputs come from flip-flops and all data inputs go to registers first, so the chip
-sees no combinational path through the block. The block's clock insertion delay is part of its Liberty view, which is
-not built yet, and the chip must balance it against its neighbours' clocks.
+The budget holds in both directions, for inputs as an input delay and for outputs as an output delay, with a minimum of
+0 ns for hold. All outputs come from flip-flops, and every stream, output and register port input reaches a flip-flop
+through at most a few gates, so the chip sees no combinational path through the block. The block's clock insertion delay
+is part of its Liberty views, and the chip must balance it against its neighbours' clocks.
 
 What the parent must constrain
 ==============================
@@ -138,8 +139,9 @@ the chip's limit.
 Hand-off views
 ==============
 
-The views below are the planned hand-off set, built by ``make`` from the latest signed-off level (the kit-update ECO
-level once it exists) and collected under ``build/handoff/``. None is built yet.
+``make handoff`` builds the views below from the block's routed database and collects them under
+``build/handoff/``. Until the block signs off they are preliminary, and once the kit-update ECO level exists the
+hand-off is taken from it.
 
 .. list-table::
    :header-rows: 1
@@ -147,25 +149,25 @@ level once it exists) and collected under ``build/handoff/``. None is built yet.
 
    * - View
      - File
-     - Status
+     - Content
    * - GDS
      - ``edec_top.gds``
-     - not built yet
+     - Routed layout merged with the cells and SRAMs
    * - LEF
      - ``edec_top.lef``
-     - not built yet
+     - Abstract with pins and blockages
    * - Liberty
-     - ``edec_top_<corner>.lib`` for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
-     - not built yet
+     - ``edec_top_slow.lib``, ``edec_top_typ.lib``, ``edec_top_fast.lib``
+     - Timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
    * - Netlist
-     - ``edec_top.v``, with the scan chains stitched
-     - not built yet
+     - ``edec_top.v``
+     - Routed netlist, with the scan chains stitched
    * - SPEF
-     - ``edec_top_<corner>.spef``
-     - not built yet
+     - ``edec_top.spef``
+     - Parasitics of the routed design
    * - SDC
-     - ``edec_top_func.sdc``, ``edec_top_shift.sdc``
-     - not built yet
+     - ``edec_top.sdc``
+     - Functional-mode constraints of the block
 
 Scan
 ====
@@ -174,4 +176,4 @@ Each flip-flop is on one of eight scan chains, which are stitched after placemen
 ``clk`` and chain 7 by ``reg_clk``, and no chain mixes clocks. ``scan_in[i]`` and ``scan_out[i]`` belong to chain i.
 ``scan_en`` = 1 selects shift in all scan flip-flops and opens all clock gates through their test enable, and
 ``test_mode`` = 1 bypasses the reset synchronizers. The block's constraints cover the functional and the shift mode
-only. The chain lengths are known once the chains have been stitched.
+only. The chain lengths are measured in ``runs/`` after layout.

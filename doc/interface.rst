@@ -5,11 +5,12 @@ Zebrafinch-EDEC interface specification
 Zebrafinch-EDEC takes compressed code blocks on a 32-bit AXI4-Stream slave port and returns their decoded bitplanes
 on a 32-bit AXI4-Stream master port, both on the core clock ``clk``. A register port on ``reg_clk`` sets the
 configuration and reads status. This document gives everything that can be seen at these ports, enough to verify the
-block from them. The parameter NUM_ENGINES (3 to 5, 4 by default) shows in the ID register, in the busy bits of STATUS
-and in the number of performance register pairs.
+block from them. The parameter NUM_ENGINES (3 to 5) shows in the ID register, in the busy bits of STATUS and in the
+number of performance register pairs. The block is built with three engines.
 
-All outputs of the block are driven from flip-flops, and all inputs that carry data (``s_axis_*``,
-``m_axis_tready`` and ``reg_*``) is registered before it is used.
+All outputs of the block are driven from flip-flops. ``s_axis_tdata`` and the ``reg_*`` inputs go straight to
+registers, and ``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready`` pass through a few gates into flip-flops (the
+stream ready and the output registers' enables), so no path runs combinationally from an input to an output.
 
 Ports
 =====
@@ -517,7 +518,8 @@ addresses are ignored. Bits not listed read as 0.
      - ID
      - RO
      - ``0xEDEC0N01``
-     - [31:16] ``0xEDEC``, [11:8] NUM_ENGINES (N), [7:0] version 1. With four engines it reads ``0xEDEC0401``.
+     - [31:16] ``0xEDEC``, [11:8] NUM_ENGINES (N), [7:0] version 1. With three engines, as built, it reads
+       ``0xEDEC0301``.
    * - 0x01
      - CTRL
      - RW
@@ -554,7 +556,7 @@ addresses are ignored. Bits not listed read as 0.
      - BLOCKS_IN
      - RO
      - 0
-     - Blocks assigned to an engine since the core reset, 32 bits, wrapping
+     - Blocks accepted for decoding since the core reset, 32 bits, wrapping
    * - 0x08
      - BLOCKS_OUT
      - RO
@@ -574,10 +576,11 @@ addresses are ignored. Bits not listed read as 0.
 TRUNC holds all 32 values of its field. A value of 31 lies above all top bitplanes, so each block then gives only
 its empty-block word.
 
-BLOCKS_IN counts each block that is assigned to an engine, including blocks with code 3 or 4 and empty blocks. It
-does not count blocks discarded with code 1 or 2, or a lone header word 0. Once the stream is idle and all words have
-been transferred, BLOCKS_IN equals BLOCKS_OUT. An engine is busy from the assignment of a block until the last word of
-its last held block has left the engine.
+BLOCKS_IN counts each block whose header has passed the sync, top-bitplane and size checks, including blocks with code 3
+or 4 and empty blocks. A block is counted when its header word 1 is checked, possibly before an engine is free for it.
+BLOCKS_IN does not count blocks discarded with code 1 or 2, or a lone header word 0. Once the stream is idle and all
+words have been transferred, BLOCKS_IN equals BLOCKS_OUT. An engine is busy from the arrival of a block's header at the
+engine until it has released its last held block and the last word of that block has left the engine.
 
 Registers 0x04 to 0x1F, except STATUS bit 0, are a snapshot of the core, taken in one ``clk`` cycle of a crossing
 round and at most one round old. STATUS bit 0 is kept on the register side. After a register reset, and until the
@@ -618,7 +621,7 @@ Where requests meet
    * - Two blocks for one engine
      - Blocks are assigned one at a time in stream order. Each goes to the engine holding the fewest blocks among
        those with a free header slot and enough free ring words, with ties to the lowest engine number. Until one
-       qualifies, the block takes at most a few more words into its input buffer and then holds
+       qualifies, the block takes at most four more words into its input buffer and then holds
        ``s_axis_tready`` low.
    * - Two engines with output in the same cycle
      - The merger takes one word per cycle in round-robin order. The order between blocks is free.

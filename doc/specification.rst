@@ -17,12 +17,12 @@ does not use, and a front end serving a thin link may not deliver their bytes at
 the ones above it, a truncated decode gives the first words of a full decode unchanged.
 
 A distributor parses the code-block headers on the 32-bit AXI4-Stream input at the north edge and hands each block to
-one of NUM_ENGINES decode engines (3 to 5, 4 by default). An engine keeps the compressed bytes in an input ring (a
-256x32 SRAM), decodes one binary decision per cycle, keeps the block's significance and sign bitmaps in a second
-256x32 SRAM, and packs the decoded bits into one word per 16 coefficients and bitplane. A merger sends these words on
-a 32-bit AXI4-Stream at the south edge, tagged with the block, the bitplane and the position. A register port on a
-separate clock sets the truncation bitplane, the nominal block size and the enable, and reads status. The core clock
-runs at 140 MHz. With four engines the design has about 33,000 cells and eight SRAMs.
+one of NUM_ENGINES decode engines. NUM_ENGINES may be 3 to 5, and the block is built with 3 (see `Units`_). An engine
+keeps the compressed bytes in an input ring (a 256x32 SRAM), decodes one binary decision per cycle, keeps the block's
+significance and sign bitmaps in a second 256x32 SRAM, and packs the decoded bits into one word per 16 coefficients and
+bitplane. A merger sends these words on a 32-bit AXI4-Stream at the south edge, tagged with the block, the bitplane and
+the position. A register port on a separate clock sets the truncation bitplane, the nominal block size and the enable,
+and reads status. The core clock runs at 140 MHz, so the three engines decode up to 420 M decisions per second.
 
 The ports, the bit layout of the words and registers, and the rules seen at the ports are given in the interface
 specification. This document explains how the block produces that behaviour and how it is built.
@@ -30,8 +30,8 @@ specification. This document explains how the block produces that behaviour and 
 Units
 =====
 
-Each module sits in a file of the same name under ``rtl/``. The cell counts are planned estimates before scan. The
-first synthesis replaces them, and NUM_ENGINES is then set to come nearest 33,000 cells.
+Each module sits in a file of the same name under ``rtl/``. The cell counts in the table are the plan's estimates
+before scan, for a design of about 33,000 cells with four engines.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ first synthesis replaces them, and NUM_ENGINES is then set to come nearest 33,00
 
    * - Module
      - Function
-     - Cells (estimate)
+     - Plan (cells, estimate)
    * - ``edec_top``
      - Instances, tile order, pipeline stages between tiles, scan ports
      -
@@ -59,41 +59,50 @@ first synthesis replaces them, and NUM_ENGINES is then set to come nearest 33,00
      - Register stage on the long buses between tiles
      - small
    * - ``edec_distributor``
-     - Header parser, engine assignment, credits, ring write bus
+     - Input buffer, header parser, engine assignment, credits, ring write bus
      - 2,000
    * - ``edec_engine`` (each)
      - One decode engine, made of the eight units below
      - 6,500
    * - ``edec_inbuf``
-     - Input ring port with fixed slots, block release, two-word prefetch
+     - Input ring port with fixed slots, block release, two-word prefetch, header slots
      - 500
    * - ``edec_unstuff``
-     - Bytes to true-value bit stream, carry and marker handling, 64-bit bit buffer
+     - Bytes to true-value bit stream, carry hold-back and marker handling, 64-bit bit buffer
      - 700
    * - ``edec_mqdec``
      - Arithmetic decoder loop (A, Chigh, state update, renormalization)
      - 1,800
    * - ``edec_ctx_table``
-     - 24 adaptive context states with the same-context bypass
+     - 24 adaptive contexts, each with its probability row, and the two bypasses
      - 600
    * - ``edec_ctxsel``
      - Neighbour counts and the two candidate contexts of the next decision
      - 900
    * - ``edec_bitmap``
-     - Five-row bitmap cache and the bitmap SRAM schedule
+     - Three-row bitmap cache with a four-word prefetch queue, and the bitmap SRAM schedule
      - 1,400
    * - ``edec_sequencer``
      - Bitplane, row and column counters, truncation, block start and end
      - 300
    * - ``edec_packer``
-     - Group assembly and two-entry output FIFO
+     - Group assembly, two-entry output FIFO and output credits
      - 300
    * - ``edec_merger``
-     - Landing buffers, round-robin merge, AXI4-Stream output stage
+     - Four-entry landing buffers, round-robin merge, AXI4-Stream output stage
      - 1,500
 
-With four engines this comes to about 31,000 cells and 6,000 flip-flops. The clock tree, hold buffers and scan
-bring it to about 33,000 cells.
+The first synthesis of the full RTL counted 13,211 cells per engine, twice the estimate, and 63,983 cells with four
+engines (``runs/sizing.rst``). Most of the difference lies in the engine. The bitmap cache keeps four rows of 64
+significance and sign bits in flip-flops, the context table keeps the whole probability row of each context so that no
+table lookup sits in the decision loop, and the unstuffer holds a 64-bit bit buffer with the carry hold-back. The
+merger's landing buffers and the status snapshot, which is held on both sides of the crossing, make up most of the
+rest.
+
+NUM_ENGINES is therefore 3, the count that comes nearest 33,000 cells. With three engines synthesis gives about 48,800
+cells and 8,900 flip-flops before scan, and the block has six SRAMs (``runs/sizing.rst``). The loop still completes
+one decision per cycle in each engine, and the peak rate falls to 420 M decisions per second (see `Throughput`_). The
+counts after scan, clock tree and hold repair are measured in ``runs/`` after layout.
 
 Normal operation
 ================
@@ -111,41 +120,49 @@ stream error. The payload follows in ceil(length/4) words, first byte in ``tdata
 Engine assignment
 -----------------
 
-The distributor keeps two kinds of credit for each engine. Header credits count the engine's free header slots
-(HQ_DEPTH = 2, one for the block being decoded and one for a block waiting). Word credits count the free words of the
-engine's 256-word input ring. Each engine returns both as it finishes blocks and reads words.
+The distributor takes the stream through a port register into a four-word input buffer and parses the headers from
+there. It keeps two kinds of credit for each engine. Header credits count the engine's free header slots (two, one for
+the block being decoded and one for a block waiting). Word credits count the free words of the engine's 256-word input
+ring. Each engine returns both as it releases blocks and reads words.
 
-When header word 1 has been accepted, the block needs ceil(length/4) ring words, or the whole ring (256 free words) if
+When header word 1 has been checked, the block needs ceil(length/4) ring words, or the whole ring (256 free words) if
 the payload is longer than 1 KB (1,024 bytes). It is assigned to the engine that holds the fewest blocks among the
 engines with a free header slot and enough free ring words. Ties go to the lowest engine number. While no engine
-qualifies, the distributor holds the block's first payload word, or the next header word if the length is 0, and
-``s_axis_tready`` falls as soon as its small input buffer is full. Counting blocks rather than bytes spreads short
-blocks over all engines. An assignment by ring room alone sent all short blocks to engine 0 and overran its two header
-slots.
+qualifies, the parser waits and the input buffer fills. ``s_axis_tready`` comes from a flip-flop whose next value
+allows for the words already on their way, so it falls in time and the buffer never overflows.
+Counting blocks rather than bytes spreads short blocks over all engines. An assignment by ring room alone sent all
+short blocks to engine 0 and overran its two header slots.
+
+TRUNC and the size check against GEOM are taken from the core's copies with each word as it enters the input buffer.
+A block therefore keeps the values of the cycle in which its header word 1 was accepted, even when a register write
+reaches the core while the block still waits in the buffer.
 
 The distributor then sends the engine two header words and the payload. Header word A is
 ``{tag[11:0], top[4:0], trunc[4:0], 10'b0}`` (tag in bits 31 to 20, top in 19 to 15, trunc in 14 to 10), where
-trunc is the core's copy of TRUNC when header word 1 was accepted. Header word B is the stream's header word 1
-unchanged. The write bus runs from the centre column along the strip through one register stage per tile. It carries
-at most one word every two cycles for any one engine, which matches the ring's write slots, so no ready signal
-crosses the strip. Because all words of a block go to one engine, the input accepts a payload at one word every two
-cycles (280 MB/s at 140 MHz).
+trunc is the copy of TRUNC taken with header word 1. Header word B is the stream's header word 1 unchanged. The write
+bus runs from the centre column along the strip, with one register stage in each engine tile that it crosses. The
+distributor issues at most one word every two cycles on the whole bus, whichever engine it is for, which matches the
+ring's write slots, so no ready signal crosses the strip. The parser serves one block at a time, so a rule per engine
+would not be faster, and the input accepts a payload at one word every two cycles (280 MB/s at 140 MHz).
 
 Input ring
 ----------
 
-The input ring is a single-port 256x32 SRAM with fixed slots: writes on even cycles and reads on odd cycles, as
-counted by a phase bit in the ring port. A word arriving from the write bus waits at most one cycle in a landing
-register for its slot. The unstuffer reads through a two-word prefetch and needs at most one word every two cycles,
-so the read slots always suffice. Read data returns two cycles after the request, because the SRAM wrapper registers
-the request at the macro's inputs and captures ``A_DOUT`` in flip-flops at the macro's pins.
+The input ring is a single-port 256x32 SRAM with fixed slots: writes on even cycles and reads on odd cycles, as counted
+by a phase bit in the ring port. A word arriving from the write bus waits at most one cycle in a landing register for
+its slot. Read data returns three cycles after the request (SRAM_READ_LATENCY = 3). The SRAM wrapper registers the
+request at the macro's pins, the macro reads at the following edge, and ``A_DOUT`` is captured in flip-flops at the
+macro's pins one edge later. The ring port keeps two words prefetched for the unstuffer, counting the reads in flight.
+The unstuffer converts one byte per cycle and so takes at most one word every four cycles, and the read slots always
+suffice.
 
 The ring port returns one word credit for each word it reads. When a block ends, for any reason (its truncation
 bitplane is done, its truncation bitplane lies above its top bitplane, or its length is 0), the ring port moves the
 read pointer to the block's end and returns the credits of all words of the block not yet read. Words of that block
 that arrive later, such as the rest of a long payload or the padding after an early ``tlast``, are dropped at the
 ring port and their credits are returned at once. Without this release the payload bytes below the truncation
-bitplane would not be freed, and the input would stall.
+bitplane would not be freed, and the input would stall. The release is taken in a read slot, so that no payload
+write races it, and the reads of the next block start after it.
 
 Unstuffer and the bit stream
 ----------------------------
@@ -165,13 +182,24 @@ follows:
 For example, the bytes ``12 FF 85`` give the 16 bits ``0x1300`` followed by ``0000101``. The top bit of ``0x85`` adds
 one to ``0x12FF``. The bytes ``12 FF 90`` give ``0x12`` followed by ones, because ``FF 90`` is a marker.
 
-The carry is resolved in the unstuffer's 64-bit bit buffer, ahead of the decision loop, so the loop sees only plain
-bits. A carry can only change the bits from the last 0 before the ``0xFF`` onwards, so the unstuffer holds those bits
-back until it has read the byte after the ``0xFF``. That byte is normally already in the prefetch, and the hold costs
-nothing. The unstuffer converts one byte per cycle and keeps the buffer at least 32 bits ahead of the decoder while
-the block has bytes left. A decision uses one bit per renormalization shift, at most 15, and needs 15 bits in the
-buffer before it starts. Coded data averages well below one bit per decision, so the loop waits for input only when
-a burst of long renormalizations uses the bits faster than they arrive.
+A carry can ripple over several bytes, because an ``0xFF`` and a ``0x7F`` after an ``0xFF`` are both all ones. In the
+bytes ``12 FF 7F FF 85`` the top bit of ``0x85`` passes through the 23 ones of ``FF 7F FF`` and adds one to ``0x12``, so
+they give ``0x13``, 23 zeros and ``0000101``. Such chains occur in coded data.
+
+The carry is resolved in the unstuffer, ahead of the decision loop, so the loop sees only plain bits and never adds.
+The unstuffer holds back the last byte that is not all ones, with a count of the one bits after it, until it reads the
+next byte that is not all ones. A carry then adds one to the held byte, which cannot overflow, and turns the counted
+ones into zeros, over any number of bytes. Without a carry the held bits are released unchanged. The next byte is
+normally read in the next cycle, so the hold delays the bits by a byte and costs no rate.
+
+The unstuffer converts one byte per cycle and puts the resolved bits into its 64-bit bit buffer while the buffer has
+room for a byte. The decoder's next 15 bits are kept aligned in a register of their own, so that they are ready at
+the start of each cycle, and the buffer itself is shifted by each decision one cycle late. A decision uses one bit
+per renormalization shift, at most 15, and needs 15 bits in the buffer before it starts. Coded data averages well
+below one bit per decision, so the loop waits for input only when a burst of long renormalizations uses the bits
+faster than they arrive. A run of all-ones bytes gives no bits until it is resolved, and then drains at 8 bits per
+cycle while no byte is read, so a payload dense in ``0xFF`` bytes, which the encoder does not produce, can also make
+the loop wait.
 
 Arithmetic decoder
 ------------------
@@ -197,11 +225,10 @@ the decision D as follows, with q = Qe(I) taken before the state is updated::
         else:
             D = MPS
 
-To renormalize, A and Chigh are shifted left together until A is at least ``0x8000``. Each shift brings the next
-bit of the bit stream into bit 0 of Chigh. This is the Annex C decoder with its byte input (BYTEIN) replaced by the
-plain bit stream, in the form that common software decoders use. The reference model
-compares it with a literal Annex C decoder, byte input and carry addition included, on all streams that its encoder
-makes.
+To renormalize, A and Chigh are shifted left together until A is at least ``0x8000``. Each shift brings the next bit of
+the bit stream into bit 0 of Chigh. This is the Annex C decoder with its byte input (BYTEIN) replaced by the plain bit
+stream, in the form that common software decoders use. The reference model compares it with a literal Annex C decoder,
+byte input and carry addition included, on all streams that its encoder makes.
 
 Context model
 -------------
@@ -252,19 +279,27 @@ broken by speculation, and one decision completes in each cycle:
 * While decision n is computed, the context selector forms both candidate contexts of decision n+1, one for each
   value of decision n. A significance decision of 1 is followed by a sign decision of the same coefficient, and any
   other outcome moves on to the next coefficient, whose neighbour counts may include the coefficient just decided.
-* The context table reads the states of both candidates together with their table rows (Qe, NMPS, NLPS, SWITCH and
-  the LPS shift). At the end of the cycle, decision n selects one candidate, so the loop itself contains no context
-  computation or table lookup.
-* If a candidate is the context that decision n is updating, the same-context bypass supplies the updated state in
-  place of the stored one.
+  The counts of the neighbours other than the current coefficient are formed a cycle ahead.
+* The context table keeps the whole probability row of each context in flip-flops (Qe, its LPS shift, the MPS bit
+  and the state index) and reads the rows of both candidates directly. At the end of the cycle, decision n selects
+  one candidate, so the loop itself contains no context computation or table lookup.
+* The next rows of the context in use (after NMPS, or after NLPS and SWITCH) are looked up from its registered state
+  index while decision n is computed, and the decision only selects one of them. The table is written with it one
+  cycle later, from a register.
+* If a candidate is the context that decision n is updating, the same-context bypass supplies the updated row in
+  place of the stored one. A second bypass covers the row that still waits to be written.
 * Renormalization is driven by tables, not counted. On the MPS path the shift is 0, 1 or 2 bits (A - Qe is at least
   ``0x29FF``). On the LPS path A becomes Qe, so the shift is a property of the state and is stored with the table row.
   The loop selects one of these four shifts and does not count leading zeros.
 
 The path through the loop inside one cycle is the 16-bit subtraction and the comparisons with Qe, the exchange
-decision, the selection of the next candidate, and the shift of A and Chigh. Between blocks the loop spends a few
-cycles loading the next header and the first 15 bits. These cycles lie outside the block's decision window counted
-by PERF_CYCLES.
+decision, the selection of the next candidate, and the shift of A and Chigh.
+
+Between blocks an engine makes no decision for 12 or 13 cycles when the next block already waits in its ring. The ring
+port releases the finished block in a read slot and reads the first word of the next one, which returns three cycles
+later, and the unstuffer then needs about six cycles for the 15 bits of Chigh and the 15 bits of the first decision.
+These cycles lie outside the blocks' decision windows counted by PERF_CYCLES, and at 24,576 or more cycles per 64 x 64
+block they do not lower the rate.
 
 Bitmap memory
 -------------
@@ -273,21 +308,29 @@ The bitmap SRAM holds the significance and sign bitmaps of one 64 x 64 block. Th
 ``{row[5:0], quarter[1:0]}`` holds the 16 significance bits of that row and quarter in bits 15 to 0 and the 16
 matching sign bits in bits 31 to 16, so one word covers one output group.
 
-A coefficient's context needs three rows, so the bitmap cache holds five rows in flip-flops:
+A coefficient's context needs three rows, so the bitmap cache holds three rows of 64 columns in flip-flops and a
+prefetch queue of four words:
 
 * row r-1, already updated in this bitplane,
 * row r, being updated,
 * row r+1, as left by the previous bitplane,
-* row r+2, being prefetched for the next row,
-* a write-back slot for row r-2.
+* the queue, which holds row r+2, or up to four rows ahead in blocks of at most 16 columns, whose rows take one word
+  each.
 
-During row r the schedule reads row r+2 and writes back row r-2, one word of each per 16 columns, so a 64-wide row
-takes four reads and four writes in at least 64 cycles, and the port is mostly idle. The first rows of the next
-bitplane are prefetched during the last rows of the current one, and a row is always written back before the same row
-is prefetched again. A block of four rows or fewer stays in the cache across the bitplane boundary. In the first
-bitplane of a block all reads are replaced by zeros, so the SRAM does not need clearing. In all bitplanes, rows
-outside 0 to H-1 and columns outside 0 to W-1 read as zero and are neither read nor written, because the SRAM still
-holds an earlier block's bits there.
+During row r the schedule writes back row r-1, one word per 16 columns in the first cycles of the row, and reads the
+queue's next words in the other cycles. At the end of the row each row moves up one place without a wait, and the
+head of the queue becomes row r+1. A 64-wide row takes four writes and four reads in at least 64 cycles, so the port
+is mostly idle. Reads return three cycles after their request, and the queue lets narrow blocks, whose rows take only
+a few cycles, read several rows ahead. The first rows of the next bitplane are prefetched during the last rows of the
+current one, and a row is read only after it has been written back. In blocks of five or six rows of at most 16
+columns the prefetch can reach row r-1 before it is written back, and that row is then copied from the cache instead
+of read. The rows of the last decoded bitplane are not written back, because no later bitplane reads them.
+
+In the first bitplane of a block the queue is filled with zeros instead of reads, so the SRAM does not need clearing.
+In all bitplanes the words of rows and quarters outside the block are neither read nor written, because the SRAM
+still holds an earlier block's bits there, and the neighbours in rows outside 0 to H-1 and columns outside 0 to W-1
+count as zero. A block of four rows or fewer never uses the SRAM. Its rows stay in the three cache rows and the queue
+across bitplanes.
 
 Block sequencing and truncation
 -------------------------------
@@ -305,15 +348,16 @@ The packer collects the magnitude bits of each group of 16 columns, and the sign
 became significant in this bitplane, into one output word. Group q of row r covers columns 16q to 16q+15 and is
 numbered ``r * 4 + q``. Bits for columns at or beyond W are 0. A word leaves the packer when the group's last column
 within the block has been decided, and the last word of the block carries ``tlast``. The packer's two-entry FIFO
-feeds the merger's landing buffer for this engine through the same tile pipeline as the write bus. The engine starts
-with OUT_CREDITS = 4 credits, the depth of that landing buffer, spends one per word and gets one back per word that
-the merger takes.
+feeds the merger's landing buffer for this engine, with one register stage in each tile that the link crosses, as on
+the write bus. The engine starts with OUT_CREDITS = 4 credits, the depth of that landing buffer, spends one per word
+and gets one back per word that the merger takes.
 
 The merger sits in the centre column. It grants the engines with a waiting word in round-robin order, one word per
-grant, and drives ``m_axis`` from flip-flops. Within a block the order is fixed: bitplanes from the top down to the
-truncation bitplane, then rows, then groups. An engine finishes one block before it starts the next. Words of blocks
-decoded on different engines interleave in any order, since engines finish at different times, and the inverse
-transform sorts them by tag.
+cycle, into a two-register output stage that drives ``m_axis``. The second register takes the word in flight when
+``m_axis_tready`` falls, so ``m_axis_tready`` only steers the output registers and does not reach the grant. Within a
+block the order is fixed: bitplanes from the top down to the truncation bitplane, then rows, then groups. An engine
+finishes one block before it starts the next. Words of blocks decoded on different engines interleave in any order,
+since engines finish at different times, and the inverse transform sorts them by tag.
 
 Registers and the configuration crossing
 ----------------------------------------
@@ -414,18 +458,24 @@ enable, and ``test_mode`` bypasses both reset synchronizers, so the asynchronous
 Clock gating
 ------------
 
-Each engine tile has a gated and an ungated clock branch. The engine's gate closes when the engine is idle or its
-output is stalled (the packer's FIFO is full and no output credit is left). It covers only the decode units:
-unstuffer, context selector, context table, arithmetic decoder, bitmap cache with its SRAM, sequencer and packer. The
-ring port with its SRAM clock, the write-bus landing and pass-through registers, the credit counters and the gate's
-enable logic stay on the ungated branch, because they receive the events that reopen the gate. With the ring port
-behind the gate, an idle engine after reset could not receive its first block, and a credit returned during an
-output stall would be lost. Unit-level gates inside the gated branch cover the bitmap cache and the packer.
+Each engine tile has a gated and an ungated clock branch, and each engine has five clock gates. The engine gate
+closes when the engine holds no block and has no word to send, or when its output is stalled (the packer's FIFO is
+full and no output credit is left). It covers only the decode units: unstuffer, context selector, context table,
+arithmetic decoder, bitmap cache with its SRAM, sequencer and packer. The ring port with its SRAM clock, the write-bus
+landing and pass-through registers, the credit counters (the packer's output credits and valid flag included) and the
+gate's enable logic stay on the ungated branch, because they receive the events that reopen the gate. With the ring
+port behind the gate, an idle engine after reset could not receive its first block, and a credit returned during an
+output stall would be lost.
 
-A signal that a gated unit raises towards ungated logic (a ring read request, a credit return, a block end, an
-output word, a performance count) holds its value while the gate is closed. Each such signal is therefore qualified
-with the enable that clocked the unit in that cycle, so that a stopped clock does not repeat the event. Assertions in
-the engine check that each event is counted once.
+Behind the engine gate, the packer has a unit gate that opens for a decision, an empty-block word or a send. The
+bitmap cache has three, one each for the rows above and below, the current row and the prefetch queue, and each opens
+only for the events that change its flip-flops. With three engines the block has 15 clock gates.
+
+A signal that a gated unit raises towards ungated logic holds its value while the gate is closed, so a stopped clock
+could repeat the event. The ring port therefore takes a word or a block release from the decode units only in a cycle
+with the engine gate open. The packer's output valid flag and credit counter count a send only with the gate open,
+and the performance counts are qualified in the same way. Assertions in the engine and the packer check that no
+transfer is seen while the gate is closed.
 
 Scan
 ----
@@ -492,34 +542,58 @@ this starts to lower the sustained rate is derived under `Throughput`_.
 Narrow rows
 -----------
 
-The bitmap schedule needs one read and one write per group in each row, two port cycles, while a row takes at least
-one cycle per coefficient. A row of width 1 therefore needs two port cycles in one or two cycles of decisions, and
-the loop waits for the port for up to one cycle per row. Rows of width 2 or more do not stall. Blocks of four rows or
-fewer stay in the cache and do not use the port, so they do not stall at any width. The output is correct in all
-cases, and only the rate is lower.
+The bitmap schedule needs one read and one write-back per group in each row, two port cycles, while a row takes at
+least one cycle per coefficient. A row of width 1 therefore needs two port cycles in one or two cycles of decisions.
+In the bitplanes that both read and write back rows, all but the first and the last of a block, the loop waits for
+the port in about every other cycle, so a tall block of width 1 decodes at about half the rate. Rows of width 2 or
+more do not wait for the port. Blocks of four rows or fewer stay in the cache and do not use the port at any width.
+
+A row of width 1 also gives an output word at every coefficient. The four output credits of an engine cover one word
+per cycle for the engines next to the centre column, but only about two words in three cycles for an engine one tile
+further away (engine 0 with three engines), so there such rows can also wait for the output. The output is correct in
+all cases, and only the rate is lower.
+
+Decision window
+---------------
+
+PERF_CYCLES counts the cycles of each block's decision window, from its first decision to its last. Inside the
+window the loop makes one decision in every cycle unless one of three units holds it:
+
+* the bitmap port, in rows of width 1 of a block of more than four rows (see `Narrow rows`_),
+* the bit buffer, while it holds fewer than the 15 bits that a decision needs,
+* the output, while the packer's FIFO is full and no output credit is left.
+
+The bit buffer never holds a block whose payload has at most 3 bytes and no ``0xFF`` and whose decisions take at most
+8 bits each. Its first decision waits for the 15 bits of the code register and 15 more, which reach past the end of
+such a payload, so the unstuffer has then passed the end and reached the ones that follow. From there on it adds 8
+bits in every cycle in which the buffer holds at most 56 bits, as many as a decision of such a block takes at most.
+A block of width 2 or more that meets these conditions therefore adds exactly its number of decisions to PERF_CYCLES,
+as long as the output does not hold it (see `Throughput`_). An empty block has no decision window and adds nothing.
 
 Physical plan
 =============
 
-All sizes and margins in this section are planned estimates. Measured figures are recorded with the runs that
-produce them under ``runs/`` and summarized in the README.
+All sizes and margins in this section are planned estimates. Measured figures are recorded under ``runs/`` with the
+runs that produce them, the cell counts of synthesis in ``runs/sizing.rst`` and the figures of the layout after
+layout.
 
 Floorplan
 ---------
 
 The block is a 4:1 strip with its long edges facing its neighbours, the stream front end to the north and the inverse
 transform to the south. From west to east it holds a west column (register port, crossing, reset synchronizers and
-clock entry), engines 0 and 1, a centre column (distributor to the north, merger to the south), and engines 2 and 3.
-In general the centre column follows engine ceil(NUM_ENGINES/2) - 1, so with three engines it follows engine 1 and
-with five it follows engine 2.
+clock entry), engines 0 and 1, a centre column (distributor to the north, merger to the south), and engine 2. In
+general the centre column follows engine ceil(NUM_ENGINES/2) - 1, so with four engines it also follows engine 1 and
+with five it follows engine 2. The west column takes about 4.5% and the centre column about 8% of the core width, and
+the engine tiles share the rest equally.
 
-Each engine tile is about 620 um wide. Its input ring SRAM sits against the north edge in orientation R0, so that
-its pins, which lie along the macro's lower edge, face south into the tile. Its bitmap SRAM sits against the south
-edge mirrored (MX), so that its pins face north into the tile. The logic band between them holds the ring port and the
-unstuffer under the north SRAM's pins, the bitmap cache above the south SRAM's pins, and the decision loop (context
-selector, context table and arithmetic decoder) in the middle of the band inside a separate placement region.
-Each SRAM has a 30 um halo, and soft blockages cover the channels beside the SRAMs. Signals use Metal1 to Metal5,
-and the SRAMs block Metal1 to Metal4 over their area.
+Each engine tile is about 890 um wide (see `Core area and outline`_). Its input ring SRAM sits against the north edge in
+orientation R0, so that its pins, which lie along the macro's lower edge, face south into the tile. Its bitmap SRAM sits
+against the south edge mirrored (MX), so that its pins face north into the tile. The logic band between them holds the
+ring port and the unstuffer under the north SRAM's pins, the bitmap cache above the south SRAM's pins, and the decision
+loop (context selector, context table and arithmetic decoder) in the middle of the band inside a separate placement
+region. Each SRAM has a 30 um halo, and soft blockages cover the channels beside the SRAMs. Signals use Metal1 to
+Metal5, and the SRAMs block Metal1 to Metal4 over their area.
 
 .. list-table::
    :header-rows: 1
@@ -552,9 +626,8 @@ and the SRAMs block Metal1 to Metal4 over their area.
 
 The stream pins on the north edge and the output pins on the south edge are placed within the centre column's span,
 which is found by query as the gap between the two ring SRAMs that flank the centre column, less a margin of 10 um at
-each end.
-This holds for any NUM_ENGINES. With three or five engines the middle of the edge lies over an SRAM, where Metal1 to
-Metal4 are blocked and a pin could not be reached.
+each end. This holds for any NUM_ENGINES. With three engines, as with five, the middle of the edge lies over an SRAM
+(engine 1's with three), where Metal1 to Metal4 are blocked and a pin could not be reached.
 
 Power grid
 ----------
@@ -580,18 +653,19 @@ taps small.
 Core area and outline
 ---------------------
 
-The area estimate takes 6,000 scan flip-flops at about 64 um2 each (``sg13g2_sdfrbpq_1`` is 63.5 um2), which is 0.38
-mm2, and about 27,000 other cells at about 10 um2 on average, which is 0.27 mm2. The cells then need about 0.65 mm2.
-The eight SRAMs add 8 x 416.64 x 118.78 um = 0.396 mm2. Utilization is counted as cell and macro area over core area,
-as OpenROAD's report_design_area gives it, so at the starting utilization of 52% the core is (0.65 + 0.396) / 0.52 =
-2.01 mm2. At an aspect ratio of 4:1 the height is sqrt(2.01 / 4) = 0.709 mm, which gives a core of 2,840 x 710 um
-(2.016 mm2). The outline adds a margin of about 10 um around the core.
+The outline is sized from the area of the scan netlist at the starting utilization of 52%, counted as cell and macro
+area over core area as OpenROAD's report_design_area gives it, and at an aspect ratio of 4:1. Synthesis with three
+engines gives 1,091,928 um2 including the six SRAMs (``runs/sizing.rst``). The SRAMs take 6 x 416.64 x 118.78 um =
+0.297 mm2, which leaves 0.795 mm2 of cells. Scan replaces each of the 8,911 flip-flops by a scan flip-flop about 14.5
+um2 larger (``sg13g2_sdfrbpq_1`` is 63.5 um2, ``sg13g2_dfrbpq_1`` 49.0 um2), which adds about 0.13 mm2, so the cells
+need about 0.92 mm2. The core is then (0.92 + 0.297) / 0.52 = 2.34 mm2. At 4:1 its height is sqrt(2.34 / 4) = 0.765
+mm, which gives a core of about 3,060 x 765 um. The outline adds a margin of about 10 um around the core.
 
-The two SRAMs of a tile take 2 x 118.78 = 237.6 um of the 710 um height, which leaves 472 um between them. Less the
-two 30 um halos, the logic band is 412 um, about 400 um after the rows are aligned. Four tiles of 620 um take 2,480 um
-and leave 360 um, of which the west column takes 120 um and the centre column about 240 um. A tile is an SRAM of
-416.64 um plus its halos (477 um) and about 140 um of channels. The utilization is measured after global placement of
-the scan netlist, and the outline is fixed from the first full pass.
+The two SRAMs of a tile take 2 x 118.78 = 237.6 um of the 765 um height, which leaves 527 um between them. Less the
+two 30 um halos, the logic band is about 467 um. Of the 3,060 um width the west column takes about 140 um and the
+centre column about 245 um, which leaves about 890 um for each of the three tiles. A tile is an SRAM of 416.64 um plus
+its halos (477 um) and about 415 um of channels. The utilization is measured after global placement of the scan
+netlist, and the outline is fixed from the first full pass. Both are recorded in ``runs/`` after layout.
 
 Cycle budget
 ------------
@@ -626,12 +700,14 @@ skew between the macro and its capture flip-flops. The SRAM inputs need 0.85 ns 
 Throughput
 ----------
 
-Each engine completes one decision per cycle inside a block, so four engines at 140 MHz make 4 x 140 M =
-560 M decisions per second. A coefficient takes one decision in each decoded bitplane (significance or refinement)
+Each engine completes one decision per cycle inside a block, so three engines at 140 MHz make 3 x 140 M =
+420 M decisions per second. A coefficient takes one decision in each decoded bitplane (significance or refinement)
 and one more sign decision in the bitplane where it becomes significant. Over b decoded bitplanes a coefficient
 therefore takes b or b + 1 decisions. For 1080p30 video in 4:2:0 there are 1,920 x 1,080 x 1.5 x 30 = 93.3 M
-coefficients per second, and at six bitplanes these need 560 M decisions per second, plus the sign decisions of the
-coefficients that become significant.
+coefficients per second. 420 M decisions per second are 4.5 decisions per coefficient, enough for four bitplanes and
+the sign decisions of up to half the coefficients. Six bitplanes would need 560 M decisions per second plus the sign
+decisions, which four engines would give, but four engines come to about twice the planned cell count (see
+`Units`_). The truncation bitplane sets how many bitplanes are decoded.
 
 A 64 x 64 block at six bitplanes takes between 4,096 x 6 = 24,576 and 4,096 x 7 = 28,672 decisions, at least
 24,576 cycles or 176 us. The input ring holds 1 KB, and the write bus fills one engine at one word every two cycles,
@@ -643,14 +719,20 @@ for that block until its last word fits, which is when the engine has consumed P
 that all blocks are 64 x 64 with six decoded bitplanes and the same payload size, that an engine consumes its payload
 at a steady rate over its decode time T, and that the output is always ready. The input is then held for about
 T x (P - 1,024) / P per block. Each of the N engines needs a new block every T, so the input keeps all of them busy
-only while N x T x (P - 1,024) / P <= T, that is, while P <= 1,024 x N / (N - 1). With four engines this is
-1,024 x 4 / 3 = 1,365 bytes, about 1.37 kB. Above it the sustained rate falls to about P / (P - 1,024) engines'
-worth, for example two engines' worth (280 M decisions per second) at P = 2,048 bytes. The 512-cycle ring fill is
-2% of T and is neglected. With three engines the limit is 1,536 bytes, and with five 1,280 bytes.
+only while N x T x (P - 1,024) / P <= T, that is, while P <= 1,024 x N / (N - 1). With three engines this is
+1,024 x 3 / 2 = 1,536 bytes, 1.5 kB. Above it the sustained rate falls to about P / (P - 1,024) engines' worth, for
+example two of the three engines' worth (280 M decisions per second) at P = 2,048 bytes. The 512-cycle ring fill is
+2% of T and is neglected. With four engines the limit would be 1,365 bytes, and with five 1,280 bytes.
+
+The bench's workload run (``+test=workload``) decodes eight 64 x 64 blocks at six bitplanes with payloads of 514 to
+1,040 bytes and the output always ready. It measures 1,000 decisions per 1,000 cycles inside the blocks' decision
+windows on every engine, and 2,643 decisions per 1,000 cycles from the first accepted header to the last output word,
+over 77,481 cycles. The second figure is below 3,000 because eight blocks do not divide evenly over three engines.
 
 The merger sends at most one word per cycle. A row of width W up to 16 gives one word in at least W cycles, so the
-output limits the rate only when all engines decode blocks narrower than NUM_ENGINES columns. Rows narrower than
-two coefficients stall the single-port bitmap SRAM as described under `Narrow rows`_.
+output limits the rate only when all engines decode blocks narrower than NUM_ENGINES columns, or when a block of
+width 1 runs on an engine away from the centre column. Rows of width 1 also wait for the single-port bitmap SRAM, as
+described under `Narrow rows`_.
 
 Kit-update ECO
 ==============
