@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout check-floorplan \
-	scan-flush scan-flush-fails xcheck xcheck-fails own-checks signoff bench ci FORCE
+	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial signoff bench ci FORCE
 
 include tools/tools.mk
 
@@ -124,6 +124,18 @@ xcheck-fails:
 	grep -q '^xcheck bad: UNKNOWN reg_ack' $(BUILD)/xcheck/bad.log && echo "xcheck rejects a missing reset"
 
 own-checks: check-floorplan scan-flush scan-flush-fails xcheck xcheck-fails
+
+# Kit update: the derived kit and the trial of the ECO on the placed design
+eco-kit:
+	$(PYTHON) eco/derive_kit.py $(BUILD)/kit_eco
+
+eco-trial: eco-kit $(PLACED_DEF)
+	@mkdir -p $(BUILD)/eco_trial
+	ECO_DATABASE=$(PLACED_DEF) ECO_SDC=constraints/edec_func.sdc ECO_TRIAL_KIT=installed \
+		$(OPENROAD) -exit eco/trial.tcl > $(BUILD)/eco_trial/installed.log 2>&1
+	ECO_DATABASE=$(PLACED_DEF) ECO_SDC=constraints/edec_func.sdc \
+		$(OPENROAD) -exit eco/trial.tcl > $(BUILD)/eco_trial/derived.log 2>&1
+	grep -h 'loop setup slack' $(BUILD)/eco_trial/installed.log $(BUILD)/eco_trial/derived.log
 
 # Bench and model
 cases:

@@ -15,7 +15,7 @@ if {$kit_mode eq "derived"} {
   set liberty $kit/sg13g2_stdcell_slow_1p08V_125C.lib
   set rc $kit/setRC.tcl
 } elseif {$kit_mode eq "installed"} {
-  set liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  set liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   set rc $platform/setRC.tcl
 } else {
   error "ECO_TRIAL_KIT must be derived or installed"
