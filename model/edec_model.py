@@ -493,6 +493,8 @@ def count_decisions(coeffs, top, trunc):
 
 
 class _ShiftRecorder(PlainDecoder):
+    """Plain decoder that keeps the number of bits that each decision takes."""
+
     def __init__(self, payload, reach=None):
         super().__init__(payload, reach)
         self.shifts = []
@@ -506,30 +508,26 @@ class _ShiftRecorder(PlainDecoder):
 
 def decision_shifts(payload, width, height, top, trunc):
     """Bits that each decision of a block takes from the bit stream, in decoding order."""
-    recorders = []
-
-    class Recorder(_ShiftRecorder):
-        def __init__(self, payload, reach=None):
-            super().__init__(payload, reach)
-            recorders.append(self)
-
-    _decode_with(Recorder, payload, width, height, top, trunc, 0)
-    return recorders[0].shifts if recorders else []
+    if trunc > top or len(payload) == 0:
+        return []
+    decoder = _ShiftRecorder(bytes(payload))
+    _scan_block(width, height, top, trunc, 0, lambda cx, _: decoder.decode(cx))
+    return decoder.shifts
 
 
-# Payload bytes that the unstuffer has always passed at the first decision, which waits for 30 bits
+# Limits of a block whose decision window the specification fixes
 FIXED_WINDOW_PAYLOAD = 3
 FIXED_WINDOW_SHIFT = 8
 
 
 def fixed_window_cycles(payload, width, height, top, trunc):
-    """Cycles of a block's decision window (its PERF_CYCLES share) where the specification fixes them, else None.
+    """Cycles of a block's decision window, its share of PERF_CYCLES, where the specification fixes them, else None.
 
-    An empty block has no window. The specification fixes the window of a block of width 2 or more whose
-    payload has at most 3 bytes and no 0xFF and whose decisions take at most 8 bits each: it then holds one
-    decision per cycle, as long as the output does not hold the engine.
+    An empty block has no window. The specification (Decision window) fixes the window of a block of width 2 or
+    more whose payload has at most 3 bytes and no 0xFF and whose decisions take at most 8 bits each. It then
+    holds one decision per cycle, as long as the output does not hold the engine.
     """
-    if trunc > top or not payload:
+    if trunc > top or len(payload) == 0:
         return 0
     if width < 2 or len(payload) > FIXED_WINDOW_PAYLOAD or 0xFF in payload:
         return None

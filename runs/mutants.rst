@@ -1,0 +1,91 @@
+Mutant survivors and the tests added for them
+=============================================
+
+The sign-off mutant check (``signoff run signoff/edec.toml --only mutants``, default draw) takes 30 mutants over
+all modules and 20 more in control logic. With the bench as first written, four of them survived while the check
+still met its bars. Each got a test below, and the same check then catches 30 of 30 and 19 of 20. Mutant 108 is the
+one survivor left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 36 16
+
+   * - Mutant
+     - Change
+     - Test added
+     - Result
+   * - 15
+     - ``u_reg_reset_sync``: bypass input A1 stuck at 1, so ``test_mode`` loses the register reset
+     - Run reg_reset, resets with ``test_mode`` high
+     - caught
+   * - 17
+     - Engine 0 credit stage, bit 2 of the returned word count stuck at 0
+     - Run large, case credits
+     - caught
+   * - 98
+     - Engine 1 bitmap, ``fetch_forward`` stuck at 0
+     - Run geometry, case narrow, with a PERF_CYCLES check
+     - caught
+   * - 108
+     - ``u_cfg_sync``: ``capture`` inverted as the load condition of ``core_trunc``
+     - none possible at the ports
+     - survives
+
+Resets with test_mode high (15)
+-------------------------------
+
+After its traffic, the reg_reset run writes TRUNC and GEOM away from their reset values, raises ``test_mode`` and
+runs both clocks at 40 ns as in shift mode, with no stream traffic. ``scan_en`` stays low, because in the netlist
+with scan it would turn every flip-flop into a shift stage, and the same run must also pass on the netlists. The run
+pulses ``reg_rst_n`` and reads in the first cycle after it. BLOCKS_IN must read 0 and CTRL, TRUNC and GEOM their
+reset values, and later rounds must bring the core's BLOCKS_IN back unchanged. It then pulses ``rst_n`` and waits for
+BLOCKS_IN to read 0. Back in functional mode, the first_access case shows the block decoding again. The mutant leaves
+the registers at the written values. The core reset step fails in the same way when the bypass input of the core
+reset synchronizer is stuck at 1. With ``test_mode`` held at 0 the same checks still pass, through the
+synchronizers.
+
+Ring credits of engine 0 (17)
+-----------------------------
+
+The new case credits gives engine 0 a short decode followed by a block whose truncation bitplane lies above its top
+bitplane and whose 28 payload bytes wait in the ring, so that the block's release returns seven credits at once.
+Engines 1 and 2 each receive two decodes of 12,288 decisions, and a block with a 1,194-byte payload follows. By the
+assignment rule only engine 0 can take it, as soon as its first two blocks are done. The generator writes the
+decisions that the rule gives each engine into the case, and the bench compares them with PERF_DECISIONS. With the
+mutant engine 0 loses four credits at the release, never again has an empty ring, and the long block waits for
+engine 1.
+
+Decision windows of narrow blocks (98)
+--------------------------------------
+
+The mutant removes the forwarding of the row above into the bitmap queue. The output stays correct, and of the
+geometries simulated (a sample of widths and heights from 1 to 64) only blocks of five rows and width 1 or 2, and of
+six rows and width 1, then wait longer for the bitmap port. For width 2 the specification rules such waits out
+(Narrow rows). The specification now also states when PERF_CYCLES is exact (Decision window): a block of width 2 or
+more whose payload has at most 3 bytes and no ``0xFF`` and whose decisions take at most 8 bits each adds exactly its
+decisions while the output does not hold it. The reference model computes this figure (``fixed_window_cycles``), and
+the generator writes it into each case or marks it open. The new case narrow sends such blocks (2x5, 3x5, 4x6 and
+2x8) to engines 1, 2 and 0 in turn, each alone among narrow blocks and with ``m_axis_tready`` high. The bench compares
+the sum of PERF_CYCLES with the figure, and the decisions of each engine with the placement. The mutant adds 24
+cycles on engine 1.
+
+Survivor 108
+------------
+
+The mutant makes the core load its copy of TRUNC from the launch register in every cycle except the capture cycle,
+instead of in the capture cycle only. The launch register changes only at the start of a round, and the core
+captures it a few core cycles later, so the mutant takes a new TRUNC those few cycles early and agrees with the
+design otherwise. A new value reaches the launch register only at the start of a round that follows a write or a
+register reset, and CFG_CURRENT stays 0 from that write or reset until the end of the round. The early cycles
+therefore always fall while CFG_CURRENT is 0, where the interface specification (Where requests meet) lets a block
+take either the old or the new TRUNC. The cases that it fixes come out the same with and without the mutant: a block
+accepted before the write keeps the old value, and one accepted after CFG_CURRENT reads 1 gets the new one. The
+truncation run checks both. After a core reset the mutant also holds the new value before the first capture, but
+the core accepts no word before that capture. A port-level test could only check that a block in those cycles gets
+one of the two values, which the mutant meets, so no test at the ports can see it.
+
+Bench time
+----------
+
+With these additions the twelve runs take 2.2 to 2.9 s of simulation together, and the bench check of ``signoff run
+signoff/edec.toml --only lock,design,bench`` passes in 17 to 20 s including the build, in two runs of that check.
