@@ -1,7 +1,7 @@
 // Byte to bit stream conversion for one engine, feeding the arithmetic decoder's code register.
-// We take payload bytes one per cycle, drop the stuffed bit after 0xFF, turn a marker into ones and
-// read bytes past the declared length as 0xFF. The resolved bits go into a 64-bit buffer that stays
-// at least 32 bits ahead of the decoder, which shifts it by the last decision's amount one cycle late.
+// We take payload bytes one per cycle, take seven bits and a carry from a byte after 0xFF, turn a
+// marker into ones and read bytes past the declared length as 0xFF. The resolved bits go into a 64-bit
+// buffer, which the decoder shifts by the last decision's amount one cycle late.
 module edec_unstuff (
   input  logic        clk,
   input  logic        rst_n,
