@@ -1,0 +1,14 @@
+# Layout steps that use options or commands of the place-and-route tool beyond OpenROAD's, sourced by
+# flow/common.tcl through LAYOUT_HOOKS
+
+# Clock trees below the placed trunk, clustered to the fanout limit and with a bound on skew
+proc build_clock_trees {cluster_size max_skew} {
+  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+}
+
+# Repair on extracted parasitics of the detailed routes: each round routes its changes and extracts every net again
+proc repair_on_routes {setup_margin hold_margin rules drc_report} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules -exact] \
+    -route_args [list -output_drc $drc_report]
+}
