@@ -1,6 +1,7 @@
 # Shared set-up and queries of the layout stages
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 
 set_thread_count $::env(LAYOUT_THREADS)
 

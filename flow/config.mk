@@ -5,6 +5,7 @@ export DESIGN_NAME ?= edec_top
 export LAYOUT_NETLIST ?= build/synth/$(DESIGN_NAME).v
 export LAYOUT_SDC ?= constraints/edec_func.sdc
 export LAYOUT_DIR ?= build/edec
+export LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export LAYOUT_THREADS ?= 4
 export PLACE_THREADS ?= 8
 export ROUTE_THREADS ?= 8

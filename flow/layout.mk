@@ -101,7 +101,7 @@ handoff: $(HANDOFF_VIEWS)
 
 # Picture of the routed layout
 $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit flow/picture.tcl > $(LAYOUT_LOGS)/routed_picture.log 2>&1 \
 		|| { tail -20 $(LAYOUT_LOGS)/routed_picture.log; exit 1; }
 

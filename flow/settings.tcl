@@ -82,7 +82,6 @@ set setup_margin 0.1
 # Clock tree
 # The trunk is balanced by stage count: every tap sits behind the same number of buffers, and no trunk wire is longer
 # than the repeater spacing.
-set clock_ports {clk reg_clk}
 set trunk_buffer sg13g2_buf_16
 set trunk_repeater_spacing 500.0
 set sram_clock_pin A_CLK

@@ -1,0 +1,59 @@
+Layout runs
+===========
+
+Each row is a run that decided something. Slack is in ns at the slow corner for setup and at the fast corner for
+hold. Up to the clock tree the figures are the flow's own, on estimated wires; from the first route on they are
+sign-off's, on extracted parasitics with 5% derates. Area is standard cells and SRAMs over the core, as
+report_design_area counts it. The records beside this table give the paths and the reasoning.
+
+The runs up to "scan enable repaired" used the three-engine netlist of 48,575 cells. Synthesis then ran again on the
+current RTL (48,817 cells, 8,911 flip-flops, 1,091,928 um2 with the SRAMs), and the flow took that netlist through to
+GDS unchanged for the first sign-off.
+
+=====================  ====================  =======  =====  =======  ========  ==========  ===========================
+run                    stage reached         WNS      TNS    hold     overflow  DRC         area
+=====================  ====================  =======  =====  =======  ========  ==========  ===========================
+place, 3 engines       detailed placement    +1.191   0      n/a      n/a       n/a         53.2%
+tree, ``-clk_nets``    clock tree (dropped)  +0.561   0      +0.100   n/a       n/a         55.6%, 1,933 hold buffers
+tree over the trunk    clock tree            +0.965   0      +0.100   n/a       n/a         54.6%, 575 hold buffers
+first route            detailed route        +0.806   0      +0.075   0         0 router    54.7%
+ports buffered         detailed route        +0.645   0      +0.076   0         0 router    not kept
+scan enable repaired   detailed route        +0.695   0      +0.074   0         0 router    54.9%
+first sign-off         sign-off (FAIL)       +0.792   0      +0.088   0         0 (deck)    54.7%
+second sign-off        sign-off (PASS)       +0.792   0      +0.088   0         0 (deck)    54.7%
+=====================  ====================  =======  =====  =======  ========  ==========  ===========================
+
+The placement and tree rows give the flow's estimate, on ideal clocks at placement. "0 (deck)" is the kit's KLayout
+deck with its extra rules, and LVS passed in the same runs. The first sign-off failed only on placeholder rows of
+``signoff/pending`` and on a bench run that raised scan_en; the second passed every check (``runs/signoff.rst``).
+
+Outline for three engines
+-------------------------
+
+The floorplan sizes the core from the scan netlist by the plan's rule (52% of standard cells with scan and SRAMs,
+4:1) until the outline is frozen. For the signed-off netlist that gives a core of 3,061.44 x 767.34 um (aspect 3.99,
+2.349 mm2) and a die of 3,081.60 x 790.02 um, against 3,518.88 x 876.96 um for the four-engine trial. Engine tiles
+are 892.80 um wide and the west column 137.76 um. The centre column runs from 1,933.44 to 2,178.72 um, after engine 1,
+and the stream and output pins lie within 1,705.36 to 2,406.80 um, between the SRAMs that flank it.
+
+=================================================  =============
+figure (signed-off layout)                         value
+=================================================  =============
+standard cells with scan, before the tree/repair   924,729 um2
+standard cells after placement repair              952,170 um2
+standard cells, routed (no fill)                   988,676 um2
+SRAMs (6 x 416.64 x 118.78 um)                     296,931 um2
+core area                                          2,349,165 um2
+utilization with scan, before repair               52.0%
+utilization after placement                        53.2%
+utilization, routed                                54.7%
+=================================================  =============
+
+Routing
+-------
+
+Global routing on Metal1 to Metal5 with adjustments of 0.65 (Metal2), 0.5 (Metal3) and 0.15 (Metal4, Metal5) ended
+without overflow, with 21% of the derated tracks in use and 81% in the tightest gcell. Metal1 carries 1.6% of the
+demand. Detailed routing took 7 s on 8 threads and left 0 violations. The repair on extracted parasitics found
+nothing to mend (its own reading: setup +0.939 ns, hold +0.090 ns). The whole flow from floorplan to GDS and hand-off
+views runs in about a minute.
