@@ -14,8 +14,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* s
 set delay_bounded_inputs {rst_n reg_rst_n}
 
 # Floorplan
-# Until the outline is frozen as {width height} in microns, the core follows the netlist's area.
-set core_size {}
+# The outline is frozen at the core that the first full pass derived from the scan netlist's area at 52% and
+# 4:1 (commit 658a65f); with core_size empty the core follows the netlist's area again.
+set core_size {3061.44 767.34}
 set utilization 0.52
 set aspect_ratio 4.0
 set core_margin 10.0
