@@ -27,6 +27,21 @@ The placement and tree rows give the flow's estimate, on ideal clocks at placeme
 deck with its extra rules, and LVS passed in the same runs. The first sign-off failed only on placeholder rows of
 ``signoff/pending`` and on a bench run that raised scan_en; the second passed every check (``runs/signoff.rst``).
 
+Loop and SRAM read path
+-----------------------
+
+The placement stage's report (``build/edec/reports/7_detail_place_timing.rpt``, slow corner, ideal clocks) gives the
+decision loop (paths inside edec_mqdec, edec_ctx_table and edec_ctxsel) and the SRAM read path apart. On the
+signed-off layout the block's worst path at sign-off lies in the loop itself (``u_ctx_table/current[14]`` to
+``current[5]``, +0.792 ns), so the loop keeps more than the 0.3 ns that the kit update needs at freeze.
+
+======================  ===============  ======================================================
+path                    placement        routed, sign-off
+======================  ===============  ======================================================
+decision loop           +1.354 ns        +0.792 ns (the block's worst path)
+SRAM read (DOUT)        +1.191 ns        not reported apart; the flow's own report gives +1.127
+======================  ===============  ======================================================
+
 Outline for three engines
 -------------------------
 
