@@ -2,12 +2,12 @@
 Zebrafinch-EDEC integration notes
 =================================
 
-Zebrafinch-EDEC is delivered as a flat hard block with three decode engines, a 4:1 strip whose core is estimated at
-about 3,060 x 765 um, with an outline about 10 um larger on each side. It is placed between the stream front end to the
+Zebrafinch-EDEC is delivered as a flat hard block with three decode engines, a 4:1 strip. It is placed between the stream front end to the
 north and the inverse wavelet transform to the south, with its long edges facing them. Its function and ports are
 described in the specification and the interface specification. These notes give what the chip needs in order to place,
-connect, constrain and test it. Sizes are planned estimates (see the specification, Core area and outline). The measured
-outline is recorded in ``runs/`` after layout, and the LEF view is the reference for exact positions.
+connect, constrain and test it. The measured outline of the signed-off layout is a core of 3,061.44 x
+767.34 um inside a die of 3,081.60 x 790.02 um (``runs/runs.rst``), and the LEF view is the reference for exact
+positions.
 
 Pins and edges
 ==============
@@ -176,4 +176,5 @@ Each flip-flop is on one of eight scan chains, which are stitched after placemen
 ``clk`` and chain 7 by ``reg_clk``, and no chain mixes clocks. ``scan_in[i]`` and ``scan_out[i]`` belong to chain i.
 ``scan_en`` = 1 selects shift in all scan flip-flops and opens all clock gates through their test enable, and
 ``test_mode`` = 1 bypasses the reset synchronizers. The block's constraints cover the functional and the shift mode
-only. The chain lengths are measured in ``runs/`` after layout.
+only. In the signed-off layout chains 0 to 6 hold 1,217 or 1,218 flip-flops each and chain 7 holds
+389 (the stitching report ``build/edec/scan_chains.txt``).

@@ -101,8 +101,8 @@ rest.
 
 NUM_ENGINES is therefore 3, the count that comes nearest 33,000 cells. With three engines synthesis gives about 48,800
 cells and 8,900 flip-flops before scan, and the block has six SRAMs (``runs/sizing.rst``). The loop still completes
-one decision per cycle in each engine, and the peak rate falls to 420 M decisions per second (see `Throughput`_). The
-counts after scan, clock tree and hold repair are measured in ``runs/`` after layout.
+one decision per cycle in each engine, and the peak rate falls to 420 M decisions per second (see `Throughput`_). After scan,
+clock tree and hold repair the routed block holds 56,585 placed cells in 988,676 um2 (``runs/runs.rst``).
 
 Normal operation
 ================
@@ -664,8 +664,8 @@ mm, which gives a core of about 3,060 x 765 um. The outline adds a margin of abo
 The two SRAMs of a tile take 2 x 118.78 = 237.6 um of the 765 um height, which leaves 527 um between them. Less the
 two 30 um halos, the logic band is about 467 um. Of the 3,060 um width the west column takes about 140 um and the
 centre column about 245 um, which leaves about 890 um for each of the three tiles. A tile is an SRAM of 416.64 um plus
-its halos (477 um) and about 415 um of channels. The utilization is measured after global placement of the scan
-netlist, and the outline is fixed from the first full pass. Both are recorded in ``runs/`` after layout.
+its halos (477 um) and about 415 um of channels. The utilization is measured on the scan netlist, and the outline is fixed from the first full
+pass. The first full pass gave a core of 3,061.44 x 767.34 um at 52.0% (``runs/runs.rst``), which is now frozen.
 
 Cycle budget
 ------------
