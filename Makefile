@@ -14,9 +14,11 @@ STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout check-floorplan \
-	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial signoff bench ci FORCE
+	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail signoff bench ci \
+	FORCE
 
 include tools/tools.mk
+include tools/eco.mk
 
 # Design description
 design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
@@ -126,8 +128,19 @@ xcheck-fails:
 own-checks: check-floorplan scan-flush scan-flush-fails xcheck xcheck-fails
 
 # Kit update: the derived kit and the trial of the ECO on the placed design
-eco-kit:
-	$(PYTHON) eco/derive_kit.py $(BUILD)/kit_eco
+ECO_KIT := $(BUILD)/kit_eco
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+ECO_KIT_SOURCES := eco/derive_kit.py $(KIT_PLATFORM)/config.mk $(KIT_PLATFORM)/setRC.tcl \
+	$(KIT_PLATFORM)/rcx_patterns.rules \
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_PLATFORM)/lib/sg13g2_stdcell_$(corner).lib)
+
+$(STAMPS)/eco-kit: FORCE
+	$(call content_stamp,$(ECO_KIT_SOURCES),$(ECO_KIT))
+
+$(ECO_KIT)/manifest.txt: $(STAMPS)/eco-kit
+	$(PYTHON) eco/derive_kit.py $(ECO_KIT)
+
+eco-kit: $(ECO_KIT)/manifest.txt
 
 eco-trial: eco-kit $(PLACED_DEF)
 	@mkdir -p $(BUILD)/eco_trial
@@ -136,6 +149,45 @@ eco-trial: eco-kit $(PLACED_DEF)
 	ECO_DATABASE=$(PLACED_DEF) ECO_SDC=constraints/edec_func.sdc \
 		$(OPENROAD) -exit eco/trial.tcl > $(BUILD)/eco_trial/derived.log 2>&1
 	grep -h 'loop setup slack' $(BUILD)/eco_trial/installed.log $(BUILD)/eco_trial/derived.log
+
+# Kit-update ECO on the signed-off database, its GDS, and the acceptance checks against the frozen database
+ECO_DIR := $(BUILD)/edec_eco
+FROZEN_ODB := $(LAYOUT_DIR)/final.odb
+FROZEN_DEF := $(LAYOUT_DIR)/final.def
+ECO_SCRIPTS := eco/eco.tcl eco/replace_banned.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC)
+
+$(STAMPS)/eco: $(FROZEN_ODB) $(ECO_KIT)/manifest.txt FORCE
+	$(call content_stamp,$(FROZEN_ODB) $(ECO_KIT)/* $(ECO_SCRIPTS),$(PNR_VERSION))
+
+$(ECO_DIR)/eco.odb: $(STAMPS)/eco
+	@mkdir -p $(ECO_DIR)
+	ECO_DATABASE=$(FROZEN_ODB) ECO_SDC=$(LAYOUT_SDC) ECO_KIT=$(ECO_KIT) ECO_RESULTS=$(ECO_DIR) \
+		$(PNR) -exit eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -h '^ECO:' $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/eco.def $(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb ;
+
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd in_def=$< -rd out_gds=$@ -rd top_name=$(DESIGN_NAME) \
+		-rd tech_file=$(KLAYOUT_TECH) -rd map_file=$(KLAYOUT_MAP) -rd lef_files='$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)' \
+		-rd cell_files='$(SC_GDS) $(SRAM_GDS)' > $(ECO_DIR)/gds.log 2>&1 || { grep -v '^Warning' $(ECO_DIR)/gds.log | tail -20; exit 1; }
+	@grep -h '^gds:' $(ECO_DIR)/gds.log
+
+eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v
+	$(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DIR)/eco.def
+	$(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DIR)/eco.v
+	$(PYTHON) eco/compare_frozen.py --lef $(SRAM_LEF) $(FROZEN_DEF) $(ECO_DIR)/eco.def
+
+# Each acceptance check is also run once on a bad input that it must reject: the frozen DEF, which still holds the
+# banned cells, and a copy of the ECO's DEF with one SRAM moved.
+eco-checks-fail: $(ECO_DIR)/eco.def
+	@if $(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(FROZEN_DEF) > $(ECO_DIR)/banned_frozen.log; then \
+		echo "count_banned passed the frozen DEF"; exit 1; fi; \
+	grep -q '^  sg13g2_nand4_1 ' $(ECO_DIR)/banned_frozen.log && echo "count_banned rejects the frozen DEF"
+	@sed -E '0,/(_bm_bist \+ FIXED \( )([0-9]+)/s//\1\20/' $(ECO_DIR)/eco.def > $(ECO_DIR)/bad_macro.def
+	@if $(PYTHON) eco/compare_frozen.py --lef $(SRAM_LEF) $(FROZEN_DEF) $(ECO_DIR)/bad_macro.def > $(ECO_DIR)/bad_macro.log; then \
+		echo "compare_frozen passed a moved SRAM"; exit 1; fi; \
+	grep -q '^macros: 6 items, 1 missing, 1 added' $(ECO_DIR)/bad_macro.log && echo "compare_frozen rejects a moved SRAM"
 
 # Bench and model
 cases:
@@ -152,10 +204,12 @@ bench:
 sim:
 	$(call simulate,$(BUILD)/sim)
 
-# Full sign-off, outside CI
+# Full sign-off, outside CI: the edec level, then its kit-update ECO level
 signoff: synth $(FINAL_TARGET)
 	$(call sign_off,$(BUILD)/signoff/edec)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco eco-checks-fail
+	$(call sign_off_eco,$(BUILD)/signoff/edec_eco)
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.

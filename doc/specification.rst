@@ -752,8 +752,8 @@ extraction rules. The frozen design keeps using the kit as installed, and its RT
 make still rebuilds it.
 
 The ECO script reads the signed-off database and replaces each banned instance by an equivalent of permitted cells: a
-four-input NAND by two two-input ANDs and a two-input NAND, a four-input NOR by two two-input ORs and a two-input NOR,
-and a four-input multiplexer by three two-input multiplexers in two levels. The RTL describes no tristate logic, so a
+four-input NAND by a two-input AND of its two earliest inputs and a three-input NAND, a four-input NOR by a two-input
+OR and a three-input NOR in the same way, and a four-input multiplexer by three two-input multiplexers in two levels. The RTL describes no tristate logic, so a
 tristate cell could only come from the flow's cell choices, and any found is replaced the same way by an equivalent of
 permitted cells. The script then re-times with the new parasitics, repairs with the derived cell lists and reroutes
 incrementally. The ECO has a separate sign-off configuration with the same limits and a table of the frozen database.

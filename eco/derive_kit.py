@@ -8,6 +8,10 @@ from pathlib import Path
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 CAPACITANCE_SCALE = 1.12
+# Sign-off reads the installed extraction rules as nominal and times the slow and fast corners at 1.12 and 0.88 times
+# their capacitance, but takes a project's own rules as given. The derived rules are written for each RC corner, so
+# that the kit update lands on top of that spread.
+RC_CORNERS = {"max": 1.12, "nom": 1.0, "min": 0.88}
 SCALED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|[{}();:,]|[^\s{}();:,"]+', re.S)
@@ -181,6 +185,19 @@ def banned_reason(cell):
     return None
 
 
+def without_cells(text, cells):
+    for cell in sorted(cells, key=lambda c: -c.start):
+        line_start = text.rfind("\n", 0, cell.start) + 1
+        line_end = text.find("\n", cell.end)
+        text = text[:line_start] + text[line_end + 1:]
+    return text
+
+
+def library_cells(text):
+    libraries = [group for group in parse_liberty(text).children if group.kind == "library"]
+    return sum(1 for group in libraries[0].children if group.kind == "cell") if len(libraries) == 1 else -1
+
+
 # Kit files
 
 def read_dont_use(config):
@@ -213,7 +230,7 @@ def scale_setrc(source, target):
     return changes
 
 
-def scale_rcx(source, target):
+def scale_rcx(source, target, corner_scale):
     layer_numbers = {layer.removeprefix("Metal") for layer in SCALED_LAYERS}
     section = None
     in_table = False
@@ -230,13 +247,14 @@ def scale_rcx(source, target):
         elif in_table:
             if len(fields) != 4 or section is None:
                 fail(f"unexpected line in {source}: {line}")
-            if section[0] in layer_numbers and section[1] != "RESOVER":
+            if section[1] != "RESOVER":
+                scale = corner_scale * (CAPACITANCE_SCALE if section[0] in layer_numbers else 1.0)
                 distance, coupling, fringe, resistance = fields
-                fields = [distance, f"{float(coupling) * CAPACITANCE_SCALE:g}",
-                          f"{float(fringe) * CAPACITANCE_SCALE:g}", resistance]
+                fields = [distance, f"{float(coupling) * scale:g}", f"{float(fringe) * scale:g}", resistance]
                 line = " ".join(fields)
-                key = f"Metal{section[0]}"
-                counts[key] = counts.get(key, 0) + 1
+                if section[0] in layer_numbers:
+                    key = f"Metal{section[0]}"
+                    counts[key] = counts.get(key, 0) + 1
         lines.append(line)
     if sorted(counts) != SCALED_LAYERS:
         fail(f"{source} has no capacitance tables for {sorted(set(SCALED_LAYERS) - set(counts))}")
@@ -267,16 +285,22 @@ def main():
         cells = [group for group in libraries[0].children if group.kind == "cell"]
         banned = {cell.args[0]: banned_reason(cell) for cell in cells}
         banned = {name: reason for name, reason in banned.items() if reason}
-        kept = text
-        for cell in sorted((cell for cell in cells if cell.args[0] in banned), key=lambda c: -c.start):
-            line_start = kept.rfind("\n", 0, cell.start) + 1
-            line_end = kept.find("\n", cell.end)
-            kept = kept[:line_start] + kept[line_end + 1:]
-        if len(parse_liberty(kept).children[0].children) == 0:
-            fail(f"empty library written for {corner}")
+        kept = without_cells(text, [cell for cell in cells if cell.args[0] in banned])
+        if library_cells(kept) != len(cells) - len(banned):
+            fail(f"{len(cells) - len(banned)} cells expected in the derived library for {corner}")
         (output / source.name).write_text(kept)
         banned_by_corner[corner] = banned
         manifest.append(f"liberty {source.name}: {len(cells)} cells, {len(banned)} removed, {len(cells) - len(banned)} kept")
+
+        # The banned cells alone, under a library name of their own, for reading the frozen netlist
+        removed = without_cells(text, [cell for cell in cells if cell.args[0] not in banned])
+        removed = re.sub(r"^(\s*library\s*\(\s*)\"?[^\s\")]+\"?", rf"\g<1>sg13g2_stdcell_banned_{corner}", removed,
+                         count=1, flags=re.M)
+        if library_cells(removed) != len(banned):
+            fail(f"{len(banned)} cells expected in the library of banned cells for {corner}")
+        (output / f"sg13g2_stdcell_banned_{corner}.lib").write_text(removed)
+        manifest.append(f"liberty sg13g2_stdcell_banned_{corner}.lib: the {len(banned)} removed cells, "
+                        "for the frozen netlist")
     banned = banned_by_corner[CORNERS[0]]
     if any(set(other) != set(banned) for other in banned_by_corner.values()):
         fail(f"corners disagree on the banned cells: {banned_by_corner}")
@@ -297,8 +321,13 @@ def main():
     manifest += [f"  {layer:12} {before:.5E} {after:.5E}" for layer, before, after in changes]
 
     # extraction rules
-    counts = scale_rcx(platform_dir / "rcx_patterns.rules", output / "rcx_patterns.rules")
-    manifest += ["", f"rcx_patterns.rules: coupling and fringe x{CAPACITANCE_SCALE} in the OVER, UNDER, DIAGUNDER and OVERUNDER tables, with RESOVER, resistance and the other layers unchanged"]
+    manifest.append("")
+    for corner, corner_scale in RC_CORNERS.items():
+        name = "rcx_patterns.rules" if corner == "nom" else f"rcx_patterns_{corner}.rules"
+        counts = scale_rcx(platform_dir / "rcx_patterns.rules", output / name, corner_scale)
+        manifest.append(f"{name}: coupling and fringe x{CAPACITANCE_SCALE * corner_scale:.4f} on Metal1 to Metal5 and "
+                        f"x{corner_scale:.2f} on the other layers, in the OVER, UNDER, DIAGUNDER and OVERUNDER tables, "
+                        f"with RESOVER and resistance unchanged")
     manifest += [f"  {layer:12} {count} table rows scaled" for layer, count in counts.items()]
 
     (output / "manifest.txt").write_text("\n".join(manifest) + "\n")

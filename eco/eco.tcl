@@ -1,11 +1,12 @@
 # Kit-update ECO on the signed-off routed database
-set_thread_count 4
 set root [file normalize [file join [file dirname [info script]] ..]]
-set kit [file join $root build kit_eco]
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+source [file join $root flow settings.tcl]
+source $::env(LAYOUT_HOOKS)
+source [file join $root eco replace_banned.tcl]
+set kit $::env(ECO_KIT)
 set results $::env(ECO_RESULTS)
 file mkdir $results
-source [file join $root eco replace_banned.tcl]
+set_thread_count $::env(LAYOUT_THREADS)
 
 proc eco_cell_state {} {
   set state [dict create]
@@ -21,57 +22,126 @@ proc eco_cell_state {} {
   return $state
 }
 
-proc eco_extract {kit spef} {
+proc eco_extract {rules spef} {
   # Extracted parasitics reach both timing corners only through a SPEF, read once for each.
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
 
+# Setup slack of the decision loop: paths between registers of the loop's units
+proc eco_loop_slack {} {
+  set registers {}
+  foreach register [all_registers -cells] {
+    foreach unit $::loop_units {
+      if {[regexp [format {(^|[./])%s[./]} $unit] [get_full_name $register]]} {
+        lappend registers $register
+        break
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "ECO: no register of the loop units $::loop_units"
+  }
+  set paths [find_timing_paths -from $registers -to $registers -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "ECO: no timed path between the [llength $registers] loop registers"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc eco_timing {label} {
+  puts [format "ECO: %s: setup %.3f ns, hold %.3f ns, loop setup %.3f ns" $label \
+    [sta::worst_slack -max] [sta::worst_slack -min] [eco_loop_slack]]
+}
+
 # Derived kit at both corners
 define_corners slow fast
 read_liberty -corner slow $kit/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(SRAM_DIR)/lib/$::env(SRAM_MACRO)_slow_1p08V_125C.lib
 read_liberty -corner fast $kit/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty -corner fast $::env(SRAM_DIR)/lib/$::env(SRAM_MACRO)_fast_1p32V_m55C.lib
 
 # Signed-off database
 # The incremental router needs the guides and pin access points that the database keeps
 # and a DEF loses, so the ECO starts from the routed .odb.
 read_db $::env(ECO_DATABASE)
+
+# The SDC counts the port budgets from the built tree's mean arrival only with this set. Without it, the ports' hold
+# read 1.8 ns short and hold repair added over 800 buffers.
+set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 set stream [open $kit/dont_use.txt]
 set_dont_use [split [string trim [read $stream]]]
 close $stream
-set routing_layers Metal2-Metal5
-if {[info exists ::env(ECO_ROUTING_LAYERS)]} {
-  set routing_layers $::env(ECO_ROUTING_LAYERS)
-}
-set_routing_layers -signal $routing_layers -clock $routing_layers
-set_global_routing_layer_adjustment $routing_layers 0.3
 
-# Frozen state, timed with the derived extraction rules
+# Layers of the frozen routing
+set_routing_layers -signal $route_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Clock tree held as built
+# Repair may resize or move a clock cell, so every cell that drives a clock net is kept as it is.
+set clock_cells 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr clock_cells
+    }
+  }
+}
+puts "ECO: $clock_cells clock cells held"
+
+# Frozen state, timed with the derived kit and extraction rules
 remove_fillers
 set frozen [eco_cell_state]
-eco_extract $kit $results/frozen.spef
+eco_extract $kit/rcx_patterns.rules $results/frozen.spef
+eco_timing "frozen wiring, derived kit"
 global_route -start_incremental
 
 # Replacement
 replace_banned_cells $kit/banned_cells.txt
-puts "ECO: after replacement, frozen wiring with the derived extraction rules"
-report_worst_slack -max
-report_worst_slack -min
+eco_timing "after replacement, frozen wiring and estimates on new nets"
 
 # Repair with the derived cell lists
-# Setup repair runs only on a miss, because it also resizes cells on paths that meet.
+# Setup repair runs only on a miss, because it also resizes cells on paths that meet. Hold is left to the repair on
+# extracted parasitics after routing: the split gates and the heavier wires only make paths longer, and hold repair
+# on estimates pads dozens of ends that already meet.
 repair_design
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup
 }
-repair_timing -hold -hold_margin 0.05
+
+# Repair cells inside a decision-loop region join it
+# The legalizer keeps every other cell out of a region's rows, so a hold or repair buffer that repair put down among
+# the loop's cells would otherwise be moved out of the region, far from its pins.
+set joined 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $frozen [$inst getName]] || [$inst getRegion] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $region addInst $inst
+        incr joined
+        break
+      }
+    }
+    if {[$inst getRegion] ne "NULL"} {
+      break
+    }
+  }
+}
+puts "ECO: $joined repair cells joined a loop region"
 
 # Placement of new and resized cells only
 set status [dict create]
@@ -118,38 +188,48 @@ close $stream
 puts "ECO: [dict size $eco_state] cells, [llength [lsort -unique $nets]] nets touched, [llength $rerouted] wires removed"
 
 # Incremental routing
+set_thread_count $::env(ROUTE_THREADS)
 global_route -end_incremental
-detailed_route -output_drc $results/eco_drc.rpt -verbose 0
+detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+
+# Repair on extracted parasitics of the derived rules, with the frozen flow's routed hold margin
+repair_on_routes 0 $routed_hold_margin $kit/rcx_patterns.rules $results/eco_drc.rpt
 set violations [drt::detailed_route_num_drvs]
 
 # Fill and supply pins
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+filler_placement $filler_cells
 global_connect
-check_placement
+check_placement -verbose
 
 # Routing and antenna checks
+# An empty report means no marker; any other report must name each marker's type.
 drt::check_drc -output_file $results/eco_check_drc.rpt
 set stream [open $results/eco_check_drc.rpt]
-set markers [regexp -all {violation type} [read $stream]]
+set text [read $stream]
 close $stream
-check_antennas -report_file $results/eco_antennas.rpt
+set markers [regexp -all {violation type} $text]
+if {$markers == 0 && [string trim $text] ne ""} {
+  error "ECO: $results/eco_check_drc.rpt holds no marker that could be read"
+}
+set antenna_nets [check_antennas -report_file $results/eco_antennas.rpt]
+
+# The database and DEF are written before extraction, as in the frozen flow.
+write_db $results/eco.odb
+write_def $results/eco.def
+write_verilog $results/eco.v
 
 # Timing with the derived extraction rules
-eco_extract $kit $results/eco.spef
+set_thread_count $::env(LAYOUT_THREADS)
+eco_extract $kit/rcx_patterns.rules $results/eco.spef
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -scenes fast -digits 3
 report_tns -max
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+eco_timing "routed, derived extraction"
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "ECO: routed, derived extraction: setup %.3f ns, hold %.3f ns, %d router violations, %d DRC markers" \
-  $setup $hold $violations $markers]
-
-write_def $results/eco.def
-write_db $results/eco.odb
-write_verilog $results/eco.v
-if {$violations > 0 || $markers > 0 || $setup < 0 || $hold < 0} {
+puts [format "ECO: %d router violations, %d DRC markers, %s antenna violations" $violations $markers $antenna_nets]
+if {$violations > 0 || $markers > 0 || $antenna_nets > 0 || $setup < 0 || $hold < 0} {
   error "ECO: layout or timing not clean, see $results"
 }

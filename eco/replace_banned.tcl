@@ -72,8 +72,11 @@ proc eco_gate {inst suffix master_name connections} {
   $gate setOrient [$inst getOrient]
   $gate setLocation {*}[$inst getLocation]
   $gate setPlacementStatus PLACED
-  # A new cell joins the placement region of the cell that it replaces, or the legalizer
-  # moves it out of an exclusive region.
+  # A new cell joins the placement region or group of the cell that it replaces, or the
+  # legalizer moves it out of the region, since no other cell may stand in a region's rows.
+  if {[$inst getRegion] ne "NULL"} {
+    [$inst getRegion] addInst $gate
+  }
   if {[$inst getGroup] ne "NULL"} {
     [$inst getGroup] addInst $gate
   }

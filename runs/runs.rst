@@ -21,11 +21,14 @@ ports buffered         detailed route        +0.645   0      +0.076   0         
 scan enable repaired   detailed route        +0.695   0      +0.074   0         0 router    54.9%
 first sign-off         sign-off (FAIL)       +0.792   0      +0.088   0         0 (deck)    54.7%
 second sign-off        sign-off (PASS)       +0.792   0      +0.088   0         0 (deck)    54.7%
+kit-update ECO         sign-off (PASS)       +0.663   0      +0.089   0         0 (deck)    54.9%, level ``edec_eco``
 =====================  ====================  =======  =====  =======  ========  ==========  ===========================
 
 The placement and tree rows give the flow's estimate, on ideal clocks at placement. "0 (deck)" is the kit's KLayout
 deck with its extra rules, and LVS passed in the same runs. The first sign-off failed only on placeholder rows of
 ``signoff/pending`` and on a bench run that raised scan_en; the second passed every check (``runs/signoff.rst``).
+The kit-update ECO row is the level ``edec_eco``, built by ``make eco`` from the second sign-off's database and timed
+with the derived kit (``runs/eco.rst``).
 
 Loop and SRAM read path
 -----------------------

@@ -1,70 +1,6 @@
-include = "signoff/edec.limits.toml"
-design = "design.json"
+include = ["signoff/edec.limits.toml", "signoff/edec_common.toml"]
 
 [files]
 synth = "build/synth/edec_top.v"
 def = "build/edec/final.def"
 gds = "build/edec/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/edec_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/edec_shift.sdc"]
-
-# Scan
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]   # idle in functional mode, timed at the shift budget's share of their clock
-modes = ["func"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops and chains are added in layout; the RTL carries the scan ports with the outputs tied low"
-
-# Clock-domain crossings
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives the clears directly and holds them still while it shifts"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync*round_request*", "u_cfg_sync*round_ack*"]
-reason = "the handshake's request and acknowledge, each through a two-flop synchronizer into the other clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_sync*config_held*", "u_cfg_sync*status_held*"]
-reason = "configuration and status words held still for a whole round, and taken only after the synchronized request or acknowledge"
-
-# Structure
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register map has no field at these bits of a write (GEOM leaves bits 6 and 7 free, and no register is wider than 14 bits), so writes ignore them"
-
-# Power
-
-[power]
-workload = "test=workload"

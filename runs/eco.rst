@@ -1,0 +1,115 @@
+Kit-update ECO on the signed-off database
+=========================================
+
+The level ``edec_eco`` is the signed-off ``edec`` database (``runs/signoff.rst``) with the foundry revision of the
+kit applied by ECO. ``make eco`` derives the updated kit under ``build/kit_eco`` (``eco/derive_kit.py``), runs
+``eco/eco.tcl`` on ``build/edec/final.odb``, merges the GDS with ``flow/gds.py``, and then runs the two acceptance
+checks, ``eco/count_banned.py`` and ``eco/compare_frozen.py``, all in about half a minute. ``signoff run
+signoff/edec_eco.toml`` then gave SIGNOFF PASS with 30 checks passed (``runs/signoff_eco_excerpt.txt``).
+
+What the ECO changed
+--------------------
+
+The frozen database held 500 banned cells, none of them on a clock net, and no four-input multiplexer or tristate
+driver. Each four-input gate became a two-input gate of its two earliest inputs (by arrival at slow) and a
+three-input gate that takes the two latest directly.
+
+==================================================  =====
+change                                              cells
+==================================================  =====
+sg13g2_nand4_1 to sg13g2_and2_1 and sg13g2_nand3_1    372
+sg13g2_nor4_1 to sg13g2_or2_1 and sg13g2_nor3_1       127
+sg13g2_nor4_2 to sg13g2_or2_1 and sg13g2_nor3_2         1
+cells added, removed (sign-off, frozen)             1,000, 500
+cells resized, moved (sign-off, frozen)                 0, 0
+repair and hold buffers                                 0
+==================================================  =====
+
+Only the new cells were legalized, with every other cell locked. They moved 17.7 um at most, and 362 of them joined
+the decision-loop region of the cell that they replaced. The script removed the wires of the 2,922 nets whose cells
+or pins changed (2,420 of them had wires) and routed them incrementally. Sign-off's frozen check counts 3,180 nets
+whose wires differ from the frozen DEF. The router ended with 0 violations, and the repair on extracted parasitics
+that follows found nothing to mend.
+
+Timing and layout before and after
+----------------------------------
+
+Both columns are whole sign-off runs: the frozen level with the kit as installed, and the ECO level with the derived
+kit. Slack is in ns, setup at slow and hold at fast.
+
+=================================  =========================  =========================
+figure                             edec (frozen)              edec_eco
+=================================  =========================  =========================
+setup, func                        +0.792                     +0.663
+decision loop (worst setup path)   +0.792, engine 0           +0.663, engine 2
+hold, func                         +0.088                     +0.089
+setup, shift                       +1.522                     +1.341
+wire capacitance, slow and fast    464.3 pF, 364.8 pF         520.0 pF, 408.5 pF
+router violations, DRC markers     0, 0                       0, 0
+static IR drop (VSS)               0.18%                      0.19%
+power (workload, typical)          55.3 mW                    55.9 mW
+cell area, utilization             988,676 um2, 54.7%         992,301 um2, 54.9%
+=================================  =========================  =========================
+
+The worst path of both levels lies in the loop, from one bit of ``u_ctx_table/current`` to another
+(``current[14]`` to ``current[5]`` in engine 0 before, ``current[17]`` to ``current[10]`` in engine 2 after). The
+update costs the loop 0.13 ns, less than the 0.17 ns that the specification ("Loop margin") expects from the wire
+capacitance alone, and leaves it +0.663 ns at slow.
+
+The layout tool's own readings on the way, with the derived nominal rules at both corners, were +0.856 ns of setup
+(loop +0.917) on the frozen wiring, +0.802 (loop +0.802) after the replacement with estimated new nets, and +0.823
+(loop +0.848) once routed, with hold at +0.090 ns throughout.
+
+Acceptance
+----------
+
+==========================================  =========================================================
+figure                                      result
+==========================================  =========================================================
+banned instances in ``eco.def``             0 of 146,585, 0 on clock nets
+banned instances in ``eco.v``               0 of 146,585
+outline, pins, SRAMs, power grid            identical to ``build/edec/final.def`` (444 outline and row
+                                            entries, 192 pins, 6 SRAMs, 43,264 grid segments and vias)
+sign-off ``frozen``                         ports, pins, pin order, outline and clock tree unchanged
+==========================================  =========================================================
+
+Hold buffers and clock cells are counted with the rest, since both checks read every instance of the database. The
+ECO added no hold buffer, and every cell that drives a clock net was held as built. Each acceptance check was also
+seen to reject a bad input (``make eco-checks-fail``): the count finds the 500 banned cells of the frozen DEF, and
+the comparison finds an SRAM moved in a copy of the ECO's DEF.
+
+Faults found on the way
+-----------------------
+
+The ECO scripts had been tried on the placed design only. The first run on the routed database ended at -0.823 ns of
+setup, with 824 hold buffers and 341 cells legalized up to 186 um away. The causes and fixes:
+
+- The SDC was read without ``::clock_tree_built``, so the port budgets counted from an ideal clock while the tree
+  was propagated. Hold read -1.82 ns after the replacement, and hold repair mended 183 endpoints with 824 buffers.
+  The flag is now set as in the frozen flow's stages.
+- The new gates joined no decision-loop region. The routed database keeps region membership on the instance, where
+  the trial's DEF had made groups, and the legalizer keeps every other cell out of a region's rows. It moved the
+  split gates of the loop out of the region, and the routed setup slack was +0.076 ns against +0.823 ns once the new
+  cells joined the region of the cell that they replace, as they now do.
+- The ECO routed signals on Metal2 to Metal5 with one layer adjustment of 0.3, where the frozen routing has signals on
+  Metal1 to Metal5, clocks on Metal2 to Metal5 and its own adjustments. It now takes them from ``flow/settings.tcl``.
+- Hold repair on estimates, before routing, padded 77 endpoints that met hold (60 buffers). It was dropped, and hold
+  is repaired only on extracted parasitics after routing, with the frozen flow's routed hold margin of 0.05 ns. That
+  repair, also new, found nothing to do.
+- The database and DEF are now written before the last extraction, as in the frozen flow.
+
+Two more faults lay in the sign-off configuration and the derived kit. The derived Liberty has no four-input NAND or
+NOR, so ``size`` and ``equiv`` could not read the frozen synthesized netlist ("these cells are in no Liberty file"),
+and the banned cells now come in a library of their own as each corner's ``extra_lib``. And sign-off takes a
+project's own extraction rules as given, so one derived file would have served the slow and the fast corner alike,
+where the installed rules are spread to 1.12 and 0.88 times their capacitance. The slow corner would then have seen
+no more wire capacitance than the frozen level's. ``eco/derive_kit.py`` now writes rules for each RC corner, and the
+``corners`` check reads 520 pF at slow, 12% over the frozen level's 464 pF.
+
+What was not checked
+--------------------
+
+The ECO's own timing uses the derived nominal extraction rules at both corners, as the frozen flow does with the
+installed ones, so its figures are those of the layout tool and sign-off's are the ones above. The hand-off views
+(``make handoff``) are still built from the frozen database. The sign-off run was made before two comments were
+added to ``eco/eco.tcl``; the script as committed writes the same ``eco.def`` and ``eco.v``, byte for byte.

@@ -14,6 +14,8 @@ bitplane and the nominal block size and reads status.
 
 Figures come from commit 658a65f: the sign-off run recorded in `runs/signoff.csv` and `runs/signoff_excerpt.txt`
 (`signoff run signoff/edec.toml`, SIGNOFF PASS, 29 checks passed), the bench's workload run, and the records named.
+The kit-update rows come from the ECO level's sign-off (`signoff run signoff/edec_eco.toml`, SIGNOFF PASS, 30 checks
+passed, `runs/signoff_eco_excerpt.txt`) and `make eco` (`runs/eco.rst`).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -22,6 +24,9 @@ Figures come from commit 658a65f: the sign-off run recorded in `runs/signoff.csv
 | scan shift and register clock | 40 ns (25 MHz) | setup +1.522 ns, hold +0.088 ns (shift) | sign-off, slack |
 | decision-loop slack at freeze | at least 0.3 ns at slow | +0.792 ns (the block's worst path lies in the context table) | sign-off, slack |
 | loop with the kit update (trial) | not negative at slow | +1.113 ns, placement estimate | `runs/eco_trial.rst` |
+| loop with the kit update (ECO) | not negative at slow | +0.663 ns (the ECO level's worst path) | ECO sign-off, slack |
+| banned cells after the ECO | none, clock tree and hold buffers included | 0 of 146,585 instances | `make eco`, `runs/eco.rst` |
+| ECO layout against the frozen one | outline, pins, macro placement and power grid identical | identical | `make eco`; ECO sign-off, frozen |
 | loop rate | 1000 decisions per 1000 cycles in each engine | 1000 | bench, workload |
 | block rate | 560 M decisions/s with four engines | 420 M decisions/s with three engines (2,643 decisions per 1000 cycles on the workload) | bench, `runs/sizing.rst` |
 | size | about 33,000 cells, 3 to 5 engines | 45,060 logic cells, 48,811 in all, three engines | sign-off, size |
@@ -45,8 +50,8 @@ failing test.
 
 Open:
 
-- The kit-update ECO level `edec_eco` is not built yet. Its scripts (`eco/`) exist and were run on a trial design
-  and on the placed design (`runs/eco_trial.rst`), not yet on the signed-off database.
+- The kit-update ECO level `edec_eco` signs off (`runs/eco.rst`), but the hand-off views are still built from the
+  frozen database.
 - The block rate is 420 M decisions/s, short of the 560 M decisions/s that four engines would give, because the
   first synthesis showed an engine of about 13,000 cells against the plan's 6,500 and the engine count was set to
   come nearest 33,000 cells (`runs/sizing.rst`). Even so the block is 45,060 logic cells.
@@ -83,7 +88,8 @@ project's sign-off. `build/` holds every result.
 | `make synth` | synthesis; cell counts per unit in `build/synth/units.txt` |
 | `make layout-gds` | layout from floorplan to the routed database and GDS |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC in `build/handoff/` |
-| `make signoff` | everything above, the whole sign-off run, and the project's own checks |
+| `make eco` | the kit-update ECO on the routed database, its GDS, the banned-cell count and the comparison with the frozen layout |
+| `make signoff` | everything above, the whole sign-off run of both levels, and the project's own checks |
 | `make eco-trial` | the kit-update trial on the placed design |
 
 CI runs `.ci/run`, which calls `make ci`.
