@@ -207,7 +207,7 @@ sim:
 # Full sign-off, outside CI: the edec level, then its kit-update ECO level
 signoff: synth $(FINAL_TARGET)
 	$(call sign_off,$(BUILD)/signoff/edec)
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory eco eco-checks-fail
 	$(call sign_off_eco,$(BUILD)/signoff/edec_eco)
 
