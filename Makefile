@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout check-floorplan \
-	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail signoff bench ci \
+	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff bench ci \
 	FORCE
 
 include tools/tools.mk
@@ -177,6 +177,16 @@ eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v
 	$(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DIR)/eco.def
 	$(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DIR)/eco.v
 	$(PYTHON) eco/compare_frozen.py --lef $(SRAM_LEF) $(FROZEN_DEF) $(ECO_DIR)/eco.def
+
+# Hand-off views of the ECO database, timed with the updated kit
+ECO_LIBS = $(ECO_KIT)/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/$(SRAM_MACRO)_$(2).lib
+
+handoff-eco: eco
+	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_DIR)/eco HANDOFF_DIR=$(BUILD)/handoff_eco \
+		RC_TCL=$(ECO_KIT)/setRC.tcl RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
+		LAYOUT_SLOW_LIBS='$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)' \
+		LAYOUT_TYP_LIBS='$(call ECO_LIBS,typ_1p20V_25C,typ_1p20V_25C)' \
+		LAYOUT_FAST_LIBS='$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
 
 # Each acceptance check is also run once on a bad input that it must reject: the frozen DEF, which still holds the
 # banned cells, and a copy of the ECO's DEF with one SRAM moved.

@@ -139,9 +139,12 @@ the chip's limit.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from the block's routed database and collects them under
-``build/handoff/``. Until the block signs off they are preliminary, and once the kit-update ECO level exists the
-hand-off is taken from it.
+``make handoff`` builds the views below from the signed-off routed database and collects them under
+``build/handoff/``. ``make handoff-eco`` builds the same views from the kit-update ECO database, timed with the
+updated kit (Liberty without the banned cells, +12% wire capacitance on Metal1 to Metal5), under
+``build/handoff_eco/``. A chip on the updated kit takes the second set. The timing views and the SPEF use the nominal
+extraction rules at every corner, so the slow view is slightly optimistic against sign-off, which takes the maximum
+RC at the slow corner.
 
 .. list-table::
    :header-rows: 1

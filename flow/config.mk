@@ -30,4 +30,5 @@ export SRAM_GDS ?= $(SRAM_DIR)/gds/$(SRAM_MACRO).gds
 export KLAYOUT_TECH ?= $(PLATFORM_DIR)/sg13g2.lyt
 export KLAYOUT_MAP ?= $(PLATFORM_DIR)/sg13g2.map
 export HANDOFF_DIR ?= build/handoff
+export HANDOFF_FROM ?= $(LAYOUT_DIR)/final
 export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,9 +1,13 @@
-# Hand-off views of the final layout: abstract, netlist, parasitics and constraints
+# Hand-off views of a finished layout: abstract, netlist, parasitics and constraints
 
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage final
+foreach lib $::env(LAYOUT_SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_FROM).odb
+read_timing
 set out $::env(HANDOFF_DIR)
 set name $::env(DESIGN_NAME)
 file mkdir $out

@@ -82,17 +82,17 @@ layout-gds: $(LAYOUT_DIR)/final.gds
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .spef .sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(LAYOUT_DIR)/final.gds
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_FROM).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/$(DESIGN_NAME).spef &: \
-		$(LAYOUT_DIR)/final.odb flow/handoff.tcl
+		$(HANDOFF_FROM).odb flow/handoff.tcl
 	$(call layout_stage,handoff)
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).v ;
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(LAYOUT_DIR)/final.odb flow/handoff_liberty.tcl $(LAYOUT_SDC)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_FROM).odb flow/handoff_liberty.tcl $(LAYOUT_SDC)
 	@mkdir -p $(LAYOUT_LOGS)
 	HANDOFF_CORNER=$* $(PNR) -exit flow/handoff_liberty.tcl > $(LAYOUT_LOGS)/handoff_$*.log 2>&1 \
 		|| { tail -30 $(LAYOUT_LOGS)/handoff_$*.log; exit 1; }

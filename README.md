@@ -50,8 +50,7 @@ failing test.
 
 Open:
 
-- The kit-update ECO level `edec_eco` signs off (`runs/eco.rst`), but the hand-off views are still built from the
-  frozen database.
+- The hand-off timing views and SPEF use the nominal extraction rules at every corner (`doc/integration.rst`).
 - The block rate is 420 M decisions/s, short of the 560 M decisions/s that four engines would give, because the
   first synthesis showed an engine of about 13,000 cells against the plan's 6,500 and the engine count was set to
   come nearest 33,000 cells (`runs/sizing.rst`). Even so the block is 45,060 logic cells.
@@ -89,6 +88,7 @@ project's sign-off. `build/` holds every result.
 | `make layout-gds` | layout from floorplan to the routed database and GDS |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC in `build/handoff/` |
 | `make eco` | the kit-update ECO on the routed database, its GDS, the banned-cell count and the comparison with the frozen layout |
+| `make handoff-eco` | the hand-off views of the ECO database in `build/handoff_eco/`, timed with the updated kit |
 | `make signoff` | everything above, the whole sign-off run of both levels, and the project's own checks |
 | `make eco-trial` | the kit-update trial on the placed design |
 
