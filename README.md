@@ -12,10 +12,10 @@ bitplane and the nominal block size and reads status.
 
 ## Targets and results
 
-Figures come from commit 658a65f: the sign-off run recorded in `runs/signoff.csv` and `runs/signoff_excerpt.txt`
-(`signoff run signoff/edec.toml`, SIGNOFF PASS, 29 checks passed), the bench's workload run, and the records named.
-The kit-update rows come from the ECO level's sign-off (`signoff run signoff/edec_eco.toml`, SIGNOFF PASS, 30 checks
-passed, `runs/signoff_eco_excerpt.txt`) and `make eco` (`runs/eco.rst`).
+Figures come from `make signoff` on a clean checkout of commit 0b03b3a, which rebuilt both levels from the
+repository and gave SIGNOFF PASS for `edec` (29 checks, `runs/signoff_excerpt.txt`) and for the kit-update ECO level
+`edec_eco` (30 checks, `runs/signoff_eco_excerpt.txt`), with every figure within the record check's 2% of
+`runs/signoff.csv`. The other figures come from the bench's workload run and the records named.
 
 | target | specification | measured | source |
 |---|---|---|---|
