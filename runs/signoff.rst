@@ -54,3 +54,12 @@ from the committed scripts afterwards gave a DEF equal to the signed-off one apa
 
    PASS  drc          3 of 3 items passed, 1704 s
    SIGNOFF PASS edec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+From a clean checkout
+---------------------
+
+``make signoff`` on a fresh clone of commit 0b03b3a, with an empty HOME, rebuilt synthesis, the layout, the GDS and
+the ECO database from the repository and ran both sign-off levels and the project's own checks in about 70 minutes
+at four cores a sign-off run. ``edec`` gave SIGNOFF PASS with 29 checks and ``edec_eco`` SIGNOFF PASS with 30, and
+the record check found every figure within 2% of ``runs/signoff.csv``. The scan flush passed on the final netlist, and
+the floorplan check, the four-state check and the ECO's acceptance checks passed and rejected their bad inputs.
