@@ -41,9 +41,11 @@ repository and gave SIGNOFF PASS for `edec` (29 checks, `runs/signoff_excerpt.tx
 ## What is closed and what is open
 
 Closed: the full-size RTL with its specification and reference model, the self-checking bench (twelve runs), the
-constraints of both modes, the layout flow from floorplan to GDS and hand-off views, and the first sign-off of the
-`edec` level, which passes (SIGNOFF PASS). The project's own checks pass: the scan flush through all eight chains,
-the four-state check that no output is unknown after reset, and the floorplan and scan target check.
+constraints of both modes, the layout flow from floorplan to GDS and hand-off views, the sign-off of the `edec`
+level, and the kit-update ECO level `edec_eco` built from its database. Both levels give SIGNOFF PASS. The project's
+own checks pass: the scan flush through all eight chains, the four-state check that no output is unknown after
+reset, the floorplan and scan target check, and the ECO's banned-cell count and comparison with the frozen layout.
+The outline is frozen in `flow/settings.tcl` at the core of the first full pass.
 
 RTL freeze: the RTL is frozen at commit b1a3f41. A later RTL change needs a reason from a report, a review or a
 failing test.
@@ -56,7 +58,6 @@ Open:
   come nearest 33,000 cells (`runs/sizing.rst`). Even so the block is 45,060 logic cells.
 - Mutant 108 survives, because no test at the ports can see it (`runs/mutants.rst`).
 - The static IR drop is measured with the TopMetal1 pins as ideal sources, so it is the block's own share only.
-- The outline is sized by the flow's rule from the netlist and is not yet frozen in `flow/settings.tcl`.
 
 ## Layout of the repository
 
