@@ -77,3 +77,15 @@ min = 1000
 
 [[goal]]
 figure = "bench_decisions_per_kcycle"        # all engines together, recorded
+
+# Outline, from the layout at 52% starting utilization (die 3,081.60 x 790.02 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 2440000
+
+[[goal]]
+figure = "core_aspect"                       # 4:1 strip, long edges north and south
+value = "core_width_um / core_height_um"
+min = 3.9
+max = 4.1

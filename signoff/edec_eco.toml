@@ -1,4 +1,4 @@
-include = ["signoff/edec.limits.toml", "signoff/edec_common.toml"]
+include = ["signoff/edec_eco.limits.toml", "signoff/edec_common.toml"]
 
 # The signed-off edec database after the kit-update ECO (eco/eco.tcl). The RTL is the frozen level's, so equivalence
 # is proved against the frozen synthesized netlist, whose registers keep their names through the ECO.
@@ -37,7 +37,8 @@ rcx = "build/kit_eco/rcx_patterns_min.rules"
 [frozen]
 start = "build/edec/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the ECO splits every four-input NAND and NOR into two gates, which is a logic change, and removes the banned cells, so logic, netlist and placement cannot be kept; the function is proved by equiv against the frozen synthesized netlist, and macro placement and the power grid by the project's comparison with the frozen DEF"
+layers = ["TopMetal1", "TopVia1"]   # the grid's top, which carries no signal
+reason = "the ECO splits every four-input NAND and NOR into two gates, which is a logic change, and removes the banned cells, so logic, netlist and placement cannot be kept; the function is proved by equiv against the frozen synthesized netlist, and the macro placement, the Metal1 rails and the Metal5 straps, whose layers also carry signal wiring, by the project's comparison with the frozen DEF"
 
 # Goals of the ECO
 
