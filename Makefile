@@ -13,7 +13,7 @@ STAMPS := $(BUILD)/stamps
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout check-floorplan \
+.PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout early-eco check-floorplan \
 	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff bench ci \
 	FORCE
 
@@ -93,7 +93,7 @@ early-synth: $(SYNTH_NETLIST)
 early-layout: $(PLACED_DEF)
 	$(call sign_off,$(BUILD)/signoff/early-layout,--early $(PLACED_DEF))
 
-early: early-layout
+early: early-layout early-eco
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DEF)
@@ -141,6 +141,10 @@ $(ECO_KIT)/manifest.txt: $(STAMPS)/eco-kit
 	$(PYTHON) eco/derive_kit.py $(ECO_KIT)
 
 eco-kit: $(ECO_KIT)/manifest.txt
+
+# The ECO level is not placed in CI, so its constraints are held on the synthesized netlist with the derived kit.
+early-eco: $(SYNTH_NETLIST) $(ECO_KIT)/manifest.txt
+	$(call sign_off_eco,$(BUILD)/signoff/early-eco,--early $(SYNTH_NETLIST))
 
 eco-trial: eco-kit $(PLACED_DEF)
 	@mkdir -p $(BUILD)/eco_trial
@@ -206,7 +210,7 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	$(call sign_off,$(BUILD)/signoff/bench,--only $(BENCH_CHECKS))
@@ -223,7 +227,7 @@ signoff: synth $(FINAL_TARGET)
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench synth $(PLACE_TARGET) lec-layout early-layout check-floorplan scan-flush scan-flush-fails \
+CI_STAGES := bench synth $(PLACE_TARGET) lec-layout early-layout early-eco check-floorplan scan-flush scan-flush-fails \
 	xcheck xcheck-fails model-test
 
 ci:
