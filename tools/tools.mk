@@ -48,8 +48,9 @@ $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench
 		$(SIM) sim -nospecify --cache $(1)/cache -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 			$(addprefix -v ,$(SRAM_MODEL)) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs > $(1)/$$name.log 2>&1; \
 		verdict=$$(tail -1 $(1)/$$name.log); \
-		echo "$$name: $$verdict"; \
-		[ "$$verdict" = "BENCH PASS" ] || failed=1; \
+		errors=$$(grep -c '^ERROR' $(1)/$$name.log); \
+		echo "$$name: $$verdict, $$errors errors"; \
+		[ "$$verdict" = "BENCH PASS" ] && [ "$$errors" -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed; }
 endef
@@ -57,4 +58,10 @@ endef
 # Sign-off: $(call sign_off,OUT_DIR,OPTIONS)
 define sign_off
 $(SIGNOFF) run signoff/edec.toml --out $(1) -j 4 $(2)
+endef
+
+# One bench run on given sources, for a check that must fail: $(call simulate_run,LOG,CACHE_DIR,SOURCES,PLUSARGS)
+define simulate_run
+$(SIM) sim -nospecify --cache $(2) -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(addprefix -v ,$(SRAM_MODEL)) $(3) $(BENCH_FILES) --top $(BENCH_TOP) $(4) > $(1) 2>&1
 endef
