@@ -177,4 +177,23 @@ module edec_cfg_sync #(
     end
   end
 
+  // Copies change only in capture cycles
+  // Each side loads its copy only in the cycle where its synchronizer first shows the
+  // handshake, while the other side holds its bus. A load in any other cycle would be an
+  // unsynchronized multi-bit crossing that can take a mix of old and new bits.
+  assert property (@(posedge clk) disable iff (!rst_n) !capture |=> $stable(core_enable))
+    else $error("edec_cfg_sync: core_enable changed outside a capture cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) !capture |=> $stable(core_trunc))
+    else $error("edec_cfg_sync: core_trunc changed outside a capture cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) !capture |=> $stable(core_height))
+    else $error("edec_cfg_sync: core_height changed outside a capture cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) !capture |=> $stable(core_width))
+    else $error("edec_cfg_sync: core_width changed outside a capture cycle");
+
+  assert property (@(posedge reg_clk) disable iff (!reg_rst_n) !round_end |=>
+                   $stable({status_core_ready, status_error_seen, status_busy, status_error_count,
+                            status_error_info, status_blocks_in, status_blocks_out,
+                            status_perf_decisions, status_perf_cycles}))
+    else $error("edec_cfg_sync: status copy changed outside a round end");
+
 endmodule

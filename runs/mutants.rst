@@ -4,7 +4,8 @@ Mutant survivors and the tests added for them
 The sign-off mutant check (``signoff run signoff/edec.toml --only mutants``, default draw) takes 30 mutants over
 all modules and 20 more in control logic. With the bench as first written, four of them survived while the check
 still met its bars. Each got a test below, and the same check then catches 30 of 30 and 19 of 20. Mutant 108 is the
-one survivor left.
+one survivor left. The crossing now asserts the property that this mutant breaks, but the mutant check does not
+simulate assertions, so the figures stay the same.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ one survivor left.
      - caught
    * - 108
      - ``u_cfg_sync``: ``capture`` inverted as the load condition of ``core_trunc``
-     - none possible at the ports
+     - none possible at the ports, assertions on the crossing's copies in the RTL runs
      - survives
 
 Resets with test_mode high (15)
@@ -83,6 +84,76 @@ accepted before the write keeps the old value, and one accepted after CFG_CURREN
 truncation run checks both. After a core reset the mutant also holds the new value before the first capture, but
 the core accepts no word before that capture. A port-level test could only check that a block in those cycles gets
 one of the two values, which the mutant meets, so no test at the ports can see it.
+
+Assertions on the crossing (108)
+--------------------------------
+
+The crossing rests on one property. A copy on either side changes only in the cycle where that side takes the other
+side's held bus, which is ``capture`` on the core side and ``round_end`` on the register side. A load in any other
+cycle samples a bus that may be changing. In silicon that is an unsynchronized crossing of several bits, which can
+take a mix of old and new values. The mutant is such a load for ``core_trunc``.
+
+``edec_cfg_sync`` now states the property in five concurrent assertions at the end of the module. Four of them check
+``core_enable``, ``core_trunc``, ``core_height`` and ``core_width`` on ``clk``, and one checks all status copies
+together on ``reg_clk``. Each is disabled while the reset of its side is low. Synthesis drops assertions. With the
+project's synthesis script the netlist came out identical to the one before the change, byte for byte, with 2,650
+cells in ``edec_cfg_sync`` and 48,817 in all.
+
+The assertions hold in all twelve bench runs of the RTL. To see them fail, we applied mutant 108 by hand to a copy of
+the RTL and built the bench with the options of the sign-off bench check. The runs truncation, large, core_reset,
+reg_reset and registers then all stop in the first round after the reset, on this line (its line number is that of
+the copy)::
+
+    [96000] %Error: edec_cfg_sync.sv:195: Assertion failed in edec_tb.dut.u_cfg_sync: edec_cfg_sync: core_trunc changed outside a capture cycle
+
+Two more faults made by hand in copies showed the other four assertions fail. One loads ENABLE and GEOM in every
+core cycle, and the other loads the status copies in every register cycle while the request is high. In the
+project's own simulator the same mutated copy prints the assertion failure but still ends in BENCH PASS. The
+``sim`` target read only the last line of each run, so it would have passed such a run. It now fails a run with any
+error line, and ``make assertions-fails`` builds the mutated copy (``scripts/crossing_fault.py``) and requires the
+truncation run to report ``core_trunc changed outside a capture cycle``. CI runs that target.
+
+The mutant check still counts mutant 108 as a survivor. It simulates each mutant in a flattened netlist of the whole
+design, which it builds from the RTL with assertions ignored. That netlist has no ``edec_cfg_sync`` instance, and the
+bench it builds holds none of the assertion messages, while the bench of the bench check holds them. Run 108 ends in
+BENCH PASS as before. The bench may not look inside the design, and a test at the ports cannot see the mutant, so
+the survivor stays. The RTL bench runs do now check the property that the mutant breaks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before the assertions
+     - With the assertions
+   * - Mutants caught, all modules
+     - 30 of 30
+     - 30 of 30
+   * - Mutants caught, control logic
+     - 19 of 20 (108 survives)
+     - 19 of 20 (108 survives)
+   * - Bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - Lines covered
+     - 1,208 of 1,216
+     - 1,208 of 1,216
+   * - Branches covered
+     - 601 of 612
+     - 601 of 612
+   * - Simulation time of the twelve runs
+     - 2.71 s
+     - 2.96 s
+   * - Cells of ``edec_cfg_sync`` after synthesis
+     - 2,650
+     - 2,650
+
+The figures before the change come from the last whole sign-off run of the edec level (``signoff run
+signoff/edec.toml``). Those with the assertions come from ``signoff run signoff/edec.toml --only
+lock,design,bench,coverage -j 4`` and ``signoff run signoff/edec.toml --only mutants -j 4``, each into an output
+folder of its own, and from one synthesis run. The equivalence checker, the gate-level runs and the whole sign-off
+were not run after the change. The synthesized netlist is unchanged, but the RTL files differ from those of the
+last whole sign-off of both levels.
 
 Bench time
 ----------

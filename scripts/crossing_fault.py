@@ -1,0 +1,62 @@
+"""Copy of the RTL whose core side loads TRUNC in every cycle outside the capture cycle, for the crossing's assertions."""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+
+CAPTURED = "      {core_enable, core_trunc, core_height, core_width} <= config_held;\n"
+UNQUALIFIED = """      {core_enable, core_height, core_width} <= {config_held[17], config_held[11:0]};
+"""
+TAIL = """    end else if (~request_seen) begin
+      round_ack <= 1'b0;
+    end
+  end
+"""
+RESET = "      core_trunc <= 5'd0;\n"
+LOADED_ALWAYS = """
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_trunc <= 5'd0;
+    end else if (!capture) begin
+      core_trunc <= config_held[16:12];
+    end
+  end
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=Path)
+    arguments = parser.parse_args()
+
+    design = json.loads((REPOSITORY / "design.json").read_text())
+    arguments.folder.mkdir(parents=True, exist_ok=True)
+    copies = []
+    changed = False
+    for name in design["files"]:
+        source = REPOSITORY / name
+        text = source.read_text()
+        if source.name == "edec_cfg_sync.sv":
+            if text.count(RESET) != 1:
+                sys.exit("crossing_fault: the reset of core_trunc was not found")
+            text = text.replace(RESET, "")
+            start = text.find(CAPTURED)
+            if start < 0 or text.find(TAIL, start) < 0:
+                sys.exit("crossing_fault: the core side's capture of the configuration was not found")
+            rest = text[start + len(CAPTURED):]
+            end = rest.find(TAIL) + len(TAIL)
+            text = text[:start] + UNQUALIFIED + rest[:end] + LOADED_ALWAYS + rest[end:]
+            changed = True
+        copy = arguments.folder / source.name
+        copy.write_text(text)
+        copies.append(str(copy))
+    if not changed:
+        sys.exit("crossing_fault: edec_cfg_sync.sv is not among the design's files")
+    print(" ".join(copies))
+
+
+if __name__ == "__main__":
+    main()
