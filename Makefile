@@ -104,28 +104,45 @@ check-floorplan: $(PLACED_DEF)
 LAYOUT_DIR ?= $(BUILD)/edec
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_FLUSH_WORK ?= $(BUILD)/scan_flush
+XCHECK_WORK ?= $(BUILD)/xcheck
 
 scan-flush: $(SCAN_NETLIST)
-	$(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(BUILD)/scan_flush
+	$(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_FLUSH_WORK)
 
 scan-flush-fails: $(SCAN_NETLIST)
-	@mkdir -p $(BUILD)/scan_flush
+	@mkdir -p $(SCAN_FLUSH_WORK)
 	@if $(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-		--work $(BUILD)/scan_flush --break cut > $(BUILD)/scan_flush/cut.log 2>&1; then \
+		--work $(SCAN_FLUSH_WORK) --break cut > $(SCAN_FLUSH_WORK)/cut.log 2>&1; then \
 		echo "scan flush passed a netlist with a cut chain"; exit 1; fi; \
-	grep -q '^scan_flush: CHAIN 3 clk .* BROKEN' $(BUILD)/scan_flush/cut.log && echo "scan flush rejects a cut chain"
+	grep -q '^scan_flush: CHAIN 3 clk .* BROKEN' $(SCAN_FLUSH_WORK)/cut.log && echo "scan flush rejects a cut chain"
 
 xcheck: $(SYNTH_NETLIST)
-	$(PYTHON) scripts/xcheck.py --design rtl --work $(BUILD)/xcheck
-	$(PYTHON) scripts/xcheck.py --netlist $(SYNTH_NETLIST) --work $(BUILD)/xcheck
+	$(PYTHON) scripts/xcheck.py --design rtl --work $(XCHECK_WORK)
+	$(PYTHON) scripts/xcheck.py --design netlist --netlist $(SYNTH_NETLIST) --work $(XCHECK_WORK)
 
 xcheck-fails:
-	@mkdir -p $(BUILD)/xcheck
-	@if $(PYTHON) scripts/xcheck.py --design bad --work $(BUILD)/xcheck > $(BUILD)/xcheck/bad.log 2>&1; then \
+	@mkdir -p $(XCHECK_WORK)
+	@if $(PYTHON) scripts/xcheck.py --design bad --work $(XCHECK_WORK) > $(XCHECK_WORK)/bad.log 2>&1; then \
 		echo "xcheck passed RTL without the reset of reg_ack"; exit 1; fi; \
-	grep -q '^xcheck bad: UNKNOWN reg_ack' $(BUILD)/xcheck/bad.log && echo "xcheck rejects a missing reset"
+	grep -q '^xcheck bad: UNKNOWN reg_ack' $(XCHECK_WORK)/bad.log && echo "xcheck rejects a missing reset"
 
-own-checks: check-floorplan scan-flush scan-flush-fails xcheck xcheck-fails
+# The layout's netlist in functional mode, where scan_out follows the last flip-flop of each chain. Its bad input is
+# a copy with scan_out[1] moved onto an SRAM read-data register, which has no reset.
+.PHONY: xcheck-layout xcheck-layout-fails
+
+xcheck-layout: $(SCAN_NETLIST)
+	$(PYTHON) scripts/xcheck.py --design layout --layout $(SCAN_NETLIST) --work $(XCHECK_WORK)
+
+xcheck-layout-fails: $(SCAN_NETLIST)
+	@mkdir -p $(XCHECK_WORK)
+	@if $(PYTHON) scripts/xcheck.py --design bad-layout --layout $(SCAN_NETLIST) --work $(XCHECK_WORK) \
+		> $(XCHECK_WORK)/bad_layout.log 2>&1; then \
+		echo "xcheck passed a layout with scan_out[1] on a flip-flop without a reset"; exit 1; fi; \
+	grep -Eq '^xcheck bad-layout: UNKNOWN scan_out = [01x]{6}x[01x] ' $(XCHECK_WORK)/bad_layout.log && \
+		echo "xcheck rejects a chain that ends on a flip-flop without a reset"
+
+own-checks: check-floorplan scan-flush scan-flush-fails xcheck xcheck-fails xcheck-layout xcheck-layout-fails
 
 # Kit update: the derived kit and the trial of the ECO on the placed design
 ECO_KIT := $(BUILD)/kit_eco

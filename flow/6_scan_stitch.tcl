@@ -14,6 +14,44 @@ proc driver_of {net} {
   return NULL
 }
 
+proc signal_inputs {inst} {
+  return [lmap iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set iterm
+  }]
+}
+
+# What drives a net past its buffers and inverters: {port BTERM}, {cell ITERM} or {none {}} for a floating or
+# supply net
+proc source_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      return {none {}}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port $bterm]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return {none {}}
+    }
+    set inputs [signal_inputs [$driver getInst]]
+    if {[llength $inputs] != 1} {
+      return [list cell $driver]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return {none {}}
+}
+
+proc distance {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
 proc loads_of {net} {
   return [lmap iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
@@ -88,9 +126,10 @@ foreach inst $flops {
   }
   set clock_of($inst) $root
 }
+set synchronizers [sync_pairs]
 set followers {}
 set pairs 0
-dict for {first second} [sync_pairs] {
+dict for {first second} $synchronizers {
   if {$clock_of($first) ne $clock_of($second)} {
     continue
   }
@@ -99,6 +138,34 @@ dict for {first second} [sync_pairs] {
   incr pairs
 }
 puts "scan: [llength $flops] flip-flops, $pairs synchronizer pairs kept together"
+
+# Flip-flops known after reset in functional mode
+# A flip-flop has a reset when its RESET_B comes from the reset tree, and none when it sits on a tie cell. One with a
+# reset still turns unknown once the reset is released if its D is a plain copy, through buffers and inverters, of SRAM
+# read data or of a flip-flop that is itself unknown, as in the engines' output pipeline.
+foreach inst $flops {
+  lassign [source_of [[$inst findITerm RESET_B] getNet]] kind driver
+  set known($inst) [expr {$kind eq "port" || ($kind eq "cell" && [llength [signal_inputs [$driver getInst]]] > 0)}]
+  lassign [source_of [[$inst findITerm D] getNet]] kind driver
+  set copy_of($inst) [expr {$kind eq "cell" ? [$driver getInst] : ""}]
+}
+set resets [llength [lsearch -all [lmap inst $flops {set known($inst)}] 1]]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst $flops {
+    set source $copy_of($inst)
+    if {!$known($inst) || $source eq ""} {
+      continue
+    }
+    if {[[$source getMaster] getName] eq $sram_master || ([info exists known($source)] && !$known($source))} {
+      set known($inst) 0
+      set changed 1
+    }
+  }
+}
+set settled [llength [lsearch -all [lmap inst $flops {set known($inst)}] 1]]
+puts "scan: $resets flip-flops with a reset, $settled of them known after reset"
 
 set units_of [dict create]
 foreach inst $flops {
@@ -146,8 +213,45 @@ dict for {chain members} $chains {
   set x0 [lindex [centre [lindex $members 0 0]] 0]
   set north [lmap unit $members {if {[lindex [centre [lindex $unit 0]] 1] < $mid} continue; set unit}]
   set south [lmap unit $members {if {[lindex [centre [lindex $unit 0]] 1] >= $mid} continue; set unit}]
+  set units [concat [serpentine $north $x0 $dbu_stripe 1] [serpentine $south $x0 $dbu_stripe 0]]
+
+  # A chain ends on a flip-flop known after reset and never on a synchronizer's first stage, so that scan_out is known
+  # in functional mode. Otherwise the unit whose move to the end adds the least wire, the port's included, goes there.
+  set last [lindex $units end end]
+  if {!$known($last) || [dict exists $synchronizers $last]} {
+    set box [[$block findBTerm "$scan_in_port\[$chain\]"] getBBox]
+    set input_point [list [$box xCenter] [$box yCenter]]
+    set box [[$block findBTerm "$scan_out_port\[$chain\]"] getBBox]
+    set output_point [list [$box xCenter] [$box yCenter]]
+    set best -1
+    for {set index 0} {$index < [llength $units] - 1} {incr index} {
+      set unit [lindex $units $index]
+      if {!$known([lindex $unit end]) || [dict exists $synchronizers [lindex $unit end]]} {
+        continue
+      }
+      set previous [expr {$index > 0 ? [centre [lindex $units [expr {$index - 1}] end]] : $input_point}]
+      set head [centre [lindex $unit 0]]
+      set tail [centre [lindex $unit end]]
+      set next [centre [lindex $units [expr {$index + 1}] 0]]
+      set added [expr {[distance $previous $next] - [distance $previous $head] - [distance $tail $next]
+                       + [distance [centre $last] $head] + [distance $tail $output_point]
+                       - [distance [centre $last] $output_point]}]
+      if {$best < 0 || $added < $best_added} {
+        set best $index
+        set best_added $added
+      }
+    }
+    if {$best < 0} {
+      error "scan: chain $chain holds no flip-flop known after reset to end on"
+    }
+    set moved [lindex $units $best]
+    set units [concat [lreplace $units $best $best] [list $moved]]
+    puts [format "scan: chain %d ends on %s instead of %s, %.1f um more wire" $chain [[lindex $moved end] getName] \
+      [$last getName] [microns $best_added]]
+  }
+
   set sequence {}
-  foreach unit [concat [serpentine $north $x0 $dbu_stripe 1] [serpentine $south $x0 $dbu_stripe 0]] {
+  foreach unit $units {
     lappend sequence {*}$unit
   }
   dict set order $chain $sequence
