@@ -199,12 +199,14 @@ eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v
 	$(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DIR)/eco.v
 	$(PYTHON) eco/compare_frozen.py --lef $(SRAM_LEF) $(FROZEN_DEF) $(ECO_DIR)/eco.def
 
-# Hand-off views of the ECO database, timed with the updated kit
+# Hand-off views of the ECO database, timed with the updated kit and its rules for each RC corner, and their check
 ECO_LIBS = $(ECO_KIT)/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/$(SRAM_MACRO)_$(2).lib
+HANDOFF_ECO_DIR ?= $(BUILD)/handoff_eco
 
 handoff-eco: eco
-	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_DIR)/eco HANDOFF_DIR=$(BUILD)/handoff_eco \
+	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_FROM=$(ECO_DIR)/eco HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
 		RC_TCL=$(ECO_KIT)/setRC.tcl RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
+		RCX_MAX_RULES=$(ECO_KIT)/rcx_patterns_max.rules RCX_MIN_RULES=$(ECO_KIT)/rcx_patterns_min.rules \
 		LAYOUT_SLOW_LIBS='$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)' \
 		LAYOUT_TYP_LIBS='$(call ECO_LIBS,typ_1p20V_25C,typ_1p20V_25C)' \
 		LAYOUT_FAST_LIBS='$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'

@@ -1,4 +1,4 @@
-# Hand-off views of a finished layout: abstract, netlist, parasitics and constraints
+# Hand-off views of a finished layout: abstract, netlist and constraints
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -12,9 +12,8 @@ set out $::env(HANDOFF_DIR)
 set name $::env(DESIGN_NAME)
 file mkdir $out
 
-write_abstract_lef $out/$name.lef
+# Every layer in use is blocked over the whole die, TopMetal1 under the supply pins too, so the chip reaches the block
+# only at its pins.
+write_abstract_lef -bloat_occupied_layers $out/$name.lef
 write_verilog $out/$name.v
 write_sdc $out/$name.sdc
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/$name.spef

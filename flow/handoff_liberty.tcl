@@ -1,11 +1,13 @@
-# Timing view of a finished layout at one corner, in a session of its own so that no other corner's delays leak in
+# Timing view and SPEF at one corner, in a session of its own so that no other corner's delays leak in
 
 source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(HANDOFF_CORNER)
+set rc_corner $::env(HANDOFF_RC_CORNER)
 set out $::env(HANDOFF_DIR)
+set work $::env(HANDOFF_WORK)
 set name $::env(DESIGN_NAME)
-file mkdir $out
+file mkdir $out $work
 
 foreach lib $::env(LAYOUT_[string toupper $corner]_LIBS) {
   read_liberty $lib
@@ -16,7 +18,7 @@ read_db $::env(HANDOFF_FROM).odb
 set channel [open $::env(LAYOUT_SDC)]
 set lines [split [read $channel] \n]
 close $channel
-set constraints $out/${name}_${corner}_view.sdc
+set constraints $work/${name}_${corner}_view.sdc
 set channel [open $constraints w]
 foreach line $lines {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -29,9 +31,32 @@ set ::clock_tree_built 1
 read_sdc $constraints
 source $::env(RC_TCL)
 set_dont_use $dont_use_cells
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
 
 # The timer sees the extracted wires only once they are read back as SPEF.
-write_spef $out/${name}_${corner}_view.spef
-read_spef $out/${name}_${corner}_view.spef
+write_spef $out/${name}_$rc_corner.spef
+read_spef $out/${name}_$rc_corner.spef
 write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
+
+# Clock arrival at the registers, for the read-back check
+# The model's clock tree paths hold the earliest and latest arrival without the derates, so the extremes are
+# reported with the derates unset, after the model is written.
+set figures [open $work/${name}_${corner}_clocks.txt w]
+foreach clock [all_clocks] {
+  puts $figures "[get_name $clock] mean [format %.5f [mean_clock_arrival [get_name $clock]]]"
+}
+unset_timing_derate
+foreach clock [all_clocks] {
+  with_output_to_variable report [list report_clock_latency -clock $clock -digits 5]
+  set edge ""
+  foreach line [split $report \n] {
+    if {[regexp {^(rise|fall) -> } $line -> edge]} {
+      continue
+    }
+    if {$edge ne "" && [regexp {^\s*(\S+)\s+(\S+) latency$} $line -> earliest latest]} {
+      puts $figures "[get_name $clock] earliest_$edge $earliest"
+      puts $figures "[get_name $clock] latest_$edge $latest"
+    }
+  }
+}
+close $figures

@@ -15,7 +15,7 @@ ROUTED_PICTURE := runs/edec_routed.png
 KLAYOUT ?= klayout
 
 .PHONY: layout-place layout-report layout-picture layout-check layout-check-fails layout-cts layout-route layout-final \
-	layout-gds layout-routed-picture handoff
+	layout-gds layout-routed-picture handoff handoff-check handoff-check-fails
 
 # $(call layout_stage,NAME) runs flow/NAME.tcl and keeps its log
 define layout_stage
@@ -78,26 +78,83 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 
 layout-gds: $(LAYOUT_DIR)/final.gds
 
-# Hand-off views: GDS, abstract, timing view per corner, netlist, parasitics and constraints
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .spef .sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+# Hand-off views: GDS, abstract, netlist and constraints, and a timing view with its SPEF for each corner
+# Each timing corner takes the RC corner that sign-off gives it: slow the maximum, typical the nominal and fast the
+# minimum. Sign-off scales the capacitance of the installed kit's nominal rules by 1.12 and 0.88 for the maximum and
+# minimum RC, and rules with the same spread are written here. A kit with rules for each RC corner names them in
+# RCX_MAX_RULES and RCX_MIN_RULES.
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_TIMING := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),_slow.lib _max.spef _typ.lib _nom.spef _fast.lib _min.spef)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc) $(HANDOFF_TIMING)
+HANDOFF_CLOCKS := $(foreach corner,slow typ fast,$(HANDOFF_WORK)/$(DESIGN_NAME)_$(corner)_clocks.txt)
+RCX_MAX_RULES ?= $(HANDOFF_WORK)/rcx_patterns_max.rules
+RCX_MIN_RULES ?= $(HANDOFF_WORK)/rcx_patterns_min.rules
+RC_SCALE_max := 1.12
+RC_SCALE_min := 0.88
+
+$(HANDOFF_WORK)/rcx_patterns_%.rules: $(RCX_RULES) scripts/scale_extraction_rules.py
+	$(PYTHON) scripts/scale_extraction_rules.py $< $@ $(RC_SCALE_$*)
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_FROM).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/$(DESIGN_NAME).spef &: \
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/$(DESIGN_NAME).sdc &: \
 		$(HANDOFF_FROM).odb flow/handoff.tcl
-	$(call layout_stage,handoff)
+	@mkdir -p $(HANDOFF_WORK)
+	$(PNR) -exit flow/handoff.tcl > $(HANDOFF_WORK)/handoff.log 2>&1 || { tail -30 $(HANDOFF_WORK)/handoff.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).v ;
+# $(call handoff_timing,CORNER,RC_CORNER,RULES) writes one corner's timing view, SPEF and clock figures
+define handoff_timing
+@mkdir -p $(HANDOFF_WORK)
+HANDOFF_CORNER=$(1) HANDOFF_RC_CORNER=$(2) HANDOFF_RULES=$(3) HANDOFF_WORK=$(HANDOFF_WORK) \
+	$(PNR) -exit flow/handoff_liberty.tcl > $(HANDOFF_WORK)/handoff_$(1).log 2>&1 \
+	|| { tail -30 $(HANDOFF_WORK)/handoff_$(1).log; exit 1; }
+endef
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_FROM).odb flow/handoff_liberty.tcl $(LAYOUT_SDC)
-	@mkdir -p $(LAYOUT_LOGS)
-	HANDOFF_CORNER=$* $(PNR) -exit flow/handoff_liberty.tcl > $(LAYOUT_LOGS)/handoff_$*.log 2>&1 \
-		|| { tail -30 $(LAYOUT_LOGS)/handoff_$*.log; exit 1; }
+HANDOFF_TIMING_INPUTS = $(HANDOFF_FROM).odb flow/handoff_liberty.tcl $(LAYOUT_SDC)
+
+$(HANDOFF_DIR)/%_slow.lib $(HANDOFF_DIR)/%_max.spef $(HANDOFF_WORK)/%_slow_clocks.txt: \
+		$(HANDOFF_TIMING_INPUTS) $(RCX_MAX_RULES)
+	$(call handoff_timing,slow,max,$(RCX_MAX_RULES))
+
+$(HANDOFF_DIR)/%_typ.lib $(HANDOFF_DIR)/%_nom.spef $(HANDOFF_WORK)/%_typ_clocks.txt: \
+		$(HANDOFF_TIMING_INPUTS) $(RCX_RULES)
+	$(call handoff_timing,typ,nom,$(RCX_RULES))
+
+$(HANDOFF_DIR)/%_fast.lib $(HANDOFF_DIR)/%_min.spef $(HANDOFF_WORK)/%_fast_clocks.txt: \
+		$(HANDOFF_TIMING_INPUTS) $(RCX_MIN_RULES)
+	$(call handoff_timing,fast,min,$(RCX_MIN_RULES))
 
 handoff: $(HANDOFF_VIEWS)
+
+# Read-back check of the views, and its failure on an abstract without one port and on a slow view without the arcs
+# of one port
+HANDOFF_CHECK = $(PYTHON) scripts/check_views.py --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --sdc $(LAYOUT_SDC) \
+	--settings flow/settings.tcl \
+	$(foreach corner,slow typ fast,--clocks $(corner)=$(HANDOFF_WORK)/$(DESIGN_NAME)_$(corner)_clocks.txt)
+HANDOFF_LIBERTY = $(foreach corner,slow typ fast,--liberty $(corner)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_BAD_LIBERTY = $(subst $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib,$(HANDOFF_WORK)/bad_arc_slow.lib,$(HANDOFF_LIBERTY))
+
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
+	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY)
+
+handoff-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
+	@mkdir -p $(HANDOFF_WORK)
+	@sed '/^  PIN s_axis_tvalid$$/,/^  END s_axis_tvalid$$/d' $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+		> $(HANDOFF_WORK)/bad_port.lef
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad_port.lef $(HANDOFF_LIBERTY) > $(HANDOFF_WORK)/bad_port.log 2>&1; then \
+		echo "check_views passed an abstract without s_axis_tvalid"; exit 1; fi; \
+	grep -q '^views: FAIL lef: s_axis_tvalid has no pin$$' $(HANDOFF_WORK)/bad_port.log \
+		&& echo "check_views rejects a missing pin"
+	@awk '/^    pin\("m_axis_tvalid"\)/ { port = 1 } port && /^    }/ { port = 0 } \
+		port && /^      timing\(\)/ { arc = 1 } !arc { print } arc && /^      }$$/ { arc = 0 }' \
+		$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib > $(HANDOFF_WORK)/bad_arc_slow.lib
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_BAD_LIBERTY) \
+		> $(HANDOFF_WORK)/bad_arc.log 2>&1; then \
+		echo "check_views passed a slow view without the arcs of m_axis_tvalid"; exit 1; fi; \
+	grep -q '^views: FAIL slow: m_axis_tvalid has no arc$$' $(HANDOFF_WORK)/bad_arc.log \
+		&& echo "check_views rejects a missing arc"
 
 # Picture of the routed layout
 $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/picture.tcl
