@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout early-eco check-floorplan \
-	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff bench ci \
+	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails ci \
 	FORCE
 
 include tools/tools.mk
@@ -237,17 +237,82 @@ bench:
 sim:
 	$(call simulate,$(BUILD)/sim)
 
+# The crossing's assertions, seen to fail once on a copy of the RTL whose core side loads TRUNC outside the capture
+# cycle. Sign-off's mutant check simulates without assertions, so this run stands for them.
+CROSSING_FAULT := $(BUILD)/crossing_fault
+
+assertions-fails:
+	@mkdir -p $(CROSSING_FAULT)
+	@sources=$$($(PYTHON) scripts/crossing_fault.py $(CROSSING_FAULT)/rtl) || exit 1; \
+	$(call simulate_run,$(CROSSING_FAULT)/truncation.log,$(CROSSING_FAULT)/cache,$$sources,+test=truncation); \
+	if ! grep -q '^ERROR: .*core_trunc changed outside a capture cycle' $(CROSSING_FAULT)/truncation.log; then \
+		echo "the crossing's assertions passed a TRUNC copy loaded outside the capture cycle"; exit 1; fi; \
+	echo "the crossing's assertions reject a TRUNC copy loaded outside the capture cycle"
+
 # Full sign-off, outside CI: the edec level, then its kit-update ECO level
+# SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+
 signoff: synth $(FINAL_TARGET)
-	$(call sign_off,$(BUILD)/signoff/edec)
+	$(call sign_off,$(BUILD)/signoff/edec,$(SIGNOFF_OPTIONS))
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory eco eco-checks-fail
-	$(call sign_off_eco,$(BUILD)/signoff/edec_eco)
+	$(call sign_off_eco,$(BUILD)/signoff/edec_eco,$(SIGNOFF_OPTIONS))
+
+# Release: the release bars of both levels, then the hand-off views of both, read back
+release: synth $(FINAL_TARGET) eco
+	$(call sign_off,$(BUILD)/signoff/edec-release,--release)
+	$(call sign_off_eco,$(BUILD)/signoff/edec_eco-release,--release)
+	$(MAKE) --no-print-directory handoff handoff-check handoff-check-fails
+	$(MAKE) --no-print-directory handoff-eco
+
+# Figures of the integration notes, from the routed database and the sign-off run of each level
+# The databases, DEFs and sign-off runs are read by path and are not prerequisites, so this target never rebuilds a
+# layout or reruns sign-off. A missing input, or a sign-off run of another layout, stops it.
+.PHONY: integration-figures integration-figures-fails
+FIGURES_DIR := $(BUILD)/integration_figures
+FIGURES_DOC := doc/integration_figures.rst
+FIGURES_RUN = $(PYTHON) scripts/integration_figures.py --pnr '$(PNR)' --work $(FIGURES_DIR) --threads 4 \
+	--sdc $(LAYOUT_SDC) --shift-sdc constraints/edec_shift.sdc --chains $(SCAN_CHAINS)
+
+integration-figures:
+	$(FIGURES_RUN) --out $(FIGURES_DOC) \
+		--level edec $(FROZEN_ODB) $(FROZEN_DEF) $(BUILD)/signoff/edec \
+		--libs edec slow_1p08V_125C '$(LAYOUT_SLOW_LIBS)' \
+		--libs edec fast_1p32V_m40C '$(LAYOUT_FAST_LIBS)' \
+		--level edec_eco $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(BUILD)/signoff/edec_eco \
+		--libs edec_eco slow_1p08V_125C '$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)' \
+		--libs edec_eco fast_1p32V_m40C '$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
+
+# Three bad inputs that must each stop it: a missing SPEF, the parasitics of the other level, and a sign-off report
+# without its IR drop section.
+FIGURES_BAD := $(FIGURES_DIR)/bad
+FIGURES_SESSION = FIGURES_LEVEL=$(1) FIGURES_CORNER=slow_1p08V_125C FIGURES_ODB=$(2) FIGURES_LIBS='$(3)' \
+	FIGURES_SPEF=$(4) FIGURES_SDC=$(LAYOUT_SDC) FIGURES_OUT=$(FIGURES_BAD)/$(1).tsv LAYOUT_THREADS=4 \
+	$(PNR) -exit flow/integration_figures.tcl
+
+integration-figures-fails:
+	@mkdir -p $(FIGURES_BAD)/signoff
+	@if $(call FIGURES_SESSION,edec,$(FROZEN_ODB),$(LAYOUT_SLOW_LIBS),$(FIGURES_BAD)/missing.spef) \
+		> $(FIGURES_BAD)/missing_spef.log 2>&1; then echo "integration figures passed a missing SPEF"; exit 1; fi; \
+	grep -q 'integration figures: missing SPEF' $(FIGURES_BAD)/missing_spef.log && \
+		echo "integration figures reject a missing SPEF"
+	@if $(call FIGURES_SESSION,edec_eco,$(ECO_DIR)/eco.odb,$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C),$(BUILD)/signoff/edec/parasitics/slow_1p08V_125C.spef) \
+		> $(FIGURES_BAD)/other_spef.log 2>&1; then echo "integration figures passed the other level's SPEF"; exit 1; fi; \
+	grep -q 'integration figures: [0-9]* drivers without parasitics' $(FIGURES_BAD)/other_spef.log && \
+		echo "integration figures reject the other level's SPEF"
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; json.dump(report, open(sys.argv[2], "w"))' \
+		$(BUILD)/signoff/edec/report.json $(FIGURES_BAD)/signoff/report.json
+	@if $(FIGURES_RUN) --out $(FIGURES_BAD)/integration_figures.rst --level edec $(FROZEN_ODB) $(FROZEN_DEF) \
+		$(FIGURES_BAD)/signoff --libs edec slow_1p08V_125C '$(LAYOUT_SLOW_LIBS)' > $(FIGURES_BAD)/no_ir.log 2>&1; then \
+		echo "integration figures passed a report without IR drop"; exit 1; fi; \
+	grep -q 'integration figures: FAIL .* has no IR drop section' $(FIGURES_BAD)/no_ir.log && \
+		echo "integration figures reject a report without IR drop"
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench synth $(PLACE_TARGET) lec-layout early-layout early-eco check-floorplan scan-flush scan-flush-fails \
-	xcheck xcheck-fails model-test
+CI_STAGES := bench assertions-fails synth $(PLACE_TARGET) lec-layout early-layout early-eco check-floorplan scan-flush scan-flush-fails \
+	xcheck xcheck-fails xcheck-layout xcheck-layout-fails model-test
 
 ci:
 	@passed=0; failed=0; \

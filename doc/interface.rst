@@ -188,8 +188,10 @@ Ports
      - west
      - Scan chain outputs (0 in functional simulation of the RTL)
 
-A budget is the delay outside the block, measured from the clock edge at the block's pin, so the block has the rest
-of the cycle less the clock uncertainty. The resets are asserted asynchronously and released inside the block through
+A budget is the delay outside the block. It is counted from the clock edge as it arrives, on average, at the block's
+registers, which is the edge at the block's clock pin plus the mean insertion delay of the block's clock tree. The
+block has the rest of the cycle less the clock uncertainty. The integration notes give the insertion delay of each
+clock. The resets are asserted asynchronously and released inside the block through
 two-stage synchronizers on their clocks.
 
 Stream input
