@@ -4,6 +4,7 @@
 export DESIGN_NAME ?= edec_top
 export LAYOUT_NETLIST ?= build/synth/$(DESIGN_NAME).v
 export LAYOUT_SDC ?= constraints/edec_func.sdc
+export SHIFT_SDC ?= constraints/edec_shift.sdc
 export LAYOUT_DIR ?= build/edec
 export LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 export LAYOUT_THREADS ?= 4

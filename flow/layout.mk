@@ -59,9 +59,12 @@ $(LAYOUT_DIR)/10_global_route.odb: $(LAYOUT_DIR)/9_cts.odb flow/10_global_route.
 $(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/11_detail_route.tcl
 	$(call layout_stage,11_detail_route)
 
+$(LAYOUT_DIR)/12_shift_repair.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/12_shift_repair.tcl $(SHIFT_SDC)
+	$(call layout_stage,12_shift_repair)
+
 # The final database and DEF, written before the timing report extracts parasitics
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/12_finish.tcl
-	$(call layout_stage,12_finish)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/12_shift_repair.odb flow/13_finish.tcl
+	$(call layout_stage,13_finish)
 
 $(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
 

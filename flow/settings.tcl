@@ -95,6 +95,7 @@ set hold_margin 0.1
 # may use Metal1 as well.
 set route_layers Metal1-Metal5
 set routed_hold_margin 0.05
+set shift_setup_margin 0.6
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 11_detail_route both
+load_stage 12_shift_repair both
 set block [ord::get_db_block]
 
 # Plain fill only: the kit's decap cells break rule M1.b.
@@ -26,7 +26,7 @@ write_verilog $::env(LAYOUT_DIR)/final.v
 # its capacitance, so the fast corner's hold reads some tens of picoseconds worse than sign-off's.
 set_thread_count $::env(ROUTE_THREADS)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set report $::env(LAYOUT_DIR)/reports/12_final_timing.rpt
+set report $::env(LAYOUT_DIR)/reports/13_final_timing.rpt
 file delete $report
 foreach corner {slow fast} {
   report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
