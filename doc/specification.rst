@@ -483,7 +483,9 @@ Scan
 Every flip-flop is a scan flip-flop, and the clock gates are ``sg13g2_slgcp_1`` cells whose test enable is driven by
 ``scan_en``. There are eight chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``reg_clk``. Chains are
 stitched by location within each tile after placement. A chain does not mix clocks and does not end on the first
-stage of a synchronizer. In the RTL the scan ports exist, ``scan_in`` is unused and ``scan_out`` is tied to 0.
+stage of a synchronizer. It ends on a flip-flop that is known after reset in functional mode, one with a reset whose
+next value is no plain copy of SRAM data or of a register without a reset, so that no ``scan_out`` pin is unknown
+after reset. In the RTL the scan ports exist, ``scan_in`` is unused and ``scan_out`` is tied to 0.
 
 Special cases
 =============

@@ -106,10 +106,46 @@ where the installed rules are spread to 1.12 and 0.88 times their capacitance. T
 no more wire capacitance than the frozen level's. ``eco/derive_kit.py`` now writes rules for each RC corner, and the
 ``corners`` check reads 520 pF at slow, 12% over the frozen level's 464 pF.
 
+Release 1.0: the requirements against a clean checkout
+------------------------------------------------------
+
+The layout was rebuilt once more before release, with scan chains that end on flip-flops known after reset and the
+routed repair of the shift mode (``runs/scan_ends.rst``, ``runs/shift_reset.rst``). ``make release`` on a clean
+checkout of commit de81d8e rebuilt synthesis, the frozen layout and the ECO from the repository, and the table holds
+each part of the kit update's requirements against what that run did.
+
+=====================================================  ==================================================================
+requirement                                            what ``make eco`` did in the release run
+=====================================================  ==================================================================
+updated kit derived by script at build time            ``eco/derive_kit.py`` wrote ``build/kit_eco`` from the installed
+                                                       platform: Liberty of each corner without the 10 banned cells
+cell lists of the flow                                 ``dont_use.txt``, the platform's 4 barred cells and the 10 banned
+RC estimates of the flow                               ``setRC.tcl``, wire capacitance x1.12 on Metal1 to Metal5
+extraction                                             ``rcx_patterns.rules`` x1.12 on Metal1 to Metal5, and the maximum
+                                                       and minimum rules with the installed spread on top
+ECO on the signed-off database                         ``eco/eco.tcl`` on ``build/edec/final.odb``: 360 ``nand4_1``, 126
+                                                       ``nor4_1`` and 1 ``nor4_2`` replaced, 974 cells added, 0 repair
+                                                       cells, 1,425 clock cells held, 0 router violations
+databases, GDS and netlists rebuilt                    ``build/edec/final.{odb,def,v,gds}`` and
+                                                       ``build/edec_eco/eco.{odb,def,v,gds}``
+no banned instance anywhere                            ``eco.def`` and ``eco.v``: 146,775 instances, 0 banned
+outline, pins, macro placement, power grid identical   ``eco/compare_frozen.py``: 444 outline and row entries, 192 pins,
+                                                       6 SRAMs and 43,264 grid segments and vias the same
+sign-off ``frozen``                                    ports, pins, pin order, outline, clock tree, TopMetal1 and TopVia1
+                                                       unchanged (7 of 7 items)
+=====================================================  ==================================================================
+
+Both acceptance checks count every instance of the database, so clock buffers and hold buffers are in the count, and
+the ECO added no cell to a clock net. The banned count and the comparison were each seen to reject a bad input in
+the same run (``make eco-checks-fail`` inside ``make signoff``). Against the frozen level of the same run, the ECO
+level reads +0.325 ns of setup at slow (shift mode, the clears from ``rst_n``; +0.527 ns frozen), +0.428 ns in the
+functional mode (+0.623 ns frozen) and +0.073 ns of hold at fast. The layout tool's own reading of the decision loop
+after the ECO was +0.783 ns with the derived nominal rules. Wire capacitance at slow went from 464.7 pF to 520.2 pF.
+
 What was not checked
 --------------------
 
 The ECO's own timing uses the derived nominal extraction rules at both corners, as the frozen flow does with the
-installed ones, so its figures are those of the layout tool and sign-off's are the ones above. The hand-off views
-(``make handoff``) are still built from the frozen database. The sign-off run was made before two comments were
+installed ones, so its figures are those of the layout tool and sign-off's are the ones above. The ECO level's hand-off views
+(``make handoff-eco``) are timed with the derived kit and read back by the same check as the frozen level's. The sign-off run was made before two comments were
 added to ``eco/eco.tcl``; the script as committed writes the same ``eco.def`` and ``eco.v``, byte for byte.

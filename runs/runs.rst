@@ -22,6 +22,9 @@ scan enable repaired   detailed route        +0.695   0      +0.074   0         
 first sign-off         sign-off (FAIL)       +0.792   0      +0.088   0         0 (deck)    54.7%
 second sign-off        sign-off (PASS)       +0.792   0      +0.088   0         0 (deck)    54.7%
 kit-update ECO         sign-off (PASS)       +0.663   0      +0.089   0         0 (deck)    54.9%, level ``edec_eco``
+chain ends             sign-off (FAIL)       -0.523   -7.83  +0.068   0         0 (deck)    55.1%, shift recovery
+shift repair           sign-off (PASS)       +0.527   0      +0.067   0         0 (deck)    55.1%
+shift repair, ECO      sign-off (PASS)       +0.325   0      +0.073   0         0 (deck)    55.2%, level ``edec_eco``
 =====================  ====================  =======  =====  =======  ========  ==========  ===========================
 
 The placement and tree rows give the flow's estimate, on ideal clocks at placement. "0 (deck)" is the kit's KLayout
@@ -29,6 +32,14 @@ deck with its extra rules, and LVS passed in the same runs. The first sign-off f
 ``signoff/pending`` and on a bench run that raised scan_en; the second passed every check (``runs/signoff.rst``).
 The kit-update ECO row is the level ``edec_eco``, built by ``make eco`` from the second sign-off's database and timed
 with the derived kit (``runs/eco.rst``).
+
+The last three rows come from the closure of the first full pass. "chain ends" is the layout whose scan chains end
+on flip-flops known after reset (``runs/scan_ends.rst``). Its first release run failed only on the recovery of the
+clears in shift mode (56 endpoints) and on the record check, and the deck column there is that run's DRC without the
+extra rules. "shift repair" adds the routed repair of the shift mode (``runs/shift_reset.rst``). Its two rows are
+``make signoff`` on a clean checkout of commit 5e1dd8c, whose worst setup path is that of shift mode at slow; the
+functional mode reads +0.623 ns at edec and +0.428 ns at edec_eco. The release run on the commit after it is in
+``runs/release.rst``.
 
 Loop and SRAM read path
 -----------------------

@@ -63,3 +63,14 @@ the ECO database from the repository and ran both sign-off levels and the projec
 at four cores a sign-off run. ``edec`` gave SIGNOFF PASS with 29 checks and ``edec_eco`` SIGNOFF PASS with 30, and
 the record check found every figure within 2% of ``runs/signoff.csv``. The scan flush passed on the final netlist, and
 the floorplan check, the four-state check and the ECO's acceptance checks passed and rejected their bad inputs.
+
+Closure of the first full pass
+------------------------------
+
+The limits were then extended by the outline (die area and core aspect) and by a limits file of the ECO level's own,
+the scan chains were made to end on flip-flops known after reset (``runs/scan_ends.rst``), and the first release run
+of that layout failed the recovery of the clears in shift mode, which a routed repair of the shift mode fixed
+(``runs/shift_reset.rst``). ``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of commit 5e1dd8c then gave
+SIGNOFF PASS at ``edec`` (29 checks) and ``edec_eco`` (30 checks) and wrote ``runs/signoff.csv``, and the excerpts in
+``runs/signoff_excerpt.txt`` and ``runs/signoff_eco_excerpt.txt`` are that run's. The release run is in
+``runs/release.rst``.
