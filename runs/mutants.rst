@@ -151,9 +151,9 @@ the survivor stays. The RTL bench runs do now check the property that the mutant
 The figures before the change come from the last whole sign-off run of the edec level (``signoff run
 signoff/edec.toml``). Those with the assertions come from ``signoff run signoff/edec.toml --only
 lock,design,bench,coverage -j 4`` and ``signoff run signoff/edec.toml --only mutants -j 4``, each into an output
-folder of its own, and from one synthesis run. The equivalence checker, the gate-level runs and the whole sign-off
-were not run after the change. The synthesized netlist is unchanged, but the RTL files differ from those of the
-last whole sign-off of both levels.
+folder of its own, and from one synthesis run. The whole sign-off of both levels ran later on the RTL with the
+assertions, in the closure and release runs (``runs/release.rst``), where equivalence, the gate-level runs and the
+mutant check passed with the same figures, 30 of 30 and 19 of 20.
 
 Bench time
 ----------
