@@ -148,21 +148,126 @@ would not be faster, and the input accepts a payload at one word every two cycle
 Input ring
 ----------
 
-The input ring is a single-port 256x32 SRAM with fixed slots: writes on even cycles and reads on odd cycles, as counted
-by a phase bit in the ring port. A word arriving from the write bus waits at most one cycle in a landing register for
-its slot. Read data returns three cycles after the request (SRAM_READ_LATENCY = 3). The SRAM wrapper registers the
-request at the macro's pins, the macro reads at the following edge, and ``A_DOUT`` is captured in flip-flops at the
-macro's pins one edge later. The ring port keeps two words prefetched for the unstuffer, counting the reads in flight.
-The unstuffer converts one byte per cycle and so takes at most one word every four cycles, and the read slots always
-suffice.
+The input ring is a single-port 256x32 SRAM. A payload word from the write bus is written in the cycle in which it
+arrives, and reads use the cycles between. The distributor issues at most one word every two cycles on the whole
+bus, so a read waits at most one cycle and the ring port needs no landing register. Read data returns three cycles
+after the request (SRAM_READ_LATENCY = 3). The SRAM wrapper registers the request at the macro's pins, the macro
+reads at the following edge, and ``A_DOUT`` is captured in flip-flops at the macro's pins one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Register
+     - Bits
+     - Content
+   * - Header slots
+     - 2 x 50
+     - Tag, top, trunc, width, height and length of the head block and of the block waiting behind it
+   * - Slot pointer, slot count
+     - 1 + 2
+     - Head slot and the number of blocks held
+   * - Write and read pointer
+     - 9 each
+     - Ring address with a wrap bit, so that a full ring and an empty one differ
+   * - Boundary
+     - 9
+     - Write pointer at the waiting block's header word B, where the head block's words end
+   * - Word register
+     - 32 + 1
+     - The word that the unstuffer converts, and its valid flag
+   * - Held, in flight
+     - 1 + 3
+     - A word waiting on the SRAM's read data, and the reads not yet returned
+   * - Dropping, release
+     - 1 + 1
+     - Payload words of a released block are dropped, and a release waits for its cycle
+   * - Credits
+     - 11
+     - Word credit, its count and the block release, registered towards the distributor
+
+The two header slots form a FIFO. Header word A writes tag, top and trunc into the tail slot, and header word B writes
+width, height and length and makes the slot valid. The distributor sends a header only to a free slot, and a release
+between the two words does not move the tail slot, so word A needs no staging register. The head slot stays valid
+until the block is released, so the sequencer, the bitmap cache and the unstuffer read its fields at the block start.
+
+The ring holds words of the head block and of the waiting block, in that order. While a second block is held, the
+head block's words end at the boundary, and otherwise at the write pointer, and reads stop there. The ring port keeps
+two words ahead of the unstuffer with a single word register. A word that returns while the register is still in use
+stays on the SRAM's read data, because the macro keeps ``A_DOUT`` from its last read until the next read and the
+wrapper's capture flip-flops follow it. The port adds up the word register, the held word and the reads in flight,
+and requests a read only while the sum is below two, so no read can replace a held word. When the unstuffer takes
+the word, the held word moves into the register. The unstuffer converts one byte per cycle and so takes at most one
+word every four cycles, and a read requested in the cycle after a take returns in time for the next take. A write in
+that cycle delays the read by one cycle, which costs at most one byte cycle in a word.
+
+For example, take a block whose words w0 to w2 are in the ring when the block before it is released in cycle 0. The
+last three columns give the state at the start of each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 20 20
+
+   * - Cycle
+     - Ring port
+     - Word register
+     - Held
+     - In flight
+   * - 0
+     - Release, read pointer to the boundary
+     - empty
+     - no
+     - 0
+   * - 1
+     - Read w0
+     - empty
+     - no
+     - 0
+   * - 2
+     - Read w1
+     - empty
+     - no
+     - 1
+   * - 4
+     - w0 returns
+     - empty
+     - no
+     - 2
+   * - 5
+     - w1 returns and is held, the unstuffer starts on w0
+     - w0
+     - no
+     - 1
+   * - 6 to 8
+     - The unstuffer takes w0 in cycle 8, and w1 moves into the register
+     - w0
+     - w1
+     - 0
+   * - 9
+     - Read w2
+     - w1
+     - no
+     - 0
+   * - 12
+     - w2 returns, w1 is taken, and w2 moves into the register
+     - w1
+     - no
+     - 1
 
 The ring port returns one word credit for each word it reads. When a block ends, for any reason (its truncation
 bitplane is done, its truncation bitplane lies above its top bitplane, or its length is 0), the ring port moves the
-read pointer to the block's end and returns the credits of all words of the block not yet read. Words of that block
-that arrive later, such as the rest of a long payload or the padding after an early ``tlast``, are dropped at the
-ring port and their credits are returned at once. Without this release the payload bytes below the truncation
-bitplane would not be freed, and the input would stall. The release is taken in a read slot, so that no payload
-write races it, and the reads of the next block start after it.
+read pointer to the end of the block's words in the ring and returns their credits in one count. If no other block
+is held, words of the released block can still arrive, such as the rest of a long payload or the padding after an
+early ``tlast``. The ring port then drops every payload word until the next block's header word B and returns a
+credit for each at once. The distributor sends one block at a time, so these words can only belong to the released
+block. Without this release the payload bytes below the truncation bitplane would not be freed, and the input would
+stall. The release is taken in a cycle without a write-bus word, so that no payload write or header races it, and
+the reads of the next block start in the next cycle. Writes and drops fall in cycles with a write-bus word, and reads
+and releases in the others, so at most one credit leaves per cycle.
+
+Assertions in the ring port check the hazards of this scheme: two write-bus words in consecutive cycles, a header
+word B with both slots full, more than 256 words in the ring, a read past the head block's words, a word returning
+while another is held, a held word that changes on the read data, and a take from an empty word register.
 
 Unstuffer and the bit stream
 ----------------------------
@@ -187,19 +292,138 @@ bytes ``12 FF 7F FF 85`` the top bit of ``0x85`` passes through the 23 ones of `
 they give ``0x13``, 23 zeros and ``0000101``. Such chains occur in coded data.
 
 The carry is resolved in the unstuffer, ahead of the decision loop, so the loop sees only plain bits and never adds.
-The unstuffer holds back the last byte that is not all ones, with a count of the one bits after it, until it reads the
-next byte that is not all ones. A carry then adds one to the held byte, which cannot overflow, and turns the counted
-ones into zeros, over any number of bytes. Without a carry the held bits are released unchanged. The next byte is
-normally read in the next cycle, so the hold delays the bits by a byte and costs no rate.
+The unstuffer takes one byte per cycle. It holds back the last byte that is not all ones, with a count of the all-ones
+bytes after it, until it takes the next byte that is not all ones. A run of all-ones bytes always starts with an
+``0xFF`` and then alternates ``0x7F`` and ``0xFF``, so the count also gives the bits, 8 for the first byte, 7 for the
+second, and so on. When the run ends, the held byte goes into the bit buffer in the same cycle, plus one if the new
+byte carries, and then the run drains from the same counter, one byte's worth of bits per cycle, as ones or, after a
+carry, as zeros. The carry cannot overflow the held byte, because that byte is not all ones. No byte is taken while
+a run drains, so the counter is free for it, and every taken byte is paid back by a cycle of draining. A marker writes
+the held byte and drains its run as ones, and from then on the unstuffer writes 8 ones per cycle.
 
-The unstuffer converts one byte per cycle and puts the resolved bits into its 64-bit bit buffer while the buffer has
-room for a byte. The decoder's next 15 bits are kept aligned in a register of their own, so that they are ready at
-the start of each cycle, and the buffer itself is shifted by each decision one cycle late. A decision uses one bit
-per renormalization shift, at most 15, and needs 15 bits in the buffer before it starts. Coded data averages well
-below one bit per decision, so the loop waits for input only when a burst of long renormalizations uses the bits
-faster than they arrive. A run of all-ones bytes gives no bits until it is resolved, and then drains at 8 bits per
-cycle while no byte is read, so a payload dense in ``0xFF`` bytes, which the encoder does not produce, can also make
-the loop wait.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Register
+     - Bits
+     - Content
+   * - Byte count, byte index
+     - 16 + 2
+     - Payload bytes not yet taken, and the byte of the word register
+   * - Held byte
+     - 8 + 2
+     - The last byte that is not all ones, its width (8, or 7 after an ``0xFF``) and its valid flag
+   * - Run count
+     - 16
+     - All-ones bytes after the held byte, counted up while the run grows and down while it drains
+   * - Run state
+     - 3
+     - Draining, ones or zeros, and whether the next drained byte is 7 or 8 bits
+   * - Byte state
+     - 2
+     - Last byte was ``0xFF``, marker seen
+   * - Bit buffer
+     - 15 + 17
+     - The decoder's next 15 bits, aligned, and 17 more bits as they stood before the last shift
+   * - Fill, pending shift
+     - 6 + 4
+     - Bits in the buffer after the pending shift, and the last decision's shift
+
+The bit buffer holds 32 bits. Its first 15 bits are the decoder's ``bits`` register, aligned at the decoder's position,
+so they are ready at the start of each cycle. The other 17 bits are stored as they stood before the last decision's
+shift and are shifted by it one cycle late, so the decision's shift, which arrives late in the cycle, only selects the
+next 15 bits out of the first 30 and enters one small subtraction of the fill. Each cycle the unstuffer writes one
+piece of 7 or 8 bits at the fill level while the buffer holds at most 24 bits, which leaves room for it after any
+shift. A decision uses one bit per renormalization shift, at most 15, and needs 15 bits in the buffer before it starts.
+The next 15 bits are then always within the first 30 of the buffer. Coded data averages well below one bit per
+decision, so the loop waits for input only when a burst of long renormalizations uses the bits faster than they
+arrive. A run of all-ones bytes gives no bits until it is resolved, and then drains at 8 or 7 bits per cycle while no
+byte is taken, so a payload dense in ``0xFF`` bytes, which the encoder does not produce, can also make the loop wait.
+
+The following cycles show the start of a block with the bytes ``12 34 56 78 9A BC DE`` and a few decisions. Cycle 0
+is the cycle in which the first byte is taken. The fill is counted at the start of the cycle, and the shift is the
+number of bits that the cycle's decision takes (15 for the load of the code register).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 18 12 14 30
+
+   * - Cycle
+     - Byte taken
+     - Bits written
+     - Fill
+     - Shift
+     - Note
+   * - 0
+     - ``12``
+     - none
+     - 0
+     -
+     - ``12`` is held
+   * - 1
+     - ``34``
+     - ``12``
+     - 0
+     -
+     -
+   * - 2
+     - ``56``
+     - ``34``
+     - 8
+     -
+     -
+   * - 3
+     - ``78``
+     - ``56``
+     - 16
+     - 15
+     - Load, word 0 taken
+   * - 4
+     - ``9A``
+     - ``78``
+     - 9
+     -
+     - 15 bits not yet there
+   * - 5
+     - ``BC``
+     - ``9A``
+     - 17
+     - 1
+     - First decision
+   * - 6
+     - ``DE``
+     - ``BC``
+     - 24
+     - 0
+     -
+   * - 7
+     - none
+     - none
+     - 32
+     - 2
+     - No room
+   * - 8
+     - none
+     - none
+     - 30
+     - 9
+     - No room
+   * - 9
+     - next
+     - ``DE``
+     - 21
+     - 15
+     -
+
+An ``0xFF`` followed by a carry, in the bytes ``12 FF 85 40``, runs as follows. Cycle 0 takes ``12``, which is held.
+Cycle 1 takes ``FF`` and counts it. Cycle 2 takes ``85``, which carries, so ``0x13`` is written and ``05`` (7 bits)
+becomes the held byte. Cycle 3 drains the ``FF`` as 8 zeros and takes no byte. Cycle 4 takes ``40`` and writes
+``0000101``. The buffer then holds ``0x1300`` followed by ``0000101``.
+
+Assertions in the unstuffer check that the decoder never takes more bits than the buffer holds, that a write never
+fills it beyond 32 bits, that a carry never meets an all-ones held byte, that no byte is taken while a run drains,
+and that the run counter does not wrap.
 
 Arithmetic decoder
 ------------------
@@ -280,17 +504,88 @@ broken by speculation, and one decision completes in each cycle:
   value of decision n. A significance decision of 1 is followed by a sign decision of the same coefficient, and any
   other outcome moves on to the next coefficient, whose neighbour counts may include the coefficient just decided.
   The counts of the neighbours other than the current coefficient are formed a cycle ahead.
-* The context table keeps the whole probability row of each context in flip-flops (Qe, its LPS shift, the MPS bit
-  and the state index) and reads the rows of both candidates directly. At the end of the cycle, decision n selects
-  one candidate, so the loop itself contains no context computation or table lookup.
-* The next rows of the context in use (after NMPS, or after NLPS and SWITCH) are looked up from its registered state
-  index while decision n is computed, and the decision only selects one of them. The table is written with it one
-  cycle later, from a register.
-* If a candidate is the context that decision n is updating, the same-context bypass supplies the updated row in
-  place of the stored one. A second bypass covers the row that still waits to be written.
+* The context table keeps only the state index and the MPS bit of each context in flip-flops. While decision n is
+  computed, it reads the states of both candidates and looks up their probability rows (Qe, its LPS shift and the
+  MPS bit) in the probability table, which is logic. At the end of the cycle, decision n selects one of the two rows,
+  and the selected row is registered for decision n+1, so the loop itself contains no context computation or table
+  lookup.
+* The rows of the context in use after NMPS, and after NLPS and SWITCH, are looked up from its registered state
+  index while decision n is computed, and the decision only selects one of them. The new state is written into the
+  table one cycle later, from a write-back register.
+* If a candidate is the context that decision n is updating, the same-context bypass supplies the row of the updated
+  state in place of the looked-up one. If a candidate is the context whose new state still waits in the write-back
+  register, the write-back bypass supplies that state ahead of the lookup.
 * Renormalization is driven by tables, not counted. On the MPS path the shift is 0, 1 or 2 bits (A - Qe is at least
-  ``0x29FF``). On the LPS path A becomes Qe, so the shift is a property of the state and is stored with the table row.
-  The loop selects one of these four shifts and does not count leading zeros.
+  ``0x29FF``). On the LPS path A becomes Qe, so the shift is the number of leading zeros of Qe, a property of the
+  state that comes with the row. The loop selects one of these four shifts and does not count leading zeros.
+
+The context table holds these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Register
+     - Bits
+     - Contents
+   * - Context state (24)
+     - 7
+     - State index and MPS bit of one context, set to (0, 0) when a block starts
+   * - Current row
+     - 30
+     - Qe bits 14 to 1, LPS shift, MPS bit, state index and context number of the decision in progress
+   * - Write-back
+     - 13
+     - Valid bit, context number, state index and MPS bit of the last decision's update
+
+Qe always has bit 15 clear and bit 0 set, so the current row keeps bits 14 to 1. The probability table is the 47-row
+table of the arithmetic decoder, and the LPS shift of a row is the number of leading zeros of its 16-bit Qe (1 for
+``0x5601``, 15 for ``0x0001``).
+
+As an example, take a later bitplane of a row in which coefficients (0, 0), (0, 1), (0, 3) and (0, 4) are already
+significant and positive, (0, 2) is not, and no coefficient of the next row is significant. Context 19 stands at
+state 15 with MPS 0, and context 2 at state 3 with MPS 0. The refinements of (0, 0) and (0, 1) both see one
+significant neighbour and use context 19, so the same context is used twice in a row. Both give MPS exchanges, which
+take context 19 to state 16 and then 17. The significance decision of (0, 2) then uses context 2 with (0, 1) and
+(0, 3) as significant neighbours. Its candidates are context 19 for the refinement of (0, 3), which sees (0, 4) and an
+insignificant (0, 2), and sign context 15 (two positive neighbours).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 20 16 14 20
+
+   * - Cycle
+     - Decision
+     - Row in use (context, state, Qe, shift)
+     - Write-back register
+     - Stored state of context 19
+     - Next candidate and its state
+   * - t
+     - Refinement of (0, 0)
+     - 19, 15, ``0x5401``, 1
+     - (earlier update)
+     - 15
+     - 19, state 16 by the same-context bypass
+   * - t+1
+     - Refinement of (0, 1)
+     - 19, 16, ``0x5101``, 1
+     - context 19, state 16
+     - 15
+     - 2, state 3 from the table
+   * - t+2
+     - Significance of (0, 2)
+     - 2, 3, ``0x0AC1``, 4
+     - context 19, state 17
+     - 16
+     - 19, state 17 by the write-back bypass
+
+In cycle t+2 the stored state of context 19 is 16, one update behind, and the write-back bypass supplies state 17
+(Qe ``0x4801``, shift 1) before the lookup. If (0, 2) becomes significant, decision t+3 is its sign decision with
+context 15, read from the table. A sign candidate is always a different context from the one in use, because a sign
+decision can only follow a significance decision, so it needs only the write-back bypass. The table checks in
+simulation that the row of every decision equals the table's row of its context's state, counting a state that
+waits in the write-back register, and that a sign candidate is only offered while the decision in use has a
+significance context (0 to 8).
 
 The path through the loop inside one cycle is the 16-bit subtraction and the comparisons with Qe, the exchange
 decision, the selection of the next candidate, and the shift of A and Chigh.
@@ -306,31 +601,114 @@ Bitmap memory
 
 The bitmap SRAM holds the significance and sign bitmaps of one 64 x 64 block. The word at address
 ``{row[5:0], quarter[1:0]}`` holds the 16 significance bits of that row and quarter in bits 15 to 0 and the 16
-matching sign bits in bits 31 to 16, so one word covers one output group.
+matching sign bits in bits 31 to 16, so one word covers one output group. We call the quarter a group here, and a
+row of width W has G = ceil(W / 16) groups.
 
-A coefficient's context needs three rows, so the bitmap cache holds three rows of 64 columns in flip-flops and a
-prefetch queue of four words:
+The context of the coefficient in row r and group g needs three words: the above word (row r-1, already updated in
+this bitplane), the current word (row r, as left by the previous bitplane) and the below word (row r+1, as left by
+the previous bitplane). The cache holds only these words for the group being decided and for the next group, and
+reads them from the SRAM shortly before they are needed. It keeps seven words and a small lookahead register in
+flip-flops:
 
-* row r-1, already updated in this bitplane,
-* row r, being updated,
-* row r+1, as left by the previous bitplane,
-* the queue, which holds row r+2, or up to four rows ahead in blocks of at most 16 columns, whose rows take one word
-  each.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-During row r the schedule writes back row r-1, one word per 16 columns in the first cycles of the row, and reads the
-queue's next words in the other cycles. At the end of the row each row moves up one place without a wait, and the
-head of the queue becomes row r+1. A 64-wide row takes four writes and four reads in at least 64 cycles, so the port
-is mostly idle. Reads return three cycles after their request, and the queue lets narrow blocks, whose rows take only
-a few cycles, read several rows ahead. The first rows of the next bitplane are prefetched during the last rows of the
-current one, and a row is read only after it has been written back. In blocks of five or six rows of at most 16
-columns the prefetch can reach row r-1 before it is written back, and that row is then copied from the cache instead
-of read. The rows of the last decoded bitplane are not written back, because no later bitplane reads them.
+   * - Register
+     - Contents
+   * - ``current``
+     - Current word of the group being decided, updated by each sign decision
+   * - ``above``, ``below``
+     - Above and below words of the group that the lookahead reads
+   * - ``queue[0]``
+     - Rows of one word: queue entry. Wider rows: current word of the next group, after the switch
+   * - ``queue[1]`` to ``queue[3]``
+     - Rows of one word: queue entries. Wider rows: above, current and below word of the next group
+   * - ``lookahead``
+     - Columns c+3 to c+6 of the three rows (significance and sign), column c+3 driving ``fetch_sig`` and
+       ``fetch_neg``
 
-In the first bitplane of a block the queue is filled with zeros instead of reads, so the SRAM does not need clearing.
-In all bitplanes the words of rows and quarters outside the block are neither read nor written, because the SRAM
-still holds an earlier block's bits there, and the neighbours in rows outside 0 to H-1 and columns outside 0 to W-1
-count as zero. A block of four rows or fewer never uses the SRAM. Its rows stay in the three cache rows and the queue
-across bitplanes.
+The context selector takes column c+3 of the three rows while column c is decided. The cache serves it from the
+lookahead register, which shifts by one column at each step and takes column c+7 from the words, so a word is
+read out seven columns before its coefficient is decided. At the end of a row the lookahead and the views
+(``above_*``, ``middle_*``, ``below_*``, columns 0 to 2) take columns 0 to 6 of the next row's first group.
+The lookahead frees the words of a group four columns earlier than a direct selection would, and this margin is
+what lets seven words cover the shortest rows below.
+
+A word of row r is written back in the cycle whose decision finishes its group (column 16g+15 or the last column),
+straight into the SRAM wrapper's input register, so no separate write-back register is needed. Reads take the
+cycles in which no group can end, and arrive three cycles after their request (SRAM_READ_LATENCY). A read is only
+requested into a register that is already free, because a stalled loop could otherwise still need the old word when
+the new one arrives. Words that the block cannot have written yet are not read: in the first bitplane the current
+and below words are zero, and words of rows outside 0 to H-1 are zero. The rows of the last decoded bitplane are not
+written back, and nothing is read for the bitplane after it. The words of rows and groups outside the block are
+never read or written, because the SRAM still holds an earlier block's bits there.
+
+Rows of two to four words
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While group g is decided, ``queue[1]`` to ``queue[3]`` are filled with the three words of the next group, which is
+group g+1 or, after the last group, group 0 of the next row. When the lookahead reaches the next group (the step
+from column 16g+8), the above and below words move from the queue into ``above`` and ``below`` and the current word
+into ``queue[0]``, and the queue starts on the group after. When group g ends, ``current`` is written back and takes
+``queue[0]``. At the end of a row the whole next group moves at once. For W = 64 one row goes as follows, with the
+column equal to the cycle when the loop does not wait:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Column
+     - Bitmap port and registers
+   * - 0 to 2
+     - Read (r-1, 1), (r, 1) and (r+1, 1) into the queue
+   * - 8
+     - Lookahead switches to group 1. Read (r-1, 2), (r, 2), (r+1, 2) in columns 9 to 11
+   * - 15
+     - Write (r, 0). ``current`` takes (r, 1)
+   * - 24, 31
+     - Switch to group 2 and read group 3. Write (r, 1)
+   * - 40, 47
+     - Switch to group 3 and read (r, 0), (r+1, 0) and (r+2, 0) for the next row. Write (r, 2)
+   * - 63
+     - Write (r, 3). The next row starts with its first group in place
+
+A row thus takes three reads and one write per group. The tightest case is a last group of one column, as in
+W = 33. There the lookahead switches to group 2 in column 24 and needs only column 32 of it, and the reads of the
+next row's first group go out in columns 25 to 27, which puts the last word in place in column 31, one cycle before
+the row ends in column 32.
+
+In rows of two words (W = 17 to 32) the next row's first group is read while the current row's group 0 is still
+being decided, so its above word, (r, 0), would be read before it is written. The cache copies it from ``current``
+into ``queue[1]`` in the cycle that ends group 0, in which the same word goes to the SRAM, and does not read it. The
+same copy serves the current word of the next row in a block of one row, and its below word in a block of two rows,
+because both are row r then. Group 1 of the next row is read at the start of that row, after row r has been written
+back completely. For W = 17 the reads of (r+1, 0) and (r+2, 0) go out in columns 9 and 10, the copy is made in column
+15 and the row ends in column 16.
+
+Blocks of four rows or fewer and more than 16 columns now use the SRAM in the same way. Their reads follow the
+writes of the same rows by at least 16 cycles or come from the copy above, so they do not wait either.
+
+Rows of one word
+~~~~~~~~~~~~~~~~
+
+In blocks of at most 16 columns every row is one word, and the rows move up as a whole: at the end of row r,
+``above`` takes the updated current word, ``current`` takes ``below`` and ``below`` takes the head of a queue of
+four words, which holds the following rows. Each row needs one write-back and one read. A row's word is read only
+after it has been written back, so the queue reaches at most H-1 rows ahead of the current row, and the row H-1
+ahead, which is row r-1 of the same bitplane, is copied from ``above`` instead of read. In blocks of five and six rows
+every row is therefore copied, and only taller blocks read. Blocks of four rows or fewer keep all their rows in
+``above``, ``current``, ``below`` and ``queue[1]`` across bitplanes and never use the SRAM.
+
+Hazards and checks
+~~~~~~~~~~~~~~~~~~
+
+The schedule is fixed by the column, and only the rows of width 1 wait for the port (see `Narrow rows`_). The unit
+asserts that the words of a group are in place when the lookahead switches to it and when a row starts, that no read
+is requested into a register still in use or in a cycle in which a write can happen, and that the above word of
+rows of two words is never read. The engine unit testbench checks the decision windows of every block against one
+decision per cycle for widths of 2 and more, including the widths 16, 17, 32, 33, 48 and 49 at which the groups
+change, and blocks of one to six rows and of 64 rows.
 
 Block sequencing and truncation
 -------------------------------
@@ -347,17 +725,285 @@ Output packing, merging and ordering
 The packer collects the magnitude bits of each group of 16 columns, and the sign bits of the coefficients that
 became significant in this bitplane, into one output word. Group q of row r covers columns 16q to 16q+15 and is
 numbered ``r * 4 + q``. Bits for columns at or beyond W are 0. A word leaves the packer when the group's last column
-within the block has been decided, and the last word of the block carries ``tlast``. The packer's two-entry FIFO
-feeds the merger's landing buffer for this engine, with one register stage in each tile that the link crosses, as on
-the write bus. The engine starts with OUT_CREDITS = 4 credits, the depth of that landing buffer, spends one per word
-and gets one back per word that the merger takes.
+within the block has been decided, and the last word of the block carries ``tlast``. Within a block the order is
+fixed: bitplanes from the top down to the truncation bitplane, then rows, then groups. An engine finishes one block
+before it starts the next. Words of blocks decoded on different engines interleave in any order, since engines
+finish at different times, and the inverse transform sorts them by tag.
 
-The merger sits in the centre column. It grants the engines with a waiting word in round-robin order, one word per
-cycle, into a two-register output stage that drives ``m_axis``. The second register takes the word in flight when
-``m_axis_tready`` falls, so ``m_axis_tready`` only steers the output registers and does not reach the grant. Within a
-block the order is fixed: bitplanes from the top down to the truncation bitplane, then rows, then groups. An engine
-finishes one block before it starts the next. Words of blocks decoded on different engines interleave in any order,
-since engines finish at different times, and the inverse transform sorts them by tag.
+Each engine sends its words over a link of its own to a landing buffer in the merger, which sits in the centre
+column. The link has one register stage in each tile that it crosses, as on the write bus, and no ready travels back
+along it. The engine holds output credits instead, one for each free entry of its landing buffer. It spends one for
+each word that it sends and gets one back for each word that the merger takes out of the buffer.
+
+The packer builds the current group in a 32-bit assembly register and pushes finished words into a two-entry FIFO.
+The FIFO's tail entry takes the word being formed at every decision, so the group end, which the decision itself
+settles late in the cycle, only moves the count. While a credit is left, the head word is copied into the send
+register, which drives the link for one cycle next to a valid flag. The valid flag and the credit counter run on the
+ungated clock (see `Clock gating`_). Decisions inside a group never wait for the packer. Only the decision that ends a
+group waits, and only while the FIFO is full and no credit is left, which is the output hold of the decision window.
+
+The merger grants one engine with a waiting word in each cycle, in round-robin order, and the granted word goes to a
+two-register output stage. The output register drives ``m_axis``. The held register takes the granted word when the
+output register is full and ``m_axis_tready`` is low in that cycle, and no word is granted while the held register
+is full. The grant and the selection of the head words depend on registers only, and ``m_axis_tready`` only steers the
+loads of the two output registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 10 38
+
+   * - Register
+     - Place
+     - Words
+     - Bits
+     - Loaded
+   * - Group assembly
+     - packer
+     - 1
+     - 32
+     - at each decision, cleared at the group end
+   * - FIFO entry
+     - packer
+     - 2
+     - 58
+     - tail entry, at a decision or an empty-block word
+   * - Send register
+     - packer
+     - 1
+     - 58
+     - when the head word is sent
+   * - Link stage
+     - each tile crossed
+     - 1
+     - 59
+     - every cycle, with the valid flag
+   * - Landing entry
+     - merger, per engine
+     - 4
+     - 58
+     - tail entry, when a word arrives
+   * - Held register
+     - merger
+     - 1
+     - 58
+     - granted word while the output is full and not ready
+   * - Output register
+     - merger
+     - 1
+     - 58
+     - whenever the output is free, with ``m_axis_tvalid``
+
+A word register of 58 bits with a load multiplexer costs about three cells per bit in this kit (the flip-flop, an
+AND-OR-invert gate and an inverter). The FIFO entries, the send register, the landing entries and the held register
+are therefore each loaded through a clock gate of their own (``edec_clock_gate``, opened by ``scan_en`` like all
+gates), and their flip-flops have neither a load multiplexer nor a reset. A count or a valid flag guards each of these
+registers, so no unwritten value is ever read. The output register stays on the ungated clock, so that the timing of
+the ``m_axis`` pins does not change.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+The number of credits follows from the time that a credit takes to come back. For an engine h tiles away from the
+centre column (h = 0 for the engines next to it, engines 1 and 2 with three engines, and h = 1 for engine 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Event
+   * - t
+     - The packer sends the head word and spends a credit
+   * - t + 1
+     - The word is in the send register
+   * - t + 1 + h
+     - The word reaches the merger and is written into a landing entry at the end of the cycle
+   * - t + 2 + h
+     - The merger grants the word at the earliest, and takes it out of the landing buffer
+   * - t + 3 + h
+     - The credit leaves the merger from a register
+   * - t + 3 + 2h
+     - The credit reaches the packer and is counted at the end of the cycle
+   * - t + 4 + 2h
+     - The credit can be spent again
+
+A credit therefore comes back 4 + 2h cycles after it was spent, and an engine with C credits sends at most C words in
+4 + 2h cycles. A block of width 1 with at most four rows gives a word at every decision, so one decision per cycle
+next to the centre column needs four credits, and OUT_CREDITS = 4 is also the depth of each landing buffer. Fewer
+entries would hold the loop of engines 1 and 2 in such rows. Engine 0 sends two words in three cycles with the same
+four credits (see `Narrow rows`_). Six entries would let it run such rows at full rate for two more entries (116
+flip-flops), and three would leave it one word every two cycles, the most that rows of width 2 give, with no room
+for the bursts of the other engines. We keep four for every engine, so the decision windows stay as they are given
+under `Narrow rows`_ and `Decision window`_.
+
+The tag, the bitplane and the group travel with every word and are stored in every entry. Rebuilding them in the
+merger would save less than it seems. A landing buffer can hold four words of four different blocks (empty blocks and
+blocks of a single word), so each entry would still need the tag and the bitplane, 17 of the 25 bits, and the group
+could only be counted in the merger if it also knew the width and height of each block. For the same reason each FIFO
+entry holds the whole word, because the sequencer has moved on by the time that a waiting word is sent. The group
+assembly cannot live in the FIFO's tail entry either, since the decisions of the next group go on while both FIFO
+entries are full.
+
+Example
+~~~~~~~
+
+Engines 1 (words A0, A1, ...) and 2 (words B0, B1, ...) have a word ready to send in every cycle, as in rows of width
+1, and ``m_axis_tready`` is low in cycles 5 to 7. Credits are counted at the start of each cycle, and the landing
+columns list the words that wait in each buffer, head first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 10 10 17 17 10 8 12
+
+   * - Cycle
+     - Ready
+     - Credits
+     - Sent
+     - Landing 1
+     - Landing 2
+     - Granted
+     - Held
+     - ``m_axis``
+   * - 0
+     - 1
+     - 4, 4
+     - A0, B0
+     -
+     -
+     -
+     -
+     -
+   * - 1
+     - 1
+     - 3, 3
+     - A1, B1
+     -
+     -
+     -
+     -
+     -
+   * - 2
+     - 1
+     - 2, 2
+     - A2, B2
+     - A0
+     - B0
+     - A0
+     -
+     -
+   * - 3
+     - 1
+     - 1, 1
+     - A3, B3
+     - A1
+     - B0 B1
+     - B0
+     -
+     - A0
+   * - 4
+     - 1
+     - 1, 0
+     - A4
+     - A1 A2
+     - B1 B2
+     - A1
+     -
+     - B0
+   * - 5
+     - 0
+     - 0, 1
+     - B4
+     - A2 A3
+     - B1 B2 B3
+     - B1
+     -
+     - A1
+   * - 6
+     - 0
+     - 1, 0
+     - A5
+     - A2 A3 A4
+     - B2 B3
+     -
+     - B1
+     - A1
+   * - 7
+     - 0
+     - 0, 1
+     - B5
+     - A2 A3 A4
+     - B2 B3 B4
+     -
+     - B1
+     - A1
+   * - 8
+     - 1
+     - 0, 0
+     -
+     - A2 A3 A4 A5
+     - B2 B3 B4
+     -
+     - B1
+     - A1
+   * - 9
+     - 1
+     - 0, 0
+     -
+     - A2 A3 A4 A5
+     - B2 B3 B4 B5
+     - A2
+     -
+     - B1
+   * - 10
+     - 1
+     - 0, 0
+     -
+     - A3 A4 A5
+     - B2 B3 B4 B5
+     - B2
+     -
+     - A2
+   * - 11
+     - 1
+     - 1, 0
+     - A6
+     - A3 A4 A5
+     - B3 B4 B5
+     - A3
+     -
+     - B2
+   * - 12
+     - 1
+     - 0, 1
+     - B6
+     - A4 A5
+     - B3 B4 B5
+     - B3
+     -
+     - A3
+
+Both engines spend all four credits in the first cycles and then get about one credit every other cycle, as the
+merger alternates between them. When ``m_axis_tready`` falls in cycle 5, A1 stays on the output, B1 moves to the held
+register and the grants stop. The words already sent still land, so in cycle 9 both buffers hold four words and both
+engines have no credit left, which is the fullest state that the credits allow. From cycle 9 on one word leaves per
+cycle. The credits return four cycles after each grant, and the engines resume sending in cycle 11 (engine 1) and 12
+(engine 2). With ``m_axis_tready`` high throughout, the same two engines would run at one word per cycle between
+them with no word ever held.
+
+Hazards
+~~~~~~~
+
+* A word that reached a full landing buffer would overwrite a word not yet granted. This happens only if the packers
+  hold more credits than the buffer has entries, for example after a credit returned twice or with OUT_CREDITS above
+  the buffer depth. The merger asserts that no word arrives at a full buffer and that its count stays within the
+  depth, and the packer asserts that its credit count never exceeds OUT_CREDITS, so a credit returned with all
+  credits present is reported in the cycle where it arrives.
+* A gated register repeats its last event while its clock is stopped. The packer counts a send, sets the valid flag
+  and spends a credit only with the engine gate open, and an assertion checks that no word is sent with it closed.
+  The send register's own gate sits behind the engine gate, so it loads only in a cycle where the send counts.
+* The grant is one-hot, which an assertion in the merger checks, so two engines never share a cycle of the output.
+
+These assertions run in every bench run.
 
 Registers and the configuration crossing
 ----------------------------------------
@@ -396,14 +1042,169 @@ The register file runs on ``reg_clk``. Field layouts, reset values and access ar
      - PERF_DECISIONS, PERF_CYCLES
      - Decisions of engine e, and cycles inside its blocks' decision windows
 
-The crossing (``edec_cfg_sync``) runs continuous four-phase rounds between the two clocks. The register side loads
-the whole configuration (ENABLE, TRUNC, GEOM) into a launch register, holds it stable and raises its request. The core
-side synchronizes the request, captures the configuration and a snapshot of all status and counters in one cycle,
-and raises its acknowledge. The register side synchronizes the acknowledge, captures the snapshot and drops the
-request, the core side drops its acknowledge, and the next round begins. A write therefore reaches the core in the
-first round that starts after it, and each round resends the whole configuration, so the core recovers its copy
-after either reset without help from software. The launch register is loaded only at the start of a round and is
-not cleared by ``reg_rst_n``, so a capture during a round cut short by a register reset still sees a complete value.
+The crossing (``edec_cfg_sync``) runs continuous four-phase rounds between the two clocks. Each direction has one
+held copy, in the clock domain that sends it, and the receiving side takes its value straight from that copy in a
+cycle that its synchronized request or acknowledge qualifies. Only the request and the acknowledge pass through
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 16 26 24
+
+   * - Register
+     - Clock
+     - Bits
+     - Loaded
+     - Reset
+   * - Launch register (``config_held``)
+     - ``reg_clk``
+     - 18
+     - At the start of each round
+     - None
+   * - Core configuration (``core_enable``, ``core_trunc``, ``core_width``, ``core_height``)
+     - ``clk``
+     - 18
+     - In the capture cycle
+     - ENABLE 0, TRUNC 0, width and height 63
+   * - Snapshot (``status_held``)
+     - ``clk``
+     - 97 + 65 per engine, 292 with three engines
+     - In the capture cycle
+     - None
+   * - Performance counters
+     - ``clk``
+     - 64 per engine
+     - Every cycle
+     - 0
+
+The register side loads the launch register from the register file and raises its request at the same edge. The
+core side sees the request through its two-stage synchronizer, and in the first cycle that shows it, the capture
+cycle, it loads its configuration from the launch register and the snapshot from the status inputs and the
+performance counters, and raises its acknowledge. The register side sees the acknowledge through its own
+synchronizer, ends the round and drops the request. The core side drops the acknowledge when it sees the request
+low, and the register side starts the next round when it sees the acknowledge low. A write therefore reaches the
+core in the first round that starts after it, and each round resends the whole configuration, so the core recovers
+its copy after either reset without help from software. The launch register and the core configuration are
+clocked through one clock gate each, opened at the round start and in the capture cycle, and the snapshot shares
+the core configuration's gate.
+
+The register side keeps no copy of the status. A read of address 0x04 or above takes its word through the read
+multiplexer straight from the core's snapshot into ``reg_rdata``. It may do so only at an edge where the snapshot
+is known to be still, which is when the request is low or when the acknowledge of the current round has been seen.
+While a round is open, from the edge after the request rises until the acknowledge is seen, such a read waits. All
+other accesses are answered at the next edge as before. A flag on the register side, cleared by ``reg_rst_n`` and
+set at the end of each round, makes registers 0x04 to 0x1F read 0 until the first round after a register reset has
+completed. STATUS bit 0 (CFG_CURRENT) is kept on the register side and does not depend on the flag.
+
+We hold the status on the core side because that side has to hold it anyway. The status inputs and the counters
+change in any cycle, so the core must keep a still copy for as long as the register side may sample it. The
+register side reads one word at a time and seldom, so it can take that word from the core's copy and wait a few
+cycles when a round is open. For the configuration the held copy stays the launch register. The register file
+cannot take its place, because a write or ``reg_rst_n`` can change it at any time, also while the core samples it.
+
+The table shows one round with the nominal clocks. About 5.6 core cycles fall into one register cycle, and the
+core side's steps are listed with the register cycle in which they happen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 34 16
+
+   * - Edge
+     - Register side at this ``reg_clk`` edge
+     - Core side before the next edge
+     - Snapshot read
+   * - R0
+     - Round start. The launch register is loaded and the request rises.
+     - The request passes two synchronizer stages. The third core edge, 15 to 22 ns after R0, is the capture
+       cycle: the core configuration and the snapshot are loaded and the acknowledge rises.
+     - Taken
+   * - R1
+     - The first stage of the acknowledge synchronizer takes the acknowledge.
+     - Snapshot still
+     - Waits
+   * - R2
+     - The acknowledge is seen.
+     - Snapshot still
+     - Waits
+   * - R3
+     - Round end. The request falls, CFG_CURRENT and the snapshot flag are updated.
+     - The request passes two synchronizer stages and the acknowledge falls.
+     - Taken
+   * - R4
+     - The first stage takes the low acknowledge.
+     - Snapshot still
+     - Taken
+   * - R5
+     - The low acknowledge is seen.
+     - Snapshot still
+     - Taken
+   * - R6
+     - Round start of the next round (as R0).
+     -
+     - Taken
+
+A round thus takes six register cycles, or seven or eight when a synchronizer stage resolves one edge late. A
+snapshot read whose access falls on R1 or R2 is answered at R3, so it waits at most two cycles with the nominal
+clocks (three with a late synchronizer). The performance counters and the decision loop do not wait for the
+crossing, so every engine keeps its one decision per cycle.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+During ``rst_n`` the core side's acknowledge and its request synchronizer are held at 1, which reads as "captured,
+waiting for the request to fall". The core never captures during the reset, and a round that was open ends on the
+register side as soon as it sees that acknowledge, without a capture. The snapshot has no reset, so status reads
+during the reset return the last completed capture. For example, if ``rst_n`` falls between R0 and the capture
+cycle, the core configuration and the counters are cleared and the acknowledge rises at once. At R2 or R3 the
+register side sees it and ends the round, and no round starts while the reset lasts. After the release the core
+side sees the request low and drops the acknowledge, and the register side starts a round two or three edges
+later. That round's capture takes core ready 0 and the cleared counters, so STATUS bit 2 reads 1 from the second
+round on. CFG_CURRENT may rise at the end of the cut round although the core is in reset, as it may already read 1
+during any core reset. No block is accepted before the first round after the reset has delivered the
+configuration, so a host that waits for CFG_CURRENT before it sends a block still gets the new values.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+``reg_rst_n`` clears the request, the round state, CFG_CURRENT and the snapshot flag. The launch register has no
+reset, so a capture that the core makes of a round cut short still sees the complete configuration loaded at its
+start, from before the reset. The acknowledge synchronizer leaves reset at 1, so the register side starts its first
+round only after it has seen the acknowledge low, which means that the core has finished with the cut round. For
+example, with ``reg_rst_n`` falling at R1, the core has already captured and holds its acknowledge high. It sees the
+request low two or three core cycles later and drops the acknowledge. The register side comes out of reset, an
+access in its first cycle reads 0 from BLOCKS_IN because the flag is clear, and the first round after the reset
+sets the flag, after which the snapshot reads its last values again. The core's snapshot is not touched by the
+register reset.
+
+Hazards
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Hazard
+     - Cover
+   * - A core copy loaded outside the capture cycle, which would take an unsynchronized mix of old and new bits
+     - Five concurrent assertions in the crossing check that each field of the core configuration and the
+       snapshot change only in a capture cycle. A copy of the RTL with TRUNC loaded in other cycles must fail
+       them (``make assertions-fails``).
+   * - The core capturing while the register side takes a snapshot word
+     - The read waits while a round is open. An assertion on ``reg_clk`` checks that the snapshot is unchanged at
+       every edge that follows one at which the register side saw the acknowledge.
+   * - A register reset while the core samples the configuration
+     - The launch register has no reset, and the acknowledge synchronizer resets to 1.
+   * - A core reset while a round is open
+     - The acknowledge and the request synchronizer reset to 1, so the round ends and status reads go on.
+   * - A core reset asserted within the capture cycle
+     - Not covered. The snapshot can then take a mix of old values and cleared counters, which reads return until
+       the first round after the reset. The reset asserts at any time, so only a second copy could exclude it.
+   * - The snapshot before its first capture
+     - The snapshot is unknown after power-up. The flag hides it, unless a core reset cuts the very first round
+       after power-up before its capture; the snapshot then reads unknown until the next round completes.
+
+A status read needs the core clock to run, because it may wait for the acknowledge. With a stopped ``clk`` a read
+of 0x04 or above that meets an open round is not answered.
 
 Clocks
 ------
@@ -544,11 +1345,12 @@ this starts to lower the sustained rate is derived under `Throughput`_.
 Narrow rows
 -----------
 
-The bitmap schedule needs one read and one write-back per group in each row, two port cycles, while a row takes at
-least one cycle per coefficient. A row of width 1 therefore needs two port cycles in one or two cycles of decisions.
-In the bitplanes that both read and write back rows, all but the first and the last of a block, the loop waits for
-the port in about every other cycle, so a tall block of width 1 decodes at about half the rate. Rows of width 2 or
-more do not wait for the port. Blocks of four rows or fewer stay in the cache and do not use the port at any width.
+In blocks of at most 16 columns each row needs one write-back and one read, two port cycles, while a row takes
+at least one cycle per coefficient. The write-back goes to the SRAM in the cycle of the row's last decision, so a
+read needs a cycle in which the row does not end. A row of width 1 has no such cycle, and in blocks of seven rows or
+more the loop waits one cycle for each read, in the bitplanes that read rows, so a tall block of width 1 decodes at
+about half the rate. Blocks of five or six rows copy their rows instead of reading them and do not wait. Rows of
+width 2 or more, and blocks of four rows or fewer, do not wait for the port at any width.
 
 A row of width 1 also gives an output word at every coefficient. The four output credits of an engine cover one word
 per cycle for the engines next to the centre column, but only about two words in three cycles for an engine one tile
@@ -568,7 +1370,7 @@ window the loop makes one decision in every cycle unless one of three units hold
 The bit buffer never holds a block whose payload has at most 3 bytes and no ``0xFF`` and whose decisions take at most
 8 bits each. Its first decision waits for the 15 bits of the code register and 15 more, which reach past the end of
 such a payload, so the unstuffer has then passed the end and reached the ones that follow. From there on it adds 8
-bits in every cycle in which the buffer holds at most 56 bits, as many as a decision of such a block takes at most.
+bits in every cycle in which the buffer holds at most 24 bits, as many as a decision of such a block takes at most.
 A block of width 2 or more that meets these conditions therefore adds exactly its number of decisions to PERF_CYCLES,
 as long as the output does not hold it (see `Throughput`_). An empty block has no decision window and adds nothing.
 
@@ -688,6 +1490,13 @@ the renormalization shift becomes two levels of two-input multiplexers, which co
 NAND or NOR replaced on the path adds about 0.04 ns. The wire capacitance and the multiplexer alone use the whole 0.3
 ns, so the margin has no reserve. Before freeze, a trial of the ECO on the placed database (banned cells replaced,
 derived RC) must therefore still show a non-negative loop slack at the slow corner.
+
+The table lookups of the context table are not part of the loop. The candidate rows start from registers of the
+context selector, the sequencer and the bitmap cache, pass the candidate context, the read of its state, the
+write-back bypass and the table, and end at the current row, where the decision selects them. The rows after NMPS and
+NLPS start from the registered state index of the current row. These paths must meet the cycle with the same 0.3 ns
+of margin as the loop, but they do not lengthen it: the decision still only drives the selection between finished
+rows, as with rows held whole in flip-flops.
 
 SRAM read path
 --------------
