@@ -65,3 +65,11 @@ define simulate_run
 $(SIM) sim -nospecify --cache $(2) -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(addprefix -v ,$(SRAM_MODEL)) $(3) $(BENCH_FILES) --top $(BENCH_TOP) $(4) > $(1) 2>&1
 endef
+
+# A unit's own bench on given sources, judged by its last line: $(call simulate_unit,LOG,CACHE_DIR,SOURCES,TOP)
+define simulate_unit
+$(SIM) sim -nospecify --cache $(2) -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(addprefix -v ,$(SRAM_MODEL)) $(3) --top $(4) > $(1) 2>&1; \
+	verdict=$$(tail -1 $(1)); errors=$$(grep -c '^ERROR' $(1)); echo "$(4): $$verdict, $$errors errors"; \
+	[ "$$verdict" = "BENCH PASS" ] && [ "$$errors" -eq 0 ]
+endef
