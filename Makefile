@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout early-eco check-floorplan \
-	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails ci \
+	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails merge-bench crossing-bench ci \
 	FORCE
 
 include tools/tools.mk
@@ -249,6 +249,17 @@ assertions-fails:
 		echo "the crossing's assertions passed a TRUNC copy loaded outside the capture cycle"; exit 1; fi; \
 	echo "the crossing's assertions reject a TRUNC copy loaded outside the capture cycle"
 
+# Benches of single units, beside the top-level bench
+UNIT_BENCH_WORK := $(BUILD)/unit_bench
+
+merge-bench:
+	@mkdir -p $(UNIT_BENCH_WORK)
+	@$(call simulate_unit,$(UNIT_BENCH_WORK)/merge.log,$(UNIT_BENCH_WORK)/cache,rtl/edec_clock_gate.sv rtl/edec_merger.sv tb/edec_merge_tb.sv,edec_merge_tb)
+
+crossing-bench:
+	@mkdir -p $(UNIT_BENCH_WORK)
+	@$(call simulate_unit,$(UNIT_BENCH_WORK)/crossing.log,$(UNIT_BENCH_WORK)/cache,$(RTL_FILES) tb/edec_crossing_tb.sv,edec_crossing_tb)
+
 # Full sign-off, outside CI: the edec level, then its kit-update ECO level
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
@@ -311,7 +322,7 @@ integration-figures-fails:
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench assertions-fails synth $(PLACE_TARGET) lec-layout early-layout early-eco check-floorplan scan-flush scan-flush-fails \
+CI_STAGES := bench assertions-fails merge-bench crossing-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco check-floorplan scan-flush scan-flush-fails \
 	xcheck xcheck-fails xcheck-layout xcheck-layout-fails model-test
 
 ci:

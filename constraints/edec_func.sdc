@@ -94,8 +94,9 @@ foreach port [get_ports {scan_in* scan_out*}] {
 
 # Clock-domain crossings
 set core_side [all_registers -clock clk]
-# clk and reg_clk are asynchronous. Every path between them ends at the first stage of a two-flop synchronizer or at
-# configuration and status words that the crossing's handshake holds still, so each is bounded below one core cycle.
+# clk and reg_clk are asynchronous. Every path between them ends at the first stage of a two-flop synchronizer or
+# starts at configuration and status words that the crossing's handshake holds still, so each is bounded below one
+# core cycle. The status words reach the register clock through the read multiplexer into reg_rdata.
 set_max_delay 7.0 -ignore_clock_latency -from $register_side -to $core_side
 # No hold check between asynchronous clocks: the synchronizers absorb an early change.
 set_false_path -hold -from $register_side -to $core_side

@@ -93,8 +93,8 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # Clock-domain crossings
 set core_side [all_registers -clock clk]
 # clk and reg_clk stay asynchronous while the chains shift, and no chain mixes them. Every functional path between
-# them ends at the first stage of a two-flop synchronizer or at configuration and status words that the crossing's
-# handshake holds still, so each is bounded as in the functional mode.
+# them ends at the first stage of a two-flop synchronizer or starts at configuration and status words that the
+# crossing's handshake holds still, so each is bounded as in the functional mode.
 set_max_delay 7.0 -ignore_clock_latency -from $register_side -to $core_side
 # No hold check between asynchronous clocks: the synchronizers absorb an early change.
 set_false_path -hold -from $register_side -to $core_side

@@ -464,7 +464,10 @@ The register port uses a four-phase handshake on ``reg_clk``:
 4. The block drops ``reg_ack``. The host may start the next access once it sees ``reg_ack`` low.
 
 The host must rely on the handshake, not on a cycle count. In this design a request seen at one edge is answered at
-the next, as in the example below of a host that changes its outputs just after the edge where it sees a change.
+the next, as in the example below of a host that changes its outputs just after the edge where it sees a change. The
+exception is a read of 0x04 to 0x1F while a crossing round is open (see `Configuration crossing`_). The read then
+waits until the core has taken the round's snapshot, at most two extra cycles, or three when a synchronizer resolves
+one edge late. Such a read needs ``clk`` running, and it waits for as long as ``clk`` is stopped.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +502,8 @@ the next, as in the example below of a host that changes its outputs just after 
      - 0
      - The host sees ``reg_ack`` low and may raise ``reg_req`` after this edge.
 
-Such a host completes one access every six cycles (240 ns).
+Such a host completes one access every six cycles (240 ns), or up to nine cycles for a snapshot read that meets an
+open round.
 
 Register map
 ------------
@@ -596,7 +600,7 @@ Configuration crossing
 
 The configuration (ENABLE, TRUNC and GEOM) reaches the core through continuous crossing rounds, each of which
 delivers the whole configuration and brings back one status snapshot. A round takes 6 to 8 ``reg_clk`` cycles and 6 to
-8 ``clk`` cycles, about 0.3 to 0.4 us with the nominal clocks. A register write applies in the core at the first round
+8 ``clk`` cycles, 0.24 to 0.32 us with the nominal clocks. A register write applies in the core at the first round
 that starts after the write. CFG_CURRENT falls when CTRL, TRUNC or GEOM is written, even with an unchanged value, and
 rises again when the register side has seen the acknowledge of that round. This takes at most two rounds, under 20
 ``reg_clk`` cycles. A host that needs a new value to apply from a known point in the stream writes it, waits until
@@ -668,8 +672,10 @@ rising edge of its clock after its release.
        lost. Output resumes with the words of new blocks.
      - Unaffected. Blocks already accepted finish and their words are sent.
    * - ``reg_ack``, ``reg_rdata``
-     - The port works throughout. During the reset no round completes, so registers 0x04 to 0x1F keep the snapshot
-       taken before it, and the first round after it brings the reset values of the counters.
+     - The port works throughout. The round open at the reset ends without a capture, and no round captures a
+       snapshot until the reset is over, so registers 0x04 to 0x1F keep the snapshot taken before it, and the first
+       round after it brings the reset values of the counters. CFG_CURRENT can rise during the reset, and no block
+       is accepted before the first round after the reset has delivered the configuration.
      - ``reg_ack`` is low during the reset. From the first cycle after it the port answers as usual.
    * - Configuration
      - Kept in the register file and delivered again by the first round after the reset.

@@ -65,10 +65,10 @@ before scan, for a design of about 33,000 cells with four engines.
      - One decode engine, made of the eight units below
      - 6,500
    * - ``edec_inbuf``
-     - Input ring port with fixed slots, block release, two-word prefetch, header slots
+     - Input ring port, block release, one word register and a word held on the SRAM's read data, header slots
      - 500
    * - ``edec_unstuff``
-     - Bytes to true-value bit stream, carry hold-back and marker handling, 64-bit bit buffer
+     - Bytes to true-value bit stream, carry hold-back and marker handling, 32-bit bit buffer
      - 700
    * - ``edec_mqdec``
      - Arithmetic decoder loop (A, Chigh, state update, renormalization)
@@ -261,8 +261,10 @@ is held, words of the released block can still arrive, such as the rest of a lon
 early ``tlast``. The ring port then drops every payload word until the next block's header word B and returns a
 credit for each at once. The distributor sends one block at a time, so these words can only belong to the released
 block. Without this release the payload bytes below the truncation bitplane would not be freed, and the input would
-stall. The release is taken in a cycle without a write-bus word, so that no payload write or header races it, and
-the reads of the next block start in the next cycle. Writes and drops fall in cycles with a write-bus word, and reads
+stall. The release is taken in a cycle without a write-bus word, so that no payload write or header races it. It
+also empties the word register, drops the held word and cancels the reads in flight, because a block that ends at its
+truncation bitplane usually leaves the port two words ahead in its own payload. The reads of the next block start in
+the next cycle, and the unstuffer clears its held byte, run and bit buffer at the block start. Writes and drops fall in cycles with a write-bus word, and reads
 and releases in the others, so at most one credit leaves per cycle.
 
 Assertions in the ring port check the hazards of this scheme: two write-bus words in consecutive cycles, a header
@@ -739,14 +741,17 @@ The packer builds the current group in a 32-bit assembly register and pushes fin
 The FIFO's tail entry takes the word being formed at every decision, so the group end, which the decision itself
 settles late in the cycle, only moves the count. While a credit is left, the head word is copied into the send
 register, which drives the link for one cycle next to a valid flag. The valid flag and the credit counter run on the
-ungated clock (see `Clock gating`_). Decisions inside a group never wait for the packer. Only the decision that ends a
-group waits, and only while the FIFO is full and no credit is left, which is the output hold of the decision window.
+ungated clock (see `Clock gating`_). While the FIFO is full and no credit is left, the engine gate stops every
+decision, whether it would end a group or not, because a significance decision in a group's last column settles the
+group end too late in the cycle to hold it alone. This is the output hold of the decision window.
 
-The merger grants one engine with a waiting word in each cycle, in round-robin order, and the granted word goes to a
-two-register output stage. The output register drives ``m_axis``. The held register takes the granted word when the
-output register is full and ``m_axis_tready`` is low in that cycle, and no word is granted while the held register
-is full. The grant and the selection of the head words depend on registers only, and ``m_axis_tready`` only steers the
-loads of the two output registers.
+The merger grants one engine with a waiting word in each cycle, in round-robin order, straight into the output
+register that drives ``m_axis``, whenever that register is empty or its word is taken in this cycle. The choice of
+engine and the selection of its head word depend on registers only. ``m_axis_tready`` only enables the grant, which
+loads the output register, moves the landing buffer's read pointer and returns the credit, so it passes through a few
+gates into about 70 flip-flops, well inside the input budget of the port. A word that cannot leave waits in its
+landing buffer, so the merger needs no second output register to catch a word granted in the cycle where
+``m_axis_tready`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -782,20 +787,15 @@ loads of the two output registers.
      - 4
      - 58
      - tail entry, when a word arrives
-   * - Held register
-     - merger
-     - 1
-     - 58
-     - granted word while the output is full and not ready
    * - Output register
      - merger
      - 1
      - 58
-     - whenever the output is free, with ``m_axis_tvalid``
+     - at a grant, with ``m_axis_tvalid``
 
 A word register of 58 bits with a load multiplexer costs about three cells per bit in this kit (the flip-flop, an
-AND-OR-invert gate and an inverter). The FIFO entries, the send register, the landing entries and the held register
-are therefore each loaded through a clock gate of their own (``edec_clock_gate``, opened by ``scan_en`` like all
+AND-OR-invert gate and an inverter). The FIFO entries, the send register and the landing entries are therefore each
+loaded through a clock gate of their own (``edec_clock_gate``, opened by ``scan_en`` like all
 gates), and their flip-flops have neither a load multiplexer nor a reset. A count or a valid flag guards each of these
 registers, so no unwritten value is ever read. The output register stays on the ungated clock, so that the timing of
 the ``m_axis`` pins does not change.
@@ -853,7 +853,7 @@ columns list the words that wait in each buffer, head first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 10 10 17 17 10 8 12
+   :widths: 8 8 10 10 19 19 12 14
 
    * - Cycle
      - Ready
@@ -862,13 +862,11 @@ columns list the words that wait in each buffer, head first.
      - Landing 1
      - Landing 2
      - Granted
-     - Held
      - ``m_axis``
    * - 0
      - 1
      - 4, 4
      - A0, B0
-     -
      -
      -
      -
@@ -881,7 +879,6 @@ columns list the words that wait in each buffer, head first.
      -
      -
      -
-     -
    * - 2
      - 1
      - 2, 2
@@ -890,7 +887,6 @@ columns list the words that wait in each buffer, head first.
      - B0
      - A0
      -
-     -
    * - 3
      - 1
      - 1, 1
@@ -898,7 +894,6 @@ columns list the words that wait in each buffer, head first.
      - A1
      - B0 B1
      - B0
-     -
      - A0
    * - 4
      - 1
@@ -907,7 +902,6 @@ columns list the words that wait in each buffer, head first.
      - A1 A2
      - B1 B2
      - A1
-     -
      - B0
    * - 5
      - 0
@@ -915,7 +909,6 @@ columns list the words that wait in each buffer, head first.
      - B4
      - A2 A3
      - B1 B2 B3
-     - B1
      -
      - A1
    * - 6
@@ -923,26 +916,23 @@ columns list the words that wait in each buffer, head first.
      - 1, 0
      - A5
      - A2 A3 A4
-     - B2 B3
+     - B1 B2 B3
      -
-     - B1
      - A1
    * - 7
      - 0
-     - 0, 1
-     - B5
-     - A2 A3 A4
-     - B2 B3 B4
+     - 0, 0
      -
-     - B1
+     - A2 A3 A4
+     - B1 B2 B3 B4
+     -
      - A1
    * - 8
      - 1
      - 0, 0
      -
      - A2 A3 A4 A5
-     - B2 B3 B4
-     -
+     - B1 B2 B3 B4
      - B1
      - A1
    * - 9
@@ -950,27 +940,24 @@ columns list the words that wait in each buffer, head first.
      - 0, 0
      -
      - A2 A3 A4 A5
-     - B2 B3 B4 B5
+     - B2 B3 B4
      - A2
-     -
      - B1
    * - 10
      - 1
-     - 0, 0
-     -
+     - 0, 1
+     - B5
      - A3 A4 A5
-     - B2 B3 B4 B5
+     - B2 B3 B4
      - B2
-     -
      - A2
    * - 11
      - 1
      - 1, 0
      - A6
      - A3 A4 A5
-     - B3 B4 B5
+     - B3 B4
      - A3
-     -
      - B2
    * - 12
      - 1
@@ -979,16 +966,15 @@ columns list the words that wait in each buffer, head first.
      - A4 A5
      - B3 B4 B5
      - B3
-     -
      - A3
 
 Both engines spend all four credits in the first cycles and then get about one credit every other cycle, as the
-merger alternates between them. When ``m_axis_tready`` falls in cycle 5, A1 stays on the output, B1 moves to the held
-register and the grants stop. The words already sent still land, so in cycle 9 both buffers hold four words and both
-engines have no credit left, which is the fullest state that the credits allow. From cycle 9 on one word leaves per
-cycle. The credits return four cycles after each grant, and the engines resume sending in cycle 11 (engine 1) and 12
-(engine 2). With ``m_axis_tready`` high throughout, the same two engines would run at one word per cycle between
-them with no word ever held.
+merger alternates between them. When ``m_axis_tready`` falls in cycle 5, A1 stays on the output and the grants stop.
+The words already sent still land, so in cycle 8 both buffers hold four words and both engines have no credit left,
+which is the fullest state that the credits allow. From cycle 8 on one word leaves per cycle, each engine can send
+again two cycles after a grant of its own, and the engines resume in cycles 10 (engine 2) and 11 (engine 1). With
+``m_axis_tready`` high throughout, the two engines would share one word per cycle in the same way from cycle 4 on.
+The merger bench (``tb/edec_merge_tb.sv``) replays this example and checks the word on ``m_axis`` in each cycle.
 
 Hazards
 ~~~~~~~
@@ -1003,7 +989,10 @@ Hazards
   The send register's own gate sits behind the engine gate, so it loads only in a cycle where the send counts.
 * The grant is one-hot, which an assertion in the merger checks, so two engines never share a cycle of the output.
 
-These assertions run in every bench run.
+These assertions run in every bench run. The merger bench adds random senders and random ``m_axis_tready`` with the
+buffers often full, and checks that every word arrives once and in order per engine, that each engine holds its four
+credits again after a drain, and that an engine alone sends one word per cycle next to the centre column and two in
+three cycles one tile further out.
 
 Registers and the configuration crossing
 ----------------------------------------
@@ -1073,7 +1062,7 @@ synchronizers.
      - None
    * - Performance counters
      - ``clk``
-     - 64 per engine
+     - 66 per engine
      - Every cycle
      - 0
 
@@ -1084,9 +1073,17 @@ performance counters, and raises its acknowledge. The register side sees the ack
 synchronizer, ends the round and drops the request. The core side drops the acknowledge when it sees the request
 low, and the register side starts the next round when it sees the acknowledge low. A write therefore reaches the
 core in the first round that starts after it, and each round resends the whole configuration, so the core recovers
-its copy after either reset without help from software. The launch register and the core configuration are
-clocked through one clock gate each, opened at the round start and in the capture cycle, and the snapshot shares
-the core configuration's gate.
+its copy after either reset without help from software. The launch register sits behind a clock gate that opens
+at the round start, and the core configuration and the snapshot share one that opens in the capture cycle. Both
+gates open with ``scan_en``.
+
+CFG_CURRENT follows the writes to CTRL, TRUNC and GEOM. The launch register takes the register file's values from
+before the round-start edge, so a write that takes effect at that edge or later is not in the round. Such a write
+clears CFG_CURRENT and marks the round as stale, and a round end sets CFG_CURRENT only when its round is not stale.
+The register file flags a write one edge after it takes effect, so a flag seen at the round-start edge belongs to a
+write that is already in the launch register and does not mark the round. For example, a TRUNC write that takes
+effect at R0 or R1 of the round below clears CFG_CURRENT, the round end at R3 leaves it at 0, and the end of the
+next round at R9 sets it, after the core has captured the new value at about R6 + 20 ns.
 
 The register side keeps no copy of the status. A read of address 0x04 or above takes its word through the read
 multiplexer straight from the core's snapshot into ``reg_rdata``. It may do so only at an edge where the snapshot
@@ -1094,7 +1091,9 @@ is known to be still, which is when the request is low or when the acknowledge o
 While a round is open, from the edge after the request rises until the acknowledge is seen, such a read waits. All
 other accesses are answered at the next edge as before. A flag on the register side, cleared by ``reg_rst_n`` and
 set at the end of each round, makes registers 0x04 to 0x1F read 0 until the first round after a register reset has
-completed. STATUS bit 0 (CFG_CURRENT) is kept on the register side and does not depend on the flag.
+completed. STATUS bit 0 (CFG_CURRENT) is kept on the register side and does not depend on the flag. The path
+from the snapshot through the read multiplexer into ``reg_rdata`` is a crossing path like the configuration bus,
+and the constraints bound it in the same way.
 
 We hold the status on the core side because that side has to hold it anyway. The status inputs and the counters
 change in any cycle, so the core must keep a still copy for as long as the register side may sample it. The
@@ -1146,7 +1145,9 @@ core side's steps are listed with the register cycle in which they happen.
 A round thus takes six register cycles, or seven or eight when a synchronizer stage resolves one edge late. A
 snapshot read whose access falls on R1 or R2 is answered at R3, so it waits at most two cycles with the nominal
 clocks (three with a late synchronizer). The performance counters and the decision loop do not wait for the
-crossing, so every engine keeps its one decision per cycle.
+crossing, so every engine keeps its one decision per cycle. Each 32-bit counter steps its upper half on a
+registered flag that marks the lower half as all ones, which is the two extra bits per engine in the table, so that
+no carry runs through all 32 bits in one core cycle.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -1159,9 +1160,11 @@ cycle, the core configuration and the counters are cleared and the acknowledge r
 register side sees it and ends the round, and no round starts while the reset lasts. After the release the core
 side sees the request low and drops the acknowledge, and the register side starts a round two or three edges
 later. That round's capture takes core ready 0 and the cleared counters, so STATUS bit 2 reads 1 from the second
-round on. CFG_CURRENT may rise at the end of the cut round although the core is in reset, as it may already read 1
-during any core reset. No block is accepted before the first round after the reset has delivered the
-configuration, so a host that waits for CFG_CURRENT before it sends a block still gets the new values.
+round on. The cut round ends on the register side like any other, so CFG_CURRENT may rise at its end although the
+core is in reset with its reset values, as it may already read 1 during any core reset. Seen from the register
+port, the round open at the reset ends without a capture, and no round completes with a capture until the reset is
+over. No block is accepted before the first round after the reset has delivered the configuration, so a host that
+waits for CFG_CURRENT before it sends a block still gets the new values.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -1192,6 +1195,10 @@ Hazards
    * - The core capturing while the register side takes a snapshot word
      - The read waits while a round is open. An assertion on ``reg_clk`` checks that the snapshot is unchanged at
        every edge that follows one at which the register side saw the acknowledge.
+   * - CFG_CURRENT set by a round whose launch register missed a write
+     - A write marks the open round stale. The crossing testbench writes TRUNC at every phase of a round and
+       checks that the core holds the value once CFG_CURRENT reads 1. It also resets each clock domain alone at
+       twelve phases of a round and bounds the wait of every read.
    * - A register reset while the core samples the configuration
      - The launch register has no reset, and the acknowledge synchronizer resets to 1.
    * - A core reset while a round is open
@@ -1541,8 +1548,9 @@ windows on every engine, and 2,643 decisions per 1,000 cycles from the first acc
 over 77,481 cycles. The second figure is below 3,000 because eight blocks do not divide evenly over three engines.
 
 The merger sends at most one word per cycle. A row of width W up to 16 gives one word in at least W cycles, so the
-output limits the rate only when all engines decode blocks narrower than NUM_ENGINES columns, or when a block of
-width 1 runs on an engine away from the centre column. Rows of width 1 also wait for the single-port bitmap SRAM, as
+output limits the rate when the engines' word rates add up to more than one word per cycle (the sum of 1/W over the
+engines decoding narrow blocks is above 1), and on engine 0 alone, whose credits return more slowly, when it decodes a
+block of width 1. Rows of width 1 also wait for the single-port bitmap SRAM, as
 described under `Narrow rows`_.
 
 Kit-update ECO

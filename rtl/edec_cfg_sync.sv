@@ -1,12 +1,15 @@
 // We run four-phase handshake rounds between the register clock and the core clock
-// without a pause. The register side holds the configuration still and raises the
-// request, and the core side takes the configuration and a snapshot of its status when it
-// sees the request and answers with the acknowledge. The register side keeps the snapshot
-// of the last complete round. Only request and acknowledge pass through synchronizers,
-// and the data buses are held while the other side samples them.
+// without a pause. The register side holds the configuration still in a launch register
+// and raises the request, and the core side takes the configuration and a snapshot of its
+// status in the cycle where it sees the request and answers with the acknowledge. The
+// snapshot is held only here on the core side, and the register side reads it word by
+// word at edges where no round is open. Only request and acknowledge pass through
+// synchronizers.
 module edec_cfg_sync #(
   parameter int NUM_ENGINES = 4
 ) (
+  input  logic                      scan_en,
+
   input  logic                      reg_clk,
   input  logic                      reg_rst_n,
   input  logic                      reg_enable,
@@ -15,6 +18,8 @@ module edec_cfg_sync #(
   input  logic [5:0]                reg_height,
   input  logic                      reg_written,
   output logic                      cfg_current,
+  output logic                      snapshot_readable,
+  output logic                      snapshot_valid,
   output logic                      status_core_ready,
   output logic                      status_error_seen,
   output logic [NUM_ENGINES-1:0]    status_busy,
@@ -53,9 +58,12 @@ module edec_cfg_sync #(
   logic [STATUS_WIDTH-1:0] status_held;
 
   // Request and acknowledge synchronizers
-  // The acknowledge synchronizer leaves reset at 1, so after a register reset the
-  // request stays low until the core's acknowledge has really been seen low.
-  edec_sync u_request_sync (
+  // Both leave reset at 1. After a register reset the request stays low until the core's
+  // acknowledge has really been seen low. During a core reset the acknowledge reads as
+  // given, so an open round ends without a capture and status reads go on.
+  edec_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (round_request),
@@ -78,12 +86,14 @@ module edec_cfg_sync #(
 
   assign round_start = ~round_request & ~ack_seen;
   assign round_end = round_request & ack_seen;
+  assign snapshot_readable = ~round_request | ack_seen;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       round_request <= 1'b0;
       written_in_round <= 1'b1;
       cfg_current <= 1'b0;
+      snapshot_valid <= 1'b0;
     end else begin
       if (round_start) begin
         round_request <= 1'b1;
@@ -103,41 +113,59 @@ module edec_cfg_sync #(
       end else if (reg_written) begin
         cfg_current <= 1'b0;
       end
+
+      if (round_end) begin
+        snapshot_valid <= 1'b1;
+      end
     end
   end
 
-  // The held copy has no reset: a register reset during a round must not change the
-  // bus while the core may be sampling it.
-  always_ff @(posedge reg_clk) begin
-    if (round_start) begin
-      config_held <= {reg_enable, reg_trunc, reg_height, reg_width};
-    end
-  end
+  // Launch register
+  // It has no reset: a register reset during a round must not change the bus while the
+  // core may be sampling it.
+  logic launch_clk;
 
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      {status_core_ready, status_error_seen, status_busy, status_error_count, status_error_info,
-       status_blocks_in, status_blocks_out, status_perf_decisions, status_perf_cycles} <= '0;
-    end else if (round_end) begin
-      {status_core_ready, status_error_seen, status_busy, status_error_count, status_error_info,
-       status_blocks_in, status_blocks_out, status_perf_decisions, status_perf_cycles} <= status_held;
-    end
+  edec_clock_gate u_launch_gate (
+    .clk         (reg_clk),
+    .enable      (round_start),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    config_held <= {reg_enable, reg_trunc, reg_height, reg_width};
   end
 
   // Performance counters
+  // Each counter's upper half steps on a registered flag that says the lower half is all
+  // ones, so that no carry runs through all 32 bits in one cycle.
   logic [31:0]               decisions [NUM_ENGINES];
   logic [31:0]               cycles [NUM_ENGINES];
   logic [NUM_ENGINES*32-1:0] decisions_flat;
   logic [NUM_ENGINES*32-1:0] cycles_flat;
 
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_perf
+    logic [15:0] decisions_low;
+    logic [15:0] cycles_low;
+    logic        decisions_full;
+    logic        cycles_full;
+
+    assign decisions_low = decisions[e][15:0] + 16'(perf_decision[e]);
+    assign cycles_low = cycles[e][15:0] + 16'(perf_cycle[e]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         decisions[e] <= 32'd0;
         cycles[e] <= 32'd0;
+        decisions_full <= 1'b0;
+        cycles_full <= 1'b0;
       end else begin
-        decisions[e] <= decisions[e] + 32'(perf_decision[e]);
-        cycles[e] <= cycles[e] + 32'(perf_cycle[e]);
+        decisions[e][15:0] <= decisions_low;
+        cycles[e][15:0] <= cycles_low;
+        decisions_full <= &decisions_low;
+        cycles_full <= &cycles_low;
+        decisions[e][31:16] <= decisions[e][31:16] + 16'(decisions_full & perf_decision[e]);
+        cycles[e][31:16] <= cycles[e][31:16] + 16'(cycles_full & perf_cycle[e]);
       end
     end
 
@@ -147,40 +175,55 @@ module edec_cfg_sync #(
 
   // Core side rounds
   logic capture;
+  logic capture_clk;
 
   assign capture = request_seen & ~round_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      round_ack <= 1'b0;
+      round_ack <= 1'b1;
       core_ready <= 1'b0;
-      core_enable <= 1'b0;
-      core_trunc <= 5'd0;
-      core_height <= 6'h3f;
-      core_width <= 6'h3f;
     end else if (capture) begin
       round_ack <= 1'b1;
       core_ready <= 1'b1;
-      {core_enable, core_trunc, core_height, core_width} <= config_held;
     end else if (~request_seen) begin
       round_ack <= 1'b0;
     end
   end
 
-  // The snapshot has no reset either: a core reset while the register side samples it
-  // must not change it. The core ready bit is taken before this round's update, so the
-  // first round after a core reset reports the core as not yet ready.
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      status_held <= {core_ready, error_seen, busy, error_count, error_info,
-                      blocks_in, blocks_out, decisions_flat, cycles_flat};
+  edec_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_enable <= 1'b0;
+      core_trunc <= 5'd0;
+      core_height <= 6'h3f;
+      core_width <= 6'h3f;
+    end else begin
+      {core_enable, core_trunc, core_height, core_width} <= config_held;
     end
   end
 
+  // The snapshot has no reset, so that status reads during a core reset return the last
+  // capture. The core ready bit is taken before this round's update, so the first round
+  // after a core reset reports the core as not yet ready.
+  always_ff @(posedge capture_clk) begin
+    status_held <= {core_ready, error_seen, busy, error_count, error_info,
+                    blocks_in, blocks_out, decisions_flat, cycles_flat};
+  end
+
+  assign {status_core_ready, status_error_seen, status_busy, status_error_count, status_error_info,
+          status_blocks_in, status_blocks_out, status_perf_decisions, status_perf_cycles} = status_held;
+
   // Copies change only in capture cycles
-  // Each side loads its copy only in the cycle where its synchronizer first shows the
-  // handshake, while the other side holds its bus. A load in any other cycle would be an
-  // unsynchronized multi-bit crossing that can take a mix of old and new bits.
+  // The core loads its copies only in the cycle where its synchronizer first shows the
+  // request, while the register side holds the launch register. A load in any other cycle
+  // would be an unsynchronized multi-bit crossing that can take a mix of old and new bits.
   assert property (@(posedge clk) disable iff (!rst_n) !capture |=> $stable(core_enable))
     else $error("edec_cfg_sync: core_enable changed outside a capture cycle");
   assert property (@(posedge clk) disable iff (!rst_n) !capture |=> $stable(core_trunc))
@@ -189,11 +232,14 @@ module edec_cfg_sync #(
     else $error("edec_cfg_sync: core_height changed outside a capture cycle");
   assert property (@(posedge clk) disable iff (!rst_n) !capture |=> $stable(core_width))
     else $error("edec_cfg_sync: core_width changed outside a capture cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) !capture |=> status_held === $past(status_held))
+    else $error("edec_cfg_sync: status snapshot changed outside a capture cycle");
 
-  assert property (@(posedge reg_clk) disable iff (!reg_rst_n) !round_end |=>
-                   $stable({status_core_ready, status_error_seen, status_busy, status_error_count,
-                            status_error_info, status_blocks_in, status_blocks_out,
-                            status_perf_decisions, status_perf_cycles}))
-    else $error("edec_cfg_sync: status copy changed outside a round end");
+  // Snapshot still while the register side may read it
+  // The register side takes a snapshot word only at an edge where it sees the acknowledge
+  // or has its request low. Once it has seen the acknowledge, the core must not capture
+  // again before the next request.
+  assert property (@(posedge reg_clk) disable iff (!reg_rst_n) ack_seen |=> status_held === $past(status_held))
+    else $error("edec_cfg_sync: status snapshot changed while the register side could read it");
 
 endmodule

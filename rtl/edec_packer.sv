@@ -60,9 +60,9 @@ module edec_packer (
   end
 
   // FIFO state
-  word_t      fifo [2];
   logic       fifo_head;
   logic [1:0] fifo_count;
+  logic       fifo_tail;
   logic       push;
   word_t      pushed;
 
@@ -72,6 +72,7 @@ module edec_packer (
   assign pending = (fifo_count != 2'd0);
   assign blocked = (fifo_count == 2'd2) & (credits == 3'd0);
   assign sending = send;
+  assign fifo_tail = fifo_head ^ fifo_count[0];
 
   // Group assembly
   logic [15:0] magnitude;
@@ -79,16 +80,24 @@ module edec_packer (
   logic [15:0] position_bit;
   logic [15:0] magnitude_next;
   logic [15:0] sign_next;
+  logic [15:0] decided_bit;
 
+  // Every column is decided once per group for its magnitude and at most once for its sign, and the
+  // assembly is cleared at the group end, so a decided 1 is simply OR-ed in. The assembly is therefore
+  // also zero at an empty-block word, which then needs no data multiplexer.
   assign position_bit = 16'd1 << position;
-  assign magnitude_next = kind_sign ? magnitude : ((magnitude & ~position_bit) | (decision ? position_bit : 16'd0));
-  assign sign_next = kind_sign ? ((sign & ~position_bit) | (decision ? position_bit : 16'd0)) : sign;
+  assign decided_bit = (decide & decision) ? position_bit : 16'd0;
+  assign magnitude_next = magnitude | (kind_sign ? 16'd0 : decided_bit);
+  assign sign_next = sign | (kind_sign ? decided_bit : 16'd0);
 
   always_comb begin
+    pushed.data = {sign_next, magnitude_next};
     if (empty_push) begin
-      pushed = '{data: 32'd0, user: {empty_tag, 5'd31, 8'd0}, last: 1'b1};
+      pushed.user = {empty_tag, 5'd31, 8'd0};
+      pushed.last = 1'b1;
     end else begin
-      pushed = '{data: {sign_next, magnitude_next}, user: {tag, plane, group}, last: block_end};
+      pushed.user = {tag, plane, group};
+      pushed.last = block_end;
     end
   end
 
@@ -115,7 +124,7 @@ module edec_packer (
       if (complete) begin
         magnitude <= 16'd0;
         sign <= 16'd0;
-      end else if (decide) begin
+      end else begin
         magnitude <= magnitude_next;
         sign <= sign_next;
       end
@@ -126,17 +135,46 @@ module edec_packer (
     end
   end
 
-  // The free tail entry takes the word being formed every cycle, so the late group end only
+  // FIFO entries, each behind a gate of its own
+  // The free tail entry takes the word being formed at every decision, so the late group end only
   // moves the count.
-  always_ff @(posedge unit_clk) begin
-    if (ready) begin
-      fifo[fifo_head ^ fifo_count[0]] <= pushed;
+  logic  write;
+  word_t head;
+
+  assign write = (decide | empty_push) & ready;
+
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic  entry_clk;
+    word_t entry;
+
+    edec_clock_gate u_entry_gate (
+      .clk         (gated_clk),
+      .enable      (write & (fifo_tail == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= pushed;
     end
-    if (send) begin
-      out_data <= fifo[fifo_head].data;
-      out_user <= fifo[fifo_head].user;
-      out_last <= fifo[fifo_head].last;
-    end
+  end
+
+  assign head = fifo_head ? g_entry[1].entry : g_entry[0].entry;
+
+  // Send register
+  logic send_clk;
+
+  edec_clock_gate u_send_gate (
+    .clk         (gated_clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    out_data <= head.data;
+    out_user <= head.user;
+    out_last <= head.last;
   end
 
   always_ff @(posedge clk) begin
@@ -149,10 +187,18 @@ module edec_packer (
         else $error("edec_packer: push into a full FIFO");
       assert (!(complete && empty_push))
         else $error("edec_packer: group word and empty word together");
+      assert (!(push && !write))
+        else $error("edec_packer: word pushed without its entry written");
+      assert (!(decide && decision && ((kind_sign ? sign : magnitude) & position_bit) != 16'd0))
+        else $error("edec_packer: column %0d decided twice in one group", position);
+      assert (!(empty_push && (decide || magnitude != 16'd0 || sign != 16'd0)))
+        else $error("edec_packer: empty-block word with a group under way");
     end
     if (rst_n) begin
       assert (credits <= OUT_CREDITS)
         else $error("edec_packer: more credits than landing entries");
+      assert (!(out_credit && credits == OUT_CREDITS))
+        else $error("edec_packer: credit returned with all credits present");
     end
   end
 

@@ -1,5 +1,6 @@
 // We register the port, serve one access per four-phase handshake and keep the
-// configuration registers. Status registers read the last snapshot from the core.
+// configuration registers. Status registers read the crossing's snapshot on the core side
+// directly, so such a read waits while a crossing round is open.
 module edec_regs #(
   parameter int NUM_ENGINES = 4
 ) (
@@ -20,6 +21,8 @@ module edec_regs #(
   output logic                      cfg_written,
 
   input  logic                      cfg_current,
+  input  logic                      snapshot_readable,
+  input  logic                      snapshot_valid,
   input  logic                      status_core_ready,
   input  logic                      status_error_seen,
   input  logic [NUM_ENGINES-1:0]    status_busy,
@@ -64,9 +67,13 @@ module edec_regs #(
   end
 
   // Handshake
+  // A read from 0x04 up samples the core's snapshot, which is still only while no crossing
+  // round is open, so it waits for that.
+  logic snapshot_read;
   logic access;
 
-  assign access = request & ~reg_ack;
+  assign snapshot_read = ~write & (|address[5:2]);
+  assign access = request & ~reg_ack & (snapshot_readable | ~snapshot_read);
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -106,32 +113,45 @@ module edec_regs #(
   end
 
   // Read multiplexer
+  // Snapshot words read 0 until the first round after a register reset has completed.
+  logic [31:0] register_value;
+  logic [31:0] snapshot_value;
   logic [31:0] read_value;
 
   always_comb begin
-    read_value = 32'd0;
+    register_value = 32'd0;
     case (address)
-      ADDR_ID: read_value = ID_VALUE;
-      ADDR_CTRL: read_value = {31'd0, cfg_enable};
-      ADDR_TRUNC: read_value = {27'd0, cfg_trunc};
-      ADDR_GEOM: read_value = {18'd0, cfg_height, 2'd0, cfg_width};
-      ADDR_STATUS: read_value = {19'd0, 5'(status_busy), 5'd0, status_core_ready, status_error_seen, cfg_current};
-      ADDR_ERR_COUNT: read_value = {16'd0, status_error_count};
-      ADDR_ERR_INFO: read_value = {17'd0, status_error_info};
-      ADDR_BLOCKS_IN: read_value = status_blocks_in;
-      ADDR_BLOCKS_OUT: read_value = status_blocks_out;
+      ADDR_ID: register_value = ID_VALUE;
+      ADDR_CTRL: register_value = {31'd0, cfg_enable};
+      ADDR_TRUNC: register_value = {27'd0, cfg_trunc};
+      ADDR_GEOM: register_value = {18'd0, cfg_height, 2'd0, cfg_width};
+      ADDR_STATUS: register_value = {31'd0, cfg_current};
+      default: register_value = 32'd0;
+    endcase
+  end
+
+  always_comb begin
+    snapshot_value = 32'd0;
+    case (address)
+      ADDR_STATUS: snapshot_value = {19'd0, 5'(status_busy), 5'd0, status_core_ready, status_error_seen, 1'b0};
+      ADDR_ERR_COUNT: snapshot_value = {16'd0, status_error_count};
+      ADDR_ERR_INFO: snapshot_value = {17'd0, status_error_info};
+      ADDR_BLOCKS_IN: snapshot_value = status_blocks_in;
+      ADDR_BLOCKS_OUT: snapshot_value = status_blocks_out;
       default: begin
         for (int e = 0; e < NUM_ENGINES; e++) begin
           if (address == ADDR_PERF + 6'(2 * e)) begin
-            read_value = status_perf_decisions[e*32 +: 32];
+            snapshot_value = status_perf_decisions[e*32 +: 32];
           end
           if (address == ADDR_PERF + 6'(2 * e + 1)) begin
-            read_value = status_perf_cycles[e*32 +: 32];
+            snapshot_value = status_perf_cycles[e*32 +: 32];
           end
         end
       end
     endcase
   end
+
+  assign read_value = register_value | (snapshot_value & {32{snapshot_valid}});
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin

@@ -75,6 +75,8 @@ module edec_top #(
   logic [5:0]                cfg_height;
   logic                      cfg_written;
   logic                      cfg_current;
+  logic                      snapshot_readable;
+  logic                      snapshot_valid;
   logic                      status_core_ready;
   logic                      status_error_seen;
   logic [NUM_ENGINES-1:0]    status_busy;
@@ -116,6 +118,8 @@ module edec_top #(
     .cfg_height            (cfg_height),
     .cfg_written           (cfg_written),
     .cfg_current           (cfg_current),
+    .snapshot_readable     (snapshot_readable),
+    .snapshot_valid        (snapshot_valid),
     .status_core_ready     (status_core_ready),
     .status_error_seen     (status_error_seen),
     .status_busy           (status_busy),
@@ -130,6 +134,7 @@ module edec_top #(
   edec_cfg_sync #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_cfg_sync (
+    .scan_en               (scan_en),
     .reg_clk               (reg_clk),
     .reg_rst_n             (reg_core_rst_n),
     .reg_enable            (cfg_enable),
@@ -138,6 +143,8 @@ module edec_top #(
     .reg_height            (cfg_height),
     .reg_written           (cfg_written),
     .cfg_current           (cfg_current),
+    .snapshot_readable     (snapshot_readable),
+    .snapshot_valid        (snapshot_valid),
     .status_core_ready     (status_core_ready),
     .status_error_seen     (status_error_seen),
     .status_busy           (status_busy),
@@ -327,6 +334,7 @@ module edec_top #(
   ) u_merger (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .in_valid      (centre_out_valid),
     .in_data       (centre_out_data),
     .in_user       (centre_out_user),

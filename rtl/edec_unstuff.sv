@@ -1,7 +1,7 @@
 // Byte to bit stream conversion for one engine, feeding the arithmetic decoder's code register.
-// We take payload bytes one per cycle, take seven bits and a carry from a byte after 0xFF, turn a
-// marker into ones and read bytes past the declared length as 0xFF. The resolved bits go into a 64-bit
-// buffer, which the decoder shifts by the last decision's amount one cycle late.
+// We take payload bytes one per cycle, take seven bits and a carry from a byte after 0xFF, turn a marker into
+// ones and read bytes past the declared length as 0xFF. The resolved bits go into a 32-bit buffer whose first 15
+// bits are the decoder's next bits, and whose other 17 bits are shifted by the last decision one cycle late.
 module edec_unstuff (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,9 +16,10 @@ module edec_unstuff (
   output logic        bits_ready
 );
 
-  // A byte after 0xFF that is 0x80..0x8F carries into the bits before the 0xFF, and the carry can
-  // ripple back through a run of ones of any length. We hold back the last byte that is not all ones
-  // and the count of one bits after it until the carry is known, so the decision loop never adds.
+  // A byte after 0xFF that is 0x80..0x8F carries into the bits before the 0xFF, and the carry can ripple back
+  // through a run of ones of any length. We hold back the last byte that is not all ones and count the all-ones
+  // bytes after it until the carry is known, so the decision loop never adds. Such a run always starts with 0xFF
+  // and then alternates 0x7F and 0xFF, so it drains as 8, 7, 8, ... bits, one byte's worth per cycle.
 
   // Byte source
   logic [15:0] remaining;
@@ -59,79 +60,73 @@ module edec_unstuff (
     end
   end
 
+  // Bit buffer. available counts the bits after the pending shift, so the ready and room flags come from
+  // flip-flops and the late shift only enters one small subtraction.
+  logic [16:0] reserve;
+  logic [5:0]  available;
+  logic [3:0]  pending_shift;
+  logic        room;
+  logic [31:0] view;
+
+  assign view = {bits, reserve << pending_shift};
+  assign room = (available <= 6'd24);
+  assign bits_ready = (available >= 6'd15);
+
   // Carry resolution state
   logic        after_ff;
   logic        marker;
   logic        held_valid;
   logic [7:0]  held_value;
   logic        held_wide;
-  logic [19:0] held_ones;
-  logic        out_valid;
-  logic [7:0]  out_value;
-  logic        out_wide;
-  logic [19:0] out_run;
-  logic        out_run_one;
-
-  // Bit buffer. available counts the bits left after the pending shift, so the ready and room
-  // flags come from flip-flops and the late shift only enters one small subtraction. The decoder's
-  // next 15 bits are kept aligned in their own register, so they need no shift at the cycle start.
-  logic [63:0] buffer;
-  logic [6:0]  available;
-  logic [3:0]  pending_shift;
-  logic [63:0] view;
-  logic        room;
-  logic [6:0]  filled;
-
-  assign view = buffer << pending_shift;
-  assign room = (available <= 7'd56);
-  assign bits_ready = (available >= 7'd15);
-
-  // Chunk towards the buffer
-  logic       emit;
-  logic [7:0] emit_bits;
-  logic [3:0] emit_width;
-  logic       emit_held;
-  logic       emit_run;
-  logic [3:0] run_chunk;
-
-  assign run_chunk = (out_run >= 20'd8) ? 4'd8 : out_run[3:0];
-
-  always_comb begin
-    emit_held = 1'b0;
-    emit_run = 1'b0;
-    emit_bits = 8'h00;
-    emit_width = 4'd0;
-    if (out_valid) begin
-      emit_held = 1'b1;
-      emit_bits = out_wide ? out_value : {out_value[6:0], 1'b0};
-      emit_width = out_wide ? 4'd8 : 4'd7;
-    end else if (out_run != 20'd0) begin
-      emit_run = 1'b1;
-      emit_bits = out_run_one ? ~(8'hFF >> run_chunk) : 8'h00;
-      emit_width = run_chunk;
-    end else if (marker) begin
-      emit_bits = 8'hFF;
-      emit_width = 4'd8;
-    end
-  end
-
-  assign emit = room & (emit_width != 4'd0);
+  logic [15:0] run_count;
+  logic        draining;
+  logic        drain_ones;
+  logic        drain_short;
 
   // Byte classification
-  logic       queue_free;
-  logic       is_marker;
-  logic       carry;
-  logic       all_ones;
-  logic [7:0] symbol;
-  logic [3:0] symbol_width;
+  logic is_marker;
+  logic carry;
+  logic all_ones;
+  logic resolve;
+  logic run_last;
 
-  assign queue_free = ~out_valid & (out_run == 20'd0) | (emit & emit_held & (out_run == 20'd0));
-  assign byte_take = run & byte_valid & ~marker & queue_free;
+  assign byte_take = run & byte_valid & ~marker & ~draining & room;
   assign is_marker = after_ff & (byte_value > 8'h8F);
-  assign carry = after_ff & byte_value[7];
-  assign symbol = after_ff ? {1'b0, byte_value[6:0]} : byte_value;
-  assign symbol_width = after_ff ? 4'd7 : 4'd8;
+  assign carry = after_ff & byte_value[7] & ~is_marker;
   assign all_ones = after_ff ? (byte_value[6:0] == 7'h7F) : (byte_value == 8'hFF);
+  assign resolve = byte_take & (is_marker | ~all_ones);
+  assign run_last = (run_count == 16'd1);
+
+  // Piece towards the buffer: the held byte when a byte resolves it, else a drained byte of the run, else the
+  // ones after a marker
+  logic [7:0] held_sum;
+  logic [7:0] piece;
+  logic [3:0] piece_width;
+  logic       drain_step;
+  logic       count_step;
+
+  assign held_sum = held_value + {6'd0, carry & ~held_wide, carry & held_wide};
+  assign drain_step = draining & room;
+  assign count_step = byte_take & all_ones & ~is_marker;
+
+  always_comb begin
+    piece = 8'h00;
+    piece_width = 4'd0;
+    if (draining) begin
+      if (room) begin
+        piece = drain_ones ? (drain_short ? 8'hFE : 8'hFF) : 8'h00;
+        piece_width = drain_short ? 4'd7 : 4'd8;
+      end
+    end else if (resolve) begin
+      if (held_valid) begin
+        piece = held_sum;
+        piece_width = held_wide ? 4'd8 : 4'd7;
+      end
+    end else if (marker && room) begin
+      piece = 8'hFF;
+      piece_width = 4'd8;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,104 +135,90 @@ module edec_unstuff (
       held_valid <= 1'b0;
       held_value <= 8'h00;
       held_wide <= 1'b0;
-      held_ones <= 20'd0;
-      out_valid <= 1'b0;
-      out_value <= 8'h00;
-      out_wide <= 1'b0;
-      out_run <= 20'd0;
-      out_run_one <= 1'b0;
+      run_count <= 16'd0;
+      draining <= 1'b0;
+      drain_ones <= 1'b0;
+      drain_short <= 1'b0;
     end else if (start) begin
       after_ff <= 1'b0;
       marker <= 1'b0;
       held_valid <= 1'b0;
-      held_ones <= 20'd0;
-      out_valid <= 1'b0;
-      out_run <= 20'd0;
+      run_count <= 16'd0;
+      draining <= 1'b0;
     end else begin
-      // drain towards the buffer
-      if (emit && emit_held) begin
-        out_valid <= 1'b0;
+      // count the run up while it grows and down while it drains
+      if (drain_step || count_step) begin
+        run_count <= draining ? run_count - 16'd1 : run_count + 16'd1;
       end
-      if (emit && emit_run) begin
-        out_run <= out_run - {16'd0, run_chunk};
+      if (drain_step) begin
+        drain_short <= ~drain_short;
+        if (run_last) begin
+          draining <= 1'b0;
+        end
       end
 
-      // resolve the held bits
+      // hold, count or resolve
       if (byte_take) begin
         after_ff <= (byte_value == 8'hFF);
+        if (resolve) begin
+          draining <= (run_count != 16'd0);
+          drain_ones <= ~carry;
+          drain_short <= 1'b0;
+        end
         if (is_marker) begin
           marker <= 1'b1;
-          out_valid <= held_valid;
-          out_value <= held_value;
-          out_wide <= held_wide;
-          out_run <= held_ones;
-          out_run_one <= 1'b1;
           held_valid <= 1'b0;
-          held_ones <= 20'd0;
-        end else if (carry) begin
-          out_valid <= held_valid;
-          out_value <= held_value + 8'd1;
-          out_wide <= held_wide;
-          out_run <= held_ones;
-          out_run_one <= 1'b0;
+        end else if (!all_ones) begin
           held_valid <= 1'b1;
-          held_value <= symbol;
-          held_wide <= 1'b0;
-          held_ones <= 20'd0;
-        end else if (all_ones) begin
-          held_ones <= held_ones + {16'd0, symbol_width};
-        end else begin
-          out_valid <= held_valid;
-          out_value <= held_value;
-          out_wide <= held_wide;
-          out_run <= held_ones;
-          out_run_one <= 1'b1;
-          held_valid <= 1'b1;
-          held_value <= symbol;
+          held_value <= after_ff ? {byte_value[6:0], 1'b0} : byte_value;
           held_wide <= ~after_ff;
-          held_ones <= 20'd0;
         end
       end
     end
   end
 
-  // Refill at the fill level, then the late shift on the next cycle
-  logic [63:0] inserted;
-  logic [63:0] refilled;
+  // Write the piece at the fill level, then select the next 15 bits by the late shift
+  logic [31:0] window;
+  logic [5:0]  filled;
   logic [29:0] head;
-  logic [14:0] aligned;
 
-  assign inserted = view | ({emit_bits, 56'd0} >> available);
-  assign refilled = emit ? inserted : view;
-  assign filled = available + (emit ? {3'd0, emit_width} : 7'd0);
-  assign head = refilled[63:34];
-  assign aligned = 15'(head >> (4'd15 - shift));
+  assign window = view | ({piece, 24'd0} >> available[4:0]);
+  assign filled = available + {2'd0, piece_width};
+  assign head = window[31:2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer <= 64'd0;
-      available <= 7'd0;
-      pending_shift <= 4'd0;
       bits <= 15'd0;
+      reserve <= 17'd0;
+      available <= 6'd0;
+      pending_shift <= 4'd0;
     end else if (start) begin
-      buffer <= 64'd0;
-      available <= 7'd0;
-      pending_shift <= 4'd0;
       bits <= 15'd0;
+      reserve <= 17'd0;
+      available <= 6'd0;
+      pending_shift <= 4'd0;
     end else begin
-      buffer <= refilled;
-      available <= filled - {3'd0, shift};
+      bits <= 15'(head >> (4'd15 - shift));
+      reserve <= window[16:0];
+      available <= filled - {2'd0, shift};
       pending_shift <= shift;
-      bits <= aligned;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && !start) begin
-      assert ({3'd0, shift} <= available)
+      assert ({2'd0, shift} <= available)
         else $error("edec_unstuff: decoder took more bits than the buffer holds");
+      assert (filled <= 6'd32)
+        else $error("edec_unstuff: bit buffer overflow");
       assert (!(byte_take && !past_end && !word_valid))
         else $error("edec_unstuff: byte taken without a word");
+      assert (!(resolve && carry && held_valid && (held_wide ? held_value == 8'hFF : held_value[7:1] == 7'h7F)))
+        else $error("edec_unstuff: carry into an all-ones held byte");
+      assert (!(byte_take && all_ones && !is_marker && run_count == 16'hFFFF))
+        else $error("edec_unstuff: run count wraps");
+      assert (!(drain_step && run_count == 16'd0))
+        else $error("edec_unstuff: run drained past its count");
     end
   end
 

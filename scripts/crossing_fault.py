@@ -10,9 +10,7 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 CAPTURED = "      {core_enable, core_trunc, core_height, core_width} <= config_held;\n"
 UNQUALIFIED = """      {core_enable, core_height, core_width} <= {config_held[17], config_held[11:0]};
 """
-TAIL = """    end else if (~request_seen) begin
-      round_ack <= 1'b0;
-    end
+TAIL = """    end
   end
 """
 RESET = "      core_trunc <= 5'd0;\n"

@@ -51,7 +51,7 @@ reason = "the handshake's request and acknowledge, each through a two-flop synch
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync*config_held*", "u_cfg_sync*status_held*"]
-reason = "configuration and status words held still for a whole round, and taken only after the synchronized request or acknowledge"
+reason = "configuration and status words held still in the sending clock and taken only where the synchronized request or acknowledge allows: the configuration into the core's copy, a status word through the read multiplexer into reg_rdata"
 
 # Structure
 
