@@ -508,15 +508,14 @@ broken by speculation, and one decision completes in each cycle:
   The counts of the neighbours other than the current coefficient are formed a cycle ahead.
 * The context table keeps only the state index and the MPS bit of each context in flip-flops. While decision n is
   computed, it reads the states of both candidates and looks up their probability rows (Qe, its LPS shift and the
-  MPS bit) in the probability table, which is logic. At the end of the cycle, decision n selects one of the two rows,
+  MPS bit) in the probability table, which is logic. At the end of the cycle, decision n selects one of the rows,
   and the selected row is registered for decision n+1, so the loop itself contains no context computation or table
   lookup.
-* The rows of the context in use after NMPS, and after NLPS and SWITCH, are looked up from its registered state
-  index while decision n is computed, and the decision only selects one of them. The new state is written into the
-  table one cycle later, from a write-back register.
-* If a candidate is the context that decision n is updating, the same-context bypass supplies the row of the updated
-  state in place of the looked-up one. If a candidate is the context whose new state still waits in the write-back
-  register, the write-back bypass supplies that state ahead of the lookup.
+* If the next candidate is the context that decision n is updating, the same-context bypass supplies the row of its
+  updated state (after NMPS, or after NLPS and SWITCH, or unchanged) in place of a read. These rows are looked up
+  from the registered state index of the current row, and decision n only selects one of them.
+* The new state is written into the table one cycle later, from a write-back register. If a candidate is the context
+  whose new state still waits there, the write-back bypass supplies that state ahead of the lookup.
 * Renormalization is driven by tables, not counted. On the MPS path the shift is 0, 1 or 2 bits (A - Qe is at least
   ``0x29FF``). On the LPS path A becomes Qe, so the shift is the number of leading zeros of Qe, a property of the
   state that comes with the row. The loop selects one of these four shifts and does not count leading zeros.
@@ -532,7 +531,7 @@ The context table holds these registers:
      - Contents
    * - Context state (24)
      - 7
-     - State index and MPS bit of one context, set to (0, 0) when a block starts
+     - State index and MPS bit of one context, set to (0, 0) when a block starts, on a clock gate of its own
    * - Current row
      - 30
      - Qe bits 14 to 1, LPS shift, MPS bit, state index and context number of the decision in progress
@@ -540,9 +539,43 @@ The context table holds these registers:
      - 13
      - Valid bit, context number, state index and MPS bit of the last decision's update
 
-Qe always has bit 15 clear and bit 0 set, so the current row keeps bits 14 to 1. The probability table is the 47-row
-table of the arithmetic decoder, and the LPS shift of a row is the number of leading zeros of its 16-bit Qe (1 for
-``0x5601``, 15 for ``0x0001``).
+Each context's clock gate opens only for the write-back of that context and for the start of a block, so all 24
+contexts take their data from the write-back register and need no multiplexer to hold their state. A next candidate
+can only be a significance or refinement context and a sign candidate only a sign context, so each read covers 15 or
+9 contexts. Qe always has bit 15 clear and bit 0 set, so the current row keeps bits 14 to 1. The probability table
+is the 47-row table of the arithmetic decoder, and the LPS shift of a row is the number of leading zeros of its
+16-bit Qe (1 for ``0x5601``, 15 for ``0x0001``).
+
+When a block starts, every context is set to (0, 0), the current row is loaded with context 0 at state 0 (Qe
+``0x5601``), and the write-back register is emptied. The first decision of a block is the significance decision of
+(0, 0) in its top bitplane, which has no significant neighbour, so it always uses context 0. The write-back register
+is valid only in the cycle after a decision in any case, so no update of the previous block can reach the new one
+through the bypass.
+
+Two lookups of the table serve the three rows that a decision can need. A sign candidate exists only while the
+current decision is a significance decision, and then its MPS bit tells which update can still lead to the next
+coefficient: with MPS 0 an LPS gives a 1 and so the sign decision, and with MPS 1 only an LPS gives a 0. The
+lookups take these states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - First lookup
+     - Second lookup
+   * - Next candidate is another context
+     - Next candidate's state
+     - Sign candidate's state, or the state after NLPS when no sign decision can follow
+   * - Next candidate is the current context, no sign decision can follow
+     - State after NMPS
+     - State after NLPS
+   * - Next candidate is the current context, significance decision with MPS 0
+     - State after NMPS
+     - Sign candidate's state
+   * - Next candidate is the current context, significance decision with MPS 1
+     - State after NLPS
+     - Sign candidate's state
 
 As an example, take a later bitplane of a row in which coefficients (0, 0), (0, 1), (0, 3) and (0, 4) are already
 significant and positive, (0, 2) is not, and no coefficient of the next row is significant. Context 19 stands at
@@ -586,15 +619,19 @@ In cycle t+2 the stored state of context 19 is 16, one update behind, and the wr
 context 15, read from the table. A sign candidate is always a different context from the one in use, because a sign
 decision can only follow a significance decision, so it needs only the write-back bypass. The table checks in
 simulation that the row of every decision equals the table's row of its context's state, counting a state that
-waits in the write-back register, and that a sign candidate is only offered while the decision in use has a
-significance context (0 to 8).
+waits in the write-back register, that each selected candidate lies in the range that its read covers, that a
+sign candidate is only offered while the decision in use has a significance context (0 to 8), and that each block
+starts from context 0 at state 0 with an empty write-back register.
 
 The path through the loop inside one cycle is the 16-bit subtraction and the comparisons with Qe, the exchange
 decision, the selection of the next candidate, and the shift of A and Chigh.
 
-Between blocks an engine makes no decision for 12 or 13 cycles when the next block already waits in its ring. The ring
-port releases the finished block in a read slot and reads the first word of the next one, which returns three cycles
-later, and the unstuffer then needs about six cycles for the 15 bits of Chigh and the 15 bits of the first decision.
+Between blocks an engine makes no decision for 10 to 12 cycles when the next block already waits in its ring. The
+ring port releases the finished block in the cycle after the last decision, or one cycle later when a write-bus word
+takes that cycle, and reads the first word of the next one, which returns three cycles later. The unstuffer then
+needs five cycles for the 15 bits of Chigh and the 15 bits of the first decision (see `Input ring`_ and `Unstuffer
+and the bit stream`_). The gap is therefore 10 cycles, or 11 or 12 when write-bus words delay the release or the
+first read.
 These cycles lie outside the blocks' decision windows counted by PERF_CYCLES, and at 24,576 or more cycles per 64 x 64
 block they do not lower the rate.
 
@@ -1498,12 +1535,15 @@ NAND or NOR replaced on the path adds about 0.04 ns. The wire capacitance and th
 ns, so the margin has no reserve. Before freeze, a trial of the ECO on the placed database (banned cells replaced,
 derived RC) must therefore still show a non-negative loop slack at the slow corner.
 
-The table lookups of the context table are not part of the loop. The candidate rows start from registers of the
-context selector, the sequencer and the bitmap cache, pass the candidate context, the read of its state, the
-write-back bypass and the table, and end at the current row, where the decision selects them. The rows after NMPS and
-NLPS start from the registered state index of the current row. These paths must meet the cycle with the same 0.3 ns
-of margin as the loop, but they do not lengthen it: the decision still only drives the selection between finished
-rows, as with rows held whole in flip-flops.
+The table lookups of the context table are not part of the loop. A candidate row starts from registers of the
+context selector, the sequencer and the bitmap cache, passes the candidate context, the read of its state with the
+bypasses and the table, and ends at the current row, where the decision selects it. The rows after NMPS and NLPS
+start from the registered state index of the current row. The candidate context is ready after about half of the
+cycle, so the candidate path is about as long as the loop and must meet the cycle with the same 0.3 ns of margin. To
+keep it short, the entries that a bypass replaces are masked by decodes of the registered context numbers, and the
+compares of the candidate with those numbers run beside the read, so the candidate context passes only the decode,
+the read and the table. The candidate path does not lengthen the loop, because the decision still only drives the
+selection between finished rows.
 
 SRAM read path
 --------------

@@ -1,12 +1,13 @@
 // The 24 adaptive contexts of one engine and the probability row of the current decision.
-// We keep each context's row (Qe, its LPS shift, MPS, state index) in flip-flops, so the two
-// candidate rows for the next decision are read straight from the table while the arithmetic decoder
-// works, and the decision only picks one of them. A candidate that is the context being updated takes
-// the updated row, looked up in the probability table from registered indices; the table itself is
-// written a cycle later from a register, which a second bypass covers.
+// Each context keeps only its state index and MPS bit, behind a clock gate of its own. While a decision
+// is computed we read the states of both candidate contexts of the next decision and look up their rows
+// in the probability table, which is logic, so the decision only selects one of two finished rows.
+// Updates are written back a cycle late from a register, and two bypasses cover a candidate that is
+// the context being updated or the one whose update still waits to be written.
 module edec_ctx_table (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       init,
   input  logic       decide,
   input  logic       decision,
@@ -22,56 +23,78 @@ module edec_ctx_table (
 
   localparam int CONTEXTS = 24;
 
+  typedef struct packed {
+    logic [5:0] index;
+    logic       mps;
+  } state_t;
+
+  // Qe[15] is always 0 and Qe[0] always 1, so a row keeps Qe[14:1]. The shift is the LPS
+  // renormalization, the leading zeros of the 16-bit Qe.
+  typedef struct packed {
+    logic [13:0] qe;
+    logic [3:0]  shift;
+  } probability_t;
+
+  typedef struct packed {
+    logic [13:0] qe;
+    logic [3:0]  shift;
+    logic        mps;
+    logic [5:0]  index;
+  } row_t;
+
+  localparam state_t INITIAL_STATE = '{index: 6'd0, mps: 1'b0};
+  localparam row_t INITIAL_ROW = '{qe: 14'h2B00, shift: 4'd1, mps: 1'b0, index: 6'd0};
+
   // Probability table (ISO/IEC 15444-1 Table C.2)
-  function automatic logic [15:0] table_qe(input logic [5:0] index);
+  function automatic probability_t table_probability(input logic [5:0] index);
     case (index)
-      6'd0:  table_qe = 16'h5601;
-      6'd1:  table_qe = 16'h3401;
-      6'd2:  table_qe = 16'h1801;
-      6'd3:  table_qe = 16'h0AC1;
-      6'd4:  table_qe = 16'h0521;
-      6'd5:  table_qe = 16'h0221;
-      6'd6:  table_qe = 16'h5601;
-      6'd7:  table_qe = 16'h5401;
-      6'd8:  table_qe = 16'h4801;
-      6'd9:  table_qe = 16'h3801;
-      6'd10: table_qe = 16'h3001;
-      6'd11: table_qe = 16'h2401;
-      6'd12: table_qe = 16'h1C01;
-      6'd13: table_qe = 16'h1601;
-      6'd14: table_qe = 16'h5601;
-      6'd15: table_qe = 16'h5401;
-      6'd16: table_qe = 16'h5101;
-      6'd17: table_qe = 16'h4801;
-      6'd18: table_qe = 16'h3801;
-      6'd19: table_qe = 16'h3401;
-      6'd20: table_qe = 16'h3001;
-      6'd21: table_qe = 16'h2801;
-      6'd22: table_qe = 16'h2401;
-      6'd23: table_qe = 16'h2201;
-      6'd24: table_qe = 16'h1C01;
-      6'd25: table_qe = 16'h1801;
-      6'd26: table_qe = 16'h1601;
-      6'd27: table_qe = 16'h1401;
-      6'd28: table_qe = 16'h1201;
-      6'd29: table_qe = 16'h1101;
-      6'd30: table_qe = 16'h0AC1;
-      6'd31: table_qe = 16'h09C1;
-      6'd32: table_qe = 16'h08A1;
-      6'd33: table_qe = 16'h0521;
-      6'd34: table_qe = 16'h0441;
-      6'd35: table_qe = 16'h02A1;
-      6'd36: table_qe = 16'h0221;
-      6'd37: table_qe = 16'h0141;
-      6'd38: table_qe = 16'h0111;
-      6'd39: table_qe = 16'h0085;
-      6'd40: table_qe = 16'h0049;
-      6'd41: table_qe = 16'h0025;
-      6'd42: table_qe = 16'h0015;
-      6'd43: table_qe = 16'h0009;
-      6'd44: table_qe = 16'h0005;
-      6'd45: table_qe = 16'h0001;
-      default: table_qe = 16'h5601;
+      6'd0:    table_probability = '{qe: 14'h2B00, shift: 4'd1};
+      6'd1:    table_probability = '{qe: 14'h1A00, shift: 4'd2};
+      6'd2:    table_probability = '{qe: 14'h0C00, shift: 4'd3};
+      6'd3:    table_probability = '{qe: 14'h0560, shift: 4'd4};
+      6'd4:    table_probability = '{qe: 14'h0290, shift: 4'd5};
+      6'd5:    table_probability = '{qe: 14'h0110, shift: 4'd6};
+      6'd6:    table_probability = '{qe: 14'h2B00, shift: 4'd1};
+      6'd7:    table_probability = '{qe: 14'h2A00, shift: 4'd1};
+      6'd8:    table_probability = '{qe: 14'h2400, shift: 4'd1};
+      6'd9:    table_probability = '{qe: 14'h1C00, shift: 4'd2};
+      6'd10:   table_probability = '{qe: 14'h1800, shift: 4'd2};
+      6'd11:   table_probability = '{qe: 14'h1200, shift: 4'd2};
+      6'd12:   table_probability = '{qe: 14'h0E00, shift: 4'd3};
+      6'd13:   table_probability = '{qe: 14'h0B00, shift: 4'd3};
+      6'd14:   table_probability = '{qe: 14'h2B00, shift: 4'd1};
+      6'd15:   table_probability = '{qe: 14'h2A00, shift: 4'd1};
+      6'd16:   table_probability = '{qe: 14'h2880, shift: 4'd1};
+      6'd17:   table_probability = '{qe: 14'h2400, shift: 4'd1};
+      6'd18:   table_probability = '{qe: 14'h1C00, shift: 4'd2};
+      6'd19:   table_probability = '{qe: 14'h1A00, shift: 4'd2};
+      6'd20:   table_probability = '{qe: 14'h1800, shift: 4'd2};
+      6'd21:   table_probability = '{qe: 14'h1400, shift: 4'd2};
+      6'd22:   table_probability = '{qe: 14'h1200, shift: 4'd2};
+      6'd23:   table_probability = '{qe: 14'h1100, shift: 4'd2};
+      6'd24:   table_probability = '{qe: 14'h0E00, shift: 4'd3};
+      6'd25:   table_probability = '{qe: 14'h0C00, shift: 4'd3};
+      6'd26:   table_probability = '{qe: 14'h0B00, shift: 4'd3};
+      6'd27:   table_probability = '{qe: 14'h0A00, shift: 4'd3};
+      6'd28:   table_probability = '{qe: 14'h0900, shift: 4'd3};
+      6'd29:   table_probability = '{qe: 14'h0880, shift: 4'd3};
+      6'd30:   table_probability = '{qe: 14'h0560, shift: 4'd4};
+      6'd31:   table_probability = '{qe: 14'h04E0, shift: 4'd4};
+      6'd32:   table_probability = '{qe: 14'h0450, shift: 4'd4};
+      6'd33:   table_probability = '{qe: 14'h0290, shift: 4'd5};
+      6'd34:   table_probability = '{qe: 14'h0220, shift: 4'd5};
+      6'd35:   table_probability = '{qe: 14'h0150, shift: 4'd6};
+      6'd36:   table_probability = '{qe: 14'h0110, shift: 4'd6};
+      6'd37:   table_probability = '{qe: 14'h00A0, shift: 4'd7};
+      6'd38:   table_probability = '{qe: 14'h0088, shift: 4'd7};
+      6'd39:   table_probability = '{qe: 14'h0042, shift: 4'd8};
+      6'd40:   table_probability = '{qe: 14'h0024, shift: 4'd9};
+      6'd41:   table_probability = '{qe: 14'h0012, shift: 4'd10};
+      6'd42:   table_probability = '{qe: 14'h000A, shift: 4'd11};
+      6'd43:   table_probability = '{qe: 14'h0004, shift: 4'd12};
+      6'd44:   table_probability = '{qe: 14'h0002, shift: 4'd13};
+      6'd45:   table_probability = '{qe: 14'h0000, shift: 4'd15};
+      default: table_probability = '{qe: 14'h2B00, shift: 4'd1};
     endcase
   endfunction
 
@@ -137,120 +160,166 @@ module edec_ctx_table (
     endcase
   endfunction
 
-  // LPS renormalization shift: leading zeros of a 16-bit Qe
-  function automatic logic [3:0] leading_zeros(input logic [15:0] value);
-    leading_zeros = 4'd15;
-    for (int i = 0; i < 15; i++) begin
-      if (value[i]) begin
-        leading_zeros = 4'(15 - i);
-      end
-    end
-  endfunction
-
   function automatic logic table_switch(input logic [5:0] index);
     table_switch = (index == 6'd0) || (index == 6'd6) || (index == 6'd14);
   endfunction
 
-  // Qe[15] is always 0 and Qe[0] always 1, so a row keeps Qe[14:1], with its LPS shift.
-  typedef struct packed {
-    logic [13:0] qe;
-    logic [3:0]  shift;
-    logic        mps;
-    logic [5:0]  index;
-  } row_t;
+  function automatic row_t table_row(input state_t state);
+    probability_t probability;
+    probability = table_probability(state.index);
+    table_row = '{qe: probability.qe, shift: probability.shift, mps: state.mps, index: state.index};
+  endfunction
 
-  localparam row_t INITIAL_ROW = '{qe: 14'h2B00, shift: 4'd1, mps: 1'b0, index: 6'd0};
-
-  row_t       rows [CONTEXTS];
+  state_t     states [CONTEXTS];
   row_t       current;
   logic [4:0] current_context;
 
-  // Updated row of the current context
-  logic [5:0] nmps_index;
-  logic [5:0] nlps_index;
-  logic [15:0] nmps_qe;
-  logic [15:0] nlps_qe;
-  row_t        nmps_row;
-  row_t        nlps_row;
-  row_t        updated;
+  // States of the current context after NMPS, and after NLPS and SWITCH
+  state_t nmps_state;
+  state_t nlps_state;
+  state_t current_state;
+  state_t updated_state;
 
-  assign nmps_index = table_nmps(current.index);
-  assign nlps_index = table_nlps(current.index);
-  assign nmps_qe = table_qe(nmps_index);
-  assign nlps_qe = table_qe(nlps_index);
-  assign nmps_row = '{qe: nmps_qe[14:1], shift: leading_zeros(nmps_qe), mps: current.mps, index: nmps_index};
-  assign nlps_row = '{qe: nlps_qe[14:1], shift: leading_zeros(nlps_qe), mps: current.mps ^ table_switch(current.index),
-                      index: nlps_index};
+  assign nmps_state = '{index: table_nmps(current.index), mps: current.mps};
+  assign nlps_state = '{index: table_nlps(current.index), mps: current.mps ^ table_switch(current.index)};
+  assign current_state = '{index: current.index, mps: current.mps};
 
   always_comb begin
     if (update_nlps) begin
-      updated = nlps_row;
+      updated_state = nlps_state;
     end else if (update_nmps) begin
-      updated = nmps_row;
+      updated_state = nmps_state;
     end else begin
-      updated = current;
+      updated_state = current_state;
     end
   end
 
   // Update of the previous decision, written into the table one cycle late so the decision only
-  // drives this register and the bypass
+  // drives this register and the bypasses. A write follows each decision exactly once.
   logic       write_valid;
   logic [4:0] write_context;
-  row_t       write_row;
-
-  // Candidate rows with the two bypasses
-  row_t stored_next;
-  row_t stored_sign;
-  row_t next_row;
-  row_t sign_row;
-  row_t chosen_row;
-
-  function automatic row_t table_row(input row_t table_rows [CONTEXTS], input logic [4:0] index);
-    table_row = INITIAL_ROW;
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (index == 5'(i)) begin
-        table_row = table_rows[i];
-      end
-    end
-  endfunction
-
-  assign stored_next = (write_valid && next_context == write_context) ? write_row : table_row(rows, next_context);
-  assign stored_sign = (write_valid && sign_context == write_context) ? write_row : table_row(rows, sign_context);
-
-  // The current decision is a significance decision whenever a sign decision may follow, so the
-  // sign candidate never equals the context being updated and needs only the early bypass.
-  assign next_row = (next_context == current_context) ? updated : stored_next;
-  assign sign_row = stored_sign;
-  assign chosen_row = (decision && sign_pending) ? sign_row : next_row;
+  state_t     write_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_context <= 5'd0;
-    end else if (init) begin
-      write_valid <= 1'b0;
-    end else if (decide) begin
-      write_valid <= 1'b1;
+    end else begin
+      write_valid <= decide & ~init;
       write_context <= current_context;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (decide) begin
-      write_row <= updated;
+    write_state <= updated_state;
+  end
+
+  // Context states. Each context's clock gate opens for its write and for init, so all contexts take
+  // the same data input and need no hold multiplexer.
+  state_t write_data;
+
+  assign write_data = init ? INITIAL_STATE : write_state;
+
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
+    logic   enable;
+    logic   context_clk;
+    state_t stored;
+
+    assign enable = init | (write_valid && write_context == 5'(i));
+
+    edec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      stored <= write_data;
+    end
+
+    assign states[i] = stored;
+  end
+
+  // Candidate states. A next candidate is a significance or refinement context and a sign candidate a
+  // sign context, so each read covers only its own contexts. The bypasses join the read as further
+  // inputs of its AND-OR rather than as multiplexers behind it. Each entry that a bypass replaces is
+  // masked by a decode of the registered context numbers, so the late candidate number only drives
+  // the decode and the compares, side by side.
+  localparam logic [CONTEXTS-1:0] NEXT_CONTEXTS = 24'hFC01FF;
+  localparam logic [CONTEXTS-1:0] SIGN_CONTEXTS = 24'h03FE00;
+
+  function automatic state_t stored_state(input state_t table_states [CONTEXTS], input logic [4:0] number,
+                                          input logic [CONTEXTS-1:0] allowed);
+    stored_state = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (allowed[i] && number == 5'(i)) begin
+        stored_state = stored_state | table_states[i];
+      end
+    end
+  endfunction
+
+  logic [CONTEXTS-1:0] current_entry;
+  logic [CONTEXTS-1:0] written_entry;
+  logic                written_current;
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      current_entry[i] = (current_context == 5'(i));
+      written_entry[i] = write_valid && (write_context == 5'(i));
     end
   end
 
-  // Context rows
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < CONTEXTS; i++) begin
-      if (init) begin
-        rows[i] <= INITIAL_ROW;
-      end else if (write_valid && write_context == 5'(i)) begin
-        rows[i] <= write_row;
-      end
+  assign written_current = write_valid && (write_context == current_context);
+
+  logic same_context;
+  logic next_written;
+  logic sign_written;
+
+  assign same_context = (next_context == current_context);
+  assign next_written = write_valid && !written_current && (next_context == write_context);
+  assign sign_written = write_valid && sign_pending && (sign_context == write_context);
+
+  // Two lookups serve three rows. A next candidate that is the current context needs no read, so the
+  // first lookup takes the state after NMPS instead, and the second the state after NLPS unless a sign
+  // decision may follow. In that case the significance decision's MPS tells which update can still lead
+  // to the next coefficient (NMPS or none for MPS 0, NLPS for MPS 1), and the first lookup takes that one.
+  state_t same_state;
+  state_t lookup_state;
+  state_t second_state;
+
+  assign same_state = (sign_pending && current.mps) ? nlps_state : nmps_state;
+  assign lookup_state = stored_state(states, next_context, NEXT_CONTEXTS & ~current_entry & ~written_entry)
+                      | (same_context ? same_state : '0)
+                      | (next_written ? write_state : '0);
+  assign second_state = stored_state(states, sign_context, SIGN_CONTEXTS & ~written_entry & {CONTEXTS{sign_pending}})
+                      | (sign_written ? write_state : '0)
+                      | (sign_pending ? '0 : nlps_state);
+
+  // Candidate rows with the same-context bypass
+  row_t lookup_row;
+  row_t second_row;
+  row_t next_row;
+  row_t chosen_row;
+
+  assign lookup_row = table_row(lookup_state);
+  assign second_row = table_row(second_state);
+
+  always_comb begin
+    if (!same_context) begin
+      next_row = lookup_row;
+    end else if (update_nlps) begin
+      next_row = sign_pending ? lookup_row : second_row;
+    end else if (update_nmps) begin
+      next_row = lookup_row;
+    end else begin
+      next_row = current;
     end
   end
+
+  // The current decision is a significance decision whenever a sign decision may follow, so the
+  // sign candidate never equals the context being updated and needs only the write-back bypass.
+  assign chosen_row = (decision && sign_pending) ? second_row : next_row;
 
   // Row of the current decision
   always_ff @(posedge clk or negedge rst_n) begin
@@ -269,6 +338,38 @@ module edec_ctx_table (
   assign qe = {1'b0, current.qe, 1'b1};
   assign lps_shift = current.shift;
   assign mps = current.mps;
+
+  // Checks of the bypasses and the restricted reads
+  state_t context_state;
+
+  assign context_state = (write_valid && write_context == current_context)
+                       ? write_state
+                       : stored_state(states, current_context, '1);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && decide && !init) begin
+      assert (current_context < 5'(CONTEXTS))
+        else $error("edec_ctx_table: context %0d out of range", current_context);
+      assert (current.index == context_state.index && current.mps == context_state.mps)
+        else $error("edec_ctx_table: context %0d decides with state (%0d, %0d), its state is (%0d, %0d)",
+                    current_context, current.index, current.mps, context_state.index, context_state.mps);
+      assert (current == table_row(context_state))
+        else $error("edec_ctx_table: row of context %0d does not match the table row of its state",
+                    current_context);
+      if (decision && sign_pending) begin
+        assert (sign_context < 5'(CONTEXTS) && SIGN_CONTEXTS[sign_context])
+          else $error("edec_ctx_table: sign candidate %0d is not a sign context", sign_context);
+      end else begin
+        assert (next_context < 5'(CONTEXTS) && NEXT_CONTEXTS[next_context])
+          else $error("edec_ctx_table: next candidate %0d is a sign context", next_context);
+      end
+    end
+  end
+
+  // A block starts from context 0 at state 0 with nothing left in the write-back register
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   init |=> !write_valid && current == INITIAL_ROW && current_context == 5'd0)
+    else $error("edec_ctx_table: block starts with a pending write-back or a row other than context 0 at state 0");
 
   always_ff @(posedge clk) begin
     if (rst_n && decide && sign_pending) begin

@@ -93,19 +93,22 @@ module edec_ctxsel (
                     + 4'(wrap_below[0]) + 4'(wrap_below[1]);
   assign wrap_own = wrap_middle[0];
 
-  // Next coefficient's context
-  logic [3:0] neighbours;
-
-  assign neighbours = row_end ? wrap_count : inner_count;
-  assign next_significant = row_end ? wrap_own : inner_own;
+  // Next coefficient's context, formed for both places of the next coefficient and selected last,
+  // because the count at the start of a row is the late one and never exceeds 5
+  logic [4:0] inner_context;
+  logic [4:0] wrap_context;
 
   always_comb begin
-    if (next_significant) begin
-      next_context = 5'd18 + ((neighbours > 4'd5) ? 5'd5 : {1'b0, neighbours});
+    if (inner_own) begin
+      inner_context = 5'd18 + ((inner_count > 4'd5) ? 5'd5 : {1'b0, inner_count});
     end else begin
-      next_context = {1'b0, neighbours};
+      inner_context = {1'b0, inner_count};
     end
   end
+
+  assign wrap_context = wrap_own ? (5'd18 + {1'b0, wrap_count}) : {1'b0, wrap_count};
+  assign next_context = row_end ? wrap_context : inner_context;
+  assign next_significant = row_end ? wrap_own : inner_own;
 
   // Sign context of the current coefficient
   logic [7:0] around_sig;

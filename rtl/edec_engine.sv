@@ -227,6 +227,7 @@ module edec_engine (
   edec_ctx_table u_ctx_table (
     .clk          (gated_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .init         (init),
     .decide       (decide),
     .decision     (decision),
