@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout early-eco check-floorplan \
-	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails merge-bench crossing-bench ci \
+	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails merge-bench crossing-bench engine-bench ci \
 	FORCE
 
 include tools/tools.mk
@@ -256,6 +256,9 @@ merge-bench:
 	@mkdir -p $(UNIT_BENCH_WORK)
 	@$(call simulate_unit,$(UNIT_BENCH_WORK)/merge.log,$(UNIT_BENCH_WORK)/cache,rtl/edec_clock_gate.sv rtl/edec_merger.sv tb/edec_merge_tb.sv,edec_merge_tb)
 
+engine-bench:
+	ENGINE_WORK=$(abspath $(BUILD))/unit/engine tests/unit/run_engine.sh
+
 crossing-bench:
 	@mkdir -p $(UNIT_BENCH_WORK)
 	@$(call simulate_unit,$(UNIT_BENCH_WORK)/crossing.log,$(UNIT_BENCH_WORK)/cache,$(RTL_FILES) tb/edec_crossing_tb.sv,edec_crossing_tb)
@@ -322,7 +325,7 @@ integration-figures-fails:
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench assertions-fails merge-bench crossing-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco check-floorplan scan-flush scan-flush-fails \
+CI_STAGES := bench assertions-fails merge-bench crossing-bench engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco check-floorplan scan-flush scan-flush-fails \
 	xcheck xcheck-fails xcheck-layout xcheck-layout-fails model-test
 
 ci:

@@ -4,7 +4,12 @@ Design review
 
 The architecture was reviewed before design work by working concrete cases through it and recomputing its budgets.
 Rows 1 to 9 are the faults found in that review, rows 10 to 14 are further cases found while the design was detailed,
-and row 15 came from the first synthesis. Each row gives the failing case, its severity, the fix now in the design and
+and row 15 came from the first synthesis. Rows 16 to 34 come from a second review of the same kind, of the
+specification's area-recovery changes (bitmap window, context states, ring port, bit buffer, packer, merger and
+crossing) before their RTL was written. It worked the first and last rows and columns of a 64 x 64 block and of the
+smallest geometries, significance reaching the next row, back-to-back blocks, truncation mid-block, each reset alone
+and the SRAM's read latency at each row and bitplane start. The unit bench runs named there are those of
+``tests/unit/run_engine.sh``. Each row gives the failing case, its severity, the fix now in the design and
 the testbench run (``+test=`` name) or flow step that covers it.
 
 .. list-table::
@@ -127,3 +132,116 @@ the testbench run (``+test=`` name) or flow step that covers it.
      - NUM_ENGINES is 3, which comes nearest 33,000 cells (about 48,800 before scan). The peak rate falls to 420 M
        decisions per second, and the payload size above which the rate falls rises to 1,536 bytes.
      - First synthesis, recorded in ``runs/sizing.rst``
+   * - 16
+     - A block of 17 or more columns and two or more rows read its above words from the SRAM in its last decoded
+       bitplane, which was not written back, so a 17 x 3 block with a single bitplane decoded row 1 against the
+       earlier block's bits.
+     - high
+     - Every row of every decoded bitplane is written back; only the reads for the bitplane after the last are
+       skipped.
+     - Unit bench runs ``edges`` and ``planes`` with the bitmap SRAM read monitor; a copy without the last-plane
+       write-back fails with "bitmap read of word 01, not written in this block"
+   * - 17
+     - The specification did not say when the next row's first words must be in the window, and with 17 columns the
+       copy of row r's group 0 lands only in the row's last column.
+     - medium
+     - The views are read in the row's last column, and the step from the last group orders the 17-column copy; the
+       specification states both deadlines.
+     - Row-start assertion in the bitmap cache, ``edges +rate=2`` (17-column blocks at one decision per cycle)
+   * - 18
+     - The decision window said that width-1 blocks of more than four rows wait for the bitmap port, while the bitmap
+       section gave more than six.
+     - low
+     - Both say more than six rows.
+     - ``edges +rate=2``, which holds width-1 blocks of up to six rows to one decision per cycle
+   * - 19
+     - A read was said to follow its word's write by at least 16 cycles, but in a 17 x 1 block the gap is one cycle.
+     - low
+     - The text gives the one-cycle case; the order of write and read is kept by the port.
+     - Bitmap SRAM read monitor in the unit bench
+   * - 20
+     - The shift rule of rows of one word did not serve blocks of one to three rows, so a 1 x 1 block with two
+       bitplanes got a significance decision in place of a refinement.
+     - low
+     - A table gives the row shifts for heights 1 to 4.
+     - ``edges`` (widths 1 to 3, heights 1 to 4, two to five bitplanes); a copy without the two-row copy fails it
+   * - 21
+     - The Units table and the clock gating section still described the old three-row cache.
+     - low
+     - Both updated, with the gates of each unit listed.
+     - Synthesized netlist's clock gate count (``runs/sizing.rst``)
+   * - 22
+     - The block start of the context table was unstated, so a write-back pending from the previous block could
+       override the reset of context 0.
+     - low
+     - At the block start the write-back register is cleared and context 0 is loaded at state 0, as the RTL did; the
+       specification says so.
+     - Assertion on the block start; a copy that never clears the write-back fails it
+   * - 23
+     - The Units table still gave each context its whole probability row.
+     - low
+     - Row updated.
+     - None needed
+   * - 24
+     - A block release left the released block's words in the word register, the held word and the reads in flight,
+       so the next block could start on a truncated block's leftover words.
+     - high
+     - The release empties the word register and the held word and cancels the reads in flight, as the RTL did; the
+       specification says so, and that the unstuffer clears its state at the block start.
+     - ``truncation``; a copy without the flush fails it (block 029 words differ)
+   * - 25
+     - The gap of 12 or 13 cycles between blocks did not follow from the ring port's and unstuffer's tables.
+     - low
+     - The gap is derived as 10 cycles, 11 or 12 when write-bus words delay the release or the first read.
+     - None; the gap lies outside the decision windows
+   * - 26
+     - The Units table still described fixed slots and a 64-bit bit buffer.
+     - low
+     - Rows updated.
+     - None needed
+   * - 27
+     - The merge example said that credits return four cycles after each grant; they return two cycles after it.
+     - low
+     - Text corrected.
+     - ``edec_merge_tb`` replays the example cycle by cycle at ``m_axis``
+   * - 28
+     - The packer section said that only the decision ending a group waits for the output, while the engine gate
+       stops every decision.
+     - low
+     - Every decision waits while the FIFO is full and no credit is left.
+     - ``stalls``, ``backpressure``; engine assertions that no transfer is seen with the gate closed
+   * - 29
+     - The rule for when the output limits the rate missed two narrow engines next to the centre column.
+     - low
+     - The rule is the sum of 1/W over the engines above one word per cycle, and width 1 on engine 0.
+     - ``edec_merge_tb`` rates (one word per cycle on engines 1 and 2, two in three on engine 0)
+   * - 30
+     - The clock gate count left out the new register gates.
+     - low
+     - 122 gates, listed by unit.
+     - Synthesized netlist's clock gate count
+   * - 31
+     - The interface still promised an answer at the next edge, while snapshot reads now wait for an open round, and
+       not at all while ``clk`` is stopped.
+     - medium
+     - The interface gives the wait (up to three extra cycles) and the need for a running ``clk``.
+     - ``edec_crossing_tb`` (889 reads, longest answer 4 edges)
+   * - 32
+     - The rule for setting CFG_CURRENT at a round end was not given; set at every round end it would show a write as
+       applied while the core still held the old TRUNC.
+     - medium
+     - A write at or after the round-start edge marks the round stale, as the RTL did; the specification gives it
+       with an example.
+     - ``edec_crossing_tb`` writes TRUNC at 12 phases of a round; a copy that sets CFG_CURRENT at every round end
+       fails it
+   * - 33
+     - The interface said that no round completes during a core reset, while the crossing ends the open round without
+       a capture.
+     - low
+     - The interface states the cut round and that CFG_CURRENT can rise during the reset.
+     - ``edec_crossing_tb`` core resets at many phases; a copy that drops the acknowledge during the reset fails it
+   * - 34
+     - The interface gave a round as 0.3 to 0.4 us, the specification 6 to 8 register cycles.
+     - low
+     - 0.24 to 0.32 us.
+     - None needed

@@ -74,22 +74,22 @@ before scan, for a design of about 33,000 cells with four engines.
      - Arithmetic decoder loop (A, Chigh, state update, renormalization)
      - 1,800
    * - ``edec_ctx_table``
-     - 24 adaptive contexts, each with its probability row, and the two bypasses
+     - 24 adaptive contexts (state index and MPS), the probability table as logic, the candidates' rows and two bypasses
      - 600
    * - ``edec_ctxsel``
      - Neighbour counts and the two candidate contexts of the next decision
      - 900
    * - ``edec_bitmap``
-     - Three-row bitmap cache with a four-word prefetch queue, and the bitmap SRAM schedule
+     - Window of bitmap words around the current group, a four-word queue, and the bitmap SRAM schedule
      - 1,400
    * - ``edec_sequencer``
      - Bitplane, row and column counters, truncation, block start and end
      - 300
    * - ``edec_packer``
-     - Group assembly, two-entry output FIFO and output credits
+     - Group assembly, two-entry output FIFO, send register and output credits
      - 300
    * - ``edec_merger``
-     - Four-entry landing buffers, round-robin merge, AXI4-Stream output stage
+     - Four-entry landing buffers, round-robin merge, AXI4-Stream output register
      - 1,500
 
 The first synthesis of the full RTL counted 13,211 cells per engine, twice the estimate, and 63,983 cells with four
@@ -669,22 +669,33 @@ flip-flops:
 
 The context selector takes column c+3 of the three rows while column c is decided. The cache serves it from the
 lookahead register, which shifts by one column at each step and takes column c+7 from the words, so a word is
-read out seven columns before its coefficient is decided. At the end of a row the lookahead and the views
-(``above_*``, ``middle_*``, ``below_*``, columns 0 to 2) take columns 0 to 6 of the next row's first group.
-The lookahead frees the words of a group four columns earlier than a direct selection would, and this margin is
-what lets seven words cover the shortest rows below.
+read out seven columns before its coefficient is decided. In the cycle of a row's last decision (column W-1) the
+context selector also reads columns 0 to 2 of the next row's first group through the views (``above_*``,
+``middle_*``, ``below_*``), combinationally, to form the first contexts of the next row. The next row's first group
+must therefore be in its registers in that cycle, and with the step out of it the lookahead takes its columns 3 to 6.
+The lookahead frees the words of a group four columns earlier than a direct selection would, and this margin is what
+lets seven words cover the shortest rows below.
 
-A word of row r is written back in the cycle whose decision finishes its group (column 16g+15 or the last column),
-straight into the SRAM wrapper's input register, so no separate write-back register is needed. Reads take the
-cycles in which no group can end, and arrive three cycles after their request (SRAM_READ_LATENCY). A read is only
-requested into a register that is already free, because a stalled loop could otherwise still need the old word when
-the new one arrives. Words that the block cannot have written yet are not read: in the first bitplane the current
-and below words are zero, and words of rows outside 0 to H-1 are zero. The rows of the last decoded bitplane are not
-written back, and nothing is read for the bitplane after it. The words of rows and groups outside the block are
-never read or written, because the SRAM still holds an earlier block's bits there.
+The above word is the row before in scan order. For row 0 that is row H-1 of the bitplane decoded before, and only
+the block's first row has none, so its above word is zero. The context selector ignores the above word of row 0 and
+the below word of row H-1, but the content still serves two cases: in a block of one row the current word equals
+the above word, and in a block of two rows the below word equals it, because both are the other row as it was last
+decided. The cache uses the above word for them and does not read them again.
+
+Reads arrive three cycles after their request (SRAM_READ_LATENCY). A read is only requested into a register that is
+already free, because a stalled loop could otherwise still need the old word when the new one arrives. In the first
+bitplane the current and below words are zero instead of read, so the SRAM does not need clearing, and a word is read
+only after the same block has written it. The words of rows and groups outside the block are never read or written,
+because the SRAM still holds an earlier block's bits there. Nothing is read for the bitplane after the last decoded
+one.
 
 Rows of two to four words
 ~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word of row r is written back in the cycle whose decision finishes its group (column 16g+15 or the last column),
+straight into the SRAM wrapper's input register, so no separate write-back register is needed. Reads take the cycles
+in which no group can end. The last decoded bitplane is written back too, because the next row reads its above words
+from the SRAM in the same bitplane.
 
 While group g is decided, ``queue[1]`` to ``queue[3]`` are filled with the three words of the next group, which is
 group g+1 or, after the last group, group 0 of the next row. When the lookahead reaches the next group (the step
@@ -712,42 +723,64 @@ column equal to the cycle when the loop does not wait:
    * - 63
      - Write (r, 3). The next row starts with its first group in place
 
-A row thus takes three reads and one write per group. The tightest case is a last group of one column, as in
-W = 33. There the lookahead switches to group 2 in column 24 and needs only column 32 of it, and the reads of the
-next row's first group go out in columns 25 to 27, which puts the last word in place in column 31, one cycle before
-the row ends in column 32.
+A row thus takes three reads and one write per group. The tightest case for the reads is a last group of one column,
+as in W = 33. There the lookahead switches to group 2 in column 24 and needs only column 32 of it, and the reads of
+the next row's first group go out in columns 25 to 27, which puts the last word in place in column 31, one cycle
+before the row ends in column 32.
 
 In rows of two words (W = 17 to 32) the next row's first group is read while the current row's group 0 is still
 being decided, so its above word, (r, 0), would be read before it is written. The cache copies it from ``current``
-into ``queue[1]`` in the cycle that ends group 0, in which the same word goes to the SRAM, and does not read it. The
-same copy serves the current word of the next row in a block of one row, and its below word in a block of two rows,
-because both are row r then. Group 1 of the next row is read at the start of that row, after row r has been written
-back completely. For W = 17 the reads of (r+1, 0) and (r+2, 0) go out in columns 9 and 10, the copy is made in column
-15 and the row ends in column 16.
+into ``queue[1]`` in the step that ends group 0, in which the same word goes to the SRAM, and does not read it. The
+copy also serves as the next row's current word in a block of one row. Group 1 of the next row is read at the start
+of that row, after row r has been written back completely. For W = 17 the reads of (r+1, 0) and (r+2, 0) go out in
+columns 9 and 10 and are in place in columns 13 and 14. The copy is made in the step from column 15, which always
+comes before the row's last column 16, so it needs no margin of its own.
 
-Blocks of four rows or fewer and more than 16 columns now use the SRAM in the same way. Their reads follow the
-writes of the same rows by at least 16 cycles or come from the copy above, so they do not wait either.
+Blocks of four rows or fewer and more than 16 columns now use the SRAM in the same way and do not wait either. A
+read can follow the write of the same word by one cycle, for example (r, 1) of a 17-wide row, written in its last
+column and read in column 0 of the next row. That is enough, because both requests pass the wrapper's input
+register in order.
 
 Rows of one word
 ~~~~~~~~~~~~~~~~
 
 In blocks of at most 16 columns every row is one word, and the rows move up as a whole: at the end of row r,
 ``above`` takes the updated current word, ``current`` takes ``below`` and ``below`` takes the head of a queue of
-four words, which holds the following rows. Each row needs one write-back and one read. A row's word is read only
-after it has been written back, so the queue reaches at most H-1 rows ahead of the current row, and the row H-1
-ahead, which is row r-1 of the same bitplane, is copied from ``above`` instead of read. In blocks of five and six rows
-every row is therefore copied, and only taller blocks read. Blocks of four rows or fewer keep all their rows in
-``above``, ``current``, ``below`` and ``queue[1]`` across bitplanes and never use the SRAM.
+four words, which holds the following rows. Each row needs one write-back and one read. The write-back of row r
+goes out from ``above`` in the cycle after the row's end, and reads take the other cycles. A row's word is read only after it
+has been written back, so the queue reaches at most H-1 rows ahead of the current row, and the row H-1 ahead, which
+is row r-1 of the same bitplane, is copied from ``above`` instead of read. In blocks of five and six rows every row
+is therefore copied, and only taller blocks read. The last decoded bitplane is not written back in these blocks.
+
+Blocks of four rows or fewer and at most 16 columns keep all their rows in flip-flops across bitplanes and never use
+the SRAM. At the end of row r, ``above`` takes the updated current word as before, and the rest moves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Rows
+     - At the end of a row
+   * - 1
+     - ``current`` keeps its updated word, which is the next row
+   * - 2
+     - ``current`` takes ``queue[1]``, which takes the updated current word. The below word is read from ``above``
+   * - 3
+     - ``current`` takes ``below``, ``below`` takes ``queue[1]`` and ``queue[1]`` takes the updated current word
+   * - 4
+     - ``current`` takes ``below``, ``below`` takes ``queue[1]`` and ``queue[1]`` takes the old ``above``
 
 Hazards and checks
 ~~~~~~~~~~~~~~~~~~
 
 The schedule is fixed by the column, and only the rows of width 1 wait for the port (see `Narrow rows`_). The unit
-asserts that the words of a group are in place when the lookahead switches to it and when a row starts, that no read
-is requested into a register still in use or in a cycle in which a write can happen, and that the above word of
-rows of two words is never read. The engine unit testbench checks the decision windows of every block against one
-decision per cycle for widths of 2 and more, including the widths 16, 17, 32, 33, 48 and 49 at which the groups
-change, and blocks of one to six rows and of 64 rows.
+asserts that the words of a group are in place when the lookahead switches to it and in the last column of a row,
+that no read is requested into a register still in use or in a cycle in which a write can happen, that no row
+outside the block is read, and that the above word of rows of two words is never read. The engine unit testbench
+checks that every bitmap read finds a word that the same block has written, and holds the decision window of every
+block to one decision per cycle, except rows of width 1 in blocks of seven rows or more. Its cases cover the widths
+1, 2, 15, 16, 17, 32, 33, 48, 49 and 64 on blocks of one to six rows and of 64 rows, small blocks of several
+bitplanes, and truncation bitplanes in the middle of a block.
 
 Block sequencing and truncation
 -------------------------------
@@ -1312,9 +1345,37 @@ gate's enable logic stay on the ungated branch, because they receive the events 
 port behind the gate, an idle engine after reset could not receive its first block, and a credit returned during an
 output stall would be lost.
 
-Behind the engine gate, the packer has a unit gate that opens for a decision, an empty-block word or a send. The
-bitmap cache has three, one each for the rows above and below, the current row and the prefetch queue, and each opens
-only for the events that change its flip-flops. With three engines the block has 15 clock gates.
+Behind the engine gate, each unit's storage loads through gates of its own in place of load multiplexers, and each
+gate opens only for the events that change its flip-flops. Flip-flops behind such a gate have no reset where a count
+or a valid flag guards them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Unit
+     - Gates
+     - Opened for
+   * - Engine (each)
+     - 1
+     - A held block the output can take, or a word to send
+   * - ``edec_packer`` (each)
+     - 4
+     - A decision or an empty-block word (unit gate), the write of each of the two FIFO entries, a send
+   * - ``edec_bitmap`` (each)
+     - 7
+     - The above and below words, the current word, the lookahead, and each of the four queue words
+   * - ``edec_ctx_table`` (each)
+     - 24
+     - The update of one context's state index and MPS
+   * - ``edec_merger``
+     - 12
+     - The landing of a word in each of the four entries of each engine
+   * - ``edec_cfg_sync``
+     - 2
+     - The launch register at a round start, and the core configuration with the snapshot in the capture cycle
+
+With three engines the block has 122 clock gates, 36 in each engine.
 
 A signal that a gated unit raises towards ungated logic holds its value while the gate is closed, so a stopped clock
 could repeat the event. The ring port therefore takes a word or a block release from the decode units only in a cycle
@@ -1390,9 +1451,9 @@ Narrow rows
 -----------
 
 In blocks of at most 16 columns each row needs one write-back and one read, two port cycles, while a row takes
-at least one cycle per coefficient. The write-back goes to the SRAM in the cycle of the row's last decision, so a
-read needs a cycle in which the row does not end. A row of width 1 has no such cycle, and in blocks of seven rows or
-more the loop waits one cycle for each read, in the bitplanes that read rows, so a tall block of width 1 decodes at
+at least one cycle per coefficient. The write-back takes the port in the cycle after the row's end, so a row of width
+1 that ends in every cycle leaves the port no cycle for reads. In blocks of seven rows or more the loop then waits at
+a row end until the next row has been read, in the bitplanes that read rows, and a tall block of width 1 decodes at
 about half the rate. Blocks of five or six rows copy their rows instead of reading them and do not wait. Rows of
 width 2 or more, and blocks of four rows or fewer, do not wait for the port at any width.
 
@@ -1407,7 +1468,7 @@ Decision window
 PERF_CYCLES counts the cycles of each block's decision window, from its first decision to its last. Inside the
 window the loop makes one decision in every cycle unless one of three units holds it:
 
-* the bitmap port, in rows of width 1 of a block of more than four rows (see `Narrow rows`_),
+* the bitmap port, in rows of width 1 of a block of more than six rows (see `Narrow rows`_),
 * the bit buffer, while it holds fewer than the 15 bits that a decision needs,
 * the output, while the packer's FIFO is full and no output credit is left.
 

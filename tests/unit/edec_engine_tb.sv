@@ -6,6 +6,7 @@ module edec_engine_tb;
 
   localparam int STIM_WORDS = 1 << 18;
   localparam int EXPECTED_WORDS = 1 << 18;
+  localparam int BLOCKS = 1 << 12;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -52,6 +53,7 @@ module edec_engine_tb;
   logic [63:0] stimulus [STIM_WORDS];
   logic [63:0] expected [EXPECTED_WORDS];
   logic [63:0] meta [3];
+  logic [63:0] block_list [BLOCKS];
   string       prefix;
   int          seed;
   int          pressure;
@@ -78,6 +80,9 @@ module edec_engine_tb;
     $readmemh({prefix, ".stim.hex"}, stimulus);
     $readmemh({prefix, ".exp.hex"}, expected);
     $readmemh({prefix, ".meta.hex"}, meta);
+    if (check_rate == 2) begin
+      $readmemh({prefix, ".blocks.hex"}, block_list);
+    end
     void'($urandom(seed));
   end
 
@@ -208,7 +213,10 @@ module edec_engine_tb;
     end
   end
 
-  // Loop rate per block: a block's decisions lie in one run of perf_cycle
+  // Loop rate per block: a block's decisions lie in one run of perf_cycle. With +rate=2 each run is
+  // held to its block's entry in the block list: one decision per cycle, or for rows of width 1 in
+  // blocks of seven rows or more, at most two cycles per decision.
+  int     run_index = 0;
   longint run_cycles = 0;
   longint run_decisions = 0;
   longint total_decisions = 0;
@@ -237,12 +245,42 @@ module edec_engine_tb;
         if (run_decisions != run_cycles) begin
           slow_runs <= slow_runs + 1;
         end
+        $display("WINDOW %0d cycles=%0d decisions=%0d", run_index, run_cycles, run_decisions);
+        if (check_rate == 2) begin
+          if (block_list[run_index] == {64{1'b1}} || longint'(block_list[run_index][31:0]) != run_decisions) begin
+            $display("ERROR block %0d: %0d decisions, the block list gives %0d", run_index, run_decisions,
+                     block_list[run_index][31:0]);
+            errors++;
+          end else if (block_list[run_index][32] ? (run_cycles > 2 * run_decisions) : (run_cycles != run_decisions)) begin
+            $display("ERROR block %0d: %0d decisions in %0d cycles", run_index, run_decisions, run_cycles);
+            errors++;
+          end
+        end
+        run_index <= run_index + 1;
         run_cycles <= 0;
         run_decisions <= 0;
       end
       if (busy && !dut.gate_enable) begin
         gate_closed_busy <= gate_closed_busy + 1;
       end
+    end
+  end
+
+  // Bitmap SRAM: every read must find a word that the same block has written, since the SRAM is not
+  // cleared between blocks and a stale word can look right by chance
+  logic bitmap_written [256];
+
+  always @(posedge dut.gated_clk) begin
+    if (!rst_n || dut.init) begin
+      foreach (bitmap_written[a]) begin
+        bitmap_written[a] = 1'b0;
+      end
+    end else if (dut.bitmap_req && dut.bitmap_write) begin
+      bitmap_written[dut.bitmap_addr] = 1'b1;
+    end else if (dut.bitmap_req && !bitmap_written[dut.bitmap_addr]) begin
+      $display("ERROR cycle %0d: bitmap read of word %02x, not written in this block (block %0dx%0d, row %0d, column %0d)",
+               cycle, dut.bitmap_addr, dut.width_m1 + 1, dut.height_m1 + 1, dut.row, dut.column);
+      errors++;
     end
   end
 
@@ -345,7 +383,7 @@ module edec_engine_tb;
       $error("decisions: %0d counted, %0d expected", total_decisions, meta[2]);
       errors++;
     end
-    if (check_rate != 0 && slow_runs != 0) begin
+    if (check_rate == 1 && slow_runs != 0) begin
       $error("loop rate: %0d of %0d blocks below one decision per cycle", slow_runs, runs);
       errors++;
     end

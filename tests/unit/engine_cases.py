@@ -48,6 +48,31 @@ def carry_payload(rng, length):
     return bytes(data)
 
 
+def edge_coeffs(rng, width, height, top):
+    """Coefficients on the first and last rows and columns and on both sides of each group boundary, and
+    under each of them in the next row a smaller one, which becomes significant in a later bitplane."""
+    rows = [[0] * width for _ in range(height)]
+    columns = {0, width - 1} | {c for boundary in (16, 32, 48) for c in (boundary - 1, boundary) if c < width}
+    high = (1 << (top + 1)) - 1
+    for r in range(height):
+        for c in range(width):
+            border = r in (0, height - 1) or c in columns
+            if border and rng.random() < 0.6:
+                magnitude = rng.randint(1 << top, high)
+            elif rng.random() < 0.15:
+                magnitude = rng.randint(1, high)
+            else:
+                continue
+            rows[r][c] = magnitude if rng.random() < 0.5 else -magnitude
+    for r in range(height - 1):
+        for c in range(width):
+            if abs(rows[r][c]) >= 1 << top:
+                for d in (-1, 0, 1):
+                    if 0 <= c + d < width and rows[r + 1][c + d] == 0 and rng.random() < 0.5:
+                        rows[r + 1][c + d] = rng.choice([1, -1, 2, -2])
+    return rows
+
+
 class Case:
     def __init__(self):
         self.blocks = []
@@ -85,6 +110,13 @@ class Case:
             exp.write("f" * 16 + "\n")
         with open(prefix + ".meta.hex", "w") as meta:
             meta.write("%016x\n%016x\n%016x\n" % (count, len(self.blocks), decisions))
+        # Blocks with decisions, in order: bit 32 set where rows of width 1 may wait for the bitmap port
+        # (blocks of seven rows or more), clear where the loop must make one decision per cycle.
+        with open(prefix + ".blocks.hex", "w") as listing:
+            for _, _, _, width, height, _, _, _, count in self.blocks:
+                if count:
+                    listing.write("%016x\n" % ((int(width == 1 and height >= 7) << 32) | count))
+            listing.write("f" * 16 + "\n")
 
 
 def encoded(rng, width, height, top, trunc, density):
@@ -166,6 +198,29 @@ def build(name, seed):
             top = rng.randint(4, 9)
             payload = encoded(rng, 64, 64, top, 0, 0.3)
             case.add(next_tag(), top, 0, 64, 64, payload)
+    elif name == "edges":
+        # Widths at which the groups change, on blocks of one to six rows and of 64 rows, one after
+        # the other in one engine, the first bitplane also the last in some of them
+        for height in (1, 2, 3, 4, 5, 6, 64):
+            for width in (1, 2, 15, 16, 17, 32, 33, 48, 49, 64):
+                top = rng.choice([0, 2, 3]) if height < 64 else 2
+                coeffs = edge_coeffs(rng, width, height, top)
+                case.add(next_tag(), top, 0, width, height, model.encode_block(coeffs, top, 0))
+        # Blocks of one to four rows of one word over several bitplanes, whose rows stay in the cache
+        for height in (1, 2, 3, 4):
+            for width in (1, 2, 3):
+                top = rng.randint(2, 5)
+                coeffs = edge_coeffs(rng, width, height, top)
+                case.add(next_tag(), top, 0, width, height, model.encode_block(coeffs, top, 0))
+    elif name == "planes":
+        # A truncation bitplane in the middle of the block, so that the last decoded bitplane is one
+        # that the block would otherwise write back, and the bitplane after it is never read
+        for width in (1, 2, 16, 17, 32, 33, 49, 64):
+            for height in (3, 5, 7, 64):
+                top = rng.randint(4, 7)
+                trunc = rng.randint(1, top - 1)
+                coeffs = edge_coeffs(rng, width, height, top)
+                case.add(next_tag(), top, trunc, width, height, model.encode_block(coeffs, top, trunc))
     elif name == "narrow":
         for width in (2, 3, 4, 5, 6):
             for height in (1, 2, 3, 4, 5, 6, 7, 9, 64):

@@ -7,7 +7,7 @@ work=${ENGINE_WORK:-$root/build/unit/engine}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$work/cases"
 
-for name in rate random geometry truncation carry early large narrow; do
+for name in rate random geometry truncation carry early large narrow edges planes; do
     python3 "$root/tests/unit/engine_cases.py" "$name" "$work/cases/$name" --seed 1 || exit 1
 done
 
@@ -27,8 +27,9 @@ verilator --binary --timing -j 4 --assert --x-assign unique --x-initial unique -
     "${sources[@]}" "$root/tests/unit/edec_engine_tb.sv" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
 
 # Case, then plusargs: pressure 0 returns output credits at once, 1 after random holds, 2 adds
-# 2,000-cycle stalls; spacing 1 spreads the input beats; rate 1 requires one decision per cycle;
-# the simulator's own plusargs start every flip-flop and memory from random values.
+# 2,000-cycle stalls; spacing 1 spreads the input beats; rate 1 requires one decision per cycle, rate 2
+# holds each block to its entry in the case's block list; the simulator's own plusargs start every
+# flip-flop and memory from random values.
 runs=(
     "rate +rate=1"
     "narrow +rate=1"
@@ -44,6 +45,10 @@ runs=(
     "large +pressure=2 +seed=9"
     "geometry +pressure=2 +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     "truncation +pressure=1 +spacing=1 +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+    "edges +rate=2"
+    "edges +pressure=1 +spacing=1 +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+    "planes +rate=2 +verilator+rand+reset+2 +verilator+seed+13"
+    "planes +pressure=2 +spacing=1 +seed=14"
 )
 
 passed=0
