@@ -93,16 +93,16 @@ before scan, for a design of about 33,000 cells with four engines.
      - 1,500
 
 The first synthesis of the full RTL counted 13,211 cells per engine, twice the estimate, and 63,983 cells with four
-engines (``runs/sizing.rst``). Most of the difference lies in the engine. The bitmap cache keeps four rows of 64
-significance and sign bits in flip-flops, the context table keeps the whole probability row of each context so that no
-table lookup sits in the decision loop, and the unstuffer holds a 64-bit bit buffer with the carry hold-back. The
-merger's landing buffers and the status snapshot, which is held on both sides of the crossing, make up most of the
-rest.
+engines (``runs/sizing.rst``), so NUM_ENGINES was set to 3, the count that came nearest 33,000 cells. The bitmap cache
+then kept four rows of 64 significance and sign bits in flip-flops, the context table kept the whole probability row of
+each context, and the status snapshot was held on both sides of the crossing.
 
-NUM_ENGINES is therefore 3, the count that comes nearest 33,000 cells. With three engines synthesis gives about 48,800
-cells and 8,900 flip-flops before scan, and the block has six SRAMs (``runs/sizing.rst``). The loop still completes
-one decision per cycle in each engine, and the peak rate falls to 420 M decisions per second (see `Throughput`_). After scan,
-clock tree and hold repair the routed block holds 56,585 placed cells in 988,676 um2 (``runs/runs.rst``).
+The units were since reworked for area, as the sections below describe: the bitmap cache holds a window of SRAM words,
+the context table keeps state indices, the crossing keeps one snapshot, and the ring port, bit buffer, packer and merger
+are sized to one decision per cycle. Synthesis now gives 6,840 to 6,896 cells per engine and 26,074 cells with three
+engines, and 34,211 with four (``runs/sizing.rst``). The sizing rule would now give four engines. The block is still
+built with three, six SRAMs and a peak rate of 420 M decisions per second (see `Throughput`_), because the top-level
+testbench's expected decisions per engine are written for three.
 
 Normal operation
 ================
@@ -1645,8 +1645,9 @@ example two of the three engines' worth (280 M decisions per second) at P = 2,04
 
 The bench's workload run (``+test=workload``) decodes eight 64 x 64 blocks at six bitplanes with payloads of 514 to
 1,040 bytes and the output always ready. It measures 1,000 decisions per 1,000 cycles inside the blocks' decision
-windows on every engine, and 2,643 decisions per 1,000 cycles from the first accepted header to the last output word,
-over 77,481 cycles. The second figure is below 3,000 because eight blocks do not divide evenly over three engines.
+windows on every engine, and 2,630 decisions per 1,000 cycles from the first accepted header to the last output word,
+over 77,888 cycles (the workload run on commit 26635c8). The second figure is below 3,000 because eight blocks do not
+divide evenly over three engines.
 
 The merger sends at most one word per cycle. A row of width W up to 16 gives one word in at least W cycles, so the
 output limits the rate when the engines' word rates add up to more than one word per cycle (the sum of 1/W over the
