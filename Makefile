@@ -166,23 +166,23 @@ early-eco: $(SYNTH_NETLIST) $(ECO_KIT)/manifest.txt
 eco-trial: eco-kit $(PLACED_DEF)
 	@mkdir -p $(BUILD)/eco_trial
 	ECO_DATABASE=$(PLACED_DEF) ECO_SDC=constraints/edec_func.sdc ECO_TRIAL_KIT=installed \
-		$(OPENROAD) -exit eco/trial.tcl > $(BUILD)/eco_trial/installed.log 2>&1
+		$(PNR) -exit eco/trial.tcl > $(BUILD)/eco_trial/installed.log 2>&1
 	ECO_DATABASE=$(PLACED_DEF) ECO_SDC=constraints/edec_func.sdc \
-		$(OPENROAD) -exit eco/trial.tcl > $(BUILD)/eco_trial/derived.log 2>&1
+		$(PNR) -exit eco/trial.tcl > $(BUILD)/eco_trial/derived.log 2>&1
 	grep -h 'loop setup slack' $(BUILD)/eco_trial/installed.log $(BUILD)/eco_trial/derived.log
 
 # Kit-update ECO on the signed-off database, its GDS, and the acceptance checks against the frozen database
 ECO_DIR := $(BUILD)/edec_eco
 FROZEN_ODB := $(LAYOUT_DIR)/final.odb
 FROZEN_DEF := $(LAYOUT_DIR)/final.def
-ECO_SCRIPTS := eco/eco.tcl eco/replace_banned.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC)
+ECO_SCRIPTS := eco/eco.tcl eco/replace_banned.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/eco: $(FROZEN_ODB) $(ECO_KIT)/manifest.txt FORCE
 	$(call content_stamp,$(FROZEN_ODB) $(ECO_KIT)/* $(ECO_SCRIPTS),$(PNR_VERSION))
 
 $(ECO_DIR)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO_DIR)
-	ECO_DATABASE=$(FROZEN_ODB) ECO_SDC=$(LAYOUT_SDC) ECO_KIT=$(ECO_KIT) ECO_RESULTS=$(ECO_DIR) \
+	ECO_DATABASE=$(FROZEN_ODB) ECO_SDC=$(LAYOUT_SDC) ECO_SHIFT_SDC=$(SHIFT_SDC) ECO_KIT=$(ECO_KIT) ECO_RESULTS=$(ECO_DIR) \
 		$(PNR) -exit eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -h '^ECO:' $(ECO_DIR)/eco.log
 

@@ -1559,6 +1559,16 @@ and the bitmap SRAM on the gated one. ``reg_clk`` has a small separate tree in t
 units in different tiles start and end at flip-flops, so the trunk only needs to keep the skew between neighbouring
 taps small.
 
+Reset distribution
+------------------
+
+Both reset synchronizers, with their test bypass, sit in the west column beside their reset pins. The clears of
+each run east over a trunk of placed buffers along the strip's axis, with a tap for every column that holds clears,
+and below each tap over leaf buffers clustered by location, at most eight loads to a buffer. In shift mode the
+bypass takes ``rst_n`` straight into this trunk, so its depth, and not the repairs, decides whether the clears of the
+far engine meet the 7 ns bound on asynchronous inputs. The layout builds the trunk before the electrical repair and
+keeps the repairs off it.
+
 Core area and outline
 ---------------------
 

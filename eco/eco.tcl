@@ -22,12 +22,14 @@ proc eco_cell_state {} {
   return $state
 }
 
-proc eco_extract {rules spef} {
-  # Extracted parasitics reach both timing corners only through a SPEF, read once for each.
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+# Extracted parasitics reach the timer only through a SPEF. The fast corner takes the derived minimum RC, as at
+# sign-off, so that hold reads as there.
+proc eco_extract {name} {
+  foreach {corner rules} [list slow $::kit/rcx_patterns.rules fast $::kit/rcx_patterns_min.rules] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::results/${name}_$corner.spef
+    read_spef -corner $corner $::results/${name}_$corner.spef
+  }
 }
 
 # Setup slack of the decision loop: paths between registers of the loop's units
@@ -102,7 +104,7 @@ puts "ECO: $clock_cells clock cells held"
 # Frozen state, timed with the derived kit and extraction rules
 remove_fillers
 set frozen [eco_cell_state]
-eco_extract $kit/rcx_patterns.rules $results/frozen.spef
+eco_extract frozen
 eco_timing "frozen wiring, derived kit"
 global_route -start_incremental
 
@@ -193,7 +195,17 @@ global_route -end_incremental
 detailed_route -output_drc $results/eco_drc.rpt -verbose 1
 
 # Repair on extracted parasitics of the derived rules, with the frozen flow's routed hold margin
-repair_on_routes 0 $routed_hold_margin $kit/rcx_patterns.rules $results/eco_drc.rpt
+repair_on_routes 0 $routed_hold_margin $kit/rcx_patterns.rules $kit/rcx_patterns_min.rules $results/eco_drc.rpt
+
+# Shift mode, repaired as in the frozen flow's shift stage
+# The heavier wires of the update slow the clears from rst_n too, which only the shift constraints time. Both SDC
+# files set the same clocks, case analysis and port delays, so reading one over the other switches the mode.
+read_sdc $::env(ECO_SHIFT_SDC)
+eco_extract shift
+puts [format "ECO: shift mode before its repair: setup %.3f ns" [sta::worst_slack -max]]
+repair_on_routes $shift_setup_margin 0 $kit/rcx_patterns.rules $kit/rcx_patterns_min.rules \
+  $results/eco_shift_drc.rpt
+read_sdc $::env(ECO_SDC)
 set violations [drt::detailed_route_num_drvs]
 
 # Fill and supply pins
@@ -220,7 +232,7 @@ write_verilog $results/eco.v
 
 # Timing with the derived extraction rules
 set_thread_count $::env(LAYOUT_THREADS)
-eco_extract $kit/rcx_patterns.rules $results/eco.spef
+eco_extract eco
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -scenes fast -digits 3
 report_tns -max
@@ -229,7 +241,12 @@ report_design_area
 eco_timing "routed, derived extraction"
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
+read_sdc $::env(ECO_SHIFT_SDC)
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3
+set shift_setup [sta::worst_slack -max]
+set shift_hold [sta::worst_slack -min]
+puts [format "ECO: shift mode, routed: setup %.3f ns, hold %.3f ns" $shift_setup $shift_hold]
 puts [format "ECO: %d router violations, %d DRC markers, %s antenna violations" $violations $markers $antenna_nets]
-if {$violations > 0 || $markers > 0 || $antenna_nets > 0 || $setup < 0 || $hold < 0} {
+if {$violations > 0 || $markers > 0 || $antenna_nets > 0 || min($setup, $hold, $shift_setup, $shift_hold) < 0} {
   error "ECO: layout or timing not clean, see $results"
 }

@@ -22,10 +22,15 @@ foreach inst [$block getInsts] {
 save_stage final
 write_verilog $::env(LAYOUT_DIR)/final.v
 
-# Timing on extracted parasitics. One extraction serves both corners here, where sign-off takes 1.12 and 0.88 times
-# its capacitance, so the fast corner's hold reads some tens of picoseconds worse than sign-off's.
+# Timing on extracted parasitics: nominal rules at slow, and sign-off's minimum RC at fast for hold. Extraction reaches
+# the timer only through a SPEF. Read straight after extract_parasitics, hold had read -0.001 ns against sign-off's
+# +0.067 ns. Setup at slow reads better than sign-off's, which takes the maximum RC.
 set_thread_count $::env(ROUTE_THREADS)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+foreach {corner rules} [list slow $::env(RCX_RULES) fast $::env(LAYOUT_MIN_RULES)] {
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(LAYOUT_DIR)/final_$corner.spef
+  read_spef -corner $corner $::env(LAYOUT_DIR)/final_$corner.spef
+}
 set report $::env(LAYOUT_DIR)/reports/13_final_timing.rpt
 file delete $report
 foreach corner {slow fast} {

@@ -131,51 +131,53 @@ foreach entry $srams {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Channels: soft blockages beside the SRAMs outside the west and centre columns
-set columns [list [list $core_llx [expr {$core_llx + $west_column_width}]] [list $centre_x0 $centre_x1]]
-foreach role {ring bitmap} {
-  set edges [list $core_llx]
-  foreach entry [lsort -real -index 0 [lmap entry $srams {
-    lassign $entry inst engine entry_role
-    if {$entry_role ne $role} continue
-    set box [$inst getBBox]
-    list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [microns [$box yMax]]
-  }]] {
-    lassign $entry x0 x1 y0 y1
-    lappend edges [expr {$x0 - $macro_halo}] [expr {$x1 + $macro_halo}]
-  }
-  lappend edges $core_urx
-  if {$role eq "ring"} {
-    set y0 [expr {$y0 - $macro_halo}]
-  } else {
-    set y1 [expr {$y1 + $macro_halo}]
-  }
-  foreach {gap0 gap1} $edges {
-    set pieces [list [list $gap0 $gap1]]
-    foreach column $columns {
-      lassign $column c0 c1
-      set cut {}
+if {$channel_blockages} {
+  set columns [list [list $core_llx [expr {$core_llx + $west_column_width}]] [list $centre_x0 $centre_x1]]
+  foreach role {ring bitmap} {
+    set edges [list $core_llx]
+    foreach entry [lsort -real -index 0 [lmap entry $srams {
+      lassign $entry inst engine entry_role
+      if {$entry_role ne $role} continue
+      set box [$inst getBBox]
+      list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] [microns [$box yMax]]
+    }]] {
+      lassign $entry x0 x1 y0 y1
+      lappend edges [expr {$x0 - $macro_halo}] [expr {$x1 + $macro_halo}]
+    }
+    lappend edges $core_urx
+    if {$role eq "ring"} {
+      set y0 [expr {$y0 - $macro_halo}]
+    } else {
+      set y1 [expr {$y1 + $macro_halo}]
+    }
+    foreach {gap0 gap1} $edges {
+      set pieces [list [list $gap0 $gap1]]
+      foreach column $columns {
+        lassign $column c0 c1
+        set cut {}
+        foreach piece $pieces {
+          lassign $piece p0 p1
+          if {$c1 <= $p0 || $c0 >= $p1} {
+            lappend cut $piece
+            continue
+          }
+          if {$c0 > $p0} {
+            lappend cut [list $p0 $c0]
+          }
+          if {$c1 < $p1} {
+            lappend cut [list $c1 $p1]
+          }
+        }
+        set pieces $cut
+      }
       foreach piece $pieces {
         lassign $piece p0 p1
-        if {$c1 <= $p0 || $c0 >= $p1} {
-          lappend cut $piece
+        if {$p1 - $p0 < $site_width} {
           continue
         }
-        if {$c0 > $p0} {
-          lappend cut [list $p0 $c0]
-        }
-        if {$c1 < $p1} {
-          lappend cut [list $c1 $p1]
-        }
+        create_blockage -region [list $p0 $y0 $p1 $y1] -soft
+        puts [format "floorplan: channel %.2f %.2f %.2f %.2f" $p0 $y0 $p1 $y1]
       }
-      set pieces $cut
-    }
-    foreach piece $pieces {
-      lassign $piece p0 p1
-      if {$p1 - $p0 < $site_width} {
-        continue
-      }
-      create_blockage -region [list $p0 $y0 $p1 $y1] -soft
-      puts [format "floorplan: channel %.2f %.2f %.2f %.2f" $p0 $y0 $p1 $y1]
     }
   }
 }

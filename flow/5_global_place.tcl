@@ -77,6 +77,32 @@ foreach entry [sram_list] {
   puts [format "place: %d pin registers of %s in %d rows" [llength $registers] [$sram getName] $count]
 }
 
+# Reset synchronizers: flip-flops and bypass in a row beside their reset pin in the west column, fixed. The reset
+# trunk starts there, and left to the placer the core's second stage and bypass went 1 mm into the strip.
+set core_x0 [microns [[$block getCoreArea] xMin]]
+foreach port $reset_ports {
+  lassign [reset_synchronizer $port] bypass flops
+  set pin [[$block findBTerm $port] getBBox]
+  set pin_y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set rows [lmap row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[microns [$row_box xMin]] > $core_x0} continue
+    list [expr {abs([microns [$row_box yMin]] - $pin_y)}] $row
+  }]
+  set row [lindex [lsort -real -index 0 $rows] 0 1]
+  set y [microns [[$row getBBox] yMin]]
+  set x [expr {$core_x0 + 2 * $site_width}]
+  set flops [lmap entry [lsort -index 0 [lmap flop $flops {list [$flop getName] $flop}]] {lindex $entry 1}]
+  foreach inst [concat $flops [list $bypass]] {
+    $inst setOrient [$row getOrient]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + ceil([microns [[$inst getMaster] getWidth]] / $site_width + 1) * $site_width}]
+  }
+  puts [format "place: %s synchronizer of %d flip-flops and %s at %.2f %.2f" $port [llength $flops] \
+    [$bypass getName] $core_x0 $y]
+}
+
 global_placement -density $place_density -timing_driven -routability_driven
 
 report_design_area

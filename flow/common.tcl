@@ -66,6 +66,25 @@ proc read_corners {} {
   }
 }
 
+# Wire estimates at the fast corner with sign-off's minimum RC there: the platform's capacitance of each layer and
+# wire kind times its factor
+proc fast_corner_estimates {} {
+  set channel [open $::env(RC_TCL)]
+  set lines [split [read $channel] \n]
+  close $channel
+  set scaled 0
+  set form {^(set_layer_rc -layer \S+|set_wire_rc -signal|set_wire_rc -clock) -resistance (\S+) -capacitance (\S+)$}
+  foreach line $lines {
+    if {[regexp $form [string trim $line] -> command resistance capacitance]} {
+      {*}$command -corner fast -resistance $resistance -capacitance [expr {$capacitance * $::env(RC_SCALE_min)}]
+      incr scaled
+    }
+  }
+  if {$scaled == 0} {
+    error "fast corner estimates: no wire values found in $::env(RC_TCL)"
+  }
+}
+
 proc load_stage {name {corners slow}} {
   if {$corners eq "both"} {
     read_corners
@@ -76,6 +95,9 @@ proc load_stage {name {corners slow}} {
   }
   read_db $::env(LAYOUT_DIR)/$name.odb
   read_timing
+  if {$corners eq "both"} {
+    fast_corner_estimates
+  }
 }
 
 proc set_layout_layers {} {
@@ -221,4 +243,27 @@ proc scan_enable_tree {} {
     }
   }
   return $tree
+}
+
+# A reset port's synchronizer as {bypass flops}: the flip-flops whose clears the port drives, and the one other cell
+# on the port's net, the bypass multiplexer whose output carries the synchronized clears
+proc reset_synchronizer {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set flops {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_scan_flop [$inst getMaster]] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+      lappend flops $inst
+    } else {
+      lappend others $inst
+    }
+  }
+  if {[llength $others] != 1 || [llength $flops] == 0} {
+    error "reset: $port drives [llength $flops] clears and [llength $others] other cells, not one bypass"
+  }
+  return [list [lindex $others 0] $flops]
 }

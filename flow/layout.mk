@@ -56,14 +56,20 @@ $(LAYOUT_DIR)/9_cts.odb: $(LAYOUT_DIR)/7_detail_place.odb flow/9_cts.tcl
 $(LAYOUT_DIR)/10_global_route.odb: $(LAYOUT_DIR)/9_cts.odb flow/10_global_route.tcl
 	$(call layout_stage,10_global_route)
 
-$(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/11_detail_route.tcl
+# Rules of the fast corner's RC for hold, in the routed repairs and the final timing
+$(LAYOUT_MIN_RULES): $(RCX_RULES) scripts/scale_extraction_rules.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scale_extraction_rules.py $< $@ $(RC_SCALE_min)
+
+$(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/11_detail_route.tcl $(LAYOUT_MIN_RULES)
 	$(call layout_stage,11_detail_route)
 
-$(LAYOUT_DIR)/12_shift_repair.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/12_shift_repair.tcl $(SHIFT_SDC)
+$(LAYOUT_DIR)/12_shift_repair.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/12_shift_repair.tcl $(SHIFT_SDC) \
+		$(LAYOUT_MIN_RULES)
 	$(call layout_stage,12_shift_repair)
 
 # The final database and DEF, written before the timing report extracts parasitics
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/12_shift_repair.odb flow/13_finish.tcl
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/12_shift_repair.odb flow/13_finish.tcl $(LAYOUT_MIN_RULES)
 	$(call layout_stage,13_finish)
 
 $(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
@@ -83,17 +89,15 @@ layout-gds: $(LAYOUT_DIR)/final.gds
 
 # Hand-off views: GDS, abstract, netlist and constraints, and a timing view with its SPEF for each corner
 # Each timing corner takes the RC corner that sign-off gives it: slow the maximum, typical the nominal and fast the
-# minimum. Sign-off scales the capacitance of the installed kit's nominal rules by 1.12 and 0.88 for the maximum and
-# minimum RC, and rules with the same spread are written here. A kit with rules for each RC corner names them in
-# RCX_MAX_RULES and RCX_MIN_RULES.
+# minimum. Sign-off scales the capacitance of the installed kit's nominal rules for the maximum and minimum RC, and
+# rules with the same spread (RC_SCALE_max and RC_SCALE_min) are written here. A kit with rules for each RC corner
+# names them in RCX_MAX_RULES and RCX_MIN_RULES.
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_TIMING := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),_slow.lib _max.spef _typ.lib _nom.spef _fast.lib _min.spef)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc) $(HANDOFF_TIMING)
 HANDOFF_CLOCKS := $(foreach corner,slow typ fast,$(HANDOFF_WORK)/$(DESIGN_NAME)_$(corner)_clocks.txt)
 RCX_MAX_RULES ?= $(HANDOFF_WORK)/rcx_patterns_max.rules
 RCX_MIN_RULES ?= $(HANDOFF_WORK)/rcx_patterns_min.rules
-RC_SCALE_max := 1.12
-RC_SCALE_min := 0.88
 
 $(HANDOFF_WORK)/rcx_patterns_%.rules: $(RCX_RULES) scripts/scale_extraction_rules.py
 	$(PYTHON) scripts/scale_extraction_rules.py $< $@ $(RC_SCALE_$*)
@@ -131,8 +135,8 @@ $(HANDOFF_DIR)/%_fast.lib $(HANDOFF_DIR)/%_min.spef $(HANDOFF_WORK)/%_fast_clock
 
 handoff: $(HANDOFF_VIEWS)
 
-# Read-back check of the views, and its failure on an abstract without one port and on a slow view without the arcs
-# of one port
+# Read-back check of the views, and its failure on an abstract without one port, on one whose TopMetal1 obstruction
+# covers the whole die as release 1.0 wrote it, and on a slow view without the arcs of one port
 HANDOFF_CHECK = $(PYTHON) scripts/check_views.py --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --sdc $(LAYOUT_SDC) \
 	--settings flow/settings.tcl \
 	$(foreach corner,slow typ fast,--clocks $(corner)=$(HANDOFF_WORK)/$(DESIGN_NAME)_$(corner)_clocks.txt)
@@ -150,6 +154,14 @@ handoff-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
 		echo "check_views passed an abstract without s_axis_tvalid"; exit 1; fi; \
 	grep -q '^views: FAIL lef: s_axis_tvalid has no pin$$' $(HANDOFF_WORK)/bad_port.log \
 		&& echo "check_views rejects a missing pin"
+	@awk '$$1 == "SIZE" { width = $$2; height = $$4 } $$1 == "END" { top = 0 } top && $$1 == "RECT" { next } { print } \
+		$$1 == "LAYER" && $$2 == "TopMetal1" && obstruction { top = 1; print "     RECT  0 0 " width " " height " ;" } \
+		$$1 == "OBS" { obstruction = 1 }' $(HANDOFF_DIR)/$(DESIGN_NAME).lef > $(HANDOFF_WORK)/bad_obstruction.lef
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad_obstruction.lef $(HANDOFF_LIBERTY) \
+		> $(HANDOFF_WORK)/bad_obstruction.log 2>&1; then \
+		echo "check_views passed an abstract whose obstruction covers the supply pins"; exit 1; fi; \
+	grep -q '^views: FAIL lef: supply pin VDD has [0-9]* of [0-9]* shapes under an obstruction$$' \
+		$(HANDOFF_WORK)/bad_obstruction.log && echo "check_views rejects an obstruction over a supply pin"
 	@awk '/^    pin\("m_axis_tvalid"\)/ { port = 1 } port && /^    }/ { port = 0 } \
 		port && /^      timing\(\)/ { arc = 1 } !arc { print } arc && /^      }$$/ { arc = 0 }' \
 		$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib > $(HANDOFF_WORK)/bad_arc_slow.lib

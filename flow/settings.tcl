@@ -24,6 +24,7 @@ set site_name CoreSite
 set west_column_share 0.045
 set centre_column_share 0.08
 set macro_halo 30.0
+set channel_blockages 1
 set placement_growth 0.08
 set loop_region_density 0.65
 set edge_unit_density 0.55
@@ -79,6 +80,13 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_density 0.6
 set pin_register_fill 0.8
 set setup_margin 0.1
+
+# Reset distribution
+set reset_ports {rst_n reg_rst_n}
+set reset_trunk_buffer sg13g2_buf_8
+set reset_branch_buffer sg13g2_buf_8
+set reset_leaf_buffer sg13g2_buf_4
+set reset_repeater_spacing 500.0
 
 # Clock tree
 # The trunk is balanced by stage count: every tap sits behind the same number of buffers, and no trunk wire is longer

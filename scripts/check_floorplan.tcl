@@ -145,10 +145,12 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-if {$intruders == 0 && $soft > 0} {
+if {$intruders == 0 && ($soft > 0) == $channel_blockages} {
   pass "no row or cell within $macro_halo um of an SRAM, $soft soft blockages over the channels"
-} elseif {$soft == 0} {
+} elseif {$soft == 0 && $channel_blockages} {
   fail "no soft blockage over the channels beside the SRAMs"
+} elseif {$soft > 0 && !$channel_blockages} {
+  fail "$soft soft blockages, where the settings leave the channels open"
 }
 
 # Decision loop regions hold their cells

@@ -206,6 +206,20 @@ def check_lef(report, macro, ports, values):
     report.check(f"lef: supply pins {' '.join(sorted(names))} on {stripe_layer}", problems)
 
     problems = []
+    shapes = 0
+    for pin in supply:
+        covered = 0
+        for layer, (x0, y0, x1, y1) in pin["shapes"]:
+            shapes += 1
+            if any(min(x1, ox1) > max(x0, ox0) and min(y1, oy1) > max(y0, oy0)
+                   for ox0, oy0, ox1, oy1 in macro["obstructions"].get(layer, [])):
+                covered += 1
+        if covered:
+            problems.append(f"lef: supply pin {pin['name']} has {covered} of {len(pin['shapes'])} shapes "
+                            f"under an obstruction")
+    report.check(f"lef: no obstruction overlaps the {shapes} shapes of the supply pins", problems)
+
+    problems = []
     for layer in values["route_layers"]:
         boxes = [(max(x0, 0.0), max(y0, 0.0), min(x1, width), min(y1, height))
                  for x0, y0, x1, y1 in macro["obstructions"].get(layer, [])]

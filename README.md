@@ -12,10 +12,11 @@ bitplane and the nominal block size and reads status.
 
 ## Release 1.0
 
-Version 1.0 is commit de81d8e, tagged `v1.0`. On a clean checkout of that commit, `make signoff` gave SIGNOFF PASS
-at the block level `edec` (30 checks) and at its kit-update ECO level `edec_eco` (31 checks), with every project
-check passing, and `make release` passed the release bars of both levels (`signoff run --release`) and built and read
-back the hand-off views of both (`runs/release.rst`). The block is signed off at both levels.
+Release 1.0 is commit de81d8e. Releases are named by their commit, and the repository holds no tags. On a clean
+checkout of that commit, `make signoff` gave SIGNOFF PASS at the block level `edec` (30 checks) and at its
+kit-update ECO level `edec_eco` (31 checks), with every project check passing, and `make release` passed the release
+bars of both levels (`signoff run --release`) and built and read back the hand-off views of both
+(`runs/release.rst`). The block is signed off at both levels.
 
 ## Targets and results
 
@@ -67,8 +68,8 @@ Open:
   mutant check simulates without assertions, and no test at the ports can see it (`runs/mutants.rst`).
 - The static IR drop is measured with the TopMetal1 pins as ideal sources, so it is the block's own share only; the
   integration notes give what is left for the chip.
-- The hand-off views cover the functional mode only. The abstract blocks TopMetal1 over the whole die, supply pins
-  included, and a chip grid's connection through it has not been tried (`doc/integration.rst`).
+- The hand-off views cover the functional mode only. The abstract leaves the supply pins clear of its TopMetal1
+  obstruction, but a chip grid's connection through it has not been tried (`doc/integration.rst`).
 - `m_axis_tready` steers the merger's output stage without a register; sign-off times its port budget and it passes.
 
 ## Hand-off views
