@@ -1496,13 +1496,19 @@ general the centre column follows engine ceil(NUM_ENGINES/2) - 1, so with four e
 with five it follows engine 2. The west column takes about 4.5% and the centre column about 8% of the core width, and
 the engine tiles share the rest equally.
 
-Each engine tile is about 890 um wide (see `Core area and outline`_). Its input ring SRAM sits against the north edge in
+Each engine tile is about 748 um wide (see `Core area and outline`_). Its input ring SRAM sits against the north edge in
 orientation R0, so that its pins, which lie along the macro's lower edge, face south into the tile. Its bitmap SRAM sits
 against the south edge mirrored (MX), so that its pins face north into the tile. The logic band between them holds the
 ring port and the unstuffer under the north SRAM's pins, the bitmap cache above the south SRAM's pins, and the decision
 loop (context selector, context table and arithmetic decoder) in the middle of the band inside a separate placement
-region. Each SRAM has a 30 um halo, and soft blockages cover the channels beside the SRAMs. Signals use Metal1 to
-Metal5, and the SRAMs block Metal1 to Metal4 over their area.
+region. Each SRAM has a 30 um halo, and cells may use the channels beside the SRAMs. Signals use Metal1 to Metal5,
+and the SRAMs block Metal1 to Metal4 over their area.
+
+Up to release 1.0 soft blockages kept cells out of these channels, about a sixth of the core. Placement and global
+route of the release 1.0 netlist with and without them showed no purpose for them: no overflow either way, the same
+routing use (20.8%, 81% at the fullest spot), decision loop slack at placement of +1.241 ns with them and +1.280 ns
+without, and the loop nets' wire length within 0.2% (``runs/channel_blockages.rst``). The floorplan therefore leaves
+the channels open.
 
 .. list-table::
    :header-rows: 1
@@ -1573,18 +1579,19 @@ Core area and outline
 ---------------------
 
 The outline is sized from the area of the scan netlist at the starting utilization of 52%, counted as cell and macro
-area over core area as OpenROAD's report_design_area gives it, and at an aspect ratio of 4:1. Synthesis with three
-engines gives 1,091,928 um2 including the six SRAMs (``runs/sizing.rst``). The SRAMs take 6 x 416.64 x 118.78 um =
-0.297 mm2, which leaves 0.795 mm2 of cells. Scan replaces each of the 8,911 flip-flops by a scan flip-flop about 14.5
-um2 larger (``sg13g2_sdfrbpq_1`` is 63.5 um2, ``sg13g2_dfrbpq_1`` 49.0 um2), which adds about 0.13 mm2, so the cells
-need about 0.92 mm2. The core is then (0.92 + 0.297) / 0.52 = 2.34 mm2. At 4:1 its height is sqrt(2.34 / 4) = 0.765
-mm, which gives a core of about 3,060 x 765 um. The outline adds a margin of about 10 um around the core.
+area over core area as OpenROAD's report_design_area gives it, and at an aspect ratio of 4:1. Synthesis of the
+reworked RTL with three engines gives 767,788 um2 including the six SRAMs (``runs/sizing.rst``). The SRAMs take
+6 x 416.64 x 118.78 um = 0.297 mm2, which leaves 0.471 mm2 of cells. Scan replaces each of the 5,834 flip-flops by a
+scan flip-flop about 14.5 um2 larger (``sg13g2_sdfrbpq_1`` is 63.5 um2, ``sg13g2_dfrbpq_1`` 49.0 um2), so the cells
+need about 0.55 mm2. The core is then (0.55 + 0.297) / 0.52 = 1.64 mm2. At 4:1 its height is sqrt(1.64 / 4) = 0.640
+mm, which gives a core of about 2,560 x 640 um. The outline adds a margin of about 10 um around the core.
 
-The two SRAMs of a tile take 2 x 118.78 = 237.6 um of the 765 um height, which leaves 527 um between them. Less the
-two 30 um halos, the logic band is about 467 um. Of the 3,060 um width the west column takes about 140 um and the
-centre column about 245 um, which leaves about 890 um for each of the three tiles. A tile is an SRAM of 416.64 um plus
-its halos (477 um) and about 415 um of channels. The utilization is measured on the scan netlist, and the outline is fixed from the first full
-pass. The first full pass gave a core of 3,061.44 x 767.34 um at 52.0% (``runs/runs.rst``), which is now frozen.
+The two SRAMs of a tile take 2 x 118.78 = 237.6 um of the 639 um height, which leaves 401 um between them. Less the
+two 30 um halos, the logic band is about 341 um. Of the 2,567 um width the west column takes about 115 um and the
+centre column about 205 um, which leaves about 748 um for each of the three tiles. A tile is an SRAM of 416.64 um
+plus its halos (477 um) and about 271 um of channels. The floorplan derived a core of 2,566.56 x 638.82 um (die
+2,586.72 x 661.50 um, 1.71 mm2, aspect 4.02) from the scan netlist of commit 26635c8, and that outline is now fixed.
+Release 1.0 had a core of 3,061.44 x 767.34 um from the netlist before the area recovery.
 
 Cycle budget
 ------------

@@ -14,9 +14,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* s
 set delay_bounded_inputs {rst_n reg_rst_n}
 
 # Floorplan
-# The outline is frozen at the core that the first full pass derived from the scan netlist's area at 52% and
-# 4:1 (commit 658a65f); with core_size empty the core follows the netlist's area again.
-set core_size {3061.44 767.34}
+# The outline is frozen at the core that the floorplan derived from the reworked scan netlist's area at 52% and 4:1
+# (commit 0988af5, 2,566.56 x 638.82 um); with core_size empty the core follows the netlist's area again.
+set core_size {2566.56 638.82}
 set utilization 0.52
 set aspect_ratio 4.0
 set core_margin 10.0
@@ -24,7 +24,7 @@ set site_name CoreSite
 set west_column_share 0.045
 set centre_column_share 0.08
 set macro_halo 30.0
-set channel_blockages 1
+set channel_blockages 0
 set placement_growth 0.08
 set loop_region_density 0.65
 set edge_unit_density 0.55
