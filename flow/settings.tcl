@@ -8,7 +8,9 @@ set bitmap_sram_regex {u_bitmap_sram}
 set loop_units {u_mqdec u_ctx_table u_ctxsel}
 set ring_port_units {u_inbuf u_unstuff u_ring_sram}
 set bitmap_units {u_bitmap u_bitmap_sram}
-set sync_regex {sync}
+# The synchronizer wrappers name their first stage first. The crossing's held registers in u_cfg_sync feed single
+# flip-flops too, but they are not synchronizers.
+set sync_regex {_sync[./]first}
 set clock_gate_master sg13g2_slgcp_1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 set delay_bounded_inputs {rst_n reg_rst_n}
