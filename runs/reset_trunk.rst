@@ -48,27 +48,27 @@ that stage do not touch it. The sign-off figures before are those of the release
 run signoff/edec.toml --only slack,electrical`` and ``signoff run signoff/edec_eco.toml --only slack``, with the
 maximum RC at slow and the minimum at fast.
 
-================================================  ==========================  ==========================
-figure                                            before                      after
-================================================  ==========================  ==========================
-recovery, shift, after placement (flow)           +1.662 ns                   +3.890 ns
-recovery, shift, after the tree (flow)            +0.289 ns                   +3.905 ns
-recovery, shift, after global route (flow)        -0.550 ns, 76 ends miss     +4.374 ns
-recovery, shift, final (flow)                     +0.686 ns, after its repair +4.373 ns, nothing repaired
-recovery, func, after placement (flow)            +2.229 ns                   +3.769 ns
-recovery, func, after the tree (flow)             +1.524 ns                   +3.611 ns
-recovery, func, after global route (flow)         +0.608 ns                   +4.090 ns
-recovery, func, final (flow)                      +1.323 ns                   +4.116 ns
-removal, func, final, fast (flow)                 +0.298 ns                   +0.417 ns
-recovery, shift, slow (sign-off, edec)            +0.527 ns, after its repair +4.262 ns
-recovery, func, slow (sign-off, edec)             +1.186 ns                   +4.017 ns
-removal, func, fast (sign-off, edec)              +0.285 ns                   +0.411 ns
-recovery, shift, slow (sign-off, edec_eco)        +0.325 ns                   +4.181 ns
-buffers after the bypass to engine 2              37                          12
-buffers from ``rst_n`` to engine 2 (worst path)   47                          13
-buffers on the clears of both resets, final       899                         706
-shift repair stage                                24 resized, 1 added         nothing to repair
-================================================  ==========================  ==========================
+===============================================  ===========================  ===========================
+figure                                           before                       after
+===============================================  ===========================  ===========================
+recovery, shift, after placement (flow)          +1.662 ns                    +3.890 ns
+recovery, shift, after the tree (flow)           +0.289 ns                    +3.905 ns
+recovery, shift, after global route (flow)       -0.550 ns, 76 ends miss      +4.374 ns
+recovery, shift, final (flow)                    +0.686 ns, after its repair  +4.373 ns, nothing repaired
+recovery, func, after placement (flow)           +2.229 ns                    +3.769 ns
+recovery, func, after the tree (flow)            +1.524 ns                    +3.611 ns
+recovery, func, after global route (flow)        +0.608 ns                    +4.090 ns
+recovery, func, final (flow)                     +1.323 ns                    +4.116 ns
+removal, func, final, fast (flow)                +0.298 ns                    +0.417 ns
+recovery, shift, slow (sign-off, edec)           +0.527 ns, after its repair  +4.262 ns
+recovery, func, slow (sign-off, edec)            +1.186 ns                    +4.017 ns
+removal, func, fast (sign-off, edec)             +0.285 ns                    +0.411 ns
+recovery, shift, slow (sign-off, edec_eco)       +0.325 ns                    +4.181 ns
+buffers after the bypass to engine 2             37                           12
+buffers from ``rst_n`` to engine 2 (worst path)  47                           13
+buffers on the clears of both resets, final      899                          706
+shift repair stage                               24 resized, 1 added          nothing to repair
+===============================================  ===========================  ===========================
 
 The shift repair stage stays in the flow as a safety net. It now enters at +4.37 ns against its margin of 0.6 ns
 and changes nothing. Sign-off's electrical check passed on the new layout (19 of 19 items), so the built trunk and

@@ -11,22 +11,22 @@ Four engines
 RTL at commit 88df63d, NUM_ENGINES = 4: 63,983 cells and 11,670 flip-flops, of which 13,211 cells and 2,180
 flip-flops in each engine. The same RTL gave 46,619 cells with three engines and 75,260 with five.
 
-=================  ============  =====  ==========
-unit               plan (cells)  cells  flip-flops
-=================  ============  =====  ==========
-edec_engine        6,500         13,211 2,180
-edec_bitmap        1,400         3,836  560
-edec_ctx_table     600           3,518  661
-edec_unstuff       700           1,620  171
-edec_inbuf         500           1,559  299
-edec_packer        300           1,027  213
-edec_mqdec         1,800         742    32
-edec_sequencer     300           346    62
-edec_ctxsel        900           333    30
-edec_merger        1,500         4,810  1,115
-edec_cfg_sync      400           3,294  1,015
-edec_distributor   2,000         2,217  508
-=================  ============  =====  ==========
+================  ============  ======  ==========
+unit              plan (cells)  cells   flip-flops
+================  ============  ======  ==========
+edec_engine       6,500         13,211  2,180
+edec_bitmap       1,400         3,836   560
+edec_ctx_table    600           3,518   661
+edec_unstuff      700           1,620   171
+edec_inbuf        500           1,559   299
+edec_packer       300           1,027   213
+edec_mqdec        1,800         742     32
+edec_sequencer    300           346     62
+edec_ctxsel       900           333     30
+edec_merger       1,500         4,810   1,115
+edec_cfg_sync     400           3,294   1,015
+edec_distributor  2,000         2,217   508
+================  ============  ======  ==========
 
 The engine is twice the plan's figure. The bitmap cache holds four rows of 64 significance and sign bits in
 flip-flops (512 of its 560), the context table keeps each context's whole probability row (Qe, next states and LPS
@@ -61,25 +61,25 @@ clock gate of its own instead of a load multiplexer, which is most of the saving
 context table (122 clock gates in the block, 15 before). Counts are from ``make synth`` at commit 26635c8, engine 0,
 per instance, with the same synthesis script and slow-corner Liberty as the release 1.0 figures (commit de81d8e).
 
-=================  ===============  =============  ==============  ===============
-unit               cells, 1.0       flip-flops     cells, now      flip-flops
-=================  ===============  =============  ==============  ===============
-edec_engine        13,300           2,180          6,840           1,269
-edec_bitmap        3,901            560            1,754           298
-edec_ctx_table     3,527            661            1,085           211
-edec_unstuff       1,593            171            974             91
-edec_inbuf         1,591            299            860             180
-edec_packer        1,023            213            556             213
-edec_mqdec         737              32             726             32
-edec_ctxsel        354              30             332             30
-edec_sequencer     345              62             344             62
-edec_merger        3,680            874            1,708           815
-edec_cfg_sync      2,650            821            1,011           536
-edec_distributor   2,064            482            2,082           482
-edec_regs          486              72             506             72
-edec_top glue      140              122            166             122
-block              48,817           8,911          26,074          5,834
-=================  ===============  =============  ==============  ===============
+================  ==========  ==========  ==========  ==========
+unit              cells, 1.0  flip-flops  cells, now  flip-flops
+================  ==========  ==========  ==========  ==========
+edec_engine       13,300      2,180       6,840       1,269
+edec_bitmap       3,901       560         1,754       298
+edec_ctx_table    3,527       661         1,085       211
+edec_unstuff      1,593       171         974         91
+edec_inbuf        1,591       299         860         180
+edec_packer       1,023       213         556         213
+edec_mqdec        737         32          726         32
+edec_ctxsel       354         30          332         30
+edec_sequencer    345         62          344         62
+edec_merger       3,680       874         1,708       815
+edec_cfg_sync     2,650       821         1,011       536
+edec_distributor  2,064       482         2,082       482
+edec_regs         486         72          506         72
+edec_top glue     140         122         166         122
+block             48,817      8,911       26,074      5,834
+================  ==========  ==========  ==========  ==========
 
 Each engine now takes 6,840 to 6,896 cells against the target of 7,500, and everything outside the engines 5,473
 against 6,000. Three units stay above the figures aimed at for them. The bitmap cache (about 1,760 against 1,000 to
@@ -93,13 +93,13 @@ gave 556 cells in place of 860, and was left out to keep the number of small gat
 
 The same RTL with four and five engines (``make synth NUM_ENGINES=4``, and 5):
 
-=========  ======  ==========  ===================  ==================  ===================================
-engines    cells   flip-flops  logic cells          area (um2, SRAMs)   synthesis estimate at 7.14 ns
-=========  ======  ==========  ===================  ==================  ===================================
-3          26,074  5,834       24,993               767,788             met, 0.10 ns to spare
-4          34,211  7,619       32,377               1,012,755           missed by 0.36 ns (loop to bit buffer)
-5          42,473  9,510       40,184               1,263,389           met, 0.05 ns to spare
-=========  ======  ==========  ===================  ==================  ===================================
+=======  ======  ==========  ===========  =================  ======================================
+engines  cells   flip-flops  logic cells  area (um2, SRAMs)  synthesis estimate at 7.14 ns
+=======  ======  ==========  ===========  =================  ======================================
+3        26,074  5,834       24,993       767,788            met, 0.10 ns to spare
+4        34,211  7,619       32,377       1,012,755          missed by 0.36 ns (loop to bit buffer)
+5        42,473  9,510       40,184       1,263,389          met, 0.05 ns to spare
+=======  ======  ==========  ===========  =================  ======================================
 
 Four engines now come nearest 33,000 cells, so the sizing rule gives NUM_ENGINES = 4, 8 SRAMs and 560 M decisions/s.
 The block stays at three engines in this release, because the top-level bench's expected decisions per engine are
