@@ -2,10 +2,50 @@ Mutant survivors and the tests added for them
 =============================================
 
 The sign-off mutant check (``signoff run signoff/edec.toml --only mutants``, default draw) takes 30 mutants over
-all modules and 20 more in control logic. With the bench as first written, four of them survived while the check
-still met its bars. Each got a test below, and the same check then catches 30 of 30 and 19 of 20. Mutant 108 is the
-one survivor left. The crossing now asserts the property that this mutant breaks, but the mutant check does not
-simulate assertions, so the figures stay the same.
+all modules and 20 more in control logic, and simulates them with the top-level bench. The draw follows the RTL, so
+each rework of the RTL gives new mutants under the same numbers.
+
+Area-recovery RTL
+-----------------
+
+In the recorded sign-off run of the reworked RTL (``make signoff SIGNOFF_OPTIONS=--record`` on a clean checkout of
+commit 075702b) the check caught 28 of 30 and 19 of 20, with one more control mutant proved equivalent, against
+bars of 85% and 70%. The top-level bench is the locked one, so the three survivors got tests in the engine unit bench
+and the crossing bench instead. Each row was run on a copy of the RTL with the mutant applied by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 36 16
+
+   * - Mutant
+     - Change
+     - Test
+     - Result
+   * - 22
+     - Engine 0 bitmap, ``fill_active`` inverted in ``fill_pass``, so the window of a row of several words skips
+       its reads
+     - ``make engine-bench``, runs edges and planes with the bitmap SRAM read monitor (already there)
+     - caught, 14 of 18 runs fail
+   * - 29
+     - Engine 2 bitmap, ``single`` stuck at 0 in ``writes_on``, so rows of one word are also written back in the
+       last decoded bitplane; the output and the rate of these blocks stay the same
+     - New check in the engine unit bench: in a block of one-word rows and eight rows or more, a bitmap word
+       written and never read again before the block ends is an error
+     - caught, 15 of 18 runs fail ("bitmap word 00 written and never read again (block 16x13)")
+   * - 109
+     - ``u_cfg_sync``: ``round_request`` stuck at 0 in ``round_start``, so a round starts while the last one is
+       still open
+     - ``make crossing-bench``, TRUNC written at each phase of a round (already there)
+     - caught ("TRUNC written at phase 4: CFG_CURRENT reads 1 while the core holds TRUNC 4, not 5")
+
+The unreworked RTL of release 1.0 (commit de81d8e) is described below.
+
+Release 1.0
+-----------
+
+With the bench as first written, four mutants survived while the check still met its bars. Each got a test below,
+and the same check then caught 30 of 30 and 19 of 20. Mutant 108 was the one survivor left. The crossing asserts the
+property that this mutant breaks, but the mutant check does not simulate assertions.
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +70,10 @@ simulate assertions, so the figures stay the same.
    * - 108
      - ``u_cfg_sync``: ``capture`` inverted as the load condition of ``core_trunc``
      - none possible at the ports, assertions on the crossing's copies in the RTL runs
-     - survives
+     - survived
 
 Resets with test_mode high (15)
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After its traffic, the reg_reset run writes TRUNC and GEOM away from their reset values, raises ``test_mode`` and
 runs both clocks at 40 ns as in shift mode, with no stream traffic. ``scan_en`` stays low, because in the netlist
@@ -46,7 +86,7 @@ reset synchronizer is stuck at 1. With ``test_mode`` held at 0 the same checks s
 synchronizers.
 
 Ring credits of engine 0 (17)
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The new case credits gives engine 0 a short decode followed by a block whose truncation bitplane lies above its top
 bitplane and whose 28 payload bytes wait in the ring, so that the block's release returns seven credits at once.
@@ -57,7 +97,7 @@ mutant engine 0 loses four credits at the release, never again has an empty ring
 engine 1.
 
 Decision windows of narrow blocks (98)
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant removes the forwarding of the row above into the bitmap queue. The output stays correct, and of the
 geometries simulated (a sample of widths and heights from 1 to 64) only blocks of five rows and width 1 or 2, and of
@@ -71,7 +111,7 @@ the sum of PERF_CYCLES with the figure, and the decisions of each engine with th
 cycles on engine 1.
 
 Survivor 108
-------------
+~~~~~~~~~~~~
 
 The mutant makes the core load its copy of TRUNC from the launch register in every cycle except the capture cycle,
 instead of in the capture cycle only. The launch register changes only at the start of a round, and the core
@@ -86,7 +126,7 @@ the core accepts no word before that capture. A port-level test could only check
 one of the two values, which the mutant meets, so no test at the ports can see it.
 
 Assertions on the crossing (108)
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The crossing rests on one property. A copy on either side changes only in the cycle where that side takes the other
 side's held bus, which is ``capture`` on the core side and ``round_end`` on the register side. A load in any other
@@ -156,7 +196,7 @@ assertions, in the closure and release runs (``runs/release.rst``), where equiva
 mutant check passed with the same figures, 30 of 30 and 19 of 20.
 
 Bench time
-----------
+~~~~~~~~~~
 
 With these additions the twelve runs take 2.2 to 2.9 s of simulation together, and the bench check of ``signoff run
 signoff/edec.toml --only lock,design,bench`` passes in 17 to 20 s including the build, in two runs of that check.

@@ -284,6 +284,45 @@ module edec_engine_tb;
     end
   end
 
+  // Bitmap SRAM: in a block of one-word rows and eight rows or more, every word written back is read again in the
+  // next bitplane, so a write that no read uses before the block ends is a write in the last decoded bitplane,
+  // which the schedule leaves out
+  logic       bitmap_unread [256];
+  logic [5:0] block_width_m1;
+  logic [5:0] block_height_m1;
+  logic       block_seen = 1'b0;
+
+  always @(posedge dut.gated_clk) begin
+    if (!rst_n) begin
+      block_seen = 1'b0;
+      foreach (bitmap_unread[a]) begin
+        bitmap_unread[a] = 1'b0;
+      end
+    end else if (dut.init) begin
+      if (block_seen && block_width_m1 < 6'd16 && block_height_m1 >= 6'd7) begin
+        foreach (bitmap_unread[a]) begin
+          if (bitmap_unread[a]) begin
+            $display("ERROR cycle %0d: bitmap word %02x written and never read again (block %0dx%0d)", cycle, a,
+                     block_width_m1 + 1, block_height_m1 + 1);
+            errors++;
+            break;
+          end
+        end
+      end
+      foreach (bitmap_unread[a]) begin
+        bitmap_unread[a] = 1'b0;
+      end
+      block_seen = 1'b0;
+    end else begin
+      block_seen = 1'b1;
+      block_width_m1 = dut.width_m1;
+      block_height_m1 = dut.height_m1;
+      if (dut.bitmap_req) begin
+        bitmap_unread[dut.bitmap_addr] = dut.bitmap_write;
+      end
+    end
+  end
+
   // Transfers seen by the gated units and by the ungated logic
   longint taken_gated = 0;
   longint taken_ungated = 0;
