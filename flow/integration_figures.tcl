@@ -90,12 +90,39 @@ if {[llength $missing] > 0} {
   error "integration figures: [llength $missing] drivers without parasitics in $parasitics, first [lindex $missing 0]"
 }
 
+# Decision loop and SRAM read paths, with the constraints' derates as sign-off times them
+proc worst_path {label args} {
+  set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "integration figures: no $label path found"
+  }
+  set path [lindex $paths 0]
+  puts $::channel [format "path\t%s\t%.4f\t%s\t%s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set channel [open $out w]
+set loop_registers {}
+foreach cell [all_registers -cells] {
+  if {[regexp {/u_(mqdec|ctx_table|ctxsel)/} [get_full_name $cell]]} {
+    lappend loop_registers $cell
+  }
+}
+if {[llength $loop_registers] == 0} {
+  error "integration figures: no decision loop register found"
+}
+worst_path loop -from $loop_registers -to $loop_registers
+set read_pins [get_pins -hierarchical */A_DOUT*]
+if {[llength $read_pins] == 0} {
+  error "integration figures: no SRAM read pin found"
+}
+worst_path sram_read -through $read_pins
+
 # The constraints derate delays by 5% for on-chip variation. Insertion delay is given at the nominal delays, so that
 # the chip can apply its own derate.
 unset_timing_derate
 
 # Arrival at the register clock pins
-set channel [open $out w]
 puts $channel "input\tdatabase\t$database"
 puts $channel "input\tspef\t$parasitics"
 puts $channel "input\tsdc\t$constraints"

@@ -16,6 +16,7 @@ TIMING_SCRIPT = REPOSITORY / "flow" / "integration_figures.tcl"
 TARGET = "make integration-figures"
 RAILS = ["VDD", "VSS"]
 CLOCKS = ["clk", "reg_clk"]
+PATHS = ["loop", "sram_read"]
 EDGES = ["north", "south", "west", "east"]
 
 
@@ -280,6 +281,7 @@ def run_timing(pnr, level, corner, database, libraries, spef, sdc, work, threads
         detail = errors[-1] if errors else f"exit status {status}, see {log}"
         raise FiguresError(f"timing of {level} at {corner} failed: {detail}")
     clocks = {}
+    paths = {}
     registers = None
     for line in out.read_text().splitlines():
         fields = line.split("\t")
@@ -288,6 +290,8 @@ def run_timing(pnr, level, corner, database, libraries, spef, sdc, work, threads
                                               "mean": float(fields[5]), "max": float(fields[6])}
         elif fields[0] == "registers" and len(fields) == 2:
             registers = int(fields[1])
+        elif fields[0] == "path" and len(fields) == 5:
+            paths[fields[1]] = {"slack": float(fields[2]), "start": fields[3], "end": fields[4]}
         elif fields[0] != "input":
             raise FiguresError(f"{out}: line not understood: {line}")
     for clock in CLOCKS:
@@ -295,7 +299,10 @@ def run_timing(pnr, level, corner, database, libraries, spef, sdc, work, threads
             raise FiguresError(f"{out} gives no flip-flop arrival of {clock}")
     if registers is None:
         raise FiguresError(f"{out} gives no register count")
-    return clocks
+    for label in PATHS:
+        if label not in paths:
+            raise FiguresError(f"{out} gives no {label} path")
+    return clocks, paths
 
 
 # Fragment
@@ -400,6 +407,23 @@ def write_fragment(out, levels, chains, chain_path, periods, shift_sdc):
                      number(skew, 3), number(signoff["clock_skew_ns"], 3),
                      f"{(skew - signoff['clock_skew_ns']) * 1000:+.1f} ps"])
     lines += table(["Level", "Figure", "Here (ns)", "Sign-off (ns)", "Difference"], rows, [12, 40, 14, 16, 18])
+
+    # Decision loop and SRAM read
+    lines += heading("Decision loop and SRAM read paths")
+    lines += paragraph("The worst setup slack of the decision loop (from and to the registers of the arithmetic "
+                       "decoder, the context table and the context selector) and of the paths through the SRAMs' "
+                       "read data, in functional mode at the slow corner, with sign-off's parasitics and the "
+                       "constraints' 5% derate. The kit update's 12% more wire capacitance lands on the loop, which "
+                       "is why its margin is followed at both levels.")
+    rows = []
+    labels = {"loop": "decision loop", "sram_read": "SRAM read"}
+    for level in levels:
+        slow = level["corners"][0]
+        for label in PATHS:
+            path = level["paths"][slow][label]
+            rows.append([f"``{level['name']}``", labels[label], number(path["slack"], 3),
+                         f"``{path['start']}``", f"``{path['end']}``"])
+    lines += table(["Level", "Paths", "Slack (ns)", "Start", "End"], rows, [10, 14, 10, 33, 33])
 
     # IR drop
     lines += heading("IR drop")
@@ -534,9 +558,9 @@ def main():
         for level in levels:
             level["timing"] = {}
             for corner in level["corners"]:
-                level["timing"][corner] = run_timing(arguments.pnr, level["name"], corner, level["database"],
-                                                     level["libraries"][corner], level["spef"][corner],
-                                                     arguments.sdc, arguments.work, arguments.threads)
+                level["timing"][corner], level.setdefault("paths", {})[corner] = run_timing(
+                    arguments.pnr, level["name"], corner, level["database"], level["libraries"][corner],
+                    level["spef"][corner], arguments.sdc, arguments.work, arguments.threads)
                 flops = level["timing"][corner][("clk", "flops")]
                 print(f"integration figures: {level['name']} {corner} clk mean {flops['mean']:.3f} ns, "
                       f"skew {flops['max'] - flops['min']:.3f} ns")
