@@ -142,6 +142,32 @@ level reads +0.325 ns of setup at slow (shift mode, the clears from ``rst_n``; +
 functional mode (+0.623 ns frozen) and +0.073 ns of hold at fast. The layout tool's own reading of the decision loop
 after the ECO was +0.783 ns with the derived nominal rules. Wire capacitance at slow went from 464.7 pF to 520.2 pF.
 
+Release 1.1: the requirements against a clean checkout
+------------------------------------------------------
+
+The ECO script now also repairs and checks the shift mode after the functional one. ``make signoff
+SIGNOFF_OPTIONS=--record`` on a clean checkout of commit 075702b rebuilt synthesis, the frozen layout of the reworked
+RTL and the ECO, with the kit derived in the same way as above.
+
+=====================================================  ==================================================================
+requirement                                            what ``make eco`` did in the recorded run
+=====================================================  ==================================================================
+ECO on the signed-off database                         ``eco/eco.tcl`` on ``build/edec/final.odb``: 276 ``nand4_1``, 96
+                                                       ``nor4_1`` and 2 ``nor4_2`` replaced, 748 cells added, 0 repair
+                                                       cells in a loop region, 1,237 clock cells held, 0 router
+                                                       violations, 0 DRC markers, 0 antenna violations
+shift mode                                             +4.780 ns of setup before its repair, nothing repaired; routed
+                                                       +4.780 ns setup and +0.086 ns hold by the layout tool's reading
+no banned instance anywhere                            ``eco.def`` and ``eco.v``: 87,446 instances, 0 banned
+outline, pins, macro placement, power grid identical   ``eco/compare_frozen.py``: 410 outline and row entries, 192 pins,
+                                                       6 SRAMs and 28,333 grid segments and vias the same
+sign-off ``frozen``                                    7 of 7 items unchanged
+=====================================================  ==================================================================
+
+Sign-off reads +0.669 ns of setup at slow at the ECO level (functional mode, the decision loop; +0.873 ns frozen),
++4.697 ns in shift mode (+4.761 ns frozen) and +0.083 ns of hold at fast (+0.080 ns frozen). The banned count and the
+comparison each rejected their bad input in the same run.
+
 What was not checked
 --------------------
 

@@ -25,6 +25,9 @@ kit-update ECO         sign-off (PASS)       +0.663   0      +0.089   0         
 chain ends             sign-off (FAIL)       -0.523   -7.83  +0.068   0         0 (deck)    55.1%, shift recovery
 shift repair           sign-off (PASS)       +0.527   0      +0.067   0         0 (deck)    55.1%
 shift repair, ECO      sign-off (PASS)       +0.325   0      +0.073   0         0 (deck)    55.2%, level ``edec_eco``
+area recovery, place   detailed placement    +1.050   0      n/a      n/a       n/a         53.8%
+area recovery          sign-off (PASS)       +0.873   0      +0.080   0         0 (deck)    55.6%
+area recovery, ECO     sign-off (PASS)       +0.669   0      +0.083   0         0 (deck)    55.8%, level ``edec_eco``
 =====================  ====================  =======  =====  =======  ========  ==========  ===========================
 
 The placement and tree rows give the flow's estimate, on ideal clocks at placement. "0 (deck)" is the kit's KLayout
@@ -45,16 +48,24 @@ Loop and SRAM read path
 -----------------------
 
 The placement stage's report (``build/edec/reports/7_detail_place_timing.rpt``, slow corner, ideal clocks) gives the
-decision loop (paths inside edec_mqdec, edec_ctx_table and edec_ctxsel) and the SRAM read path apart. On the
-signed-off layout the block's worst path at sign-off lies in the loop itself (``u_ctx_table/current[14]`` to
-``current[5]``, +0.792 ns), so the loop keeps more than the 0.3 ns that the kit update needs at freeze.
+decision loop (paths from and to the registers of edec_mqdec, edec_ctx_table and edec_ctxsel) and the SRAM read path
+apart. At sign-off the same two groups are timed with sign-off's parasitics and derates by ``make
+integration-figures``; the release 1.0 sign-off figures come from the same timing script run on that release's
+database and sign-off parasitics. The kit update needs at least 0.3 ns on the loop at placement and at sign-off.
 
-======================  ===============  ======================================================
-path                    placement        routed, sign-off
-======================  ===============  ======================================================
-decision loop           +1.354 ns        +0.792 ns (the block's worst path)
-SRAM read (DOUT)        +1.191 ns        not reported apart; the flow's own report gives +1.127
-======================  ===============  ======================================================
+======================  ==============  ======================  ==============  ======================
+path                    1.0, placement  1.0, sign-off           1.1, placement  1.1, sign-off
+======================  ==============  ======================  ==============  ======================
+decision loop           +1.364 ns       +0.868 ns (+0.641 ECO)  +1.207 ns       +0.872 ns (+0.669 ECO)
+SRAM read (DOUT)        +1.191 ns       +1.112 ns (+1.096 ECO)  +1.191 ns       +1.019 ns (+1.001 ECO)
+======================  ==============  ======================  ==============  ======================
+
+Release 1.0 is commit de81d8e, release 1.1 the recorded run of commit 075702b. In release 1.1 the loop path is also
+the block's worst functional path at both levels (context selector into the context table's current row).
+
+The "area recovery" rows are the reworked RTL (26,068 cells after synthesis) in the derived outline
+(``runs/release_1_1.rst``): its placement row is the flow's report, and its sign-off rows are the recorded run of
+commit 075702b. Global routing ended without overflow (17.4% of the tracks in use, 78% in the tightest gcell).
 
 Outline for three engines
 -------------------------

@@ -10,67 +10,84 @@ bitplane and the nominal block size and reads status.
 
 ![Routed layout: west column, engines 0 and 1, centre column, engine 2; ring SRAMs on the north edge, bitmap SRAMs on the south edge](runs/edec_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit de81d8e. Releases are named by their commit, and the repository holds no tags. On a clean
-checkout of that commit, `make signoff` gave SIGNOFF PASS at the block level `edec` (30 checks) and at its
-kit-update ECO level `edec_eco` (31 checks), with every project check passing, and `make release` passed the release
-bars of both levels (`signoff run --release`) and built and read back the hand-off views of both
-(`runs/release.rst`). The block is signed off at both levels.
+Releases are named by their commit, and the repository holds no tags.
+
+- **Release 1.1** recovers the area of the engines at three engines, with the function, the rate and the timing
+  margins of release 1.0. Its figures come from `make signoff SIGNOFF_OPTIONS=--record` on a clean checkout of
+  commit 075702b, which gave SIGNOFF PASS at the block level `edec` (29 checks) and at its kit-update ECO level
+  `edec_eco` (30 checks), with every project check passing (`runs/release_1_1.rst`, `runs/signoff.csv`). Release
+  1.1 is commit 67f8050, which adds only the recorded figures: `make release` on a clean checkout of it passed the
+  release bars of both levels (`signoff run --release`, 30 and 31 checks, the same figures) and built and read back
+  the hand-off views of both. The block is signed off at both levels.
+- **Release 1.0** is commit de81d8e, which still builds from its own checkout. It was signed off at both levels with
+  the same engine count and about twice the cells (`runs/release.rst`).
 
 ## Targets and results
 
-The figures come from the release run of commit de81d8e (`runs/release.rst`). The sign-off figures are those of
-`make signoff` in that run, which equal those of the recorded run on commit 5e1dd8c in `runs/signoff.csv`
-(`runs/signoff_excerpt.txt`, `runs/signoff_eco_excerpt.txt`). Slack is at slow for setup and at fast for hold.
+Release 1.1, from the recorded run of commit 075702b (`runs/signoff_excerpt.txt`, `runs/signoff_eco_excerpt.txt`).
+Slack is at slow for setup and at fast for hold.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.14 ns (140 MHz), 0.2 ns uncertainty, 5% derates | setup slack +0.623 ns (functional), +0.527 ns (shift) | sign-off `edec`, slack |
-| hold, fast corner | 50 ps uncertainty | hold slack +0.067 ns | sign-off `edec`, slack |
-| scan shift and register clock | 40 ns (25 MHz), asynchronous inputs within 7 ns | setup +0.527 ns (clears from `rst_n`), hold +0.067 ns | sign-off `edec`, slack |
-| decision-loop slack at freeze | at least 0.3 ns at slow | at least +0.623 ns (the block's worst functional path, sequencer into context selector) | sign-off `edec`, slack |
-| loop with the kit update | not negative at slow | at least +0.428 ns (the ECO level's worst functional path) | sign-off `edec_eco`, slack |
-| banned cells after the ECO | none, clock tree and hold buffers included | 0 of 146,775 instances | `make eco`, `runs/eco.rst` |
+| core clock, slow corner (1.08 V, 125 C) | 7.14 ns (140 MHz), 0.2 ns uncertainty, 5% derates | setup slack +0.873 ns (functional), +4.761 ns (shift) | sign-off `edec`, slack |
+| hold, fast corner | 50 ps uncertainty | hold slack +0.080 ns (both modes) | sign-off `edec`, slack |
+| scan shift and register clock | 40 ns (25 MHz), asynchronous inputs within 7 ns | setup +4.761 ns (clears from `rst_n`), hold +0.080 ns | sign-off `edec`, slack |
+| decision-loop slack | at least 0.3 ns at slow, at placement and at sign-off | +1.207 ns at placement, +0.872 ns at sign-off (the block's worst path) | `runs/runs.rst`, `doc/integration_figures.rst` |
+| loop with the kit update | not negative at slow | +0.669 ns (the ECO level's worst path) | sign-off `edec_eco`, slack |
+| banned cells after the ECO | none, clock tree and hold buffers included | 0 of 87,446 instances | `make eco`, `runs/eco.rst` |
 | ECO layout against the frozen one | outline, pins, macro placement and power grid identical | identical | `make eco`; sign-off `edec_eco`, frozen |
 | loop rate | 1000 decisions per 1000 cycles in each engine | 1000 | bench, workload |
-| block rate | 560 M decisions/s with four engines | 420 M decisions/s with three engines (2,643 decisions per 1000 cycles on the workload) | bench, `runs/sizing.rst` |
-| size | about 33,000 cells, 3 to 5 engines | 45,060 logic cells, 48,811 in all, three engines | sign-off, size |
-| outline | 4:1 strip at 52% starting utilization | core 3,061.44 x 767.34 um (3.99:1), die 2.435 mm2, 52.0% at floorplan, 55.1% routed | sign-off, goals; `runs/runs.rst` |
+| block rate | 560 M decisions/s with four engines | 420 M decisions/s with three engines (2,630 decisions per 1000 cycles on the workload) | bench, `runs/sizing.rst` |
+| size | about 33,000 cells, 3 to 5 engines | 24,987 logic cells, 26,068 in all, three engines; 34,211 with four | sign-off, size; `runs/sizing.rst` |
+| engine and the rest | at most 7,500 cells per engine, 6,000 outside | 6,840 to 6,896 per engine, 5,473 outside | `runs/sizing.rst` |
+| outline | 4:1 strip at 52% starting utilization | core 2,566.56 x 638.82 um (4.02:1), die 1.711 mm2, 53.8% at placement, 55.6% routed | sign-off, goals; `runs/runs.rst` |
 | signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | no wire above Metal5, supply pins on TopMetal1 | sign-off, routing |
-| static IR drop | 3% per rail | 0.19% VDD, 0.20% VSS (fed over the block's TopMetal1 pins) | sign-off, ir |
+| static IR drop | 3% per rail | 0.10% VDD, 0.18% VSS (fed over the block's TopMetal1 pins) | sign-off, ir |
 | DRC and LVS | clean | 0 markers with the extra rules, LVS clean (SRAMs as the kit's black boxes) | sign-off, drc and lvs |
-| coverage | 90% of lines and branches | 99.3% lines, 98.2% branches | sign-off, coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off, mutants; `runs/mutants.rst` |
-| power (workload, typical) | recorded | 55.3 mW, 15.9 mW of it clock | sign-off, power |
+| coverage | 90% of lines and branches | 99.6% lines, 98.7% branches | sign-off, coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (the three survivors caught by the unit benches) | sign-off, mutants; `runs/mutants.rst` |
+| power (workload, typical) | recorded | 28.8 mW, 8.9 mW of it clock | sign-off, power |
 
 ## What is closed and what is open
 
-Closed: the full-size RTL with its specification and reference model, the self-checking bench (twelve runs), the
-constraints of both modes, the layout flow from floorplan to GDS, the sign-off of the `edec` level and of the
-kit-update ECO level `edec_eco` built from its database, and the hand-off views of both levels. The project's own
-checks pass: the scan flush through all eight chains, the four-state check that no output is unknown after reset
-(RTL, synthesized and routed netlists, so `scan_out` too), the floorplan and scan target check, the ECO's banned-cell
-count and comparison with the frozen layout, the read-back of the hand-off views, and the failing run of the
-crossing's assertions. `signoff/pending` is empty. The outline is frozen in `flow/settings.tcl` at the core of the
-first full pass, and the locked limits bound it.
-
-RTL freeze: the RTL is frozen at commit b1a3f41. Since then only assertions were added to the configuration
-crossing, and synthesis gives the same netlist.
+Closed: the full-size RTL with its specification and reference model, the self-checking top-level bench (twelve
+runs, unchanged since release 1.0) and the unit benches (engine, merger, crossing), the constraints of both modes,
+the layout flow from floorplan to GDS with a placed reset trunk, the sign-off of the `edec` level and of the
+kit-update ECO level `edec_eco` built from its database, and the hand-off views of both levels. The area targets of
+release 1.1 are met (6,840 to 6,896 cells per engine against 7,500, 5,473 outside the engines against 6,000). The
+project's own checks pass: the scan flush through all eight chains, the four-state check that no output is unknown
+after reset (RTL, synthesized and routed netlists, so `scan_out` too), the floorplan and scan target check, the
+ECO's banned-cell count and comparison with the frozen layout, the read-back of the hand-off views (supply pins clear
+of the abstract's obstructions included), and the failing run of the crossing's assertions. `signoff/pending` is
+empty. The outline is frozen in `flow/settings.tcl` at the core derived from the reworked netlist, and the locked
+limits bound it.
 
 Open:
 
-- The block rate is 420 M decisions/s, short of the 560 M decisions/s that four engines would give, because the
-  first synthesis showed an engine of about 13,200 cells against the plan's 6,500 and the engine count was set to
-  come nearest 33,000 cells (`runs/sizing.rst`). Even so the block is 45,060 logic cells. A smaller engine would need
-  an RTL change after freeze.
-- Mutant 108 survives (19 of 20 control mutants). The crossing's assertions catch it in the RTL bench, but sign-off's
-  mutant check simulates without assertions, and no test at the ports can see it (`runs/mutants.rst`).
+- The block rate is 420 M decisions/s, short of the 560 M decisions/s that four engines would give. The reworked
+  RTL synthesizes to 34,211 cells with four engines, so the sizing rule now gives four, but the top-level bench's
+  expected decisions per engine are written for three, and the block stays at three in this release
+  (`runs/sizing.rst`). The four-engine synthesis estimate misses the clock by 0.36 ns on the path from the
+  arithmetic decoder's interval into the unstuffer's fill count, which no layout has yet tried.
+- Three units stay above the figures aimed at for them, although the engine meets its target: the bitmap cache
+  (about 1,760 cells), the context table (about 1,085) and the unstuffer (about 980) (`runs/sizing.rst`).
+- The mutant check of sign-off runs the top-level bench only, and three of its mutants survive there (28 of 30, 19
+  of 20); the engine unit bench and the crossing bench catch all three (`runs/mutants.rst`).
+- Reads of registers 0x04 to 0x1F that meet an open crossing round now wait up to three `reg_clk` cycles and need
+  `clk` running, as the interface specification says. A core reset in the capture cycle itself can leave a mixed
+  snapshot until the next round.
+- The ring port relies on the SRAM macro keeping its read data through writes and idle cycles, as the kit's model and
+  the timing diagram of its data sheet show; an assertion in the RTL runs checks it.
+- The context table, the packer, the merger and the bitmap cache load through 122 small clock gates in all; the
+  clock tree meets its skew and slew limits at sign-off, but gated branches are balanced only coarsely.
 - The static IR drop is measured with the TopMetal1 pins as ideal sources, so it is the block's own share only; the
   integration notes give what is left for the chip.
 - The hand-off views cover the functional mode only. The abstract leaves the supply pins clear of its TopMetal1
   obstruction, but a chip grid's connection through it has not been tried (`doc/integration.rst`).
-- `m_axis_tready` steers the merger's output stage without a register; sign-off times its port budget and it passes.
+- `m_axis_tready` now enables the merger's grant without a register in between; sign-off times its port budget and
+  it passes.
 
 ## Hand-off views
 
@@ -88,7 +105,7 @@ the chip connects, clocks, constrains and tests the block, with figures from `ma
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `edec_top` is the top |
-| `tb/` | the top-level bench `edec_tb` |
+| `tb/` | the top-level bench `edec_tb` and the benches of the merger and the crossing |
 | `model/` | Python reference model and the case generator |
 | `tests/` | bench cases (`tests/cases`, generated by `model/gen_cases.py`), engine unit bench, scan and four-state benches |
 | `constraints/` | one SDC for each mode (`func`, `shift`) |
@@ -108,7 +125,7 @@ project's sign-off. `build/` holds every result.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, the crossing assertions' failing run, synthesis, layout through placement, equivalence of the placed netlist, early sign-off of both levels, floorplan check, scan flush, four-state checks and the model's self-test |
+| `make ci` | the test command: bench with coverage and mutants, the crossing assertions' failing run, the merger, crossing and engine unit benches, synthesis, layout through placement, equivalence of the placed netlist, early sign-off of both levels, floorplan check, scan flush, four-state checks and the model's self-test |
 | `make synth` | synthesis; cell counts per unit in `build/synth/units.txt` |
 | `make layout-gds` | layout from floorplan to the routed database and GDS |
 | `make eco` | the kit-update ECO on the routed database, its GDS, the banned-cell count and the comparison with the frozen layout |
@@ -117,5 +134,5 @@ project's sign-off. `build/` holds every result.
 | `make integration-figures` | the figures of the integration notes, after `make signoff` |
 | `make eco-trial` | the kit-update trial on the placed design |
 
-CI runs `.ci/run`, which calls `make ci`. On a clean checkout of the release commit with an empty HOME it passed its
-15 stages in 7 minutes.
+CI runs `.ci/run`, which calls `make ci`. On a clean checkout of commit 67f8050 with an empty HOME it passed its 18
+stages in 5 minutes.
