@@ -6,7 +6,7 @@ Zebrafinch-EDEC takes compressed code blocks on a 32-bit AXI4-Stream slave port 
 on a 32-bit AXI4-Stream master port, both on the core clock ``clk``. A register port on ``reg_clk`` sets the
 configuration and reads status. This document gives everything that can be seen at these ports, enough to verify the
 block from them. The parameter NUM_ENGINES (3 to 5) shows in the ID register, in the busy bits of STATUS and in the
-number of performance register pairs. The block is built with three engines.
+number of performance register pairs. The block is built with four engines.
 
 All outputs of the block are driven from flip-flops. ``s_axis_tdata`` and the ``reg_*`` inputs go straight to
 registers, and ``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready`` pass through a few gates into flip-flops (the

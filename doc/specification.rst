@@ -17,12 +17,12 @@ does not use, and a front end serving a thin link may not deliver their bytes at
 the ones above it, a truncated decode gives the first words of a full decode unchanged.
 
 A distributor parses the code-block headers on the 32-bit AXI4-Stream input at the north edge and hands each block to
-one of NUM_ENGINES decode engines. NUM_ENGINES may be 3 to 5, and the block is built with 3 (see `Units`_). An engine
+one of NUM_ENGINES decode engines. NUM_ENGINES may be 3 to 5, and the block is built with 4 (see `Units`_). An engine
 keeps the compressed bytes in an input ring (a 256x32 SRAM), decodes one binary decision per cycle, keeps the block's
 significance and sign bitmaps in a second 256x32 SRAM, and packs the decoded bits into one word per 16 coefficients and
 bitplane. A merger sends these words on a 32-bit AXI4-Stream at the south edge, tagged with the block, the bitplane and
 the position. A register port on a separate clock sets the truncation bitplane, the nominal block size and the enable,
-and reads status. The core clock runs at 140 MHz, so the three engines decode up to 420 M decisions per second.
+and reads status. The core clock runs at 140 MHz, so the four engines decode up to 560 M decisions per second.
 
 The ports, the bit layout of the words and registers, and the rules seen at the ports are given in the interface
 specification. This document explains how the block produces that behaviour and how it is built.
@@ -99,10 +99,10 @@ each context, and the status snapshot was held on both sides of the crossing.
 
 The units were since reworked for area, as the sections below describe: the bitmap cache holds a window of SRAM words,
 the context table keeps state indices, the crossing keeps one snapshot, and the ring port, bit buffer, packer and merger
-are sized to one decision per cycle. Synthesis now gives 6,840 to 6,896 cells per engine and 26,074 cells with three
-engines, and 34,211 with four (``runs/sizing.rst``). The sizing rule would now give four engines. The block is still
-built with three, six SRAMs and a peak rate of 420 M decisions per second (see `Throughput`_), because the top-level
-testbench's expected decisions per engine are written for three.
+are sized to one decision per cycle. Synthesis then gave 6,840 to 6,896 cells per engine, 26,074 cells with three
+engines and 34,211 with four (``runs/sizing.rst``). Four engines now come nearest 33,000 cells, so the block is built
+with NUM_ENGINES = 4, eight SRAMs and a peak rate of 560 M decisions per second (see `Throughput`_). The top-level
+testbench and its cases take the engine count from the RTL.
 
 Normal operation
 ================
@@ -874,7 +874,7 @@ Credit round trip
 ~~~~~~~~~~~~~~~~~
 
 The number of credits follows from the time that a credit takes to come back. For an engine h tiles away from the
-centre column (h = 0 for the engines next to it, engines 1 and 2 with three engines, and h = 1 for engine 0):
+centre column (h = 0 for the engines next to it, engines 1 and 2, and h = 1 for engines 0 and 3 with four engines):
 
 .. list-table::
    :header-rows: 1
@@ -900,8 +900,8 @@ centre column (h = 0 for the engines next to it, engines 1 and 2 with three engi
 A credit therefore comes back 4 + 2h cycles after it was spent, and an engine with C credits sends at most C words in
 4 + 2h cycles. A block of width 1 with at most four rows gives a word at every decision, so one decision per cycle
 next to the centre column needs four credits, and OUT_CREDITS = 4 is also the depth of each landing buffer. Fewer
-entries would hold the loop of engines 1 and 2 in such rows. Engine 0 sends two words in three cycles with the same
-four credits (see `Narrow rows`_). Six entries would let it run such rows at full rate for two more entries (116
+entries would hold the loop of engines 1 and 2 in such rows. Engines 0 and 3 send two words in three cycles with the
+same four credits (see `Narrow rows`_). Six entries would let it run such rows at full rate for two more entries (116
 flip-flops), and three would leave it one word every two cycles, the most that rows of width 2 give, with no room
 for the bursts of the other engines. We keep four for every engine, so the decision windows stay as they are given
 under `Narrow rows`_ and `Decision window`_.
@@ -1375,7 +1375,7 @@ or a valid flag guards them.
      - 2
      - The launch register at a round start, and the core configuration with the snapshot in the capture cycle
 
-With three engines the block has 122 clock gates, 36 in each engine.
+With four engines the block has 162 clock gates, 36 in each engine.
 
 A signal that a gated unit raises towards ungated logic holds its value while the gate is closed, so a stopped clock
 could repeat the event. The ring port therefore takes a word or a block release from the decode units only in a cycle
@@ -1459,7 +1459,7 @@ width 2 or more, and blocks of four rows or fewer, do not wait for the port at a
 
 A row of width 1 also gives an output word at every coefficient. The four output credits of an engine cover one word
 per cycle for the engines next to the centre column, but only about two words in three cycles for an engine one tile
-further away (engine 0 with three engines), so there such rows can also wait for the output. The output is correct in
+further away (engines 0 and 3 with four engines), so there such rows can also wait for the output. The output is correct in
 all cases, and only the rate is lower.
 
 Decision window
@@ -1491,12 +1491,13 @@ Floorplan
 
 The block is a 4:1 strip with its long edges facing its neighbours, the stream front end to the north and the inverse
 transform to the south. From west to east it holds a west column (register port, crossing, reset synchronizers and
-clock entry), engines 0 and 1, a centre column (distributor to the north, merger to the south), and engine 2. In
-general the centre column follows engine ceil(NUM_ENGINES/2) - 1, so with four engines it also follows engine 1 and
-with five it follows engine 2. The west column takes about 4.5% and the centre column about 8% of the core width, and
-the engine tiles share the rest equally.
+clock entry), engines 0 and 1, a centre column (distributor to the north, merger to the south), and engines 2 and 3.
+The centre column thus lies at the middle of the strip, and engines 0 and 3, the farthest, are two tiles from it,
+with one tile between. In general the centre column follows engine ceil(NUM_ENGINES/2) - 1, so with three engines it
+also follows engine 1 and with five it follows engine 2. The west column takes about 4.5% and the centre column about
+8% of the core width, and the engine tiles share the rest equally.
 
-Each engine tile is about 748 um wide (see `Core area and outline`_). Its input ring SRAM sits against the north edge in
+Each engine tile is about 644 um wide (see `Core area and outline`_). Its input ring SRAM sits against the north edge in
 orientation R0, so that its pins, which lie along the macro's lower edge, face south into the tile. Its bitmap SRAM sits
 against the south edge mirrored (MX), so that its pins face north into the tile. The logic band between them holds the
 ring port and the unstuffer under the north SRAM's pins, the bitmap cache above the south SRAM's pins, and the decision
@@ -1541,8 +1542,8 @@ the channels open.
 
 The stream pins on the north edge and the output pins on the south edge are placed within the centre column's span,
 which is found by query as the gap between the two ring SRAMs that flank the centre column, less a margin of 10 um at
-each end. This holds for any NUM_ENGINES. With three engines, as with five, the middle of the edge lies over an SRAM
-(engine 1's with three), where Metal1 to Metal4 are blocked and a pin could not be reached.
+each end. This holds for any NUM_ENGINES. With four engines the middle of the edge lies in the centre column. With
+three or five engines it lies over an SRAM, where Metal1 to Metal4 are blocked and a pin could not be reached.
 
 Power grid
 ----------
@@ -1580,18 +1581,19 @@ Core area and outline
 
 The outline is sized from the area of the scan netlist at the starting utilization of 52%, counted as cell and macro
 area over core area as OpenROAD's report_design_area gives it, and at an aspect ratio of 4:1. Synthesis of the
-reworked RTL with three engines gives 767,788 um2 including the six SRAMs (``runs/sizing.rst``). The SRAMs take
-6 x 416.64 x 118.78 um = 0.297 mm2, which leaves 0.471 mm2 of cells. Scan replaces each of the 5,834 flip-flops by a
+reworked RTL with four engines gives 1,012,755 um2 including the eight SRAMs (``runs/sizing.rst``). The SRAMs take
+8 x 416.64 x 118.78 um = 0.396 mm2, which leaves 0.617 mm2 of cells. Scan replaces each of the 7,619 flip-flops by a
 scan flip-flop about 14.5 um2 larger (``sg13g2_sdfrbpq_1`` is 63.5 um2, ``sg13g2_dfrbpq_1`` 49.0 um2), so the cells
-need about 0.55 mm2. The core is then (0.55 + 0.297) / 0.52 = 1.64 mm2. At 4:1 its height is sqrt(1.64 / 4) = 0.640
-mm, which gives a core of about 2,560 x 640 um. The outline adds a margin of about 10 um around the core.
+need about 0.727 mm2. The core is then (0.727 + 0.396) / 0.52 = 2.16 mm2. At 4:1 its height is sqrt(2.16 / 4) = 0.735
+mm, which gives a core of about 2,940 x 735 um. The outline adds a margin of about 10 um around the core, so the die
+is about 2.24 mm2, within the limit of 2.44 mm2.
 
-The two SRAMs of a tile take 2 x 118.78 = 237.6 um of the 639 um height, which leaves 401 um between them. Less the
-two 30 um halos, the logic band is about 341 um. Of the 2,567 um width the west column takes about 115 um and the
-centre column about 205 um, which leaves about 748 um for each of the three tiles. A tile is an SRAM of 416.64 um
-plus its halos (477 um) and about 271 um of channels. The floorplan derived a core of 2,566.56 x 638.82 um (die
-2,586.72 x 661.50 um, 1.71 mm2, aspect 4.02) from the scan netlist of commit 26635c8, and that outline is now fixed.
-Release 1.0 had a core of 3,061.44 x 767.34 um from the netlist before the area recovery.
+The two SRAMs of a tile take 2 x 118.78 = 237.6 um of the 733 um height, which leaves 496 um between them. Less the
+two 30 um halos, the logic band is about 436 um. Of the 2,946 um width the west column takes about 132 um and the
+centre column about 237 um, which leaves about 644 um for each of the four tiles. A tile is an SRAM of 416.64 um
+plus its halos (477 um) and about 167 um of channels. The floorplan derives the core from the scan netlist and the
+outline is then fixed in the layout settings. Release 1.1 had a core of 2,566.56 x 638.82 um with three engines, and
+release 1.0 one of 3,061.44 x 767.34 um from the netlist before the area recovery.
 
 Cycle budget
 ------------
@@ -1636,14 +1638,13 @@ skew between the macro and its capture flip-flops. The SRAM inputs need 0.85 ns 
 Throughput
 ----------
 
-Each engine completes one decision per cycle inside a block, so three engines at 140 MHz make 3 x 140 M =
-420 M decisions per second. A coefficient takes one decision in each decoded bitplane (significance or refinement)
+Each engine completes one decision per cycle inside a block, so four engines at 140 MHz make 4 x 140 M =
+560 M decisions per second. A coefficient takes one decision in each decoded bitplane (significance or refinement)
 and one more sign decision in the bitplane where it becomes significant. Over b decoded bitplanes a coefficient
 therefore takes b or b + 1 decisions. For 1080p30 video in 4:2:0 there are 1,920 x 1,080 x 1.5 x 30 = 93.3 M
-coefficients per second. 420 M decisions per second are 4.5 decisions per coefficient, enough for four bitplanes and
-the sign decisions of up to half the coefficients. Six bitplanes would need 560 M decisions per second plus the sign
-decisions, which four engines would give, but four engines come to about twice the planned cell count (see
-`Units`_). The truncation bitplane sets how many bitplanes are decoded.
+coefficients per second. 560 M decisions per second are 6.0 decisions per coefficient, enough for five bitplanes and
+the sign decisions of all coefficients, or six bitplanes where few coefficients become significant. The truncation
+bitplane sets how many bitplanes are decoded.
 
 A 64 x 64 block at six bitplanes takes between 4,096 x 6 = 24,576 and 4,096 x 7 = 28,672 decisions, at least
 24,576 cycles or 176 us. The input ring holds 1 KB, and the write bus fills one engine at one word every two cycles,
@@ -1655,10 +1656,10 @@ for that block until its last word fits, which is when the engine has consumed P
 that all blocks are 64 x 64 with six decoded bitplanes and the same payload size, that an engine consumes its payload
 at a steady rate over its decode time T, and that the output is always ready. The input is then held for about
 T x (P - 1,024) / P per block. Each of the N engines needs a new block every T, so the input keeps all of them busy
-only while N x T x (P - 1,024) / P <= T, that is, while P <= 1,024 x N / (N - 1). With three engines this is
-1,024 x 3 / 2 = 1,536 bytes, 1.5 kB. Above it the sustained rate falls to about P / (P - 1,024) engines' worth, for
-example two of the three engines' worth (280 M decisions per second) at P = 2,048 bytes. The 512-cycle ring fill is
-2% of T and is neglected. With four engines the limit would be 1,365 bytes, and with five 1,280 bytes.
+only while N x T x (P - 1,024) / P <= T, that is, while P <= 1,024 x N / (N - 1). With four engines this is
+1,024 x 4 / 3 = 1,365 bytes. Above it the sustained rate falls to about P / (P - 1,024) engines' worth, for
+example two of the four engines' worth (280 M decisions per second) at P = 2,048 bytes. The 512-cycle ring fill is
+2% of T and is neglected. With three engines the limit would be 1,536 bytes, and with five 1,280 bytes.
 
 The bench's workload run (``+test=workload``) decodes eight 64 x 64 blocks at six bitplanes with payloads of 514 to
 1,040 bytes and the output always ready. It measures 1,000 decisions per 1,000 cycles inside the blocks' decision
@@ -1668,8 +1669,8 @@ divide evenly over three engines.
 
 The merger sends at most one word per cycle. A row of width W up to 16 gives one word in at least W cycles, so the
 output limits the rate when the engines' word rates add up to more than one word per cycle (the sum of 1/W over the
-engines decoding narrow blocks is above 1), and on engine 0 alone, whose credits return more slowly, when it decodes a
-block of width 1. Rows of width 1 also wait for the single-port bitmap SRAM, as
+engines decoding narrow blocks is above 1), and on engine 0 or 3 alone, whose credits return more slowly, when it
+decodes a block of width 1. Rows of width 1 also wait for the single-port bitmap SRAM, as
 described under `Narrow rows`_.
 
 Kit-update ECO
