@@ -1,13 +1,11 @@
-# Hand-off views of a finished layout: abstract, netlist and constraints
+# Hand-off views of a finished layout: abstract and netlist
 
 source [file join [file dirname [info script]] common.tcl]
 
-set ::clock_tree_built 1
 foreach lib $::env(LAYOUT_SLOW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_FROM).odb
-read_timing
 set out $::env(HANDOFF_DIR)
 set name $::env(DESIGN_NAME)
 file mkdir $out
@@ -82,4 +80,3 @@ close $channel
 puts "handoff: [llength $obstructions] obstructions on $stripe_layer,\
   [llength $keepouts] supply pin shapes clear by [microns $margin] um"
 write_verilog $out/$name.v
-write_sdc $out/$name.sdc

@@ -1,12 +1,13 @@
-# Timing view and SPEF at one corner, in a session of its own so that no other corner's delays leak in
+# Timing view of one mode at one corner, in a session of its own so that no other corner's delays leak in
 
 source [file join [file dirname [info script]] common.tcl]
 
+set view $::env(HANDOFF_VIEW)
 set corner $::env(HANDOFF_CORNER)
-set rc_corner $::env(HANDOFF_RC_CORNER)
 set out $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 set name $::env(DESIGN_NAME)
+set spef $out/${name}_$::env(HANDOFF_RC_CORNER).spef
 file mkdir $out $work
 
 foreach lib $::env(LAYOUT_[string toupper $corner]_LIBS) {
@@ -15,10 +16,10 @@ foreach lib $::env(LAYOUT_[string toupper $corner]_LIBS) {
 read_db $::env(HANDOFF_FROM).odb
 
 # The port drivers of the constraints would count into every arc of the view, so a copy without them is read.
-set channel [open $::env(LAYOUT_SDC)]
+set channel [open $::env(HANDOFF_SDC)]
 set lines [split [read $channel] \n]
 close $channel
-set constraints $work/${name}_${corner}_view.sdc
+set constraints $work/${name}_${view}_view.sdc
 set channel [open $constraints w]
 foreach line $lines {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -31,17 +32,22 @@ set ::clock_tree_built 1
 read_sdc $constraints
 source $::env(RC_TCL)
 set_dont_use $dont_use_cells
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
 
-# The timer sees the extracted wires only once they are read back as SPEF.
-write_spef $out/${name}_$rc_corner.spef
-read_spef $out/${name}_$rc_corner.spef
-write_timing_model -library_name ${name}_$corner -cell_name $name $out/${name}_$corner.lib
+# Parasitics
+# The functional view's session extracts the corner and writes its SPEF. The shift view's session reads that SPEF,
+# so that both modes are timed on the parasitics that are handed off. The timer sees extracted wires only once they
+# are read back as SPEF.
+if {[info exists ::env(HANDOFF_RULES)]} {
+  extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
+  write_spef $spef
+}
+read_spef $spef
+write_timing_model -library_name ${name}_$view -cell_name $name $out/${name}_$view.lib
 
 # Clock arrival at the registers, for the read-back check
 # The model's clock tree paths hold the earliest and latest arrival without the derates, so the extremes are
 # reported with the derates unset, after the model is written.
-set figures [open $work/${name}_${corner}_clocks.txt w]
+set figures [open $work/${name}_${view}_clocks.txt w]
 foreach clock [all_clocks] {
   puts $figures "[get_name $clock] mean [format %.5f [mean_clock_arrival [get_name $clock]]]"
 }

@@ -87,15 +87,19 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
 
 layout-gds: $(LAYOUT_DIR)/final.gds
 
-# Hand-off views: GDS, abstract, netlist and constraints, and a timing view with its SPEF for each corner
+# Hand-off views: GDS, abstract, netlist, the constraints of each mode, and timing views with their SPEF
 # Each timing corner takes the RC corner that sign-off gives it: slow the maximum, typical the nominal and fast the
 # minimum. Sign-off scales the capacitance of the installed kit's nominal rules for the maximum and minimum RC, and
 # rules with the same spread (RC_SCALE_max and RC_SCALE_min) are written here. A kit with rules for each RC corner
 # names them in RCX_MAX_RULES and RCX_MIN_RULES.
+# The functional mode has a view at each corner. The shift mode has one at slow and one at fast, for the chip's setup
+# and hold while the chains shift, and each is timed on the SPEF that the functional view of its corner writes.
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_TIMING := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),_slow.lib _max.spef _typ.lib _nom.spef _fast.lib _min.spef)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc) $(HANDOFF_TIMING)
-HANDOFF_CLOCKS := $(foreach corner,slow typ fast,$(HANDOFF_WORK)/$(DESIGN_NAME)_$(corner)_clocks.txt)
+HANDOFF_SHIFT_VIEWS := shift_slow shift_fast
+HANDOFF_TIMING := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),_slow.lib _max.spef _typ.lib _nom.spef _fast.lib _min.spef) \
+	$(foreach view,$(HANDOFF_SHIFT_VIEWS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc _shift.sdc) $(HANDOFF_TIMING)
+HANDOFF_CLOCKS := $(foreach view,slow typ fast $(HANDOFF_SHIFT_VIEWS),$(HANDOFF_WORK)/$(DESIGN_NAME)_$(view)_clocks.txt)
 RCX_MAX_RULES ?= $(HANDOFF_WORK)/rcx_patterns_max.rules
 RCX_MIN_RULES ?= $(HANDOFF_WORK)/rcx_patterns_min.rules
 
@@ -106,58 +110,87 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_FROM).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/$(DESIGN_NAME).sdc &: \
-		$(HANDOFF_FROM).odb flow/handoff.tcl
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).v &: $(HANDOFF_FROM).odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	$(PNR) -exit flow/handoff.tcl > $(HANDOFF_WORK)/handoff.log 2>&1 || { tail -30 $(HANDOFF_WORK)/handoff.log; exit 1; }
 
-# $(call handoff_timing,CORNER,RC_CORNER,RULES) writes one corner's timing view, SPEF and clock figures
+# $(call handoff_constraints,MODE,SDC) writes one mode's constraints as read on the layout
+define handoff_constraints
+@mkdir -p $(HANDOFF_WORK)
+HANDOFF_SDC=$(2) HANDOFF_OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/handoff_sdc_$(1).log 2>&1 \
+	|| { tail -30 $(HANDOFF_WORK)/handoff_sdc_$(1).log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(HANDOFF_FROM).odb flow/handoff_sdc.tcl $(LAYOUT_SDC)
+	$(call handoff_constraints,func,$(LAYOUT_SDC))
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(HANDOFF_FROM).odb flow/handoff_sdc.tcl $(SHIFT_SDC)
+	$(call handoff_constraints,shift,$(SHIFT_SDC))
+
+# $(call handoff_timing,VIEW,CORNER,RC_CORNER,SDC,RULES) writes one timing view and its clock figures. With RULES the
+# session also extracts the corner and writes its SPEF; without, it reads that SPEF.
 define handoff_timing
 @mkdir -p $(HANDOFF_WORK)
-HANDOFF_CORNER=$(1) HANDOFF_RC_CORNER=$(2) HANDOFF_RULES=$(3) HANDOFF_WORK=$(HANDOFF_WORK) \
-	$(PNR) -exit flow/handoff_liberty.tcl > $(HANDOFF_WORK)/handoff_$(1).log 2>&1 \
+HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_RC_CORNER=$(3) HANDOFF_SDC=$(4) $(if $(5),HANDOFF_RULES=$(5)) \
+	HANDOFF_WORK=$(HANDOFF_WORK) $(PNR) -exit flow/handoff_liberty.tcl > $(HANDOFF_WORK)/handoff_$(1).log 2>&1 \
 	|| { tail -30 $(HANDOFF_WORK)/handoff_$(1).log; exit 1; }
 endef
 
-HANDOFF_TIMING_INPUTS = $(HANDOFF_FROM).odb flow/handoff_liberty.tcl $(LAYOUT_SDC)
+HANDOFF_TIMING_INPUTS = $(HANDOFF_FROM).odb flow/handoff_liberty.tcl
 
 $(HANDOFF_DIR)/%_slow.lib $(HANDOFF_DIR)/%_max.spef $(HANDOFF_WORK)/%_slow_clocks.txt: \
-		$(HANDOFF_TIMING_INPUTS) $(RCX_MAX_RULES)
-	$(call handoff_timing,slow,max,$(RCX_MAX_RULES))
+		$(HANDOFF_TIMING_INPUTS) $(LAYOUT_SDC) $(RCX_MAX_RULES)
+	$(call handoff_timing,slow,slow,max,$(LAYOUT_SDC),$(RCX_MAX_RULES))
 
 $(HANDOFF_DIR)/%_typ.lib $(HANDOFF_DIR)/%_nom.spef $(HANDOFF_WORK)/%_typ_clocks.txt: \
-		$(HANDOFF_TIMING_INPUTS) $(RCX_RULES)
-	$(call handoff_timing,typ,nom,$(RCX_RULES))
+		$(HANDOFF_TIMING_INPUTS) $(LAYOUT_SDC) $(RCX_RULES)
+	$(call handoff_timing,typ,typ,nom,$(LAYOUT_SDC),$(RCX_RULES))
 
 $(HANDOFF_DIR)/%_fast.lib $(HANDOFF_DIR)/%_min.spef $(HANDOFF_WORK)/%_fast_clocks.txt: \
-		$(HANDOFF_TIMING_INPUTS) $(RCX_MIN_RULES)
-	$(call handoff_timing,fast,min,$(RCX_MIN_RULES))
+		$(HANDOFF_TIMING_INPUTS) $(LAYOUT_SDC) $(RCX_MIN_RULES)
+	$(call handoff_timing,fast,fast,min,$(LAYOUT_SDC),$(RCX_MIN_RULES))
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_shift_slow.lib $(HANDOFF_WORK)/$(DESIGN_NAME)_shift_slow_clocks.txt &: \
+		$(HANDOFF_TIMING_INPUTS) $(SHIFT_SDC) $(HANDOFF_DIR)/$(DESIGN_NAME)_max.spef
+	$(call handoff_timing,shift_slow,slow,max,$(SHIFT_SDC))
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_shift_fast.lib $(HANDOFF_WORK)/$(DESIGN_NAME)_shift_fast_clocks.txt &: \
+		$(HANDOFF_TIMING_INPUTS) $(SHIFT_SDC) $(HANDOFF_DIR)/$(DESIGN_NAME)_min.spef
+	$(call handoff_timing,shift_fast,fast,min,$(SHIFT_SDC))
 
 handoff: $(HANDOFF_VIEWS)
 
 # Read-back check of the views, and its failure on an abstract without one port, on one whose TopMetal1 obstruction
-# covers the whole die as release 1.0 wrote it, and on a slow view without the arcs of one port
+# covers the whole die as release 1.0 wrote it, on a slow view without the arcs of one port, on a shift view without
+# the arcs of one scan output, and on shift constraints that leave scan_en free
 HANDOFF_CHECK = $(PYTHON) scripts/check_views.py --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --sdc $(LAYOUT_SDC) \
 	--settings flow/settings.tcl \
-	$(foreach corner,slow typ fast,--clocks $(corner)=$(HANDOFF_WORK)/$(DESIGN_NAME)_$(corner)_clocks.txt)
+	$(foreach corner,slow typ fast,--clocks $(corner)=$(HANDOFF_WORK)/$(DESIGN_NAME)_$(corner)_clocks.txt) \
+	$(foreach corner,slow fast,--shift-clocks $(corner)=$(HANDOFF_WORK)/$(DESIGN_NAME)_shift_$(corner)_clocks.txt)
 HANDOFF_LIBERTY = $(foreach corner,slow typ fast,--liberty $(corner)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_SHIFT = --shift-sdc $(SHIFT_SDC) \
+	$(foreach corner,slow fast,--shift-liberty $(corner)=$(HANDOFF_DIR)/$(DESIGN_NAME)_shift_$(corner).lib)
 HANDOFF_BAD_LIBERTY = $(subst $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib,$(HANDOFF_WORK)/bad_arc_slow.lib,$(HANDOFF_LIBERTY))
+HANDOFF_BAD_SHIFT_ARC = $(subst $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_slow.lib,$(HANDOFF_WORK)/bad_arc_shift_slow.lib,\
+	$(HANDOFF_SHIFT))
+HANDOFF_BAD_SHIFT_SDC = $(subst $(SHIFT_SDC),$(HANDOFF_WORK)/bad_scan_en_shift.sdc,$(HANDOFF_SHIFT))
 
 handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
-	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY)
+	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT)
 
 handoff-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
 	@mkdir -p $(HANDOFF_WORK)
 	@sed '/^  PIN s_axis_tvalid$$/,/^  END s_axis_tvalid$$/d' $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
 		> $(HANDOFF_WORK)/bad_port.lef
-	@if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad_port.lef $(HANDOFF_LIBERTY) > $(HANDOFF_WORK)/bad_port.log 2>&1; then \
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad_port.lef $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT) \
+		> $(HANDOFF_WORK)/bad_port.log 2>&1; then \
 		echo "check_views passed an abstract without s_axis_tvalid"; exit 1; fi; \
 	grep -q '^views: FAIL lef: s_axis_tvalid has no pin$$' $(HANDOFF_WORK)/bad_port.log \
 		&& echo "check_views rejects a missing pin"
 	@awk '$$1 == "SIZE" { width = $$2; height = $$4 } $$1 == "END" { top = 0 } top && $$1 == "RECT" { next } { print } \
 		$$1 == "LAYER" && $$2 == "TopMetal1" && obstruction { top = 1; print "     RECT  0 0 " width " " height " ;" } \
 		$$1 == "OBS" { obstruction = 1 }' $(HANDOFF_DIR)/$(DESIGN_NAME).lef > $(HANDOFF_WORK)/bad_obstruction.lef
-	@if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad_obstruction.lef $(HANDOFF_LIBERTY) \
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad_obstruction.lef $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT) \
 		> $(HANDOFF_WORK)/bad_obstruction.log 2>&1; then \
 		echo "check_views passed an abstract whose obstruction covers the supply pins"; exit 1; fi; \
 	grep -q '^views: FAIL lef: supply pin VDD has [0-9]* of [0-9]* shapes under an obstruction$$' \
@@ -165,11 +198,25 @@ handoff-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
 	@awk '/^    pin\("m_axis_tvalid"\)/ { port = 1 } port && /^    }/ { port = 0 } \
 		port && /^      timing\(\)/ { arc = 1 } !arc { print } arc && /^      }$$/ { arc = 0 }' \
 		$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib > $(HANDOFF_WORK)/bad_arc_slow.lib
-	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_BAD_LIBERTY) \
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_BAD_LIBERTY) $(HANDOFF_SHIFT) \
 		> $(HANDOFF_WORK)/bad_arc.log 2>&1; then \
 		echo "check_views passed a slow view without the arcs of m_axis_tvalid"; exit 1; fi; \
 	grep -q '^views: FAIL slow: m_axis_tvalid has no arc$$' $(HANDOFF_WORK)/bad_arc.log \
 		&& echo "check_views rejects a missing arc"
+	@awk '/^    pin\("scan_out\[7\]"\)/ { port = 1 } port && /^    }/ { port = 0 } \
+		port && /^      timing\(\)/ { arc = 1 } !arc { print } arc && /^      }$$/ { arc = 0 }' \
+		$(HANDOFF_DIR)/$(DESIGN_NAME)_shift_slow.lib > $(HANDOFF_WORK)/bad_arc_shift_slow.lib
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_BAD_SHIFT_ARC) \
+		> $(HANDOFF_WORK)/bad_shift_arc.log 2>&1; then \
+		echo "check_views passed a shift view without the arcs of scan_out[7]"; exit 1; fi; \
+	grep -q '^views: FAIL shift slow: scan_out\[7\] has no clock-to-output arc from reg_clk$$' \
+		$(HANDOFF_WORK)/bad_shift_arc.log && echo "check_views rejects a shift view without a scan output's arcs"
+	@sed '/^set_case_analysis 1 \[get_ports scan_en\]$$/d' $(SHIFT_SDC) > $(HANDOFF_WORK)/bad_scan_en_shift.sdc
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_BAD_SHIFT_SDC) \
+		> $(HANDOFF_WORK)/bad_scan_en.log 2>&1; then \
+		echo "check_views passed shift constraints that leave scan_en free"; exit 1; fi; \
+	grep -q '^views: FAIL shift: the shift constraints do not hold scan_en at 1$$' $(HANDOFF_WORK)/bad_scan_en.log \
+		&& echo "check_views rejects shift constraints that leave scan_en free"
 
 # Picture of the routed layout
 $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/picture.tcl

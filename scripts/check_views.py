@@ -1,4 +1,5 @@
-"""Reads back the hand-off abstract and timing views against the routed netlist, constraints and pin settings."""
+"""Reads back the hand-off abstract and the timing views of both modes against the routed netlist, constraints and
+pin and scan settings."""
 
 import argparse
 import fnmatch
@@ -70,7 +71,8 @@ def netlist_ports(path):
 def sdc_ports(path):
     text = read_text(path, "constraints")
     clocks = set(re.findall(r"^\s*create_clock\b[^\n]*\[get_ports\s+\{?(\w+)\}?\]", text, re.M))
-    constants = set(re.findall(r"^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?(\w+)\}?\]", text, re.M))
+    constants = {port: value for value, port in
+                 re.findall(r"^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?(\w+)\}?\]", text, re.M)}
     if not clocks:
         raise Unreadable(f"constraints: no clock on a port in {path}")
     return clocks, constants
@@ -81,7 +83,8 @@ def settings(path):
     for name, value in re.findall(r"^set\s+(\w+)\s+(.+?)\s*$", read_text(path, "settings"), re.M):
         values[name] = value.strip("{}").split()
     wanted = ["stream_ports", "output_ports", "pin_layer_horizontal", "pin_layer_vertical", "stripe_layer",
-              "supply_net", "ground_net", "route_layers"]
+              "supply_net", "ground_net", "route_layers", "scan_enable_port", "scan_in_port", "scan_out_port",
+              "scan_chain_clocks"]
     missing = [name for name in wanted if name not in values]
     if missing:
         raise Unreadable(f"settings: {path} sets no {' '.join(missing)}")
@@ -323,7 +326,7 @@ def read_clocks(path, what):
     return figures
 
 
-def check_liberty(report, corner, library, cell, figures, ports, unread, clocks, constants):
+def check_liberty(report, corner, library, cell, figures, ports, unread, clocks, constants, values):
     pins = liberty_pins(cell)
     arcs = [(name, arc) for name, pin in pins.items() for arc in pin.find("timing")]
     related = {arc.attributes["related_pin"] for _, arc in arcs if "related_pin" in arc.attributes}
@@ -340,6 +343,7 @@ def check_liberty(report, corner, library, cell, figures, ports, unread, clocks,
             problems.append(f"{corner}: {name} has no arc")
     report.check(f"{corner}: {len(timed - clocks)} timed ports with arcs, {len(unread)} unread inputs and "
                  f"{len(constants)} constant ports left out", problems)
+    check_scan(report, corner, pins, ports, values)
 
     for clock in sorted(clocks):
         pin = pins.get(clock)
@@ -375,6 +379,54 @@ def check_liberty(report, corner, library, cell, figures, ports, unread, clocks,
                      f"{latest:.4f} ns as on the routed database, mean arrival {mean:.4f} ns between them", problems)
 
 
+# Each chain's ports are timed on the chain's clock: the input with setup and hold, the output from the clock edge.
+def check_scan(report, corner, pins, ports, values):
+    chain_clocks = values["scan_chain_clocks"]
+    names = {}
+    for chain, clock in enumerate(chain_clocks):
+        names[f"{values['scan_in_port'][0]}[{chain}]"] = (clock, {"setup_rising", "hold_rising"})
+        names[f"{values['scan_out_port'][0]}[{chain}]"] = (clock, {"rising_edge"})
+    prefixes = (values["scan_in_port"][0] + "[", values["scan_out_port"][0] + "[")
+    problems = [f"{corner}: {name} is on no chain" for name in sorted(ports)
+                if name.startswith(prefixes) and name not in names]
+    for name, (clock, kinds) in names.items():
+        if name not in ports:
+            problems.append(f"{corner}: chain port {name} is no port of the netlist")
+            continue
+        arcs = pins[name].find("timing") if name in pins else []
+        found = {arc.attributes.get("timing_type") for arc in arcs if arc.attributes.get("related_pin") == clock}
+        others = sorted({arc.attributes.get("related_pin", "none") for arc in arcs} - {clock})
+        for kind in sorted(kinds - found):
+            what = "clock-to-output" if kind == "rising_edge" else kind.replace("_rising", "")
+            problems.append(f"{corner}: {name} has no {what} arc from {clock}")
+        if others:
+            problems.append(f"{corner}: {name} has arcs from {' '.join(others)}, not only from {clock}")
+    counts = {clock: chain_clocks.count(clock) for clock in dict.fromkeys(chain_clocks)}
+    report.check(f"{corner}: scan ports of {len(chain_clocks)} chains on their clocks ("
+                 + ", ".join(f"{count} on {clock}" for clock, count in counts.items()) + ")", problems)
+
+
+# The ports that functional mode holds at 0 enable scan and test, and shift mode holds each of them at 1.
+def check_test_controls(report, func_constants, shift_constants, values, cells):
+    controls = sorted(func_constants)
+    enable = values["scan_enable_port"][0]
+    problems = [] if enable in controls else [f"shift: functional mode does not hold {enable}"]
+    problems += [f"shift: functional mode holds {port} at {value}, not 0"
+                 for port, value in sorted(func_constants.items()) if value != "0"]
+    for port in controls:
+        if port not in shift_constants:
+            problems.append(f"shift: the shift constraints do not hold {port} at 1")
+        elif shift_constants[port] != "1":
+            problems.append(f"shift: the shift constraints hold {port} at {shift_constants[port]}, not 1")
+    problems += [f"shift: the shift constraints also hold {port}, which functional mode leaves free"
+                 for port in sorted(set(shift_constants) - set(func_constants))]
+    for tag, cell in cells.items():
+        pins = liberty_pins(cell)
+        problems += [f"{tag}: {port} has no pin" for port in controls if port not in pins]
+    report.check(f"shift: {' and '.join(controls)} held at 1 in shift and at 0 in functional mode, each a pin of "
+                 f"all {len(cells)} views", problems)
+
+
 def pairs(entries, option):
     result = {}
     for entry in entries:
@@ -391,25 +443,36 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH")
+    parser.add_argument("--shift-sdc", required=True)
+    parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH of a functional view")
     parser.add_argument("--clocks", action="append", default=[], help="CORNER=PATH of the clock figures")
+    parser.add_argument("--shift-liberty", action="append", default=[], help="CORNER=PATH of a shift view")
+    parser.add_argument("--shift-clocks", action="append", default=[], help="CORNER=PATH of the clock figures")
     arguments = parser.parse_args()
-    libraries = pairs(arguments.liberty, "--liberty")
-    figures = pairs(arguments.clocks, "--clocks")
+    modes = {"func": (arguments.sdc, pairs(arguments.liberty, "--liberty"), pairs(arguments.clocks, "--clocks")),
+             "shift": (arguments.shift_sdc, pairs(arguments.shift_liberty, "--shift-liberty"),
+                       pairs(arguments.shift_clocks, "--shift-clocks"))}
     report = Report()
     try:
-        if not libraries:
-            raise Unreadable("no Liberty view named")
-        if set(libraries) != set(figures):
-            raise Unreadable(f"Liberty views of {sorted(libraries)} but clock figures of {sorted(figures)}")
+        for mode, (_, libraries, figures) in modes.items():
+            if not libraries:
+                raise Unreadable(f"no Liberty view of {mode} mode named")
+            if set(libraries) != set(figures):
+                raise Unreadable(f"{mode} mode: Liberty views of {sorted(libraries)} but clock figures of "
+                                 f"{sorted(figures)}")
         ports, unread = netlist_ports(arguments.netlist)
-        clocks, constants = sdc_ports(arguments.sdc)
         values = settings(arguments.settings)
         check_lef(report, read_lef(arguments.lef), ports, values)
-        for corner, path in libraries.items():
-            library, cell = read_liberty(path, corner)
-            check_liberty(report, corner, library, cell, read_clocks(figures[corner], corner), ports, unread,
-                          clocks, constants)
+        cells = {}
+        constants = {}
+        for mode, (sdc, libraries, figures) in modes.items():
+            clocks, constants[mode] = sdc_ports(sdc)
+            for corner, path in libraries.items():
+                tag = corner if mode == "func" else f"{mode} {corner}"
+                library, cells[tag] = read_liberty(path, tag)
+                check_liberty(report, tag, library, cells[tag], read_clocks(figures[corner], tag), ports, unread,
+                              clocks, set(constants[mode]), values)
+        check_test_controls(report, constants["func"], constants["shift"], values, cells)
     except Unreadable as error:
         print(f"views: FAIL cannot read {error}")
         report.failures += 1

@@ -84,8 +84,10 @@ Open:
   clock tree meets its skew and slew limits at sign-off, but gated branches are balanced only coarsely.
 - The static IR drop is measured with the TopMetal1 pins as ideal sources, so it is the block's own share only; the
   integration notes give what is left for the chip.
-- The hand-off views cover the functional mode only. The abstract leaves the supply pins clear of its TopMetal1
-  obstruction, but a chip grid's connection through it has not been tried (`doc/integration.rst`).
+- The hand-off views cover the functional and the shift mode. In both, `scan_en` and `test_mode` are constants and
+  have no arcs, so no view times the change of `scan_en` between shift and capture. The abstract leaves the supply
+  pins clear of its TopMetal1 obstruction, but a chip grid's connection through it has not been tried
+  (`doc/integration.rst`).
 - `m_axis_tready` now enables the merger's grant without a register in between; sign-off times its port budget and
   it passes.
 
@@ -93,12 +95,13 @@ Open:
 
 | views | make target | folder |
 |---|---|---|
-| GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF (max, nominal, min RC), SDC of `edec` | `make handoff`, read back by `make handoff-check` | `build/handoff/` |
+| GDS, LEF, netlist, SPEF (max, nominal, min RC) of `edec`, and for each mode its SDC and Liberty (functional: slow, typical, fast; scan shift: slow, fast) | `make handoff`, read back by `make handoff-check` | `build/handoff/` |
 | the same of `edec_eco`, timed with the updated kit, read back | `make handoff-eco` | `build/handoff_eco/` |
 | both sets after the release bars | `make release` | both |
 
-Each timing view is written in a session of its own, with the SPEF of its RC corner. `doc/integration.rst` says how
-the chip connects, clocks, constrains and tests the block, with figures from `make integration-figures`.
+Each timing view is written in a session of its own, with only its corner's Liberty and the SPEF of its RC corner.
+`doc/integration.rst` says how the chip connects, clocks, constrains and tests the block, with figures from
+`make integration-figures`.
 
 ## Layout of the repository
 
