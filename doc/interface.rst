@@ -463,11 +463,11 @@ The register port uses a four-phase handshake on ``reg_clk``:
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. The host may start the next access once it sees ``reg_ack`` low.
 
-The host must rely on the handshake, not on a cycle count. In this design a request seen at one edge is answered at
-the next, as in the example below of a host that changes its outputs just after the edge where it sees a change. The
-exception is a read of 0x04 to 0x1F while a crossing round is open (see `Configuration crossing`_). The read then
-waits until the core has taken the round's snapshot, at most two extra cycles, or three when a synchronizer resolves
-one edge late. Such a read needs ``clk`` running, and it waits for as long as ``clk`` is stopped.
+The host must rely on the handshake, not on a cycle count. In this design every access, read or write, is answered at
+the edge after the one at which the block registers the request, as in the example below of a host that changes its
+outputs just after the edge where it sees a change. ``reg_ack`` therefore rises at the second rising edge of
+``reg_clk`` after ``reg_req`` rises. This bound holds whatever ``clk`` does, also while it is stopped or the core is
+in reset, because status reads are answered from a copy on the register side (see `Status copy`_).
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +502,7 @@ one edge late. Such a read needs ``clk`` running, and it waits for as long as ``
      - 0
      - The host sees ``reg_ack`` low and may raise ``reg_req`` after this edge.
 
-Such a host completes one access every six cycles (240 ns), or up to nine cycles for a snapshot read that meets an
-open round.
+Such a host completes one access every six cycles (240 ns).
 
 Register map
 ------------
@@ -524,8 +523,8 @@ addresses are ignored. Bits not listed read as 0.
      - ID
      - RO
      - ``0xEDEC0N01``
-     - [31:16] ``0xEDEC``, [11:8] NUM_ENGINES (N), [7:0] version 1. With three engines, as built, it reads
-       ``0xEDEC0301``.
+     - [31:16] ``0xEDEC``, [11:8] NUM_ENGINES (N), [7:0] version 1. With four engines, as built, it reads
+       ``0xEDEC0401``.
    * - 0x01
      - CTRL
      - RW
@@ -544,10 +543,11 @@ addresses are ignored. Bits not listed read as 0.
    * - 0x04
      - STATUS
      - RO
-     - see text
+     - ``0x00000008``
      - [0] CFG_CURRENT, the core holds the values last written. [1] stream error seen since the core reset.
-       [2] core ready, the core reset is over and the configuration has arrived. [8 + e] engine e busy, for
-       e = 0 to NUM_ENGINES - 1.
+       [2] core ready, the core reset is over and the configuration has arrived. [3] STALE, the status copy that
+       this read returns may be out of date (see `Status copy`_). [8 + e] engine e busy, for e = 0 to
+       NUM_ENGINES - 1.
    * - 0x05
      - ERR_COUNT
      - RO
@@ -579,6 +579,29 @@ addresses are ignored. Bits not listed read as 0.
      - 0
      - Cycles of engine e from each block's first decision to its last, inclusive, summed, 32 bits, wrapping
 
+With four engines, as built, the registers that depend on the engine count are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Address
+     - Contents
+   * - 0x00
+     - ``0xEDEC0401``
+   * - 0x04
+     - Busy bits of engines 0 to 3 in bits 11 to 8. Bits 31 to 12 read 0.
+   * - 0x10, 0x11
+     - PERF_DECISIONS and PERF_CYCLES of engine 0
+   * - 0x12, 0x13
+     - PERF_DECISIONS and PERF_CYCLES of engine 1
+   * - 0x14, 0x15
+     - PERF_DECISIONS and PERF_CYCLES of engine 2
+   * - 0x16, 0x17
+     - PERF_DECISIONS and PERF_CYCLES of engine 3
+   * - 0x09 to 0x0F, 0x18 to 0x3F
+     - Unmapped, read 0
+
 TRUNC holds all 32 values of its field. A value of 31 lies above all top bitplanes, so each block then gives only
 its empty-block word.
 
@@ -588,23 +611,144 @@ BLOCKS_IN does not count blocks discarded with code 1 or 2, or a lone header wor
 words have been transferred, BLOCKS_IN equals BLOCKS_OUT. An engine is busy from the arrival of a block's header at the
 engine until it has released its last held block and the last word of that block has left the engine.
 
-Registers 0x04 to 0x1F, except STATUS bit 0, are a snapshot of the core, taken in one ``clk`` cycle of a crossing
-round and at most one round old. STATUS bit 0 is kept on the register side. After a register reset, and until the
-first round after it has completed, registers 0x04 to 0x1F read 0. The snapshot of a round is taken before that
-round's configuration is applied, so after a core reset STATUS bit 2 reads 1 from the second round on. After both
-resets, with no write since and no block received, STATUS reads ``0x00000001`` after the first round and
-``0x00000005`` after the second.
+Registers 0x04 to 0x1F, except STATUS bits 0 and 3, read the status copy, a snapshot of the core taken in one
+``clk`` cycle of a crossing round. STATUS bits 0 and 3 are kept on the register side. After a register reset, and
+until the first copy after it, registers 0x04 to 0x1F read 0 apart from STALE, so STATUS reads ``0x00000008``. The
+snapshot of a round is taken before that round's configuration is applied, so after a core reset STATUS bit 2 reads
+1 from the second copy on. After both resets, with no write since and no block received, STATUS reads
+``0x00000008`` until the first round ends, ``0x00000001`` after it and ``0x00000005`` after the second.
 
 Configuration crossing
 ----------------------
 
 The configuration (ENABLE, TRUNC and GEOM) reaches the core through continuous crossing rounds, each of which
 delivers the whole configuration and brings back one status snapshot. A round takes 6 to 8 ``reg_clk`` cycles and 6 to
-8 ``clk`` cycles, 0.24 to 0.32 us with the nominal clocks. A register write applies in the core at the first round
-that starts after the write. CFG_CURRENT falls when CTRL, TRUNC or GEOM is written, even with an unchanged value, and
-rises again when the register side has seen the acknowledge of that round. This takes at most two rounds, under 20
-``reg_clk`` cycles. A host that needs a new value to apply from a known point in the stream writes it, waits until
-CFG_CURRENT reads 1 and only then sends the next block.
+8 ``clk`` cycles, 0.24 to 0.32 us with the nominal clocks. It ends at a ``reg_clk`` edge at which CFG_CURRENT, STALE
+and the status copy are updated together. A register write applies in the core at the first round that starts after
+the write. CFG_CURRENT falls when CTRL, TRUNC or GEOM is written, even with an unchanged value, and rises again at the
+end of the first round that starts after the write. This takes at most two rounds, under 20 ``reg_clk`` cycles. A
+host that needs a new value to apply from a known point in the stream writes it, waits until CFG_CURRENT reads 1 and
+only then sends the next block.
+
+Status copy
+-----------
+
+At the end of each round the register side copies the snapshot that the core took in that round, all words at one
+``reg_clk`` edge. A read of 0x04 to 0x1F returns a word of the copy as it stood before the edge at which ``reg_ack``
+rises. Every copy is one whole snapshot, taken by the core in a single ``clk`` cycle in which no core reset acted, and
+a round that cannot deliver such a snapshot leaves the copy as it is. Two reads can return words of different
+copies. The copy only changes to a newer snapshot, except that a register reset clears it to 0.
+
+The age of the copy at a read is the number of ``reg_clk`` cycles from the edge at which the copy was taken to the
+edge at which ``reg_ack`` rises. STALE (STATUS bit 3) reads 1 when
+
+* no copy has been taken since the register reset,
+* a round has ended without a copy since the copy was taken, which happens only when a core reset cuts the round,
+  or
+* the copy is 15 or more cycles old.
+
+When STALE reads 0, the snapshot returned was taken by the core no more than 19 ``reg_clk`` cycles (760 ns) before
+the edge at which ``reg_ack`` rises. STALE describes the copy of its own read, and a later read returns the same
+copy or a newer one. While ``clk`` runs at least as fast as ``reg_clk`` and neither reset is asserted, a new copy
+follows at most 14 cycles after the last (6 to 8 with the nominal clocks), so STALE reads 0 from the first copy after the
+last reset on. With ``clk`` slower than ``reg_clk`` the rounds take longer, and STALE can read 1 between copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Case
+     - Words read from 0x04 to 0x1F
+     - STALE
+   * - Both clocks run, ``clk`` at least as fast as ``reg_clk``
+     - The copy of the last round, at most 14 cycles old
+     - 0
+   * - ``clk`` stopped
+     - The copy of the last round that ended. At most one round ends after the stop, and its copy holds the core's
+       state from before the stop.
+     - 1 from at most 20 cycles after the last ``clk`` edge
+   * - ``clk`` restarted
+     - The old copy until the round open at the restart has ended, at most 15 cycles after the first ``clk`` edge,
+       then the new one
+     - 0 from the new copy on
+   * - ``rst_n`` asserted
+     - A copy taken before the assertion, until the first copy after the release. That copy has the counters at 0 and
+       STATUS bit 2 at 0. See `Core reset during a round`_.
+     - 1 from at most 17 cycles after the assertion until the first copy after the release
+   * - ``reg_rst_n`` asserted
+     - 0 until the first copy after the release, which takes the core's snapshot of that round. The core's counters
+       are not cleared.
+     - 1 until the first copy after the release
+
+The bounds in cycles allow each synchronizer to resolve one edge late. With the nominal clocks and no late
+synchronizer, a stopped ``clk`` sets STALE within 19 cycles of its last edge, and a restarted one brings a new copy
+within 4 cycles of its first edge when a round is open, or 7 when the core still has to answer the end of the last
+round.
+
+For example, take a copy with BLOCKS_IN = 25 and STATUS = ``0x00000005`` (configuration current, core ready), taken
+at edge 0 of ``reg_clk``. The next round starts at edge 2, and ``clk`` stops 10 ns later, before the core has taken
+the round's snapshot. The round stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - 8
+     - A read of BLOCKS_IN, requested after edge 6, is answered with 25.
+   * - 12
+     - A read of STATUS is answered with ``0x00000005``. The copy is 12 cycles old.
+   * - 16
+     - A read of STATUS is answered with ``0x0000000D``. The copy is 16 cycles old, and STALE reads 1.
+   * - 30
+     - ``clk`` restarts just after this edge, and the core takes the open round's snapshot within three of its
+       edges.
+   * - 34
+     - The round ends and the new copy is taken. A read answered at this edge still returns the old copy, with
+       STALE 1.
+   * - 35
+     - Reads from this edge on return the new copy, with STALE 0.
+
+Core reset during a round
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` can be asserted at any phase of a round, and the register port answers throughout. Every copy is still one
+whole snapshot. It is either the last one taken before the assertion or one taken after the release, never a mix of
+the two. A round that the reset cuts ends without a copy, and STALE then reads 1 from the following edge. No round
+starts while the reset lasts, so the copy taken before it ages, and STALE reads 1 from at most 17 cycles after the
+assertion, whichever phase it met, until the first copy after the release. The first round after the release brings a copy with the counters cleared and
+STATUS bit 2 at 0, within 18 cycles of the release when ``clk`` is at least as fast as ``reg_clk``, and the second
+round sets bit 2.
+
+For example, take the nominal clocks, no write pending, and a copy with BLOCKS_IN = 25 taken at the end of the last
+round. The next round starts at edge 0, and ``rst_n`` is asserted 10 ns later, before the core takes the round's
+snapshot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - 1, 2
+     - The core's acknowledge reads as given during the reset, and the register side sees it at edge 2.
+   * - 4
+     - The round ends without a copy. A read answered at this edge returns BLOCKS_IN = 25 and STATUS
+       ``0x00000005``.
+   * - 5
+     - Reads return BLOCKS_IN = 25 and STATUS ``0x0000000D``, with STALE 1. No round starts while the reset lasts.
+   * - 40
+     - ``rst_n`` is released.
+   * - 47
+     - The first round after the release ends, and its copy has BLOCKS_IN = 0 and STATUS ``0x00000001``.
+   * - 53
+     - The second round ends, and STATUS reads ``0x00000005``.
+
+Had ``rst_n`` been asserted one cycle later, after the round's snapshot but before the register side could rely on
+it, the round would also have ended without a copy. Had it been asserted at edge 3, the copy of edge 4 would hold
+the round's snapshot, taken before the reset, and STALE would read 1 from edge 19, when that copy is 15 cycles old.
+The specification gives the phases of a round at which each outcome applies.
 
 Where requests meet
 ===================
@@ -632,17 +776,20 @@ Where requests meet
    * - Two engines with output in the same cycle
      - The merger takes one word per cycle in round-robin order. The order between blocks is free.
    * - Read of a status register while it changes
-     - The read returns one whole snapshot value, at most one round old. All snapshot registers of one round are
+     - The read returns a word of the status copy, which holds one whole snapshot. All words of one snapshot are
        taken in the same ``clk`` cycle, so they agree with each other (for example BLOCKS_OUT never exceeds
-       BLOCKS_IN). Two reads may come from different rounds.
+       BLOCKS_IN). Two reads may come from different copies. A read answered at the edge that takes a new copy
+       returns the old one.
+   * - Read of a status register while ``clk`` is stopped or the core is in reset
+     - Answered at the usual edge, from the copy, with STALE as given under `Status copy`_.
    * - Read after a write to the same register
      - The handshake orders them. A read after the write's acknowledge returns the new value of CTRL, TRUNC or
        GEOM.
    * - Register access during ``reg_rst_n``
      - No acknowledge. A request that is held high through the reset is served once the reset ends.
    * - Register access in the first cycle after ``reg_rst_n``
-     - Served as usual. RW registers read their reset values and registers 0x04 to 0x1F read 0 until the first
-       round completes.
+     - Served as usual. RW registers read their reset values, and registers 0x04 to 0x1F read 0 with STATUS
+       reading ``0x00000008`` until the first round after the reset ends.
    * - Stream word during ``rst_n``, or before the core has its configuration
      - Not accepted, ``s_axis_tready`` is low. It is accepted once the first round after the reset has delivered
        the configuration with ENABLE = 1. STATUS bit 2 shows this one round later.
@@ -672,11 +819,12 @@ rising edge of its clock after its release.
        lost. Output resumes with the words of new blocks.
      - Unaffected. Blocks already accepted finish and their words are sent.
    * - ``reg_ack``, ``reg_rdata``
-     - The port works throughout. The round open at the reset ends without a capture, and no round captures a
-       snapshot until the reset is over, so registers 0x04 to 0x1F keep the snapshot taken before it, and the first
-       round after it brings the reset values of the counters. CFG_CURRENT can rise during the reset, and no block
-       is accepted before the first round after the reset has delivered the configuration.
-     - ``reg_ack`` is low during the reset. From the first cycle after it the port answers as usual.
+     - The port works throughout and answers every access in two cycles. Registers 0x04 to 0x1F keep a copy taken
+       before the reset, with STALE set as given under `Core reset during a round`_, and the first round after the
+       reset brings the reset values of the counters. CFG_CURRENT can rise during the reset, and no block is
+       accepted before the first round after the reset has delivered the configuration.
+     - ``reg_ack`` is low during the reset. From the first cycle after it the port answers as usual, and registers
+       0x04 to 0x1F read 0, with STALE set, until the first round after the reset ends.
    * - Configuration
      - Kept in the register file and delivered again by the first round after the reset.
      - Returns to the reset values (ENABLE = 0, TRUNC = 0, GEOM = ``0x3F3F``). The core keeps its previous copy until

@@ -334,14 +334,46 @@ the held byte and drains its run as ones, and from then on the unstuffer writes 
 
 The bit buffer holds 32 bits. Its first 15 bits are the decoder's ``bits`` register, aligned at the decoder's position,
 so they are ready at the start of each cycle. The other 17 bits are stored as they stood before the last decision's
-shift and are shifted by it one cycle late, so the decision's shift, which arrives late in the cycle, only selects the
-next 15 bits out of the first 30 and enters one small subtraction of the fill. Each cycle the unstuffer writes one
-piece of 7 or 8 bits at the fill level while the buffer holds at most 24 bits, which leaves room for it after any
-shift. A decision uses one bit per renormalization shift, at most 15, and needs 15 bits in the buffer before it starts.
-The next 15 bits are then always within the first 30 of the buffer. Coded data averages well below one bit per
-decision, so the loop waits for input only when a burst of long renormalizations uses the bits faster than they
-arrive. A run of all-ones bytes gives no bits until it is resolved, and then drains at 8 or 7 bits per cycle while no
-byte is taken, so a payload dense in ``0xFF`` bytes, which the encoder does not produce, can also make the loop wait.
+shift and are shifted by it one cycle late. Each cycle the unstuffer writes one piece of 7 or 8 bits at the fill level
+while the buffer holds at most 24 bits, which leaves room for it after any shift. A decision uses one bit per
+renormalization shift, at most 15, and needs 15 bits in the buffer before it starts. The next 15 bits are then always
+within the first 30 of the buffer. Coded data averages well below one bit per decision, so the loop waits for input only
+when a burst of long renormalizations uses the bits faster than they arrive. A run of all-ones bytes gives no bits until
+it is resolved, and then drains at 8 or 7 bits per cycle while no byte is taken, so a payload dense in ``0xFF`` bytes,
+which the encoder does not produce, can also make the loop wait.
+
+The decision settles its shift at the end of the comparisons, late in the cycle, so the shift never reaches the bit
+buffer as a number to subtract from the fill or to shift by. The decoder gives the unstuffer a one-hot choice among
+four shifts: none, one bit, two bits, and the table shift. The table shift is 15 until the sequencer has loaded the
+code register for the block, and the LPS shift of the current row after that, so it comes from registers. The
+unstuffer forms the next 15 bits and the next fill for each of the four in parallel, and the choice only selects among
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Shift
+     - Next 15 bits (buffer bits, 31 first)
+     - Next fill
+   * - none
+     - 31 to 17
+     - fill + piece width
+   * - one bit
+     - 30 to 16
+     - fill - 1 + piece width
+   * - two bits
+     - 29 to 15
+     - fill - 2 + piece width
+   * - table shift t
+     - 31 - t to 17 - t
+     - fill - t + piece width
+
+The buffer bits here include this cycle's piece. For the first three rows the next bits are fixed fields of the
+buffer. For the table shift the stored bits are shifted by t, while the piece, which comes late from the byte path,
+is shifted once, by the fill less t, straight to its place, so it passes one shifter rather than two. Each fill starts
+from the fill less its shift, which registers give, and only the piece width is added late. The pending shift that
+is stored for the next cycle is selected in the same way from 0, 1, 2 and t.
 
 The following cycles show the start of a block with the bytes ``12 34 56 78 9A BC DE`` and a few decisions. Cycle 0
 is the cycle in which the first byte is taken. The fill is counted at the start of the cycle, and the shift is the
@@ -423,9 +455,10 @@ Cycle 1 takes ``FF`` and counts it. Cycle 2 takes ``85``, which carries, so ``0x
 becomes the held byte. Cycle 3 drains the ``FF`` as 8 zeros and takes no byte. Cycle 4 takes ``40`` and writes
 ``0000101``. The buffer then holds ``0x1300`` followed by ``0000101``.
 
-Assertions in the unstuffer check that the decoder never takes more bits than the buffer holds, that a write never
-fills it beyond 32 bits, that a carry never meets an all-ones held byte, that no byte is taken while a run drains,
-and that the run counter does not wrap.
+Assertions in the unstuffer check that the decoder's choice of shift is one-hot, that the selected bits and fill equal
+those of a shift by the chosen number, that the decoder never takes more bits than the buffer holds, that a write never
+fills it beyond 32 bits, that a carry never meets an all-ones held byte, that no byte is taken while a run drains, and
+that the run counter does not wrap.
 
 Arithmetic decoder
 ------------------
@@ -518,7 +551,10 @@ broken by speculation, and one decision completes in each cycle:
   whose new state still waits there, the write-back bypass supplies that state ahead of the lookup.
 * Renormalization is driven by tables, not counted. On the MPS path the shift is 0, 1 or 2 bits (A - Qe is at least
   ``0x29FF``). On the LPS path A becomes Qe, so the shift is the number of leading zeros of Qe, a property of the
-  state that comes with the row. The loop selects one of these four shifts and does not count leading zeros.
+  state that comes with the row. The loop selects one of these four shifts and does not count leading zeros. It does
+  not encode the shift as a number either. The comparisons give a one-hot choice of the four, which selects A and
+  Chigh in the decoder and the next 15 bits and the fill in the unstuffer among results formed beside the
+  comparisons (see `Unstuffer and the bit stream`_).
 
 The context table holds these registers:
 
@@ -624,7 +660,9 @@ sign candidate is only offered while the decision in use has a significance cont
 starts from context 0 at state 0 with an empty write-back register.
 
 The path through the loop inside one cycle is the 16-bit subtraction and the comparisons with Qe, the exchange
-decision, the selection of the next candidate, and the shift of A and Chigh.
+decision, and the selections that the decision drives: the next candidate's row in the context table, the shifted A
+and Chigh in the decoder, and the next bits and fill of the bit buffer in the unstuffer. Each of these registers ends
+a path of the loop.
 
 Between blocks an engine makes no decision for 10 to 12 cycles when the next block already waits in its ring. The
 ring port releases the finished block in the cycle after the last decision, or one cycle later when a write-bus word
@@ -1090,7 +1128,7 @@ The register file runs on ``reg_clk``. Field layouts, reset values and access ar
      - Nominal block width and height
    * - 0x04
      - STATUS
-     - CFG_CURRENT, stream error seen, core ready, engine busy
+     - CFG_CURRENT, stream error seen, core ready, STALE, engine busy
    * - 0x05, 0x06
      - ERR_COUNT, ERR_INFO
      - Stream error count, tag and code of the last error
@@ -1103,7 +1141,8 @@ The register file runs on ``reg_clk``. Field layouts, reset values and access ar
 
 The crossing (``edec_cfg_sync``) runs continuous four-phase rounds between the two clocks. Each direction has one
 held copy, in the clock domain that sends it, and the receiving side takes its value straight from that copy in a
-cycle that its synchronized request or acknowledge qualifies. Only the request and the acknowledge pass through
+cycle that its synchronized request or acknowledge qualifies. The register side keeps a second copy of the status,
+from which every status read is answered. Only the request, the acknowledge and the core's whole flag pass through
 synchronizers.
 
 .. list-table::
@@ -1127,9 +1166,24 @@ synchronizers.
      - ENABLE 0, TRUNC 0, width and height 63
    * - Snapshot (``status_held``)
      - ``clk``
-     - 97 + 65 per engine, 292 with three engines
+     - 97 + 65 per engine, 357 with four engines
      - In the capture cycle
      - None
+   * - Whole flag (``snapshot_whole``)
+     - ``clk``
+     - 1
+     - Set in the capture cycle
+     - 0
+   * - Status copy (``status_copy``)
+     - ``reg_clk``
+     - As the snapshot
+     - At a round end after the whole flag was seen
+     - 0
+   * - Copy age (``copy_age``)
+     - ``reg_clk``
+     - 4
+     - Every edge, holding at 15
+     - 15
    * - Performance counters
      - ``clk``
      - 66 per engine
@@ -1139,115 +1193,165 @@ synchronizers.
 The register side loads the launch register from the register file and raises its request at the same edge. The
 core side sees the request through its two-stage synchronizer, and in the first cycle that shows it, the capture
 cycle, it loads its configuration from the launch register and the snapshot from the status inputs and the
-performance counters, and raises its acknowledge. The register side sees the acknowledge through its own
-synchronizer, ends the round and drops the request. The core side drops the acknowledge when it sees the request
-low, and the register side starts the next round when it sees the acknowledge low. A write therefore reaches the
-core in the first round that starts after it, and each round resends the whole configuration, so the core recovers
-its copy after either reset without help from software. The launch register sits behind a clock gate that opens
-at the round start, and the core configuration and the snapshot share one that opens in the capture cycle. Both
-gates open with ``scan_en``.
+performance counters, sets the whole flag and raises its acknowledge. The register side sees the acknowledge
+through its own synchronizer and drops the request. At the next edge, the round end, it takes the status copy from
+the core's snapshot if it has seen the whole flag, and updates CFG_CURRENT and the copy age. The core side drops the
+acknowledge when it sees the request low, and the register side starts the next round when it sees the acknowledge
+low. A write therefore reaches the core in the first round that starts after it, and each round resends the whole
+configuration, so the core recovers its copy after either reset without help from software. The launch register
+sits behind a clock gate that opens at the round start, the core configuration and the snapshot share one that
+opens in the capture cycle, and the status copy has one that opens at the round end. All three gates open with
+``scan_en``.
 
 CFG_CURRENT follows the writes to CTRL, TRUNC and GEOM. The launch register takes the register file's values from
 before the round-start edge, so a write that takes effect at that edge or later is not in the round. Such a write
 clears CFG_CURRENT and marks the round as stale, and a round end sets CFG_CURRENT only when its round is not stale.
 The register file flags a write one edge after it takes effect, so a flag seen at the round-start edge belongs to a
 write that is already in the launch register and does not mark the round. For example, a TRUNC write that takes
-effect at R0 or R1 of the round below clears CFG_CURRENT, the round end at R3 leaves it at 0, and the end of the
-next round at R9 sets it, after the core has captured the new value at about R6 + 20 ns.
+effect at R0 or R1 of the round below clears CFG_CURRENT, the round end at R4 leaves it at 0, and the end of the
+next round at R10 sets it, after the core has captured the new value at about R6 + 20 ns.
 
-The register side keeps no copy of the status. A read of address 0x04 or above takes its word through the read
-multiplexer straight from the core's snapshot into ``reg_rdata``. It may do so only at an edge where the snapshot
-is known to be still, which is when the request is low or when the acknowledge of the current round has been seen.
-While a round is open, from the edge after the request rises until the acknowledge is seen, such a read waits. All
-other accesses are answered at the next edge as before. A flag on the register side, cleared by ``reg_rst_n`` and
-set at the end of each round, makes registers 0x04 to 0x1F read 0 until the first round after a register reset has
-completed. STATUS bit 0 (CFG_CURRENT) is kept on the register side and does not depend on the flag. The path
-from the snapshot through the read multiplexer into ``reg_rdata`` is a crossing path like the configuration bus,
-and the constraints bound it in the same way.
+A read of address 0x04 or above takes its word from the status copy through the read multiplexer into ``reg_rdata``
+and is answered at the next edge, like every other access, whatever ``clk`` does. The copy is taken at R4 in the
+table below. The core's snapshot has then been still since the capture before R1 and stays so until the capture of
+the next round after R6, so the copy samples a bus that is still for two register cycles on either side of its edge.
+The path from the snapshot into the copy is a crossing path like the configuration bus, and the constraints bound it
+in the same way. All bits of the copy load through one clock gate, so a copy is taken whole or not at all.
 
-We hold the status on the core side because that side has to hold it anyway. The status inputs and the counters
-change in any cycle, so the core must keep a still copy for as long as the register side may sample it. The
-register side reads one word at a time and seldom, so it can take that word from the core's copy and wait a few
-cycles when a round is open. For the configuration the held copy stays the launch register. The register file
-cannot take its place, because a write or ``reg_rst_n`` can change it at any time, also while the core samples it.
+We keep both copies of the status because neither can do the work of the other. The status inputs and the counters
+change in any core cycle, so the core must hold a still copy while the register side samples it. The core's copy in
+turn changes in each round, so a read that took its word straight from it would have to wait for an open round to
+end, which never happens while ``clk`` is stopped. The register side's copy costs 357 flip-flops with four engines,
+and in return no register access depends on the core clock.
+
+The core's snapshot is not always whole. A core reset asserted in the capture cycle reaches the counters and the
+other status sources at different times, so the capture can take some values from before the reset and some that
+are already cleared. The whole flag marks a snapshot that a capture has filled with no core reset acting. A capture
+sets it and ``rst_n`` clears it asynchronously, so it is 0 from the assertion of a core reset until the first capture
+after the release. The flag passes a two-stage synchronizer of its own, and the register side takes the copy at R4
+only if the flag's first stage sampled it set at R2. The flag rises in the same core cycle as the acknowledge, and
+the register side looks at it one edge later than at the acknowledge, so a flag set with the acknowledge is seen
+even when its synchronizer resolves one edge late. A reset within the capture cycle can leave a short pulse on the
+flag before its clear acts. The same reset raises the acknowledge at once, and the flag's first stage samples the
+flag one cycle after the acknowledge's first stage has taken the acknowledge, so the pulse is never seen.
+
+STALE comes from the copy age, a 4-bit counter on the register side. It is set to 1 when the copy is taken and to
+15 at a round end without a copy or by ``reg_rst_n``, and otherwise counts up by one at each edge and holds at 15.
+STALE is the counter at 15. At a read the counter holds the number of cycles from the copy edge to the edge at which
+the read is answered, so STALE reads 1 when the copy is 15 or more cycles old. The threshold follows from the longest
+interval between round ends while ``clk`` runs at least as fast as ``reg_clk``:
+
+* The request falls at R3. The core sees it low at its second edge after R3 and drops the acknowledge at its third,
+  at most three core cycles later, which is at most three register cycles.
+* The register side samples the low acknowledge at the next edge, at R3 + 3 at the latest, sees it at the edge after
+  and starts the next round one edge later, at R3 + 5 at the latest.
+* The capture follows the round start in the same way within three register cycles, so the request falls at most
+  five cycles after the start, and the round ends one edge after that.
+
+Round ends are therefore at most 10 cycles apart, and 14 when each of the four synchronizer passes of a round
+resolves one edge late. With the nominal clocks three core cycles take 21.4 ns, less than one register cycle, and
+round ends are 6 cycles apart, as in the table below. A copy age of 14 is the oldest reached while both clocks run,
+so STALE, at 15, never reads 1 in normal operation. The core takes its snapshot less than one register cycle before
+the first stage of the acknowledge synchronizer samples it, or two with a late stage, and the copy edge comes three
+cycles after that sample. A read that finds STALE at 0 therefore returns a snapshot at most 14 + 5 = 19 register
+cycles old.
 
 The table shows one round with the nominal clocks. About 5.6 core cycles fall into one register cycle, and the
 core side's steps are listed with the register cycle in which they happen.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 34 16
+   :widths: 10 50 40
 
    * - Edge
      - Register side at this ``reg_clk`` edge
      - Core side before the next edge
-     - Snapshot read
    * - R0
      - Round start. The launch register is loaded and the request rises.
      - The request passes two synchronizer stages. The third core edge, 15 to 22 ns after R0, is the capture
-       cycle: the core configuration and the snapshot are loaded and the acknowledge rises.
-     - Taken
+       cycle: the core configuration and the snapshot are loaded, the whole flag is set and the acknowledge rises.
    * - R1
-     - The first stage of the acknowledge synchronizer takes the acknowledge.
+     - The first stages of the acknowledge and flag synchronizers take the acknowledge and the flag.
      - Snapshot still
-     - Waits
    * - R2
-     - The acknowledge is seen.
+     - The acknowledge is seen. The first stage of the flag synchronizer samples the flag that decides the copy.
      - Snapshot still
-     - Waits
    * - R3
-     - Round end. The request falls, CFG_CURRENT and the snapshot flag are updated.
+     - The request falls.
      - The request passes two synchronizer stages and the acknowledge falls.
-     - Taken
    * - R4
-     - The first stage takes the low acknowledge.
+     - Round end. The status copy is taken if the flag was seen, and CFG_CURRENT and the copy age are updated. The
+       first stage takes the low acknowledge.
      - Snapshot still
-     - Taken
    * - R5
      - The low acknowledge is seen.
      - Snapshot still
-     - Taken
    * - R6
      - Round start of the next round (as R0).
      -
-     - Taken
 
-A round thus takes six register cycles, or seven or eight when a synchronizer stage resolves one edge late. A
-snapshot read whose access falls on R1 or R2 is answered at R3, so it waits at most two cycles with the nominal
-clocks (three with a late synchronizer). The performance counters and the decision loop do not wait for the
-crossing, so every engine keeps its one decision per cycle. Each 32-bit counter steps its upper half on a
-registered flag that marks the lower half as all ones, which is the two extra bits per engine in the table, so that
-no carry runs through all 32 bits in one core cycle.
+A round thus takes six register cycles, or seven or eight when a synchronizer stage resolves one edge late. No
+register access waits for a round. The performance counters and the decision loop do not wait for the crossing
+either, so every engine keeps its one decision per cycle. Each 32-bit counter steps its upper half on a registered
+flag that marks the lower half as all ones, which is the two extra bits per engine in the table, so that no carry
+runs through all 32 bits in one core cycle.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 During ``rst_n`` the core side's acknowledge and its request synchronizer are held at 1, which reads as "captured,
-waiting for the request to fall". The core never captures during the reset, and a round that was open ends on the
-register side as soon as it sees that acknowledge, without a capture. The snapshot has no reset, so status reads
-during the reset return the last completed capture. For example, if ``rst_n`` falls between R0 and the capture
-cycle, the core configuration and the counters are cleared and the acknowledge rises at once. At R2 or R3 the
-register side sees it and ends the round, and no round starts while the reset lasts. After the release the core
-side sees the request low and drops the acknowledge, and the register side starts a round two or three edges
-later. That round's capture takes core ready 0 and the cleared counters, so STATUS bit 2 reads 1 from the second
-round on. The cut round ends on the register side like any other, so CFG_CURRENT may rise at its end although the
-core is in reset with its reset values, as it may already read 1 during any core reset. Seen from the register
-port, the round open at the reset ends without a capture, and no round completes with a capture until the reset is
-over. No block is accepted before the first round after the reset has delivered the configuration, so a host that
-waits for CFG_CURRENT before it sends a block still gets the new values.
+waiting for the request to fall", and the whole flag is held at 0. The core never captures during the reset, and a
+round that was open ends on the register side as soon as it sees that acknowledge. The snapshot has no reset, and
+the core reset does not touch the register side's copy. The outcome depends on the phase of the round, given by the
+edges of the table above, at which ``rst_n`` is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - ``rst_n`` asserted
+     - Status copy at R4
+     - STALE
+   * - From R0 to the end of the capture cycle
+     - None. The copy keeps the previous round's snapshot.
+     - 1 for reads answered after R4
+   * - After the capture cycle and before R2
+     - None. The round's snapshot is whole, but the flag is already clear when it is sampled.
+     - 1 for reads answered after R4
+   * - At R2
+     - Either of the rows beside it, as the flag's first stage settles
+     -
+   * - After R2 and up to R4
+     - The round's snapshot, taken before the reset
+     - 1 once the copy is 15 cycles old
+   * - After R4 and before the next R0
+     - No copy. If the register side has already seen the acknowledge low, the next round still starts and ends
+       without a copy as in the first row.
+     - 1 once the copy is 15 cycles old, or from the end of that round
+
+No round starts while the reset lasts. After the release the core side sees the request low and drops the
+acknowledge, and the register side starts a round two or three edges later. That round's capture takes core ready
+0 and the cleared counters and sets the whole flag, so its copy reads STATUS bit 2 as 0, and the bit reads 1 from
+the second copy on. We drop the snapshot of a round that the reset reaches between the capture and R2 although it is
+whole, because the register side cannot tell it from one whose capture the reset cut. A fresh copy follows one
+round after the release anyway. The cut round ends on the register side like any other, so CFG_CURRENT may rise at
+its end although the core is in reset with its reset values, as it may already read 1 during any core reset. No
+block is accepted before the first round after the reset has delivered the configuration, so a host that waits for
+CFG_CURRENT before it sends a block still gets the new values.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-``reg_rst_n`` clears the request, the round state, CFG_CURRENT and the snapshot flag. The launch register has no
-reset, so a capture that the core makes of a round cut short still sees the complete configuration loaded at its
-start, from before the reset. The acknowledge synchronizer leaves reset at 1, so the register side starts its first
-round only after it has seen the acknowledge low, which means that the core has finished with the cut round. For
-example, with ``reg_rst_n`` falling at R1, the core has already captured and holds its acknowledge high. It sees the
-request low two or three core cycles later and drops the acknowledge. The register side comes out of reset, an
-access in its first cycle reads 0 from BLOCKS_IN because the flag is clear, and the first round after the reset
-sets the flag, after which the snapshot reads its last values again. The core's snapshot is not touched by the
-register reset.
+``reg_rst_n`` clears the request, the round state, CFG_CURRENT and the status copy, and sets the copy age to 15. The
+launch register has no reset, so a capture that the core makes of a round cut short still sees the complete
+configuration loaded at its start, from before the reset. The acknowledge synchronizer leaves reset at 1, so the
+register side starts its first round only after it has seen the acknowledge low, which means that the core has
+finished with the cut round. For example, with ``reg_rst_n`` falling at R1, the core has already captured and holds
+its acknowledge high. It sees the request low two or three core cycles later and drops the acknowledge. The register
+side comes out of reset, and an access in its first cycle reads 0 from BLOCKS_IN and ``0x00000008`` from STATUS. The
+core's whole flag is still set, so the first round after the reset takes a copy, after which the status registers
+read the core's values again. The copy is cleared asynchronously, so a copy edge that meets the assertion leaves no
+partial copy behind. The core's snapshot is not touched by the register reset.
 
 Hazards
 ~~~~~~~
@@ -1262,26 +1366,33 @@ Hazards
      - Five concurrent assertions in the crossing check that each field of the core configuration and the
        snapshot change only in a capture cycle. A copy of the RTL with TRUNC loaded in other cycles must fail
        them (``make assertions-fails``).
-   * - The core capturing while the register side takes a snapshot word
-     - The read waits while a round is open. An assertion on ``reg_clk`` checks that the snapshot is unchanged at
-       every edge that follows one at which the register side saw the acknowledge.
+   * - The core capturing while the register side takes the status copy
+     - The copy is taken at R4, two edges after the acknowledge is seen and two before the next round starts. An
+       assertion on ``reg_clk`` checks that the snapshot is unchanged at every edge that follows one at which the
+       register side saw the acknowledge. Two more check that the copy equals the core's snapshot after each copy
+       edge and changes at no other edge.
    * - CFG_CURRENT set by a round whose launch register missed a write
      - A write marks the open round stale. The crossing testbench writes TRUNC at every phase of a round and
-       checks that the core holds the value once CFG_CURRENT reads 1. It also resets each clock domain alone at
-       twelve phases of a round and bounds the wait of every read.
+       checks that the core holds the value once CFG_CURRENT reads 1.
+   * - A status read while ``clk`` is stopped
+     - Answered from the status copy at the next edge. The crossing testbench stops ``clk`` within a round, checks
+       that every read is answered in two cycles with the last copy and that STALE is set once the copy is 15 cycles
+       old, and that STALE clears once ``clk`` runs again.
    * - A register reset while the core samples the configuration
      - The launch register has no reset, and the acknowledge synchronizer resets to 1.
    * - A core reset while a round is open
-     - The acknowledge and the request synchronizer reset to 1, so the round ends and status reads go on.
-   * - A core reset asserted within the capture cycle
-     - Not covered. The snapshot can then take a mix of old values and cleared counters, which reads return until
-       the first round after the reset. The reset asserts at any time, so only a second copy could exclude it.
+     - The acknowledge and the request synchronizer reset to 1, so the round ends, and the whole flag resets to 0,
+       so the round ends without a copy.
+   * - A core reset asserted within the capture cycle, which can leave a mix of old values and cleared counters in
+       the core's snapshot
+     - The whole flag is clear when it is sampled at R2, so the register side does not copy that snapshot, and the
+       first capture after the reset overwrites it. The crossing testbench asserts ``rst_n`` at every core and
+       register edge offset across a round, writes such a mix into the core's snapshot whenever the reset meets a
+       capture cycle, and checks that the copy only ever holds a whole snapshot and that every read returns a word
+       of one. A copy of the RTL that ignores the flag fails it.
    * - The snapshot before its first capture
-     - The snapshot is unknown after power-up. The flag hides it, unless a core reset cuts the very first round
-       after power-up before its capture; the snapshot then reads unknown until the next round completes.
-
-A status read needs the core clock to run, because it may wait for the acknowledge. With a stopped ``clk`` a read
-of 0x04 or above that meets an open round is not answered.
+     - The snapshot is unknown after power-up. The whole flag is 0 until the first capture, so the copy never takes
+       it, and an assertion checks that the copy holds no unknown bit outside the register reset.
 
 Clocks
 ------
@@ -1303,9 +1414,9 @@ Clocks
      - 40 ns
      - Register port and register file, register side of the crossing
 
-The two clocks are asynchronous. The only paths between them are the crossing's request and acknowledge, each
-through a two-stage synchronizer, and the configuration and snapshot buses, which are held stable while they are
-sampled.
+The two clocks are asynchronous. The only paths between them are the crossing's request, acknowledge and whole
+flag, each through a two-stage synchronizer, and the configuration and snapshot buses, which are held stable while
+they are sampled.
 
 Resets
 ------
@@ -1602,6 +1713,12 @@ At the slow corner (1.08 V, 125 C) a cycle of 7.14 ns loses 0.2 ns to clock unce
 clock-to-output delay and about 0.3 ns to the setup time of a scan flip-flop, which leaves 6.14 ns. The 5% derate of
 the on-chip variation reduces this to 6.14 / 1.05 = 5.85 ns, about 5.8 ns of logic. At about 0.23 ns for a loaded
 two-input gate at this corner that is roughly 25 gate levels, and the decision loop must fit into this.
+
+The comparisons of A and Chigh with Qe take most of these levels, so after them the loop has room only for the
+selections that the decision drives and the buffering of its fan-out, a few levels. No arithmetic may follow the
+decision. When the decoder passed its shift to the unstuffer as a number, the subtraction of that number from the fill
+after the comparisons missed the clock with four engines in the synthesis estimate. The sizing record (Sizing: the first
+full-size synthesis, section Four engines in the block) gives that path before and after the shift became a selection.
 
 Loop margin
 -----------
