@@ -650,8 +650,9 @@ edge at which ``reg_ack`` rises. STALE (STATUS bit 3) reads 1 when
 When STALE reads 0, the snapshot returned was taken by the core no more than 19 ``reg_clk`` cycles (760 ns) before
 the edge at which ``reg_ack`` rises. STALE describes the copy of its own read, and a later read returns the same
 copy or a newer one. While ``clk`` runs at least as fast as ``reg_clk`` and neither reset is asserted, a new copy
-follows at most 14 cycles after the last (6 to 8 with the nominal clocks), so STALE reads 0 from the first copy after the
-last reset on. With ``clk`` slower than ``reg_clk`` the rounds take longer, and STALE can read 1 between copies.
+follows at most 14 cycles after the last (6 to 8 with the nominal clocks), so STALE reads 0 from the first copy
+after the last reset on. With ``clk`` slower than ``reg_clk`` the rounds take longer, and STALE can read 1 between
+copies.
 
 .. list-table::
    :header-rows: 1
@@ -717,9 +718,9 @@ Core reset during a round
 whole snapshot. It is either the last one taken before the assertion or one taken after the release, never a mix of
 the two. A round that the reset cuts ends without a copy, and STALE then reads 1 from the following edge. No round
 starts while the reset lasts, so the copy taken before it ages, and STALE reads 1 from at most 17 cycles after the
-assertion, whichever phase it met, until the first copy after the release. The first round after the release brings a copy with the counters cleared and
-STATUS bit 2 at 0, within 18 cycles of the release when ``clk`` is at least as fast as ``reg_clk``, and the second
-round sets bit 2.
+assertion, whichever phase it met, until the first copy after the release. The first round after the release brings
+a copy with the counters cleared and STATUS bit 2 at 0, within 18 cycles of the release when ``clk`` is at least as
+fast as ``reg_clk``, and the second round sets bit 2.
 
 For example, take the nominal clocks, no write pending, and a copy with BLOCKS_IN = 25 taken at the end of the last
 round. The next round starts at edge 0, and ``rst_n`` is asserted 10 ns later, before the core takes the round's

@@ -1142,7 +1142,7 @@ The register file runs on ``reg_clk``. Field layouts, reset values and access ar
 The crossing (``edec_cfg_sync``) runs continuous four-phase rounds between the two clocks. Each direction has one
 held copy, in the clock domain that sends it, and the receiving side takes its value straight from that copy in a
 cycle that its synchronized request or acknowledge qualifies. The register side keeps a second copy of the status,
-from which every status read is answered. Only the request, the acknowledge and the core's whole flag pass through
+from which every status read is answered. Only the request, the acknowledge and the core's ready flag pass through
 synchronizers.
 
 .. list-table::
@@ -1169,7 +1169,7 @@ synchronizers.
      - 97 + 65 per engine, 357 with four engines
      - In the capture cycle
      - None
-   * - Whole flag (``snapshot_whole``)
+   * - Ready flag (``core_ready``)
      - ``clk``
      - 1
      - Set in the capture cycle
@@ -1177,7 +1177,7 @@ synchronizers.
    * - Status copy (``status_copy``)
      - ``reg_clk``
      - As the snapshot
-     - At a round end after the whole flag was seen
+     - At a round end after the ready flag was seen
      - 0
    * - Copy age (``copy_age``)
      - ``reg_clk``
@@ -1193,9 +1193,9 @@ synchronizers.
 The register side loads the launch register from the register file and raises its request at the same edge. The
 core side sees the request through its two-stage synchronizer, and in the first cycle that shows it, the capture
 cycle, it loads its configuration from the launch register and the snapshot from the status inputs and the
-performance counters, sets the whole flag and raises its acknowledge. The register side sees the acknowledge
+performance counters, sets the ready flag and raises its acknowledge. The register side sees the acknowledge
 through its own synchronizer and drops the request. At the next edge, the round end, it takes the status copy from
-the core's snapshot if it has seen the whole flag, and updates CFG_CURRENT and the copy age. The core side drops the
+the core's snapshot if it has seen the ready flag, and updates CFG_CURRENT and the copy age. The core side drops the
 acknowledge when it sees the request low, and the register side starts the next round when it sees the acknowledge
 low. A write therefore reaches the core in the first round that starts after it, and each round resends the whole
 configuration, so the core recovers its copy after either reset without help from software. The launch register
@@ -1214,9 +1214,10 @@ next round at R10 sets it, after the core has captured the new value at about R6
 A read of address 0x04 or above takes its word from the status copy through the read multiplexer into ``reg_rdata``
 and is answered at the next edge, like every other access, whatever ``clk`` does. The copy is taken at R4 in the
 table below. The core's snapshot has then been still since the capture before R1 and stays so until the capture of
-the next round after R6, so the copy samples a bus that is still for two register cycles on either side of its edge.
-The path from the snapshot into the copy is a crossing path like the configuration bus, and the constraints bound it
-in the same way. All bits of the copy load through one clock gate, so a copy is taken whole or not at all.
+the next round after R6, so the copy samples a bus that is still for at least two register cycles on either side of
+its edge. The path from the snapshot into the copy is a crossing path like the configuration bus, and the
+constraints bound it in the same way. All bits of the copy load through one clock gate, so a copy is taken whole or
+not at all.
 
 We keep both copies of the status because neither can do the work of the other. The status inputs and the counters
 change in any core cycle, so the core must hold a still copy while the register side samples it. The core's copy in
@@ -1226,14 +1227,15 @@ and in return no register access depends on the core clock.
 
 The core's snapshot is not always whole. A core reset asserted in the capture cycle reaches the counters and the
 other status sources at different times, so the capture can take some values from before the reset and some that
-are already cleared. The whole flag marks a snapshot that a capture has filled with no core reset acting. A capture
-sets it and ``rst_n`` clears it asynchronously, so it is 0 from the assertion of a core reset until the first capture
-after the release. The flag passes a two-stage synchronizer of its own, and the register side takes the copy at R4
-only if the flag's first stage sampled it set at R2. The flag rises in the same core cycle as the acknowledge, and
-the register side looks at it one edge later than at the acknowledge, so a flag set with the acknowledge is seen
-even when its synchronizer resolves one edge late. A reset within the capture cycle can leave a short pulse on the
-flag before its clear acts. The same reset raises the acknowledge at once, and the flag's first stage samples the
-flag one cycle after the acknowledge's first stage has taken the acknowledge, so the pulse is never seen.
+are already cleared. The ready flag, which lets the distributor accept blocks and shows as STATUS bit 2 one round
+later, also marks a snapshot that a capture has filled with no core reset acting. A capture sets it and ``rst_n``
+clears it asynchronously, so it is 0 from the assertion of a core reset until the first capture after the release.
+The flag passes a two-stage synchronizer of its own, and the register side takes the copy at R4 only if the flag's
+first stage sampled it set at R2. The flag rises in the same core cycle as the acknowledge, and the register side
+looks at it one edge later than at the acknowledge, so a flag set with the acknowledge is seen even when its
+synchronizer resolves one edge late. A reset within the capture cycle can leave a short pulse on the flag before its
+clear acts. The same reset raises the acknowledge at once, and the flag's first stage samples the flag one cycle
+after the acknowledge's first stage has taken the acknowledge, so the pulse is never seen.
 
 STALE comes from the copy age, a 4-bit counter on the register side. It is set to 1 when the copy is taken and to
 15 at a round end without a copy or by ``reg_rst_n``, and otherwise counts up by one at each edge and holds at 15.
@@ -1269,7 +1271,7 @@ core side's steps are listed with the register cycle in which they happen.
    * - R0
      - Round start. The launch register is loaded and the request rises.
      - The request passes two synchronizer stages. The third core edge, 15 to 22 ns after R0, is the capture
-       cycle: the core configuration and the snapshot are loaded, the whole flag is set and the acknowledge rises.
+       cycle: the core configuration and the snapshot are loaded, the ready flag is set and the acknowledge rises.
    * - R1
      - The first stages of the acknowledge and flag synchronizers take the acknowledge and the flag.
      - Snapshot still
@@ -1300,7 +1302,7 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 During ``rst_n`` the core side's acknowledge and its request synchronizer are held at 1, which reads as "captured,
-waiting for the request to fall", and the whole flag is held at 0. The core never captures during the reset, and a
+waiting for the request to fall", and the ready flag is held at 0. The core never captures during the reset, and a
 round that was open ends on the register side as soon as it sees that acknowledge. The snapshot has no reset, and
 the core reset does not touch the register side's copy. The outcome depends on the phase of the round, given by the
 edges of the table above, at which ``rst_n`` is asserted.
@@ -1331,7 +1333,7 @@ edges of the table above, at which ``rst_n`` is asserted.
 
 No round starts while the reset lasts. After the release the core side sees the request low and drops the
 acknowledge, and the register side starts a round two or three edges later. That round's capture takes core ready
-0 and the cleared counters and sets the whole flag, so its copy reads STATUS bit 2 as 0, and the bit reads 1 from
+0 and the cleared counters and sets the ready flag, so its copy reads STATUS bit 2 as 0, and the bit reads 1 from
 the second copy on. We drop the snapshot of a round that the reset reaches between the capture and R2 although it is
 whole, because the register side cannot tell it from one whose capture the reset cut. A fresh copy follows one
 round after the release anyway. The cut round ends on the register side like any other, so CFG_CURRENT may rise at
@@ -1349,7 +1351,7 @@ register side starts its first round only after it has seen the acknowledge low,
 finished with the cut round. For example, with ``reg_rst_n`` falling at R1, the core has already captured and holds
 its acknowledge high. It sees the request low two or three core cycles later and drops the acknowledge. The register
 side comes out of reset, and an access in its first cycle reads 0 from BLOCKS_IN and ``0x00000008`` from STATUS. The
-core's whole flag is still set, so the first round after the reset takes a copy, after which the status registers
+core's ready flag is still set, so the first round after the reset takes a copy, after which the status registers
 read the core's values again. The copy is cleared asynchronously, so a copy edge that meets the assertion leaves no
 partial copy behind. The core's snapshot is not touched by the register reset.
 
@@ -1375,23 +1377,28 @@ Hazards
      - A write marks the open round stale. The crossing testbench writes TRUNC at every phase of a round and
        checks that the core holds the value once CFG_CURRENT reads 1.
    * - A status read while ``clk`` is stopped
-     - Answered from the status copy at the next edge. The crossing testbench stops ``clk`` within a round, checks
-       that every read is answered in two cycles with the last copy and that STALE is set once the copy is 15 cycles
-       old, and that STALE clears once ``clk`` runs again.
-   * - A register reset while the core samples the configuration
-     - The launch register has no reset, and the acknowledge synchronizer resets to 1.
+     - Answered from the status copy at the next edge. The crossing testbench stops ``clk`` at twelve phases of a
+       round with blocks in flight. It checks that every read is answered in two cycles with the last whole
+       snapshot, that STALE reads 0 at a copy age of 14 and 1 at 15, and that a new copy clears it once ``clk`` runs
+       again.
+   * - A register reset while the core samples the configuration or the register side takes the copy
+     - The launch register has no reset, the acknowledge synchronizer resets to 1, and the copy is cleared
+       asynchronously. The crossing testbench asserts ``reg_rst_n`` at the same edges as ``rst_n`` below and checks
+       the first accesses after it and the return of the copy.
    * - A core reset while a round is open
-     - The acknowledge and the request synchronizer reset to 1, so the round ends, and the whole flag resets to 0,
+     - The acknowledge and the request synchronizer reset to 1, so the round ends, and the ready flag resets to 0,
        so the round ends without a copy.
    * - A core reset asserted within the capture cycle, which can leave a mix of old values and cleared counters in
        the core's snapshot
-     - The whole flag is clear when it is sampled at R2, so the register side does not copy that snapshot, and the
-       first capture after the reset overwrites it. The crossing testbench asserts ``rst_n`` at every core and
-       register edge offset across a round, writes such a mix into the core's snapshot whenever the reset meets a
-       capture cycle, and checks that the copy only ever holds a whole snapshot and that every read returns a word
-       of one. A copy of the RTL that ignores the flag fails it.
+     - The ready flag is clear when it is sampled at R2, so the register side does not copy that snapshot, and the
+       first capture after the reset overwrites it. The crossing testbench asserts ``rst_n`` 0.1 ns before, at and
+       0.1 ns after every rising and falling edge of both clocks within a round, and writes such a mix into the
+       core's snapshot whenever the reset meets a capture cycle. It checks the outcome at R4 against the table
+       above, that the copy only ever holds a snapshot that the core took whole, and that no read returns a word
+       from before the reset once one has returned a word from after it. A copy of the RTL whose register side
+       ignores the flag must fail it (``make crossing-bench-fails``).
    * - The snapshot before its first capture
-     - The snapshot is unknown after power-up. The whole flag is 0 until the first capture, so the copy never takes
+     - The snapshot is unknown after power-up. The ready flag is 0 until the first capture, so the copy never takes
        it, and an assertion checks that the copy holds no unknown bit outside the register reset.
 
 Clocks
@@ -1414,7 +1421,7 @@ Clocks
      - 40 ns
      - Register port and register file, register side of the crossing
 
-The two clocks are asynchronous. The only paths between them are the crossing's request, acknowledge and whole
+The two clocks are asynchronous. The only paths between them are the crossing's request, acknowledge and ready
 flag, each through a two-stage synchronizer, and the configuration and snapshot buses, which are held stable while
 they are sampled.
 
