@@ -108,6 +108,7 @@ module edec_engine (
   // Sequencer
   logic        init;
   logic        load;
+  logic        loaded;
   logic        run;
   logic        empty_push;
   logic        bits_ready;
@@ -151,6 +152,7 @@ module edec_engine (
     .release_block    (release_block),
     .init             (init),
     .load             (load),
+    .loaded           (loaded),
     .run              (run),
     .empty_push       (empty_push),
     .bits_ready       (bits_ready),
@@ -183,21 +185,23 @@ module edec_engine (
   );
 
   // Unstuffer
-  logic [3:0]  shift;
+  logic [3:0]  table_shift;
+  logic [3:0]  shift_select;
   logic [14:0] bits;
 
   edec_unstuff u_unstuff (
-    .clk        (gated_clk),
-    .rst_n      (rst_n),
-    .start      (init),
-    .run        (run),
-    .length     (header_length),
-    .word_valid (word_valid),
-    .word_data  (word_data),
-    .word_take  (word_take),
-    .shift      (shift),
-    .bits       (bits),
-    .bits_ready (bits_ready)
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .start        (init),
+    .run          (run),
+    .length       (header_length),
+    .word_valid   (word_valid),
+    .word_data    (word_data),
+    .word_take    (word_take),
+    .table_shift  (table_shift),
+    .shift_select (shift_select),
+    .bits         (bits),
+    .bits_ready   (bits_ready)
   );
 
   // Decision loop
@@ -210,18 +214,20 @@ module edec_engine (
   logic [4:0]  sign_context;
 
   edec_mqdec u_mqdec (
-    .clk         (gated_clk),
-    .rst_n       (rst_n),
-    .load        (load),
-    .decide      (decide),
-    .qe          (qe),
-    .lps_shift   (lps_shift),
-    .mps         (mps),
-    .bits        (bits),
-    .decision    (decision),
-    .update_nmps (update_nmps),
-    .update_nlps (update_nlps),
-    .shift       (shift)
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .load         (load),
+    .loaded       (loaded),
+    .decide       (decide),
+    .qe           (qe),
+    .lps_shift    (lps_shift),
+    .mps          (mps),
+    .bits         (bits),
+    .decision     (decision),
+    .update_nmps  (update_nmps),
+    .update_nlps  (update_nlps),
+    .table_shift  (table_shift),
+    .shift_select (shift_select)
   );
 
   edec_ctx_table u_ctx_table (

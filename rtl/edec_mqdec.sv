@@ -2,11 +2,13 @@
 // We hold the interval A and the code register Chigh and make one decision per cycle from the
 // probability row that the context table registered for this decision. The LPS path takes its
 // renormalizing shift from that row (the leading zeros of Qe), the MPS path shifts by 0, 1 or 2, and the
-// new code bits come from the unstuffer's bit buffer, so no leading-zero count of A sits in the loop.
+// new code bits come from the unstuffer's bit buffer, so no leading-zero count of A sits in the loop. The
+// shift goes to the unstuffer as a one-hot choice, never as a number, so that the unstuffer only selects.
 module edec_mqdec (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        load,
+  input  logic        loaded,
   input  logic        decide,
   input  logic [15:0] qe,
   input  logic [3:0]  lps_shift,
@@ -15,7 +17,8 @@ module edec_mqdec (
   output logic        decision,
   output logic        update_nmps,
   output logic        update_nlps,
-  output logic [3:0]  shift
+  output logic [3:0]  table_shift,
+  output logic [3:0]  shift_select
 );
 
   logic [15:0] interval;
@@ -103,17 +106,17 @@ module edec_mqdec (
   assign update_nlps = lps_event;
   assign update_nmps = ~lps_event & (code_low | ~interval_high);
 
-  always_comb begin
-    if (load) begin
-      shift = 4'd15;
-    end else if (!decide) begin
-      shift = 4'd0;
-    end else if (code_low) begin
-      shift = lps_shift;
-    end else begin
-      shift = {2'b00, mps_shift};
-    end
-  end
+  // Bit buffer shift: none, one bit, two bits, or the table shift
+  // The table shift comes from registers (15 until the load, then the row's LPS shift), and only the one-hot
+  // choice waits for the comparisons.
+  logic mps_step;
+
+  assign table_shift = loaded ? lps_shift : 4'd15;
+  assign mps_step = ~load & decide & ~code_low & ~interval_high;
+  assign shift_select[0] = ~load & ~(decide & (code_low | ~interval_high));
+  assign shift_select[1] = mps_step & interval_mid;
+  assign shift_select[2] = mps_step & ~interval_mid;
+  assign shift_select[3] = load | (decide & code_low);
 
   // A and Chigh
   always_ff @(posedge clk or negedge rst_n) begin

@@ -18,6 +18,7 @@ module edec_sequencer (
   // unit control
   output logic        init,
   output logic        load,
+  output logic        loaded,
   output logic        run,
   output logic        empty_push,
   input  logic        bits_ready,
@@ -53,7 +54,6 @@ module edec_sequencer (
 );
 
   logic       active;
-  logic       loaded;
   logic       group_end;
   logic [4:0] trunc;
   logic       start;

@@ -1,7 +1,8 @@
 // Byte to bit stream conversion for one engine, feeding the arithmetic decoder's code register.
 // We take payload bytes one per cycle, take seven bits and a carry from a byte after 0xFF, turn a marker into
 // ones and read bytes past the declared length as 0xFF. The resolved bits go into a 32-bit buffer whose first 15
-// bits are the decoder's next bits, and whose other 17 bits are shifted by the last decision one cycle late.
+// bits are the decoder's next bits, and whose other 17 bits are shifted by the last decision one cycle late. The
+// decision's shift arrives late as a one-hot choice, so we form the next bits and fill for each choice beforehand.
 module edec_unstuff (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,7 +12,8 @@ module edec_unstuff (
   input  logic        word_valid,
   input  logic [31:0] word_data,
   output logic        word_take,
-  input  logic [3:0]  shift,
+  input  logic [3:0]  table_shift,
+  input  logic [3:0]  shift_select,
   output logic [14:0] bits,
   output logic        bits_ready
 );
@@ -29,7 +31,6 @@ module edec_unstuff (
   logic [7:0]  byte_value;
   logic        byte_take;
 
-  assign past_end = (remaining == 16'd0);
   assign byte_valid = past_end | word_valid;
 
   always_comb begin
@@ -50,18 +51,21 @@ module edec_unstuff (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= 16'd0;
+      past_end <= 1'b1;
       byte_index <= 2'd0;
     end else if (start) begin
       remaining <= length;
+      past_end <= (length == 16'd0);
       byte_index <= 2'd0;
     end else if (byte_take && !past_end) begin
       remaining <= remaining - 16'd1;
+      past_end <= (remaining == 16'd1);
       byte_index <= byte_index + 2'd1;
     end
   end
 
   // Bit buffer. available counts the bits after the pending shift, so the ready and room flags come from
-  // flip-flops and the late shift only enters one small subtraction.
+  // flip-flops.
   logic [16:0] reserve;
   logic [5:0]  available;
   logic [3:0]  pending_shift;
@@ -177,14 +181,44 @@ module edec_unstuff (
     end
   end
 
-  // Write the piece at the fill level, then select the next 15 bits by the late shift
+  // Write the piece at the fill level
   logic [31:0] window;
   logic [5:0]  filled;
-  logic [29:0] head;
 
   assign window = view | ({piece, 24'd0} >> available[4:0]);
   assign filled = available + {2'd0, piece_width};
-  assign head = window[31:2];
+
+  // Next bits and fill for each shift
+  // For the table shift the late piece is shifted once, by the fill less the shift, rather than written at the
+  // fill level and shifted again. The two agree whenever the decoder takes no more bits than the buffer holds.
+  logic [5:0]  table_offset;
+  logic [14:0] table_bits;
+  logic [5:0]  fill_one;
+  logic [5:0]  fill_two;
+  logic [5:0]  fill_table;
+
+  assign table_offset = available - {2'd0, table_shift};
+  assign table_bits = 15'(view[31:2] >> (4'd15 - table_shift)) | 15'({piece, 7'd0} >> table_offset);
+  assign fill_one = available - 6'd1 + {2'd0, piece_width};
+  assign fill_two = available - 6'd2 + {2'd0, piece_width};
+  assign fill_table = table_offset + {2'd0, piece_width};
+
+  // Selection by the decoder's choice
+  logic [14:0] next_bits;
+  logic [5:0]  next_available;
+  logic [3:0]  shift;
+
+  assign next_bits = ({15{shift_select[0]}} & window[31:17])
+                   | ({15{shift_select[1]}} & window[30:16])
+                   | ({15{shift_select[2]}} & window[29:15])
+                   | ({15{shift_select[3]}} & table_bits);
+  assign next_available = ({6{shift_select[0]}} & filled)
+                        | ({6{shift_select[1]}} & fill_one)
+                        | ({6{shift_select[2]}} & fill_two)
+                        | ({6{shift_select[3]}} & fill_table);
+  assign shift = ({4{shift_select[1]}} & 4'd1)
+               | ({4{shift_select[2]}} & 4'd2)
+               | ({4{shift_select[3]}} & table_shift);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,17 +232,21 @@ module edec_unstuff (
       available <= 6'd0;
       pending_shift <= 4'd0;
     end else begin
-      bits <= 15'(head >> (4'd15 - shift));
+      bits <= next_bits;
       reserve <= window[16:0];
-      available <= filled - {2'd0, shift};
+      available <= next_available;
       pending_shift <= shift;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && !start) begin
+      assert (shift_select != 4'd0 && (shift_select & (shift_select - 4'd1)) == 4'd0)
+        else $error("edec_unstuff: shift choice %b is not one-hot", shift_select);
       assert ({2'd0, shift} <= available)
         else $error("edec_unstuff: decoder took more bits than the buffer holds");
+      assert (next_bits == 15'(window[31:2] >> (4'd15 - shift)) && next_available == filled - {2'd0, shift})
+        else $error("edec_unstuff: selected bits or fill differ from a shift by %0d", shift);
       assert (filled <= 6'd32)
         else $error("edec_unstuff: bit buffer overflow");
       assert (!(byte_take && !past_end && !word_valid))

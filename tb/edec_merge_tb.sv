@@ -3,13 +3,15 @@
 
 module edec_merge_tb;
 
-  localparam int NUM_ENGINES = 3;
+  localparam int NUM_ENGINES = 4;
   localparam int CREDITS = 4;
   localparam int RANDOM_CYCLES = 40000;
 
   // Engine tiles between each engine and the centre column, as edec_top places them
+  localparam int WEST_ENGINES = (NUM_ENGINES + 1) / 2;
+
   function automatic int centre_hops(int e);
-    return (e < 2) ? (1 - e) : (e - 2);
+    return (e < WEST_ENGINES) ? (WEST_ENGINES - 1 - e) : (e - WEST_ENGINES);
   endfunction
 
   logic clk = 1'b0;
@@ -174,7 +176,9 @@ module edec_merge_tb;
     expected = '{"", "", "", "A0", "B0", "A1", "A1", "A1", "A1", "B1", "A2", "B2", "A3", "B3", "A4", "B4", "A5"};
     @(negedge clk);
     start = cycle;
-    want = 3'b110;
+    want = '0;
+    want[1] = 1'b1;
+    want[2] = 1'b1;
     for (int t = 0; t < 17; t++) begin
       m_axis_tready = !(t >= 5 && t <= 7);
       #1;
@@ -196,7 +200,7 @@ module edec_merge_tb;
 
     @(negedge clk);
     first = sent[e];
-    want = 3'(1) << e;
+    want = NUM_ENGINES'(1) << e;
     repeat (cycles) @(negedge clk);
     want = '0;
     if (sent[e] - first != words)
@@ -232,12 +236,14 @@ module edec_merge_tb;
     run_rate(1, 200, 200);
     run_rate(2, 200, 200);
     run_rate(0, 134, 200);
+    run_rate(3, 134, 200);
     run_random();
 
     if (blocks_out != 32'(blocks_seen))
       fail($sformatf("blocks_out %0d, %0d blocks seen", blocks_out, blocks_seen));
-    $display("merge bench: %0d words from engines 0 to 2 (%0d, %0d, %0d), %0d blocks", received[0] + received[1] + received[2],
-             received[0], received[1], received[2], blocks_seen);
+    $display("merge bench: %0d words from engines 0 to 3 (%0d, %0d, %0d, %0d), %0d blocks",
+             received[0] + received[1] + received[2] + received[3], received[0], received[1], received[2], received[3],
+             blocks_seen);
     if (failures == 0)
       $display("BENCH PASS");
     else
