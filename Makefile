@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout early-eco check-floorplan \
-	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails merge-bench crossing-bench engine-bench ci \
+	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails merge-bench crossing-bench crossing-bench-fails engine-bench ci \
 	FORCE
 
 include tools/tools.mk
@@ -263,6 +263,16 @@ crossing-bench:
 	@mkdir -p $(UNIT_BENCH_WORK)
 	@$(call simulate_unit,$(UNIT_BENCH_WORK)/crossing.log,$(UNIT_BENCH_WORK)/cache,$(RTL_FILES) tb/edec_crossing_tb.sv,edec_crossing_tb)
 
+# The crossing bench, seen to fail once on a copy of the RTL whose register side takes the status copy at every
+# round end, also at one that a core reset cut.
+crossing-bench-fails:
+	@mkdir -p $(CROSSING_FAULT)
+	@sources=$$($(PYTHON) scripts/crossing_fault.py --fault ready $(CROSSING_FAULT)/ready_rtl) || exit 1; \
+	if $(call simulate_unit,$(CROSSING_FAULT)/ready.log,$(CROSSING_FAULT)/ready_cache,$$sources tb/edec_crossing_tb.sv,edec_crossing_tb); then \
+		echo "the crossing bench passed a status copy that ignores the core's ready flag"; exit 1; fi; \
+	grep -q '^ERROR: .*the status copy holds no whole snapshot' $(CROSSING_FAULT)/ready.log && \
+		echo "the crossing bench rejects a status copy that ignores the core's ready flag"
+
 # Full sign-off, outside CI: the edec level, then its kit-update ECO level
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
@@ -325,7 +335,7 @@ integration-figures-fails:
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench assertions-fails merge-bench crossing-bench engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco check-floorplan scan-flush scan-flush-fails \
+CI_STAGES := bench assertions-fails merge-bench crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco check-floorplan scan-flush scan-flush-fails \
 	xcheck xcheck-fails xcheck-layout xcheck-layout-fails model-test
 
 ci:

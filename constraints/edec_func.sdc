@@ -96,11 +96,11 @@ foreach port [get_ports {scan_in* scan_out*}] {
 set core_side [all_registers -clock clk]
 # clk and reg_clk are asynchronous. Every path between them ends at the first stage of a two-flop synchronizer or
 # starts at configuration and status words that the crossing's handshake holds still, so each is bounded below one
-# core cycle. The status words reach the register clock through the read multiplexer into reg_rdata.
+# core cycle. The status snapshot reaches the register clock only in the register side's copy.
 set_max_delay 7.0 -ignore_clock_latency -from $register_side -to $core_side
 # No hold check between asynchronous clocks: the synchronizers absorb an early change.
 set_false_path -hold -from $register_side -to $core_side
-# Status and the handshake's acknowledge towards the register clock, bounded as above.
+# The status snapshot, the acknowledge and the core's ready flag towards the register clock, bounded as above.
 set_max_delay 7.0 -ignore_clock_latency -from $core_side -to $register_side
 # No hold check between asynchronous clocks, as above.
 set_false_path -hold -from $core_side -to $register_side

@@ -1,10 +1,11 @@
 // We run four-phase handshake rounds between the register clock and the core clock
 // without a pause. The register side holds the configuration still in a launch register
 // and raises the request, and the core side takes the configuration and a snapshot of its
-// status in the cycle where it sees the request and answers with the acknowledge. The
-// snapshot is held only here on the core side, and the register side reads it word by
-// word at edges where no round is open. Only request and acknowledge pass through
-// synchronizers.
+// status in the cycle where it sees the request and answers with the acknowledge. One
+// edge after the register side has dropped the request it copies the whole snapshot, if
+// the core's ready flag says that a capture without a core reset filled it, and status
+// reads are answered from that copy. Only request, acknowledge and the ready flag pass
+// through synchronizers.
 module edec_cfg_sync #(
   parameter int NUM_ENGINES = 4
 ) (
@@ -18,8 +19,7 @@ module edec_cfg_sync #(
   input  logic [5:0]                reg_height,
   input  logic                      reg_written,
   output logic                      cfg_current,
-  output logic                      snapshot_readable,
-  output logic                      snapshot_valid,
+  output logic                      status_stale,
   output logic                      status_core_ready,
   output logic                      status_error_seen,
   output logic [NUM_ENGINES-1:0]    status_busy,
@@ -54,13 +54,15 @@ module edec_cfg_sync #(
   logic                    round_ack;
   logic                    request_seen;
   logic                    ack_seen;
+  logic                    ready_seen;
   logic [CONFIG_WIDTH-1:0] config_held;
   logic [STATUS_WIDTH-1:0] status_held;
+  logic [STATUS_WIDTH-1:0] status_copy;
 
-  // Request and acknowledge synchronizers
-  // Both leave reset at 1. After a register reset the request stays low until the core's
-  // acknowledge has really been seen low. During a core reset the acknowledge reads as
-  // given, so an open round ends without a capture and status reads go on.
+  // Request, acknowledge and ready synchronizers
+  // The first two leave reset at 1. After a register reset the request stays low until the
+  // core's acknowledge has really been seen low. During a core reset the acknowledge reads
+  // as given and core_ready is 0, so an open round ends without a capture and without a copy.
   edec_sync #(
     .RESET_VALUE (1'b1)
   ) u_request_sync (
@@ -79,29 +81,45 @@ module edec_cfg_sync #(
     .q     (ack_seen)
   );
 
+  edec_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_ready_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (core_ready),
+    .q     (ready_seen)
+  );
+
   // Register side rounds
+  // The round ends one edge after the request falls. By then the ready flag has had one
+  // edge more than the acknowledge to pass its synchronizer, so a flag raised with the
+  // acknowledge is seen even when its first stage resolves late.
   logic round_start;
+  logic request_drop;
   logic round_end;
+  logic copy_load;
   logic written_in_round;
 
   assign round_start = ~round_request & ~ack_seen;
-  assign round_end = round_request & ack_seen;
-  assign snapshot_readable = ~round_request | ack_seen;
+  assign request_drop = round_request & ack_seen;
+  assign copy_load = round_end & ready_seen;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       round_request <= 1'b0;
+      round_end <= 1'b0;
       written_in_round <= 1'b1;
       cfg_current <= 1'b0;
-      snapshot_valid <= 1'b0;
     end else begin
       if (round_start) begin
         round_request <= 1'b1;
-      end else if (round_end) begin
+      end else if (request_drop) begin
         round_request <= 1'b0;
       end
 
-      // A write flagged at the start edge is already in the held copy.
+      round_end <= request_drop;
+
+      // A write flagged at the start edge is already in the launch register.
       if (round_start) begin
         written_in_round <= 1'b0;
       end else if (reg_written) begin
@@ -113,12 +131,27 @@ module edec_cfg_sync #(
       end else if (reg_written) begin
         cfg_current <= 1'b0;
       end
-
-      if (round_end) begin
-        snapshot_valid <= 1'b1;
-      end
     end
   end
+
+  // Copy age
+  // Set to 1 with a copy and to 15 at a round end without one, so that STALE reads 1 once
+  // the copy is 15 cycles old or a core reset has cut a round since it was taken.
+  logic [3:0] copy_age;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      copy_age <= 4'd15;
+    end else if (copy_load) begin
+      copy_age <= 4'd1;
+    end else if (round_end) begin
+      copy_age <= 4'd15;
+    end else if (~&copy_age) begin
+      copy_age <= copy_age + 4'd1;
+    end
+  end
+
+  assign status_stale = &copy_age;
 
   // Launch register
   // It has no reset: a register reset during a round must not change the bus while the
@@ -209,16 +242,37 @@ module edec_cfg_sync #(
     end
   end
 
-  // The snapshot has no reset, so that status reads during a core reset return the last
-  // capture. The core ready bit is taken before this round's update, so the first round
-  // after a core reset reports the core as not yet ready.
+  // The snapshot has no reset, and the core ready bit is taken before this round's update,
+  // so the first round after a core reset reports the core as not yet ready. core_ready
+  // also tells the register side that a capture with no core reset acting filled the
+  // snapshot: rst_n clears it at once, so a capture that a reset cuts is never copied.
   always_ff @(posedge capture_clk) begin
     status_held <= {core_ready, error_seen, busy, error_count, error_info,
                     blocks_in, blocks_out, decisions_flat, cycles_flat};
   end
 
+  // Status copy
+  // The core's snapshot is still from its capture until after the next round starts, two
+  // edges after this copy, so one clock gate takes all bits or none.
+  logic copy_clk;
+
+  edec_clock_gate u_copy_gate (
+    .clk         (reg_clk),
+    .enable      (copy_load),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      status_copy <= '0;
+    end else begin
+      status_copy <= status_held;
+    end
+  end
+
   assign {status_core_ready, status_error_seen, status_busy, status_error_count, status_error_info,
-          status_blocks_in, status_blocks_out, status_perf_decisions, status_perf_cycles} = status_held;
+          status_blocks_in, status_blocks_out, status_perf_decisions, status_perf_cycles} = status_copy;
 
   // Copies change only in capture cycles
   // The core loads its copies only in the cycle where its synchronizer first shows the
@@ -235,11 +289,18 @@ module edec_cfg_sync #(
   assert property (@(posedge clk) disable iff (!rst_n) !capture |=> status_held === $past(status_held))
     else $error("edec_cfg_sync: status snapshot changed outside a capture cycle");
 
-  // Snapshot still while the register side may read it
-  // The register side takes a snapshot word only at an edge where it sees the acknowledge
-  // or has its request low. Once it has seen the acknowledge, the core must not capture
-  // again before the next request.
+  // Snapshot still while the register side may copy it
+  // The register side copies the snapshot one edge after it has seen the acknowledge. Once
+  // it has seen the acknowledge, the core must not capture again before the next request.
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) ack_seen |=> status_held === $past(status_held))
     else $error("edec_cfg_sync: status snapshot changed while the register side could read it");
+
+  // Copy loaded whole, only at a round end, and never from an unfilled snapshot
+  assert property (@(posedge reg_clk) disable iff (!reg_rst_n) !copy_load |=> status_copy === $past(status_copy))
+    else $error("edec_cfg_sync: status copy changed outside a round end");
+  assert property (@(posedge reg_clk) disable iff (!reg_rst_n) copy_load |=> status_copy === $past(status_held))
+    else $error("edec_cfg_sync: status copy differs from the core's snapshot");
+  assert property (@(posedge reg_clk) disable iff (!reg_rst_n) !$isunknown(status_copy))
+    else $error("edec_cfg_sync: status copy holds unknown bits");
 
 endmodule

@@ -1,6 +1,6 @@
 // We register the port, serve one access per four-phase handshake and keep the
-// configuration registers. Status registers read the crossing's snapshot on the core side
-// directly, so such a read waits while a crossing round is open.
+// configuration registers. Status registers read the crossing's copy on the register side,
+// so every access is answered at the edge after its request is registered.
 module edec_regs #(
   parameter int NUM_ENGINES = 4
 ) (
@@ -21,8 +21,7 @@ module edec_regs #(
   output logic                      cfg_written,
 
   input  logic                      cfg_current,
-  input  logic                      snapshot_readable,
-  input  logic                      snapshot_valid,
+  input  logic                      status_stale,
   input  logic                      status_core_ready,
   input  logic                      status_error_seen,
   input  logic [NUM_ENGINES-1:0]    status_busy,
@@ -67,13 +66,9 @@ module edec_regs #(
   end
 
   // Handshake
-  // A read from 0x04 up samples the core's snapshot, which is still only while no crossing
-  // round is open, so it waits for that.
-  logic snapshot_read;
   logic access;
 
-  assign snapshot_read = ~write & (|address[5:2]);
-  assign access = request & ~reg_ack & (snapshot_readable | ~snapshot_read);
+  assign access = request & ~reg_ack;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
@@ -113,7 +108,6 @@ module edec_regs #(
   end
 
   // Read multiplexer
-  // Snapshot words read 0 until the first round after a register reset has completed.
   logic [31:0] register_value;
   logic [31:0] snapshot_value;
   logic [31:0] read_value;
@@ -125,7 +119,7 @@ module edec_regs #(
       ADDR_CTRL: register_value = {31'd0, cfg_enable};
       ADDR_TRUNC: register_value = {27'd0, cfg_trunc};
       ADDR_GEOM: register_value = {18'd0, cfg_height, 2'd0, cfg_width};
-      ADDR_STATUS: register_value = {31'd0, cfg_current};
+      ADDR_STATUS: register_value = {28'd0, status_stale, 2'd0, cfg_current};
       default: register_value = 32'd0;
     endcase
   end
@@ -151,7 +145,7 @@ module edec_regs #(
     endcase
   end
 
-  assign read_value = register_value | (snapshot_value & {32{snapshot_valid}});
+  assign read_value = register_value | snapshot_value;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin

@@ -3,7 +3,7 @@
 // distributor and the merger, then the eastern engines. Every link that crosses an
 // engine tile gets one register stage in that tile, so no path spans more than one tile.
 module edec_top #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -75,8 +75,7 @@ module edec_top #(
   logic [5:0]                cfg_height;
   logic                      cfg_written;
   logic                      cfg_current;
-  logic                      snapshot_readable;
-  logic                      snapshot_valid;
+  logic                      status_stale;
   logic                      status_core_ready;
   logic                      status_error_seen;
   logic [NUM_ENGINES-1:0]    status_busy;
@@ -118,8 +117,7 @@ module edec_top #(
     .cfg_height            (cfg_height),
     .cfg_written           (cfg_written),
     .cfg_current           (cfg_current),
-    .snapshot_readable     (snapshot_readable),
-    .snapshot_valid        (snapshot_valid),
+    .status_stale          (status_stale),
     .status_core_ready     (status_core_ready),
     .status_error_seen     (status_error_seen),
     .status_busy           (status_busy),
@@ -143,8 +141,7 @@ module edec_top #(
     .reg_height            (cfg_height),
     .reg_written           (cfg_written),
     .cfg_current           (cfg_current),
-    .snapshot_readable     (snapshot_readable),
-    .snapshot_valid        (snapshot_valid),
+    .status_stale          (status_stale),
     .status_core_ready     (status_core_ready),
     .status_error_seen     (status_error_seen),
     .status_busy           (status_busy),

@@ -1,4 +1,6 @@
-"""Copy of the RTL whose core side loads TRUNC in every cycle outside the capture cycle, for the crossing's assertions."""
+"""Copies of the RTL with a fault in the crossing: TRUNC loaded in every cycle outside the capture cycle, for the
+crossing's assertions, or the status copy taken at every round end whatever the core's ready flag says, for the
+crossing bench."""
 
 import argparse
 import json
@@ -24,10 +26,35 @@ LOADED_ALWAYS = """
   end
 """
 
+QUALIFIED_COPY = "  assign copy_load = round_end & ready_seen;\n"
+UNQUALIFIED_COPY = "  assign copy_load = round_end;\n"
+
+
+def load_truncation_always(text):
+    if text.count(RESET) != 1:
+        sys.exit("crossing_fault: the reset of core_trunc was not found")
+    text = text.replace(RESET, "")
+    start = text.find(CAPTURED)
+    if start < 0 or text.find(TAIL, start) < 0:
+        sys.exit("crossing_fault: the core side's capture of the configuration was not found")
+    rest = text[start + len(CAPTURED):]
+    end = rest.find(TAIL) + len(TAIL)
+    return text[:start] + UNQUALIFIED + rest[:end] + LOADED_ALWAYS + rest[end:]
+
+
+def copy_without_ready(text):
+    if text.count(QUALIFIED_COPY) != 1:
+        sys.exit("crossing_fault: the status copy's enable was not found")
+    return text.replace(QUALIFIED_COPY, UNQUALIFIED_COPY)
+
+
+FAULTS = {"truncation": load_truncation_always, "ready": copy_without_ready}
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
+    parser.add_argument("--fault", choices=sorted(FAULTS), default="truncation")
     arguments = parser.parse_args()
 
     design = json.loads((REPOSITORY / "design.json").read_text())
@@ -38,15 +65,7 @@ def main():
         source = REPOSITORY / name
         text = source.read_text()
         if source.name == "edec_cfg_sync.sv":
-            if text.count(RESET) != 1:
-                sys.exit("crossing_fault: the reset of core_trunc was not found")
-            text = text.replace(RESET, "")
-            start = text.find(CAPTURED)
-            if start < 0 or text.find(TAIL, start) < 0:
-                sys.exit("crossing_fault: the core side's capture of the configuration was not found")
-            rest = text[start + len(CAPTURED):]
-            end = rest.find(TAIL) + len(TAIL)
-            text = text[:start] + UNQUALIFIED + rest[:end] + LOADED_ALWAYS + rest[end:]
+            text = FAULTS[arguments.fault](text)
             changed = True
         copy = arguments.folder / source.name
         copy.write_text(text)

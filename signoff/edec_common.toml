@@ -45,13 +45,13 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives the c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync*round_request*", "u_cfg_sync*round_ack*"]
-reason = "the handshake's request and acknowledge, each through a two-flop synchronizer into the other clock"
+from = ["u_cfg_sync*round_request*", "u_cfg_sync*round_ack*", "u_cfg_sync*core_ready*"]
+reason = "the handshake's request and acknowledge, and the core's ready flag that marks its snapshot as whole, each through a two-flop synchronizer into the other clock"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync*config_held*", "u_cfg_sync*status_held*"]
-reason = "configuration and status words held still in the sending clock and taken only where the synchronized request or acknowledge allows: the configuration into the core's copy, a status word through the read multiplexer into reg_rdata"
+reason = "configuration and status words held still in the sending clock and taken only where the synchronized request, acknowledge and ready flag allow: the configuration into the core's copy, the status snapshot into the register side's copy"
 
 # Structure
 

@@ -1,22 +1,36 @@
-// Crossing testbench of edec_top: either reset alone at many phases of a crossing round
+// Crossing testbench of edec_top: status copy, stopped core clock, and resets at every phase of a crossing round
 `timescale 1ns/1ps
 
 module edec_crossing_tb;
+
+  localparam int ENGINES = 4;
+  localparam int STATUS_BITS = 97 + 65 * ENGINES;
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;
   localparam logic [5:0] ADDR_TRUNC = 6'h02;
   localparam logic [5:0] ADDR_STATUS = 6'h04;
+  localparam logic [5:0] ADDR_ERR_COUNT = 6'h05;
+  localparam logic [5:0] ADDR_ERR_INFO = 6'h06;
   localparam logic [5:0] ADDR_BLOCKS_IN = 6'h07;
   localparam logic [5:0] ADDR_BLOCKS_OUT = 6'h08;
-  localparam logic [31:0] ID_VALUE = 32'hEDEC_0301;
+  localparam logic [5:0] ADDR_PERF = 6'h10;
+  localparam logic [31:0] STALE_BIT = 32'h8;
 
-  // A read is answered two falling edges after the request with no wait. A snapshot read that
-  // meets an open round waits for the acknowledge, at most two more edges while no synchronizer
-  // resolves late, which never happens in simulation.
+  // Every access is answered at the second rising edge after the request, which the bench sees at the second
+  // falling edge. The other bounds are the interface specification's, in register cycles.
   localparam int ANSWER_EDGES = 2;
-  localparam int ANSWER_LIMIT = 4;
+  localparam int STALE_AGE = 15;
+  localparam int STOPPED_STALE = 20;
+  localparam int RESTARTED_COPY = 15;
+  localparam int RESET_STALE = 17;
+  localparam int RELEASED_COPY = 18;
+  localparam int FRESH_AGE = 19;
   localparam int PHASES = 12;
+
+  localparam real CLK_HALF = 3.57;
+  localparam real REG_PERIOD = 40.0;
+  localparam real ROUND = 6 * REG_PERIOD;
 
   // the block of the interface specification's stream example, six output words
   localparam logic [31:0] BLOCK_WORDS [4] = '{32'hEDC0_1202, 32'h0101_0005, 32'hC36D_A489, 32'h1F00_0000};
@@ -41,7 +55,9 @@ module edec_crossing_tb;
   wire [31:0] reg_rdata;
   wire [7:0] scan_out;
 
-  edec_top dut (
+  edec_top #(
+    .NUM_ENGINES (ENGINES)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),
@@ -67,20 +83,37 @@ module edec_crossing_tb;
     .scan_out(scan_out)
   );
 
-  // clocks, with reg_clk at an odd phase to clk
-  always #3.57 clk = ~clk;
+  // Clocks
+  // clk stays on a grid of half periods from time 0, so that it stops low and restarts in phase. reg_clk runs
+  // at an odd phase to it.
+  bit clk_running = 1'b1;
+
+  initial
+    forever begin
+      #CLK_HALF;
+      if (clk_running || clk)
+        clk = ~clk;
+    end
 
   initial begin
     #1.3;
-    forever #20.0 reg_clk = ~reg_clk;
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
   int fail_count = 0;
   int blocks_out = 0;
   int blocks_since_reset = 0;
-  int longest_answer = 0;
-  int waited_reads = 0;
   int reads = 0;
+  int longest_answer = 0;
+  int copies = 0;
+  int cut_rounds = 0;
+  int mixes = 0;
+  int core_reset_cases = 0;
+  int copied_at_cut = 0;
+  int reg_reset_cases = 0;
+  int stale_reads = 0;
+  int threshold_reads = 0;
+  longint oldest_fresh_ps = 0;
   logic [4:0] trunc_at_answer;
 
   always @(posedge clk)
@@ -92,36 +125,196 @@ module edec_crossing_tb;
     $display("ERROR: %0t: %s", $realtime, message);
   endtask
 
-  // one four-phase transfer, started after a falling edge of reg_clk
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // Snapshot layout, as the core captures it
+  function automatic logic [STATUS_BITS-1:0] live_status();
+    return {dut.u_cfg_sync.core_ready, dut.u_cfg_sync.error_seen, dut.u_cfg_sync.busy, dut.u_cfg_sync.error_count,
+            dut.u_cfg_sync.error_info, dut.u_cfg_sync.blocks_in, dut.u_cfg_sync.blocks_out,
+            dut.u_cfg_sync.decisions_flat, dut.u_cfg_sync.cycles_flat};
+  endfunction
+
+  // word of a snapshot at a register address, without STATUS bits 0 and 3
+  function automatic logic [31:0] snapshot_word(input logic [STATUS_BITS-1:0] snapshot, input logic [5:0] addr);
+    logic core_ready;
+    logic error_seen;
+    logic [ENGINES-1:0] busy;
+    logic [15:0] error_count;
+    logic [14:0] error_info;
+    logic [31:0] blocks_in;
+    logic [31:0] blocks_out;
+    logic [32*ENGINES-1:0] decisions;
+    logic [32*ENGINES-1:0] cycles;
+
+    {core_ready, error_seen, busy, error_count, error_info, blocks_in, blocks_out, decisions, cycles} = snapshot;
+    case (addr)
+      ADDR_STATUS: return {19'd0, 5'(busy), 5'd0, core_ready, error_seen, 1'b0};
+      ADDR_ERR_COUNT: return {16'd0, error_count};
+      ADDR_ERR_INFO: return {17'd0, error_info};
+      ADDR_BLOCKS_IN: return blocks_in;
+      ADDR_BLOCKS_OUT: return blocks_out;
+      default:
+        for (int e = 0; e < ENGINES; e++) begin
+          if (addr == ADDR_PERF + 6'(2 * e))
+            return decisions[e*32 +: 32];
+          if (addr == ADDR_PERF + 6'(2 * e + 1))
+            return cycles[e*32 +: 32];
+        end
+    endcase
+    return 32'd0;
+  endfunction
+
+  function automatic bit snapshot_address(input logic [5:0] addr);
+    return addr >= ADDR_STATUS && addr < ADDR_PERF + 6'(2 * ENGINES);
+  endfunction
+
+  // Whole snapshots
+  // Every capture cycle that no core reset touches adds the status that the core holds at its edge. The
+  // register side's copy must always be one of these, or 0 after a register reset, and may only move to a later
+  // one.
+  logic [STATUS_BITS-1:0] whole [$];
+  longint last_capture_ps = -1;
+  longint last_clk_edge_ps = -1;
+  int copy_index = -1;
+
+  always @(posedge clk) begin
+    last_clk_edge_ps = now_ps();
+    if (dut.u_cfg_sync.capture && dut.u_cfg_sync.rst_n && rst_n) begin
+      whole.push_back(live_status());
+      last_capture_ps = now_ps();
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    logic [STATUS_BITS-1:0] copy;
+    int found;
+
+    copy = dut.u_cfg_sync.status_copy;
+    if (reg_rst_n && !(copy_index >= 0 && copy === whole[copy_index]) && copy !== '0) begin
+      found = -1;
+      for (int n = whole.size() - 1; n >= copy_index && n >= 0 && found < 0; n--)
+        if (whole[n] === copy)
+          found = n;
+      if (found < 0)
+        fail($sformatf("%s (BLOCKS_IN %h, BLOCKS_OUT %h)",
+                       "the status copy holds no whole snapshot taken since the last copy",
+                       snapshot_word(copy, ADDR_BLOCKS_IN), snapshot_word(copy, ADDR_BLOCKS_OUT)));
+      else
+        copy_index = found;
+    end
+  end
+
+  // Copy edges and the age of the copy, as the interface specification defines STALE
+  int model_age = STALE_AGE;
+  longint last_copy_ps = -1;
+  longint copy_capture_ps = -1;
+  longint cut_round_ps = -1;
+  longint copy_times [$];
+
+  always @(posedge reg_clk or negedge reg_rst_n)
+    if (!reg_rst_n) begin
+      model_age = STALE_AGE;
+    end else if (dut.u_cfg_sync.round_end) begin
+      if (dut.u_cfg_sync.copy_load) begin
+        model_age = 1;
+        last_copy_ps = now_ps();
+        copy_capture_ps = last_capture_ps;
+        copy_times.push_back(last_copy_ps);
+        copies++;
+      end else begin
+        model_age = STALE_AGE;
+        cut_round_ps = now_ps();
+        cut_rounds++;
+      end
+    end else if (model_age < STALE_AGE) begin
+      model_age++;
+    end
+
+  // a copy taken after one time and visible to a read answered at another
+  function automatic bit copied_between(input longint from_ps, input longint answer_at_ps);
+    foreach (copy_times[n])
+      if (copy_times[n] > from_ps && copy_times[n] < answer_at_ps)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Register port
+  // One four-phase transfer, started after a falling edge of reg_clk. Edges count from the end of a register
+  // reset, which lasts until the second rising edge after the release. A read returns the copy as it stood before
+  // the answer edge, with STALE from the age of that copy.
+  longint answer_ps;
+
   task automatic reg_transfer(input bit write, input logic [5:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata);
     int edges;
+    int waited;
+    logic released;
+    logic [STATUS_BITS-1:0] copy_before;
+    longint capture_before;
+    logic stale_before;
+    logic current_before;
+    logic [31:0] expected;
 
     reg_req = 1'b1;
     reg_we = write;
     reg_addr = addr;
     reg_wdata = wdata;
     edges = 0;
-    do begin
+    waited = 0;
+    released = dut.reg_core_rst_n;
+    copy_before = dut.u_cfg_sync.status_copy;
+    capture_before = copy_capture_ps;
+    stale_before = model_age >= STALE_AGE;
+    current_before = dut.cfg_current;
+    forever begin
       @(negedge reg_clk);
-      edges++;
-      if (edges > 200) begin
+      if (released)
+        edges++;
+      waited++;
+      if (reg_ack)
+        break;
+      if (waited > 200) begin
         fail($sformatf("no reg_ack for address %h", addr));
         $finish;
       end
-    end while (!reg_ack);
+      released = dut.reg_core_rst_n;
+      copy_before = dut.u_cfg_sync.status_copy;
+      capture_before = copy_capture_ps;
+      stale_before = model_age >= STALE_AGE;
+      current_before = dut.cfg_current;
+    end
+    answer_ps = now_ps() - longint'(REG_PERIOD * 500.0);
     rdata = reg_rdata;
     trunc_at_answer = dut.core_trunc;
+    if (edges > longest_answer)
+      longest_answer = edges;
+    if (edges > ANSWER_EDGES)
+      fail($sformatf("access to %h answered after %0d edges, at most %0d expected", addr, edges, ANSWER_EDGES));
     if (!write) begin
       reads++;
-      if (edges > ANSWER_EDGES)
-        waited_reads++;
-      if (edges > longest_answer)
-        longest_answer = edges;
-      if (edges > ANSWER_LIMIT)
-        fail($sformatf("read of %h answered after %0d edges, at most %0d expected", addr, edges, ANSWER_LIMIT));
       if ($isunknown(rdata))
         fail($sformatf("read of %h returns %h", addr, rdata));
+      if (snapshot_address(addr)) begin
+        expected = snapshot_word(copy_before, addr);
+        if (addr == ADDR_STATUS) begin
+          expected |= {28'd0, stale_before, 2'd0, current_before};
+          if (stale_before)
+            stale_reads++;
+        end
+        if (rdata !== expected)
+          fail($sformatf("read of %h returns %h, the copy before the answer edge gives %h", addr, rdata, expected));
+
+        // a copy without STALE holds a snapshot at most 19 cycles old
+        if (addr == ADDR_STATUS && !rdata[3]) begin
+          if (answer_ps - capture_before > oldest_fresh_ps)
+            oldest_fresh_ps = answer_ps - capture_before;
+          if (answer_ps - capture_before > FRESH_AGE * longint'(REG_PERIOD * 1000.0))
+            fail($sformatf("STATUS reads %h without STALE from a snapshot taken %0d ns before", rdata,
+                           (answer_ps - capture_before) / 1000));
+        end
+      end
     end
     reg_req = 1'b0;
     reg_addr = 6'h3f;
@@ -180,13 +373,23 @@ module edec_crossing_tb;
     @(negedge reg_clk);
   endtask
 
-  // Reads at random gaps, so that many meet an open round.
-  task automatic read_sweep(input logic [31:0] blocks, input int count, input string what);
-    for (int n = 0; n < count; n++) begin
-      repeat ($urandom_range(0, 7))
-        @(negedge reg_clk);
-      expect_read(ADDR_BLOCKS_IN, blocks, what);
-    end
+  // idle core with the copy current
+  task automatic settle(input string what);
+    await_read(ADDR_BLOCKS_OUT, 32'(blocks_since_reset), what);
+    await_read(ADDR_STATUS, 32'h5, what);
+  endtask
+
+  // Reads at random gaps and addresses while blocks are decoded, so that the copy changes under them.
+  task automatic read_sweep(input int count);
+    logic [31:0] value;
+    fork
+      send_blocks(6);
+      for (int n = 0; n < count; n++) begin
+        repeat ($urandom_range(0, 3))
+          @(negedge reg_clk);
+        reg_read(6'($urandom_range(int'(ADDR_STATUS), int'(ADDR_PERF) + 2 * ENGINES - 1)), value);
+      end
+    join
   endtask
 
   // A TRUNC write that takes effect a given number of edges after a round start. Once CFG_CURRENT reads 1, the
@@ -211,62 +414,366 @@ module edec_crossing_tb;
                      trunc_at_answer, trunc));
   endtask
 
-  // A long core reset that starts at a given phase of the round. Status reads go on during it and return the
-  // snapshot from before it.
-  task automatic core_reset_at(input int phase);
-    int blocks;
-    send_blocks(1 + phase % 3);
-    blocks = blocks_since_reset;
-    await_read(ADDR_BLOCKS_IN, blocks, "before the core reset");
-    await_read(ADDR_STATUS, 32'h5, "before the core reset");
+  // clk stopped at a given phase of a round while blocks are decoded. Reads go on, answered from the last whole
+  // snapshot, and STALE rises as the copy ages. After the restart a new copy clears it.
+  task automatic clock_stop_at(input int phase);
+    logic [31:0] value;
+    logic [STATUS_BITS-1:0] last_whole;
+    longint stop_ps;
+    longint restart_ps;
+    longint first_copy_ps;
+    longint aim_ps;
+    int aim;
+    bit stale_seen;
 
-    @(negedge reg_clk);
     fork
+      send_blocks(3);
       begin
+        repeat (3)
+          @(posedge dut.u_cfg_sync.round_request);
         #(phase * 19.7 + 0.37);
-        rst_n = 1'b0;
-      end
-      while (rst_n)
-        expect_read(ADDR_BLOCKS_IN, blocks, $sformatf("core reset at phase %0d, first reads", phase));
-    join
-    repeat (20) begin
-      expect_read(ADDR_STATUS, 32'h5, $sformatf("core reset at phase %0d, during the reset", phase));
-      expect_read(ADDR_BLOCKS_IN, blocks, $sformatf("core reset at phase %0d, during the reset", phase));
-    end
-    @(negedge clk);
-    rst_n = 1'b1;
-    blocks_since_reset = 0;
+        clk_running = 1'b0;
+        if (clk)
+          @(negedge clk);
+        stop_ps = last_clk_edge_ps;
 
-    // counters cleared, and the core ready from the second round on
-    await_read(ADDR_BLOCKS_IN, 32'd0, $sformatf("core reset at phase %0d, after the reset", phase));
-    await_read(ADDR_STATUS, 32'h5, $sformatf("core reset at phase %0d, after the reset", phase));
+        // the copy settles on the last whole snapshot within one round end
+        repeat (6)
+          @(negedge reg_clk);
+        last_whole = whole[$];
+        if (dut.u_cfg_sync.status_copy !== last_whole)
+          fail($sformatf("clk stopped at phase %0d: the copy is not the last whole snapshot", phase));
+
+        // one read answered when the copy is 14 or 15 cycles old, on either side of the STALE threshold
+        aim = STALE_AGE - 1 + phase % 2;
+        aim_ps = last_copy_ps + longint'((aim - 1.5) * REG_PERIOD * 1000.0);
+        if (now_ps() <= aim_ps) begin
+          while (now_ps() < aim_ps)
+            @(negedge reg_clk);
+          reg_read(ADDR_STATUS, value);
+          if (answer_ps != last_copy_ps + aim * longint'(REG_PERIOD * 1000.0))
+            fail($sformatf("clk stopped at phase %0d: STATUS read answered %0d ns after the copy, not %0d cycles",
+                           phase, (answer_ps - last_copy_ps) / 1000, aim));
+          else if (value[3] !== (aim >= STALE_AGE))
+            fail($sformatf("clk stopped at phase %0d: STATUS reads %h with the copy %0d cycles old", phase, value,
+                           aim));
+          else
+            threshold_reads++;
+        end
+
+        stale_seen = 1'b0;
+        while (now_ps() < stop_ps + longint'((STOPPED_STALE + 10) * REG_PERIOD * 1000.0)) begin
+          reg_read(ADDR_BLOCKS_IN, value);
+          if (value !== snapshot_word(last_whole, ADDR_BLOCKS_IN))
+            fail($sformatf("clk stopped at phase %0d: BLOCKS_IN reads %h, the last whole snapshot holds %h", phase,
+                           value, snapshot_word(last_whole, ADDR_BLOCKS_IN)));
+          reg_read(ADDR_STATUS, value);
+          if (value[3])
+            stale_seen = 1'b1;
+          if (!value[3] && answer_ps >= stop_ps + longint'(STOPPED_STALE * REG_PERIOD * 1000.0))
+            fail($sformatf("clk stopped at phase %0d: STATUS reads %h %0d ns after the last clk edge", phase, value,
+                           (answer_ps - stop_ps) / 1000));
+          if ((value & ~32'h9) !== snapshot_word(last_whole, ADDR_STATUS))
+            fail($sformatf("clk stopped at phase %0d: STATUS reads %h, the last whole snapshot gives %h", phase,
+                           value, snapshot_word(last_whole, ADDR_STATUS)));
+        end
+        if (!stale_seen)
+          fail($sformatf("clk stopped at phase %0d: STATUS never shows STALE", phase));
+        if (dut.u_cfg_sync.status_copy !== last_whole)
+          fail($sformatf("clk stopped at phase %0d: the copy changed while clk was stopped", phase));
+
+        // restart
+        @(negedge reg_clk);
+        clk_running = 1'b1;
+        @(posedge clk);
+        restart_ps = now_ps();
+        while (now_ps() < restart_ps + longint'((RESTARTED_COPY + 10) * REG_PERIOD * 1000.0)) begin
+          reg_read(ADDR_STATUS, value);
+          if (value[3] && answer_ps >= restart_ps + longint'(RESTARTED_COPY * REG_PERIOD * 1000.0))
+            fail($sformatf("clk restarted at phase %0d: STATUS reads %h %0d ns after the first clk edge", phase, value,
+                           (answer_ps - restart_ps) / 1000));
+        end
+        first_copy_ps = -1;
+        foreach (copy_times[n])
+          if (first_copy_ps < 0 && copy_times[n] > restart_ps)
+            first_copy_ps = copy_times[n];
+        if (first_copy_ps < 0 || first_copy_ps > restart_ps + longint'(RESTARTED_COPY * REG_PERIOD * 1000.0))
+          fail($sformatf("clk restarted at phase %0d: no copy within %0d cycles", phase, RESTARTED_COPY));
+      end
+    join
+    settle($sformatf("clk restarted at phase %0d", phase));
   endtask
 
-  // A register reset at a given phase of the round. The snapshot reads 0 until the first round after it.
-  task automatic reg_reset_at(input int phase, input logic [31:0] blocks);
-    logic [31:0] value;
+  // Reset sweep
+  // Targets are every rising and falling edge of both clocks within one round, each met 0.1 ns early, exactly and
+  // 0.1 ns late. The round starts at R0, the edge at which the request rises.
+  localparam int CLK_TARGETS = 35;
+  localparam int REG_TARGETS = 7;
+  localparam string EDGE_NAMES [4] = '{"clk rising edge", "clk falling edge", "reg_clk rising edge",
+                                       "reg_clk falling edge"};
 
+  function automatic longint target_ps(input longint round_ps, input int kind, input int index, input int offset);
+    longint edge_ps;
+    longint step_ps;
+    longint first_step;
+
+    if (kind < 2) begin
+      // clk, rising at odd multiples of the half period and falling at even ones
+      step_ps = longint'(CLK_HALF * 1000.0);
+      first_step = (round_ps + step_ps - 1) / step_ps;
+      if ((first_step % 2 == 1) != (kind == 0))
+        first_step++;
+      edge_ps = (first_step + 2 * index) * step_ps;
+    end else begin
+      // reg_clk, rising at 21.3 ns + k * 40 ns
+      step_ps = longint'(REG_PERIOD * 1000.0);
+      edge_ps = round_ps + index * step_ps + (kind == 2 ? 0 : step_ps / 2);
+    end
+    return edge_ps + 100 * (offset - 1);
+  endfunction
+
+  // A port read during a core reset must return a word of the snapshot from before it, or of one from after it,
+  // and never a word from before once it has returned one that only the later snapshots hold.
+  bit sweep_reading;
+  longint sweep_assert_ps;
+  longint sweep_release_ps;
+  logic [STATUS_BITS-1:0] sweep_before;
+  logic [STATUS_BITS-1:0] sweep_after [2];
+  string sweep_what;
+
+  task automatic sweep_reads(input logic [5:0] busy_engine_address);
+    logic [5:0] addresses [6];
+    logic [31:0] value;
+    logic [31:0] word;
+    bit before_word;
+    bit after_word;
+    bit after_seen;
+
+    addresses = '{ADDR_STATUS, ADDR_BLOCKS_IN, busy_engine_address, ADDR_BLOCKS_OUT, busy_engine_address + 6'd1,
+                  ADDR_ERR_COUNT};
+    after_seen = 1'b0;
     @(negedge reg_clk);
-    #(phase * 21.1 + 0.61);
+    for (int n = 0; sweep_reading; n++) begin
+      reg_read(addresses[n % 6], value);
+      word = addresses[n % 6] == ADDR_STATUS ? value & ~32'h9 : value;
+      before_word = word === snapshot_word(sweep_before, addresses[n % 6]);
+      after_word = word === snapshot_word(sweep_after[0], addresses[n % 6]) ||
+                   word === snapshot_word(sweep_after[1], addresses[n % 6]);
+      if (!before_word && !after_word)
+        fail($sformatf("%s: read of %h returns %h, a word of neither snapshot", sweep_what, addresses[n % 6], value));
+      if (after_seen && before_word && !after_word)
+        fail($sformatf("%s: read of %h returns %h from before the reset after a word from after it", sweep_what,
+                       addresses[n % 6], value));
+      if (after_word && !before_word)
+        after_seen = 1'b1;
+      if (addresses[n % 6] == ADDR_STATUS && !value[3] && sweep_release_ps < 0 &&
+          answer_ps >= sweep_assert_ps + longint'(RESET_STALE * REG_PERIOD * 1000.0))
+        fail($sformatf("%s: STATUS reads %h %0d ns into the core reset", sweep_what, value,
+                       (answer_ps - sweep_assert_ps) / 1000));
+    end
+  endtask
+
+  // The core's snapshot as a reset in the capture cycle could leave it: BLOCKS_IN and the decision counts already
+  // cleared, the rest from before the reset.
+  function automatic logic [STATUS_BITS-1:0] mixed(input logic [STATUS_BITS-1:0] snapshot);
+    logic [STATUS_BITS-1:0] cleared;
+    cleared = snapshot;
+    cleared[64*ENGINES + 32 +: 32] = 32'd0;
+    cleared[32*ENGINES +: 32*ENGINES] = '0;
+    return cleared;
+  endfunction
+
+  task automatic core_reset_at(input int kind, input int index, input int offset);
+    longint round_ps;
+    longint reset_ps;
+    longint r2_ps;
+    longint r4_ps;
+    int copies_at_r4;
+    int cut_at_r4;
+    int copies_in_reset;
+    logic [5:0] busy_engine_address;
+    bit in_capture;
+
+    sweep_what = $sformatf("core reset at %s %0d of the round, %0d ps off", EDGE_NAMES[kind], index,
+                           100 * (offset - 1));
+    send_blocks(1);
+    settle({sweep_what, ", before"});
+    repeat (2)
+      @(posedge dut.u_cfg_sync.round_request);
+    @(negedge reg_clk);
+    sweep_before = dut.u_cfg_sync.status_copy;
+    if (sweep_before !== whole[$] || snapshot_word(sweep_before, ADDR_BLOCKS_IN) !== 32'(blocks_since_reset))
+      fail({sweep_what, ": the copy is not the core's idle snapshot before the reset"});
+    busy_engine_address = ADDR_PERF;
+    for (int e = 0; e < ENGINES; e++)
+      if (snapshot_word(sweep_before, ADDR_PERF + 6'(2 * e)) != 0)
+        busy_engine_address = ADDR_PERF + 6'(2 * e);
+    sweep_after[0] = '0;
+    sweep_after[1] = '0;
+    sweep_after[1][STATUS_BITS-1] = 1'b1;
+    sweep_release_ps = -1;
+
+    @(posedge dut.u_cfg_sync.round_request);
+    round_ps = now_ps();
+    reset_ps = target_ps(round_ps, kind, index, offset);
+    if (reset_ps < round_ps || reset_ps >= round_ps + longint'(ROUND * 1000.0))
+      return;
+    core_reset_cases++;
+    r2_ps = round_ps + 2 * longint'(REG_PERIOD * 1000.0);
+    r4_ps = round_ps + 4 * longint'(REG_PERIOD * 1000.0);
+    sweep_assert_ps = reset_ps;
+    sweep_reading = 1'b1;
+
+    fork
+      sweep_reads(busy_engine_address);
+      begin
+        #((reset_ps - now_ps()) / 1000.0);
+        in_capture = dut.u_cfg_sync.capture || now_ps() - last_capture_ps <= 150;
+        rst_n = 1'b0;
+        blocks_since_reset = 0;
+        if (in_capture) begin
+          #0.01;
+          force dut.u_cfg_sync.status_held = mixed(sweep_before);
+          release dut.u_cfg_sync.status_held;
+          mixes++;
+        end
+
+        // round end R4 of the round that the reset met
+        while (now_ps() <= r4_ps)
+          @(negedge reg_clk);
+        copies_at_r4 = last_copy_ps == r4_ps;
+        cut_at_r4 = cut_round_ps == r4_ps;
+        copied_at_cut += copies_at_r4;
+        if (reset_ps < r2_ps - 50 && (copies_at_r4 || !cut_at_r4))
+          fail({sweep_what, ": the round that the reset met before R2 did not end without a copy at R4"});
+        if (reset_ps > r2_ps + 50 && !copies_at_r4)
+          fail({sweep_what, ": the round that the reset met after R2 did not end with a copy at R4"});
+        if (dut.u_cfg_sync.status_copy !== sweep_before)
+          fail({sweep_what, ": the copy after R4 is not the snapshot from before the reset"});
+        @(negedge reg_clk);
+        if (dut.u_cfg_sync.status_stale !== !copies_at_r4)
+          fail($sformatf("%s: STALE is %b after R4, expected %b", sweep_what, dut.u_cfg_sync.status_stale,
+                         !copies_at_r4));
+
+        // no copy for the rest of the reset
+        copies_in_reset = copies;
+        while (now_ps() < reset_ps + longint'((RESET_STALE + 8) * REG_PERIOD * 1000.0))
+          @(negedge clk);
+        if (copies != copies_in_reset)
+          fail({sweep_what, ": a copy was taken during the core reset"});
+        @(negedge clk);
+        rst_n = 1'b1;
+        sweep_release_ps = now_ps();
+
+        // first copy after the release
+        while (now_ps() < sweep_release_ps + longint'(RELEASED_COPY * REG_PERIOD * 1000.0))
+          @(negedge reg_clk);
+        if (dut.u_cfg_sync.status_copy !== sweep_after[0] && dut.u_cfg_sync.status_copy !== sweep_after[1])
+          fail($sformatf("%s: no copy from after the reset within %0d cycles of the release", sweep_what,
+                         RELEASED_COPY));
+        repeat (8)
+          @(negedge reg_clk);
+        sweep_reading = 1'b0;
+      end
+    join
+    settle({sweep_what, ", after"});
+  endtask
+
+  // A register reset at a given time after a round start. The copy reads 0, with STALE, until the first round
+  // after it, which brings the core's unchanged counters back.
+  task automatic reg_reset_at(input int kind, input int index, input int offset, input logic [31:0] blocks);
+    longint round_ps;
+    longint reset_ps;
+    longint release_ps;
+    logic [31:0] value;
+    string what;
+
+    what = $sformatf("register reset at %s %0d of the round, %0d ps off", EDGE_NAMES[kind], index, 100 * (offset - 1));
+    @(posedge dut.u_cfg_sync.round_request);
+    round_ps = now_ps();
+    reset_ps = target_ps(round_ps, kind, index, offset);
+    if (reset_ps < round_ps || reset_ps >= round_ps + longint'(ROUND * 1000.0))
+      return;
+    reg_reset_cases++;
+    #((reset_ps - now_ps()) / 1000.0);
     reg_rst_n = 1'b0;
     @(negedge reg_clk);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
+    release_ps = now_ps();
     reg_read(ADDR_BLOCKS_IN, value);
     if (value !== 32'd0)
-      fail($sformatf("register reset at phase %0d: BLOCKS_IN reads %h in the first access, expected 0", phase, value));
-    expect_read(ADDR_CTRL, 32'd0, $sformatf("register reset at phase %0d", phase));
-    await_read(ADDR_STATUS, 32'h5, $sformatf("register reset at phase %0d", phase));
-    expect_read(ADDR_BLOCKS_IN, blocks, $sformatf("register reset at phase %0d", phase));
-    expect_read(ADDR_BLOCKS_OUT, blocks, $sformatf("register reset at phase %0d", phase));
+      fail($sformatf("%s: BLOCKS_IN reads %h in the first access, expected 0", what, value));
+    reg_read(ADDR_STATUS, value);
+    if (!copied_between(release_ps, answer_ps) && value !== STALE_BIT)
+      fail($sformatf("%s: STATUS reads %h before the first copy, expected %h", what, value, STALE_BIT));
+    if (copied_between(release_ps, answer_ps) && value !== 32'h5)
+      fail($sformatf("%s: STATUS reads %h after the first copy, expected 00000005", what, value));
+    expect_read(ADDR_CTRL, 32'd0, what);
+    await_read(ADDR_STATUS, 32'h5, what);
+    expect_read(ADDR_BLOCKS_IN, blocks, what);
+    expect_read(ADDR_BLOCKS_OUT, blocks, what);
     reg_write(ADDR_CTRL, 32'd1);
-    await_read(ADDR_STATUS, 32'h5, $sformatf("register reset at phase %0d, ENABLE written", phase));
+    await_read(ADDR_STATUS, 32'h5, {what, ", ENABLE written"});
+  endtask
+
+  // Both resets at once at a given phase of a round, released together or one of them five cycles later. STATUS
+  // steps through 0x8, 0x1 and 0x5 and nothing else.
+  task automatic both_resets_at(input int phase);
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint release_ps;
+    string what;
+
+    what = $sformatf("both resets at phase %0d", phase);
+    @(posedge dut.u_cfg_sync.round_request);
+    #(phase * 19.7 + 0.37);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    blocks_since_reset = 0;
+    repeat (4)
+      @(negedge reg_clk);
+    if (phase % 3 != 2)
+      rst_n = 1'b1;
+    if (phase % 3 != 1) begin
+      reg_rst_n = 1'b1;
+      release_ps = now_ps();
+    end
+    repeat (5)
+      @(negedge reg_clk);
+    rst_n = 1'b1;
+    if (!reg_rst_n) begin
+      reg_rst_n = 1'b1;
+      release_ps = now_ps();
+    end
+    previous = STALE_BIT;
+    reg_read(ADDR_STATUS, value);
+    if (!copied_between(release_ps, answer_ps) && value !== STALE_BIT)
+      fail($sformatf("%s: STATUS reads %h before the first copy, expected %h", what, value, STALE_BIT));
+    if (copied_between(release_ps, answer_ps) && value !== 32'h1 && value !== 32'h5)
+      fail($sformatf("%s: STATUS reads %h after the first copy", what, value));
+    if (value === 32'h1 || value === 32'h5)
+      previous = value;
+    for (int n = 0; n < 100 && value !== 32'h5; n++) begin
+      reg_read(ADDR_STATUS, value);
+      if (!(value === previous || (previous === STALE_BIT && value === 32'h1) ||
+            (previous !== 32'h5 && value === 32'h5)))
+        fail($sformatf("%s: STATUS reads %h after %h", what, value, previous));
+      previous = value;
+    end
+    if (value !== 32'h5)
+      fail($sformatf("%s: STATUS does not reach 0x00000005", what));
+    expect_read(ADDR_BLOCKS_IN, 32'd0, what);
+    reg_write(ADDR_CTRL, 32'd1);
+    await_read(ADDR_STATUS, 32'h5, {what, ", ENABLE written"});
   endtask
 
   initial begin
     logic [31:0] value;
+    logic [31:0] id_value;
 
     void'($urandom(7));
+    id_value = {16'hedec, 4'h0, 4'(ENGINES), 8'h01};
     repeat (3)
       @(posedge reg_clk);
 
@@ -275,24 +782,23 @@ module edec_crossing_tb;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     reg_read(ADDR_STATUS, value);
-    if (value !== 32'd0)
-      fail($sformatf("STATUS reads %h in the first access after both resets, expected 0", value));
+    if (value !== STALE_BIT)
+      fail($sformatf("STATUS reads %h in the first access after both resets, expected %h", value, STALE_BIT));
     for (int n = 0; n < 100 && value !== 32'h5; n++) begin
       reg_read(ADDR_STATUS, value);
-      if (value !== 32'h0 && value !== 32'h1 && value !== 32'h5)
+      if (value !== STALE_BIT && value !== 32'h1 && value !== 32'h5)
         fail($sformatf("STATUS reads %h after both resets", value));
     end
     if (value !== 32'h5)
       fail("STATUS does not reach 0x00000005 after both resets");
-    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(ADDR_ID, id_value, "ID");
 
     reg_write(ADDR_CTRL, 32'd1);
     await_read(ADDR_STATUS, 32'h5, "ENABLE written");
     send_blocks(5);
-    await_read(ADDR_BLOCKS_OUT, 32'd5, "five blocks");
-    read_sweep(32'd5, 200, "read sweep");
-    if (waited_reads == 0)
-      fail("no read of the sweep met an open round");
+    settle("five blocks");
+    read_sweep(300);
+    settle("read sweep");
 
     for (int phase = 0; phase < PHASES; phase++)
       write_at(phase);
@@ -300,15 +806,35 @@ module edec_crossing_tb;
     await_read(ADDR_STATUS, 32'h5, "TRUNC restored");
 
     for (int phase = 0; phase < PHASES; phase++)
-      core_reset_at(phase);
+      clock_stop_at(phase);
+
+    for (int kind = 0; kind < 4; kind++)
+      for (int index = 0; index < (kind < 2 ? CLK_TARGETS : REG_TARGETS); index++)
+        for (int offset = 0; offset < 3; offset++)
+          core_reset_at(kind, index, offset);
+    if (mixes == 0)
+      fail("no core reset met a capture cycle");
 
     send_blocks(2);
-    await_read(ADDR_BLOCKS_IN, 32'(blocks_since_reset), "before the register resets");
-    for (int phase = 0; phase < PHASES; phase++)
-      reg_reset_at(phase, 32'(blocks_since_reset));
+    settle("before the register resets");
+    for (int kind = 0; kind < 4; kind++)
+      for (int index = 0; index < (kind < 2 ? CLK_TARGETS : REG_TARGETS); index++)
+        for (int offset = 0; offset < 3; offset++)
+          reg_reset_at(kind, index, offset, 32'(blocks_since_reset));
 
-    $display("crossing bench: %0d reads, %0d waited for an open round, longest answer %0d edges", reads,
-             waited_reads, longest_answer);
+    for (int phase = 0; phase < PHASES; phase++)
+      both_resets_at(phase);
+
+    $display("crossing bench: %0d reads, longest answer %0d edges, %0d copies, %0d rounds ended without a copy",
+             reads, longest_answer, copies, cut_rounds);
+    $display("crossing bench: %0d core resets, %0d of them after R2 with a copy at R4, %0d mixed snapshots in the core",
+             core_reset_cases, copied_at_cut, mixes);
+    $display("crossing bench: %0d register resets, %0d STATUS reads with STALE, %0d at a copy age of 14 or 15",
+             reg_reset_cases, stale_reads, threshold_reads);
+    $display("crossing bench: oldest snapshot read without STALE taken %0d ns before the answer",
+             oldest_fresh_ps / 1000);
+    if (threshold_reads < PHASES)
+      fail($sformatf("only %0d of %0d stops read STATUS at the STALE threshold", threshold_reads, PHASES));
     if (fail_count == 0)
       $display("BENCH PASS");
     else

@@ -75,9 +75,8 @@ Open:
   (about 1,760 cells), the context table (about 1,085) and the unstuffer (about 980) (`runs/sizing.rst`).
 - The mutant check of sign-off runs the top-level bench only, and three of its mutants survive there (28 of 30, 19
   of 20); the engine unit bench and the crossing bench catch all three (`runs/mutants.rst`).
-- Reads of registers 0x04 to 0x1F that meet an open crossing round now wait up to three `reg_clk` cycles and need
-  `clk` running, as the interface specification says. A core reset in the capture cycle itself can leave a mixed
-  snapshot until the next round.
+- Status reads are answered from a copy on the register side, in two `reg_clk` cycles whatever `clk` does. While
+  `clk` runs slower than `reg_clk`, rounds take longer and STATUS can report the copy as stale between them.
 - The ring port relies on the SRAM macro keeping its read data through writes and idle cycles, as the kit's model and
   the timing diagram of its data sheet show; an assertion in the RTL runs checks it.
 - The context table, the packer, the merger and the bitmap cache load through 122 small clock gates in all; the
