@@ -98,7 +98,8 @@ then kept four rows of 64 significance and sign bits in flip-flops, the context 
 each context, and the status snapshot was held on both sides of the crossing.
 
 The units were since reworked for area, as the sections below describe: the bitmap cache holds a window of SRAM words,
-the context table keeps state indices, the crossing keeps one snapshot, and the ring port, bit buffer, packer and merger
+the context table keeps state indices, the crossing keeps one snapshot on each side (the core's and the register
+side's copy, so that no register access waits for the core clock), and the ring port, bit buffer, packer and merger
 are sized to one decision per cycle. Synthesis then gave 6,840 to 6,896 cells per engine, 26,074 cells with three
 engines and 34,211 with four (``runs/sizing.rst``). Four engines now come nearest 33,000 cells, so the block is built
 with NUM_ENGINES = 4, eight SRAMs and a peak rate of 560 M decisions per second (see `Throughput`_). The top-level
@@ -1454,7 +1455,8 @@ enable, and ``test_mode`` bypasses both reset synchronizers, so the asynchronous
 Clock gating
 ------------
 
-Each engine tile has a gated and an ungated clock branch, and each engine has five clock gates. The engine gate
+Each engine tile has a gated and an ungated clock branch, and each engine has 36 clock gates, one engine gate and
+the unit gates behind it. The engine gate
 closes when the engine holds no block and has no word to send, or when its output is stalled (the packer's FIFO is
 full and no output credit is left). It covers only the decode units: unstuffer, context selector, context table,
 arithmetic decoder, bitmap cache with its SRAM, sequencer and packer. The ring port with its SRAM clock, the write-bus
@@ -1487,13 +1489,14 @@ or a valid flag guards them.
      - 24
      - The update of one context's state index and MPS
    * - ``edec_merger``
-     - 12
+     - 16
      - The landing of a word in each of the four entries of each engine
    * - ``edec_cfg_sync``
-     - 2
-     - The launch register at a round start, and the core configuration with the snapshot in the capture cycle
+     - 3
+     - The launch register at a round start, the core configuration with the snapshot in the capture cycle, and the
+       register side's status copy at a round end
 
-With four engines the block has 162 clock gates, 36 in each engine.
+With four engines the block has 163 clock gates, 36 in each engine.
 
 A signal that a gated unit raises towards ungated logic holds its value while the gate is closed, so a stopped clock
 could repeat the event. The ring port therefore takes a word or a block release from the decode units only in a cycle
@@ -1615,13 +1618,13 @@ with one tile between. In general the centre column follows engine ceil(NUM_ENGI
 also follows engine 1 and with five it follows engine 2. The west column takes about 4.5% and the centre column about
 8% of the core width, and the engine tiles share the rest equally.
 
-Each engine tile is about 644 um wide (see `Core area and outline`_). Its input ring SRAM sits against the north edge in
-orientation R0, so that its pins, which lie along the macro's lower edge, face south into the tile. Its bitmap SRAM sits
-against the south edge mirrored (MX), so that its pins face north into the tile. The logic band between them holds the
-ring port and the unstuffer under the north SRAM's pins, the bitmap cache above the south SRAM's pins, and the decision
-loop (context selector, context table and arithmetic decoder) in the middle of the band inside a separate placement
-region. Each SRAM has a 30 um halo, and cells may use the channels beside the SRAMs. Signals use Metal1 to Metal5,
-and the SRAMs block Metal1 to Metal4 over their area.
+Each engine tile is about 651 um wide (see `Core area and outline`_). Its input ring SRAM sits against the north edge
+in orientation R0, so that its pins, which lie along the macro's lower edge, face south into the tile. Its bitmap
+SRAM sits against the south edge mirrored (MX), so that its pins face north into the tile. The logic band between
+them holds the ring port and the unstuffer under the north SRAM's pins, the bitmap cache above the south SRAM's pins,
+and the decision loop (context selector, context table and arithmetic decoder) in the middle of the band inside a
+separate placement region. Each SRAM has a 30 um halo, and cells may use the channels beside the SRAMs. Signals use
+Metal1 to Metal5, and the SRAMs block Metal1 to Metal4 over their area.
 
 Up to release 1.0 soft blockages kept cells out of these channels, about a sixth of the core. Placement and global
 route of the release 1.0 netlist with and without them showed no purpose for them: no overflow either way, the same
@@ -1677,12 +1680,24 @@ Clock distribution
 ------------------
 
 ``clk`` enters on the west edge at mid-height. A trunk of placed buffers runs along the strip's axis with one tap
-per engine tile and one for the centre column, and the tree builder grows the leaf trees from the taps. Each tile tap
-feeds an ungated branch and the engine's gated branch (see `Clock gating`_). The SRAM clock pins hang on the branch of
-their capture flip-flops, close to them, rather than on a separate macro tree: the ring SRAM on the ungated branch
-and the bitmap SRAM on the gated one. ``reg_clk`` has a small separate tree in the west column. All paths between
-units in different tiles start and end at flip-flops, so the trunk only needs to keep the skew between neighbouring
-taps small.
+per column, for the west column, each engine tile and the centre column, and every tap sits behind the same number
+of trunk buffers. The tree builder grows the leaf trees from the taps. Each tile tap feeds an ungated branch and the
+engine's gated branch (see `Clock gating`_). The cells of an engine hang on their tile's tap, and every other
+``clk`` register, the register stages of the links between the tiles included, on the tap nearest to it. The SRAM
+clock pins hang on the branch of their capture flip-flops, close to them, rather than on a separate macro tree: the
+ring SRAM on the ungated branch and the bitmap SRAM on the gated one. ``reg_clk`` has a small separate tree in the
+west column.
+
+Most paths between units in different tiles start and end at flip-flops in neighbouring columns, through the register
+stages of the write bus, the credits, the output words and the output credits. Each engine's status (its busy flag
+and the decision and window events that its performance counters count) runs to the west column in the same way, with
+one register stage in each tile that it crosses and one in the centre column, so engine e's status arrives e cycles
+late for the western engines and e + 1 cycles late for the eastern ones (0, 1, 3 and 4 cycles with four engines). A
+snapshot therefore shows each engine's busy flag and counters a few cycles older than BLOCKS_IN and BLOCKS_OUT. A few
+buses are not staged: the core configuration and the core's ready flag from the west column to the distributor, the
+blocks and error figures from the centre column into the snapshot, and the resets. They change only at a capture, a
+stream event or a reset, and they are timed as single-cycle paths with the skew between the taps that they join,
+which sign-off includes.
 
 Reset distribution
 ------------------
@@ -1698,20 +1713,21 @@ Core area and outline
 ---------------------
 
 The outline is sized from the area of the scan netlist at the starting utilization of 52%, counted as cell and macro
-area over core area as OpenROAD's report_design_area gives it, and at an aspect ratio of 4:1. Synthesis of the
-reworked RTL with four engines gives 1,012,755 um2 including the eight SRAMs (``runs/sizing.rst``). The SRAMs take
-8 x 416.64 x 118.78 um = 0.396 mm2, which leaves 0.617 mm2 of cells. Scan replaces each of the 7,619 flip-flops by a
+area over core area as OpenROAD's report_design_area gives it, and at an aspect ratio of 4:1. Synthesis of the RTL
+with four engines gives 1,036,136 um2 including the eight SRAMs (``runs/sizing.rst``). The SRAMs take
+8 x 416.64 x 118.78 um = 0.396 mm2, which leaves 0.640 mm2 of cells. Scan replaces each of the 7,986 flip-flops by a
 scan flip-flop about 14.5 um2 larger (``sg13g2_sdfrbpq_1`` is 63.5 um2, ``sg13g2_dfrbpq_1`` 49.0 um2), so the cells
-need about 0.727 mm2. The core is then (0.727 + 0.396) / 0.52 = 2.16 mm2. At 4:1 its height is sqrt(2.16 / 4) = 0.735
-mm, which gives a core of about 2,940 x 735 um. The outline adds a margin of about 10 um around the core, so the die
-is about 2.24 mm2, within the limit of 2.44 mm2.
+need about 0.756 mm2. The core is then (0.756 + 0.396) / 0.52 = 2.22 mm2. At 4:1 its height is sqrt(2.22 / 4) = 0.744
+mm, which gives a core of about 2,980 x 744 um. The outline adds a margin of about 10 um around the core, so the die
+is about 2.30 mm2, within the limit of 2.44 mm2.
 
-The two SRAMs of a tile take 2 x 118.78 = 237.6 um of the 733 um height, which leaves 496 um between them. Less the
-two 30 um halos, the logic band is about 436 um. Of the 2,946 um width the west column takes about 132 um and the
-centre column about 237 um, which leaves about 644 um for each of the four tiles. A tile is an SRAM of 416.64 um
-plus its halos (477 um) and about 167 um of channels. The floorplan derives the core from the scan netlist and the
-outline is then fixed in the layout settings. Release 1.1 had a core of 2,566.56 x 638.82 um with three engines, and
-release 1.0 one of 3,061.44 x 767.34 um from the netlist before the area recovery.
+The two SRAMs of a tile take 2 x 118.78 = 237.6 um of the 745 um height, which leaves 507 um between them. Less the
+two 30 um halos, the logic band is about 447 um. Of the 2,976 um width the west column takes about 134 um and the
+centre column about 238 um, which leaves about 651 um for each of the four tiles. A tile is an SRAM of 416.64 um
+plus its halos (477 um) and about 174 um of channels. The floorplan derived a core of 2,975.52 x 744.66 um (die
+2,995.68 x 767.34 um, 2.30 mm2, aspect 4.00) from the scan netlist of commit 58f6e0f, and that outline is now fixed.
+Release 1.1 had a core of 2,566.56 x 638.82 um with three engines, and release 1.0 one of 3,061.44 x 767.34 um from
+the netlist before the area recovery.
 
 Cycle budget
 ------------
@@ -1733,10 +1749,11 @@ Loop margin
 The decision loop must leave at least 0.3 ns of setup slack at the slow corner at freeze. The kit update raises the
 wire capacitance on Metal1 to Metal5 by 12% after freeze, and it lands on this loop. The loop is compact, kept inside
 its placement region, and about a quarter of its delay (1.45 ns of 5.8 ns) is taken as depending on wire capacitance.
-12% of that is 0.17 ns. The ECO's cell replacements land on the same paths. The four-input multiplexer that selects
-the renormalization shift becomes two levels of two-input multiplexers, which costs about 0.13 ns, and each four-input
-NAND or NOR replaced on the path adds about 0.04 ns. The wire capacitance and the multiplexer alone use the whole 0.3
-ns, so the margin has no reserve. Before freeze, a trial of the ECO on the placed database (banned cells replaced,
+12% of that is 0.17 ns. The ECO's cell replacements land on the same paths. The decision selects its results by a
+one-hot choice (see `Decision loop`_), which synthesis maps to AND-OR gates, so a four-input multiplexer on the loop
+is no longer expected, but any one that remains becomes two levels of two-input multiplexers, about 0.13 ns, and
+each four-input NAND or NOR replaced on the path adds about 0.04 ns. The wire capacitance and one such multiplexer
+would use the whole 0.3 ns, so the margin has no reserve. Before freeze, a trial of the ECO on the placed database (banned cells replaced,
 derived RC) must therefore still show a non-negative loop slack at the slow corner.
 
 The table lookups of the context table are not part of the loop. A candidate row starts from registers of the

@@ -1,4 +1,5 @@
-# Placement report: utilization, worst setup slack overall, in the decision loops and on the SRAM read paths
+# Placement report: utilization, worst setup slack overall, in the decision loops, on the SRAM read paths and across
+# the strip
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -75,6 +76,11 @@ set dout [lmap pin [get_pins -of_objects $srams] {
   set pin
 }]
 worst "SRAM read" -through $dout
+
+source [file join [file dirname [info script]] strip_paths.tcl]
+foreach path_set [strip_path_sets] {
+  worst [string map {_ " "} [lindex $path_set 0]] {*}[lrange $path_set 1 end]
+}
 
 close $report
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 \

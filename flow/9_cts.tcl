@@ -1,5 +1,5 @@
-# Clock tree: a trunk of placed buffers along the strip's axis, a tap per engine tile and one for the centre column,
-# leaf trees below the taps, SRAM clocks on the register tree, then timing repair
+# Clock tree: a trunk of placed buffers along the strip's axis, a tap per engine tile and one for each of the west and
+# centre columns, leaf trees below the taps, SRAM clocks on the register tree, then timing repair
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -8,7 +8,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set_layout_layers
 
-# Taps: each engine's at its ring SRAM's centre line, the centre column's in its span, all on the strip's axis
+# Taps: each engine's at its ring SRAM's centre line, the west column's in the middle of its share of the core, the
+# centre column's in its span, all on the strip's axis
 set core [$block getCoreArea]
 set axis_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 set taps {}
@@ -19,6 +20,7 @@ foreach entry [sram_list] {
     lappend taps [list engine_$engine [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
   }
 }
+lappend taps [list west [expr {[microns [$core xMin]] + $west_column_share * [microns [$core dx]] / 2}]]
 lassign [centre_span] span_x0 span_x1
 lappend taps [list centre [expr {($span_x0 + $span_x1) / 2}]]
 set taps [lsort -real -index 1 $taps]
@@ -92,13 +94,15 @@ grow_trunk [trunk_cell clock_trunk_[llength $trunk_cells] $root_x $axis_y $root_
 puts [format "cts: trunk of %d cells, taps %s" [llength $trunk_cells] \
   [join [lmap tap $taps {format "%s at %.0f um" {*}$tap}] ", "]]
 
-# Sinks to taps: engine cells to their engine's tap, the others to the nearest tap along the strip.
-# The engine clock gates move beside their taps, so that each gated tree starts from the tile's centre.
+# Sinks to taps: the cells of an engine to their engine's tap, the others to the nearest tap along the strip. The
+# register stages of the links between the columns and an engine carry the engine's name but are placed along the
+# way, so they count as others. The engine clock gates move beside their taps, so that each gated tree starts from
+# the tile's centre.
 set moved [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set engine [engine_of [$inst getName]]
-  if {$engine >= 0} {
+  if {$engine >= 0 && [string match "*u_engine/*" [$inst getName]]} {
     set tap engine_$engine
   } else {
     set box [$iterm getBBox]

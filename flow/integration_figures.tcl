@@ -90,7 +90,7 @@ if {[llength $missing] > 0} {
   error "integration figures: [llength $missing] drivers without parasitics in $parasitics, first [lindex $missing 0]"
 }
 
-# Decision loop and SRAM read paths, with the constraints' derates as sign-off times them
+# Decision loop, SRAM read and cross-strip paths, with the constraints' derates as sign-off times them
 proc worst_path {label args} {
   set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
@@ -117,6 +117,11 @@ if {[llength $read_pins] == 0} {
   error "integration figures: no SRAM read pin found"
 }
 worst_path sram_read -through $read_pins
+
+source [file join [file dirname [info script]] strip_paths.tcl]
+foreach path_set [strip_path_sets] {
+  worst_path {*}$path_set
+}
 
 # The constraints derate delays by 5% for on-chip variation. Insertion delay is given at the nominal delays, so that
 # the chip can apply its own derate.

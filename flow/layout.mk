@@ -227,7 +227,7 @@ $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/picture.tcl
 layout-routed-picture: $(ROUTED_PICTURE)
 
 # Timing and utilization at placement
-$(LAYOUT_REPORTS)/7_detail_place_timing.rpt: $(LAYOUT_DIR)/7_detail_place.odb flow/8_report.tcl
+$(LAYOUT_REPORTS)/7_detail_place_timing.rpt: $(LAYOUT_DIR)/7_detail_place.odb flow/8_report.tcl flow/strip_paths.tcl
 	$(call layout_stage,8_report)
 
 layout-place: $(PLACED_DEF) $(LAYOUT_REPORTS)/7_detail_place_timing.rpt

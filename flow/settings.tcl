@@ -16,9 +16,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* s
 set delay_bounded_inputs {rst_n reg_rst_n}
 
 # Floorplan
-# The outline is frozen at the core that the floorplan derived from the reworked scan netlist's area at 52% and 4:1
-# (commit 0988af5, 2,566.56 x 638.82 um); with core_size empty the core follows the netlist's area again.
-set core_size {2566.56 638.82}
+# The outline is frozen at the core that the floorplan derived from the four-engine scan netlist's area at 52% and
+# 4:1 (commit 58f6e0f, 2,975.52 x 744.66 um); with core_size empty the core follows the netlist's area again.
+set core_size {2975.52 744.66}
 set utilization 0.52
 set aspect_ratio 4.0
 set core_margin 10.0

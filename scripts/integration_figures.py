@@ -16,7 +16,8 @@ TIMING_SCRIPT = REPOSITORY / "flow" / "integration_figures.tcl"
 TARGET = "make integration-figures"
 RAILS = ["VDD", "VSS"]
 CLOCKS = ["clk", "reg_clk"]
-PATHS = ["loop", "sram_read"]
+PATHS = ["loop", "sram_read", "stream_input", "output_ready"]
+FAR_ENGINE_PATHS = ["write_bus", "ring_credits", "output_credits"]
 EDGES = ["north", "south", "west", "east"]
 
 
@@ -302,6 +303,10 @@ def run_timing(pnr, level, corner, database, libraries, spef, sdc, work, threads
     for label in PATHS:
         if label not in paths:
             raise FiguresError(f"{out} gives no {label} path")
+    for kind in FAR_ENGINE_PATHS:
+        engines = [label for label in paths if re.fullmatch(rf"{kind}_\d+", label)]
+        if len(engines) != 2:
+            raise FiguresError(f"{out} gives {len(engines)} {kind} paths, not one for each far engine")
     return clocks, paths
 
 
@@ -408,20 +413,30 @@ def write_fragment(out, levels, chains, chain_path, periods, shift_sdc):
                      f"{(skew - signoff['clock_skew_ns']) * 1000:+.1f} ps"])
     lines += table(["Level", "Figure", "Here (ns)", "Sign-off (ns)", "Difference"], rows, [12, 40, 14, 16, 18])
 
-    # Decision loop and SRAM read
-    lines += heading("Decision loop and SRAM read paths")
+    # Decision loop, SRAM read and cross-strip paths
+    lines += heading("Decision loop, SRAM read and cross-strip paths")
     lines += paragraph("The worst setup slack of the decision loop (from and to the registers of the arithmetic "
-                       "decoder, the context table and the context selector) and of the paths through the SRAMs' "
-                       "read data, in functional mode at the slow corner, with sign-off's parasitics and the "
-                       "constraints' 5% derate. The kit update's 12% more wire capacitance lands on the loop, which "
-                       "is why its margin is followed at both levels.")
+                       "decoder, the context table and the context selector), of the paths through the SRAMs' "
+                       "read data, of the stream inputs into the distributor, of ``m_axis_tready`` into the merger, "
+                       "and of the write bus, the ring credits and the output credits of the two engines farthest "
+                       "from the centre column, in functional mode at the slow corner, with sign-off's parasitics "
+                       "and the constraints' 5% derate. Paths into scan data inputs are left out. The kit update's "
+                       "12% more wire capacitance lands on the loop, which is why its margin is followed at both "
+                       "levels.")
     rows = []
-    labels = {"loop": "decision loop", "sram_read": "SRAM read"}
+    labels = {"loop": "decision loop", "sram_read": "SRAM read", "stream_input": "stream input",
+              "output_ready": "``m_axis_tready``", "write_bus": "write bus, engine {}",
+              "ring_credits": "ring credits, engine {}", "output_credits": "output credits, engine {}"}
     for level in levels:
         slow = level["corners"][0]
-        for label in PATHS:
-            path = level["paths"][slow][label]
-            rows.append([f"``{level['name']}``", labels[label], number(path["slack"], 3),
+        found = level["paths"][slow]
+        far = sorted({int(label.rsplit("_", 1)[1]) for label in found if label.startswith("write_bus_")})
+        shown = list(PATHS) + [f"{kind}_{engine}" for engine in far for kind in FAR_ENGINE_PATHS]
+        for label in shown:
+            path = found[label]
+            kind = label.rsplit("_", 1)[0] if label not in labels else label
+            text = labels[kind].format(label.rsplit("_", 1)[1]) if kind != label else labels[label]
+            rows.append([f"``{level['name']}``", text, number(path["slack"], 3),
                          f"``{path['start']}``", f"``{path['end']}``"])
     lines += table(["Level", "Paths", "Slack (ns)", "Start", "End"], rows, [10, 14, 10, 33, 33])
 
