@@ -1803,10 +1803,26 @@ example two of the four engines' worth (280 M decisions per second) at P = 2,048
 2% of T and is neglected. With three engines the limit would be 1,536 bytes, and with five 1,280 bytes.
 
 The bench's workload run (``+test=workload``) decodes eight 64 x 64 blocks at six bitplanes with payloads of 514 to
-1,040 bytes and the output always ready. It measures 1,000 decisions per 1,000 cycles inside the blocks' decision
-windows on every engine, and 2,630 decisions per 1,000 cycles from the first accepted header to the last output word,
-over 77,888 cycles (the workload run on commit 26635c8). The second figure is below 3,000 because eight blocks do not
-divide evenly over three engines.
+1,040 bytes and the output always ready, two blocks on each of four engines. It measures 1,000 decisions per 1,000
+cycles inside the blocks' decision windows on every engine, and 3,889 decisions per 1,000 cycles from the first
+accepted header to the last output word, 204,853 decisions over 52,664 cycles (the workload run of ``make bench`` with
+four engines). Each engine decodes in 96.4% to 98.9% of these cycles. The other 5,803 engine-cycles, 2.8% of the
+210,656, lie before, between and after the blocks, and their split below comes from the engines' decision signals in
+a simulation of the same run.
+
+* Start, 3,868. The write bus fills one engine at a time, so an engine starts once the payloads of the blocks before
+  it are written. Engines 1 to 3 start 959, 1,310 and 1,576 cycles after the first header. 412 cycles of each of these
+  come from the first block, whose 1,040-byte payload is 16 bytes more than a ring holds, so that the input waits for
+  engine 0 to read its first four words.
+* Tail, 1,819. The engines end 4 to 903 cycles before the last output word, because they start at different times
+  and their two blocks add up to 50,791 to 52,082 decisions.
+* Block changes, 116. A change takes 11 or 12 cycles, and 81 on engine 2, whose second block waits on the write bus
+  behind those of engines 0 and 1. A ring holds only one of these payloads, so the second blocks are written as the
+  first ones end.
+
+Neither the input rate nor the merger takes a share. The payloads average 748 bytes for 25,600 decisions, far below
+the write bus's 2 bytes per cycle, and the last decision comes 4 cycles before the last output word. A longer stream
+spreads the start and the tail over more blocks.
 
 The merger sends at most one word per cycle. A row of width W up to 16 gives one word in at least W cycles, so the
 output limits the rate when the engines' word rates add up to more than one word per cycle (the sum of 1/W over the

@@ -338,6 +338,35 @@ def test_case_files_are_current():
             print("case %-13s words %6d blocks %3d decisions %7d errors %d" % ((factory.__name__,) + summary))
 
 
+def test_engine_count_from_the_rtl():
+    assert 3 <= gen_cases.BENCH_ENGINES <= 5
+    good = (
+        ("module edec_top #(\n  parameter int NUM_ENGINES = 5\n) (\n", 5),
+        ("// parameter int NUM_ENGINES = 3,\nmodule edec_top #(parameter int NUM_ENGINES = 4, parameter int X = 1) (", 4),
+    )
+    bad = (
+        "module edec_top #(\n  parameter int ENGINES = 4\n) (\n",
+        "/* parameter int NUM_ENGINES = 4 */ module edec_top (",
+        "module edec_top #(parameter int NUM_ENGINES = 4, parameter int NUM_ENGINES = 4) (",
+        "module edec_top #(parameter int NUM_ENGINES = 9) (",
+        "module edec_top #(parameter int NUM_ENGINES = 2 + 2) (",
+    )
+    with tempfile.TemporaryDirectory() as directory:
+        path = os.path.join(directory, "edec_top.sv")
+        for text, engines in good:
+            with open(path, "w") as handle:
+                handle.write(text)
+            assert gen_cases.design_engines(path) == engines, text
+        for text in bad:
+            with open(path, "w") as handle:
+                handle.write(text)
+            try:
+                gen_cases.design_engines(path)
+            except ValueError:
+                continue
+            raise AssertionError("an engine count was read from " + repr(text))
+
+
 def test_case_check_detects_a_wrong_word():
     with tempfile.TemporaryDirectory() as directory:
         files, _ = gen_cases.first_access().files()

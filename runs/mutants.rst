@@ -5,6 +5,165 @@ The sign-off mutant check (``signoff run signoff/edec.toml --only mutants``, def
 all modules and 20 more in control logic, and simulates them with the top-level bench. The draw follows the RTL, so
 each rework of the RTL gives new mutants under the same numbers.
 
+Four engines
+------------
+
+With NUM_ENGINES = 4 and the register port that answers from a status copy, the check draws its mutants from the
+larger design, so numbers and instances change. The bench takes its engine count from the ID register and its cases
+are written for four engines. Without the waves of blocks and the case round_phases described below, the check
+caught 27 of 30 and 19 of 20, with control mutant 93 proved equivalent, and left four survivors::
+
+    2,all,survived,,"rtl/edec_unstuff.sv:122: bit 0 of a constant inverted in 'drain_short ? 4'd7 : 4'd8', in the logic of g_engine[3].u_engine.u_unstuff.piece_width (Yosys's $mux, pin B, bit 0 of 2)"
+    15,all,survived,,rtl/edec_pipe.sv:11: g_engine[3].g_status_hop[0].u_stage.q is never reset
+    29,all,survived,,"rtl/edec_bitmap.sv:278: g_engine[0].u_engine.u_bitmap.fill_active inverted in 'fill_active & (word_pass | word_covered)', in the logic of g_engine[0].u_engine.u_bitmap.fill_pass"
+    107,control,survived,,"rtl/edec_bitmap.sv:456: g_engine[3].u_engine.u_bitmap.init stuck at 1 as the condition of 'end else if (init) begin', in the logic of g_engine[3].u_engine.u_bitmap.next_skip"
+
+Mutant 29 of this draw is the change that release 1.1 numbered 22. The other two survivors of release 1.1, which it
+numbered 29 and 109, are not in this draw, so they were applied by hand to copies of the RTL. A mutant lies in one engine, while a case often sends the blocks
+that would show it to one engine only, so the geometry and carry cases now deal those blocks out to every engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Mutant
+     - Change
+     - Test
+     - Result
+   * - 29 (22 in 1.1)
+     - Engine 0 bitmap, ``fill_active`` inverted in ``fill_pass``
+     - Run geometry, three waves of two-row blocks 18 to 22 columns wide, one block on each engine per wave
+     - caught (geometry, stalls)
+   * - 2
+     - Engine 3 unstuffer, bit 0 of the constant 7 inverted in ``drain_short ? 4'd7 : 4'd8``, the width of a
+       drained piece
+     - Run carry, the steered and marker payloads again in waves, one copy on each engine per wave
+     - caught (carry)
+   * - 107
+     - Engine 3 bitmap, ``next_skip`` held at 0, so the schedule reads rows of a bitplane after the block's last
+       decision
+     - New check in the engine unit bench: no bitmap read after the last decision of a block
+     - 17 of 18 unit runs fail, survives the top-level bench
+   * - 15
+     - Engine 3 status chain, stage 0 without reset
+     - none possible at the ports
+     - survives
+   * - 29 of 1.1
+     - Bitmap, ``single`` stuck at 0 in ``writes_on``, applied to all four engines
+     - Engine unit bench, bitmap word written and never read again (already there)
+     - all 12 top-level runs pass, 15 of 18 unit runs fail
+   * - 109 of 1.1
+     - ``u_cfg_sync``: ``round_request`` stuck at 0 in ``round_start``
+     - Run truncation, new case round_phases at core clock periods of 21.42, 28.56 and 40 ns
+     - caught (truncation), all other runs pass
+
+With these tests the same check caught 29 of 30 and 19 of 20. Mutant 15 survives in the first group and 107 in the
+second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Without the waves and round_phases
+     - With them
+   * - Mutants caught, all modules
+     - 27 of 30
+     - 29 of 30 (15 survives)
+   * - Mutants caught, control logic
+     - 19 of 20
+     - 19 of 20 (107 survives)
+   * - Bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - Simulation time of the twelve runs
+     - 5.15 s
+     - 6.14 s
+
+Both columns come from ``signoff run signoff/edec.toml`` with ``--only design,bench,coverage,mutants`` and ``-j 4`` on
+the same RTL, the first on a copy of the bench without round_phases whose geometry and carry cases were written
+without the waves, the second from ``make bench``.
+
+Two-row blocks (29)
+~~~~~~~~~~~~~~~~~~~
+
+In rows of two or more words the bitmap cache fills the above, current and below words of the next group. Some of
+them it passes, because it already holds them: the above word of the next row in a block of two groups, and the
+below word in a block of two rows. The mutant reads those words from the SRAM instead, and once a fill is done it
+starts the fill again, which overwrites words still in use. The output goes wrong only in blocks of two rows whose
+second group is short. With the mutant in place, blocks were sent to engine 0 one at a time, each after an idle gap.
+Of 288 blocks of widths 17 to 62 in steps of 3 with one to three rows, only blocks of two rows and widths 20 and 23
+failed. Of 135 blocks of two rows and widths 17 to 25, 44 of the 50 with widths 18 to 22 and top bitplane 3 or 6
+failed, against 1 of the 40 with widths 17 and 23 to 25. In the geometry case these blocks never reached engine 0.
+The case now ends with an idle gap and three waves of one such block for each engine, widths 18 to 22, top bitplane
+6. Each wave finds all engines empty, and its first block still decodes when its last one arrives, so block e of a
+wave goes to engine e. With the mutant applied to the bitmap of every engine, each of the twelve blocks fails.
+
+Carry runs on every engine (2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run of bytes that are all ones (``0xFF``, or ``0x7F`` after ``0xFF``) is held until a later byte resolves it and then
+drained in pieces of 8 and 7 bits. The mutant drains the 7-bit pieces with 6 bits. Of the twelve blocks of the carry
+case sent to engine 3 alone, only tag ``0x0A9`` (``0xFF 0x7F 0xFF 0x88``, the carry rolls over three bytes) fails,
+and in the carry run that block went to another engine. The case now ends with an idle gap and the three steered
+payloads and the marker payload once more, in waves of one copy for each engine. Sent to engine 3 alone, two of the
+four copies of ``0x0A9`` and two of the four copies of ``0x0AA`` fail, so the outcome also depends on the state of the
+engine when the run is drained, and a copy on each engine gives the check several chances.
+
+Reads after the last decision (107)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``next_skip`` makes the fills after the last row of the last bitplane load zero words instead of reading the SRAM.
+With the mutant these reads go ahead. Their data is never used and the next block clears the words, so the output and
+the rate stay the same. The mutant passed the twelve top-level runs, a run with 144 blocks of 16 widths and 9 heights
+sent to engine 3, and all 18 engine unit runs. The engine unit bench now flags a bitmap read between a block's last
+decision and the start of the next block. It passes on the RTL, and with the mutant applied to a copy 17 of 18 runs
+fail, for example ``ERROR cycle 95: bitmap read of word 09 after the last decision of the block (block 18x3)``.
+
+Status stage without reset (15)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage next to the west column in engine 3's status chain keeps its value through a core reset. The core reset
+is released through a two-stage synchronizer, so ``clk`` has at least two rising edges while the reset holds the
+counters, and the first of them loads the stage from the one behind it, which is reset. The stale value therefore never
+reaches a counter. Only a reset pulse with no clock edge in it could show it, which needs ``test_mode`` high to bypass
+the synchronizer while engine 3 decodes. The test-mode resets of the reg_reset run send no traffic, as in shift mode.
+The mutant stays a survivor.
+
+Write-back in the last bitplane (29 of 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant also writes rows of one word back in the last decoded bitplane, where nothing reads them again. Applied to
+the bitmap of all four engines it changes no output and no figure of the twelve runs, so no test at the ports can see
+it. The engine unit bench catches it with its check that a bitmap word written in a block of one-word rows and eight
+rows or more is read again before the block ends (15 of 18 runs fail).
+
+Early CFG_CURRENT (109 of 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant starts a round again in every ``reg_clk`` cycle while the last one is open and its acknowledge not yet
+seen, which clears the record of a write made in that time. A write that lands after the core has taken the round's
+configuration then lets CFG_CURRENT rise at the end of that round, one round before the core holds the new value. A
+block whose header word 1 is accepted in between gets the old TRUNC, although the host has read CFG_CURRENT = 1.
+
+The bench now sends the words that follow a register write from the edge at which a STATUS read returns
+CFG_CURRENT = 1, while the read's handshake is still ending, so that a block follows its configuration as closely as a
+host can. At the nominal clocks that is still not enough. A run of the truncation case with the mutant applied, and
+with 40 more TRUNC writes at phases half a ``reg_clk`` cycle apart, showed CFG_CURRENT rising early after 17 of the 50
+writes, 82 to 127 ns after the write, with the core holding the new TRUNC 182 to 228 ns after it. The earliest STATUS
+read that a host can make after a write returns its data at the sixth edge after the write's acknowledge, 240 ns, so
+every read that showed CFG_CURRENT = 1 came after the core held the new value.
+
+The core takes a round's configuration two or three of its own cycles after the round starts, so with a slower core
+clock the early CFG_CURRENT lasts past that first read. The new case round_phases writes TRUNC 3 and 2 in turn, 24
+times, after 0 to 7 idle cycles, and sends a 16x4 block after each write. The truncation run plays it after its own
+case at core clock periods of three and four times the nominal one and at the register clock's 40 ns, each after a
+core reset, with the output always ready and no gaps in the stream. The interface allows these clocks, since the
+core clock stays at least as fast as the register clock. The RTL passes, and with the mutant applied by hand the run
+fails in its first play (``block 809 word 7: got tuser 101230c tlast 1 ...``), in the project's simulator and in a
+Verilator build with the options of sign-off's bench check alike. Played alone, the case gives 3 blocks of 24 with the old TRUNC at 21.42 ns, 6 at 28.56 ns
+and 3 at 40 ns, and none at 7.14, 10 or 14.28 ns.
+
 Area-recovery RTL
 -----------------
 

@@ -4,7 +4,9 @@
 module edec_tb;
 
   // bench sizes
-  localparam int ENGINES = 3;
+  // The engine count comes from the ID register at start-up. The PERF pairs at 0x10 to 0x1F leave room
+  // for eight engines.
+  localparam int ENGINE_LIMIT = 8;
   localparam int STIM_DEPTH = 1 << 17;
   localparam int EXP_DEPTH = 1 << 18;
   localparam int TAGS = 4096;
@@ -12,6 +14,10 @@ module edec_tb;
   localparam longint WATCHDOG_CYCLES = 20000;
   localparam longint RUN_LIMIT_CYCLES = 4000000;
   localparam real REG_PERIOD_NS = 40.0;
+  localparam real CFG_CURRENT_CYCLES = 20.0;
+  localparam real ROUND_CYCLES = 8.0;
+  localparam real COPY_INTERVAL_CYCLES = 14.0;
+  localparam real COPY_AGE_CYCLES = 19.0;
 
   // register map
   localparam logic [5:0] ADDR_ID = 6'h00;
@@ -24,11 +30,13 @@ module edec_tb;
   localparam logic [5:0] ADDR_BLOCKS_IN = 6'h07;
   localparam logic [5:0] ADDR_BLOCKS_OUT = 6'h08;
   localparam logic [5:0] ADDR_PERF = 6'h10;
-  localparam logic [31:0] ID_VALUE = 32'hEDEC_0301;
+  localparam logic [31:0] ID_MASK = 32'hFFFF_F0FF;
+  localparam logic [31:0] ID_FIXED = 32'hEDEC_0001;
   localparam logic [31:0] CTRL_MASK = 32'h0000_0001;
   localparam logic [31:0] TRUNC_MASK = 32'h0000_001F;
   localparam logic [31:0] GEOM_MASK = 32'h0000_3F3F;
   localparam logic [31:0] GEOM_RESET = 32'h0000_3F3F;
+  localparam logic [31:0] STATUS_NO_COPY = 32'h0000_0008;
   localparam logic [31:0] FIGURE_OPEN = 32'hFFFF_FFFF;
 
   // output ready patterns
@@ -117,7 +125,7 @@ module edec_tb;
   logic [63:0] stim_mem [STIM_DEPTH];
   logic [63:0] exp_mem [EXP_DEPTH];
   logic [63:0] meta_mem [4];
-  logic [63:0] perf_mem [1 + ENGINES];
+  logic [63:0] perf_mem [2 + ENGINE_LIMIT];
   byte stim_kind [STIM_DEPTH];
   string case_name = "";
   int exp_count = 0;
@@ -127,9 +135,13 @@ module edec_tb;
   longint meta_decisions = 0;
   longint meta_errors = 0;
 
+  // design size, from the ID register
+  int engines = 0;
+  logic [31:0] id_value = '0;
+
   // figures that the specification fixes for a case (FIGURE_OPEN where it does not)
   logic [31:0] expected_window = FIGURE_OPEN;
-  logic [31:0] expected_decisions [ENGINES];
+  logic [31:0] expected_decisions [ENGINE_LIMIT];
   bit case_ready_always = 1'b0;
 
   // blocks the stream parse expects the design to accept
@@ -155,6 +167,7 @@ module edec_tb;
   int words_received = 0;
   int blocks_received = 0;
   longint last_output_cycle = -1;
+  real last_output_time = 0.0;
 
   // stream driver state
   bit stream_abort = 1'b0;
@@ -165,6 +178,22 @@ module edec_tb;
   longint stream_accepted = 0;
   longint first_header_cycle = -1;
   bit headers_refused = 1'b0;
+
+  // CFG_CURRENT reads of config_write that returned 1, counted at the edge where the data arrives
+  bit cfg_current_poll = 1'b0;
+  int cfg_current_seen = 0;
+  real reg_request_time = 0.0;
+
+  // Rising edges of reg_clk, and the edge at which the register reset ends: the second after its release,
+  // or the release itself with test_mode high, which bypasses the synchronizer
+  longint reg_edges = 0;
+  longint reg_reset_end_edge = 0;
+
+  always @(posedge reg_clk) begin
+    reg_edges <= reg_edges + 1;
+    if (!reg_rst_n)
+      reg_reset_end_edge <= reg_edges + (test_mode ? 1 : 3);
+  end
 
   // register shadow and port ownership
   logic [31:0] shadow_ctrl = '0;
@@ -529,16 +558,27 @@ module edec_tb;
     meta_decisions = longint'(meta_mem[2]);
     meta_errors = longint'(meta_mem[3]);
 
+    // The perf file begins with the engine count that its placements were worked out for.
     $readmemh({base, ".perf.hex"}, perf_mem);
-    foreach (perf_mem[i])
+    if (perf_mem[0] != 64'(engines)) begin
+      fail($sformatf("case %s: written for %0d engines, the ID register gives %0d", name, perf_mem[0], engines));
+      finish_run();
+      return;
+    end
+    for (int i = 1; i < 2 + engines; i++)
       if (perf_mem[i][63:60] == 4'hD) begin
         fail($sformatf("case %s: perf file is short", name));
         finish_run();
         return;
       end
-    expected_window = perf_mem[0][31:0];
-    for (int e = 0; e < ENGINES; e++)
-      expected_decisions[e] = perf_mem[1 + e][31:0];
+    if (2 + engines < $size(perf_mem) && perf_mem[2 + engines][63:60] != 4'hD) begin
+      fail($sformatf("case %s: perf file has more figures than %0d engines", name, engines));
+      finish_run();
+      return;
+    end
+    expected_window = perf_mem[1][31:0];
+    for (int e = 0; e < engines; e++)
+      expected_decisions[e] = perf_mem[2 + e][31:0];
     case_ready_always = 1'b0;
 
     parse_stimulus();
@@ -602,6 +642,7 @@ module edec_tb;
     tag = user[24:13];
     progress_cycle = cycle;
     last_output_cycle = cycle;
+    last_output_time = $realtime;
     if (!tag_known[tag]) begin
       fail($sformatf("output word for no expected block: tuser %h tlast %b tdata %h", user, last, data));
       return;
@@ -669,9 +710,14 @@ module edec_tb;
   task automatic reg_transfer(input bit write, input logic [5:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, input bit start_now);
     int waited;
+    longint answer_edge;
 
     if (!start_now)
       reg_drive();
+    reg_request_time = $realtime;
+
+    // reg_ack rises at the second rising edge after the request, counted from the end of a register reset
+    answer_edge = reg_edges > reg_reset_end_edge ? reg_edges + 2 : reg_reset_end_edge + 2;
     reg_req = 1'b1;
     reg_we = write;
     reg_addr = addr;
@@ -691,6 +737,11 @@ module edec_tb;
       end
     end
     rdata = reg_rdata;
+    if (cfg_current_poll && !write && addr == ADDR_STATUS && reg_rdata[0])
+      cfg_current_seen++;
+    if (reg_edges != answer_edge)
+      fail($sformatf("reg_ack for the %s of address %h rose at reg_clk edge %0d, expected at edge %0d",
+                     write ? "write" : "read", addr, reg_edges, answer_edge));
 
     // address and data are free once the request drops
     reg_drive();
@@ -734,17 +785,6 @@ module edec_tb;
       fail($sformatf("%s: register %h reads %h, expected %h", what, addr, value, expected));
   endtask
 
-  task automatic wait_cfg_current();
-    logic [31:0] status;
-    for (int n = 0; n < 100; n++) begin
-      reg_read(ADDR_STATUS, status);
-      if (status[0])
-        return;
-    end
-    fail("STATUS.CFG_CURRENT does not return to 1 after a register write");
-    finish_run();
-  endtask
-
   task automatic wait_core_ready();
     logic [31:0] status;
     for (int n = 0; n < 100; n++) begin
@@ -756,15 +796,35 @@ module edec_tb;
     finish_run();
   endtask
 
+  // A write to CTRL, TRUNC or GEOM and the STATUS reads until CFG_CURRENT is 1, with the port held
+  // throughout. CFG_CURRENT must rise within CFG_CURRENT_CYCLES of reg_clk after the write.
   task automatic config_write(input logic [5:0] addr, input logic [31:0] data);
-    reg_write(addr, data);
+    logic [31:0] unused;
+    logic [31:0] status;
+    real written_time;
+
+    reg_acquire();
+    reg_transfer(1'b1, addr, data, unused, 1'b0);
+    written_time = $realtime;
     if (addr == ADDR_CTRL)
       shadow_ctrl = data & CTRL_MASK;
     if (addr == ADDR_TRUNC)
       shadow_trunc = data & TRUNC_MASK;
     if (addr == ADDR_GEOM)
       shadow_geom = data & GEOM_MASK;
-    wait_cfg_current();
+
+    status = '0;
+    cfg_current_poll = 1'b1;
+    while (!status[0]) begin
+      reg_transfer(1'b0, ADDR_STATUS, '0, status, 1'b0);
+      if (!status[0] && reg_request_time - written_time > CFG_CURRENT_CYCLES * REG_PERIOD_NS) begin
+        fail($sformatf("STATUS.CFG_CURRENT still 0 in a read issued %0.0f ns after the write of register %h",
+                       reg_request_time - written_time, addr));
+        finish_run();
+      end
+    end
+    cfg_current_poll = 1'b0;
+    reg_release();
   endtask
 
   // stream driver
@@ -820,9 +880,12 @@ module edec_tb;
     return 0;
   endfunction
 
-  // Play the stimulus from a drive point. Register writes wait for the earlier words by order.
+  // Play the stimulus from a drive point. Register writes wait for the earlier words by order. The words
+  // after a write go out from the cycle where a STATUS read returns CFG_CURRENT = 1, while that read's
+  // handshake is still ending, so that a block follows its new configuration as closely as a host can.
   task automatic drive_stimulus(input bit gaps, input int start);
     logic [63:0] op;
+    int seen;
 
     stream_running = 1'b1;
     for (int index = start; index < STIM_DEPTH && !stream_abort; index++) begin
@@ -839,7 +902,12 @@ module edec_tb;
         4'h0: send_word(index, gaps);
         4'h1: begin
           stream_in_register_op = 1'b1;
-          config_write(op[37:32], op[31:0]);
+          seen = cfg_current_seen;
+          fork
+            config_write(op[37:32], op[31:0]);
+          join_none
+          while (cfg_current_seen == seen)
+            @(negedge clk);
           stream_in_register_op = 1'b0;
           clk_drive();
         end
@@ -864,24 +932,22 @@ module edec_tb;
       @(negedge clk);
   endtask
 
-  // Counters are a snapshot up to one crossing round old, so they are read until they settle.
+  // counters of a case
   task automatic check_counters(input string what);
     logic [31:0] errors;
     logic [31:0] info;
     logic [31:0] blocks_in;
     logic [31:0] blocks_out;
     logic [31:0] status;
-    logic [31:0] decisions [ENGINES];
-    logic [31:0] cycles [ENGINES];
+    logic [31:0] decisions [ENGINE_LIMIT];
+    logic [31:0] cycles [ENGINE_LIMIT];
     logic [31:0] expected_status;
     logic [31:0] expected_info;
     longint decision_sum;
     longint cycle_sum;
     bit window_fixed;
     bit window_met;
-    bit engines_met;
     bit counters_met;
-    bit settled;
 
     expected_status = meta_errors != 0 ? 32'h7 : 32'h5;
     expected_info = '0;
@@ -891,35 +957,34 @@ module edec_tb;
     // The decision windows are fixed only while m_axis_tready stayed high for the whole case.
     window_fixed = case_ready_always && expected_window != FIGURE_OPEN;
 
-    settled = 1'b0;
-    for (int attempt = 0; attempt < 12 && !settled; attempt++) begin
-      reg_read(ADDR_ERR_COUNT, errors);
-      reg_read(ADDR_BLOCKS_IN, blocks_in);
-      reg_read(ADDR_BLOCKS_OUT, blocks_out);
-      reg_read(ADDR_STATUS, status);
-      decision_sum = 0;
-      cycle_sum = 0;
-      engines_met = 1'b1;
-      for (int e = 0; e < ENGINES; e++) begin
-        reg_read(ADDR_PERF + 6'(2 * e), decisions[e]);
-        reg_read(ADDR_PERF + 6'(2 * e + 1), cycles[e]);
-        decision_sum += longint'(decisions[e]);
-        cycle_sum += longint'(cycles[e]);
-        if (expected_decisions[e] != FIGURE_OPEN && decisions[e] != expected_decisions[e])
-          engines_met = 1'b0;
-      end
-      window_met = !window_fixed || cycle_sum == longint'(expected_window);
-      counters_met = longint'(errors) == meta_errors && longint'(blocks_in) == meta_blocks &&
-                     longint'(blocks_out) == meta_blocks && decision_sum == meta_decisions && status == expected_status;
-      settled = counters_met && window_met && engines_met;
+    // A STATUS read with STALE = 0 returns a snapshot at most COPY_AGE_CYCLES old, and later reads return
+    // the same copy or a newer one. The last output word left earlier than that, so the first read of
+    // each counter must give its final value.
+    if ($realtime - last_output_time < (COPY_AGE_CYCLES + 1.0) * REG_PERIOD_NS)
+      fail($sformatf("%s: counters read %0.0f ns after the last output word, before any copy must be newer",
+                     what, $realtime - last_output_time));
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_ERR_COUNT, errors);
+    reg_read(ADDR_BLOCKS_IN, blocks_in);
+    reg_read(ADDR_BLOCKS_OUT, blocks_out);
+    decision_sum = 0;
+    cycle_sum = 0;
+    for (int e = 0; e < engines; e++) begin
+      reg_read(ADDR_PERF + 6'(2 * e), decisions[e]);
+      reg_read(ADDR_PERF + 6'(2 * e + 1), cycles[e]);
+      decision_sum += longint'(decisions[e]);
+      cycle_sum += longint'(cycles[e]);
     end
+    window_met = !window_fixed || cycle_sum == longint'(expected_window);
+    counters_met = longint'(errors) == meta_errors && longint'(blocks_in) == meta_blocks &&
+                   longint'(blocks_out) == meta_blocks && decision_sum == meta_decisions && status == expected_status;
     if (!counters_met)
       fail($sformatf("%s: ERR_COUNT %0d BLOCKS_IN %0d BLOCKS_OUT %0d decisions %0d STATUS %h, expected %0d %0d %0d %0d %h",
                      what, errors, blocks_in, blocks_out, decision_sum, status,
                      meta_errors, meta_blocks, meta_blocks, meta_decisions, expected_status));
 
     // engine placement and decision windows that the case fixes
-    for (int e = 0; e < ENGINES; e++)
+    for (int e = 0; e < engines; e++)
       if (expected_decisions[e] != FIGURE_OPEN && decisions[e] != expected_decisions[e])
         fail($sformatf("%s: engine %0d made %0d decisions, the assignment rule gives it blocks of %0d decisions",
                        what, e, decisions[e], expected_decisions[e]));
@@ -927,7 +992,7 @@ module edec_tb;
       fail($sformatf("%s: PERF_CYCLES add up to %0d over %0d decisions, the decision windows of these blocks hold %0d cycles",
                      what, cycle_sum, decision_sum, expected_window));
 
-    for (int e = 0; e < ENGINES; e++)
+    for (int e = 0; e < engines; e++)
       if (decisions[e] > cycles[e])
         fail($sformatf("%s: engine %0d counts %0d decisions in %0d cycles", what, e, decisions[e], cycles[e]));
 
@@ -964,8 +1029,16 @@ module edec_tb;
     reg_acquire();
     reg_transfer(1'b0, ADDR_ID, '0, value, 1'b1);
     reg_release();
-    if (value !== ID_VALUE)
-      fail($sformatf("ID reads %h in the first access after reset, expected %h", value, ID_VALUE));
+
+    // engine count in ID[11:8]
+    id_value = value;
+    engines = int'(value[11:8]);
+    if ((value & ID_MASK) !== ID_FIXED || engines < 1 || engines > ENGINE_LIMIT) begin
+      fail($sformatf("ID reads %h in the first access after reset, expected %h with 1 to %0d engines in bits 11:8",
+                     value, ID_FIXED, ENGINE_LIMIT));
+      finish_run();
+    end
+    $display("ID %h: %0d engines", value, engines);
     wait_core_ready();
   endtask
 
@@ -1006,8 +1079,8 @@ module edec_tb;
 
   // workload
   task automatic run_workload();
-    logic [31:0] decisions [ENGINES];
-    logic [31:0] cycles [ENGINES];
+    logic [31:0] decisions [ENGINE_LIMIT];
+    logic [31:0] cycles [ENGINE_LIMIT];
     longint decision_sum;
     longint loop_rate;
     longint span;
@@ -1037,40 +1110,50 @@ module edec_tb;
 
     decision_sum = 0;
     loop_rate = 1000;
-    for (int e = 0; e < ENGINES; e++) begin
+    for (int e = 0; e < engines; e++) begin
       reg_read(ADDR_PERF + 6'(2 * e), decisions[e]);
       reg_read(ADDR_PERF + 6'(2 * e + 1), cycles[e]);
       decision_sum += longint'(decisions[e]);
       if (cycles[e] == 0) begin
-        if (parse_blocks >= ENGINES)
+        if (parse_blocks >= engines)
           fail($sformatf("workload: engine %0d decoded nothing", e));
       end else if (1000 * longint'(decisions[e]) / longint'(cycles[e]) < loop_rate) begin
         loop_rate = 1000 * longint'(decisions[e]) / longint'(cycles[e]);
       end
-      $display("engine %0d: %0d decisions in %0d decoding cycles", e, decisions[e], cycles[e]);
     end
+
+    // The workload keeps every engine decoding for most of the span, from the first header word to the
+    // last output word. The rest of each engine's span is its start, its block changes and its tail.
     span = last_output_cycle - first_header_cycle + 1;
-    if (first_header_cycle < 0 || span <= 0)
+    if (first_header_cycle < 0 || span <= 0) begin
       fail("workload: no header or no output word seen");
-    else begin
-      $display("FIGURE loop_decisions_per_kcycle %0d", loop_rate);
-      $display("FIGURE decisions_per_kcycle %0d", 1000 * decision_sum / span);
-      $display("FIGURE cycles %0d", span);
+      return;
     end
+    for (int e = 0; e < engines; e++) begin
+      $display("engine %0d: %0d decisions in %0d decoding cycles, %0d of the %0d cycles without a decision",
+               e, decisions[e], cycles[e], span - longint'(cycles[e]), span);
+      if (2 * longint'(cycles[e]) < span)
+        fail($sformatf("workload: engine %0d decodes in only %0d of %0d cycles", e, cycles[e], span));
+    end
+    $display("workload: block rate %0d decisions per 1000 cycles over %0d engines, %0d decisions in %0d cycles",
+             1000 * decision_sum / span, engines, decision_sum, span);
+    $display("FIGURE loop_decisions_per_kcycle %0d", loop_rate);
+    $display("FIGURE decisions_per_kcycle %0d", 1000 * decision_sum / span);
+    $display("FIGURE cycles %0d", span);
   endtask
 
   // Words the input must take while the output is held, from the assignment rule alone:
   // every engine starts with 256 free words and two header slots, and nothing is given back.
-  logic [4:0] held_engines = '0;
+  logic [ENGINE_LIMIT-1:0] held_engines = '0;
 
   function automatic longint held_input_bound();
-    int held [ENGINES];
-    int free [ENGINES];
+    int held [ENGINE_LIMIT];
+    int free [ENGINE_LIMIT];
     int chosen;
     int payload;
     longint total;
 
-    for (int e = 0; e < ENGINES; e++) begin
+    for (int e = 0; e < engines; e++) begin
       held[e] = 0;
       free[e] = 256;
     end
@@ -1078,7 +1161,7 @@ module edec_tb;
     for (int b = 0; b < parse_blocks; b++) begin
       payload = (block_length[b] + 3) / 4;
       chosen = -1;
-      for (int e = 0; e < ENGINES; e++)
+      for (int e = 0; e < engines; e++)
         if (held[e] < 2 && (payload <= 256 ? free[e] >= payload : free[e] == 256))
           if (chosen < 0 || held[e] < held[chosen])
             chosen = e;
@@ -1098,13 +1181,16 @@ module edec_tb;
 
   task automatic run_backpressure();
     longint bound;
+    longint hold_cycles;
     longint accepted;
     logic [31:0] status;
 
     load_case("backpressure");
     bound = held_input_bound();
-    if (bound > 500)
-      bound = 500;
+    // the write bus takes one word every two cycles
+    hold_cycles = 2000;
+    if (4 * bound > hold_cycles)
+      hold_cycles = 4 * bound;
     ready_mode = READY_HOLD;
     clk_drive();
     fork
@@ -1112,10 +1198,11 @@ module edec_tb;
       begin
         while (first_header_cycle < 0)
           @(negedge clk);
-        while (cycle < first_header_cycle + 2000)
+        while (cycle < first_header_cycle + hold_cycles)
           @(negedge clk);
         accepted = stream_accepted;
-        $display("backpressure: %0d stream words taken while m_axis_tready was low for 2000 cycles", accepted);
+        $display("backpressure: %0d stream words taken while m_axis_tready was low for %0d cycles, at least %0d fit",
+                 accepted, hold_cycles, bound);
         if (accepted < bound)
           fail($sformatf("backpressure: only %0d stream words taken while the output was held, at least %0d fit", accepted, bound));
         if (words_received != 0)
@@ -1123,8 +1210,9 @@ module edec_tb;
 
         // engines holding blocks cannot finish while the output is held
         reg_read(ADDR_STATUS, status);
-        if (status[12:8] != held_engines)
-          fail($sformatf("backpressure: STATUS engine busy %b while the output is held, expected %b", status[12:8], held_engines));
+        if (status[8 +: ENGINE_LIMIT] != held_engines)
+          fail($sformatf("backpressure: STATUS engine busy %b while the output is held, expected %b",
+                         status[8 +: ENGINE_LIMIT], held_engines));
         ready_mode = READY_ALWAYS;
       end
     join
@@ -1184,6 +1272,9 @@ module edec_tb;
                  words_received, exp_count, partial, stream_accepted);
         if (!stream_running && words_received == exp_count)
           fail("core_reset: the reset came after the traffic ended");
+        if (partial < engines)
+          fail($sformatf("core_reset: %0d blocks cut short by the reset, so not all %0d engines were decoding",
+                         partial, engines));
         clk_drive();
         stream_abort = 1'b1;
         rst_n = 1'b0;
@@ -1213,7 +1304,9 @@ module edec_tb;
           issue_time = $realtime;
           reg_transfer(1'b0, ADDR_STATUS, '0, status, 1'b1);
           ready_seen = status[2];
-          if (!ready_seen && first_ready_time >= 0.0 && first_ready_time < issue_time - 2000.0)
+          // STATUS bit 2 is in the snapshot of the round after the one that let s_axis_tready rise
+          if (!ready_seen && first_ready_time >= 0.0 &&
+              first_ready_time < issue_time - (ROUND_CYCLES + COPY_INTERVAL_CYCLES) * REG_PERIOD_NS)
             fail($sformatf("core_reset: s_axis_tready rose at %0t, STATUS read at %0t still shows the core not ready",
                            first_ready_time, issue_time));
           if (!ready_seen)
@@ -1260,16 +1353,23 @@ module edec_tb;
             in_flight++;
         $display("reg_reset: reg_rst_n pulsed after %0d of %0d output words, %0d blocks in flight",
                  words_received, exp_count, in_flight);
+        if (in_flight < engines)
+          fail($sformatf("reg_reset: %0d blocks in flight at the register reset, so not all %0d engines were decoding",
+                         in_flight, engines));
         reg_drive();
         reg_rst_n = 1'b0;
         repeat (3)
           reg_drive();
 
-        // register access in the first cycle after the release
+        // register access in the first cycle after the release, long before the first round ends
         reg_rst_n = 1'b1;
-        reg_transfer(1'b0, ADDR_CTRL, '0, value, 1'b1);
+        reg_transfer(1'b0, ADDR_STATUS, '0, value, 1'b1);
+        if (value !== STATUS_NO_COPY)
+          fail($sformatf("reg_reset: STATUS reads %h in the first access after the register reset, expected %h",
+                         value, STATUS_NO_COPY));
+        reg_transfer(1'b0, ADDR_CTRL, '0, value, 1'b0);
         if (value !== 32'd0)
-          fail($sformatf("reg_reset: CTRL reads %h in the first access after the register reset, expected 0", value));
+          fail($sformatf("reg_reset: CTRL reads %h after the register reset, expected 0", value));
         reg_transfer(1'b0, ADDR_TRUNC, '0, value, 1'b0);
         if (value !== 32'd0)
           fail($sformatf("reg_reset: TRUNC reads %h after the register reset, expected 0", value));
@@ -1277,7 +1377,7 @@ module edec_tb;
         if (value !== GEOM_RESET)
           fail($sformatf("reg_reset: GEOM reads %h after the register reset, expected %h", value, GEOM_RESET));
         reg_transfer(1'b0, ADDR_ID, '0, value, 1'b0);
-        if (value !== ID_VALUE)
+        if (value !== id_value)
           fail($sformatf("reg_reset: ID reads %h after the register reset", value));
 
         // the core holds ENABLE = 0 once a round has completed
@@ -1384,6 +1484,33 @@ module edec_tb;
     run_case("first_access", READY_MOSTLY, 1'b1);
   endtask
 
+  // A new core clock period from a drive point, with test_mode low
+  task automatic set_core_period(input real period);
+    clk_drive();
+    period_ns = period;
+    clk_quarter = period_ns / 4.0;
+    repeat (4)
+      clk_drive();
+  endtask
+
+  // TRUNC written at each phase of the crossing round, with core clocks from three times the nominal period
+  // to the register clock's. The core takes a round's configuration two or three of its cycles after the
+  // round starts, so a slower core clock leaves a longer time in which a block could meet a TRUNC that
+  // CFG_CURRENT already reports as current.
+  task automatic run_round_phases();
+    real periods [3];
+
+    periods[0] = 3.0 * functional_period_ns;
+    periods[1] = 4.0 * functional_period_ns;
+    periods[2] = REG_PERIOD_NS;
+    foreach (periods[p]) begin
+      set_core_period(periods[p]);
+      restart_core();
+      run_case("round_phases", READY_ALWAYS, 1'b0);
+    end
+    set_core_period(functional_period_ns);
+  endtask
+
   // Random stalls on the geometry case. The stream waits for the output to drain before the first
   // block of eight rows or fewer, and the output is then held for a while so that no engine can finish
   // and the short blocks after it are dealt out over the engines in turn.
@@ -1417,14 +1544,14 @@ module edec_tb;
     logic [5:0] addr;
 
     // reset values
-    expect_read(ADDR_ID, ID_VALUE, "ID");
+    expect_read(ADDR_ID, id_value, "ID");
     expect_read(ADDR_CTRL, 32'd0, "CTRL reset value");
     expect_read(ADDR_TRUNC, 32'd0, "TRUNC reset value");
     expect_read(ADDR_GEOM, GEOM_RESET, "GEOM reset value");
     expect_read(ADDR_STATUS, 32'h5, "STATUS after reset");
     for (int a = int'(ADDR_ERR_COUNT); a <= int'(ADDR_BLOCKS_OUT); a++)
       expect_read(6'(a), 32'd0, "counter reset value");
-    for (int a = int'(ADDR_PERF); a < int'(ADDR_PERF) + 2 * ENGINES; a++)
+    for (int a = int'(ADDR_PERF); a < int'(ADDR_PERF) + 2 * engines; a++)
       expect_read(6'(a), 32'd0, "PERF reset value");
 
     // first block after reset
@@ -1458,7 +1585,7 @@ module edec_tb;
       addr = 6'(a);
       if (addr == ADDR_CTRL || addr == ADDR_TRUNC || addr == ADDR_GEOM)
         continue;
-      if (a > int'(ADDR_BLOCKS_OUT) && (a < int'(ADDR_PERF) || a >= int'(ADDR_PERF) + 2 * ENGINES))
+      if (a > int'(ADDR_BLOCKS_OUT) && (a < int'(ADDR_PERF) || a >= int'(ADDR_PERF) + 2 * engines))
         continue;
       reg_read(addr, previous);
       reg_write(addr, ~previous);
@@ -1467,12 +1594,12 @@ module edec_tb;
       if (value !== previous)
         fail($sformatf("read-only register %h changed from %h to %h by a write", addr, previous, value));
     end
-    expect_read(ADDR_ID, ID_VALUE, "ID after writes");
+    expect_read(ADDR_ID, id_value, "ID after writes");
 
     // unmapped addresses
     for (int a = 0; a < 64; a++) begin
       addr = 6'(a);
-      if (a <= int'(ADDR_BLOCKS_OUT) || (a >= int'(ADDR_PERF) && a < int'(ADDR_PERF) + 2 * ENGINES))
+      if (a <= int'(ADDR_BLOCKS_OUT) || (a >= int'(ADDR_PERF) && a < int'(ADDR_PERF) + 2 * engines))
         continue;
       reg_write(addr, 32'hFFFF_FFFF);
       expect_read(addr, 32'd0, "unmapped address");
@@ -1504,7 +1631,11 @@ module edec_tb;
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
-      "truncation", "errors", "carry", "short_blocks":
+      "truncation": begin
+        run_case("truncation", READY_MOSTLY, 1'b1);
+        run_round_phases();
+      end
+      "errors", "carry", "short_blocks":
         run_case(test_name, READY_MOSTLY, 1'b1);
       "geometry": begin
         run_case("geometry", READY_MOSTLY, 1'b1);

@@ -323,6 +323,25 @@ module edec_engine_tb;
     end
   end
 
+  // Bitmap SRAM: no read after the last decision of a block until the next block starts, since such a read
+  // fetches a row of a bitplane that is never decoded
+  logic block_over = 1'b0;
+
+  always @(posedge dut.gated_clk) begin
+    if (!rst_n || dut.init) begin
+      block_over = 1'b0;
+    end else begin
+      if (dut.bitmap_req && !dut.bitmap_write && block_over) begin
+        $display("ERROR cycle %0d: bitmap read of word %02x after the last decision of the block (block %0dx%0d)",
+                 cycle, dut.bitmap_addr, dut.width_m1 + 1, dut.height_m1 + 1);
+        errors++;
+      end
+      if (dut.block_end) begin
+        block_over = 1'b1;
+      end
+    end
+  end
+
   // Transfers seen by the gated units and by the ungated logic
   longint taken_gated = 0;
   longint taken_ungated = 0;
