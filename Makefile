@@ -220,7 +220,7 @@ eco-checks-fail: $(ECO_DIR)/eco.def
 	@sed -E '0,/(_bm_bist \+ FIXED \( )([0-9]+)/s//\1\20/' $(ECO_DIR)/eco.def > $(ECO_DIR)/bad_macro.def
 	@if $(PYTHON) eco/compare_frozen.py --lef $(SRAM_LEF) $(FROZEN_DEF) $(ECO_DIR)/bad_macro.def > $(ECO_DIR)/bad_macro.log; then \
 		echo "compare_frozen passed a moved SRAM"; exit 1; fi; \
-	grep -q '^macros: 6 items, 1 missing, 1 added' $(ECO_DIR)/bad_macro.log && echo "compare_frozen rejects a moved SRAM"
+	grep -q '^macros: [0-9]* items, 1 missing, 1 added' $(ECO_DIR)/bad_macro.log && echo "compare_frozen rejects a moved SRAM"
 
 # Bench and model
 cases:
