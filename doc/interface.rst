@@ -831,3 +831,8 @@ rising edge of its clock after its release.
      - Returns to the reset values (ENABLE = 0, TRUNC = 0, GEOM = ``0x3F3F``). The core keeps its previous copy until
        the next round delivers them. A round cut short by the reset delivers at most the complete configuration
        loaded at its start, from before the reset.
+
+With ``test_mode`` at 1 the synchronizers are bypassed, so a reset is active exactly while its pin is low and needs
+no edge of its clock. A core reset that is asserted and released while ``clk`` is stopped has the outcome given in
+the table. Once ``clk`` runs again, every copy taken after the release has ERR_COUNT, ERR_INFO, BLOCKS_IN, BLOCKS_OUT,
+every PERF_DECISIONS and PERF_CYCLES, STATUS bit 1 and the busy bits at 0, until the next stream word is accepted.

@@ -46,8 +46,9 @@ that would show it to one engine only, so the geometry and carry cases now deal 
      - 17 of 18 unit runs fail, survives the top-level bench
    * - 15
      - Engine 3 status chain, stage 0 without reset
-     - none possible at the ports
-     - survives
+     - Run core_reset, new step: a core reset with ``test_mode`` high while ``clk`` is stopped and every engine is
+       inside a block, then every counter and busy bit read through the register port
+     - caught (core_reset)
    * - 29 of 1.1
      - Bitmap, ``single`` stuck at 0 in ``writes_on``, applied to all four engines
      - Engine unit bench, bitmap word written and never read again (already there)
@@ -57,32 +58,49 @@ that would show it to one engine only, so the geometry and carry cases now deal 
      - Run truncation, new case round_phases at core clock periods of 21.42, 28.56 and 40 ns
      - caught (truncation), all other runs pass
 
-With these tests the same check caught 29 of 30 and 19 of 20. Mutant 15 survives in the first group and 107 in the
-second.
+With the waves and round_phases the same check caught 29 of 30 and 19 of 20, with 15 surviving in the first group
+and 107 in the second. With the stopped-clock reset of the core_reset run it catches 30 of 30 and 19 of 20, and 107
+is the one survivor.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Without the waves and round_phases
      - With them
+     - With the stopped-clock reset
    * - Mutants caught, all modules
      - 27 of 30
      - 29 of 30 (15 survives)
+     - 30 of 30
    * - Mutants caught, control logic
      - 19 of 20
+     - 19 of 20 (107 survives)
      - 19 of 20 (107 survives)
    * - Bench runs passing
      - 12 of 12
      - 12 of 12
+     - 12 of 12
+   * - Lines covered
+     -
+     - 1,208 of 1,213
+     - 1,208 of 1,213
+   * - Branches covered
+     -
+     - 592 of 600
+     - 592 of 600
    * - Simulation time of the twelve runs
      - 5.15 s
      - 6.14 s
+     - 6.12 s, 7.42 s
 
-Both columns come from ``signoff run signoff/edec.toml`` with ``--only design,bench,coverage,mutants`` and ``-j 4`` on
+All columns come from ``signoff run signoff/edec.toml`` with ``--only design,bench,coverage,mutants`` and ``-j 4`` on
 the same RTL, the first on a copy of the bench without round_phases whose geometry and carry cases were written
-without the waves, the second from ``make bench``.
+without the waves, the other two from ``make bench``. The simulation time depends on the load of the machine. The
+bench of the middle column gave 6.83 s in a run just before the two of the last column, and that run gave the
+coverage figures of the middle column. In the same three runs the core_reset run alone took 0.33 s before the new
+step and 0.43 s and 0.57 s with it, against the 40 s that all twelve runs may take together.
 
 Two-row blocks (29)
 ~~~~~~~~~~~~~~~~~~~
@@ -123,12 +141,44 @@ fail, for example ``ERROR cycle 95: bitmap read of word 09 after the last decisi
 Status stage without reset (15)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage next to the west column in engine 3's status chain keeps its value through a core reset. The core reset
-is released through a two-stage synchronizer, so ``clk`` has at least two rising edges while the reset holds the
-counters, and the first of them loads the stage from the one behind it, which is reset. The stale value therefore never
-reaches a counter. Only a reset pulse with no clock edge in it could show it, which needs ``test_mode`` high to bypass
-the synchronizer while engine 3 decodes. The test-mode resets of the reg_reset run send no traffic, as in shift mode.
-The mutant stays a survivor.
+The stage next to the west column in engine 3's status chain keeps its value through a core reset. In functional
+mode the core reset is released through a two-stage synchronizer, so ``clk`` has at least two rising edges while the
+reset holds the counters, and the first of them loads the stage from the one behind it, which is reset. The stale
+value never reaches a counter there. With ``test_mode`` high the bypass takes ``rst_n`` straight to the clears, and a
+reset pulse with no clock edge in it leaves the stage as it was. When ``clk`` runs again, the counters in the west
+column add the stage's ``perf_decision`` and ``perf_cycle`` from before the stop. The interface specification
+(Resets at the ports) now states that such a reset leaves the counters and busy bits at 0 as any other core reset
+does.
+
+The core_reset run plays resets_pre once more after its own two cases. When a third of its output words have
+arrived, the bench clears ENABLE, takes the stream off and counts the blocks whose output has begun and not ended,
+which must be at least one for each engine. It then holds ``clk`` low, raises ``test_mode``, pulses ``rst_n`` for two
+``reg_clk`` cycles and restarts ``clk`` at 40 ns. Once BLOCKS_IN reads 0 and STATUS bit 2 reads 1, STATUS must read
+``0x00000005`` and ERR_COUNT, ERR_INFO, BLOCKS_IN, BLOCKS_OUT and every PERF_DECISIONS and PERF_CYCLES must read 0.
+Back in functional mode, first_access must decode with the counts of its own case. With the mutant, the counters of
+engine 3 take the decision and the cycle that the stage still held from before the stop::
+
+    BENCH FAIL: stopped clock: PERF_DECISIONS[3] reads 1 after the reset, expected 0 (cycle 58174, 419163000)
+    BENCH FAIL: stopped clock: PERF_CYCLES[3] reads 1 after the reset, expected 0 (cycle 58180, 419403000)
+    BENCH FAIL: first_access: ERR_COUNT 0 BLOCKS_IN 3 BLOCKS_OUT 3 decisions 1179 STATUS 00000005, expected 0 3 3 1178 00000005 (cycle 60000, 432443000)
+
+The mutant check's own run of mutant 15 printed these lines. So did a copy of the RTL in which only that stage lost
+its reset, in Verilator with the options of the bench check (random starts with seeds 1 to 3) and in the project's
+simulator. With the reset taken out of every link stage, the run stops at the restart on an assertion of the packer
+(``credit returned with all credits present``). The RTL and the synthesized netlist pass the run in the project's
+simulator. The gate-level runs of the sign-off check were not made.
+
+ENABLE is cleared before the stop because of Verilator. The crossing's assertions compare the core's copies of the
+configuration from one ``clk`` edge to the next and are disabled while ``rst_n`` is low, but Verilator tests that
+condition only at clock edges. A first version of the step, with ENABLE left at 1, stopped at the restart on
+``core_enable changed outside a capture cycle``. With ENABLE at 0 all four copies hold their reset values on both
+sides of the stop. The project's simulator passed that first version.
+
+The busy bit of the stale stage reaches the west column only in the first ``clk`` cycle after the restart, and no
+snapshot is taken that early, so the busy bits in STATUS cannot show this mutant. The step also reads the counters
+from the second copy after the reset on, not from the first. It catches the mutant because every engine is inside a
+block at the stop, so that ``perf_cycle`` is 1 in the stage. An engine stopped after its last decision of a block,
+with only busy still set, would pass.
 
 Write-back in the last bitplane (29 of 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

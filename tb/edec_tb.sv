@@ -220,11 +220,19 @@ module edec_tb;
   endfunction
 
   // clocks
+  // While clk_stopped is set, clk stays low from its next falling edge, and it rises again half a period after
+  // the flag clears.
+  bit clk_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     functional_period_ns = period_ns;
     clk_quarter = period_ns / 4.0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clk_stopped)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -1330,6 +1338,109 @@ module edec_tb;
     check_counters("core_reset after the reset");
   endtask
 
+  // Core reset with test_mode high while clk is stopped and every engine is inside a block. The bypass takes
+  // rst_n straight to the clears, so no clock edge falls inside the reset, and a register that the reset
+  // missed would still hold an engine's status from before the stop. Once clk runs again, and before any new
+  // block, every counter and busy bit must read 0.
+  task automatic run_stopped_clock_reset();
+    logic [31:0] status;
+    logic [31:0] blocks_in;
+    logic [31:0] value;
+    int trigger;
+    int partial;
+    bit restarted;
+
+    load_case("resets_pre");
+    trigger = exp_count / 3;
+    ready_mode = READY_MOSTLY;
+    clk_drive();
+    fork
+      drive_stimulus(1'b1, 0);
+      begin
+        while (words_received < trigger || reg_lock || stream_in_register_op)
+          @(negedge clk);
+
+        // The host clears ENABLE before it stops the clock, while the engines go on with the blocks they
+        // hold. The core's copies of the configuration then hold their reset values on both sides of the
+        // stop. The crossing's assertions need this in Verilator, which tests their disable condition only at
+        // clock edges and so would read a reset with no edge in it as a copy changed outside a capture cycle.
+        config_write(ADDR_CTRL, 32'd0);
+        reg_acquire();
+        clk_drive();
+        stream_abort = 1'b1;
+        s_axis_tvalid = 1'b0;
+        while (stream_running)
+          clk_drive();
+
+        partial = 0;
+        foreach (tag_known[t])
+          if (tag_known[t] && tag_next[t] > tag_first[t] && tag_next[t] <= tag_last[t])
+            partial++;
+        $display("stopped clock: clk stopped after %0d of %0d output words, %0d blocks cut short",
+                 words_received, exp_count, partial);
+        if (partial < engines)
+          fail($sformatf("stopped clock: %0d blocks cut short by the reset, so not all %0d engines were decoding",
+                         partial, engines));
+
+        // clk held low from its next falling edge
+        clk_stopped = 1'b1;
+        @(negedge clk);
+
+        // test mode and a reset pulse with no clock edge, timed by reg_clk
+        repeat (2)
+          reg_drive();
+        test_mode = 1'b1;
+        reg_drive();
+        rst_n = 1'b0;
+        repeat (2)
+          reg_drive();
+        rst_n = 1'b1;
+        reg_drive();
+
+        // clk runs again at the shift-mode period, test_mode still high
+        period_ns = REG_PERIOD_NS;
+        clk_quarter = period_ns / 4.0;
+        clk_stopped = 1'b0;
+
+        // STATUS bit 2 comes from the second copy after the reset on
+        restarted = 1'b0;
+        for (int n = 0; n < 100 && !restarted; n++) begin
+          reg_transfer(1'b0, ADDR_BLOCKS_IN, '0, blocks_in, 1'b0);
+          reg_transfer(1'b0, ADDR_STATUS, '0, status, 1'b0);
+          restarted = blocks_in == 0 && status[2];
+        end
+        if (!restarted)
+          fail("stopped clock: BLOCKS_IN and STATUS do not show a ready core with cleared counters after the reset");
+
+        // reset values of all counters and busy bits
+        reg_transfer(1'b0, ADDR_STATUS, '0, status, 1'b0);
+        if (status !== 32'h5)
+          fail($sformatf("stopped clock: STATUS reads %h after the reset, expected 00000005 with no engine busy",
+                         status));
+        for (int a = int'(ADDR_ERR_COUNT); a <= int'(ADDR_BLOCKS_OUT); a++) begin
+          reg_transfer(1'b0, 6'(a), '0, value, 1'b0);
+          if (value !== 32'd0)
+            fail($sformatf("stopped clock: register %h reads %h after the reset, expected 0", 6'(a), value));
+        end
+        for (int e = 0; e < engines; e++) begin
+          reg_transfer(1'b0, ADDR_PERF + 6'(2 * e), '0, value, 1'b0);
+          if (value !== 32'd0)
+            fail($sformatf("stopped clock: PERF_DECISIONS[%0d] reads %0d after the reset, expected 0", e, value));
+          reg_transfer(1'b0, ADDR_PERF + 6'(2 * e + 1), '0, value, 1'b0);
+          if (value !== 32'd0)
+            fail($sformatf("stopped clock: PERF_CYCLES[%0d] reads %0d after the reset, expected 0", e, value));
+        end
+        reg_release();
+      end
+    join
+    stream_abort = 1'b0;
+
+    // functional mode, and a case whose counters start from the reset
+    set_test_mode(1'b0);
+    wait_core_ready();
+    run_case("first_access", READY_MOSTLY, 1'b1);
+  endtask
+
   // register reset in mid-traffic
   task automatic run_reg_reset(input string name);
     logic [31:0] value;
@@ -1647,7 +1758,10 @@ module edec_tb;
         restart_core();
         run_case("credits", READY_ALWAYS, 1'b0);
       end
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_stopped_clock_reset();
+      end
       "reg_reset": begin
         run_reg_reset("short_blocks");
         run_test_mode_resets();
