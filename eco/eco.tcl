@@ -25,7 +25,7 @@ proc eco_cell_state {} {
 # Extracted parasitics reach the timer only through a SPEF. The fast corner takes the derived minimum RC, as at
 # sign-off, so that hold reads as there.
 proc eco_extract {name} {
-  foreach {corner rules} [list slow $::kit/rcx_patterns.rules fast $::kit/rcx_patterns_min.rules] {
+  foreach {corner rules} [list slow $::kit/rcx_patterns_max.rules fast $::kit/rcx_patterns_min.rules] {
     extract_parasitics -ext_model_file $rules
     write_spef $::results/${name}_$corner.spef
     read_spef -corner $corner $::results/${name}_$corner.spef
@@ -194,8 +194,9 @@ set_thread_count $::env(ROUTE_THREADS)
 global_route -end_incremental
 detailed_route -output_drc $results/eco_drc.rpt -verbose 1
 
-# Repair on extracted parasitics of the derived rules, with the frozen flow's routed hold margin
-repair_on_routes 0 $routed_hold_margin $kit/rcx_patterns.rules $kit/rcx_patterns_min.rules $results/eco_drc.rpt
+# Repair on extracted parasitics of the derived rules at sign-off's RC corners (maximum RC for setup and slew, minimum
+# RC for hold), with the frozen flow's routed hold margin
+repair_on_routes 0 $routed_hold_margin $kit/rcx_patterns_max.rules $kit/rcx_patterns_min.rules $results/eco_drc.rpt
 
 # Shift mode, repaired as in the frozen flow's shift stage
 # The heavier wires of the update slow the clears from rst_n too, which only the shift constraints time. Both SDC
@@ -203,7 +204,7 @@ repair_on_routes 0 $routed_hold_margin $kit/rcx_patterns.rules $kit/rcx_patterns
 read_sdc $::env(ECO_SHIFT_SDC)
 eco_extract shift
 puts [format "ECO: shift mode before its repair: setup %.3f ns" [sta::worst_slack -max]]
-repair_on_routes $shift_setup_margin 0 $kit/rcx_patterns.rules $kit/rcx_patterns_min.rules \
+repair_on_routes $shift_setup_margin 0 $kit/rcx_patterns_max.rules $kit/rcx_patterns_min.rules \
   $results/eco_shift_drc.rpt
 read_sdc $::env(ECO_SDC)
 set violations [drt::detailed_route_num_drvs]

@@ -14,7 +14,7 @@ source $::env(RC_TCL)
 set_dont_use $dont_use_cells
 set_thread_count $::env(ROUTE_THREADS)
 
-repair_on_routes $shift_setup_margin 0 $::env(RCX_RULES) $::env(LAYOUT_MIN_RULES) \
+repair_on_routes $shift_setup_margin 0 $::env(LAYOUT_MAX_RULES) $::env(LAYOUT_MIN_RULES) \
   $::env(LAYOUT_DIR)/reports/12_shift_repair_drc.rpt
 check_antennas -report_file $::env(LAYOUT_DIR)/reports/12_antennas.rpt
 

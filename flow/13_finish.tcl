@@ -22,11 +22,11 @@ foreach inst [$block getInsts] {
 save_stage final
 write_verilog $::env(LAYOUT_DIR)/final.v
 
-# Timing on extracted parasitics: nominal rules at slow, and sign-off's minimum RC at fast for hold. Extraction reaches
-# the timer only through a SPEF. Read straight after extract_parasitics, hold had read -0.001 ns against sign-off's
-# +0.067 ns. Setup at slow reads better than sign-off's, which takes the maximum RC.
+# Timing on extracted parasitics with sign-off's RC corners: the maximum RC at slow and the minimum RC at fast.
+# Extraction reaches the timer only through a SPEF. Read straight after extract_parasitics, hold had read -0.001 ns
+# against sign-off's +0.067 ns.
 set_thread_count $::env(ROUTE_THREADS)
-foreach {corner rules} [list slow $::env(RCX_RULES) fast $::env(LAYOUT_MIN_RULES)] {
+foreach {corner rules} [list slow $::env(LAYOUT_MAX_RULES) fast $::env(LAYOUT_MIN_RULES)] {
   extract_parasitics -ext_model_file $rules
   write_spef $::env(LAYOUT_DIR)/final_$corner.spef
   read_spef -corner $corner $::env(LAYOUT_DIR)/final_$corner.spef

@@ -37,4 +37,5 @@ export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 # RC corners as sign-off takes them: the nominal rules' capacitance times these factors at slow and at fast
 export RC_SCALE_max ?= 1.12
 export RC_SCALE_min ?= 0.88
+export LAYOUT_MAX_RULES ?= $(LAYOUT_DIR)/rcx_patterns_max.rules
 export LAYOUT_MIN_RULES ?= $(LAYOUT_DIR)/rcx_patterns_min.rules

@@ -56,20 +56,26 @@ $(LAYOUT_DIR)/9_cts.odb: $(LAYOUT_DIR)/7_detail_place.odb flow/9_cts.tcl
 $(LAYOUT_DIR)/10_global_route.odb: $(LAYOUT_DIR)/9_cts.odb flow/10_global_route.tcl
 	$(call layout_stage,10_global_route)
 
-# Rules of the fast corner's RC for hold, in the routed repairs and the final timing
+# Rules of the slow corner's RC for setup and slew, and of the fast corner's for hold, in the routed repairs and the
+# final timing
+$(LAYOUT_MAX_RULES): $(RCX_RULES) scripts/scale_extraction_rules.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scale_extraction_rules.py $< $@ $(RC_SCALE_max)
+
 $(LAYOUT_MIN_RULES): $(RCX_RULES) scripts/scale_extraction_rules.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scale_extraction_rules.py $< $@ $(RC_SCALE_min)
 
-$(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/11_detail_route.tcl $(LAYOUT_MIN_RULES)
+$(LAYOUT_DIR)/11_detail_route.odb: $(LAYOUT_DIR)/10_global_route.odb flow/11_detail_route.tcl $(LAYOUT_MAX_RULES) \
+		$(LAYOUT_MIN_RULES)
 	$(call layout_stage,11_detail_route)
 
 $(LAYOUT_DIR)/12_shift_repair.odb: $(LAYOUT_DIR)/11_detail_route.odb flow/12_shift_repair.tcl $(SHIFT_SDC) \
-		$(LAYOUT_MIN_RULES)
+		$(LAYOUT_MAX_RULES) $(LAYOUT_MIN_RULES)
 	$(call layout_stage,12_shift_repair)
 
 # The final database and DEF, written before the timing report extracts parasitics
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/12_shift_repair.odb flow/13_finish.tcl $(LAYOUT_MIN_RULES)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/12_shift_repair.odb flow/13_finish.tcl $(LAYOUT_MAX_RULES) $(LAYOUT_MIN_RULES)
 	$(call layout_stage,13_finish)
 
 $(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
