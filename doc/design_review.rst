@@ -9,8 +9,12 @@ specification's area-recovery changes (bitmap window, context states, ring port,
 crossing) before their RTL was written. It worked the first and last rows and columns of a 64 x 64 block and of the
 smallest geometries, significance reaching the next row, back-to-back blocks, truncation mid-block, each reset alone
 and the SRAM's read latency at each row and bitplane start. The unit bench runs named there are those of
-``tests/unit/run_engine.sh``. Each row gives the failing case, its severity, the fix now in the design and
-the testbench run (``+test=`` name) or flow step that covers it.
+``tests/unit/run_engine.sh``. Rows 35 to 41 come from a third review of the same kind, of the specification and the
+interface specification for four engines, the register side's status copy and the one-hot shift. It worked the engine
+choice with releases in flight, the input while no engine qualifies, the code-register load, and each reset and a
+stopped ``clk`` at each phase of a crossing round. Rows 42 to 47 are its findings on the floorplan, the throughput
+and the figures. The register side's status copy replaces the wait of row 31. Each row gives the failing case, its severity, the fix now in the
+design and the testbench run (``+test=`` name) or flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +249,111 @@ the testbench run (``+test=`` name) or flow step that covers it.
      - low
      - 0.24 to 0.32 us.
      - None needed
+   * - 35
+     - The interface gave the engine choice on the engines' own state, while the distributor sees a release or ring
+       read of engine e in its counts only 2 + h cycles later (h = 0 for engines 1 and 2, 1 for engines 0 and 3).
+       With engines 0 and 1 releasing in the same cycle c, a header word 1 checked in cycle c + 2 went to engine 1,
+       where the stated rule gave engine 0, and a reference model of the interface chose the wrong engine.
+     - medium
+     - Both documents give the rule on the distributor's counts, with the cycle from which an engine's release,
+       read or drop counts and the cycles of the check and the choice. The RTL is unchanged.
+     - ``edec_crossing_tb`` compares the distributor's counts with the engines' credit events in every cycle (865,156
+       comparisons) and checks each choice against the rule on the counts of the cycle before (306 choices). A
+       delay one cycle shorter fails it with 921 errors, a rule without the fewest-blocks preference with 31
+   * - 36
+     - A register reset while ``clk`` was stopped between the core's request synchronizer and its capture left that
+       capture owed. After the restart its acknowledge could end the first round after the reset, and a restart at
+       that round's start made the capture sample the launch register while it loaded.
+     - medium
+     - The first round after a register reset keeps the launch register and counts as stale, and the reset clears
+       the launch register's ENABLE, so any capture in that round takes a whole configuration with ENABLE 0. The
+       specification states that ``clk`` must then run at least twice as fast as ``reg_clk``.
+     - ``edec_crossing_tb``, 80 register resets with the capture owed and ``clk`` restarted at 140 and 50 MHz around
+       the first five ``reg_clk`` edges after the reset, with checks that no capture comes within 1 ns of a launch
+       register change and that CFG_CURRENT never reads 1 while the core's configuration differs from the registers.
+       A copy that loads the launch register already in the first round, as the RTL did, fails it at edge 3
+       (``make crossing-bench-fails``)
+   * - 37
+     - Both documents said that no round starts during a core reset, while a round whose low acknowledge the register
+       side had already seen at the assertion still starts.
+     - low
+     - At most one round starts during the reset, and it ends without a copy.
+     - ``edec_crossing_tb`` core resets at every edge of a round (237 resets), with the check that no copy is taken
+       during the reset
+   * - 38
+     - The outcome of a write whose flag reaches the crossing at the round-end edge (a write at R3) was not stated.
+       Were the set to win there, CFG_CURRENT would read 1 while the core still held the old value.
+     - low
+     - The flag marks the round that ends, because the clear has priority, as the RTL did. The specification says so,
+       with writes at R3 and R4 in its example.
+     - ``edec_crossing_tb`` writes TRUNC at R3 and R4 among its phases and checks CFG_CURRENT after every round end
+       that sees a write flag (43 of them). A copy in which the set wins fails it with 24 such ends
+   * - 39
+     - The crossing's figures left out their conditions: a round given as 6 to 8 ``clk`` cycles, two rounds as
+       under 20 ``reg_clk`` cycles for any clocks, and the 15-cycle bound after a restart given for an open round.
+       The floorplan counted engines 0 and 3 as two tiles from the centre column, the credit round trip as one.
+     - low
+     - The interface gives the round in ``reg_clk`` cycles with the core's share in ``clk`` cycles, two rounds as
+       under 20 cycles with the nominal clocks and up to 28 while ``clk`` is at least as fast as ``reg_clk``, and the
+       restart bound with the case that reaches it. The floorplan counts h = 1.
+     - None needed
+   * - 40
+     - The interface said that a waiting block takes at most four more words, which a testbench could read as four or
+       five, depending on whether header word 1 or the port register counts.
+     - low
+     - Header word 1 leaves the buffer when it is checked, so exactly four words after it are taken while no engine
+       qualifies, as far as the source offers them. Both documents say so.
+     - ``edec_crossing_tb`` fills every ring and counts 4 words taken after the waiting block's header word 1. A copy
+       whose buffer stops at three words fails it
+   * - 41
+     - The documents did not say what the decoder, the context table and the packer do in the cycle that loads the
+       code register, which selects the same shift choice as an LPS decision.
+     - low
+     - The specification states that A is set to ``0x8000`` directly, that the choice only drops the 15 bits, and
+       that no context is updated, no bit is packed and nothing is counted in that cycle, as the RTL does.
+     - Every block decoded by ``make engine-bench`` and the top-level bench, and the context table's assertion on the
+       block start
+   * - 42
+     - Engine 3's status and the performance events that the crossing counts cross the whole strip to the west
+       column, and the core configuration crosses to the centre column, while the clock plan kept only the skew
+       between neighbouring taps small and gave the west column no tap. The documents did not say whether these
+       lines were staged, nor how far a snapshot lags each engine.
+     - medium
+     - The clock trunk has a tap for the west column at the same depth as the others, and the link stages, which
+       carry an engine's name but sit along the way, hang on the nearest tap. The specification gives the status
+       stages (0, 1, 3 and 4 cycles for engines 0 to 3), the lag that they give a snapshot, and the unstaged buses,
+       which sign-off times as single-cycle paths with the skew between their taps.
+     - Sign-off's slack and clocks checks of the recorded run, and the cross-strip rows of the placement report and
+       the integration figures (``runs/runs.rst``)
+   * - 43
+     - The only measured block rate came from three engines (2,630 decisions per 1,000 cycles), and the throughput
+       section still explained it by three engines.
+     - medium
+     - The workload runs two 64 x 64 blocks on each of four engines and prints the block rate, 3,889 decisions per
+       1,000 cycles. The specification gives it with the split of the 2.8% of engine cycles without a decision.
+     - ``workload``, which fails if any engine decodes for less than half of the run
+   * - 44
+     - The clock gate counts were those of three engines: 12 merger gates, 2 in the crossing, 162 in all, and five
+       gates for each engine against the 36 of the table.
+     - low
+     - 163 gates: 36 in each engine, 16 in the merger and 3 in the crossing.
+     - The floorplan and scan check, which counts the clock gates (163) and their test enable
+   * - 45
+     - The outline and the crossing's share were sized from a netlist without the register side's status copy.
+     - low
+     - The outline was derived again from the four-engine scan netlist with the copy (7,986 flip-flops, 1,036,136
+       um2 with the SRAMs): core 2,975.52 x 744.66 um, die 2.30 mm2, within the 2.44 mm2 limit.
+     - The floorplan check, and sign-off's goals on die area and aspect
+   * - 46
+     - The loop margin still priced a four-input multiplexer on the shift, which the one-hot choice replaces.
+     - low
+     - The margin is given for the AND-OR selection, with a four-input multiplexer only where synthesis still maps
+       one.
+     - ``make eco``, whose log lists the banned cells replaced (no ``sg13g2_mux4_1``), and the loop slack of
+       ``edec_eco`` at sign-off
+   * - 47
+     - A ring word held across write-bus slots relies on the SRAM keeping ``A_DOUT`` through cycles without a read.
+     - low
+     - Unchanged, and listed as open in the README: the kit's model and its data sheet's timing diagram show the
+       output held, and an assertion in the ring port checks it in every RTL run.
+     - The ring port's assertion in every bench run; no silicon or transistor-level check

@@ -615,20 +615,33 @@ Registers 0x04 to 0x1F, except STATUS bits 0 and 3, read the status copy, a snap
 ``clk`` cycle of a crossing round. STATUS bits 0 and 3 are kept on the register side. After a register reset, and
 until the first copy after it, registers 0x04 to 0x1F read 0 apart from STALE, so STATUS reads ``0x00000008``. The
 snapshot of a round is taken before that round's configuration is applied, so after a core reset STATUS bit 2 reads
-1 from the second copy on. After both resets, with no write since and no block received, STATUS reads
-``0x00000008`` until the first round ends, ``0x00000001`` after it and ``0x00000005`` after the second.
+1 from the second copy on. The first round after a register reset carries no new configuration (see `Configuration
+crossing`_), so CFG_CURRENT reads 1 from the second copy after it on. After both resets, with no write since and no
+block received, STATUS reads ``0x00000008`` until the first round ends, ``0x00000000`` after it and ``0x00000005``
+after the second. After a register reset alone it reads ``0x00000008``, then ``0x00000004`` and then
+``0x00000005``.
 
 Configuration crossing
 ----------------------
 
 The configuration (ENABLE, TRUNC and GEOM) reaches the core through continuous crossing rounds, each of which
-delivers the whole configuration and brings back one status snapshot. A round takes 6 to 8 ``reg_clk`` cycles and 6 to
-8 ``clk`` cycles, 0.24 to 0.32 us with the nominal clocks. It ends at a ``reg_clk`` edge at which CFG_CURRENT, STALE
-and the status copy are updated together. A register write applies in the core at the first round that starts after
-the write. CFG_CURRENT falls when CTRL, TRUNC or GEOM is written, even with an unchanged value, and rises again at the
-end of the first round that starts after the write. This takes at most two rounds, under 20 ``reg_clk`` cycles. A
-host that needs a new value to apply from a known point in the stream writes it, waits until CFG_CURRENT reads 1 and
-only then sends the next block.
+delivers the whole configuration and brings back one status snapshot. With the nominal clocks a round takes 6 to 8
+``reg_clk`` cycles, 0.24 to 0.32 us. Most of it is spent on the register side, and the core answers each edge of the
+request within three ``clk`` cycles, or four when its synchronizer resolves one edge late. A round ends at a
+``reg_clk`` edge at which CFG_CURRENT, STALE and the status copy are updated together. A register write applies in the
+core at the first round that starts after the write. CFG_CURRENT falls when CTRL, TRUNC or GEOM is written, even with
+an unchanged value, and rises again at the end of the first round that starts after the write. This takes at most two
+rounds: under 20 ``reg_clk`` cycles with the nominal clocks, and up to 28 while ``clk`` runs at least as fast as
+``reg_clk``. A host that needs a new value to apply from a known point in the stream writes it, waits until
+CFG_CURRENT reads 1 and only then sends the next block.
+
+After a register reset, CFG_CURRENT reads 0 until the end of the second round after the reset. The first round
+delivers ENABLE 0 with the TRUNC and GEOM of the last round before the reset, whole, and a write made before it
+applies in the second round. The core's first capture after the reset therefore takes ENABLE 0 and a whole
+configuration, also when ``clk`` was stopped during the round that the reset cut and the core makes that round's
+capture only after the restart. For the rounds after such a restart to keep their order, ``clk`` must run at least
+twice as fast as ``reg_clk`` (50 MHz with the nominal ``reg_clk``) until the second round after the reset has ended. A
+slower ``clk`` after such a stop is not covered.
 
 Status copy
 -----------
@@ -669,8 +682,9 @@ copies.
        state from before the stop.
      - 1 from at most 20 cycles after the last ``clk`` edge
    * - ``clk`` restarted
-     - The old copy until the round open at the restart has ended, at most 15 cycles after the first ``clk`` edge,
-       then the new one
+     - The old copy until the first round end after the restart, then the new one. While ``clk`` runs at least as
+       fast as ``reg_clk``, that round end comes at most 15 cycles after the first ``clk`` edge, the most being
+       reached when no round is open and the core still owes the acknowledge fall of the last one.
      - 0 from the new copy on
    * - ``rst_n`` asserted
      - A copy taken before the assertion, until the first copy after the release. That copy has the counters at 0 and
@@ -716,11 +730,12 @@ Core reset during a round
 
 ``rst_n`` can be asserted at any phase of a round, and the register port answers throughout. Every copy is still one
 whole snapshot. It is either the last one taken before the assertion or one taken after the release, never a mix of
-the two. A round that the reset cuts ends without a copy, and STALE then reads 1 from the following edge. No round
-starts while the reset lasts, so the copy taken before it ages, and STALE reads 1 from at most 17 cycles after the
-assertion, whichever phase it met, until the first copy after the release. The first round after the release brings
-a copy with the counters cleared and STATUS bit 2 at 0, within 18 cycles of the release when ``clk`` is at least as
-fast as ``reg_clk``, and the second round sets bit 2.
+the two. A round that the reset cuts ends without a copy, and STALE then reads 1 from the following edge. At most one
+round starts during the reset, and only when the register side had already seen the acknowledge low at the assertion.
+That round also ends without a copy, so the copy taken before the reset ages, and STALE reads 1 from at most 17 cycles
+after the assertion, whichever phase it met, until the first copy after the release. The first round after the release
+brings a copy with the counters cleared and STATUS bit 2 at 0, within 18 cycles of the release when ``clk`` is at
+least as fast as ``reg_clk``, and the second round sets bit 2.
 
 For example, take the nominal clocks, no write pending, and a copy with BLOCKS_IN = 25 taken at the end of the last
 round. The next round starts at edge 0, and ``rst_n`` is asserted 10 ns later, before the core takes the round's
@@ -738,7 +753,8 @@ snapshot.
      - The round ends without a copy. A read answered at this edge returns BLOCKS_IN = 25 and STATUS
        ``0x00000005``.
    * - 5
-     - Reads return BLOCKS_IN = 25 and STATUS ``0x0000000D``, with STALE 1. No round starts while the reset lasts.
+     - Reads return BLOCKS_IN = 25 and STATUS ``0x0000000D``, with STALE 1. No further round starts while the reset
+       lasts, because the register side waits for an acknowledge low.
    * - 40
      - ``rst_n`` is released.
    * - 47
@@ -771,8 +787,15 @@ Where requests meet
        error. ``s_axis_tready`` then stays low at the next header word 0 until ENABLE is 1 again.
    * - Two blocks for one engine
      - Blocks are assigned one at a time in stream order. Each goes to the engine holding the fewest blocks among
-       those with a free header slot and enough free ring words, with ties to the lowest engine number. Until one
-       qualifies, the block takes at most four more words into its input buffer and then holds
+       those with a free header slot and enough free ring words, with ties to the lowest engine number. The rule works
+       on the distributor's counts of blocks and free words, which see an engine's release, ring read or dropped word
+       in cycle c from the end of cycle c + 2 + h on, with h = 0 for engines 1 and 2 and h = 1 for engines 0 and 3.
+       Header word 1 is checked in cycle k, at the earliest two cycles after its transfer, and the engine is chosen
+       in cycle k + 2 from the counts as they stood in cycle k + 1, or in the first later cycle in which an engine
+       qualifies, from the counts of the cycle before. So an event in cycle c counts for a header word 1 checked in
+       cycle c + 2 + h or later. The chosen engine shows
+       in the busy bits, PERF_DECISIONS and PERF_CYCLES. While no engine qualifies, the block takes exactly four
+       words after its header word 1 into its input buffer, as far as the source offers them, and then holds
        ``s_axis_tready`` low.
    * - Two engines with output in the same cycle
      - The merger takes one word per cycle in round-robin order. The order between blocks is free.
@@ -792,8 +815,9 @@ Where requests meet
      - Served as usual. RW registers read their reset values, and registers 0x04 to 0x1F read 0 with STATUS
        reading ``0x00000008`` until the first round after the reset ends.
    * - Stream word during ``rst_n``, or before the core has its configuration
-     - Not accepted, ``s_axis_tready`` is low. It is accepted once the first round after the reset has delivered
-       the configuration with ENABLE = 1. STATUS bit 2 shows this one round later.
+     - Not accepted, ``s_axis_tready`` is low. It is accepted once a round after the reset has delivered the
+       configuration with ENABLE = 1, which after a core reset alone is the first round. STATUS bit 2 shows this one
+       round later.
    * - Output back-pressure
      - While ``m_axis_tready`` is low the word on ``m_axis`` is held. Nothing is lost or repeated. The engines stop
        when their output buffers fill, and then ``s_axis_tready`` falls as rings and header slots fill.
@@ -828,9 +852,10 @@ rising edge of its clock after its release.
        0x04 to 0x1F read 0, with STALE set, until the first round after the reset ends.
    * - Configuration
      - Kept in the register file and delivered again by the first round after the reset.
-     - Returns to the reset values (ENABLE = 0, TRUNC = 0, GEOM = ``0x3F3F``). The core keeps its previous copy until
-       the next round delivers them. A round cut short by the reset delivers at most the complete configuration
-       loaded at its start, from before the reset.
+     - Returns to the reset values (ENABLE = 0, TRUNC = 0, GEOM = ``0x3F3F``). The core's first capture after the
+       reset takes ENABLE 0 with its previous TRUNC and GEOM, whole, also when it is the late capture of a round that
+       the reset cut, and the second round after the reset delivers the reset values (see `Configuration
+       crossing`_ for the clock that this needs).
 
 With ``test_mode`` at 1 the synchronizers are bypassed, so a reset is active exactly while its pin is low and needs
 no edge of its clock. A core reset that is asserted and released while ``clk`` is stopped has the outcome given in

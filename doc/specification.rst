@@ -124,15 +124,33 @@ Engine assignment
 The distributor takes the stream through a port register into a four-word input buffer and parses the headers from
 there. It keeps two kinds of credit for each engine. Header credits count the engine's free header slots (two, one for
 the block being decoded and one for a block waiting). Word credits count the free words of the engine's 256-word input
-ring. Each engine returns both as it releases blocks and reads words.
+ring. Each engine returns both as it releases blocks, reads words and drops the late words of a released block.
 
 When header word 1 has been checked, the block needs ceil(length/4) ring words, or the whole ring (256 free words) if
 the payload is longer than 1 KB (1,024 bytes). It is assigned to the engine that holds the fewest blocks among the
-engines with a free header slot and enough free ring words. Ties go to the lowest engine number. While no engine
-qualifies, the parser waits and the input buffer fills. ``s_axis_tready`` comes from a flip-flop whose next value
-allows for the words already on their way, so it falls in time and the buffer never overflows.
-Counting blocks rather than bytes spreads short blocks over all engines. An assignment by ring room alone sent all
-short blocks to engine 0 and overran its two header slots.
+engines with a free header slot and enough free ring words. Ties go to the lowest engine number. Counting blocks
+rather than bytes spreads short blocks over all engines. An assignment by ring room alone sent all short blocks to
+engine 0 and overran its two header slots.
+
+The rule works on the distributor's own counts, which see each engine's events a few cycles late. A release, read or
+drop in cycle c sets the engine's credit register at the end of that cycle. The credit then passes one register stage
+in each tile between the engine and the centre column (h of them, see `Credit round trip`_), is registered at the
+distributor's input and is added to the count at the end of cycle c + 2 + h. Whether an engine qualifies and whether
+it holds no block are registered from the counts, so a choice made in cycle y sees the events up to cycle y - 4 - h,
+and the earlier assignments and payload words, which lie at least four cycles back. Header word 1 is checked in cycle
+k, and the choice comes in cycle k + 2, or in the first later cycle in which an engine qualifies. An event in cycle c
+therefore counts for a header word 1 checked in cycle c + 2 + h or later, which is two cycles for engines 1 and 2 and
+three for engines 0 and 3. For example, let engines 0 and 1 hold one block each and engines 2 and 3 two each, and let
+engines 0 and 1 both release their block in cycle c. A header word 1 checked in cycle c + 2 sees engine 1 empty and
+engine 0 still holding its block, so the block goes to engine 1, and one checked in cycle c + 3 goes to engine 0. The
+chosen engine shows in the busy bits and the performance registers, so a reference model has to follow these
+latencies.
+
+Header word 1 leaves the buffer when it is checked. While no engine qualifies, the parser waits and the buffer fills
+with the next four words. ``s_axis_tready`` comes from a flip-flop whose next value allows for the word in the port
+register and one more on its way, so it falls in time and the buffer never overflows. A source that offers a word in
+every cycle thus has exactly four words taken after header word 1 while the block waits, and ``s_axis_tready`` then
+stays low until an engine qualifies.
 
 TRUNC and the size check against GEOM are taken from the core's copies with each word as it enters the input buffer.
 A block therefore keeps the values of the cycle in which its header word 1 was accepted, even when a register write
@@ -467,7 +485,16 @@ Arithmetic decoder
 The decoder is the MQ decoder of ISO/IEC 15444-1, Annex C, stated on the plain bit stream above. It uses the
 47-entry probability table of that annex (Qe, NMPS, NLPS and SWITCH for each state), a 16-bit interval register A
 and a 16-bit code register Chigh. At the start of a block, A is ``0x8000`` and Chigh is a 0 followed by the first 15
-bits of the bit stream. A decision with a context whose state index is I and whose more probable symbol is MPS gives
+bits of the bit stream.
+
+The sequencer loads both in a cycle of its own, the first in which the bit buffer holds 15 bits after the block start,
+and no decision is made in that cycle. The decoder sets A to ``0x8000`` directly and Chigh to the 15 bits, and gives
+the unstuffer the table choice, whose shift is still 15, only so that the buffer drops those bits. The A and Chigh of
+the LPS path, which the same choice selects in a decision, are not used. The context table writes no state and keeps
+the current row that the block start loaded (context 0 at state 0), the packer takes no bit, and neither
+PERF_DECISIONS nor PERF_CYCLES counts the cycle. The first decision can come once 15 more bits are in the buffer.
+
+A decision with a context whose state index is I and whose more probable symbol is MPS gives
 the decision D as follows, with q = Qe(I) taken before the state is updated::
 
     A = A - q
@@ -1158,8 +1185,8 @@ synchronizers.
    * - Launch register (``config_held``)
      - ``reg_clk``
      - 18
-     - At the start of each round
-     - None
+     - At the start of each round but the first after a register reset
+     - ENABLE 0, other bits none
    * - Core configuration (``core_enable``, ``core_trunc``, ``core_width``, ``core_height``)
      - ``clk``
      - 18
@@ -1200,17 +1227,20 @@ the core's snapshot if it has seen the ready flag, and updates CFG_CURRENT and t
 acknowledge when it sees the request low, and the register side starts the next round when it sees the acknowledge
 low. A write therefore reaches the core in the first round that starts after it, and each round resends the whole
 configuration, so the core recovers its copy after either reset without help from software. The launch register
-sits behind a clock gate that opens at the round start, the core configuration and the snapshot share one that
-opens in the capture cycle, and the status copy has one that opens at the round end. All three gates open with
-``scan_en``.
+sits behind a clock gate that opens at the round start (except in the first round after a register reset, see
+`Register reset alone`_), the core configuration and the snapshot share one that opens in the capture cycle, and the
+status copy has one that opens at the round end. All three gates open with ``scan_en``.
 
 CFG_CURRENT follows the writes to CTRL, TRUNC and GEOM. The launch register takes the register file's values from
 before the round-start edge, so a write that takes effect at that edge or later is not in the round. Such a write
 clears CFG_CURRENT and marks the round as stale, and a round end sets CFG_CURRENT only when its round is not stale.
 The register file flags a write one edge after it takes effect, so a flag seen at the round-start edge belongs to a
-write that is already in the launch register and does not mark the round. For example, a TRUNC write that takes
-effect at R0 or R1 of the round below clears CFG_CURRENT, the round end at R4 leaves it at 0, and the end of the
-next round at R10 sets it, after the core has captured the new value at about R6 + 20 ns.
+write that is already in the launch register and does not mark the round. A flag seen at the round-end edge still
+marks the round that ends there, because the clear takes priority over the set, so CFG_CURRENT stays 0. For example,
+a TRUNC write that takes effect at R0 to R3 of the round below clears CFG_CURRENT, the round end at R4 leaves it at 0
+(for a write at R3 the flag arrives with the round end), and the end of the next round at R10 sets it, after the core
+has captured the new value at about R6 + 20 ns. A write that takes effect at R4 or R5 is flagged after the round end
+and is in the launch register of the round that starts at R6.
 
 A read of address 0x04 or above takes its word from the status copy through the read multiplexer into ``reg_rdata``
 and is answered at the next edge, like every other access, whatever ``clk`` does. The copy is taken at R4 in the
@@ -1332,29 +1362,54 @@ edges of the table above, at which ``rst_n`` is asserted.
        without a copy as in the first row.
      - 1 once the copy is 15 cycles old, or from the end of that round
 
-No round starts while the reset lasts. After the release the core side sees the request low and drops the
-acknowledge, and the register side starts a round two or three edges later. That round's capture takes core ready
-0 and the cleared counters and sets the ready flag, so its copy reads STATUS bit 2 as 0, and the bit reads 1 from
-the second copy on. We drop the snapshot of a round that the reset reaches between the capture and R2 although it is
-whole, because the register side cannot tell it from one whose capture the reset cut. A fresh copy follows one
-round after the release anyway. The cut round ends on the register side like any other, so CFG_CURRENT may rise at
-its end although the core is in reset with its reset values, as it may already read 1 during any core reset. No
-block is accepted before the first round after the reset has delivered the configuration, so a host that waits for
-CFG_CURRENT before it sends a block still gets the new values.
+At most one round starts during the reset: the one for which the register side's synchronizer had already taken the
+acknowledge low before the assertion (the last row of the table). That round sees the forced acknowledge and ends
+without a copy, and after it the register side waits for an acknowledge low that the core gives only after the
+release. The core side then sees the request low and drops the acknowledge, and the register side starts a round two
+or three edges later. That round's capture takes core ready 0 and the cleared counters and sets the ready flag, so its
+copy reads STATUS bit 2 as 0, and the bit reads 1 from the second copy on. We drop the snapshot of a round that the
+reset reaches between the capture and R2 although it is whole, because the register side cannot tell it from one whose
+capture the reset cut. A fresh copy follows one round after the release anyway. The cut round ends on the register
+side like any other, so CFG_CURRENT may rise at its end although the core is in reset with its reset values, as it may
+already read 1 during any core reset. No block is accepted before the first round after the reset has delivered the
+configuration, so a host that waits for CFG_CURRENT before it sends a block still gets the new values.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
 ``reg_rst_n`` clears the request, the round state, CFG_CURRENT and the status copy, and sets the copy age to 15. The
-launch register has no reset, so a capture that the core makes of a round cut short still sees the complete
-configuration loaded at its start, from before the reset. The acknowledge synchronizer leaves reset at 1, so the
-register side starts its first round only after it has seen the acknowledge low, which means that the core has
-finished with the cut round. For example, with ``reg_rst_n`` falling at R1, the core has already captured and holds
-its acknowledge high. It sees the request low two or three core cycles later and drops the acknowledge. The register
+acknowledge synchronizer leaves reset at 1, so the register side starts its first round only after it has seen the
+acknowledge low. For example, with ``reg_rst_n`` falling at R1, the core has already captured and holds its
+acknowledge high. It sees the request low two or three core cycles later and drops the acknowledge. The register
 side comes out of reset, and an access in its first cycle reads 0 from BLOCKS_IN and ``0x00000008`` from STATUS. The
 core's ready flag is still set, so the first round after the reset takes a copy, after which the status registers
-read the core's values again. The copy is cleared asynchronously, so a copy edge that meets the assertion leaves no
-partial copy behind. The core's snapshot is not touched by the register reset.
+read the core's values again, STATUS with ``0x00000004`` until the second round ends and ``0x00000005`` after it. The
+copy is cleared asynchronously, so a copy edge that meets the assertion leaves no partial copy behind. The core's
+snapshot is not touched by the register reset.
+
+An acknowledge seen low does not show that the core has finished with the round that the reset cut. If ``clk``
+stopped after the core's request synchronizer had taken the request and before the capture, the capture is still
+owed, and it comes at the first edges of ``clk`` after the restart, whenever that is. Say the synchronized reset ends
+at X0, the register side sees the low acknowledge at X2 and starts its first round at X3. A restart between X2 and X3
+makes the late capture take the launch register as it stood before the reset, and its acknowledge would end the first
+round. A restart at X3 would make it sample the launch register while it loads.
+
+The first round after a register reset therefore leaves the launch register as it is, with its clock gate closed, and
+counts as stale. Only the second round loads the register file's values, and CFG_CURRENT rises at its end at the
+earliest. Every capture in the first round, the late one included, takes a launch register that does not change.
+The register reset clears the launch register's ENABLE bit, and its other bits have no reset, so such a capture takes
+ENABLE 0 with the TRUNC and GEOM of the last round before the reset, and the core accepts no new block with them.
+After power-up the first round delivers ENABLE 0 with unknown TRUNC and GEOM in the same way. The clear of ENABLE is
+the one change of the launch register that the core can sample. It is a single bit, either value makes a whole
+configuration with the other bits, and the distributor registers the core's ENABLE again before it uses it.
+
+The late capture is taken whole whenever ``clk`` restarts. The order of the rounds after it needs ``clk`` to run at
+least twice as fast as ``reg_clk`` (50 MHz with the nominal ``reg_clk``) from its restart until the second round after
+the reset has ended, which the nominal clocks do. A slower ``clk`` can answer the first round's own request only after
+the register side has taken the late capture's acknowledge for it and started the second round, and that answer can
+then meet the second round's load. Without a stop during a pending capture, ``clk`` only has to run at least as fast
+as ``reg_clk``, because the core then makes the late capture before the register side first samples the
+acknowledge after the reset.
 
 Hazards
 ~~~~~~~
@@ -1375,17 +1430,29 @@ Hazards
        register side saw the acknowledge. Two more check that the copy equals the core's snapshot after each copy
        edge and changes at no other edge.
    * - CFG_CURRENT set by a round whose launch register missed a write
-     - A write marks the open round stale. The crossing testbench writes TRUNC at every phase of a round and
-       checks that the core holds the value once CFG_CURRENT reads 1.
+     - A write marks the open round stale, also when its flag arrives with the round end. The crossing testbench
+       writes TRUNC at every phase of a round, the edges R3 and R4 included, and checks that the core holds the value
+       once CFG_CURRENT reads 1 and that CFG_CURRENT is 0 after every round end that sees a write flag.
    * - A status read while ``clk`` is stopped
      - Answered from the status copy at the next edge. The crossing testbench stops ``clk`` at twelve phases of a
        round with blocks in flight. It checks that every read is answered in two cycles with the last whole
        snapshot, that STALE reads 0 at a copy age of 14 and 1 at 15, and that a new copy clears it once ``clk`` runs
        again.
    * - A register reset while the core samples the configuration or the register side takes the copy
-     - The launch register has no reset, the acknowledge synchronizer resets to 1, and the copy is cleared
-       asynchronously. The crossing testbench asserts ``reg_rst_n`` at the same edges as ``rst_n`` below and checks
-       the first accesses after it and the return of the copy.
+     - The launch register has no reset except on ENABLE, the acknowledge synchronizer resets to 1, and the copy is
+       cleared asynchronously. The crossing testbench asserts ``reg_rst_n`` at the same edges as ``rst_n`` below and
+       checks the first accesses after it and the return of the copy.
+   * - A register reset while ``clk`` is stopped with a capture owed, whose late capture meets the first round
+     - The first round after the reset does not load the launch register and counts as stale. The crossing
+       testbench stops ``clk`` with one or both synchronizer stages holding the request, pulses ``reg_rst_n`` and
+       restarts ``clk`` at 140 MHz and at 50 MHz so that the capture falls 0.2 ns before, at and 0.2 ns after each of
+       the first five ``reg_clk`` edges after the reset, and 20 ns after each. Throughout, it checks that no capture
+       comes within 1 ns of a change of the launch register's TRUNC, width and height bits, and that CFG_CURRENT
+       never reads 1 while the core's configuration differs from the register file. A copy of the RTL that loads the
+       launch register in the first round already fails it (``make crossing-bench-fails``).
+   * - A ``clk`` that runs slower than twice ``reg_clk`` after such a stop
+     - Not covered. The first round's own capture can then meet the second round's load (see `Register reset
+       alone`_).
    * - A core reset while a round is open
      - The acknowledge and the request synchronizer reset to 1, so the round ends, and the ready flag resets to 0,
        so the round ends without a copy.
@@ -1440,9 +1507,10 @@ SRAM contents survive but are not used, because each ring starts empty and the b
 
 A register reset (``reg_rst_n``) alone returns the register file to its reset values (ENABLE = 0, TRUNC = 0, GEOM =
 ``0x3F3F``), keeps ``reg_ack`` low and restarts the register side of the crossing with its request low, waiting for
-the acknowledge to fall. The core keeps its last configuration until the next round delivers the reset values, and
-then refuses new blocks because ENABLE is 0. Blocks already accepted finish and their words are sent. The register
-port answers again from the first cycle after the synchronized reset ends.
+the acknowledge to fall. The core takes ENABLE 0 with its first capture after the reset and refuses new blocks from
+then on, and it keeps its last TRUNC and GEOM until the second round after the reset delivers the reset values. Blocks
+already accepted finish and their words are sent. The register port answers again from the first cycle after the
+synchronized reset ends.
 
 Modes
 -----
@@ -1493,8 +1561,8 @@ or a valid flag guards them.
      - The landing of a word in each of the four entries of each engine
    * - ``edec_cfg_sync``
      - 3
-     - The launch register at a round start, the core configuration with the snapshot in the capture cycle, and the
-       register side's status copy at a round end
+     - The launch register at a round start (not the first after a register reset), the core configuration with the
+       snapshot in the capture cycle, and the register side's status copy at a round end
 
 With four engines the block has 163 clock gates, 36 in each engine.
 
@@ -1613,10 +1681,10 @@ Floorplan
 The block is a 4:1 strip with its long edges facing its neighbours, the stream front end to the north and the inverse
 transform to the south. From west to east it holds a west column (register port, crossing, reset synchronizers and
 clock entry), engines 0 and 1, a centre column (distributor to the north, merger to the south), and engines 2 and 3.
-The centre column thus lies at the middle of the strip, and engines 0 and 3, the farthest, are two tiles from it,
-with one tile between. In general the centre column follows engine ceil(NUM_ENGINES/2) - 1, so with three engines it
-also follows engine 1 and with five it follows engine 2. The west column takes about 4.5% and the centre column about
-8% of the core width, and the engine tiles share the rest equally.
+The centre column thus lies at the middle of the strip, and engines 0 and 3, the farthest, are one tile from it (h = 1
+under `Credit round trip`_), with the tile of engine 1 or 2 between. In general the centre column follows engine
+ceil(NUM_ENGINES/2) - 1, so with three engines it also follows engine 1 and with five it follows engine 2. The west
+column takes about 4.5% and the centre column about 8% of the core width, and the engine tiles share the rest equally.
 
 Each engine tile is about 651 um wide (see `Core area and outline`_). Its input ring SRAM sits against the north edge
 in orientation R0, so that its pins, which lie along the macro's lower edge, face south into the tile. Its bitmap
