@@ -264,7 +264,8 @@ crossing-bench:
 	@$(call simulate_unit,$(UNIT_BENCH_WORK)/crossing.log,$(UNIT_BENCH_WORK)/cache,$(RTL_FILES) tb/edec_crossing_tb.sv,edec_crossing_tb)
 
 # The crossing bench, seen to fail once on a copy of the RTL whose register side takes the status copy at every
-# round end, also at one that a core reset cut.
+# round end, also at one that a core reset cut, and once on a copy that loads the launch register already in the
+# first round after a register reset.
 crossing-bench-fails:
 	@mkdir -p $(CROSSING_FAULT)
 	@sources=$$($(PYTHON) scripts/crossing_fault.py --fault ready $(CROSSING_FAULT)/ready_rtl) || exit 1; \
@@ -272,6 +273,11 @@ crossing-bench-fails:
 		echo "the crossing bench passed a status copy that ignores the core's ready flag"; exit 1; fi; \
 	grep -q '^ERROR: .*the status copy holds no whole snapshot' $(CROSSING_FAULT)/ready.log && \
 		echo "the crossing bench rejects a status copy that ignores the core's ready flag"
+	@sources=$$($(PYTHON) scripts/crossing_fault.py --fault hold $(CROSSING_FAULT)/hold_rtl) || exit 1; \
+	if $(call simulate_unit,$(CROSSING_FAULT)/hold.log,$(CROSSING_FAULT)/hold_cache,$$sources tb/edec_crossing_tb.sv,edec_crossing_tb); then \
+		echo "the crossing bench passed a launch register loaded in the first round after a register reset"; exit 1; fi; \
+	grep -q '^ERROR: .*register reset with .*capture at edge 3 0 ps off.*: \(capture\|launch register changed\) 0 ps after' $(CROSSING_FAULT)/hold.log && \
+		echo "the crossing bench rejects a launch register loaded in the first round after a register reset"
 
 # Full sign-off, outside CI: the edec level, then its kit-update ECO level
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.

@@ -99,6 +99,7 @@ module edec_cfg_sync #(
   logic round_end;
   logic copy_load;
   logic written_in_round;
+  logic launch_hold;
 
   assign round_start = ~round_request & ~ack_seen;
   assign request_drop = round_request & ack_seen;
@@ -119,9 +120,10 @@ module edec_cfg_sync #(
 
       round_end <= request_drop;
 
-      // A write flagged at the start edge is already in the launch register.
+      // A write flagged at the start edge is already in the launch register. A round that
+      // keeps the launch register as it was carries no new values and counts as written.
       if (round_start) begin
-        written_in_round <= 1'b0;
+        written_in_round <= launch_hold;
       end else if (reg_written) begin
         written_in_round <= 1'b1;
       end
@@ -154,20 +156,46 @@ module edec_cfg_sync #(
   assign status_stale = &copy_age;
 
   // Launch register
-  // It has no reset: a register reset during a round must not change the bus while the
-  // core may be sampling it.
+  // A register reset can leave the core owing the capture of the round that it cut, when
+  // clk stopped after the request passed its synchronizer, and the acknowledge of that late
+  // capture can end our first round. So the first round after the reset leaves this register
+  // as it is. The reset clears only ENABLE, which the distributor registers again, so a
+  // capture that meets the clear takes either value.
+  logic launch_load;
   logic launch_clk;
+  logic config_held_enable;
+  logic [CONFIG_WIDTH-2:0] config_held_fields;
+
+  assign launch_load = round_start & ~launch_hold;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      launch_hold <= 1'b1;
+    end else if (round_start) begin
+      launch_hold <= 1'b0;
+    end
+  end
 
   edec_clock_gate u_launch_gate (
     .clk         (reg_clk),
-    .enable      (round_start),
+    .enable      (launch_load),
     .test_enable (scan_en),
     .gated_clk   (launch_clk)
   );
 
-  always_ff @(posedge launch_clk) begin
-    config_held <= {reg_enable, reg_trunc, reg_height, reg_width};
+  always_ff @(posedge launch_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      config_held_enable <= 1'b0;
+    end else begin
+      config_held_enable <= reg_enable;
+    end
   end
+
+  always_ff @(posedge launch_clk) begin
+    config_held_fields <= {reg_trunc, reg_height, reg_width};
+  end
+
+  assign config_held = {config_held_enable, config_held_fields};
 
   // Performance counters
   // Each counter's upper half steps on a registered flag that says the lower half is all

@@ -1,6 +1,6 @@
 """Copies of the RTL with a fault in the crossing: TRUNC loaded in every cycle outside the capture cycle, for the
-crossing's assertions, or the status copy taken at every round end whatever the core's ready flag says, for the
-crossing bench."""
+crossing's assertions, or, for the crossing bench, the status copy taken at every round end whatever the core's
+ready flag says, or the launch register loaded already in the first round after a register reset."""
 
 import argparse
 import json
@@ -29,6 +29,11 @@ LOADED_ALWAYS = """
 QUALIFIED_COPY = "  assign copy_load = round_end & ready_seen;\n"
 UNQUALIFIED_COPY = "  assign copy_load = round_end;\n"
 
+HELD_LOAD = "  assign launch_load = round_start & ~launch_hold;\n"
+FIRST_ROUND_LOAD = "  assign launch_load = round_start;\n"
+HELD_ROUND_WRITTEN = "        written_in_round <= launch_hold;\n"
+FIRST_ROUND_CLEAN = "        written_in_round <= 1'b0;\n"
+
 
 def load_truncation_always(text):
     if text.count(RESET) != 1:
@@ -48,7 +53,13 @@ def copy_without_ready(text):
     return text.replace(QUALIFIED_COPY, UNQUALIFIED_COPY)
 
 
-FAULTS = {"truncation": load_truncation_always, "ready": copy_without_ready}
+def load_in_first_round(text):
+    if text.count(HELD_LOAD) != 1 or text.count(HELD_ROUND_WRITTEN) != 1:
+        sys.exit("crossing_fault: the launch register's hold after a register reset was not found")
+    return text.replace(HELD_LOAD, FIRST_ROUND_LOAD).replace(HELD_ROUND_WRITTEN, FIRST_ROUND_CLEAN)
+
+
+FAULTS = {"truncation": load_truncation_always, "ready": copy_without_ready, "hold": load_in_first_round}
 
 
 def main():

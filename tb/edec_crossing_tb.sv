@@ -1,4 +1,5 @@
-// Crossing testbench of edec_top: status copy, stopped core clock, and resets at every phase of a crossing round
+// Crossing testbench of edec_top: status copy, stopped core clock, resets at every phase of a crossing round, and the
+// input held while no engine qualifies
 `timescale 1ns/1ps
 
 module edec_crossing_tb;
@@ -84,16 +85,32 @@ module edec_crossing_tb;
   );
 
   // Clocks
-  // clk stays on a grid of half periods from time 0, so that it stops low and restarts in phase. reg_clk runs
-  // at an odd phase to it.
+  // clk stays on a grid of half periods from time 0, so that it stops low and restarts in phase, until the last
+  // test restarts it at chosen times. reg_clk runs at an odd phase to it.
   bit clk_running = 1'b1;
+  bit clk_shifted = 1'b0;
+  realtime shifted_half = CLK_HALF;
 
   initial
     forever begin
       #CLK_HALF;
-      if (clk_running || clk)
+      if (!clk_shifted && (clk_running || clk))
         clk = ~clk;
     end
+
+  // first rising edge at the given time, then free running until clk_shifted is cleared
+  task automatic restart_clk_at(input longint at_ps);
+    #((at_ps - now_ps()) / 1000.0);
+    clk_shifted = 1'b1;
+    fork
+      while (clk_shifted) begin
+        clk = 1'b1;
+        #shifted_half;
+        clk = 1'b0;
+        #shifted_half;
+      end
+    join_none
+  endtask
 
   initial begin
     #1.3;
@@ -113,6 +130,12 @@ module edec_crossing_tb;
   int reg_reset_cases = 0;
   int stale_reads = 0;
   int threshold_reads = 0;
+  int pending_cases = 0;
+  int reload_edge_cases = 0;
+  int late_captures = 0;
+  int flags_at_round_end = 0;
+  int writes_at_r3 = 0;
+  int writes_at_r4 = 0;
   longint oldest_fresh_ps = 0;
   logic [4:0] trunc_at_answer;
 
@@ -187,6 +210,150 @@ module edec_crossing_tb;
     end
   end
 
+  // Distributor's counts and engine choice
+  // A value in an engine's credit register in cycle y reaches the distributor's counts of free header slots and free
+  // ring words from cycle y + 2 + h on, h being the engine tiles between the engine and the centre column. An
+  // assignment or an issued payload word counts from the next cycle. Each choice must follow the rule of the
+  // interface specification on the counts of the cycle before it.
+  localparam int COUNT_DELAY = 2;
+  localparam int WEST_ENGINES = (ENGINES + 1) / 2;
+
+  function automatic int centre_hops(input int e);
+    return e < WEST_ENGINES ? WEST_ENGINES - 1 - e : e - WEST_ENGINES;
+  endfunction
+
+  logic [ENGINES-1:0] engine_done;
+  logic [ENGINES-1:0] engine_credit;
+  logic [8:0] engine_words [ENGINES];
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_credit_tap
+    assign engine_done[e] = dut.g_engine[e].u_engine.block_done;
+    assign engine_credit[e] = dut.g_engine[e].u_engine.credit_valid;
+    assign engine_words[e] = dut.g_engine[e].u_engine.credit_words;
+  end
+
+  longint count_cycle = 0;
+  int count_checks = 0;
+  int choice_checks = 0;
+  int slots_model [ENGINES];
+  int words_model [ENGINES];
+  int slots_before [ENGINES];
+  int words_before [ENGINES];
+  longint slot_due [ENGINES][$];
+  longint word_due [ENGINES][$];
+  int word_amount [ENGINES][$];
+
+  always @(posedge clk)
+    if (!dut.core_rst_n) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        slots_model[e] = 2;
+        words_model[e] = 256;
+        slot_due[e].delete();
+        word_due[e].delete();
+        word_amount[e].delete();
+      end
+    end else begin
+      int preferred;
+      int eligible;
+      int expected;
+
+      count_cycle++;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (engine_done[e])
+          slot_due[e].push_back(count_cycle + COUNT_DELAY + centre_hops(e));
+        if (engine_credit[e]) begin
+          word_due[e].push_back(count_cycle + COUNT_DELAY + centre_hops(e));
+          word_amount[e].push_back(engine_words[e]);
+        end
+        while (slot_due[e].size() > 0 && slot_due[e][0] <= count_cycle) begin
+          void'(slot_due[e].pop_front());
+          slots_model[e]++;
+        end
+        while (word_due[e].size() > 0 && word_due[e][0] <= count_cycle) begin
+          void'(word_due[e].pop_front());
+          words_model[e] += word_amount[e].pop_front();
+        end
+        count_checks++;
+        if (slots_model[e] != dut.u_distributor.header_credits[e] || words_model[e] != dut.u_distributor.free_words[e])
+          fail($sformatf("engine %0d: the distributor counts %0d free slots and %0d free words, the events give %0d and %0d",
+                         e, dut.u_distributor.header_credits[e], dut.u_distributor.free_words[e], slots_model[e],
+                         words_model[e]));
+      end
+
+      // the choice made in this cycle, from the counts of the cycle before
+      if (dut.u_distributor.choose_fire) begin
+        preferred = -1;
+        eligible = -1;
+        for (int e = ENGINES - 1; e >= 0; e--)
+          if (slots_before[e] > 0 && (dut.u_distributor.long_block ? words_before[e] == 256 :
+                                      words_before[e] >= dut.u_distributor.small_words)) begin
+            eligible = e;
+            if (slots_before[e] == 2)
+              preferred = e;
+          end
+        expected = preferred >= 0 ? preferred : eligible;
+        choice_checks++;
+        if (expected < 0 || dut.u_distributor.pick != ENGINES'(1) << expected)
+          fail($sformatf("block given to engines %b, the counts of the cycle before give engine %0d",
+                         dut.u_distributor.pick, expected));
+      end
+
+      for (int e = 0; e < ENGINES; e++) begin
+        slots_before[e] = dut.u_distributor.header_credits[e];
+        words_before[e] = dut.u_distributor.free_words[e];
+        if (dut.u_distributor.choose_fire && dut.u_distributor.pick[e])
+          slots_model[e]--;
+        if (dut.u_distributor.issue_payload && dut.u_distributor.target[e])
+          words_model[e]--;
+      end
+    end
+
+  // Captures away from launch register changes
+  // A capture edge within a nanosecond of a change of the launch register's TRUNC, width or height bits would take
+  // a mix of old and new bits. ENABLE is left out, because the register reset clears it at any time.
+  localparam longint MIX_WINDOW_PS = 1000;
+  longint launch_change_ps = -1;
+  longint capture_edge_ps = -1;
+
+  string watch_what = "";
+
+  always @(posedge clk)
+    if (dut.u_cfg_sync.capture && dut.u_cfg_sync.rst_n) begin
+      capture_edge_ps = now_ps();
+      if (launch_change_ps >= 0 && capture_edge_ps - launch_change_ps < MIX_WINDOW_PS)
+        fail($sformatf("%scapture %0d ps after a change of the launch register", watch_what,
+                       capture_edge_ps - launch_change_ps));
+    end
+
+  always @(dut.u_cfg_sync.config_held[16:0]) begin
+    launch_change_ps = now_ps();
+    if (capture_edge_ps >= 0 && launch_change_ps - capture_edge_ps < MIX_WINDOW_PS)
+      fail($sformatf("%slaunch register changed %0d ps after a capture", watch_what,
+                     launch_change_ps - capture_edge_ps));
+  end
+
+  // Configuration against CFG_CURRENT
+  // While config_watch is set, CFG_CURRENT may read 1 only while the core holds the register file's values, apart
+  // from the cycle in which a write has taken effect and is not yet flagged.
+  bit config_watch = 1'b0;
+
+  always @(negedge reg_clk)
+    if (config_watch && dut.reg_core_rst_n && dut.cfg_current && !dut.cfg_written &&
+        {dut.core_enable, dut.core_trunc, dut.core_width, dut.core_height} !==
+        {dut.cfg_enable, dut.cfg_trunc, dut.cfg_width, dut.cfg_height})
+      fail($sformatf("%sCFG_CURRENT is 1 while the core holds ENABLE %b TRUNC %0d and the registers ENABLE %b TRUNC %0d",
+                     watch_what, dut.core_enable, dut.core_trunc, dut.cfg_enable, dut.cfg_trunc));
+
+  // Write flags at a round end
+  // A write flag seen at the round-end edge marks that round as written, so CFG_CURRENT stays 0 after it.
+  always @(posedge reg_clk)
+    if (dut.reg_core_rst_n && dut.u_cfg_sync.round_end && dut.cfg_written) begin
+      flags_at_round_end++;
+      #1;
+      if (dut.cfg_current)
+        fail("CFG_CURRENT set at a round end that saw a write flag");
+    end
+
   always @(negedge reg_clk) begin
     logic [STATUS_BITS-1:0] copy;
     int found;
@@ -232,12 +399,29 @@ module edec_crossing_tb;
       model_age++;
     end
 
-  // a copy taken after one time and visible to a read answered at another
-  function automatic bit copied_between(input longint from_ps, input longint answer_at_ps);
+  // copies taken after one time and visible to a read answered at another
+  function automatic int copies_between(input longint from_ps, input longint answer_at_ps);
+    int count;
+    count = 0;
     foreach (copy_times[n])
       if (copy_times[n] > from_ps && copy_times[n] < answer_at_ps)
-        return 1'b1;
-    return 1'b0;
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit copied_between(input longint from_ps, input longint answer_at_ps);
+    return copies_between(from_ps, answer_at_ps) > 0;
+  endfunction
+
+  // STATUS after a register reset: STALE until the first copy, CFG_CURRENT 0 after it, because the first round
+  // keeps the launch register as it was, and 1 from the second copy on
+  function automatic logic [31:0] status_after_reg_reset(input longint release_ps, input longint answer_at_ps,
+                                                          input logic core_ready);
+    int copies;
+    copies = copies_between(release_ps, answer_at_ps);
+    if (copies == 0)
+      return STALE_BIT;
+    return {29'd0, core_ready, 1'b0, copies >= 2};
   endfunction
 
   // Register port
@@ -373,6 +557,80 @@ module edec_crossing_tb;
     @(negedge reg_clk);
   endtask
 
+  // Input held while no engine qualifies
+  // Four blocks of 255 payload words each fill one ring. Their payloads start with a marker, so the engines read
+  // only their first words and keep the rest until the blocks end. The fifth block needs 25 ring words, more than
+  // any engine has free, so it waits, and the input must take exactly four words after its header word 1 and then
+  // hold s_axis_tready low.
+  localparam int HOLD_WINDOW = 400;
+  int held_words = -1;
+
+  task automatic stream_word(input logic [31:0] data, input bit last);
+    @(negedge clk);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = data;
+    s_axis_tlast = last;
+    do
+      @(posedge clk);
+    while (!s_axis_tready);
+    #0.5;
+    s_axis_tvalid = 1'b0;
+  endtask
+
+  task automatic input_hold();
+    int target;
+    int accepted;
+    bit waiting;
+
+    target = blocks_out + 5;
+    blocks_since_reset += 5;
+    for (int b = 0; b < 4; b++) begin
+      stream_word({12'hedc, 12'h3a0 + 12'(b), 3'd0, 5'd9}, 1'b0);
+      stream_word({4'd0, 6'd63, 6'd15, 16'd1020}, 1'b0);
+      for (int w = 0; w < 255; w++)
+        stream_word(32'hffff_ffff, w == 254);
+    end
+    stream_word({12'hedc, 12'h3a4, 3'd0, 5'd2}, 1'b0);
+    stream_word({4'd0, 6'd4, 6'd1, 16'd100}, 1'b0);
+
+    // the source offers the payload in every cycle
+    fork
+      for (int w = 0; w < 25; w++) begin
+        @(negedge clk);
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = 32'h1234_5678 + 32'(w);
+        s_axis_tlast = w == 24;
+        do
+          @(posedge clk);
+        while (!s_axis_tready);
+        #0.5;
+      end
+      begin
+        accepted = 0;
+        waiting = 1'b1;
+        repeat (HOLD_WINDOW) begin
+          @(posedge clk);
+          if (s_axis_tvalid && s_axis_tready)
+            accepted++;
+          waiting &= !dut.u_distributor.choose_fire;
+        end
+        held_words = accepted;
+        if (!waiting)
+          fail("input hold: an engine qualified for the fifth block while the rings were full");
+        if (accepted != 4)
+          fail($sformatf("input hold: %0d words taken after header word 1 while no engine qualified, 4 expected",
+                         accepted));
+      end
+    join
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
+    for (int n = 0; n < 200000 && blocks_out < target; n++)
+      @(posedge clk);
+    if (blocks_out != target)
+      fail($sformatf("input hold: %0d of 5 blocks came out", blocks_out - target + 5));
+    @(negedge reg_clk);
+  endtask
+
   // idle core with the copy current
   task automatic settle(input string what);
     await_read(ADDR_BLOCKS_OUT, 32'(blocks_since_reset), what);
@@ -397,13 +655,21 @@ module edec_crossing_tb;
   task automatic write_at(input int phase);
     logic [31:0] status;
     logic [4:0] trunc;
+    longint round_ps;
+    int effect;
 
     trunc = 5'(phase + 1);
     @(posedge dut.u_cfg_sync.round_request);
+    round_ps = now_ps();
     @(negedge reg_clk);
     repeat (phase)
       @(negedge reg_clk);
     reg_write(ADDR_TRUNC, 32'(trunc));
+
+    // the write takes effect at the answer edge, R3 and R4 being the edges before and at the round end
+    effect = int'((answer_ps - round_ps) / longint'(REG_PERIOD * 1000.0));
+    writes_at_r3 += effect == 3;
+    writes_at_r4 += effect == 4;
     status = '0;
     for (int n = 0; n < 100 && !status[0]; n++)
       reg_read(ADDR_STATUS, status);
@@ -705,10 +971,9 @@ module edec_crossing_tb;
     if (value !== 32'd0)
       fail($sformatf("%s: BLOCKS_IN reads %h in the first access, expected 0", what, value));
     reg_read(ADDR_STATUS, value);
-    if (!copied_between(release_ps, answer_ps) && value !== STALE_BIT)
-      fail($sformatf("%s: STATUS reads %h before the first copy, expected %h", what, value, STALE_BIT));
-    if (copied_between(release_ps, answer_ps) && value !== 32'h5)
-      fail($sformatf("%s: STATUS reads %h after the first copy, expected 00000005", what, value));
+    if (value !== status_after_reg_reset(release_ps, answer_ps, 1'b1))
+      fail($sformatf("%s: STATUS reads %h after %0d copies, expected %h", what, value,
+                     copies_between(release_ps, answer_ps), status_after_reg_reset(release_ps, answer_ps, 1'b1)));
     expect_read(ADDR_CTRL, 32'd0, what);
     await_read(ADDR_STATUS, 32'h5, what);
     expect_read(ADDR_BLOCKS_IN, blocks, what);
@@ -718,10 +983,11 @@ module edec_crossing_tb;
   endtask
 
   // Both resets at once at a given phase of a round, released together or one of them five cycles later. STATUS
-  // steps through 0x8, 0x1 and 0x5 and nothing else.
+  // steps through 0x8, 0x0 and 0x5 and nothing else: the first copy is taken before the core's first capture
+  // after its reset, in a round that keeps the launch register as it was.
   task automatic both_resets_at(input int phase);
     logic [31:0] value;
-    logic [31:0] previous;
+    logic [31:0] expected;
     longint release_ps;
     string what;
 
@@ -746,20 +1012,12 @@ module edec_crossing_tb;
       reg_rst_n = 1'b1;
       release_ps = now_ps();
     end
-    previous = STALE_BIT;
-    reg_read(ADDR_STATUS, value);
-    if (!copied_between(release_ps, answer_ps) && value !== STALE_BIT)
-      fail($sformatf("%s: STATUS reads %h before the first copy, expected %h", what, value, STALE_BIT));
-    if (copied_between(release_ps, answer_ps) && value !== 32'h1 && value !== 32'h5)
-      fail($sformatf("%s: STATUS reads %h after the first copy", what, value));
-    if (value === 32'h1 || value === 32'h5)
-      previous = value;
     for (int n = 0; n < 100 && value !== 32'h5; n++) begin
       reg_read(ADDR_STATUS, value);
-      if (!(value === previous || (previous === STALE_BIT && value === 32'h1) ||
-            (previous !== 32'h5 && value === 32'h5)))
-        fail($sformatf("%s: STATUS reads %h after %h", what, value, previous));
-      previous = value;
+      expected = status_after_reg_reset(release_ps, answer_ps, copies_between(release_ps, answer_ps) >= 2);
+      if (value !== expected)
+        fail($sformatf("%s: STATUS reads %h after %0d copies, expected %h", what, value,
+                       copies_between(release_ps, answer_ps), expected));
     end
     if (value !== 32'h5)
       fail($sformatf("%s: STATUS does not reach 0x00000005", what));
@@ -768,9 +1026,95 @@ module edec_crossing_tb;
     await_read(ADDR_STATUS, 32'h5, {what, ", ENABLE written"});
   endtask
 
+
+  // Register reset with a capture pending
+  // clk stops once the core's request synchronizer has taken the request of a round (with both stages high, or the
+  // first only), so the capture is still to come. reg_rst_n is pulsed while it is stopped, and clk restarts so that
+  // the pending capture falls on a given reg_clk edge after the reset, or between two. Edge 3 is where a register
+  // side that reloaded the launch register in its first round after the reset would reload it. clk restarts at
+  // 140 MHz, and at 50 MHz, twice the rate of reg_clk, which is the slowest that the specification allows here.
+  // The core must never take a mix, and CFG_CURRENT must not read 1 before the core holds the register file's values.
+  localparam int PENDING_EDGES = 5;
+  localparam int PENDING_OFFSETS = 4;
+  localparam longint PENDING_OFFSET_PS [PENDING_OFFSETS] = '{-200, 0, 200, 20000};
+  localparam int PENDING_RATES = 2;
+  localparam realtime PENDING_HALF [PENDING_RATES] = '{CLK_HALF, REG_PERIOD / 4.0};
+
+  task automatic reg_reset_pending(input int rate, input int stages, input int edge_index, input int offset);
+    logic [31:0] value;
+    longint reset_end_ps;
+    longint capture_ps;
+    int captures_before;
+    string what;
+
+    what = $sformatf("register reset with %0d synchronizer stage(s) holding the request, capture at edge %0d %0d ps off, %0.2f ns clk",
+                     stages, edge_index, PENDING_OFFSET_PS[offset], 2 * PENDING_HALF[rate]);
+    watch_what = {what, ": "};
+    reg_write(ADDR_CTRL, 32'd1);
+    reg_write(ADDR_TRUNC, 32'd12);
+    await_read(ADDR_STATUS, 32'h5, {what, ", before"});
+    if (dut.core_trunc !== 5'd12 || dut.core_enable !== 1'b1)
+      fail({what, ": the core does not hold ENABLE 1 and TRUNC 12 before the reset"});
+
+    // stop clk with the capture pending
+    @(posedge dut.u_cfg_sync.round_request);
+    if (stages == 2)
+      @(posedge dut.u_cfg_sync.request_seen);
+    else
+      @(posedge dut.u_cfg_sync.u_request_sync.first);
+    clk_running = 1'b0;
+    clk_shifted = 1'b0;
+    if (clk)
+      @(negedge clk);
+    if (dut.u_cfg_sync.round_ack || !dut.u_cfg_sync.u_request_sync.first ||
+        dut.u_cfg_sync.request_seen !== (stages == 2))
+      fail({what, ": clk did not stop with the capture pending"});
+    captures_before = whole.size();
+
+    // register reset while clk is stopped
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (2)
+      @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(posedge dut.reg_core_rst_n);
+    reset_end_ps = now_ps();
+    pending_cases++;
+
+    // restart, the pending capture being the first rising edge of clk or the second
+    capture_ps = reset_end_ps + edge_index * longint'(REG_PERIOD * 1000.0) + PENDING_OFFSET_PS[offset];
+    if (edge_index == 3 && PENDING_OFFSET_PS[offset] == 0)
+      reload_edge_cases++;
+    shifted_half = PENDING_HALF[rate];
+    restart_clk_at(capture_ps - (stages == 2 ? 0 : 2 * longint'(shifted_half * 1000.0)));
+    while (now_ps() <= capture_ps)
+      @(posedge clk);
+    if (whole.size() != captures_before + 1 || last_capture_ps != capture_ps)
+      fail($sformatf("%s: the pending capture did not come at %0d ps", what, capture_ps));
+    if (capture_ps > reset_end_ps + longint'(REG_PERIOD * 1000.0))
+      late_captures++;
+
+    // CFG_CURRENT returns once the core holds the reset values
+    @(negedge reg_clk);
+    value = '0;
+    for (int n = 0; n < 100 && !value[0]; n++) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[0] && trunc_at_answer !== 5'd0)
+        fail($sformatf("%s: STATUS reads %h while the core holds TRUNC %0d", what, value, trunc_at_answer));
+    end
+    if (!value[0])
+      fail({what, ": CFG_CURRENT does not return to 1"});
+    if ({dut.core_enable, dut.core_trunc, dut.core_width, dut.core_height} !== {1'b0, 5'd0, 6'h3f, 6'h3f})
+      fail({what, ": the core does not hold the reset values once CFG_CURRENT reads 1"});
+    await_read(ADDR_STATUS, 32'h5, {what, ", after"});
+    watch_what = "";
+  endtask
+
   initial begin
     logic [31:0] value;
+    logic [31:0] expected;
     logic [31:0] id_value;
+    longint release_ps;
 
     void'($urandom(7));
     id_value = {16'hedec, 4'h0, 4'(ENGINES), 8'h01};
@@ -781,13 +1125,16 @@ module edec_crossing_tb;
     @(negedge reg_clk);
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    release_ps = now_ps();
     reg_read(ADDR_STATUS, value);
     if (value !== STALE_BIT)
       fail($sformatf("STATUS reads %h in the first access after both resets, expected %h", value, STALE_BIT));
     for (int n = 0; n < 100 && value !== 32'h5; n++) begin
       reg_read(ADDR_STATUS, value);
-      if (value !== STALE_BIT && value !== 32'h1 && value !== 32'h5)
-        fail($sformatf("STATUS reads %h after both resets", value));
+      expected = status_after_reg_reset(release_ps, answer_ps, copies_between(release_ps, answer_ps) >= 2);
+      if (value !== expected)
+        fail($sformatf("STATUS reads %h after both resets and %0d copies, expected %h", value,
+                       copies_between(release_ps, answer_ps), expected));
     end
     if (value !== 32'h5)
       fail("STATUS does not reach 0x00000005 after both resets");
@@ -799,6 +1146,8 @@ module edec_crossing_tb;
     settle("five blocks");
     read_sweep(300);
     settle("read sweep");
+    input_hold();
+    settle("input hold");
 
     for (int phase = 0; phase < PHASES; phase++)
       write_at(phase);
@@ -825,6 +1174,15 @@ module edec_crossing_tb;
     for (int phase = 0; phase < PHASES; phase++)
       both_resets_at(phase);
 
+    // last, because it takes clk off its grid
+    config_watch = 1'b1;
+    for (int rate = 0; rate < PENDING_RATES; rate++)
+      for (int stages = 1; stages <= 2; stages++)
+        for (int edge_index = 1; edge_index <= PENDING_EDGES; edge_index++)
+          for (int offset = 0; offset < PENDING_OFFSETS; offset++)
+            reg_reset_pending(rate, stages, edge_index, offset);
+    config_watch = 1'b0;
+
     $display("crossing bench: %0d reads, longest answer %0d edges, %0d copies, %0d rounds ended without a copy",
              reads, longest_answer, copies, cut_rounds);
     $display("crossing bench: %0d core resets, %0d of them after R2 with a copy at R4, %0d mixed snapshots in the core",
@@ -833,8 +1191,21 @@ module edec_crossing_tb;
              reg_reset_cases, stale_reads, threshold_reads);
     $display("crossing bench: oldest snapshot read without STALE taken %0d ns before the answer",
              oldest_fresh_ps / 1000);
+    $display("crossing bench: %0d words taken after header word 1 while no engine qualified", held_words);
+    $display("crossing bench: distributor's counts compared %0d times, %0d choices checked", count_checks,
+             choice_checks);
+    $display("crossing bench: TRUNC written at R3 %0d times and at R4 %0d times, %0d write flags seen at a round end",
+             writes_at_r3, writes_at_r4, flags_at_round_end);
+    $display("crossing bench: %0d register resets with a capture pending, %0d of them captured on edge 3, %0d after edge 1",
+             pending_cases, reload_edge_cases, late_captures);
     if (threshold_reads < PHASES)
       fail($sformatf("only %0d of %0d stops read STATUS at the STALE threshold", threshold_reads, PHASES));
+    if (writes_at_r3 == 0 || writes_at_r4 == 0 || flags_at_round_end == 0)
+      fail("no TRUNC write took effect at R3 or at R4, or no write flag met a round end");
+    if (reload_edge_cases == 0)
+      fail("no pending capture met edge 3 after a register reset");
+    if (choice_checks == 0)
+      fail("no engine choice was checked");
     if (fail_count == 0)
       $display("BENCH PASS");
     else
