@@ -102,8 +102,108 @@ engines  cells   flip-flops  logic cells  area (um2, SRAMs)  synthesis estimate 
 =======  ======  ==========  ===========  =================  ======================================
 
 Four engines now come nearest 33,000 cells, so the sizing rule gives NUM_ENGINES = 4, 8 SRAMs and 560 M decisions/s.
-The block stays at three engines in this release, because the top-level bench's expected decisions per engine are
+The block stayed at three engines in release 1.1, because the top-level bench's expected decisions per engine are
 written for three. The four-engine estimate misses the clock on the path from the arithmetic decoder's interval
 through the renormalizing shift into the unstuffer's fill count, which the three- and five-engine runs meet; the
 estimate of a single path moves by 0.1 to 0.2 ns between runs, and a four-engine layout would have to show whether it
 holds.
+
+Four engines in the block
+-------------------------
+
+NUM_ENGINES is 4 from commit 58f6e0f, so the block has 8 SRAMs and a peak rate of 4 x 140 MHz = 560 M
+decisions/s. The path figures below come from ``make synth`` on the decoder's change before it was committed (on top of
+1742932), with ``NUM_ENGINES=3`` and ``5`` for the other columns. The cell counts come from ``make synth`` on commit
+30ac396, the RTL of release 2.0, with the same script and slow-corner Liberty as above.
+
+The four-engine run of the area recovery missed the clock by 0.36 ns on the path from the arithmetic decoder's
+interval register through the comparisons with Qe into the unstuffer's fill count. The decoder encoded its
+renormalizing shift as a number after the comparisons, and the unstuffer subtracted that number from the fill and
+shifted the bit buffer by it. The shift left the decoder at 4.26 ns and reached the fill 2.8 ns later
+(``build/synth/paths.txt`` of 1742932 with four engines):
+
+.. code-block:: text
+
+   Endpoint g_engine[2].u_engine/u_unstuff/available[5]$_DFF_PN0_/D, slack -0.3573
+   Startpoint g_engine[2].u_engine/u_mqdec/interval[0]$_DFFE_PN0P_/CLK, rising edge of clk
+       0.3388     4.2579 ^      7     0.0438     0.1603  g_engine[2].u_engine/u_mqdec/_1386_/A2 -> X (sg13g2_a21o_2) ...
+                  7.0686   arrival at g_engine[2].u_engine/u_unstuff/available[5]$_DFF_PN0_/D (sg13g2_dfrbpq_1)
+
+The decoder now gives a one-hot choice among no shift, one bit, two bits and the table shift (15 until the code
+register is loaded, then the LPS shift of the current row, both from registers). The unstuffer forms the next 15 bits
+and the next fill for all four shifts beside the comparisons and only selects among them (Zebrafinch-EDEC
+specification, section Unstuffer and the bit stream). For the table shift the piece written in this cycle is shifted
+once, by the fill less the table shift, instead of being written at the fill level and shifted again. The cycle
+behaviour is unchanged. The engine unit bench gives the same words, decisions, cycles and loop rates in all 18 of its
+runs as the RTL of 1742932, and the top-level bench at three engines passes with the workload figures of before (1,000
+and 2,630 decisions per 1,000 cycles, 77,888 cycles). An equivalence proof of the decoder and the unstuffer against
+their earlier versions, with the load and the decisions gated by the bit buffer's ready flag as the sequencer gates
+them, passed and failed as it should on a copy with a wrong fill, but it was run outside the repository.
+
+The table gives the slack of each path in the synthesis timing of the whole (ideal clocks, wires by fan-out, before
+repair), read in the synthesis session as path reports between engine 0's registers, and the block's layout estimate.
+The loop row is the worst path among the registers of the arithmetic decoder, the context table and the context
+selector.
+
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+path (ns)                              3, 1742932   3, now       4, 1742932   4, now       5, 1742932   5, now
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+interval and Chigh to the fill         +0.21        +0.71        -0.36        +0.19        +0.57        +0.20
+interval and Chigh to the next bits    +1.00        +0.70        +1.06        +0.18        +0.52        +0.21
+byte count to the next bits            +0.41        +0.33        +0.20        +0.49        +0.34        +0.23
+decision loop                          +0.10        +0.50        -0.03        +0.12        +0.09        +0.03
+block, layout estimate                 +0.10        +0.07        -0.36        -0.02        +0.05        +0.03
+=====================================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The fill path now meets with every engine count. The next bits take the selection's fan-out and lost 0.3 to 0.9 ns
+of their margin, but stay above the fill path's figure of before. The engines are the same RTL in all six runs, yet
+one path's estimate moves by up to 0.5 ns between them, so each figure holds for its run only.
+
+The byte count path, from the unstuffer's ``remaining`` to ``bits``, is the worst path of an exploratory placement of
+the four-engine netlist of 1742932 (+0.794 ns against the decision loop's +1.050 ns at placement). The change shortens
+only its end, where the piece now passes one shifter, and its estimate moves within the spread between runs. Most of
+its length lies ahead of the bit buffer, in the zero test of the 16-bit byte count, the byte select, the byte's
+classification and the carry into the held byte, which the change leaves as they were.
+
+Four engines, engine 0 per instance, at commit 30ac396 against the same synthesis of 1742932:
+
+=========================  ======  ==========  ===============
+unit                       cells   flip-flops  cells, 1742932
+=========================  ======  ==========  ===============
+edec_engine (each)         6,989   1,270       6,897
+edec_bitmap                1,776   298         1,775
+edec_unstuff               1,123   92          997
+edec_ctx_table             1,085   211         1,081
+edec_inbuf                 860     180         862
+edec_mqdec                 723     32          729
+edec_packer                535     213         563
+edec_sequencer             341     62          343
+edec_ctxsel                330     30          337
+engine's own cells         216     152         210
+edec_merger                2,262   1,056       2,263
+edec_distributor           2,221   508         2,222
+edec_cfg_sync              1,663   1,031       1,287
+edec_regs                  559     72          562
+edec_top glue              289     240         289
+outside the engines        6,994   2,907       6,623
+block                      34,950  7,987       34,211
+=========================  ======  ==========  ===============
+
+The unstuffer grew by 126 cells for the four results and their selection, and its registered end-of-payload flag.
+The crossing grew by 376 cells for the register side's status copy (357 flip-flops) and its copy age. Each engine
+stays below the target of 7,500 cells. Outside the engines the block takes 6,994 cells against the 6,000 aimed at,
+because the merger's landing buffers, the distributor's credits, the crossing's counters, snapshot and status copy
+and the link stages grow with each engine.
+
+=======  ======  ==========  ===========  =================  ====================================================
+engines  cells   flip-flops  logic cells  area (um2, SRAMs)  synthesis estimate at 7.14 ns
+=======  ======  ==========  ===========  =================  ====================================================
+3        26,587  6,136       25,473       784,837            met, 0.02 ns to spare
+4        34,950  7,987       33,257       1,036,352          missed by 0.13 ns (distributor, read pointer to error count)
+5        43,333  9,944       41,352       1,288,507          missed by 0.17 ns (merger's 32-bit BLOCKS_OUT count)
+=======  ======  ==========  ===========  =================  ====================================================
+
+Four engines remain nearest 33,000 cells. The synthesis estimate of the whole block at 7.14 ns misses by 0.13 ns with
+four engines, outside the decision loop, on a distributor path whose netlist changes from run to run although its
+RTL did not change (the same estimate met with 0.12 ns to spare at commit 58f6e0f). The layout meets the clock with
+margin: the recorded sign-off of release 2.0 gives its slack (``runs/release_2_0.rst``).
