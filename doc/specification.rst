@@ -1873,8 +1873,8 @@ example two of the four engines' worth (280 M decisions per second) at P = 2,048
 The bench's workload run (``+test=workload``) decodes eight 64 x 64 blocks at six bitplanes with payloads of 514 to
 1,040 bytes and the output always ready, two blocks on each of four engines. It measures 1,000 decisions per 1,000
 cycles inside the blocks' decision windows on every engine, and 3,889 decisions per 1,000 cycles from the first
-accepted header to the last output word, 204,853 decisions over 52,664 cycles (the workload run of ``make bench`` with
-four engines). Each engine decodes in 96.4% to 98.9% of these cycles. The other 5,803 engine-cycles, 2.8% of the
+accepted header to the last output word, 204,853 decisions over 52,664 cycles (the workload run in the recorded
+sign-off of commit 30ac396). Each engine decodes in 96.4% to 98.9% of these cycles. The other 5,803 engine-cycles, 2.8% of the
 210,656, lie before, between and after the blocks, and their split below comes from the engines' decision signals in
 a simulation of the same run.
 

@@ -168,10 +168,41 @@ Sign-off reads +0.669 ns of setup at slow at the ECO level (functional mode, the
 +4.697 ns in shift mode (+4.761 ns frozen) and +0.083 ns of hold at fast (+0.080 ns frozen). The banned count and the
 comparison each rejected their bad input in the same run.
 
+Release 2.0: the requirements against a clean checkout
+------------------------------------------------------
+
+With four engines the first ECO of the layout passed its own checks but failed sign-off's slew limit at slow on one
+net, the ``s_axis_tlast`` input buffer's 587 um wire into the distributor (1.046 ns against 1 ns). The ECO's repair
+had extracted with the derived nominal rules, while sign-off's slow corner takes the maximum RC, 1.12 times the
+nominal capacitance on top of the update's 12%. The routed repairs of both levels and the ECO now extract setup and
+slew with the maximum-RC rules (commit 1ebae00), and the net then met the limit. ``make signoff
+SIGNOFF_OPTIONS=--record`` on a clean checkout of commit 30ac396 rebuilt synthesis, the frozen four-engine layout and
+the ECO.
+
+=====================================================  ==================================================================
+requirement                                            what ``make eco`` did in the recorded run
+=====================================================  ==================================================================
+ECO on the signed-off database                         ``eco/eco.tcl`` on ``build/edec/final.odb``: 369 ``nand4_1`` and
+                                                       121 ``nor4_1`` replaced, 980 cells added, 0 repair cells in a loop
+                                                       region, 1,668 clock cells held, 0 router violations, 0 DRC
+                                                       markers, 0 antenna violations
+shift mode                                             +4.417 ns of setup before its repair; routed +4.417 ns setup and
+                                                       +0.084 ns hold by the layout tool's reading
+no banned instance anywhere                            ``eco.def`` and ``eco.v``: 117,728 instances, 0 banned
+outline, pins, macro placement, power grid identical   ``eco/compare_frozen.py``: 518 outline and row entries, 192 pins,
+                                                       8 SRAMs and 38,490 grid segments and vias the same
+sign-off ``frozen``                                    7 of 7 items unchanged
+=====================================================  ==================================================================
+
+Sign-off reads +0.614 ns of setup at slow at the ECO level (functional mode, the decision loop; +0.755 ns frozen),
++4.385 ns in shift mode (+4.458 ns frozen) and +0.079 ns of hold at fast (+0.077 ns frozen). The banned count and the
+comparison each rejected their bad input in the same run.
+
 What was not checked
 --------------------
 
-The ECO's own timing uses the derived nominal extraction rules at both corners, as the frozen flow does with the
-installed ones, so its figures are those of the layout tool and sign-off's are the ones above. The ECO level's hand-off views
+The ECO's own timing uses the derived extraction rules of sign-off's RC corners (maximum RC at slow, minimum at
+fast), as the frozen flow does with the installed ones, but its figures are those of the layout tool and sign-off's
+are the ones above. The ECO level's hand-off views
 (``make handoff-eco``) are timed with the derived kit and read back by the same check as the frozen level's. The sign-off run was made before two comments were
 added to ``eco/eco.tcl``; the script as committed writes the same ``eco.def`` and ``eco.v``, byte for byte.

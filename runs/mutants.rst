@@ -60,7 +60,8 @@ that would show it to one engine only, so the geometry and carry cases now deal 
 
 With the waves and round_phases the same check caught 29 of 30 and 19 of 20, with 15 surviving in the first group
 and 107 in the second. With the stopped-clock reset of the core_reset run it catches 30 of 30 and 19 of 20, and 107
-is the one survivor.
+is the one survivor. The recorded sign-off run of commit 30ac396 (release 2.0) drew the same mutants and gave the
+same result: 2, 15 and 29 caught by the carry, core_reset and geometry runs, and 107 surviving.
 
 .. list-table::
    :header-rows: 1

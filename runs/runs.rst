@@ -28,6 +28,9 @@ shift repair, ECO      sign-off (PASS)       +0.325   0      +0.073   0         
 area recovery, place   detailed placement    +1.050   0      n/a      n/a       n/a         53.8%
 area recovery          sign-off (PASS)       +0.873   0      +0.080   0         0 (deck)    55.6%
 area recovery, ECO     sign-off (PASS)       +0.669   0      +0.083   0         0 (deck)    55.8%, level ``edec_eco``
+four engines, place    detailed placement    +1.191   0      n/a      n/a       n/a         53.7%
+four engines           sign-off (PASS)       +0.755   0      +0.077   0         0 (deck)    55.5%
+four engines, ECO      sign-off (PASS)       +0.614   0      +0.079   0         0 (deck)    55.7%, level ``edec_eco``
 =====================  ====================  =======  =====  =======  ========  ==========  ===========================
 
 The placement and tree rows give the flow's estimate, on ideal clocks at placement. "0 (deck)" is the kit's KLayout
@@ -44,12 +47,12 @@ extra rules. "shift repair" adds the routed repair of the shift mode (``runs/shi
 functional mode reads +0.623 ns at edec and +0.428 ns at edec_eco. The release run on the commit after it is in
 ``runs/release.rst``.
 
-Loop and SRAM read path
------------------------
+Loop, SRAM read and cross-strip paths
+-------------------------------------
 
 The placement stage's report (``build/edec/reports/7_detail_place_timing.rpt``, slow corner, ideal clocks) gives the
 decision loop (paths from and to the registers of edec_mqdec, edec_ctx_table and edec_ctxsel) and the SRAM read path
-apart. At sign-off the same two groups are timed with sign-off's parasitics and derates by ``make
+apart, and from release 2.0 on the paths that cross the strip (``flow/strip_paths.tcl``). At sign-off the same two groups are timed with sign-off's parasitics and derates by ``make
 integration-figures``; the release 1.0 sign-off figures come from the same timing script run on that release's
 database and sign-off parasitics. The kit update needs at least 0.3 ns on the loop at placement and at sign-off.
 
@@ -62,6 +65,42 @@ SRAM read (DOUT)        +1.191 ns       +1.112 ns (+1.096 ECO)  +1.191 ns       
 
 Release 1.0 is commit de81d8e, release 1.1 the recorded run of commit 075702b. In release 1.1 the loop path is also
 the block's worst functional path at both levels (context selector into the context table's current row).
+
+Release 2.0, the recorded run of commit 30ac396 with four engines, at placement and at sign-off (``edec``, then
+``edec_eco``). The stream input runs from the ``s_axis`` input ports into the distributor, ``m_axis_tready`` into
+the merger's grant and output register, the write bus from the distributor over the hop stage into engine 0 or 3,
+the ring credits from the engine over its hop stage into the distributor, and the output credits from the merger over
+the hop stage into the engine's packer. Engines 0 and 3 are the far ones, one tile from the centre column. Paths
+into scan data inputs are left out.
+
+=========================  ==========  ==================  =================
+path                       placement   sign-off, edec      sign-off, ECO
+=========================  ==========  ==================  =================
+decision loop              +1.243 ns   +0.996 ns           +0.613 ns
+SRAM read (DOUT)           +1.191 ns   +0.938 ns           +0.917 ns
+stream input               +2.346 ns   +2.188 ns           +2.124 ns
+``m_axis_tready``          +1.496 ns   +1.211 ns           +1.178 ns
+write bus, engine 0        +2.577 ns   +2.547 ns           +2.440 ns
+ring credits, engine 0     +6.058 ns   +5.898 ns           +5.885 ns
+output credits, engine 0   +5.296 ns   +5.153 ns           +5.148 ns
+write bus, engine 3        +3.239 ns   +3.209 ns           +3.107 ns
+ring credits, engine 3     +5.507 ns   +5.521 ns           +5.442 ns
+output credits, engine 3   +5.388 ns   +5.228 ns           +5.179 ns
+=========================  ==========  ==================  =================
+
+The block's worst functional path at ``edec`` runs from the bitmap cache into the context table's current row (a
+candidate row, +0.755 ns), and at ``edec_eco`` it is the loop itself (+0.614 ns). The sign-off figures come from ``make
+integration-figures`` (``doc/integration_figures.rst``) in the checkout of the recorded run, and the placement figures
+from ``make layout-report`` there.
+
+The "four engines" rows are release 2.0: the RTL of commit 30ac396 (34,942 cells after synthesis, 7,987
+flip-flops) in the outline derived from it (core 2,975.52 x 744.66 um). Its placement row is the flow's report on
+that commit's checkout, and its sign-off rows are the recorded run of commit 30ac396 (``runs/release_2_0.rst``).
+Before it, exploratory four-engine layouts of the release 1.1 RTL with NUM_ENGINES = 4 placed with the unstuffer's
+byte count to bit buffer path as the worst (+0.794 ns) and signed off at +0.425 ns of setup; they led to the
+registered end-of-payload flag and the one-hot shift (``runs/sizing.rst``). A first ECO of the four-engine layout
+failed sign-off's slew limit on one input net (1.046 ns against 1 ns), because the routed repairs extracted with the
+nominal rules while sign-off's slow corner takes the maximum RC; the repairs now use the maximum RC.
 
 The "area recovery" rows are the reworked RTL (26,068 cells after synthesis) in the derived outline
 (``runs/release_1_1.rst``): its placement row is the flow's report, and its sign-off rows are the recorded run of
