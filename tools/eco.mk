@@ -1,6 +1,11 @@
-# Sign-off of the kit-update ECO level, included by the Makefile after tools.mk
+# Sign-off of the ECO levels, included by the Makefile after tools.mk
 
 # $(call sign_off_eco,OUT_DIR,OPTIONS)
 define sign_off_eco
 $(SIGNOFF) run signoff/edec_eco.toml --out $(1) -j 4 $(2)
+endef
+
+# Metal-only ECO level: $(call sign_off_meco,OUT_DIR,OPTIONS)
+define sign_off_meco
+$(SIGNOFF) run signoff/edec_meco.toml --out $(1) -j 4 $(2)
 endef

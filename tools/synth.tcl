@@ -1,11 +1,15 @@
-# Synthesis of edec_top at the slow corner: gatesyn tools/synth.tcl OUT_DIR [NUM_ENGINES]
+# Synthesis of edec_top at the slow corner: [SYNTH_DESIGN=DESCRIPTION] gatesyn tools/synth.tcl OUT_DIR [NUM_ENGINES]
 
 lassign $argv out_dir num_engines
 file mkdir $out_dir
 set_thread_count 8
 
-# Sources from design.json
-set channel [open design.json]
+# Sources from design.json, or from the description that SYNTH_DESIGN names (a level with patched RTL)
+set design_file design.json
+if {[info exists ::env(SYNTH_DESIGN)]} {
+    set design_file $::env(SYNTH_DESIGN)
+}
+set channel [open $design_file]
 set design [read $channel]
 close $channel
 regexp {"top":\s*"([^"]+)"} $design -> top

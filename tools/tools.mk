@@ -22,18 +22,19 @@ SRAM_MODEL = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# Synthesis: $(call synthesize,OUT_DIR)
+# Synthesis: $(call synthesize,OUT_DIR[,DESIGN_DESCRIPTION])
 define synthesize
 mkdir -p $(1)
-$(SYNTH) tools/synth.tcl $(1) $(NUM_ENGINES) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+SYNTH_DESIGN=$(or $(2),design.json) $(SYNTH) tools/synth.tcl $(1) $(NUM_ENGINES) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
 endef
 
-# Equivalence with the RTL: $(call prove_equal,WORK_DIR,NETLIST,STAGES_DIR,KIND)
+# Equivalence with the RTL: $(call prove_equal,WORK_DIR,NETLIST,STAGES_DIR,KIND[,SOURCES])
 # KIND is synth for the synthesized netlist, or layout for one with scan, which is compared in functional mode.
+# SOURCES defaults to the design's RTL.
 define prove_equal
 $(PYTHON) tools/lec_job.py --work $(1) --netlist $(2) --stages '$(3)' --kind $(4) --top $(TOP) \
-	$(if $(NUM_ENGINES),--parameter NUM_ENGINES=$(NUM_ENGINES)) --libs '$(SLOW_LIBS)' --sources '$(RTL_FILES)'
+	$(if $(NUM_ENGINES),--parameter NUM_ENGINES=$(NUM_ENGINES)) --libs '$(SLOW_LIBS)' --sources '$(or $(5),$(RTL_FILES))'
 cd -P $(1) && { time $(LEC) --config job.yaml > run.log 2>&1; } 2> time.txt; status=$$?; \
 	grep -h 'Verdict' run.log | tail -1; grep real time.txt; exit $$status
 endef
@@ -60,10 +61,11 @@ define sign_off
 $(SIGNOFF) run signoff/edec.toml --out $(1) -j 4 $(2)
 endef
 
-# One bench run on given sources, for a check that must fail: $(call simulate_run,LOG,CACHE_DIR,SOURCES,PLUSARGS)
+# One bench run on given sources, for a check that must fail: $(call simulate_run,LOG,CACHE_DIR,SOURCES,PLUSARGS[,BENCH])
+# BENCH defaults to the design's bench files.
 define simulate_run
 $(SIM) sim -nospecify --cache $(2) -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	$(addprefix -v ,$(SRAM_MODEL)) $(3) $(BENCH_FILES) --top $(BENCH_TOP) $(4) > $(1) 2>&1
+	$(addprefix -v ,$(SRAM_MODEL)) $(3) $(or $(5),$(BENCH_FILES)) --top $(BENCH_TOP) $(4) > $(1) 2>&1
 endef
 
 # A unit's own bench on given sources, judged by its last line: $(call simulate_unit,LOG,CACHE_DIR,SOURCES,TOP)
