@@ -15,7 +15,7 @@ STAMPS := $(BUILD)/stamps
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout early-eco check-floorplan \
 	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails merge-bench crossing-bench crossing-bench-fails engine-bench ci \
-	FORCE
+	meco-design meco-synth lec-meco meco-assertions-fails early-meco meco-bench meco-mutants FORCE
 
 include tools/tools.mk
 include tools/eco.mk
@@ -222,6 +222,92 @@ eco-checks-fail: $(ECO_DIR)/eco.def
 		echo "compare_frozen passed a moved SRAM"; exit 1; fi; \
 	grep -q '^macros: [0-9]* items, 1 missing, 1 added' $(ECO_DIR)/bad_macro.log && echo "compare_frozen rejects a moved SRAM"
 
+# Metal-only ECO level: the change's sources
+# The RTL patches of eco/ and, once it exists, the bench patch are applied to copies under build/meco, never to the
+# locked rtl/ and tb/. The level's design description names the copies. With the bench patch, the runs listed in
+# eco/status_clear_tb.runs take the place of the design's own, because the bench check allows twelve runs.
+MECO := $(BUILD)/meco
+MECO_DESIGN := $(MECO)/design.json
+MECO_RTL_PATCHES := $(filter-out %_tb.patch,$(sort $(wildcard eco/*.patch)))
+MECO_BENCH_PATCH := $(wildcard eco/status_clear_tb.patch)
+MECO_BENCH_RUNS := $(if $(MECO_BENCH_PATCH),$(wildcard eco/status_clear_tb.runs))
+MECO_RTL_FILES := $(addprefix $(MECO)/,$(RTL_FILES))
+MECO_SOURCES := design.json $(RTL_FILES) $(BENCH_FILES) $(MECO_RTL_PATCHES) $(MECO_BENCH_PATCH) $(MECO_BENCH_RUNS) \
+	eco/meco_design.py
+
+$(STAMPS)/meco-design: FORCE
+	$(call content_stamp,$(MECO_SOURCES))
+
+$(MECO_DESIGN): $(STAMPS)/meco-design
+	rm -rf $(MECO)/rtl $(MECO)/tb
+	mkdir -p $(MECO)/rtl $(MECO)/tb
+	cp $(RTL_FILES) $(MECO)/rtl/
+	cp $(BENCH_FILES) $(MECO)/tb/
+	for patch in $(MECO_RTL_PATCHES) $(MECO_BENCH_PATCH); do \
+		patch -p1 --batch --forward --reject-file=- -d $(MECO) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) eco/meco_design.py --copies $(MECO) --out $@ $(if $(MECO_BENCH_RUNS),--runs $(MECO_BENCH_RUNS))
+
+meco-design: $(MECO_DESIGN)
+
+# Synthesis of the changed RTL, with the frozen level's script and settings, and its equivalence with that RTL
+MECO_SYNTH_DIR := $(MECO)/synth
+MECO_NETLIST := $(MECO_SYNTH_DIR)/$(TOP).v
+
+$(STAMPS)/meco-synth: $(MECO_DESIGN) FORCE
+	$(call content_stamp,$(MECO_RTL_FILES) constraints/edec_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) NUM_ENGINES=$(NUM_ENGINES))
+
+$(MECO_NETLIST): $(STAMPS)/meco-synth
+	$(call synthesize,$(MECO_SYNTH_DIR),$(MECO_DESIGN))
+	$(PYTHON) scripts/unit_cells.py $@ --top $(TOP) > $(MECO_SYNTH_DIR)/units.txt
+	cat $(MECO_SYNTH_DIR)/units.txt
+
+meco-synth: $(MECO_NETLIST)
+
+$(STAMPS)/lec-meco: $(MECO_NETLIST) FORCE
+	$(call content_stamp,$(MECO_NETLIST) $(MECO_RTL_FILES) $(LEC_TOOLS),$(LEC_VERSION))
+
+$(BUILD)/lec/meco.passed: $(STAMPS)/lec-meco
+	$(call prove_equal,$(BUILD)/lec/meco,$(MECO_NETLIST),$(MECO_SYNTH_DIR)/stages,synth,$(MECO_RTL_FILES))
+	touch $@
+
+lec-meco: $(BUILD)/lec/meco.passed
+
+# The clear's assertions, seen to fail once on copies of the changed RTL whose core takes the held clear in every cycle
+# of a round, and whose launch register takes the pending clear at every register clock edge. The registers run
+# writes ones to STATUS, which requests a clear, so it needs the patched bench to get past its ID check.
+MECO_BENCH := $(MECO)/tb/edec_tb.sv
+MECO_FAULT := $(MECO)/crossing_fault
+
+meco-assertions-fails: $(MECO_DESIGN)
+	@mkdir -p $(MECO_FAULT)
+	@sources=$$($(PYTHON) scripts/crossing_fault.py --design $(MECO_DESIGN) --fault clear $(MECO_FAULT)/clear_rtl) || exit 1; \
+	$(call simulate_run,$(MECO_FAULT)/clear.log,$(MECO_FAULT)/cache,$$sources,+test=registers,$(MECO_BENCH)); \
+	if ! grep -q '^ERROR: .*error clear given outside a capture cycle' $(MECO_FAULT)/clear.log; then \
+		echo "no assertion rejected an error clear outside the capture cycle: $$(tail -1 $(MECO_FAULT)/clear.log)"; \
+		exit 1; fi; \
+	echo "the crossing's assertions reject an error clear outside the capture cycle"
+	@sources=$$($(PYTHON) scripts/crossing_fault.py --design $(MECO_DESIGN) --fault clear_launch $(MECO_FAULT)/launch_rtl) || exit 1; \
+	$(call simulate_run,$(MECO_FAULT)/launch.log,$(MECO_FAULT)/cache,$$sources,+test=registers,$(MECO_BENCH)); \
+	if ! grep -q '^ERROR: .*config_held_clear changed outside a launch' $(MECO_FAULT)/launch.log; then \
+		echo "no assertion rejected a launch bit loaded outside a launch: $$(tail -1 $(MECO_FAULT)/launch.log)"; \
+		exit 1; fi; \
+	echo "the crossing's assertions reject a launch bit loaded outside a launch"
+
+# Sign-off of the metal-only ECO level before its layout exists: the constraints on the changed synthesized netlist
+# with the derived kit, as for early-eco, and the changed RTL's bench, coverage and mutants
+early-meco: $(MECO_NETLIST) $(ECO_KIT)/manifest.txt
+	$(call sign_off_meco,$(BUILD)/signoff/early-meco,--early $(MECO_NETLIST))
+
+MECO_BENCH_CHECKS := design,bench
+MECO_MUTANT_CHECKS := design,bench,coverage,mutants
+
+meco-bench: $(MECO_DESIGN)
+	$(call sign_off_meco,$(BUILD)/signoff/meco-bench,--only $(MECO_BENCH_CHECKS))
+
+meco-mutants: $(MECO_DESIGN)
+	$(call sign_off_meco,$(BUILD)/signoff/meco-mutants,--only $(MECO_MUTANT_CHECKS))
+
 # Bench and model
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -341,8 +427,8 @@ integration-figures-fails:
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench assertions-fails merge-bench crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco check-floorplan scan-flush scan-flush-fails \
-	xcheck xcheck-fails xcheck-layout xcheck-layout-fails model-test
+CI_STAGES := bench assertions-fails merge-bench crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco early-meco check-floorplan \
+	scan-flush scan-flush-fails xcheck xcheck-fails xcheck-layout xcheck-layout-fails model-test
 
 ci:
 	@passed=0; failed=0; \

@@ -1,6 +1,8 @@
 """Copies of the RTL with a fault in the crossing: TRUNC loaded in every cycle outside the capture cycle, for the
 crossing's assertions, or, for the crossing bench, the status copy taken at every round end whatever the core's
-ready flag says, or the launch register loaded already in the first round after a register reset."""
+ready flag says, or the launch register loaded already in the first round after a register reset. For the changed RTL
+of the metal-only ECO level, the error clear given in every cycle of a round, or its launch bit loaded at every
+register clock edge, for the clear's assertions."""
 
 import argparse
 import json
@@ -59,16 +61,47 @@ def load_in_first_round(text):
     return text.replace(HELD_LOAD, FIRST_ROUND_LOAD).replace(HELD_ROUND_WRITTEN, FIRST_ROUND_CLEAN)
 
 
-FAULTS = {"truncation": load_truncation_always, "ready": copy_without_ready, "hold": load_in_first_round}
+CLEAR_PULSE = "      core_error_clear <= capture & config_held_clear;\n"
+CLEAR_LEVEL = "      core_error_clear <= config_held_clear;\n"
+CLEAR_RESET = "      config_held_clear <= 1'b0;\n"
+CLEAR_LAUNCH = "      config_held_clear <= clear_pending;\n"
+CLEAR_EVERY_EDGE = """
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      config_held_clear <= 1'b0;
+    end else begin
+      config_held_clear <= clear_pending;
+    end
+  end
+"""
+LAUNCH_GATE = "  edec_clock_gate u_launch_gate (\n"
+
+
+def clear_in_every_cycle(text):
+    if text.count(CLEAR_PULSE) != 1:
+        sys.exit("crossing_fault: the core side's error clear was not found")
+    return text.replace(CLEAR_PULSE, CLEAR_LEVEL)
+
+
+def clear_at_every_edge(text):
+    if text.count(CLEAR_RESET) != 1 or text.count(CLEAR_LAUNCH) != 1 or text.count(LAUNCH_GATE) != 1:
+        sys.exit("crossing_fault: the launch register's error clear was not found")
+    text = text.replace(CLEAR_RESET, "").replace(CLEAR_LAUNCH, "")
+    return text.replace(LAUNCH_GATE, CLEAR_EVERY_EDGE.lstrip("\n") + "\n" + LAUNCH_GATE)
+
+
+FAULTS = {"truncation": load_truncation_always, "ready": copy_without_ready, "hold": load_in_first_round,
+          "clear": clear_in_every_cycle, "clear_launch": clear_at_every_edge}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
     parser.add_argument("--fault", choices=sorted(FAULTS), default="truncation")
+    parser.add_argument("--design", type=Path, default=Path("design.json"))
     arguments = parser.parse_args()
 
-    design = json.loads((REPOSITORY / "design.json").read_text())
+    design = json.loads((REPOSITORY / arguments.design).read_text())
     arguments.folder.mkdir(parents=True, exist_ok=True)
     copies = []
     changed = False

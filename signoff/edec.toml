@@ -1,5 +1,7 @@
 include = ["signoff/edec.limits.toml", "signoff/edec_common.toml"]
 
+design = "design.json"
+
 [files]
 synth = "build/synth/edec_top.v"
 def = "build/edec/final.def"

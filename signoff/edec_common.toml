@@ -1,6 +1,4 @@
-# Sign-off entries shared by the edec level and its kit-update ECO level
-
-design = "design.json"
+# Sign-off entries shared by the edec level and its ECO levels
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -51,7 +49,7 @@ reason = "the handshake's request and acknowledge, and the core's ready flag tha
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync*config_held*", "u_cfg_sync*status_held*"]
-reason = "configuration and status words held still in the sending clock and taken only where the synchronized request, acknowledge and ready flag allow: the configuration into the core's copy, the status snapshot into the register side's copy"
+reason = "configuration and status words held still in the sending clock and taken only where the synchronized request, acknowledge and ready flag allow: the configuration into the core's copy, the status snapshot into the register side's copy, and at the metal-only ECO level the held error clear into the distributor's error registers in the capture cycle"
 
 # Structure
 

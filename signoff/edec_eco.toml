@@ -1,5 +1,7 @@
 include = ["signoff/edec_eco.limits.toml", "signoff/edec_common.toml"]
 
+design = "design.json"
+
 # The signed-off edec database after the kit-update ECO (eco/eco.tcl). The RTL is the frozen level's, so equivalence
 # is proved against the frozen synthesized netlist, whose registers keep their names through the ECO.
 [files]

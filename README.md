@@ -132,7 +132,7 @@ project's sign-off. `build/` holds every result.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, the failing runs of the crossing's assertions and of the crossing bench, the merger, crossing and engine unit benches, synthesis, layout through placement, equivalence of the placed netlist, early sign-off of both levels, floorplan check, scan flush, four-state checks and the model's self-test |
+| `make ci` | the test command: bench with coverage and mutants, the failing runs of the crossing's assertions and of the crossing bench, the merger, crossing and engine unit benches, synthesis, layout through placement, equivalence of the placed netlist, early sign-off of all three levels (the metal-only ECO level on the changed RTL's synthesized netlist), floorplan check, scan flush, four-state checks and the model's self-test |
 | `make synth` | synthesis; cell counts per unit in `build/synth/units.txt` |
 | `make layout-gds` | layout from floorplan to the routed database and GDS |
 | `make eco` | the kit-update ECO on the routed database, its GDS, the banned-cell count and the comparison with the frozen layout |
@@ -140,6 +140,9 @@ project's sign-off. `build/` holds every result.
 | `make release` | the release bars of both levels and the hand-off views of both, read back |
 | `make integration-figures` | the figures of the integration notes, after `make signoff` |
 | `make eco-trial` | the kit-update trial on the placed design |
+| `make meco-synth` | the status clear's patches of `eco/` applied to copies under `build/meco` (`make meco-design`), and their synthesis with the frozen level's settings; `make lec-meco` proves it equal to the changed RTL |
+| `make meco-bench`, `make meco-mutants` | sign-off's bench check, and its coverage and mutants, on the changed RTL and the patched bench |
+| `make meco-assertions-fails` | the failing runs of the status clear's crossing assertions, on the patched bench |
 
 CI runs `.ci/run`, which calls `make ci`. On a clean checkout of commit 30ac396 with an empty HOME it passed its 19
 stages in 6 minutes; the commits after it change only records and documents.
