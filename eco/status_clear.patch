@@ -168,11 +168,23 @@ Register write that clears the stream-error flag and ERR_COUNT, with ID version 
    output logic                     error_seen,
    output logic [15:0]              error_count,
    output logic [14:0]              error_info,
-@@ -302,16 +305,24 @@
+@@ -302,16 +305,36 @@
      endcase
    end
  
-+  // An error in the cycle of a clear is counted after the clear, so that no error is lost.
++  // A clear comes in the cycle after the core's capture, whose status snapshot holds the
++  // errors before the capture cycle. So an error in the capture cycle or in the cycle of the
++  // clear is counted after the clear, and every error shows in one of the two.
++  logic error_fire_last;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      error_fire_last <= 1'b0;
++    end else begin
++      error_fire_last <= error_fire;
++    end
++  end
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        error_seen <= 1'b0;
@@ -185,8 +197,8 @@ Register write that clears the stream-error flag and ERR_COUNT, with ID version 
 -        error_count <= error_count + 16'd1;
 +    end else begin
 +      if (error_clear) begin
-+        error_seen <= error_fire;
-+        error_count <= 16'(error_fire);
++        error_seen <= error_fire | error_fire_last;
++        error_count <= 16'(error_fire) + 16'(error_fire_last);
 +      end else if (error_fire) begin
 +        error_seen <= 1'b1;
 +        if (error_count != 16'hffff) begin
