@@ -419,9 +419,10 @@ headers (see `Stream errors`_) produce no words.
 Stream errors
 =============
 
-Each stream error sets STATUS bit 1, which stays set until the core reset, increments ERR_COUNT (saturating at
-``0xFFFF``) and writes the tag from the block's header word 0 and the error code to ERR_INFO. A block has at most one
-error. Codes 1 and 2 take precedence over code 3 on the same word.
+Each stream error sets STATUS bit 1, increments ERR_COUNT (saturating at ``0xFFFF``) and writes the tag from the
+block's header word 0 and the error code to ERR_INFO. In version 1 of the block STATUS bit 1 and ERR_COUNT return to
+0 only with a core reset. Version 2 also clears them on a register write (see `Stream error clear`_). A block has at
+most one error. Codes 1 and 2 take precedence over code 3 on the same word.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +509,9 @@ Register map
 ------------
 
 Addresses are word addresses on ``reg_addr``. Reads of unmapped addresses return 0. Writes to read-only or unmapped
-addresses are ignored. Bits not listed read as 0.
+addresses are ignored. Bits not listed read as 0. STATUS is read-only in version 1. In version 2 its bit 1 is
+write-1-to-clear (W1C): a write with bit 1 at 1 requests a clear of the stream errors, and the other bits of the
+written word are ignored. The version field of ID tells the two apart.
 
 .. list-table::
    :header-rows: 1
@@ -522,9 +525,9 @@ addresses are ignored. Bits not listed read as 0.
    * - 0x00
      - ID
      - RO
-     - ``0xEDEC0N01``
-     - [31:16] ``0xEDEC``, [11:8] NUM_ENGINES (N), [7:0] version 1. With four engines, as built, it reads
-       ``0xEDEC0401``.
+     - ``0xEDEC0N0V``
+     - [31:16] ``0xEDEC``, [11:8] NUM_ENGINES (N), [7:0] version (V), 1 or 2. With four engines, as built, it reads
+       ``0xEDEC0401`` in version 1 and ``0xEDEC0402`` in version 2.
    * - 0x01
      - CTRL
      - RW
@@ -542,17 +545,18 @@ addresses are ignored. Bits not listed read as 0.
      - [5:0] nominal width - 1, [13:8] nominal height - 1
    * - 0x04
      - STATUS
-     - RO
+     - RO, W1C [1] in version 2
      - ``0x00000008``
-     - [0] CFG_CURRENT, the core holds the values last written. [1] stream error seen since the core reset.
-       [2] core ready, the core reset is over and the configuration has arrived. [3] STALE, the status copy that
-       this read returns may be out of date (see `Status copy`_). [8 + e] engine e busy, for e = 0 to
-       NUM_ENGINES - 1.
+     - [0] CFG_CURRENT, the core holds the values last written. [1] stream error seen since the core reset, or in
+       version 2 since the core reset or the last clear. [2] core ready, the core reset is over and the
+       configuration has arrived. [3] STALE, the status copy that this read returns may be out of date (see
+       `Status copy`_). [8 + e] engine e busy, for e = 0 to NUM_ENGINES - 1.
    * - 0x05
      - ERR_COUNT
      - RO
      - 0
-     - [15:0] stream errors since the core reset, saturating
+     - [15:0] stream errors since the core reset, or in version 2 since the core reset or the last clear,
+       saturating
    * - 0x06
      - ERR_INFO
      - RO
@@ -588,7 +592,7 @@ With four engines, as built, the registers that depend on the engine count are t
    * - Address
      - Contents
    * - 0x00
-     - ``0xEDEC0401``
+     - ``0xEDEC0401`` in version 1, ``0xEDEC0402`` in version 2
    * - 0x04
      - Busy bits of engines 0 to 3 in bits 11 to 8. Bits 31 to 12 read 0.
    * - 0x10, 0x11
@@ -767,6 +771,129 @@ it, the round would also have ended without a copy. Had it been asserted at edge
 the round's snapshot, taken before the reset, and STALE would read 1 from edge 19, when that copy is 15 cycles old.
 The specification gives the phases of a round at which each outcome applies.
 
+Stream error clear
+------------------
+
+Version 2 of the block (ID version field 2, the metal-only revision of release 2.1) lets the host clear STATUS bit 1
+and ERR_COUNT without a core reset. The host writes STATUS (address 0x04) with bit 1 at 1, and the write is
+acknowledged like any other. Version 1 has no clear: a write to STATUS is ignored there, and STATUS bit 1 stays set
+until the next core reset.
+
+The clear is carried to the core like a configuration write, by the first crossing round that starts after the write's
+acknowledge. The core takes it at that round's capture edge, which ends the capture cycle, and acts on it at the end
+of the next ``clk`` cycle, the clearing cycle. The clear removes from STATUS bit 1 and ERR_COUNT every error recorded
+before the capture cycle, also one recorded after the write's acknowledge. The round's status snapshot, taken at the
+capture edge, still holds all of these. An error recorded in the capture cycle or in the clearing cycle is not in
+that snapshot, so it is counted after the clear instead, and ERR_COUNT starts again from 0, 1 or 2. Every error thus
+shows either in the copy of the round that carries the clear or in the count after it, and none is lost or counted
+twice. ERR_INFO is not cleared. It keeps the tag and code of the last error until the next error or core reset, so
+after a clear it can describe an error that ERR_COUNT no longer counts. ERR_COUNT counts on from its new value and
+saturates at ``0xFFFF`` as before. The clear changes nothing else: a write to STATUS is no configuration write, so
+CFG_CURRENT does not fall, and STALE, core ready, the busy bits and the other counters are not touched.
+
+The table gives the values at the end of the clearing cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Stream errors in the capture and clearing cycles
+     - STATUS bit 1
+     - ERR_COUNT
+     - ERR_INFO
+   * - None
+     - 0
+     - 0
+     - Unchanged, the last error before the capture cycle
+   * - One, in the capture cycle
+     - 1
+     - 1
+     - That error
+   * - One, in the clearing cycle
+     - 1
+     - 1
+     - That error
+   * - One in each
+     - 1
+     - 2
+     - The error of the clearing cycle
+
+The copy of the round that carries the clear thus still shows the flag and the count from before the clear. The copy of
+the next round shows the count after the clear, with the errors recorded since. A read of STATUS or ERR_COUNT therefore
+returns cleared-or-newer values once ``reg_ack`` rises after the end of the second round that starts after the clear's
+acknowledge. Before that edge it can return either the values from before the clear or newer ones.
+
+The bound in ``reg_clk`` cycles follows from the round timing under `Configuration crossing`_ and `Status copy`_. The
+longest wait arises when the clear is acknowledged at the edge at which a round starts, because that round was
+loaded before the write and does not carry the clear. The round that carries it then starts one round length L
+later, the next round another L later, and that round ends E cycles after its start, where E is the part of a round
+from its start to its end. A read answered at the edge after the round end is the first that is sure to return
+cleared-or-newer values. The clear acts one ``clk`` cycle after the capture, and the next capture comes several
+``reg_clk`` cycles later, so that cycle adds nothing to the bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - Clocks
+     - L
+     - E
+     - Cleared-or-newer from (``reg_clk`` cycles after the clear's ``reg_ack`` rises)
+   * - Nominal, no synchronizer late
+     - 6
+     - 4
+     - 2L + E + 1 = 17 (680 ns)
+   * - Nominal, synchronizers one edge late
+     - 8
+     - 5
+     - 22 (880 ns)
+   * - ``clk`` at least as fast as ``reg_clk``, no synchronizer late
+     - 10
+     - 6
+     - 27
+   * - ``clk`` at least as fast as ``reg_clk``, synchronizers one edge late
+     - 14
+     - 8
+     - 37 (1.48 us)
+
+The bounds hold while both clocks run and neither reset acts. The host cannot see when the core took the clear. If
+STATUS bit 1 read 1 before the clear, a read of 0 after it shows that the clear has been taken and that no error has
+followed, and otherwise the host waits for the bound. `Where requests meet`_ gives the cases in which a clear meets an
+error, a reset, a stopped clock or another write.
+
+For example, take the nominal clocks, no synchronizer resolving late, and a copy with STATUS ``0x00000007``
+(configuration current, stream error seen, core ready), ERR_COUNT 3 and ERR_INFO ``0x3012`` (code 3, tag ``0x012``).
+The host writes ``0x00000002`` to STATUS, and the write is acknowledged at edge 0, the edge at which a round starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - 0
+     - The clear is acknowledged and waits. The round that starts at this edge does not carry it.
+   * - 4
+     - The round ends, and its copy holds the values from before the clear.
+   * - 6
+     - The next round starts and carries the clear. About 20 ns later the core captures it and takes the round's
+       snapshot, still with ERR_COUNT 3, and one ``clk`` cycle (7 ns) after that the flag and the count are cleared.
+       A read of ERR_COUNT, requested after edge 4, is answered with 3.
+   * - 10
+     - The round ends, and its copy still holds STATUS ``0x00000007`` and ERR_COUNT 3.
+   * - 12
+     - The next round starts, and its capture takes the cleared values.
+   * - 16
+     - The round ends and the new copy is taken. A read answered at this edge still returns the old copy.
+   * - 17
+     - Reads from this edge on return STATUS ``0x00000005``, ERR_COUNT 0 and ERR_INFO ``0x3012``.
+
+A clear acknowledged at edge 1 to 5 rides the same round, so the cleared values come at edge 17 as well, 12 to 16
+cycles after the acknowledge. Had one stream error been recorded in the capture cycle or in the clearing cycle after
+edge 6, and none later, the reads from edge 17 on would return STATUS ``0x00000007``, ERR_COUNT 1 and that error in
+ERR_INFO. With an error in each of the two cycles they would return ERR_COUNT 2 and the second error in ERR_INFO. The
+copy taken at edge 10 holds ERR_COUNT 3 in every case, so the two copies together count every error once.
+
 Where requests meet
 ===================
 
@@ -808,7 +935,48 @@ Where requests meet
      - Answered at the usual edge, from the copy, with STALE as given under `Status copy`_.
    * - Read after a write to the same register
      - The handshake orders them. A read after the write's acknowledge returns the new value of CTRL, TRUNC or
-       GEOM.
+       GEOM. A read of STATUS or ERR_COUNT shows a clear only later (see `Stream error clear`_).
+   * - Stream error in the capture cycle of a clear, the ``clk`` cycle that ends at the capture edge
+     - The error is counted after the clear: STATUS bit 1 reads 1, ERR_COUNT 1, and ERR_INFO holds the error. The
+       round's snapshot is taken at the edge that records the error and does not hold it, and the next round's
+       snapshot does, so the error is neither lost nor counted twice.
+   * - Stream error in the clearing cycle, the ``clk`` cycle after the capture edge
+     - As in the capture cycle: the error is counted after the clear, with STATUS bit 1 at 1, ERR_COUNT 1 and the
+       error in ERR_INFO. The round's snapshot, taken one cycle earlier, does not hold it, and the next one does.
+   * - Stream errors in both the capture and the clearing cycle
+     - Both are counted after the clear: STATUS bit 1 reads 1, ERR_COUNT 2, and ERR_INFO holds the error of the
+       clearing cycle. The round's snapshot holds neither, and the next one holds both.
+   * - Two or more clears between two round starts
+     - They act as one clear, taken by the next round. A clear written after the start of a round that already
+       carries one is taken one round later as a second clear. The snapshot of its own round holds the errors
+       counted since the first clear, and the second clear removes them like any other.
+   * - Write to STATUS with bit 1 at 0, or with other bits at 1
+     - Acknowledged as usual. Only a 1 in bit 1 acts, no bit of STATUS is written, and CFG_CURRENT does not fall.
+       In version 1 every write to STATUS is ignored.
+   * - Clear and a write to CTRL, TRUNC or GEOM
+     - Writes acknowledged between the same two round starts reach the core in the same round. The configuration
+       takes effect at the capture and the clear one ``clk`` cycle later. CFG_CURRENT falls and rises for the
+       configuration write alone. Once it reads 1 after a configuration write that followed the clear, the core has
+       captured the clear, and the copy of the next round shows its result. An error recorded from the capture
+       cycle on counts after the clear, also for a block that took the old TRUNC or GEOM.
+   * - Clear while ``clk`` is stopped
+     - Acknowledged as usual, and the clear waits. It is taken by the capture of the first round that starts after
+       the write. Rounds do not overlap, so this is the first capture after the restart, or the second when a
+       round that started before the write still waits for its capture. The bounds of `Stream error clear`_ then
+       count from the first ``clk`` edge after the restart, and reads meanwhile return the copy with STALE as
+       given under `Status copy`_.
+   * - Clear during ``rst_n``
+     - No effect beyond the reset, which clears STATUS bit 1, ERR_COUNT and ERR_INFO. The core takes no capture
+       during the reset. A clear carried by a round whose capture the reset prevents is dropped, and a clear that
+       still waits is taken at the first capture after the reset. That capture also delivers ENABLE, and
+       ``s_axis_tready`` stays low until the clear has acted, so the clear finds no error to clear.
+   * - Clear during ``reg_rst_n``
+     - No clear is accepted during the reset. The reset drops a clear that the core has not yet captured, whether
+       it still waits or rides a round whose capture has not happened, and a clear already captured stands. If the
+       assertion comes shortly before the capture edge that takes a clear, the clear acts either on both STATUS bit 1
+       and ERR_COUNT or on neither, never on part of them. If STATUS bit 1 still reads 1 once STALE reads 0 after
+       the reset, the host writes the clear again. A clear written after the reset is carried by the second round
+       after it at the earliest, because the first round carries no new values.
    * - Register access during ``reg_rst_n``
      - No acknowledge. A request that is held high through the reset is served once the reset ends.
    * - Register access in the first cycle after ``reg_rst_n``
@@ -850,6 +1018,10 @@ rising edge of its clock after its release.
        accepted before the first round after the reset has delivered the configuration.
      - ``reg_ack`` is low during the reset. From the first cycle after it the port answers as usual, and registers
        0x04 to 0x1F read 0, with STALE set, until the first round after the reset ends.
+   * - STATUS bit 1, ERR_COUNT, ERR_INFO
+     - Cleared in the core, and read as 0 from the first copy after the reset until the next stream error.
+     - Unchanged in the core. In version 2 a clear that the core has not yet captured is dropped (see `Where
+       requests meet`_).
    * - Configuration
      - Kept in the register file and delivered again by the first round after the reset.
      - Returns to the reset values (ENABLE = 0, TRUNC = 0, GEOM = ``0x3F3F``). The core's first capture after the

@@ -1134,6 +1134,8 @@ Registers and the configuration crossing
 ----------------------------------------
 
 The register file runs on ``reg_clk``. Field layouts, reset values and access are in the interface specification.
+Version 2 of the register map, which the metal-only ECO builds (see `Metal-only ECO`_), adds a clear of the stream
+errors by a write to STATUS and reads 2 in the ID version field. Everything else is the same in both versions.
 
 .. list-table::
    :header-rows: 1
@@ -1144,7 +1146,7 @@ The register file runs on ``reg_clk``. Field layouts, reset values and access ar
      - Purpose
    * - 0x00
      - ID
-     - Identification and NUM_ENGINES
+     - Identification, NUM_ENGINES and version
    * - 0x01
      - CTRL
      - ENABLE, which lets the distributor accept new blocks
@@ -1156,7 +1158,7 @@ The register file runs on ``reg_clk``. Field layouts, reset values and access ar
      - Nominal block width and height
    * - 0x04
      - STATUS
-     - CFG_CURRENT, stream error seen, core ready, STALE, engine busy
+     - CFG_CURRENT, stream error seen (cleared by a write in version 2), core ready, STALE, engine busy
    * - 0x05, 0x06
      - ERR_COUNT, ERR_INFO
      - Stream error count, tag and code of the last error
@@ -1182,16 +1184,31 @@ synchronizers.
      - Bits
      - Loaded
      - Reset
+   * - Pending clear (``clear_pending``), version 2
+     - ``reg_clk``
+     - 1
+     - Set by a clear, cleared at each load of the launch register unless a clear sets it at the same edge
+     - 0
    * - Launch register (``config_held``)
      - ``reg_clk``
-     - 18
+     - 18, 19 in version 2
      - At the start of each round but the first after a register reset
-     - ENABLE 0, other bits none
+     - ENABLE 0, in version 2 also the clear bit, other bits none
    * - Core configuration (``core_enable``, ``core_trunc``, ``core_width``, ``core_height``)
      - ``clk``
      - 18
      - In the capture cycle
      - ENABLE 0, TRUNC 0, width and height 63
+   * - Clear pulse (``core_error_clear``), version 2
+     - ``clk``
+     - 1
+     - Every edge, from ``capture & config_held_clear``
+     - 0
+   * - Last cycle's error (``error_fire_last``, in the distributor), version 2
+     - ``clk``
+     - 1
+     - Every edge, from ``error_fire``
+     - 0
    * - Snapshot (``status_held``)
      - ``clk``
      - 97 + 65 per engine, 357 with four engines
@@ -1400,8 +1417,9 @@ earliest. Every capture in the first round, the late one included, takes a launc
 The register reset clears the launch register's ENABLE bit, and its other bits have no reset, so such a capture takes
 ENABLE 0 with the TRUNC and GEOM of the last round before the reset, and the core accepts no new block with them.
 After power-up the first round delivers ENABLE 0 with unknown TRUNC and GEOM in the same way. The clear of ENABLE is
-the one change of the launch register that the core can sample. It is a single bit, either value makes a whole
-configuration with the other bits, and the distributor registers the core's ENABLE again before it uses it.
+the one change of the launch register in version 1 that the core can sample. It is a single bit, either value makes a
+whole configuration with the other bits, and the distributor registers the core's ENABLE again before it uses it. In
+version 2 the reset also clears the launch register's clear bit, with the outcome given under `Error clear`_.
 
 The late capture is taken whole whenever ``clk`` restarts. The order of the rounds after it needs ``clk`` to run at
 least twice as fast as ``reg_clk`` (50 MHz with the nominal ``reg_clk``) from its restart until the second round after
@@ -1410,6 +1428,85 @@ the register side has taken the late capture's acknowledge for it and started th
 then meet the second round's load. Without a stop during a pending capture, ``clk`` only has to run at least as fast
 as ``reg_clk``, because the core then makes the late capture before the register side first samples the
 acknowledge after the reset.
+
+Error clear
+~~~~~~~~~~~
+
+In version 2 a register write clears the stream-error flag (``error_seen``) and the error count (``error_count``) of
+the distributor. The clear travels to the core as one more bit of the launch register, so it reaches the core in the
+same round and at the same capture as a configuration written at the same time.
+
+* The register file decodes a write to STATUS with bit 1 at 1 into ``status_clear``, which is high for one
+  ``reg_clk`` cycle (``access & write & address == ADDR_STATUS & write_data[1]``). The crossing sets ``clear_pending``
+  at the edge where the write takes effect, the edge at which ``reg_ack`` rises.
+* At the next edge that loads the launch register (``launch_load``), ``config_held_clear`` takes the flag and the flag
+  is cleared. The launch register takes the flag as it stood before that edge, so a clear that sets the flag at the
+  same edge stays pending for the following round. Clears written between two loads set the flag once and are one
+  clear.
+* ``config_held_clear`` is clocked by the launch register's clock gate and reset by ``reg_rst_n`` like ENABLE. It
+  holds its value from the round start until the next load, like the other launch bits.
+* At every ``clk`` edge the flip-flop ``core_error_clear``, on the ungated ``clk`` and reset by ``rst_n``, takes
+  ``capture & config_held_clear``. It is thus 1 for the one cycle after the capture cycle of a round that carries the
+  clear, the clearing cycle, and it drives the distributor's ``error_clear``.
+* The distributor's flip-flop ``error_fire_last``, also on the ungated ``clk`` and reset by ``rst_n``, takes
+  ``error_fire`` at every edge, so in the clearing cycle it holds the error of the capture cycle. At the end of the
+  clearing cycle the distributor sets ``error_seen`` to ``error_fire | error_fire_last`` and ``error_count`` to
+  ``error_fire + error_fire_last`` (0, 1 or 2), and loads ERR_INFO only when an error fires, as before (see
+  `Stream errors`_).
+
+The clear needs no synchronizer of its own. The core reads ``config_held_clear`` only through ``capture``, which its
+synchronized request qualifies, at a time when the register side holds the launch register still, so the bit crosses in
+the same qualified way as ENABLE, TRUNC and GEOM. Its path from the launch register through the AND into
+``core_error_clear`` is a crossing path like the configuration bus, and the constraints bound it by the same 7 ns. The
+pulse lasts exactly one core cycle, because ``capture`` does. The clear needs no acknowledge of its own either, because
+the round's handshake already keeps the launch bit still until the core has captured it. A separate handshake would cost
+two more synchronizers and a second round trip for nothing that the round does not already give.
+
+The snapshot of the round is taken at the capture edge, one cycle before the clear acts, from the error registers'
+outputs before that edge. It holds every error up to the cycle before the capture cycle, and the clear removes exactly
+these. An error that fires in the capture cycle is recorded at the same edge, after the snapshot has sampled the
+registers, and one in the clearing cycle later still. The new count starts with both, the first through
+``error_fire_last``, so every error shows either in the snapshot of the round that carries the clear or in the count
+after the clear, and none in both. The next round's snapshot holds that count with the errors recorded since. Without
+``error_fire_last`` the cycle by which the registered pulse trails the snapshot would lose an error of the capture
+cycle, which only ERR_INFO would still show. Errors can fire in consecutive cycles, for example for one-word blocks
+(``tlast`` on header word 0) that arrive one per cycle, so the count after the clear can be 2. The next capture needs
+the request to fall and rise again, several register cycles later, so the clearing cycle is over long before it. The
+time after which reads return cleared-or-newer values therefore depends on the rounds alone, and the interface
+specification, section Stream error clear, derives it.
+
+The resets and a stopped clock act on the clear as follows:
+
+* Register reset. ``reg_rst_n`` clears ``clear_pending`` and ``config_held_clear`` asynchronously. A clear that the core
+  has captured stands, and one that it has not yet captured is dropped, whether it was still pending or rode a round
+  that the reset cut, the late capture of such a round after a stopped ``clk`` included. The first round after the reset
+  does not load the launch register (see `Register reset alone`_), so its captures all take the clear bit at 0, and a
+  clear written after the reset waits for the second round. Without the reset of the bit that first round would repeat a
+  clear that the core had already captured, and so clear the errors recorded since, and after power-up it would deliver
+  an unknown clear.
+* Register reset meeting a capture. The clear bit falls asynchronously, so a capture edge that meets the fall can make
+  ``core_error_clear`` take either value. It is the only flip-flop that samples the bit, and the 17 error registers all
+  take its output one cycle later, so the flag and ERR_COUNT are either both cleared or both kept. Like ``core_enable``,
+  which the distributor registers again, the flip-flop has the rest of its cycle, less its path into the error
+  registers, to settle if the fall meets its setup window. This is why the pulse is registered. Taken straight from
+  ``capture & config_held_clear``, it would reach the 17 registers with different delays, and a fall within that spread
+  could leave ERR_COUNT a mix of old and cleared bits. The case arises only when a register reset meets the capture of a
+  round that carries a clear, and the interface tells the host to write the clear again after a register reset if STATUS
+  bit 1 still reads 1.
+* Core reset. During ``rst_n`` the acknowledge reads 1, so ``capture`` is 0 and no pulse is given. The reset clears the
+  flag, the count and ERR_INFO itself, and ``core_error_clear`` and ``error_fire_last`` with them, so a pulse captured
+  just before the assertion is dropped together with the errors that it would have cleared. A clear carried by a round
+  whose capture the reset prevents is dropped, because the next load takes the cleared ``clear_pending``. A clear still
+  pending is taken at the first capture after the release, which also delivers ENABLE. The distributor registers ENABLE
+  again before it raises ``s_axis_tready``, so no word is accepted and no error recorded before the clear acts, and the
+  clear changes nothing. The release cannot meet a capture, because the first capture after it follows a new round
+  start.
+* ``clk`` stopped. The register side accepts the clear and keeps it pending, or holds it in the launch register of a
+  round that waits for its capture. The pulse comes from ``capture``, which needs ``clk`` edges, so the clear is taken
+  once, at the capture of the round that carries it, after the restart. A stop in the clearing cycle leaves
+  ``core_error_clear`` at 1 and ``error_fire_last`` with the error of the capture cycle, and the clear acts at the first
+  edge after the restart. Both flip-flops and the error registers lie on the ungated ``clk``, so no clock gate can hide
+  the pulse.
 
 Hazards
 ~~~~~~~
@@ -1468,6 +1565,20 @@ Hazards
    * - The snapshot before its first capture
      - The snapshot is unknown after power-up. The ready flag is 0 until the first capture, so the copy never takes
        it, and an assertion checks that the copy holds no unknown bit outside the register reset.
+   * - A clear pulse in any cycle but the one after a capture, or a clear bit that changes while the core may sample
+       it (version 2)
+     - ``core_error_clear`` takes ``capture & config_held_clear``. One assertion checks that it is 1 only in the cycle
+       after a capture cycle, and another that ``config_held_clear`` changes only at a load of the launch register.
+   * - A register reset meeting the capture of a clear (version 2)
+     - Only ``core_error_clear`` samples the falling bit, so the flag and the count are either both cleared or both
+       kept (see `Error clear`_). A bench that makes the reset meet such a capture must accept either outcome and
+       fail on a mix.
+   * - A stream error in the capture cycle of a clear, which the round's snapshot misses and a clear to 0 would
+       remove, or errors in both the capture and the clearing cycle (version 2)
+     - ``error_fire_last`` carries the error of the capture cycle into the clearing cycle, where the count takes
+       ``error_fire + error_fire_last``. A bench that fires errors in the capture cycle, the clearing cycle and both
+       must find the snapshot's count and the count after the clear adding up to the errors sent, with a count of 2
+       after the clear in the last case.
 
 Clocks
 ------
@@ -1491,7 +1602,7 @@ Clocks
 
 The two clocks are asynchronous. The only paths between them are the crossing's request, acknowledge and ready
 flag, each through a two-stage synchronizer, and the configuration and snapshot buses, which are held stable while
-they are sampled.
+they are sampled. In version 2 the clear bit of the launch register is part of the configuration bus.
 
 Resets
 ------
@@ -1508,9 +1619,10 @@ SRAM contents survive but are not used, because each ring starts empty and the b
 A register reset (``reg_rst_n``) alone returns the register file to its reset values (ENABLE = 0, TRUNC = 0, GEOM =
 ``0x3F3F``), keeps ``reg_ack`` low and restarts the register side of the crossing with its request low, waiting for
 the acknowledge to fall. The core takes ENABLE 0 with its first capture after the reset and refuses new blocks from
-then on, and it keeps its last TRUNC and GEOM until the second round after the reset delivers the reset values. Blocks
-already accepted finish and their words are sent. The register port answers again from the first cycle after the
-synchronized reset ends.
+then on, and it keeps its last TRUNC and GEOM until the second round after the reset delivers the reset values. In
+version 2 the register reset also drops a clear of the stream errors that the core has not yet captured. Blocks already
+accepted finish and their words are sent. The register port answers again from the first cycle after the synchronized
+reset ends.
 
 Modes
 -----
@@ -1619,6 +1731,18 @@ The padding after an early ``tlast`` keeps the engine in step with its credits. 
 first padding word, fills the rest of the block with ones, and ends the block like any other, and the word after the
 early ``tlast`` is taken as a new header. The earlier rule of discarding up to the next ``tlast`` would have thrown
 away the following good block. Discarded words are accepted and dropped, so a bad block does not stall the input.
+
+In version 1 only a core reset clears the flag and ERR_COUNT. In version 2 a register write also clears them. The
+distributor sees that clear as a one-cycle pulse on ``error_clear`` in the cycle after the capture cycle of the round
+that carries it, the clearing cycle (see `Error clear`_). A register ``error_fire_last`` holds ``error_fire`` of the
+cycle before, which in the clearing cycle is the capture cycle. On the pulse the flag takes
+``error_fire | error_fire_last`` and the count ``error_fire + error_fire_last``, while ERR_INFO loads only when an error
+fires, as at any other edge. An error in the capture cycle or in the clearing cycle is therefore counted after the
+clear, with the flag at 1, ERR_COUNT 1 and that error in ERR_INFO. An error in each gives ERR_COUNT 2, and ERR_INFO
+holds the second. The round's snapshot, taken at the capture edge, holds the count of every earlier error, and the next
+snapshot holds the errors from the capture cycle on, so each error is counted once. A clear that won over an error would
+lose it from the count while ERR_INFO shows it, and an error that won over the clear would keep the old count. ERR_INFO
+is not cleared, so after a clear it still names the last error before it until a new one arrives.
 
 Empty blocks
 ------------
@@ -1733,6 +1857,109 @@ The stream pins on the north edge and the output pins on the south edge are plac
 which is found by query as the gap between the two ring SRAMs that flank the centre column, less a margin of 10 um at
 each end. This holds for any NUM_ENGINES. With four engines the middle of the edge lies in the centre column. With
 three or five engines it lies over an SRAM, where Metal1 to Metal4 are blocked and a pin could not be reached.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the frozen layout holds a pool of spare cells, so that a later logic change can be made in metal and
+vias alone (see `Metal-only ECO`_). The pool is sized for a small change, such as a new register bit with its
+crossing, a small state machine with its decode, or the gating of an existing count. It is placed in clusters, each
+of which holds what such a change needs at one spot: a few flip-flops, gates for the next state and the decode, and
+buffers to repair the timing of the new wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - New register bits. It is the design's own scan flip-flop with reset, so a new bit gets a reset and the same
+       timing as its neighbours. It has no enable, so a load enable takes a ``mux2`` or a leaf of a gated clock.
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Decode of a few bits in either polarity, without inverters
+   * - ``sg13g2_and2_1``
+     - 3
+     - Decode, and the gating of existing data by a new condition, one gate per bit
+   * - ``sg13g2_nor2b_1``
+     - 1
+     - An AND with one inverted input (``B_N & !A``) in one cell, such as a next state gated by a clear (next state
+       AND NOT clear) without an inverter on the clear
+   * - ``sg13g2_or2_1``
+     - 2
+     - Decode, and a new term on an existing bit
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - A compare or a counter bit
+   * - ``sg13g2_inv_1``
+     - 2
+     - Polarity
+   * - ``sg13g2_mux2_1``
+     - 2
+     - A load enable or a select, or an AND with an inverted input when one data input is tied low
+   * - ``sg13g2_a21o_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - The next state of a set-and-hold flag in one cell (the ``o21ai`` is the kit's only OR-AND cell)
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - A long new wire, a fan-out above the limit of 8, or a hold repair
+
+A cluster thus holds 22 cells with 50 input pins, which take 7 tie cells of at most 8 pins each. No cell of the mix is
+on the kit update's banned list (see `Kit-update ECO`_), so the pool passes that ECO unchanged. A reserve of 1 to 2% of
+the block's cells is usual for such a pool, and release 2.0 has 34,942 cells, so 350 to 700 spares. The plan takes 1.5%,
+about 524 cells or 23.8 clusters, rounded up to 24 clusters and 528 spares. They are shared out in proportion to each
+region's logic in the synthesis of release 2.0 (Sizing: the first full-size synthesis, section Four engines in the
+block): the four engines hold 27,956 cells (80%), the centre column's distributor and merger 4,483 (13%) and the west
+column's register file and crossing 2,222 (6%), which gives 19.2, 3.1 and 1.5 clusters. The engine tiles get 19
+together, 5 each for engines 0 to 2 and 4 for engine 3, whose tile at the east end lies farthest from the register file
+and the crossing. The centre column gets 3 and the west column 2. A fix is most likely to touch the register file, the
+crossing, the distributor or the status logic, so each column gets at least two clusters even where its share is
+smaller.
+
+The 24 clusters share a core of 2,975.52 x 744.66 um, 2.216 mm2, so each serves about 0.092 mm2, a square of about
+304 um. The strip is 2.45 such squares high, so the clusters stand in two or three rows about 300 um apart. On such a
+grid no point of the core lies more than half a diagonal from a cluster, 215 um in a straight line or 304 um along the
+routing directions. The clusters stand at the registers of their regions, so a count over each region's logic alone
+gives a closer figure. A tile has about 0.343 mm2 outside its SRAMs and their halos, which gives 262 um with five
+clusters and 293 um with four. The columns hold their clusters one above the other, which gives 67 + 186 = 253 um in the
+west column (134 um wide, two clusters) and 119 + 124 = 243 um in the centre column (238 um wide, three clusters). The
+plan therefore bounds the distance from every register to its nearest cluster by 300 um along the routing directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure (plan)
+     - Value
+   * - Cells per cluster
+     - 22
+   * - Clusters: tiles of engines 0 to 2 (each), engine 3's tile, centre column, west column
+     - 5, 4, 3, 2 (24 in all)
+   * - Spares
+     - 528 (1.5% of 34,942 cells)
+   * - Tie cells (``sg13g2_tielo``), at most 8 pins each
+     - 7 per cluster, 168 in all
+   * - Cluster spacing
+     - about 300 um
+   * - Largest distance from a register to its nearest cluster, along the routing directions
+     - 300 um
+   * - Area of the pool with its tie cells
+     - 9,188 um2, 0.4% of the core
+
+The layout places the pool by query after global placement and scan stitching, so that no spare joins a scan chain and
+the stitching's order stays as it was, and before detailed placement, which legalizes the spares with the other cells.
+The centre of each cluster is found from the flip-flop locations of its region, where a change will need its gates,
+and is kept out of the SRAM halos and the approaches to the pins on the north, south and west edges. Every input of
+every spare is tied low through tie cells, each driving at most 8 pins, and every output is left open. A spare
+flip-flop thus has D, SCD, SCE, CLK and RESET_B low, sits in reset with Q at 0, and is neither a clock sink nor part
+of a scan chain. Tied inputs keep every spare at a known state, and no spare switches. After legalization the spares
+and their tie cells are fixed in place. Until a metal-only ECO uses them, no step removes, resizes, moves or rewires
+them: the clock tree, the repairs before and after routing, the shift-mode repair, the finish and the kit-update ECO
+all leave them alone, and the final and the ECO databases must hold every spare with the master and location at which
+it was placed.
 
 Power grid
 ----------
@@ -1925,3 +2152,129 @@ It is accepted when both of these hold:
 
 * No banned instance remains anywhere in the ECO database, the clock tree and the hold buffers included.
 * The outline, the pins, the macro placement and the power grid are identical to the frozen database.
+
+Metal-only ECO
+==============
+
+Release 2.1 builds version 2 of the register map (see `Error clear`_) as the level ``edec_meco``, a change of metal
+and vias alone on the signed-off ``edec_eco`` database. The base layers of that database, every cell in its place
+with the fill, stay as they are. No cell is moved, added, removed or resized, and the new logic comes from the spare
+cells that the frozen layout holds for this purpose (see `Spare cells`_).
+
+The RTL and the testbench of release 2.0 stay as they are, because the frozen levels are rebuilt from them. The change
+is kept as patches, which make applies to copies of the RTL and the testbench under ``build/``, and new test cases
+are new files beside the existing ones. Synthesis of the patched RTL with the frozen level's script and settings
+gives the netlist against which equivalence proves the ECO's result. That netlist shows which registers change and
+what logic feeds them, but its gates are of any type in the kit. The ECO therefore writes the change as a small
+gate-level patch in the pool's cell types (see the budget below) and maps each of its gates by query onto the
+nearest free spare of that type to the pins that the gate joins. Each used spare's inputs are moved from their tie
+cells to the new nets, and the existing pins whose logic changes, such as the D inputs of the error registers, are
+moved from their old nets to the outputs of the new gates.
+
+The change's four new flip-flops take their clock and reset from the existing trees, in metal alone:
+
+* The clock comes from a leaf net of the right clock near the spare, with room under the fan-out limit of 8.
+  ``clear_pending`` takes a leaf of ``reg_clk``, ``config_held_clear`` the output of the launch register's clock gate,
+  so that it loads exactly with the other launch bits, and ``core_error_clear`` and ``error_fire_last`` a leaf of the
+  ungated ``clk``. If the launch clock has no leaf with room, its spare takes the ungated ``reg_clk`` and a ``mux2``
+  that keeps its value outside ``launch_load``.
+* The reset comes from a leaf buffer with fewer than 8 loads, of the register reset for the first two and of the core
+  reset for ``core_error_clear`` and ``error_fire_last``, or through a spare buffer from the reset's trunk.
+* The new loads and their wires shift the leaf's clock arrival at the new flip-flops and at their neighbours, and the
+  re-timing after the change includes that skew. The path from ``clear_pending`` into ``config_held_clear`` runs from
+  ``reg_clk`` into the later gated clock with no logic between, so its hold is checked at the fast corner and, if
+  short, repaired with a spare buffer in the data path. The paths on ``clk`` are checked in the same way: from
+  ``core_error_clear`` through a buffer and one or two gates into the error registers, from ``error_fire`` into
+  ``error_fire_last``, and from ``error_fire_last`` through two gates into the flag and bits 1 and 0 of the count.
+
+All four flip-flops stay off the scan chains. Their scan inputs stay tied low, and the chains, their order and
+``scan_out`` are the same as in the frozen layout, so the change's four registers and their logic are not covered by
+scan test.
+
+The ECO then re-times with the derived kit and its parasitics, as the kit-update ECO does, and repairs setup, hold,
+slew and fan-out with spare buffers and routing alone, since a resize would change a base layer. It reroutes the
+changed nets incrementally and leaves the other wiring as it was. The acceptance of the kit-update ECO holds at
+``edec_meco`` as well: no banned instance remains, and the outline, the pins, the macro placement and the power grid
+are identical to those of the frozen database, and so to the kit-update ECO's. The level has its own sign-off
+configuration, with the same limits as ``edec_eco``. Its frozen table starts from the ``edec_eco`` database and keeps
+its base layers, pins, pin order, outline and ports. The goals record the cells added, removed, resized and moved,
+which must all be 0, and the nets rerouted, and setup slack must not be negative.
+
+Budget of the change
+--------------------
+
+The change needs four flip-flops and 42 gates when no net of the existing netlist can be reused. A decode that
+synthesis already keeps, for example of address 0x04 for the read multiplexer, saves some of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Part
+     - Function
+     - Cells
+   * - Decode of a STATUS write with bit 1 (``status_clear``)
+     - AND of the access, the write, ``write_data[1]`` and address 0x04, ten inputs
+     - 9: ``nor2`` x4, ``nand2`` x2, ``and2`` x3
+   * - Pending flag (``clear_pending``)
+     - Set by ``status_clear``, held unless ``launch_load``
+     - Flip-flop, ``a21o``, ``inv``
+   * - Launch bit (``config_held_clear``)
+     - Takes ``clear_pending`` on the launch clock
+     - Flip-flop
+   * - Clear pulse (``core_error_clear``)
+     - Takes ``capture & config_held_clear`` at every ``clk`` edge
+     - Flip-flop, ``and2``
+   * - Last cycle's error (``error_fire_last``)
+     - Takes ``error_fire`` at every ``clk`` edge
+     - Flip-flop
+   * - Error count bits 15 to 2
+     - Each D input AND NOT the clear
+     - 14: ``nor2b`` x4 on the clear, ``mux2`` x4 with one data input tied low, ``and2`` x5 and ``a21o`` with its
+       third input tied low on the inverted clear
+   * - Error count bit 1
+     - ``error_fire & error_fire_last`` on the clear, else the old D input
+     - ``and2``, ``mux2``
+   * - Error count bit 0
+     - ``error_fire ^ error_fire_last`` on the clear, else the old D input
+     - ``xor2``, ``mux2``
+   * - Error flag
+     - ``error_fire | error_fire_last`` on the clear, else the old D input
+     - ``or2``, ``mux2``
+   * - Fan-out of the clear
+     - The inverted clear for the ``and2`` and ``a21o`` cells, and buffers for the clear's 12 loads under the limit
+       of 8
+     - ``inv``, ``buf_4`` x2
+   * - ID version, read-data bits 1 and 0
+     - Bit 1 gains the term of address 0, bit 0 loses it
+     - Decode of address 0 (``nor2`` x3, ``and2`` x2), ``or2``, ``mux2``
+   * - Total
+     -
+     - 4 flip-flops, 42 gates
+
+In the release 2.0 layout (the recorded sign-off of commit 30ac396) every register and clock gate that the change
+touches lies within 10 to 420 um of the west edge and 420 to 600 um above the south edge of the die: the register
+file's port and read-data registers, the launch register and its clock gate, the capture logic with its clock gate and
+the distributor's error registers, which placement put beside the snapshot that they feed. The budget therefore counts
+on four clusters, the two of the west column and the two of engine 0's tile nearest to this area, and the next
+clusters of that tile are the fallback. Four clusters hold 8 flip-flops and 80 gates, among them 8 ``nor2``, 4
+``nor2b``, 12 ``and2``, 8 ``mux2`` and 4 ``a21o``. The parts other than count bits 15 to 2 use 7 of the ``nor2``, 7
+of the ``and2``, 4 of the ``mux2`` and 1 ``a21o``. The 14 upper count bits take the 4 ``nor2b``, the 4 ``mux2`` and 5
+``and2`` that are left and a second ``a21o``, so every ``nor2b``, ``and2`` and ``mux2`` of the four clusters is used.
+That leaves 4 flip-flops and 38 gates, among them 4 ``buf_2`` and 2 ``buf_4``, for timing repair and for a mapping
+that cannot take the nearest spare. A count bit can also take one of the 2 free ``a21o`` in the same way, or a
+``nand2`` with an ``inv``.
+
+In the same layout every ``clk`` leaf around the error registers and ``round_ack`` drives 8 loads. The nearest ``clk``
+leaf with room is the one that feeds only the capture clock gate, about 260 um from the error registers along the
+routing directions, so ``core_error_clear`` and ``error_fire_last`` can take that leaf. Their new loads also shift the
+clock of the capture gate and of the registers behind it, and the re-timing covers that skew as well. The other clocks
+and the resets have room nearer. The launch clock's leaf that clocks ``config_held_enable`` has 6 loads and a
+``reg_clk`` leaf has 2, and leaves of both resets have 5 to 7, all within about 115 um of the error registers.
+
+The change adds one gate and the wire to its spare to the old D inputs of the error flag and count, whose worst setup
+slack at ``edec_eco`` was +1.15 ns at the slow corner in that sign-off. The path from the launch bit through the AND
+into ``core_error_clear`` is a crossing path within the 7 ns of the constraints. The paths from ``capture`` into
+``core_error_clear``, from ``core_error_clear`` through its buffers and gates into the error registers, from
+``error_fire`` into ``error_fire_last``, and from ``error_fire`` and ``error_fire_last`` through the XOR, AND or OR and
+the ``mux2`` into the flag and bits 1 and 0 of the count are single-cycle paths of ``clk``.
