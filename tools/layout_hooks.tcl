@@ -17,3 +17,9 @@ proc repair_on_routes {setup_margin hold_margin setup_rules hold_rules drc_repor
     -extract_args [list -ext_model_file $hold_rules -exact] \
     -route_args [list -output_drc $drc_report]
 }
+
+# Detailed routing of a metal-only change: antenna violations are cured with metal bridges alone, so that the route
+# adds no cell
+proc route_metal_only {drc_report} {
+  detailed_route -bridge_antennas -output_drc $drc_report -verbose 1
+}
