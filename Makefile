@@ -188,11 +188,16 @@ $(ECO_DIR)/eco.odb: $(STAMPS)/eco
 
 $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v: $(ECO_DIR)/eco.odb ;
 
+# $(call merge_gds,DEF,GDS,LOG) merges a routed DEF with the cells' and SRAMs' layouts
+define merge_gds
+$(KLAYOUT) -zz -r flow/gds.py -rd in_def=$(1) -rd out_gds=$(2) -rd top_name=$(DESIGN_NAME) \
+	-rd tech_file=$(KLAYOUT_TECH) -rd map_file=$(KLAYOUT_MAP) -rd lef_files='$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)' \
+	-rd cell_files='$(SC_GDS) $(SRAM_GDS)' > $(3) 2>&1 || { grep -v '^Warning' $(3) | tail -20; exit 1; }
+@grep -h '^gds:' $(3)
+endef
+
 $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def flow/gds.py
-	$(KLAYOUT) -zz -r flow/gds.py -rd in_def=$< -rd out_gds=$@ -rd top_name=$(DESIGN_NAME) \
-		-rd tech_file=$(KLAYOUT_TECH) -rd map_file=$(KLAYOUT_MAP) -rd lef_files='$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)' \
-		-rd cell_files='$(SC_GDS) $(SRAM_GDS)' > $(ECO_DIR)/gds.log 2>&1 || { grep -v '^Warning' $(ECO_DIR)/gds.log | tail -20; exit 1; }
-	@grep -h '^gds:' $(ECO_DIR)/gds.log
+	$(call merge_gds,$<,$@,$(ECO_DIR)/gds.log)
 
 eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v
 	$(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DIR)/eco.def
@@ -364,6 +369,45 @@ crossing-bench-fails:
 		echo "the crossing bench passed a launch register loaded in the first round after a register reset"; exit 1; fi; \
 	grep -q '^ERROR: .*register reset with .*capture at edge 3 0 ps off.*: \(capture\|launch register changed\) 0 ps after' $(CROSSING_FAULT)/hold.log && \
 		echo "the crossing bench rejects a launch register loaded in the first round after a register reset"
+
+# Metal-only ECO on the kit-update database, its GDS, and the acceptance checks against the database it started from
+# MECO_START names that database and its DEF without their suffix.
+MECO_DIR := $(BUILD)/edec_meco
+MECO_START ?= $(ECO_DIR)/eco
+MECO_SCRIPTS := eco/meco.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) $(SHIFT_SDC)
+
+.PHONY: meco meco-checks-fail lec-meco-layout
+
+$(STAMPS)/meco: $(MECO_START).odb $(ECO_KIT)/manifest.txt FORCE
+	$(call content_stamp,$(MECO_START).odb $(ECO_KIT)/* $(MECO_SCRIPTS),$(PNR_VERSION))
+
+include tools/meco.mk
+
+$(MECO_DIR)/meco.def $(MECO_DIR)/meco.v: $(MECO_DIR)/meco.odb ;
+
+$(MECO_DIR)/meco.gds: $(MECO_DIR)/meco.def flow/gds.py
+	$(call merge_gds,$<,$@,$(MECO_DIR)/gds.log)
+
+meco: $(MECO_DIR)/meco.gds $(MECO_DIR)/meco.v
+	$(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(MECO_DIR)/meco.def
+	$(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(MECO_DIR)/meco.v
+	$(PYTHON) eco/compare_frozen.py --lef $(SRAM_LEF) $(MECO_START).def $(MECO_DIR)/meco.def
+	$(PYTHON) eco/compare_cells.py $(MECO_START).def $(MECO_DIR)/meco.def
+
+# The cell comparison is also run once on a bad input that it must reject: a copy of the ECO's DEF with one cell moved.
+meco-checks-fail: $(MECO_DIR)/meco.def
+	@sed -E '0,/(sg13g2_tielo \+ (PLACED|FIXED) \( )([0-9]+)/s//\1\30/' $(MECO_DIR)/meco.def > $(MECO_DIR)/bad_moved.def
+	@if $(PYTHON) eco/compare_cells.py $(MECO_START).def $(MECO_DIR)/bad_moved.def > $(MECO_DIR)/bad_moved.log; then \
+		echo "compare_cells passed a moved cell"; exit 1; fi; \
+	grep -q '^cells: .* 0 added, 0 removed, 0 resized, 1 moved$$' $(MECO_DIR)/bad_moved.log && \
+		echo "compare_cells rejects a moved cell"
+
+# Equivalence of the ECO's netlist with the changed RTL, in functional mode as for the frozen layout
+$(BUILD)/lec/meco_layout.passed: $(MECO_DIR)/meco.v $(MECO_DESIGN)
+	$(call prove_equal,$(BUILD)/lec/meco_layout,$(MECO_DIR)/meco.v,,layout,$(MECO_RTL_FILES))
+	touch $@
+
+lec-meco-layout: $(BUILD)/lec/meco_layout.passed
 
 # Full sign-off, outside CI: the edec level, then its kit-update ECO level
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
