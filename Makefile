@@ -199,10 +199,11 @@ endef
 $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def flow/gds.py
 	$(call merge_gds,$<,$@,$(ECO_DIR)/gds.log)
 
-eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v
+eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v $(PLACED_DEF)
 	$(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DIR)/eco.def
 	$(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(ECO_DIR)/eco.v
 	$(PYTHON) eco/compare_frozen.py --lef $(SRAM_LEF) $(FROZEN_DEF) $(ECO_DIR)/eco.def
+	$(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(FROZEN_DEF) $(ECO_DIR)/eco.def
 
 # Hand-off views of the ECO database, timed with the updated kit and its rules for each RC corner, and their check
 ECO_LIBS = $(ECO_KIT)/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/$(SRAM_MACRO)_$(2).lib
@@ -217,8 +218,10 @@ handoff-eco: eco
 		LAYOUT_FAST_LIBS='$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
 
 # Each acceptance check is also run once on a bad input that it must reject: the frozen DEF, which still holds the
-# banned cells, and a copy of the ECO's DEF with one SRAM moved.
-eco-checks-fail: $(ECO_DIR)/eco.def
+# banned cells, a copy of the ECO's DEF with one SRAM moved, and one without a spare gate.
+BAD_SPARE := spare_centre_c0_xor2_0
+
+eco-checks-fail: $(ECO_DIR)/eco.def $(PLACED_DEF)
 	@if $(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(FROZEN_DEF) > $(ECO_DIR)/banned_frozen.log; then \
 		echo "count_banned passed the frozen DEF"; exit 1; fi; \
 	grep -q '^  sg13g2_nand4_1 ' $(ECO_DIR)/banned_frozen.log && echo "count_banned rejects the frozen DEF"
@@ -226,6 +229,11 @@ eco-checks-fail: $(ECO_DIR)/eco.def
 	@if $(PYTHON) eco/compare_frozen.py --lef $(SRAM_LEF) $(FROZEN_DEF) $(ECO_DIR)/bad_macro.def > $(ECO_DIR)/bad_macro.log; then \
 		echo "compare_frozen passed a moved SRAM"; exit 1; fi; \
 	grep -q '^macros: [0-9]* items, 1 missing, 1 added' $(ECO_DIR)/bad_macro.log && echo "compare_frozen rejects a moved SRAM"
+	@sed -E -e '/^ *- $(BAD_SPARE) /d' -e 's/ \( $(BAD_SPARE) [A-Z0-9_]+ \)//g' $(ECO_DIR)/eco.def > $(ECO_DIR)/bad_spare.def
+	@if $(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(ECO_DIR)/bad_spare.def > $(ECO_DIR)/bad_spare.log; then \
+		echo "check_spares passed a DEF without $(BAD_SPARE)"; exit 1; fi; \
+	grep -q '^  missing: $(BAD_SPARE) ' $(ECO_DIR)/bad_spare.log && grep -q ' 1 missing, 1 faults$$' $(ECO_DIR)/bad_spare.log && \
+		echo "check_spares rejects a removed spare"
 
 # Metal-only ECO level: the change's sources
 # The RTL patches of eco/ and, once it exists, the bench patch are applied to copies under build/meco, never to the

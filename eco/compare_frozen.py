@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Compares outline, pins, macro placement and power grid of the ECO layout with the frozen one
+# Compares outline, pins, macro and spare cell placement and power grid of the ECO layout with the frozen one
 import argparse
 import glob
 import os
@@ -39,6 +39,7 @@ def layout(path, masters):
         "outline": Counter(["DIEAREA " + " ".join(die.group(1).split())]),
         "pins": Counter(entries(section(text, "PINS"))),
         "macros": Counter(),
+        "spares": Counter(),
         "power grid": Counter(),
     }
     view["outline"].update(" ".join(row.split()) for row in re.findall(r"^\s*ROW\s+(.*?);", text, re.M))
@@ -47,6 +48,8 @@ def layout(path, masters):
         fields = entry.split()
         if fields[1] in masters:
             view["macros"][entry] += 1
+        elif fields[0].startswith("spare_"):
+            view["spares"][entry] += 1
 
     vias = {entry.split()[0]: entry for entry in entries(section(text, "VIAS"))}
     for entry in entries(section(text, "SPECIALNETS")):
@@ -80,7 +83,7 @@ def main():
     frozen = layout(args.frozen, masters)
     eco = layout(args.eco, masters)
     for path, view in ((args.frozen, frozen), (args.eco, eco)):
-        for key in ("pins", "macros", "power grid"):
+        for key in ("pins", "macros", "spares", "power grid"):
             if not view[key]:
                 sys.exit(f"compare_frozen: {path} has no {key}")
 

@@ -1,8 +1,8 @@
-# Reset trunk, electrical repair after stitching (scan_en tree, long scan wires) and legal placement
+# Reset trunk, electrical repair after stitching (scan_en tree, long scan wires), legal placement and fixed spares
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 6_scan_stitch
+load_stage 6_1_spares
 set block [ord::get_db_block]
 
 # Reset distribution
@@ -201,6 +201,17 @@ puts "scan: scan_en tree of [llength $tree] buffers"
 
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Spares stay where legalization put them
+set spares 0
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "place: $spares spare cells fixed"
+
 improve_placement
 check_placement -verbose
 

@@ -267,3 +267,32 @@ proc reset_synchronizer {port} {
   }
   return [list [lindex $others 0] $flops]
 }
+
+# The west column, the engine tiles and the centre column from west to east, as {name x0 x1} in microns. Each
+# engine's SRAMs stand in the middle of its tile, and the tiles of engines 0 and 1 abut.
+proc layout_tiles {} {
+  set core [[ord::get_db_block] getCoreArea]
+  foreach entry [sram_list] {
+    lassign $entry inst engine role
+    if {$role eq "ring"} {
+      set box [$inst getBBox]
+      set middle($engine) [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  set engines [array size middle]
+  set west_engines [expr {($engines + 1) / 2}]
+  set width [expr {$middle(1) - $middle(0)}]
+  set tiles [list [list west [microns [$core xMin]] [expr {$middle(0) - $width / 2}]]]
+  for {set engine 0} {$engine < $engines} {incr engine} {
+    set x0 [expr {$middle($engine) - $width / 2}]
+    if {$engine == $west_engines} {
+      lappend tiles [list centre [lindex $tiles end 2] $x0]
+    }
+    lappend tiles [list engine$engine $x0 [expr {$x0 + $width}]]
+  }
+  return $tiles
+}
+
+proc is_spare {inst} {
+  return [string match ${::spare_prefix}* [$inst getName]]
+}

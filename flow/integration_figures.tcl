@@ -62,7 +62,8 @@ read_sdc $constraints
 read_spef $parasitics
 
 # Parasitics on every net that drives a load
-# Inputs that the register map leaves unread drive nothing and so carry no parasitics.
+# Inputs that the register map leaves unread and the open outputs of the spare cells drive nothing and so carry no
+# parasitics.
 sta::with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
@@ -79,6 +80,10 @@ foreach line [split $annotation \n] {
   }
   set port [[ord::get_db_block] findBTerm $name]
   if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+    continue
+  }
+  set pin [[ord::get_db_block] findITerm $name]
+  if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
     continue
   }
   lappend missing $name
@@ -169,11 +174,29 @@ foreach clock {clk reg_clk} {
   }
 }
 
-# Every register on one of the two clocks
-set registers [llength [all_registers -clock_pins]]
+# Every register on one of the two clocks, but for the spare flip-flops, whose clocks sit on tie cells
+set registers 0
+set tied 0
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  set driver ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+  }
+  if {[string match sg13g2_tie* $driver]} {
+    incr tied
+  } else {
+    incr registers
+  }
+}
 if {$timed != $registers} {
   error "integration figures: $timed of $registers register clock pins are on clk or reg_clk"
 }
 puts $channel "registers\t$registers"
 close $channel
-puts "integration figures: $level $corner, $timed register clock pins timed"
+puts "integration figures: $level $corner, $timed register clock pins timed, $tied on tie cells"

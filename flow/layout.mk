@@ -21,7 +21,7 @@ KLAYOUT ?= klayout
 define layout_stage
 @mkdir -p $(LAYOUT_LOGS)
 $(PNR) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 || { tail -30 $(LAYOUT_LOGS)/$(1).log; exit 1; }
-@grep -h '^floorplan:\|^pins:\|^scan:\|^place:\|^report:\|^check:\|^cts:\|^finish:' $(LAYOUT_LOGS)/$(1).log || true
+@grep -h '^floorplan:\|^pins:\|^scan:\|^spares:\|^place:\|^report:\|^check:\|^cts:\|^finish:' $(LAYOUT_LOGS)/$(1).log || true
 endef
 
 # Stages
@@ -47,7 +47,10 @@ $(LAYOUT_DIR)/5_global_place.odb: $(LAYOUT_DIR)/4_pdn.odb flow/5_global_place.tc
 $(LAYOUT_DIR)/6_scan_stitch.odb: $(LAYOUT_DIR)/5_global_place.odb flow/6_scan_stitch.tcl
 	$(call layout_stage,6_scan_stitch)
 
-$(LAYOUT_DIR)/7_detail_place.odb: $(LAYOUT_DIR)/6_scan_stitch.odb flow/7_detail_place.tcl
+$(LAYOUT_DIR)/6_1_spares.odb: $(LAYOUT_DIR)/6_scan_stitch.odb flow/6_1_spares.tcl
+	$(call layout_stage,6_1_spares)
+
+$(LAYOUT_DIR)/7_detail_place.odb: $(LAYOUT_DIR)/6_1_spares.odb flow/7_detail_place.tcl
 	$(call layout_stage,7_detail_place)
 
 $(LAYOUT_DIR)/9_cts.odb: $(LAYOUT_DIR)/7_detail_place.odb flow/9_cts.tcl
@@ -246,19 +249,30 @@ $(LAYOUT_PICTURE): $(PLACED_DEF) flow/picture.tcl
 
 layout-picture: $(LAYOUT_PICTURE)
 
-# Floorplan and scan check, and its failure on a layout with a stream pin moved to the west edge
-$(LAYOUT_DIR)/bad_pin_side.def: $(PLACED_DEF) scripts/check_floorplan_bad.tcl
-	CHECK_DEF=$(PLACED_DEF) BAD_DEF=$@ $(PNR) -exit scripts/check_floorplan_bad.tcl > $(LAYOUT_LOGS)/bad_pin_side.log 2>&1 \
-		|| { tail -20 $(LAYOUT_LOGS)/bad_pin_side.log; exit 1; }
+# Floorplan and scan check, and its failure on a layout with a stream pin moved to the west edge, and on one with a
+# spare gate missing and another spare on the west pin approach
+BAD_LAYOUTS := $(LAYOUT_DIR)/bad_pin_side.def $(LAYOUT_DIR)/bad_spares.def
+
+$(BAD_LAYOUTS): $(LAYOUT_DIR)/bad_%.def: $(PLACED_DEF) scripts/check_floorplan_bad.tcl
+	CHECK_DEF=$(PLACED_DEF) BAD_DEF=$@ BAD_KIND=$* $(PNR) -exit scripts/check_floorplan_bad.tcl \
+		> $(LAYOUT_LOGS)/bad_$*.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/bad_$*.log; exit 1; }
 
 layout-check: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_LOGS)/check_floorplan.log 2>&1; \
 		status=$$?; grep -h '^check' $(LAYOUT_LOGS)/check_floorplan.log; exit $$status
 
-layout-check-fails: $(LAYOUT_DIR)/bad_pin_side.def
+layout-check-fails: $(BAD_LAYOUTS)
 	CHECK_DEF=$< $(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_LOGS)/check_floorplan_bad.log 2>&1; \
 		status=$$?; grep -h '^check' $(LAYOUT_LOGS)/check_floorplan_bad.log; \
 		if [ $$status -eq 0 ]; then echo "check: passed a layout with a stream pin on the west edge"; exit 1; fi; \
 		grep -q '^check: FAIL pin s_axis_tdata\[0\]' $(LAYOUT_LOGS)/check_floorplan_bad.log
+	CHECK_DEF=$(LAYOUT_DIR)/bad_spares.def $(PNR) -exit scripts/check_floorplan.tcl \
+		> $(LAYOUT_LOGS)/check_floorplan_bad_spares.log 2>&1; \
+		status=$$?; grep -h '^check: FAIL' $(LAYOUT_LOGS)/check_floorplan_bad_spares.log; \
+		if [ $$status -eq 0 ]; then echo "check: passed a layout with a spare missing and one on a pin approach"; exit 1; fi; \
+		grep -q '^check: FAIL spare cluster spare_engine1_c0 holds .*, not the planned mix$$' \
+			$(LAYOUT_LOGS)/check_floorplan_bad_spares.log && \
+		grep -q '^check: FAIL spare spare_west_c1_inv_0 lies in the keep-out of west pin approach$$' \
+			$(LAYOUT_LOGS)/check_floorplan_bad_spares.log
 
 CHECK_FLOORPLAN := $(MAKE) --no-print-directory layout-check layout-check-fails

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed layout (CHECK_DEF), against the layout's own settings
+# Floorplan, scan and spare cell targets of a placed layout (CHECK_DEF), against the layout's own settings
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
@@ -394,11 +394,14 @@ proc source_port {iterm} {
   return ""
 }
 
+# Spare flip-flops sit on tie cells and are held off the chains below.
 set flops {}
 set plain 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict exists $scan_flops $master]} {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    continue
+  } elseif {[dict exists $scan_flops $master]} {
     incr plain
   } elseif {$master in $scan_masters} {
     lappend flops $inst
@@ -522,6 +525,246 @@ if {$gate_faults == 0 && $fanout <= $max_port_fanout} {
   pass "$gates clock gates take their test enable from $scan_enable_port, whose port drives $fanout pins"
 } elseif {$fanout > $max_port_fanout} {
   fail "$scan_enable_port drives $fanout pins with no buffer tree"
+}
+
+# Spare cells: the planned clusters in each column and tile, each with the planned mix, every input on a tie cell of
+# its own cluster, outputs open, fixed, within the cluster's radius, clear of the keep-outs and near every register
+set units [$block getDbUnitsPerMicron]
+set tiles {}
+if {[info exists sram(0,ring)] && [info exists sram(1,ring)]} {
+  set middle {}
+  for {set engine 0} {$engine < $engines} {incr engine} {
+    set box [$sram($engine,ring) getBBox]
+    lappend middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  set width [expr {[lindex $middle 1] - [lindex $middle 0]}]
+  lappend tiles [list west [$core xMin] [expr {[lindex $middle 0] - $width / 2}]]
+  for {set engine 0} {$engine < $engines} {incr engine} {
+    set x0 [expr {[lindex $middle $engine] - $width / 2}]
+    if {$engine == $west_engines} {
+      lappend tiles [list centre [lindex $tiles end 2] $x0]
+    }
+    lappend tiles [list engine$engine $x0 [expr {$x0 + $width}]]
+  }
+} else {
+  fail "no ring SRAMs of engines 0 and 1 to find the tiles by"
+}
+
+# Keep-outs: SRAMs with their halo and pin registers, pin approaches, decision-loop regions
+set spare_keepouts {}
+set margin [expr {($macro_halo + $spare_clearance) * $units}]
+foreach entry $srams {
+  set box [[lindex $entry 0] getBBox]
+  lappend spare_keepouts [list "SRAM [[lindex $entry 0] getName]" [expr {[$box xMin] - $margin}] \
+    [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set clearance [expr {$spare_clearance * $units}]
+set pin_spans [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lassign [pin_edge $bterm] edge x0 x1 y0 y1
+  if {$edge in {west east}} {
+    dict lappend pin_spans $edge $y0 $y1
+  } elseif {$edge in {north south}} {
+    dict lappend pin_spans $edge $x0 $x1
+  }
+}
+dict for {edge span} $pin_spans {
+  set low [expr {[tcl::mathfunc::min {*}$span] - $clearance}]
+  set high [expr {[tcl::mathfunc::max {*}$span] + $clearance}]
+  switch $edge {
+    west { set keepout [list [$die xMin] $low [expr {[$core xMin] + $clearance}] $high] }
+    east { set keepout [list [expr {[$core xMax] - $clearance}] $low [$die xMax] $high] }
+    north { set keepout [list $low [expr {[$core yMax] - $clearance}] $high [$die yMax]] }
+    south { set keepout [list $low [$die yMin] $high [expr {[$core yMin] + $clearance}]] }
+  }
+  lappend spare_keepouts [list "$edge pin approach" {*}$keepout]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend spare_keepouts [list "region [$region getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ${spare_prefix}* $name]} {
+    continue
+  }
+  if {[regexp "^${spare_prefix}(\[a-z0-9\]+)_c(\[0-9\]+)_" $name -> region index]} {
+    dict lappend clusters [list $region $index] $inst
+  } else {
+    fail "spare $name names no region and cluster"
+  }
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set planned_mix [dict create {*}$spare_mix]
+set radius [expr {$spare_cluster_radius * $units}]
+set totals [dict create]
+set centroids {}
+set region_counts [dict create]
+set spare_faults 0
+dict for {key cells} $clusters {
+  lassign $key region index
+  set cluster ${spare_prefix}${region}_c$index
+  dict incr region_counts $region
+  set mix [dict create]
+  set ties 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    dict incr totals $master
+    if {$master eq $spare_tie} {
+      incr ties
+    } else {
+      dict incr mix $master
+    }
+    lassign [centre_of $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set cx [expr {$sum_x / [llength $cells]}]
+  set cy [expr {$sum_y / [llength $cells]}]
+  lappend centroids [list $cluster $cx $cy]
+
+  if {[lsort -stride 2 $mix] ne [lsort -stride 2 $planned_mix]} {
+    fail "spare cluster $cluster holds [lsort -stride 2 $mix], not the planned mix"
+    incr spare_faults
+  }
+
+  # Ties and pins
+  set wiring 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$master eq $spare_tie} {
+        set loads [lmap load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+          if {[[$load getMTerm] getIoType] ne "INPUT"} continue
+          set load
+        }]
+        set strangers [lmap load $loads {
+          if {[[$load getInst] getName] in [lmap cell $cells {$cell getName}]} continue
+          set load
+        }]
+        if {[llength $loads] == 0 || [llength $loads] > $max_port_fanout || [llength $strangers] > 0 ||
+            ($net ne "NULL" && [llength [$net getBTerms]] > 0)} {
+          fail "spare tie [$inst getName] drives [llength $loads] pins, [llength $strangers] of them outside its cluster"
+          incr wiring
+        }
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie ||
+            [lsearch -exact $cells [$driver getInst]] < 0} {
+          fail "spare [$inst getName] pin [$mterm getName] is not tied low in its cluster"
+          incr wiring
+        }
+      } elseif {$net ne "NULL"} {
+        fail "spare [$inst getName] output [$mterm getName] drives [$net getName]"
+        incr wiring
+      }
+    }
+  }
+  incr spare_faults $wiring
+
+  # Placement
+  set tile [lsearch -inline -index 0 $tiles $region]
+  if {$tile eq "" || $cx < [lindex $tile 1] || $cx >= [lindex $tile 2]} {
+    fail [format "spare cluster %s centred at %.1f um, outside %s" $cluster [microns $cx] $region]
+    incr spare_faults
+  }
+  set farthest 0.0
+  foreach inst $cells {
+    lassign [centre_of $inst] x y
+    set farthest [expr {max($farthest, hypot($x - $cx, $y - $cy))}]
+    if {![$inst isFixed]} {
+      fail "spare [$inst getName] is [$inst getPlacementStatus], not fixed"
+      incr spare_faults
+    }
+    set box [$inst getBBox]
+    foreach keepout $spare_keepouts {
+      if {[overlaps $box {*}[lrange $keepout 1 end]]} {
+        fail "spare [$inst getName] lies in the keep-out of [lindex $keepout 0]"
+        incr spare_faults
+      }
+    }
+  }
+  if {$farthest > $radius} {
+    fail [format "spare cluster %s spreads %.1f um from its centre, over %.1f um" $cluster [microns $farthest] \
+      $spare_cluster_radius]
+    incr spare_faults
+  }
+}
+
+# Clusters by region
+set planned 0
+foreach tile $tiles {
+  set region [lindex $tile 0]
+  set want [dict get $spare_clusters [expr {[string match engine* $region] ? "engine" : $region}]]
+  incr planned $want
+  set have [expr {[dict exists $region_counts $region] ? [dict get $region_counts $region] : 0}]
+  if {$have != $want} {
+    fail "$have spare clusters in $region, not $want"
+    incr spare_faults
+  }
+}
+if {[dict size $clusters] != $planned} {
+  fail "[dict size $clusters] spare clusters, not the $planned planned"
+  incr spare_faults
+}
+
+# Spacing and reach
+set spacing Inf
+foreach one $centroids {
+  foreach other $centroids {
+    if {$one ne $other} {
+      set spacing [expr {min($spacing, hypot([lindex $one 1] - [lindex $other 1], [lindex $one 2] - [lindex $other 2]))}]
+    }
+  }
+}
+if {$spacing < 2 * $radius} {
+  fail [format "spare clusters %.1f um apart, closer than twice their radius" [microns $spacing]]
+  incr spare_faults
+}
+set reach 0.0
+set farthest_register ""
+foreach inst $flops {
+  lassign [centre_of $inst] x y
+  set nearest Inf
+  foreach centroid $centroids {
+    set nearest [expr {min($nearest, abs($x - [lindex $centroid 1]) + abs($y - [lindex $centroid 2]))}]
+  }
+  if {$nearest > $reach} {
+    set reach $nearest
+    set farthest_register [$inst getName]
+  }
+}
+if {[llength $centroids] == 0 || $reach > $spare_reach * $units} {
+  fail [format "register %s lies %.0f um from the nearest spare cluster, over %.0f um" $farthest_register \
+    [microns $reach] $spare_reach]
+  incr spare_faults
+}
+
+if {$spare_faults == 0} {
+  pass [format "%d spare clusters (%s), %d cells: %s" [dict size $clusters] \
+    [join [lmap tile $tiles {format "%s %d" [lindex $tile 0] [dict get $region_counts [lindex $tile 0]]}] ", "] \
+    [tcl::mathop::+ {*}[dict values $totals]] [join [lmap {master count} [lsort -stride 2 $totals] {format "%d %s" $count $master}] ", "]]
+  pass [format "spares tied low in their clusters, outputs open, fixed, within %.0f um of their centres, clear of SRAMs, pin approaches and loop regions" $spare_cluster_radius]
+  pass [format "spare clusters at least %.0f um apart, every register within %.0f um of one (bound %.0f um, %s)" \
+    [microns $spacing] [microns $reach] $spare_reach $farthest_register]
 }
 
 if {$failures > 0} {
