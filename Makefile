@@ -296,10 +296,10 @@ meco-assertions-fails: $(MECO_DESIGN)
 	@mkdir -p $(MECO_FAULT)
 	@sources=$$($(PYTHON) scripts/crossing_fault.py --design $(MECO_DESIGN) --fault clear $(MECO_FAULT)/clear_rtl) || exit 1; \
 	$(call simulate_run,$(MECO_FAULT)/clear.log,$(MECO_FAULT)/cache,$$sources,+test=registers,$(MECO_BENCH)); \
-	if ! grep -q '^ERROR: .*error clear given outside a capture cycle' $(MECO_FAULT)/clear.log; then \
-		echo "no assertion rejected an error clear outside the capture cycle: $$(tail -1 $(MECO_FAULT)/clear.log)"; \
+	if ! grep -q '^ERROR: .*error clear given outside the cycle after a capture' $(MECO_FAULT)/clear.log; then \
+		echo "no assertion rejected an error clear outside the cycle after a capture: $$(tail -1 $(MECO_FAULT)/clear.log)"; \
 		exit 1; fi; \
-	echo "the crossing's assertions reject an error clear outside the capture cycle"
+	echo "the crossing's assertions reject an error clear outside the cycle after a capture"
 	@sources=$$($(PYTHON) scripts/crossing_fault.py --design $(MECO_DESIGN) --fault clear_launch $(MECO_FAULT)/launch_rtl) || exit 1; \
 	$(call simulate_run,$(MECO_FAULT)/launch.log,$(MECO_FAULT)/cache,$$sources,+test=registers,$(MECO_BENCH)); \
 	if ! grep -q '^ERROR: .*config_held_clear changed outside a launch' $(MECO_FAULT)/launch.log; then \
@@ -479,7 +479,7 @@ integration-figures-fails:
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench assertions-fails merge-bench crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco early-meco check-floorplan \
+CI_STAGES := bench assertions-fails meco-bench meco-assertions-fails merge-bench crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco early-meco check-floorplan \
 	scan-flush scan-flush-fails xcheck xcheck-fails xcheck-layout xcheck-layout-fails model-test
 
 ci:

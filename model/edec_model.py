@@ -75,6 +75,10 @@ ERR_OVERSIZE = 2
 ERR_EARLY_TLAST = 3
 ERR_LATE_TLAST = 4
 
+# A STATUS write with this bit set clears the error flag and ERR_COUNT
+STATUS_CLEAR = 1 << 1
+ERR_COUNT_LIMIT = 0xFFFF
+
 
 class MQEncoder:
     """Annex C encoder (ENCODE, CODEMPS, CODELPS, RENORME, BYTEOUT, FLUSH)."""
@@ -610,6 +614,64 @@ def build_stream(blocks, errors=None):
     return records
 
 
+class ErrorStatus:
+    """STATUS bit 1, ERR_COUNT and ERR_INFO as the distributor keeps them, one core clock edge at a time.
+
+    A clear stands at the capture edge of the round that carries it. The round's snapshot on that edge holds the
+    errors before it, and errors from that edge on count after the clear, so none is lost or counted twice.
+    ERR_INFO keeps its value across a clear unless an error comes with it.
+    """
+
+    def __init__(self, flag=0, count=0, info=0):
+        self.flag = flag
+        self.count = count
+        self.info = info
+
+    def values(self):
+        return self.flag, self.count, self.info
+
+    def reset(self):
+        self.flag = 0
+        self.count = 0
+        self.info = 0
+
+    def edge(self, error=None, clear=False):
+        """One edge with an optional error (code, tag) and the clear of a capture on it.
+
+        Returns the values before the edge, which is what a status snapshot taken on the same edge holds.
+        """
+        before = self.values()
+        if clear:
+            self.flag = 1 if error else 0
+            self.count = 1 if error else 0
+        elif error:
+            self.flag = 1
+            self.count = min(self.count + 1, ERR_COUNT_LIMIT)
+        if error:
+            code, tag = error
+            self.info = (code << 12) | (tag & 0xFFF)
+        return before
+
+
+def clear_outcome(start, errors, clear_at, status_class=ErrorStatus):
+    """Snapshot and status of a clear that meets a run of errors on consecutive core edges.
+
+    start is (flag, count, info) before the run, errors a list of (code, tag) or None, one per edge, and clear_at
+    the index of the edge on which the clear pulse comes (len(errors) for an edge after the last). Returns
+    (snapshot, after): the values that the snapshot of the round carrying the clear holds, taken on the clear's
+    edge, and the values once the run is over.
+    """
+    status = status_class(*start)
+    snapshot = None
+    for index, error in enumerate(errors):
+        before = status.edge(error, clear=index == clear_at)
+        if index == clear_at:
+            snapshot = before
+    if clear_at >= len(errors):
+        snapshot = status.edge(None, clear=True)
+    return snapshot, status.values()
+
+
 class AcceptedBlock:
     def __init__(self, tag, top, trunc, width, height, length):
         self.tag = tag
@@ -639,6 +701,9 @@ class Distributor:
         self.remaining = 0
         self.blocks = []
         self.errors = []
+        self.status = ErrorStatus()
+        self.clear_pending = False
+        self.snapshot = None
 
     def write(self, addr, data):
         if addr == REG_CTRL:
@@ -647,8 +712,49 @@ class Distributor:
             self.trunc = data & 0x1F
         elif addr == REG_GEOM:
             self.geom = data & 0x3F3F
+        elif addr == REG_STATUS and data & STATUS_CLEAR:
+            self.clear_pending = True
+
+    def take_clear(self):
+        """The capture that carries a pending clear, with no error on its edge."""
+        if self.clear_pending:
+            self.snapshot = self.status.edge(None, clear=True)
+            self.clear_pending = False
+
+    def event(self, kind):
+        # A late reset comes after the core has taken the clear written before it.
+        if kind in (EVENT_CORE_RESET_LATE, EVENT_REG_RESET_LATE):
+            self.take_clear()
+        if kind in (EVENT_CORE_RESET, EVENT_CORE_RESET_LATE):
+            self.status.reset()
+        elif kind in (EVENT_REG_RESET, EVENT_REG_RESET_LATE):
+            self.clear_pending = False
+            self.enable = 0
+            self.trunc = 0
+            self.geom = GEOM_RESET
+        elif kind not in TIMING_EVENTS:
+            raise ValueError("unknown event %d" % kind)
+
+    def expect(self, kind, index, values):
+        """Hold an expectation record against the model where stream order alone decides it (index 0)."""
+        if index != 0:
+            return
+        if kind == EXPECT_NOW:
+            self.take_clear()
+            actual = self.status.values()
+        elif kind == EXPECT_OLD:
+            actual = self.status.values()
+        elif kind == EXPECT_SNAPSHOT:
+            self.take_clear()
+            actual = self.snapshot
+        else:
+            raise ValueError("unknown expectation %d" % kind)
+        if tuple(values) != actual:
+            raise ValueError("expectation %d gives flag, count, info %s, the model %s" % (kind, values, actual))
 
     def _error(self, code, tag):
+        self.take_clear()
+        self.status.edge((code, tag))
         self.errors.append((code, tag))
 
     def word(self, tdata, tlast):
@@ -720,6 +826,10 @@ class Distributor:
                 self.word(record[1], record[2])
             elif record[0] == "reg":
                 self.write(record[1], record[2])
+            elif record[0] == "expect":
+                self.expect(record[1], record[2], record[3:])
+            elif record[0] == "event":
+                self.event(record[1])
         if self.state != "header0":
             raise ValueError("stimulus ends inside a block")
         return self
@@ -749,7 +859,26 @@ def expected_output(records, cross_check=True):
 OP_WORD = 0x0
 OP_REG = 0x1
 OP_IDLE = 0x2
+OP_EXPECT = 0x3
+OP_EVENT = 0x4
 OP_END = 0xF
+
+# Expectation records: STATUS bit 1, ERR_COUNT and ERR_INFO
+EXPECT_NOW = 0       # once every clear before is taken and every error before is counted
+EXPECT_OLD = 1       # before the STATUS write that follows, which reads may return until the clear shows
+EXPECT_SNAPSHOT = 2  # the snapshot of the round that takes the last clear, on the clear's own edge
+
+# Event records, played by the bench, with an argument byte
+EVENT_CORE_RESET = 1       # rst_n pulsed right after the handshake of the STATUS write before, or at once
+EVENT_CORE_RESET_LATE = 2  # rst_n pulsed once the core has taken the clear written before
+EVENT_REG_RESET = 3        # reg_rst_n asserted right after the acknowledge of the STATUS write before, or at once
+EVENT_REG_RESET_LATE = 4   # reg_rst_n asserted once the core has taken the clear written before
+EVENT_CLOCK_STOP = 5
+EVENT_CLOCK_START = 6
+EVENT_PHASE = 7            # the next STATUS write is acknowledged at this phase of the bench's round grid
+EVENT_ERROR_RUN = 8        # the STATUS write and the run of error words after it, one word per core cycle
+EVENT_ERROR_EDGE = 9       # the error word and STATUS write that follow meet at this signed offset in core cycles
+TIMING_EVENTS = (EVENT_CLOCK_STOP, EVENT_CLOCK_START, EVENT_PHASE, EVENT_ERROR_RUN, EVENT_ERROR_EDGE)
 
 
 def stimulus_line(record):
@@ -760,6 +889,12 @@ def stimulus_line(record):
         value = (OP_REG << 60) | ((record[1] & 0x3F) << 32) | (record[2] & 0xFFFFFFFF)
     elif kind == "idle":
         value = (OP_IDLE << 60) | (record[1] & 0xFFFFFFFF)
+    elif kind == "expect":
+        _, expect_kind, index, flag, count, info = record
+        value = ((OP_EXPECT << 60) | ((expect_kind & 0xF) << 56) | ((index & 0xFF) << 48) | ((count & 0xFFFF) << 32)
+                 | ((flag & 1) << 16) | (info & 0x7FFF))
+    elif kind == "event":
+        value = (OP_EVENT << 60) | ((record[2] & 0xFF) << 8) | (record[1] & 0xFF)
     elif kind == "end":
         value = OP_END << 60
     else:
@@ -786,6 +921,11 @@ def parse_stimulus_line(line):
         return ("reg", (value >> 32) & 0x3F, value & 0xFFFFFFFF)
     if opcode == OP_IDLE:
         return ("idle", value & 0xFFFFFFFF)
+    if opcode == OP_EXPECT:
+        return ("expect", (value >> 56) & 0xF, (value >> 48) & 0xFF, (value >> 16) & 1, (value >> 32) & 0xFFFF,
+                value & 0x7FFF)
+    if opcode == OP_EVENT:
+        return ("event", value & 0xFF, (value >> 8) & 0xFF)
     if opcode == OP_END:
         return ("end",)
     raise ValueError("unknown opcode in " + line)

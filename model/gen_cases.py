@@ -10,7 +10,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import edec_model as model
-from edec_model import REG_CTRL, REG_GEOM, REG_TRUNC, StreamBlock
+from edec_model import REG_CTRL, REG_GEOM, REG_STATUS, REG_TRUNC, StreamBlock
+from edec_model import EXPECT_NOW, EXPECT_OLD, EXPECT_SNAPSHOT
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIRECTORY = os.path.join(ROOT, "tests", "cases")
@@ -65,6 +66,33 @@ class Case:
 
     def note(self, text):
         self.notes.append(text)
+
+    def error_word(self, tag, code=model.ERR_BAD_HEADER):
+        """A stream error in one word: header word 0 with tlast, and a bad sync for code 1."""
+        sync = model.SYNC if code == model.ERR_EARLY_TLAST else model.SYNC ^ 1
+        self.items.append(("word", (sync << 20) | ((tag & 0xFFF) << 8) | 3, 1))
+
+    def write_status(self, data=model.STATUS_CLEAR):
+        self.reg(REG_STATUS, data)
+
+    def event(self, kind, argument=0):
+        self.items.append(("event", kind, argument & 0xFF))
+
+    def model_state(self):
+        """The distributor model after the items so far, with the clears written so far taken."""
+        distributor = model.Distributor().run(model.build_stream(self.items))
+        distributor.take_clear()
+        return distributor
+
+    def expect(self, kind, index=0, values=None):
+        """STATUS bit 1, ERR_COUNT and ERR_INFO that the bench checks here, from the model unless given."""
+        if values is None:
+            distributor = model.Distributor().run(model.build_stream(self.items))
+            if kind == EXPECT_OLD and distributor.clear_pending:
+                raise AssertionError("%s: old values asked for while a clear is pending" % self.name)
+            distributor.take_clear()
+            values = distributor.snapshot if kind == EXPECT_SNAPSHOT else distributor.status.values()
+        self.items.append(("expect", kind, index) + tuple(values))
 
     def place(self, engines):
         """Engine of each accepted block in stream order, where the case fixes it for BENCH_ENGINES engines."""
@@ -645,8 +673,201 @@ def credits():
     return case
 
 
+def status_clear():
+    case = Case("status_clear", trunc=2, geom=0x1F3F)
+    rng = random.Random(1600)
+    tag = 0xB00
+
+    # Each STATUS write comes while the engines decode the blocks before it and the stream goes on with good
+    # blocks. The bench holds the stream at each expectation until the clear shows, so that no error meets the
+    # clear. The good block before each write keeps the last error well ahead of the write.
+    def good():
+        nonlocal tag
+        case.block(tag, 5, dense_block(rng, 32, 32, 5, 0.3), 2)
+        tag += 1
+
+    def bad(error, height=32):
+        nonlocal tag
+        case.block(tag, 5, dense_block(rng, 32, height, 5, 0.3), 2, error)
+        tag += 1
+
+    def write(data):
+        good()
+        case.expect(EXPECT_OLD)
+        case.write_status(data)
+        good()
+        case.expect(EXPECT_NOW)
+
+    good()
+    bad("bad_sync")
+    good()
+    bad("top31")
+    good()
+    bad(None, height=33)
+    good()
+    bad("early_header1")
+    good()
+    bad(("early_payload", 3))
+    write(0xFFFFFFFF)
+    bad(("late", 2))
+    good()
+    bad("early_header0")
+    write(0xFFFFFFFD)
+    write(0x00000000)
+    write(model.STATUS_CLEAR)
+    bad("bad_sync")
+    good()
+    case.note("GEOM 0x1F3F makes the 33-high block oversize")
+    case.note("STATUS writes of 0xFFFFFFFF and 0x00000002 clear, 0xFFFFFFFD and 0 do not")
+    return case
+
+
+# Error words of the timed run. Errors before each timed clear keep every count before it above every count after
+# it, so that the highest count read is the snapshot of the clear's round.
+ERROR_RUN = 40
+ROUND_PHASES = 6
+
+
+def clear_cycle():
+    case = Case("clear_cycle", trunc=0)
+    tag = 0x900
+
+    def error_words(count):
+        nonlocal tag
+        words = []
+        for _ in range(count):
+            code = model.ERR_BAD_HEADER if tag % 2 else model.ERR_EARLY_TLAST
+            case.error_word(tag, code)
+            words.append((code, tag))
+            tag += 1
+        return words
+
+    # Run of errors on consecutive core cycles across the clear's edge, with the outcome for each edge the
+    # clear can meet: edge j carries error j, and ERROR_RUN stands for an edge after the run.
+    error_words(ERROR_RUN + 1)
+    case.expect(EXPECT_OLD)
+    old = case.model_state().status.values()
+    case.event(model.EVENT_ERROR_RUN)
+    case.write_status()
+    run = error_words(ERROR_RUN)
+    outcomes = [model.clear_outcome(old, run, edge) for edge in range(ERROR_RUN + 1)]
+    for edge, (snapshot, _) in enumerate(outcomes):
+        case.expect(EXPECT_SNAPSHOT, edge, snapshot)
+    for edge, (_, after) in enumerate(outcomes):
+        case.expect(EXPECT_NOW, edge, after)
+    case.note("run of %d error words from 0x%03x, its clear meets edge j of the run" % (ERROR_RUN, run[0][1]))
+
+    # One error one core cycle before the clear's edge, on it and one cycle after it, then one on it and one after
+    for offset, count in ((-1, 1), (0, 1), (1, 1), (0, 2)):
+        case.write_status()
+        case.expect(EXPECT_NOW)
+        error_words(count + 1)
+        case.expect(EXPECT_OLD)
+        old = case.model_state().status.values()
+        case.event(model.EVENT_ERROR_EDGE, offset)
+        if offset < 0:
+            errors = error_words(count)
+            case.write_status()
+            snapshot, after = model.clear_outcome(old, errors, -offset)
+        else:
+            case.write_status()
+            errors = error_words(count)
+            snapshot, after = model.clear_outcome(old, [None] * offset + errors, 0)
+        if after[1] >= old[1]:
+            raise AssertionError("clear_cycle: the count after the clear can reach the count before it")
+        case.expect(EXPECT_SNAPSHOT, 0, snapshot)
+        case.expect(EXPECT_NOW, 0, after)
+        case.note("tags 0x%03x to 0x%03x: errors from %d core cycles after the clear's edge" % (
+            errors[0][1], errors[-1][1], offset))
+
+    # One clear, then two back to back, acknowledged at every phase of the round
+    for phase in range(ROUND_PHASES):
+        for writes in (1, 2):
+            error_words(1)
+            case.expect(EXPECT_OLD)
+            case.event(model.EVENT_PHASE, phase)
+            for _ in range(writes):
+                case.write_status()
+            case.expect(EXPECT_NOW)
+    case.note("one clear and two clears back to back at each of %d phases of the round" % ROUND_PHASES)
+    return case
+
+
+def clear_resets():
+    case = Case("clear_resets", trunc=0)
+    tag = 0xA00
+
+    def error_words(count):
+        nonlocal tag
+        for _ in range(count):
+            case.error_word(tag, model.ERR_BAD_HEADER if tag % 2 else model.ERR_EARLY_TLAST)
+            tag += 1
+
+    def restore():
+        case.reg(REG_GEOM, model.GEOM_RESET)
+        case.reg(REG_TRUNC, 0)
+        case.reg(REG_CTRL, 1)
+
+    # A clear written while clk is stopped, taken once it runs again
+    for _ in range(2):
+        error_words(2)
+        case.expect(EXPECT_OLD)
+        case.event(model.EVENT_CLOCK_STOP)
+        case.write_status()
+        case.event(model.EVENT_CLOCK_START)
+        case.expect(EXPECT_NOW)
+    case.note("two clears written while clk is stopped")
+
+    # Core reset with a clear pending, with one that the core has taken, and before a clear written as the first
+    # access after it. Errors after the reset count from zero.
+    for kind, first in ((model.EVENT_CORE_RESET, False), (model.EVENT_CORE_RESET_LATE, False),
+                        (model.EVENT_CORE_RESET, True)):
+        error_words(2)
+        case.expect(EXPECT_OLD)
+        if not first:
+            case.write_status()
+        case.event(kind)
+        if first:
+            case.write_status()
+        case.expect(EXPECT_NOW)
+        error_words(1)
+        case.expect(EXPECT_NOW)
+    case.note("core resets with a clear pending, taken, and written first after the reset")
+
+    # Register reset with a clear pending, which it drops
+    error_words(2)
+    case.expect(EXPECT_OLD)
+    case.write_status()
+    case.event(model.EVENT_REG_RESET)
+    restore()
+    case.expect(EXPECT_NOW)
+
+    # Register reset once the core has taken the clear, with an error counted after it. The clear stands and the
+    # error stays counted. At half of the phases the reset comes before the next launch, while the launch
+    # register still holds the clear.
+    for phase in range(ROUND_PHASES):
+        error_words(1)
+        case.expect(EXPECT_OLD)
+        case.event(model.EVENT_PHASE, phase)
+        case.write_status()
+        error_words(1)
+        case.event(model.EVENT_REG_RESET_LATE)
+        restore()
+        case.expect(EXPECT_NOW)
+
+    # Register reset before a clear written as the first access after it
+    error_words(2)
+    case.expect(EXPECT_OLD)
+    case.event(model.EVENT_REG_RESET)
+    case.write_status()
+    restore()
+    case.expect(EXPECT_NOW)
+    case.note("register resets with a clear pending, taken at each phase, and written first after the reset")
+    return case
+
+
 CASES = (workload, backpressure, truncation, round_phases, geometry, errors, large, carry, short_blocks,
-         resets_pre, resets_post, first_access, narrow, credits)
+         resets_pre, resets_post, first_access, narrow, credits, status_clear, clear_cycle, clear_resets)
 
 
 def main():

@@ -292,6 +292,82 @@ def test_distributor_refuses_headers_while_disabled():
     raise AssertionError("a header was accepted with ENABLE 0")
 
 
+# Clear of the error flag and ERR_COUNT
+
+def check_clear_model(status_class):
+    """The clear's outcomes that the specification gives, held against a model of the distributor's error status."""
+    old = (1, 5, (model.ERR_OVERSIZE << 12) | 0x123)
+    new_error = (model.ERR_EARLY_TLAST, 0x456)
+    new_info = (model.ERR_EARLY_TLAST << 12) | 0x456
+
+    # A clear with no error on its edge: flag and count cleared, ERR_INFO kept
+    assert model.clear_outcome(old, [], 0, status_class) == (old, (0, 0, old[2]))
+
+    # An error on the clear's edge is counted after the clear, and the snapshot on that edge shows the old values
+    assert model.clear_outcome(old, [new_error], 0, status_class) == (old, (1, 1, new_info))
+
+    # An error one edge before the clear is cleared, one edge after it counts from zero
+    assert model.clear_outcome(old, [new_error], 1, status_class) == ((1, 6, new_info), (0, 0, new_info))
+    assert model.clear_outcome(old, [None, new_error], 0, status_class) == (old, (1, 1, new_info))
+
+    # Saturation: a full count stays full, and a clear with an error starts again at one
+    full = (1, model.ERR_COUNT_LIMIT, old[2])
+    assert model.clear_outcome(full, [new_error], 1, status_class)[0] == (1, model.ERR_COUNT_LIMIT, new_info)
+    assert model.clear_outcome(full, [new_error], 0, status_class)[1] == (1, 1, new_info)
+
+    # A run of errors across the clear: each is counted once, before the clear or after it
+    run = [(model.ERR_BAD_HEADER, 0x700 + index) for index in range(5)]
+    for edge in range(len(run) + 1):
+        snapshot, after = model.clear_outcome(old, run, edge, status_class)
+        assert snapshot[1] - old[1] + after[1] == len(run), edge
+        assert after[0] == (1 if after[1] else 0), edge
+        assert after[2] == (model.ERR_BAD_HEADER << 12) | 0x704, edge
+
+
+def test_status_clear():
+    check_clear_model(model.ErrorStatus)
+
+
+def test_status_clear_check_detects_a_lost_error():
+    # A distributor whose clear wins over an error on the same edge loses that error
+    class ClearWins(model.ErrorStatus):
+        def edge(self, error=None, clear=False):
+            before = super().edge(error, clear)
+            if clear:
+                self.flag = 0
+                self.count = 0
+            return before
+
+    try:
+        check_clear_model(ClearWins)
+    except AssertionError:
+        return
+    raise AssertionError("a clear that loses the error on its edge passed the check")
+
+
+def test_distributor_takes_clears():
+    items = [model.StreamBlock(1, 5, 8, 8, b"", "bad_sync"), model.StreamBlock(2, 5, 8, 8, b"", "top31"),
+             ("reg", model.REG_STATUS, 0xFFFFFFFD), ("expect", model.EXPECT_NOW, 0, 1, 2, 0x1002),
+             ("reg", model.REG_STATUS, 0x00000002), ("expect", model.EXPECT_NOW, 0, 0, 0, 0x1002),
+             model.StreamBlock(3, 5, 8, 8, b"", "early_header0"), ("expect", model.EXPECT_SNAPSHOT, 0, 1, 2, 0x1002),
+             ("expect", model.EXPECT_NOW, 0, 1, 1, 0x3003)]
+    distributor = run_blocks(items)
+    assert distributor.status.values() == (1, 1, 0x3003)
+
+    # A register reset drops a pending clear, a core reset clears the status
+    items = [model.StreamBlock(1, 5, 8, 8, b"", "bad_sync"), ("reg", model.REG_STATUS, 2),
+             ("event", model.EVENT_REG_RESET, 0), ("expect", model.EXPECT_NOW, 0, 1, 1, 0x1001),
+             ("reg", model.REG_STATUS, 2), ("event", model.EVENT_REG_RESET_LATE, 0),
+             ("expect", model.EXPECT_NOW, 0, 0, 0, 0x1001), ("event", model.EVENT_CORE_RESET, 0),
+             ("expect", model.EXPECT_NOW, 0, 0, 0, 0)]
+    run_blocks(items)
+    try:
+        run_blocks(items[:3] + [("expect", model.EXPECT_NOW, 0, 0, 0, 0x1001)])
+    except ValueError:
+        return
+    raise AssertionError("an expectation that the model does not give passed")
+
+
 def test_stimulus_and_expected_lines():
     assert model.stimulus_line(("word", 0xEDC0010B, 1)) == "00000001edc0010b"
     assert model.stimulus_line(("reg", 2, 6)) == "1000000200000006"
@@ -299,7 +375,10 @@ def test_stimulus_and_expected_lines():
     assert model.stimulus_line(("end",)) == "f000000000000000"
     word = ((0xABC << 13) | (31 << 8) | 7, 1, 0x12345678)
     assert model.parse_expected_line(model.expected_line(word)) == word
-    for record in (("word", 0x1234, 0), ("reg", 0x3F, 0xFFFFFFFF), ("idle", 5), ("end",)):
+    assert model.stimulus_line(("expect", model.EXPECT_SNAPSHOT, 40, 1, 0x29, 0x3928)) == "3228002900013928"
+    assert model.stimulus_line(("event", model.EVENT_ERROR_EDGE, 0xFF)) == "400000000000ff09"
+    for record in (("word", 0x1234, 0), ("reg", 0x3F, 0xFFFFFFFF), ("idle", 5), ("end",),
+                   ("expect", model.EXPECT_OLD, 255, 0, 0xFFFF, 0x7FFF), ("event", model.EVENT_REG_RESET, 0)):
         assert model.parse_stimulus_line(model.stimulus_line(record)) == record
 
 
@@ -336,6 +415,43 @@ def test_case_files_are_current():
     for factory in gen_cases.CASES:
             summary = check_case_files(gen_cases.CASE_DIRECTORY, factory.__name__)
             print("case %-13s words %6d blocks %3d decisions %7d errors %d" % ((factory.__name__,) + summary))
+
+
+def test_clear_run_outcomes():
+    # Every row of the timed run's table counts each error of the run once, before the clear or after it
+    records = [model.parse_stimulus_line(line)
+               for line in read_values(os.path.join(gen_cases.CASE_DIRECTORY, "clear_cycle.stim.hex"))]
+    start = records.index(("event", model.EVENT_ERROR_RUN, 0))
+    old = records[start - 1]
+    assert old[:3] == ("expect", model.EXPECT_OLD, 0) and records[start + 1][:2] == ("reg", model.REG_STATUS)
+    run = records[start + 2:start + 2 + gen_cases.ERROR_RUN]
+    assert all(record[0] == "word" for record in run)
+    table = records[start + 2 + len(run):start + 2 + len(run) + 2 * (len(run) + 1)]
+    snapshots = [record for record in table if record[1] == model.EXPECT_SNAPSHOT]
+    afters = [record for record in table if record[1] == model.EXPECT_NOW]
+    assert [record[2] for record in snapshots] == [record[2] for record in afters] == list(range(len(run) + 1))
+    for snapshot, after in zip(snapshots, afters):
+        assert snapshot[4] - old[4] + after[4] == len(run)
+        assert after[3] == (1 if after[4] else 0)
+        assert after[4] < old[4]
+
+
+def test_case_check_detects_a_wrong_expectation():
+    with tempfile.TemporaryDirectory() as directory:
+        files, _ = gen_cases.status_clear().files()
+        for name, text in files.items():
+            if name.endswith(".stim.hex"):
+                lines = text.split("\n")
+                index = next(index for index, line in enumerate(lines) if line.startswith("30"))
+                lines[index] = "%016x" % (int(lines[index], 16) ^ (1 << 32))
+                text = "\n".join(lines)
+            with open(os.path.join(directory, name), "w") as handle:
+                handle.write(text)
+        try:
+            check_case_files(directory, "status_clear")
+        except ValueError:
+            return
+    raise AssertionError("a wrong ERR_COUNT expectation passed the check")
 
 
 def test_engine_count_from_the_rtl():
