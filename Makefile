@@ -315,10 +315,10 @@ early-meco: $(MECO_NETLIST) $(ECO_KIT)/manifest.txt
 MECO_BENCH_CHECKS := design,bench
 MECO_MUTANT_CHECKS := design,bench,coverage,mutants
 
-meco-bench: $(MECO_DESIGN)
+meco-bench: $(MECO_DESIGN) $(ECO_KIT)/manifest.txt
 	$(call sign_off_meco,$(BUILD)/signoff/meco-bench,--only $(MECO_BENCH_CHECKS))
 
-meco-mutants: $(MECO_DESIGN)
+meco-mutants: $(MECO_DESIGN) $(ECO_KIT)/manifest.txt
 	$(call sign_off_meco,$(BUILD)/signoff/meco-mutants,--only $(MECO_MUTANT_CHECKS))
 
 # Bench and model

@@ -780,16 +780,17 @@ acknowledged like any other. Version 1 has no clear: a write to STATUS is ignore
 until the next core reset.
 
 The clear is carried to the core like a configuration write, by the first crossing round that starts after the write's
-acknowledge. The core takes it at that round's capture edge, which ends the capture cycle, and acts on it at the end
-of the next ``clk`` cycle, the clearing cycle. The clear removes from STATUS bit 1 and ERR_COUNT every error recorded
-before the capture cycle, also one recorded after the write's acknowledge. The round's status snapshot, taken at the
-capture edge, still holds all of these. An error recorded in the capture cycle or in the clearing cycle is not in
-that snapshot, so it is counted after the clear instead, and ERR_COUNT starts again from 0, 1 or 2. Every error thus
-shows either in the copy of the round that carries the clear or in the count after it, and none is lost or counted
-twice. ERR_INFO is not cleared. It keeps the tag and code of the last error until the next error or core reset, so
-after a clear it can describe an error that ERR_COUNT no longer counts. ERR_COUNT counts on from its new value and
-saturates at ``0xFFFF`` as before. The clear changes nothing else: a write to STATUS is no configuration write, so
-CFG_CURRENT does not fall, and STALE, core ready, the busy bits and the other counters are not touched.
+acknowledge and carries new values, which every round does but the first after a register reset. The core takes it at
+that round's capture edge, which ends the capture cycle, and acts on it at the end of the next ``clk`` cycle, the
+clearing cycle. The clear removes from STATUS bit 1 and ERR_COUNT every error recorded before the capture cycle, also
+one recorded after the write's acknowledge. The round's status snapshot, taken at the capture edge, still holds all of
+these. An error recorded in the capture cycle or in the clearing cycle is not in that snapshot, so it is counted after
+the clear instead, and ERR_COUNT starts again from 0, 1 or 2. Every error thus shows either in the copy of the round
+that carries the clear or in the count after it, and none is lost or counted twice. ERR_INFO is not cleared. It keeps
+the tag and code of the last error until the next error or core reset, so after a clear it can describe an error that
+ERR_COUNT no longer counts. ERR_COUNT counts on from its new value and saturates at ``0xFFFF`` as before. The clear
+changes nothing else: a write to STATUS is no configuration write, so CFG_CURRENT does not fall, and STALE, core
+ready, the busy bits and the other counters are not touched.
 
 The table gives the values at the end of the clearing cycle.
 
@@ -820,46 +821,77 @@ The table gives the values at the end of the clearing cycle.
 
 The copy of the round that carries the clear thus still shows the flag and the count from before the clear. The copy of
 the next round shows the count after the clear, with the errors recorded since. A read of STATUS or ERR_COUNT therefore
-returns cleared-or-newer values once ``reg_ack`` rises after the end of the second round that starts after the clear's
-acknowledge. Before that edge it can return either the values from before the clear or newer ones.
+returns cleared-or-newer values once ``reg_ack`` rises after the end of the round that follows the one carrying the
+clear. Before that edge it can return either the values from before the clear or newer ones.
 
-The bound in ``reg_clk`` cycles follows from the round timing under `Configuration crossing`_ and `Status copy`_. The
-longest wait arises when the clear is acknowledged at the edge at which a round starts, because that round was
-loaded before the write and does not carry the clear. The round that carries it then starts one round length L
-later, the next round another L later, and that round ends E cycles after its start, where E is the part of a round
-from its start to its end. A read answered at the edge after the round end is the first that is sure to return
-cleared-or-newer values. The clear acts one ``clk`` cycle after the capture, and the next capture comes several
-``reg_clk`` cycles later, so that cycle adds nothing to the bounds.
+The bound in ``reg_clk`` cycles follows from the round timing under `Configuration crossing`_ and `Status copy`_. Away
+from a register reset, the longest wait arises when the clear is acknowledged at the edge at which a round starts,
+because that round was loaded before the write and does not carry the clear. The round that carries it then starts one
+round length L later, the next round another L later, and that round ends E cycles after its start, where E is the
+part of a round from its start to its end. A read answered at the edge after the round end is the first that is sure
+to return cleared-or-newer values. The clear acts one ``clk`` cycle after the capture, and the next capture comes
+several ``reg_clk`` cycles later, so that cycle adds nothing to the bounds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 10 40
+   :widths: 32 8 8 26 26
 
    * - Clocks
      - L
      - E
      - Cleared-or-newer from (``reg_clk`` cycles after the clear's ``reg_ack`` rises)
+     - After a register reset, for a clear acknowledged before the first copy (cycles after that copy)
    * - Nominal, no synchronizer late
      - 6
      - 4
      - 2L + E + 1 = 17 (680 ns)
+     - 2L + 1 = 13
    * - Nominal, synchronizers one edge late
      - 8
      - 5
      - 22 (880 ns)
+     - 17
    * - ``clk`` at least as fast as ``reg_clk``, no synchronizer late
      - 10
      - 6
      - 27
+     - 21
    * - ``clk`` at least as fast as ``reg_clk``, synchronizers one edge late
      - 14
      - 8
      - 37 (1.48 us)
+     - 29
 
-The bounds hold while both clocks run and neither reset acts. The host cannot see when the core took the clear. If
-STATUS bit 1 read 1 before the clear, a read of 0 after it shows that the clear has been taken and that no error has
-followed, and otherwise the host waits for the bound. `Where requests meet`_ gives the cases in which a clear meets an
-error, a reset, a stopped clock or another write.
+The bounds hold while both clocks run and neither reset acts. After a register reset the first round carries no new
+values (see `Configuration crossing`_), so a clear acknowledged before that round's copy is carried by the second
+round. Its bound counts from the round end that takes the first copy after the reset, after which reads find STALE
+at 0, and is 2L + 1 cycles, as in the last column, because the second round starts at most L - E cycles after that
+copy. A clear acknowledged at or after that copy follows the bound of the fourth column.
+
+Counted from the acknowledge, the wait for a clear before the first copy can exceed the fourth column. Take the
+nominal clocks and a clear whose request is held through the reset. The synchronized reset ends at edge X0, the clear
+is registered at X1 and acknowledged at X2, and the first round starts at X3 and takes the first copy at X7. The
+second round starts at X9 and carries the clear, the third starts at X15 and captures the cleared values, and it ends
+at X19, so reads return cleared-or-newer values from X20. That is 13 cycles after the first copy but 18 after the
+acknowledge, against 17 in the fourth column. With synchronizers one edge late the first round starts at X4 and its
+copy comes at X9, and reads return cleared-or-newer values from X26, 17 cycles after the copy and 24 after the
+acknowledge, against 22.
+
+The host sees neither the capture nor the clearing cycle, so at the ports the clear takes effect somewhere between its
+acknowledge and the bound. An error whose word is accepted (``s_axis_tvalid`` and ``s_axis_tready`` high at a
+``clk`` edge) within that window may be counted before the clear or after it, and the split between the two sides is
+free. Whatever the split, the last count from before the clear, which the copy of the round that carries the clear
+holds, and the count after the clear add up to the errors sent since the count last started from 0, as long as
+ERR_COUNT does not saturate. The delay from the transfer of a word to the recording of its error is not specified for
+any code and has no upper bound, because a word can wait in the input buffer while the block ahead of it waits for an
+engine (see `Where requests meet`_). It is therefore free within the window as well, and an error whose word was
+accepted before the acknowledge can also be counted after the clear if it is recorded late. A bench can rely on two
+limits: an error that a read answered before the clear's acknowledge already counted is removed by the clear, and an
+error whose word is accepted after the bound is counted after it.
+
+If STATUS bit 1 read 1 before the clear, a read of 0 with STALE at 0 after it shows that the clear has been taken
+and that no error has followed, and otherwise the host waits for the bound. `Where requests meet`_ gives the cases in
+which a clear meets an error, a reset, a stopped clock or another write.
 
 For example, take the nominal clocks, no synchronizer resolving late, and a copy with STATUS ``0x00000007``
 (configuration current, stream error seen, core ready), ERR_COUNT 3 and ERR_INFO ``0x3012`` (code 3, tag ``0x012``).
@@ -976,7 +1008,8 @@ Where requests meet
        assertion comes shortly before the capture edge that takes a clear, the clear acts either on both STATUS bit 1
        and ERR_COUNT or on neither, never on part of them. If STATUS bit 1 still reads 1 once STALE reads 0 after
        the reset, the host writes the clear again. A clear written after the reset is carried by the second round
-       after it at the earliest, because the first round carries no new values.
+       after it at the earliest, because the first round carries no new values. For a clear acknowledged before
+       the first copy after the reset, the bound counts from that copy (see `Stream error clear`_).
    * - Register access during ``reg_rst_n``
      - No acknowledge. A request that is held high through the reset is served once the reset ends.
    * - Register access in the first cycle after ``reg_rst_n``

@@ -1694,6 +1694,12 @@ stage of a synchronizer. It ends on a flip-flop that is known after reset in fun
 next value is no plain copy of SRAM data or of a register without a reset, so that no ``scan_out`` pin is unknown
 after reset. In the RTL the scan ports exist, ``scan_in`` is unused and ``scan_out`` is tied to 0.
 
+The spare flip-flops of the pool are on no chain until a change uses them (see `Spare cells`_). The metal-only ECO of
+version 2 stitches each of its four new flip-flops into a chain of its own clock in metal alone, after the nearest
+chain flip-flop of the same clock domain (see `Metal-only ECO`_). At ``edec_meco`` chain 7 is therefore two flip-flops
+longer, the ``clk`` chains are two longer in all, and the chain listing and the scan flush of that level include the
+four.
+
 Special cases
 =============
 
@@ -1864,8 +1870,8 @@ Spare cells
 From release 2.1 the frozen layout holds a pool of spare cells, so that a later logic change can be made in metal and
 vias alone (see `Metal-only ECO`_). The pool is sized for a small change, such as a new register bit with its
 crossing, a small state machine with its decode, or the gating of an existing count. It is placed in clusters, each
-of which holds what such a change needs at one spot: a few flip-flops, gates for the next state and the decode, and
-buffers to repair the timing of the new wires.
+of which holds what such a change needs at one spot: a few flip-flops, gates for the next state and the decode,
+buffers to repair the timing of the new wires, and a diode for the antenna rule.
 
 .. list-table::
    :header-rows: 1
@@ -1906,27 +1912,30 @@ buffers to repair the timing of the new wires.
    * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
      - 1 each
      - A long new wire, a fan-out above the limit of 8, or a hold repair
+   * - ``sg13g2_antennanp``
+     - 1
+     - An antenna diode for a new net that a metal bridge cannot cure (see `Metal-only ECO`_). Its pin is left open,
+       because a diode has no gate that could float.
 
-A cluster thus holds 22 cells with 50 input pins, which take 7 tie cells of at most 8 pins each. No cell of the mix is
-on the kit update's banned list (see `Kit-update ECO`_), so the pool passes that ECO unchanged. A reserve of 1 to 2% of
-the block's cells is usual for such a pool, and release 2.0 has 34,942 cells, so 350 to 700 spares. The plan takes 1.5%,
-about 524 cells or 23.8 clusters, rounded up to 24 clusters and 528 spares. They are shared out in proportion to each
-region's logic in the synthesis of release 2.0 (Sizing: the first full-size synthesis, section Four engines in the
-block): the four engines hold 27,956 cells (80%), the centre column's distributor and merger 4,483 (13%) and the west
-column's register file and crossing 2,222 (6%), which gives 19.2, 3.1 and 1.5 clusters. The engine tiles get 19
-together, 5 each for engines 0 to 2 and 4 for engine 3, whose tile at the east end lies farthest from the register file
-and the crossing. The centre column gets 3 and the west column 2. A fix is most likely to touch the register file, the
-crossing, the distributor or the status logic, so each column gets at least two clusters even where its share is
-smaller.
+A cluster thus holds 22 logic spares with 50 input pins, which take 7 tie cells of at most 8 pins each, and the
+diode. No cell of the mix is on the kit update's banned list (see `Kit-update ECO`_), so the pool passes that ECO
+unchanged.
 
-The 24 clusters share a core of 2,975.52 x 744.66 um, 2.216 mm2, so each serves about 0.092 mm2, a square of about
-304 um. The strip is 2.45 such squares high, so the clusters stand in two or three rows about 300 um apart. On such a
-grid no point of the core lies more than half a diagonal from a cluster, 215 um in a straight line or 304 um along the
-routing directions. The clusters stand at the registers of their regions, so a count over each region's logic alone
-gives a closer figure. A tile has about 0.343 mm2 outside its SRAMs and their halos, which gives 262 um with five
-clusters and 293 um with four. The columns hold their clusters one above the other, which gives 67 + 186 = 253 um in the
-west column (134 um wide, two clusters) and 119 + 124 = 243 um in the centre column (238 um wide, three clusters). The
-plan therefore bounds the distance from every register to its nearest cluster by 300 um along the routing directions.
+A reserve of 1 to 2% of the block's cells is usual for such a pool. The plan counts from the 34,942 cells of release
+2.0, the cell count of its recorded sign-off run (commit 30ac396), of which 1.5% is 524 cells or 23.8 clusters. It
+rounds this up to 25 clusters, 550 logic spares or 1.57%, so that every engine tile gets the same five. The centre
+column gets 3 and the west column 2. A fix is most likely to touch the register file, the crossing, the distributor
+or the status logic, which the two columns hold, so each column gets at least two clusters.
+
+The clusters stand among the registers of their region, so the distance from a register to its nearest cluster
+follows from each cluster's share of the region. A tile has about 0.343 mm2 outside its SRAMs and their halos, so
+each of its five clusters serves a square of about 262 um, whose corners lie 262 um from its centre along the
+routing directions. The columns give less, 67 + 186 = 253 um in the west column (134 um wide, two clusters) and
+119 + 124 = 243 um in the centre column (238 um wide, three clusters). A cluster keeps its radius of 40 um clear of
+the keep-outs in the table below, and since registers may sit in the 30 um clearance beside a keep-out, this can
+hold a cluster's centre up to 70 um off the middle of its share. Together that gives at most 332 um in the worst
+corner of a tile. The floorplan check bounds the distance from every register to the centre of its nearest cluster
+by 330 um along the routing directions, and the placed layout measures 294 um, so the worst corner does not occur.
 
 .. list-table::
    :header-rows: 1
@@ -1934,32 +1943,41 @@ plan therefore bounds the distance from every register to its nearest cluster by
 
    * - Figure (plan)
      - Value
-   * - Cells per cluster
-     - 22
-   * - Clusters: tiles of engines 0 to 2 (each), engine 3's tile, centre column, west column
-     - 5, 4, 3, 2 (24 in all)
-   * - Spares
-     - 528 (1.5% of 34,942 cells)
+   * - Logic spares per cluster
+     - 22, with 50 input pins
+   * - Clusters: each engine tile, centre column, west column
+     - 5, 3, 2 (25 in all)
+   * - Logic spares
+     - 550 (1.57% of 34,942 cells)
+   * - Antenna diodes (``sg13g2_antennanp``)
+     - 1 per cluster, 25 in all
    * - Tie cells (``sg13g2_tielo``), at most 8 pins each
-     - 7 per cluster, 168 in all
-   * - Cluster spacing
-     - about 300 um
-   * - Largest distance from a register to its nearest cluster, along the routing directions
-     - 300 um
-   * - Area of the pool with its tie cells
-     - 9,188 um2, 0.4% of the core
+     - 7 per cluster, 175 in all
+   * - Cluster radius, from the centre to every cell of the cluster
+     - 40 um
+   * - Keep-outs, which no cluster may reach into
+     - Each SRAM with its halo and a further 30 um, a strip 30 um deep along each edge that holds pins over the
+       pins' span, and the decision-loop regions
+   * - Largest distance from a register to the centre of its nearest cluster, along the routing directions
+     - 330 um
+   * - Area of the pool with its diodes and tie cells
+     - 9,707 um2, 0.44% of the core
 
 The layout places the pool by query after global placement and scan stitching, so that no spare joins a scan chain and
 the stitching's order stays as it was, and before detailed placement, which legalizes the spares with the other cells.
-The centre of each cluster is found from the flip-flop locations of its region, where a change will need its gates,
-and is kept out of the SRAM halos and the approaches to the pins on the north, south and west edges. Every input of
-every spare is tied low through tie cells, each driving at most 8 pins, and every output is left open. A spare
-flip-flop thus has D, SCD, SCE, CLK and RESET_B low, sits in reset with Q at 0, and is neither a clock sink nor part
-of a scan chain. Tied inputs keep every spare at a known state, and no spare switches. After legalization the spares
-and their tie cells are fixed in place. Until a metal-only ECO uses them, no step removes, resizes, moves or rewires
-them: the clock tree, the repairs before and after routing, the shift-mode repair, the finish and the kit-update ECO
-all leave them alone, and the final and the ECO databases must hold every spare with the master and location at which
-it was placed.
+The centres of a region's clusters are found from the flip-flop locations of that region, where a change will need
+its gates, and each centre is then moved out of the keep-outs grown by the radius. The clearance beyond the SRAM halos
+covers the rows of the SRAMs' pin registers, the strips keep the approaches to the pins free, and a decision-loop
+region keeps out spares because its density is set for the loop's own cells. Every input of every logic spare is tied
+low through tie cells, each driving at most 8 pins, and every output is left open. A spare flip-flop thus has D, SCD,
+SCE, CLK and RESET_B low, sits in reset with Q at 0, and is neither a clock sink nor part of a scan chain. Tied inputs
+keep every spare at a known state, and no spare switches. After legalization the spares, the diodes and the tie cells
+are fixed in place. Until a metal-only ECO uses them, no step removes, resizes, moves or rewires them: the clock tree,
+the repairs before and after routing, the shift-mode repair, the finish and the kit-update ECO all leave them alone,
+and the final and the ECO databases must hold every spare with the master and location at which it was placed.
+
+The pool changes the frozen layout, so the ``edec`` and ``edec_eco`` levels of release 2.1 are signed off with it in
+place, and the metal-only ECO starts from that ``edec_eco`` database.
 
 Power grid
 ----------
@@ -2157,9 +2175,9 @@ Metal-only ECO
 ==============
 
 Release 2.1 builds version 2 of the register map (see `Error clear`_) as the level ``edec_meco``, a change of metal
-and vias alone on the signed-off ``edec_eco`` database. The base layers of that database, every cell in its place
-with the fill, stay as they are. No cell is moved, added, removed or resized, and the new logic comes from the spare
-cells that the frozen layout holds for this purpose (see `Spare cells`_).
+and vias alone on the signed-off ``edec_eco`` database of release 2.1, which holds the spare pool. The base layers of
+that database, every cell in its place with the fill, stay as they are. No cell is moved, added, removed or resized,
+and the new logic comes from the spare cells that the frozen layout holds for this purpose (see `Spare cells`_).
 
 The RTL and the testbench of release 2.0 stay as they are, because the frozen levels are rebuilt from them. The change
 is kept as patches, which make applies to copies of the RTL and the testbench under ``build/``, and new test cases
@@ -2171,25 +2189,37 @@ nearest free spare of that type to the pins that the gate joins. Each used spare
 cells to the new nets, and the existing pins whose logic changes, such as the D inputs of the error registers, are
 moved from their old nets to the outputs of the new gates.
 
-The change's four new flip-flops take their clock and reset from the existing trees, in metal alone:
+The change's four new flip-flops take their clock, reset and scan connections from the existing trees and chains, in
+metal alone. The ECO tries the candidate leaves nearest first. A leaf that takes n new sinks, on a clock, a reset or
+``scan_en``, must drive at most 8 - n loads before the change, so that it stays within the fan-out limit of 8 also
+when two new flip-flops pick the same leaf.
 
-* The clock comes from a leaf net of the right clock near the spare, with room under the fan-out limit of 8.
-  ``clear_pending`` takes a leaf of ``reg_clk``, ``config_held_clear`` the output of the launch register's clock gate,
-  so that it loads exactly with the other launch bits, and ``core_error_clear`` and ``error_fire_last`` a leaf of the
-  ungated ``clk``. If the launch clock has no leaf with room, its spare takes the ungated ``reg_clk`` and a ``mux2``
-  that keeps its value outside ``launch_load``.
-* The reset comes from a leaf buffer with fewer than 8 loads, of the register reset for the first two and of the core
-  reset for ``core_error_clear`` and ``error_fire_last``, or through a spare buffer from the reset's trunk.
-* The new loads and their wires shift the leaf's clock arrival at the new flip-flops and at their neighbours, and the
-  re-timing after the change includes that skew. The path from ``clear_pending`` into ``config_held_clear`` runs from
-  ``reg_clk`` into the later gated clock with no logic between, so its hold is checked at the fast corner and, if
-  short, repaired with a spare buffer in the data path. The paths on ``clk`` are checked in the same way: from
-  ``core_error_clear`` through a buffer and one or two gates into the error registers, from ``error_fire`` into
-  ``error_fire_last``, and from ``error_fire_last`` through two gates into the flag and bits 1 and 0 of the count.
+* Clock. A new flip-flop takes only a leaf that already clocks flip-flops of the same clock tree, never a leaf that
+  feeds a clock gate's input. Such a leaf arrives earlier than the leaves behind the gate by the gate's delay and the
+  buffer levels under it, so a flip-flop on it would launch early into registers on ordinary leaves and eat their hold
+  margin, and its new load would delay every flip-flop behind the gate. ``clear_pending`` takes a leaf of ``reg_clk``,
+  and ``core_error_clear`` and ``error_fire_last`` leaves of the ungated ``clk``. ``config_held_clear`` takes a leaf
+  of the launch register's gated clock first, so that it loads exactly with the other launch bits. If no such leaf has
+  room, it takes a ``reg_clk`` leaf and a ``mux2`` that keeps its value outside ``launch_load``, from the nearest
+  cluster with a ``mux2`` still free.
+* Reset. A leaf buffer of the register reset for ``clear_pending`` and ``config_held_clear``, and of the core reset for
+  ``core_error_clear`` and ``error_fire_last``, or a spare buffer from the reset's trunk.
+* Scan. Each flip-flop joins a chain of its own clock, so ``clear_pending`` and ``config_held_clear`` join chain 7
+  and the other two join ``clk`` chains. Its SCE takes a ``scan_en`` leaf with room, and its SCD takes the Q of the
+  nearest chain flip-flop of the same clock domain that does not end its chain, so every chain keeps its last
+  flip-flop (see `Scan`_). The old successor of that flip-flop on the chain takes its SCD from the new Q.
 
-All four flip-flops stay off the scan chains. Their scan inputs stay tied low, and the chains, their order and
-``scan_out`` are the same as in the frozen layout, so the change's four registers and their logic are not covered by
-scan test.
+The new loads and their wires shift the clock arrival at the new flip-flops and at the other sinks of their leaves,
+and the re-timing after the change includes that skew. The ECO reports each new flip-flop's clock arrival against
+that of the nearest existing flip-flop on the same clock, and the hold slack at the fast corner of every new path in
+both modes. These are the paths listed at the end of the budget below, the path from ``clear_pending`` into
+``config_held_clear``, which runs from ``reg_clk`` into the later gated clock with no logic between, and the new scan
+links in shift mode. A path with short hold is repaired with a spare buffer in its data path.
+
+The new nets end on spare gate inputs and can run long, so they can break the antenna rule, which sign-off checks. The
+ECO's router cures such a violation first with a metal bridge, a jump of the net to a higher layer near the gate
+input, and otherwise by joining the net to the diode of the nearest cluster with one still free. It never adds a diode
+or any other cell.
 
 The ECO then re-times with the derived kit and its parasitics, as the kit-update ECO does, and repairs setup, hold,
 slew and fan-out with spare buffers and routing alone, since a resize would change a base layer. It reroutes the
@@ -2198,7 +2228,8 @@ changed nets incrementally and leaves the other wiring as it was. The acceptance
 are identical to those of the frozen database, and so to the kit-update ECO's. The level has its own sign-off
 configuration, with the same limits as ``edec_eco``. Its frozen table starts from the ``edec_eco`` database and keeps
 its base layers, pins, pin order, outline and ports. The goals record the cells added, removed, resized and moved,
-which must all be 0, and the nets rerouted, and setup slack must not be negative.
+which must all be 0, and the nets rerouted, and setup slack must not be negative. The level writes its own chain
+listing with the four new flip-flops in place, and the scan flush runs on it.
 
 Budget of the change
 --------------------
@@ -2252,29 +2283,125 @@ synthesis already keeps, for example of address 0x04 for the read multiplexer, s
      -
      - 4 flip-flops, 42 gates
 
-In the release 2.0 layout (the recorded sign-off of commit 30ac396) every register and clock gate that the change
-touches lies within 10 to 420 um of the west edge and 420 to 600 um above the south edge of the die: the register
-file's port and read-data registers, the launch register and its clock gate, the capture logic with its clock gate and
-the distributor's error registers, which placement put beside the snapshot that they feed. The budget therefore counts
-on four clusters, the two of the west column and the two of engine 0's tile nearest to this area, and the next
-clusters of that tile are the fallback. Four clusters hold 8 flip-flops and 80 gates, among them 8 ``nor2``, 4
-``nor2b``, 12 ``and2``, 8 ``mux2`` and 4 ``a21o``. The parts other than count bits 15 to 2 use 7 of the ``nor2``, 7
-of the ``and2``, 4 of the ``mux2`` and 1 ``a21o``. The 14 upper count bits take the 4 ``nor2b``, the 4 ``mux2`` and 5
-``and2`` that are left and a second ``a21o``, so every ``nor2b``, ``and2`` and ``mux2`` of the four clusters is used.
-That leaves 4 flip-flops and 38 gates, among them 4 ``buf_2`` and 2 ``buf_4``, for timing repair and for a mapping
-that cannot take the nearest spare. A count bit can also take one of the 2 free ``a21o`` in the same way, or a
-``nand2`` with an ``inv``.
+The register-side parts and ``core_error_clear`` belong to the register file and the crossing in the west column. The
+error registers belong to the distributor, but placement puts them beside the status snapshot that reads them, at
+the west end of engine 0's tile, so they and ``error_fire_last`` draw on the clusters of the west column and engine 0.
+Each gate takes the nearest free spare of its kind, so the parts draw first on the clusters of their own column and
+take a kind that these lack from the nearest cluster that still holds one. The table counts the change's cells by
+kind against the clusters of each column and against the whole pool.
 
-In the same layout every ``clk`` leaf around the error registers and ``round_ack`` drives 8 loads. The nearest ``clk``
-leaf with room is the one that feeds only the capture clock gate, about 260 um from the error registers along the
-routing directions, so ``core_error_clear`` and ``error_fire_last`` can take that leaf. Their new loads also shift the
-clock of the capture gate and of the registers behind it, and the re-timing covers that skew as well. The other clocks
-and the resets have room nearer. The launch clock's leaf that clocks ``config_held_enable`` has 6 loads and a
-``reg_clk`` leaf has 2, and leaves of both resets have 5 to 7, all within about 115 um of the error registers.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
 
-The change adds one gate and the wire to its spare to the old D inputs of the error flag and count, whose worst setup
-slack at ``edec_eco`` was +1.15 ns at the slow corner in that sign-off. The path from the launch bit through the AND
-into ``core_error_clear`` is a crossing path within the 7 ns of the constraints. The paths from ``capture`` into
-``core_error_clear``, from ``core_error_clear`` through its buffers and gates into the error registers, from
-``error_fire`` into ``error_fire_last``, and from ``error_fire`` and ``error_fire_last`` through the XOR, AND or OR and
-the ``mux2`` into the flag and bits 1 and 0 of the count are single-cycle paths of ``clk``.
+   * - Cell
+     - Used, west column parts
+     - Used, distributor parts
+     - Held per cluster
+     - Held, west column (2)
+     - Held, engine 0 tile (5)
+     - Held, pool (25)
+   * - ``sdfrbpq_1``
+     - 3
+     - 1
+     - 2
+     - 4
+     - 10
+     - 50
+   * - ``nor2``
+     - 7
+     - 0
+     - 2
+     - 4
+     - 10
+     - 50
+   * - ``nand2``
+     - 2
+     - 0
+     - 2
+     - 4
+     - 10
+     - 50
+   * - ``and2``
+     - 6
+     - 6
+     - 3
+     - 6
+     - 15
+     - 75
+   * - ``nor2b``
+     - 0
+     - 4
+     - 1
+     - 2
+     - 5
+     - 25
+   * - ``mux2``
+     - 1
+     - 7
+     - 2
+     - 4
+     - 10
+     - 50
+   * - ``a21o``
+     - 1
+     - 1
+     - 1
+     - 2
+     - 5
+     - 25
+   * - ``or2``
+     - 1
+     - 1
+     - 2
+     - 4
+     - 10
+     - 50
+   * - ``xor2``
+     - 0
+     - 1
+     - 1
+     - 2
+     - 5
+     - 25
+   * - ``inv``
+     - 1
+     - 1
+     - 2
+     - 4
+     - 10
+     - 50
+   * - ``buf_4``
+     - 0
+     - 2
+     - 1
+     - 2
+     - 5
+     - 25
+   * - Flip-flops, gates
+     - 3, 19
+     - 1, 23
+     - 2, 20
+     - 4, 40
+     - 10, 100
+     - 50, 500
+
+The west column's two clusters thus lack 3 ``nor2``, which come from the nearest clusters of engine 0's tile, which
+holds all that the distributor parts need. A count bit can also take an ``and2`` on the inverted clear, or a ``mux2``
+with one input tied low, in place of a ``nor2b``. The fallback of the launch clock takes a ninth ``mux2``. The change uses 4 of the pool's 50 flip-flops and
+42 of its 500 gates, 43 with the fallback, so most of the pool stays free for a later change.
+
+Distances, leaves and slacks depend on where the legalization, the clock tree and the hold repair of release 2.1 put
+the cells, so the plan takes none of them from an earlier database. The ECO measures them by query on the release 2.1
+``edec_eco`` database, and the mapping that it builds is recorded with the ECO's run in the run records: the spares
+used by kind and region, the distance from each gate's pins to its spare along the routing directions, the leaves that
+the new flip-flops take with their loads before and after, each new flip-flop's clock arrival against its nearest
+existing flip-flop, and the setup slack at the slow corner and the hold slack at the fast corner of every new path.
+
+The path from the launch bit through the AND into ``core_error_clear`` is a crossing path within the 7 ns of the
+constraints. The clear pulse runs unstaged from the crossing in the west column to the distributor, like the core
+configuration (see `Clock distribution`_), so its path through its buffers and gates into the error registers is a
+single-cycle path of ``clk`` with the skew between the two taps. The paths from ``capture`` into ``core_error_clear``,
+from ``error_fire`` into ``error_fire_last``, from ``error_fire`` and ``error_fire_last`` through the XOR, AND or OR
+and the ``mux2`` into the flag and bits 1 and 0 of the count, and the old D inputs of the error registers, which each
+gain one gate and the wire to its spare, are single-cycle paths of ``clk`` as well.
