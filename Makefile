@@ -417,7 +417,7 @@ $(BUILD)/lec/meco_layout.passed: $(MECO_DIR)/meco.v $(MECO_DESIGN)
 
 lec-meco-layout: $(BUILD)/lec/meco_layout.passed
 
-# Full sign-off, outside CI: the edec level, then its kit-update ECO level
+# Full sign-off, outside CI: the edec level, its kit-update ECO level, then the metal-only ECO level
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 
@@ -426,13 +426,19 @@ signoff: synth $(FINAL_TARGET)
 	$(MAKE) --no-print-directory own-checks SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory eco eco-checks-fail
 	$(call sign_off_eco,$(BUILD)/signoff/edec_eco,$(SIGNOFF_OPTIONS))
+	$(MAKE) --no-print-directory meco-design meco-synth lec-meco meco meco-checks-fail lec-meco-layout
+	$(MAKE) --no-print-directory meco-scan-flush meco-scan-flush-fails meco-xcheck
+	$(call sign_off_meco,$(BUILD)/signoff/edec_meco,$(SIGNOFF_OPTIONS))
 
-# Release: the release bars of both levels, then the hand-off views of both, read back
+# Release: the release bars of the three levels, then the hand-off views of each, read back
 release: synth $(FINAL_TARGET) eco
+	$(MAKE) --no-print-directory meco-design meco-synth meco
 	$(call sign_off,$(BUILD)/signoff/edec-release,--release)
 	$(call sign_off_eco,$(BUILD)/signoff/edec_eco-release,--release)
+	$(call sign_off_meco,$(BUILD)/signoff/edec_meco-release,--release)
 	$(MAKE) --no-print-directory handoff handoff-check handoff-check-fails
 	$(MAKE) --no-print-directory handoff-eco
+	$(MAKE) --no-print-directory handoff-meco
 
 # Figures of the integration notes, from the routed database and the sign-off run of each level
 # The databases, DEFs and sign-off runs are read by path and are not prerequisites, so this target never rebuilds a

@@ -204,6 +204,10 @@ engines  cells   flip-flops  logic cells  area (um2, SRAMs)  synthesis estimate 
 =======  ======  ==========  ===========  =================  ====================================================
 
 Four engines remain nearest 33,000 cells. The synthesis estimate of the whole block at 7.14 ns misses by 0.13 ns with
-four engines, outside the decision loop, on a distributor path whose netlist changes from run to run although its
-RTL did not change (the same estimate met with 0.12 ns to spare at commit 58f6e0f). The layout meets the clock with
+four engines, outside the decision loop, on a distributor path. That path's RTL did not change between commit
+58f6e0f, where the same estimate met with 0.12 ns to spare, and 30ac396, but the crossing's RTL did, and synthesis of
+the flat block maps and sizes every unit anew when any part of the RTL changes. Synthesis of one commit gives the
+same netlist byte for byte from run to run: three runs of the RTL of 30ac396 (the recorded run, and two runs at
+eight and three threads on a clean checkout of 782a051) gave one netlist, with the MD5 sum
+fcaaa1ec6db37c43f901ee0dcc734d65 for ``build/synth/edec_top.v`` in each. The layout meets the clock with
 margin: the recorded sign-off of release 2.0 gives its slack (``runs/release_2_0.rst``).
