@@ -13,7 +13,12 @@ and the SRAM's read latency at each row and bitplane start. The unit bench runs 
 interface specification for four engines, the register side's status copy and the one-hot shift. It worked the engine
 choice with releases in flight, the input while no engine qualifies, the code-register load, and each reset and a
 stopped ``clk`` at each phase of a crossing round. Rows 42 to 47 are its findings on the floorplan, the throughput
-and the figures. The register side's status copy replaces the wait of row 31. Each row gives the failing case, its severity, the fix now in the
+and the figures. The register side's status copy replaces the wait of row 31. Rows 48 to 59 come from a fourth
+review of the same kind, of release 2.1's changes to the specification and the interface specification: the register
+write that clears the stream errors, the spare-cell pool and the metal-only ECO that builds the clear from it. It
+worked the change's gates and flip-flops against the spares within reach, the new flip-flops' clock and reset leaves
+with their skew, hold and fanout, the crossing with the new bit at each reset and with a stopped clock, the scan flush
+and the four-state check with the pool in place, and the kit update's banned list against the pool's mix. Each row gives the failing case, its severity, the fix now in the
 design and the testbench run (``+test=`` name) or flow step that covers it.
 
 .. list-table::
@@ -357,3 +362,87 @@ design and the testbench run (``+test=`` name) or flow step that covers it.
      - Unchanged, and listed as open in the README: the kit's model and its data sheet's timing diagram show the
        output held, and an assertion in the ring port checks it in every RTL run.
      - The ring port's assertion in every bench run; no silicon or transistor-level check
+   * - 48
+     - The four flip-flops that the metal-only ECO adds stayed off the scan chains with their scan inputs tied low, so
+       a stuck-at fault on the registered clear or on the select of a new ``mux2`` passed the scan flush and the
+       four-state check and no scan pattern could find it, against the full scan that the design has everywhere else.
+     - high
+     - The ECO stitches each new flip-flop into a chain of its own clock in metal alone: scan enable from a leaf of the
+       ``scan_en`` tree with room, scan data from the nearest chain flip-flop of the same clock, and that flip-flop's
+       old successor fed from the new output. The level writes its own chain listing.
+     - ``make meco-scan-flush`` on the ECO netlist with that listing, ``meco-scan-flush-fails`` on the listing of
+       ``edec_eco``, and shift-mode timing of ``edec_meco`` at sign-off
+   * - 49
+     - After a register reset, a clear acknowledged before the first copy is carried only by the second round, so
+       cleared values can be read 18 ``reg_clk`` cycles after the acknowledge, against the bound of 17 (24 against 22
+       with late synchronizers).
+     - medium
+     - The interface gives the bound after a register reset as its own case, counted from the first copy after the
+       reset.
+     - ``clear_resets`` (a clear as the first access after a register reset, read against the bound)
+   * - 50
+     - The plan clocked a new flip-flop from the leaf that feeds the capture clock gate's input, about three stage
+       delays ahead of the flip-flops' leaves, which left little hold margin into the error registers and delayed the
+       gate of 375 flip-flops.
+     - medium
+     - The ECO takes a clock leaf only among those that feed flip-flops of the same tree, nearest first, and prints
+       each new flip-flop's clock arrival against its nearest existing flip-flop and the hold slack at fast of every
+       new path.
+     - The ``MECO:`` lines of ``make meco``, and hold of ``edec_meco`` at sign-off
+   * - 51
+     - The reach was counted to the nearest cluster, but the change empties the nearest clusters, and each gate put
+       into a D path adds twice its distance to the spare as wire on a path whose slack the plan took from release
+       2.0.
+     - medium
+     - The ECO maps the gates in front of the tightest registers first and reports the distance of every gate to its
+       spare and the setup slack at slow of every new path, measured on the release 2.1 database.
+     - The ``MECO:`` lines of ``make meco``, and setup of ``edec_meco`` at sign-off
+   * - 52
+     - Positions, leaf loads and slacks of the budget came from the release 2.0 database, which has no spares, and
+       adding the pool changes the frozen level's scripts.
+     - medium
+     - The pool belongs to the frozen level of release 2.1, which is signed off again at ``edec`` and ``edec_eco``
+       before the metal-only ECO; release 2.0 stays buildable from its commit. The budget gives rules and counts by
+       kind, and the measured mapping is recorded with the ECO's run.
+     - The recorded sign-off of release 2.1 at the three levels
+   * - 53
+     - A long rewired net can break the antenna rule, and a metal-only ECO may add no diode.
+     - medium
+     - Each cluster holds an ``sg13g2_antennanp``, and the ECO's route cures antenna violations with metal bridges
+       first and a spare diode second.
+     - The antenna check of ``edec_meco`` at sign-off
+   * - 54
+     - The outcome of an error against a clear was given only in core cycles, which the host cannot see, so a
+       testbench had to invent a tolerance.
+     - medium
+     - The interface states the window in port terms: an error whose word is accepted between the acknowledge and the
+       read bound may fall on either side, and the count read before the clear took effect plus the count after it
+       equals the errors sent.
+     - ``status_clear`` and ``clear_cycle``, which check that every error is counted exactly once
+   * - 55
+     - The leaf rule allowed two new sinks on a reset leaf with 7 loads, 9 in all, over the fanout limit of 8.
+     - low
+     - A leaf that takes n new sinks must have at most 8 - n loads before the change.
+     - Fanout of ``edec_meco`` at sign-off (electrical)
+   * - 56
+     - The error registers' location was given two ways, 1,000 um apart.
+     - low
+     - Given once, from the placement of release 2.1: beside the status snapshot at the west end of engine 0's tile.
+     - The mapping of ``make meco``, whose count gates come from the clusters of engine 0 and the west column
+   * - 57
+     - "A read of 0 shows that the clear was taken" fails when a register reset drops the clear, since reads return
+       0 until the first copy.
+     - low
+     - "A read of 0 with STALE at 0".
+     - ``clear_resets`` (a clear dropped by a register reset)
+   * - 58
+     - The fallback for the launch clock needed a ninth ``mux2`` that the budget did not hold.
+     - low
+     - The launch clock gate's leaf is the first choice, and the fallback takes a ``mux2`` from the nearest cluster
+       with one free.
+     - The mapping of ``make meco``, which takes the launch clock gate's leaf
+   * - 59
+     - Two cell counts of the same block were quoted from different runs.
+     - low
+     - Counts are quoted from one run, the 34,942 cells of release 2.0's recorded sign-off.
+     - None (text)
