@@ -218,8 +218,11 @@ handoff-eco: eco
 		LAYOUT_FAST_LIBS='$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
 
 # Each acceptance check is also run once on a bad input that it must reject: the frozen DEF, which still holds the
-# banned cells, a copy of the ECO's DEF with one SRAM moved, and one without a spare gate.
+# banned cells, a copy of the ECO's DEF with one SRAM moved, one without a spare gate, and one with a spare diode on
+# a tie net.
 BAD_SPARE := spare_centre_c0_xor2_0
+BAD_DIODE := spare_centre_c0_antennanp_0
+BAD_DIODE_NET := spare_centre_c0_tie_6_low
 
 eco-checks-fail: $(ECO_DIR)/eco.def $(PLACED_DEF)
 	@if $(PYTHON) eco/count_banned.py --banned $(ECO_KIT)/banned_cells.txt $(FROZEN_DEF) > $(ECO_DIR)/banned_frozen.log; then \
@@ -234,6 +237,11 @@ eco-checks-fail: $(ECO_DIR)/eco.def $(PLACED_DEF)
 		echo "check_spares passed a DEF without $(BAD_SPARE)"; exit 1; fi; \
 	grep -q '^  missing: $(BAD_SPARE) ' $(ECO_DIR)/bad_spare.log && grep -q ' 1 missing, 1 faults$$' $(ECO_DIR)/bad_spare.log && \
 		echo "check_spares rejects a removed spare"
+	@sed -E 's/^( *- $(BAD_DIODE_NET) )/\1( $(BAD_DIODE) A ) /' $(ECO_DIR)/eco.def > $(ECO_DIR)/bad_diode.def
+	@if $(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(ECO_DIR)/bad_diode.def > $(ECO_DIR)/bad_diode.log; then \
+		echo "check_spares passed a DEF with $(BAD_DIODE) on $(BAD_DIODE_NET)"; exit 1; fi; \
+	grep -q '^  diode not open: $(BAD_DIODE) A=$(BAD_DIODE_NET)$$' $(ECO_DIR)/bad_diode.log && \
+		echo "check_spares rejects a tied spare diode"
 
 # Metal-only ECO level: the change's sources
 # The RTL patches of eco/ and, once it exists, the bench patch are applied to copies under build/meco, never to the

@@ -221,6 +221,11 @@ proc make_cluster {prefix} {
     }
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master ${prefix}_[spare_kind $master_name]_$index]
+      # The diode's pin stays open for the change that needs it
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        lappend cells $inst
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
           continue

@@ -250,7 +250,7 @@ $(LAYOUT_PICTURE): $(PLACED_DEF) flow/picture.tcl
 layout-picture: $(LAYOUT_PICTURE)
 
 # Floorplan and scan check, and its failure on a layout with a stream pin moved to the west edge, and on one with a
-# spare gate missing and another spare on the west pin approach
+# spare gate missing, another spare on the west pin approach and a spare diode on a tie net
 BAD_LAYOUTS := $(LAYOUT_DIR)/bad_pin_side.def $(LAYOUT_DIR)/bad_spares.def
 
 $(BAD_LAYOUTS): $(LAYOUT_DIR)/bad_%.def: $(PLACED_DEF) scripts/check_floorplan_bad.tcl
@@ -269,10 +269,14 @@ layout-check-fails: $(BAD_LAYOUTS)
 	CHECK_DEF=$(LAYOUT_DIR)/bad_spares.def $(PNR) -exit scripts/check_floorplan.tcl \
 		> $(LAYOUT_LOGS)/check_floorplan_bad_spares.log 2>&1; \
 		status=$$?; grep -h '^check: FAIL' $(LAYOUT_LOGS)/check_floorplan_bad_spares.log; \
-		if [ $$status -eq 0 ]; then echo "check: passed a layout with a spare missing and one on a pin approach"; exit 1; fi; \
+		if [ $$status -eq 0 ]; then echo "check: passed a layout with a spare missing, one on a pin approach and a diode tied"; exit 1; fi; \
 		grep -q '^check: FAIL spare cluster spare_engine1_c0 holds .*, not the planned mix$$' \
 			$(LAYOUT_LOGS)/check_floorplan_bad_spares.log && \
+		grep -q '^check: FAIL spare cluster spare_engine1_c0 holds 7 tie cells for 47 pins, not 6$$' \
+			$(LAYOUT_LOGS)/check_floorplan_bad_spares.log && \
 		grep -q '^check: FAIL spare spare_west_c1_inv_0 lies in the keep-out of west pin approach$$' \
+			$(LAYOUT_LOGS)/check_floorplan_bad_spares.log && \
+		grep -q '^check: FAIL spare diode spare_centre_c2_antennanp_0 pin A is on spare_centre_c2_tie_6_low, not open$$' \
 			$(LAYOUT_LOGS)/check_floorplan_bad_spares.log
 
 CHECK_FLOORPLAN := $(MAKE) --no-print-directory layout-check layout-check-fails

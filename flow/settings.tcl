@@ -84,20 +84,23 @@ set pin_register_fill 0.8
 set setup_margin 0.1
 
 # Spare cells
-# Every cluster holds the same mix, none of it on the kit update's banned list, with tie cells that hold each input
-# low at no more than max_port_fanout pins a tie, so the flip-flops sit in reset. Clusters follow each region's share
-# of the cells: 20% for each engine tile, 13% for the centre column and 6% for the west column give 4.8, 3.1 and 1.5
-# of 24 clusters. The west column holds the register port and the crossing, so it gets two.
+# Every cluster holds the same mix, none of it on the kit update's banned list: 22 logic spares with 50 input pins,
+# held low by 7 tie cells at no more than max_port_fanout pins a tie, so the flip-flops sit in reset. The antenna
+# diode is there for a rewired net that breaks an antenna rule. Its pin is left open, because a diode has no gate to
+# float and a tie would only have to be cut again when the diode is used.
+# Clusters follow each region's share of the cells: 20% for each engine tile, 13% for the centre column and 6% for
+# the west column give 4.8, 3.1 and 1.5 clusters of 24. The west column holds the register port and the crossing, so
+# it gets two, which makes 25.
 set spare_mix {
-  sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 3 sg13g2_or2_1 2 sg13g2_xor2_1 1
-  sg13g2_xnor2_1 1 sg13g2_inv_1 2 sg13g2_mux2_1 2 sg13g2_a21o_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1
-  sg13g2_buf_4 1
+  sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 3 sg13g2_nor2b_1 1 sg13g2_or2_1 2
+  sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_inv_1 2 sg13g2_mux2_1 2 sg13g2_a21o_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1
+  sg13g2_buf_4 1 sg13g2_antennanp 1
 }
 set spare_tie sg13g2_tielo
 set spare_clusters {west 2 engine 5 centre 3}
 set spare_prefix spare_
-# A cluster is laid out at the fill of the logic around it, which puts every cell within 20 um of its centre, and
-# legalization moved cells up to 10 um further.
+# A cluster of 30 cells, 103 um of row, is laid out at the fill of the logic around it in 7 rows of 24 um, which puts
+# every cell within 20 um of its centre, and legalization moved cells up to 10 um further.
 set spare_fill 0.6
 set spare_cluster_radius 40.0
 # Clusters stay this far beyond the SRAM halos, which covers the four rows of SRAM pin registers, and off the core's

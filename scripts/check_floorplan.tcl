@@ -527,8 +527,9 @@ if {$gate_faults == 0 && $fanout <= $max_port_fanout} {
   fail "$scan_enable_port drives $fanout pins with no buffer tree"
 }
 
-# Spare cells: the planned clusters in each column and tile, each with the planned mix, every input on a tie cell of
-# its own cluster, outputs open, fixed, within the cluster's radius, clear of the keep-outs and near every register
+# Spare cells: the planned clusters in each column and tile, each with the planned mix, every logic input on a tie
+# cell of its own cluster and no more tie cells than its pins need, diode pins and outputs open, fixed, within the
+# cluster's radius, clear of the keep-outs and near every register
 set units [$block getDbUnitsPerMicron]
 set tiles {}
 if {[info exists sram(0,ring)] && [info exists sram(1,ring)]} {
@@ -643,15 +644,22 @@ dict for {key cells} $clusters {
 
   # Ties and pins
   set wiring 0
+  set tied_pins 0
   foreach inst $cells {
     set master [[$inst getMaster] getName]
+    set diode [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {
         continue
       }
       set net [$iterm getNet]
-      if {$master eq $spare_tie} {
+      if {$diode} {
+        if {$net ne "NULL"} {
+          fail "spare diode [$inst getName] pin [$mterm getName] is on [$net getName], not open"
+          incr wiring
+        }
+      } elseif {$master eq $spare_tie} {
         set loads [lmap load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
           if {[[$load getMTerm] getIoType] ne "INPUT"} continue
           set load
@@ -666,6 +674,7 @@ dict for {key cells} $clusters {
           incr wiring
         }
       } elseif {[$mterm getIoType] eq "INPUT"} {
+        incr tied_pins
         set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie ||
             [lsearch -exact $cells [$driver getInst]] < 0} {
@@ -677,6 +686,11 @@ dict for {key cells} $clusters {
         incr wiring
       }
     }
+  }
+  set needed [expr {($tied_pins + $max_port_fanout - 1) / $max_port_fanout}]
+  if {$ties != $needed} {
+    fail "spare cluster $cluster holds $ties tie cells for $tied_pins pins, not $needed"
+    incr wiring
   }
   incr spare_faults $wiring
 
@@ -762,7 +776,8 @@ if {$spare_faults == 0} {
   pass [format "%d spare clusters (%s), %d cells: %s" [dict size $clusters] \
     [join [lmap tile $tiles {format "%s %d" [lindex $tile 0] [dict get $region_counts [lindex $tile 0]]}] ", "] \
     [tcl::mathop::+ {*}[dict values $totals]] [join [lmap {master count} [lsort -stride 2 $totals] {format "%d %s" $count $master}] ", "]]
-  pass [format "spares tied low in their clusters, outputs open, fixed, within %.0f um of their centres, clear of SRAMs, pin approaches and loop regions" $spare_cluster_radius]
+  pass [format "spares tied low in their clusters at %d pins a tie at most, diode pins and outputs open, fixed, within %.0f um of their centres, clear of SRAMs, pin approaches and loop regions" \
+    $max_port_fanout $spare_cluster_radius]
   pass [format "spare clusters at least %.0f um apart, every register within %.0f um of one (bound %.0f um, %s)" \
     [microns $spacing] [microns $reach] $spare_reach $farthest_register]
 }

@@ -22,6 +22,13 @@ switch $::env(BAD_KIND) {
     $inst setPlacementStatus PLACED
     $inst setLocation [[$block getCoreArea] xMin] [lindex [$inst getLocation] 1]
     $inst setPlacementStatus FIRM
+
+    # A diode put on its cluster's last tie net
+    set diode [$block findInst ${spare_prefix}centre_c2_antennanp_0]
+    set tie_net [$block findNet ${spare_prefix}centre_c2_tie_6_low]
+    $diode setDoNotTouch 0
+    $tie_net setDoNotTouch 0
+    [$diode findITerm A] connect $tie_net
   }
   default {
     error "no bad input of kind $::env(BAD_KIND)"

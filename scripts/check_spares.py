@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Holds the spare cells of later layouts to the placed one: each spare and tie cell present, fixed, with the same
-# master, location, orientation and pin connections
+# master, location, orientation and pin connections, and each spare diode with its pin open
 import argparse
 import re
 import sys
@@ -44,9 +44,15 @@ def spares(path, prefix):
     return cells, foreign
 
 
-def compare(placed, path, prefix):
+def tied_diodes(cells, diodes):
+    return [f"{name} {' '.join(f'{pin}={net}' for pin, net in sorted(cell[5].items()))}"
+            for name, cell in sorted(cells.items()) if cell[0] in diodes and cell[5]]
+
+
+def compare(placed, path, prefix, diodes):
     cells, foreign = spares(path, prefix)
     faults = [f"foreign pin: {item}" for item in foreign]
+    faults += [f"diode not open: {item}" for item in tied_diodes(cells, diodes)]
     for name, (master, kind, x, y, orient, pins) in sorted(placed.items()):
         if name not in cells:
             faults.append(f"missing: {name} ({master})")
@@ -75,12 +81,19 @@ def main():
     parser.add_argument("placed", help="DEF after legal placement, which fixes the spares")
     parser.add_argument("layouts", nargs="+", help="DEFs of later layouts")
     parser.add_argument("--prefix", default="spare_", help="name prefix of spare and tie cells")
+    parser.add_argument("--diode", action="append", default=[], help="master of a spare diode, whose pin stays open")
     args = parser.parse_args()
+    diodes = set(args.diode or ["sg13g2_antennanp"])
     placed, foreign = spares(args.placed, args.prefix)
     if not placed:
         sys.exit(f"spares: FAIL {args.placed} holds no cell named {args.prefix}*")
     if foreign:
         sys.exit(f"spares: FAIL {args.placed}: {foreign[0]}, off the spares' own tie nets")
+    tied = tied_diodes(placed, diodes)
+    if tied:
+        sys.exit(f"spares: FAIL {args.placed}: {len(tied)} spare diodes not open, such as {tied[0]}")
+    if not any(cell[0] in diodes for cell in placed.values()):
+        sys.exit(f"spares: FAIL {args.placed} holds no spare diode ({', '.join(sorted(diodes))})")
     unfixed = [name for name, cell in placed.items() if cell[1] != "FIXED"]
     if unfixed:
         sys.exit(f"spares: FAIL {args.placed}: {len(unfixed)} spare cells not fixed, such as {unfixed[0]}")
@@ -90,7 +103,7 @@ def main():
     pins = sum(len(cell[5]) for cell in placed.values())
     print(f"spares: {args.placed}: {len(placed)} cells with {pins} connected pins: "
           + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
-    passed = [compare(placed, path, args.prefix) for path in args.layouts]
+    passed = [compare(placed, path, args.prefix, diodes) for path in args.layouts]
     print("PASS" if all(passed) else "FAIL")
     sys.exit(0 if all(passed) else 1)
 
