@@ -209,13 +209,15 @@ eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v $(PLACED_DEF)
 ECO_LIBS = $(ECO_KIT)/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/$(SRAM_MACRO)_$(2).lib
 HANDOFF_ECO_DIR ?= $(BUILD)/handoff_eco
 
+ECO_HANDOFF_SETTINGS = RC_TCL=$(ECO_KIT)/setRC.tcl RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
+	RCX_MAX_RULES=$(ECO_KIT)/rcx_patterns_max.rules RCX_MIN_RULES=$(ECO_KIT)/rcx_patterns_min.rules \
+	LAYOUT_SLOW_LIBS='$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)' \
+	LAYOUT_TYP_LIBS='$(call ECO_LIBS,typ_1p20V_25C,typ_1p20V_25C)' \
+	LAYOUT_FAST_LIBS='$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
+
 handoff-eco: eco
 	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_FROM=$(ECO_DIR)/eco HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
-		RC_TCL=$(ECO_KIT)/setRC.tcl RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
-		RCX_MAX_RULES=$(ECO_KIT)/rcx_patterns_max.rules RCX_MIN_RULES=$(ECO_KIT)/rcx_patterns_min.rules \
-		LAYOUT_SLOW_LIBS='$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)' \
-		LAYOUT_TYP_LIBS='$(call ECO_LIBS,typ_1p20V_25C,typ_1p20V_25C)' \
-		LAYOUT_FAST_LIBS='$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
+		$(ECO_HANDOFF_SETTINGS)
 
 # Each acceptance check is also run once on a bad input that it must reject: the frozen DEF, which still holds the
 # banned cells, a copy of the ECO's DEF with one SRAM moved, one without a spare gate, and one with a spare diode on
@@ -387,19 +389,21 @@ crossing-bench-fails:
 		echo "the crossing bench rejects a launch register loaded in the first round after a register reset"
 
 # Metal-only ECO on the kit-update database, its GDS, and the acceptance checks against the database it started from
-# MECO_START names that database and its DEF without their suffix.
+# MECO_START names that database and its DEF without their suffix, and MECO_CHAINS the scan chains it holds, which the
+# kit-update ECO leaves as the frozen layout stitched them.
 MECO_DIR := $(BUILD)/edec_meco
 MECO_START ?= $(ECO_DIR)/eco
+MECO_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 MECO_SCRIPTS := eco/meco.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) $(SHIFT_SDC)
 
 .PHONY: meco meco-checks-fail lec-meco-layout
 
-$(STAMPS)/meco: $(MECO_START).odb $(ECO_KIT)/manifest.txt FORCE
-	$(call content_stamp,$(MECO_START).odb $(ECO_KIT)/* $(MECO_SCRIPTS),$(PNR_VERSION))
+$(STAMPS)/meco: $(MECO_START).odb $(MECO_CHAINS) $(ECO_KIT)/manifest.txt FORCE
+	$(call content_stamp,$(MECO_START).odb $(MECO_CHAINS) $(ECO_KIT)/* $(MECO_SCRIPTS),$(PNR_VERSION))
 
 include tools/meco.mk
 
-$(MECO_DIR)/meco.def $(MECO_DIR)/meco.v: $(MECO_DIR)/meco.odb ;
+$(MECO_DIR)/meco.def $(MECO_DIR)/meco.v $(MECO_DIR)/scan_chains.txt: $(MECO_DIR)/meco.odb ;
 
 $(MECO_DIR)/meco.gds: $(MECO_DIR)/meco.def flow/gds.py
 	$(call merge_gds,$<,$@,$(MECO_DIR)/gds.log)
@@ -424,6 +428,36 @@ $(BUILD)/lec/meco_layout.passed: $(MECO_DIR)/meco.v $(MECO_DESIGN)
 	touch $@
 
 lec-meco-layout: $(BUILD)/lec/meco_layout.passed
+
+# Own checks of the ECO's netlist: the scan flush with the chains that the ECO lists, and the four-state check after
+# reset. The flush is also run once on a bad input that it must reject: the chains of the start database, which lack
+# the new flip-flops, so a chain on clk and the chain on reg_clk deliver their pattern late.
+MECO_SCAN_WORK ?= $(BUILD)/scan_flush_meco
+MECO_XCHECK_WORK ?= $(BUILD)/xcheck_meco
+
+.PHONY: meco-scan-flush meco-scan-flush-fails meco-xcheck handoff-meco
+
+meco-scan-flush: $(MECO_DIR)/meco.v $(MECO_DIR)/scan_chains.txt
+	$(PYTHON) scripts/scan_flush.py --netlist $(MECO_DIR)/meco.v --chains $(MECO_DIR)/scan_chains.txt --work $(MECO_SCAN_WORK)
+
+meco-scan-flush-fails: $(MECO_DIR)/meco.v $(MECO_CHAINS)
+	@mkdir -p $(MECO_SCAN_WORK)
+	@if $(PYTHON) scripts/scan_flush.py --netlist $(MECO_DIR)/meco.v --chains $(MECO_CHAINS) \
+		--work $(MECO_SCAN_WORK)/start_chains > $(MECO_SCAN_WORK)/start_chains.log 2>&1; then \
+		echo "scan flush passed the ECO's netlist with the chains of its start"; exit 1; fi; \
+	grep -q '^scan_flush: CHAIN [0-6] clk length [0-9]* BROKEN' $(MECO_SCAN_WORK)/start_chains.log && \
+	grep -q '^scan_flush: CHAIN 7 reg_clk length [0-9]* BROKEN' $(MECO_SCAN_WORK)/start_chains.log && \
+		echo "scan flush rejects the ECO's netlist with the chains of its start"
+
+meco-xcheck: $(MECO_DIR)/meco.v
+	$(PYTHON) scripts/xcheck.py --design layout --layout $(MECO_DIR)/meco.v --work $(MECO_XCHECK_WORK)
+
+# Hand-off views of the metal-only ECO database, timed as those of the kit-update ECO
+HANDOFF_MECO_DIR ?= $(BUILD)/handoff_meco
+
+handoff-meco: meco
+	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_FROM=$(MECO_DIR)/meco HANDOFF_DIR=$(HANDOFF_MECO_DIR) \
+		$(ECO_HANDOFF_SETTINGS)
 
 # Full sign-off, outside CI: the edec level, its kit-update ECO level, then the metal-only ECO level
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.

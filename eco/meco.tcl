@@ -213,18 +213,22 @@ if {$core_reset eq $reg_reset || [tree_root [pin_net $error_seen RESET_B]] ne $c
 
 # Spare cells
 # The pool's cells are named spare_REGION_..., every input tied low and every output open until a change uses them.
-# An AND can also be taken from a mux with A0 left on its tie and the select as second input, because the pool holds
-# only three two-input ANDs a cluster and the count needs fifteen.
+# Each kind lists the cells that can take it, with one pin for each of the function's inputs in order, and a dash
+# where that cell leaves the input out. An AND can also be taken from a mux with A0 left on its tie and the select as
+# second input, because the pool holds only three two-input ANDs a cluster. The AND with one inverted input takes the
+# clear itself on a nor2b and its complement on an AND.
 set kinds {
-  and2  {{sg13g2_and2_1 A B} {sg13g2_mux2_1 A1 S}}
-  nand2 {{sg13g2_nand2_1 A B}}
-  nor2  {{sg13g2_nor2_1 A B}}
-  or2   {{sg13g2_or2_1 A B}}
-  inv   {{sg13g2_inv_1 A}}
-  buf   {{sg13g2_buf_4 A} {sg13g2_buf_2 A}}
-  a21o  {{sg13g2_a21o_1 A1 A2 B1}}
-  mux2  {{sg13g2_mux2_1 A0 A1 S}}
-  flop  {{sg13g2_sdfrbpq_1 D CLK RESET_B}}
+  and2   {{sg13g2_and2_1 A B} {sg13g2_mux2_1 A1 S}}
+  andnot {{sg13g2_nor2b_1 B_N - A} {sg13g2_and2_1 A B -} {sg13g2_mux2_1 A1 S -}}
+  nand2  {{sg13g2_nand2_1 A B}}
+  nor2   {{sg13g2_nor2_1 A B}}
+  or2    {{sg13g2_or2_1 A B}}
+  xor2   {{sg13g2_xor2_1 A B}}
+  inv    {{sg13g2_inv_1 A}}
+  buf    {{sg13g2_buf_4 A} {sg13g2_buf_2 A}}
+  a21o   {{sg13g2_a21o_1 A1 A2 B1}}
+  mux2   {{sg13g2_mux2_1 A0 A1 S}}
+  flop   {{sg13g2_sdfrbpq_1 D CLK RESET_B}}
 }
 
 proc tied {iterm} {
@@ -257,59 +261,67 @@ foreach inst [$block getInsts] {
 puts "MECO: [llength $free] free spare cells"
 
 # The change in spare cells
-# Each row is a unit, a function, its kind, the signals on its inputs in the kind's pin order, and the register whose D
+# Each row is a unit, a function, its kind, the signals on its inputs in the kind's order, and the register whose D
 # input it takes over (the register's old D net is then NAME.d). The function's output net is UNIT/FUNCTION, so that
 # the new flip-flops' nets carry their RTL names. Signals are the nets found above, the functions' outputs, and
 # clock:REG or reset:REG for a leaf of REG's clock or reset tree. Each row is placed on the nearest free spare to the
-# pins it joins that are placed before it, so the list runs from the fixed ends inwards.
+# pins it joins that are placed before it, so the list runs from the fixed ends inwards. A row without a target whose
+# readers are all placed without it is left out, as the clear's copy is when no nor2b is taken.
 #
-# The distributor's registers come first: with error_clear_n the complement of the clear pulse, the flag takes
-# (D & error_clear_n) | error_fire, count bit 0 takes error_fire on a clear, and the other bits take D & error_clear_n.
-# Two buffers share the sixteen count loads. Then the crossing's three flip-flops: core_error_clear, which registers
-# capture & config_held_clear on the ungated core clock beside the error registers, config_held_clear in the launch
-# register and clear_pending on reg_clk. Last the register port: select is an access with the address at 0 or 4, which
-# reads ID when write and address bit 2 are low and requests a clear on a write of 1 to bit 1 of STATUS. An ID read
-# forces bit 1 of the read data high and bit 0 low, so the version reads 2.
+# The distributor's registers come first. On the clear the flag takes fire | fire_last, which is the OR of their sum's
+# two bits, count bit 0 takes fire ^ fire_last, bit 1 fire & fire_last, and the other bits D & !clear. The error-fire
+# net already has five loads, so it feeds only error_fire_last, the XOR and the AND. Two buffers share the clear's
+# complement among the ANDs of bits 2 to 15, and a third copies the clear for the nor2b cells among them. Then the
+# crossing's three flip-flops: core_error_clear, which registers capture & config_held_clear on the ungated core clock
+# beside the error registers, config_held_clear in the launch register and clear_pending on reg_clk. Last the register
+# port: select is an access with the address at 0 or 4, which reads ID when write and address bit 2 are low and
+# requests a clear on a write of 1 to bit 1 of STATUS. An ID read forces bit 1 of the read data high and bit 0 low, so
+# the version reads 2.
 set changes {
-  u_distributor error_seen_next     a21o  {error_seen.d error_clear_n error_fire}                error_seen
-  u_distributor count_0             mux2  {error_fire error_count[0].d error_clear_n_low}        error_count[0]
-  u_distributor count_1             and2  {error_count[1].d error_clear_n_low}                   error_count[1]
-  u_distributor count_2             and2  {error_count[2].d error_clear_n_low}                   error_count[2]
-  u_distributor count_3             and2  {error_count[3].d error_clear_n_low}                   error_count[3]
-  u_distributor count_4             and2  {error_count[4].d error_clear_n_low}                   error_count[4]
-  u_distributor count_5             and2  {error_count[5].d error_clear_n_low}                   error_count[5]
-  u_distributor count_6             and2  {error_count[6].d error_clear_n_low}                   error_count[6]
-  u_distributor count_7             and2  {error_count[7].d error_clear_n_low}                   error_count[7]
-  u_distributor count_8             and2  {error_count[8].d error_clear_n_high}                  error_count[8]
-  u_distributor count_9             and2  {error_count[9].d error_clear_n_high}                  error_count[9]
-  u_distributor count_10            and2  {error_count[10].d error_clear_n_high}                 error_count[10]
-  u_distributor count_11            and2  {error_count[11].d error_clear_n_high}                 error_count[11]
-  u_distributor count_12            and2  {error_count[12].d error_clear_n_high}                 error_count[12]
-  u_distributor count_13            and2  {error_count[13].d error_clear_n_high}                 error_count[13]
-  u_distributor count_14            and2  {error_count[14].d error_clear_n_high}                 error_count[14]
-  u_distributor count_15            and2  {error_count[15].d error_clear_n_high}                 error_count[15]
-  u_distributor error_clear_n_low   buf   {error_clear_n}                                        -
-  u_distributor error_clear_n_high  buf   {error_clear_n}                                        -
-  u_distributor error_clear_n       inv   {core_error_clear}                                     -
-  u_cfg_sync    core_error_clear    flop  {capture_clear clock:u_distributor/error_seen reset:u_distributor/error_seen} -
-  u_cfg_sync    capture_clear       and2  {capture config_held_clear}                            -
-  u_cfg_sync    config_held_clear   flop  {clear_pending clock:u_cfg_sync/config_held_enable reset:u_cfg_sync/config_held_enable} -
-  u_cfg_sync    clear_pending       flop  {clear_pending_next clock:u_cfg_sync/launch_hold reset:u_cfg_sync/launch_hold} -
-  u_regs        id_read_one         a21o  {select id_address reg_rdata[1].d}                     reg_rdata[1]
-  u_regs        id_read_zero        and2  {reg_rdata[0].d id_read_n}                             reg_rdata[0]
-  u_regs        id_read_n           nand2 {select id_address}                                    -
-  u_regs        id_address          nor2  {address[2] write}                                     -
-  u_regs        select              and2  {access_high_zero address_low_zero}                    -
-  u_regs        status_address_n    nand2 {select address[2]}                                    -
-  u_regs        write_one_n         nand2 {write write_data[1]}                                  -
-  u_regs        status_clear        nor2  {status_address_n write_one_n}                         -
-  u_regs        access_high_zero    and2  {request high_ack_zero}                                -
-  u_regs        high_ack_zero       nor2  {address[5] reg_ack}                                   -
-  u_regs        address_low_zero    nor2  {address_low address_middle}                           -
-  u_regs        address_low         or2   {address[0] address[1]}                                -
-  u_regs        address_middle      or2   {address[3] address[4]}                                -
-  u_cfg_sync    launch_idle         inv   {launch_load}                                          -
-  u_cfg_sync    clear_pending_next  a21o  {clear_pending launch_idle status_clear}               -
+  u_distributor error_seen_next     mux2   {error_seen.d cleared_seen core_error_clear}                      error_seen
+  u_distributor count_0             mux2   {error_count[0].d fire_odd core_error_clear}                      error_count[0]
+  u_distributor count_1             mux2   {error_count[1].d fire_both core_error_clear}                     error_count[1]
+  u_distributor count_2             andnot {error_count[2].d error_clear_n_low error_clear_copy}              error_count[2]
+  u_distributor count_3             andnot {error_count[3].d error_clear_n_low error_clear_copy}              error_count[3]
+  u_distributor count_4             andnot {error_count[4].d error_clear_n_low error_clear_copy}              error_count[4]
+  u_distributor count_5             andnot {error_count[5].d error_clear_n_low error_clear_copy}              error_count[5]
+  u_distributor count_6             andnot {error_count[6].d error_clear_n_low error_clear_copy}              error_count[6]
+  u_distributor count_7             andnot {error_count[7].d error_clear_n_low error_clear_copy}              error_count[7]
+  u_distributor count_8             andnot {error_count[8].d error_clear_n_low error_clear_copy}              error_count[8]
+  u_distributor count_9             andnot {error_count[9].d error_clear_n_high error_clear_copy}             error_count[9]
+  u_distributor count_10            andnot {error_count[10].d error_clear_n_high error_clear_copy}            error_count[10]
+  u_distributor count_11            andnot {error_count[11].d error_clear_n_high error_clear_copy}            error_count[11]
+  u_distributor count_12            andnot {error_count[12].d error_clear_n_high error_clear_copy}            error_count[12]
+  u_distributor count_13            andnot {error_count[13].d error_clear_n_high error_clear_copy}            error_count[13]
+  u_distributor count_14            andnot {error_count[14].d error_clear_n_high error_clear_copy}            error_count[14]
+  u_distributor count_15            andnot {error_count[15].d error_clear_n_high error_clear_copy}            error_count[15]
+  u_distributor cleared_seen        or2    {fire_odd fire_both}                                              -
+  u_distributor fire_odd            xor2   {error_fire error_fire_last}                                      -
+  u_distributor fire_both           and2   {error_fire error_fire_last}                                      -
+  u_distributor error_fire_last     flop   {error_fire clock:u_distributor/error_seen reset:u_distributor/error_seen} -
+  u_distributor error_clear_copy    buf    {core_error_clear}                                                -
+  u_distributor error_clear_n_low   buf    {error_clear_n}                                                   -
+  u_distributor error_clear_n_high  buf    {error_clear_n}                                                   -
+  u_distributor error_clear_n       inv    {core_error_clear}                                                -
+  u_cfg_sync    core_error_clear    flop   {capture_clear clock:u_distributor/error_seen reset:u_distributor/error_seen} -
+  u_cfg_sync    capture_clear       and2   {capture config_held_clear}                                       -
+  u_cfg_sync    config_held_clear   flop   {clear_pending clock:u_cfg_sync/config_held_enable reset:u_cfg_sync/config_held_enable} -
+  u_cfg_sync    clear_pending       flop   {clear_pending_next clock:u_cfg_sync/launch_hold reset:u_cfg_sync/launch_hold} -
+  u_cfg_sync    clear_pending_next  a21o   {clear_pending launch_idle status_clear}                          -
+  u_cfg_sync    launch_idle         inv    {launch_load}                                                     -
+  u_regs        id_read_one         a21o   {select id_address reg_rdata[1].d}                                reg_rdata[1]
+  u_regs        id_read_zero        and2   {reg_rdata[0].d id_read_n}                                        reg_rdata[0]
+  u_regs        id_read_n           nand2  {select id_address}                                               -
+  u_regs        status_clear        nor2   {status_address_n write_one_n}                                    -
+  u_regs        status_address_n    nand2  {select address[2]}                                               -
+  u_regs        write_one_n         nand2  {write write_data[1]}                                             -
+  u_regs        id_address          nor2   {address[2] write}                                                -
+  u_regs        select              and2   {access_high_zero address_low_zero}                               -
+  u_regs        access_high_zero    and2   {request high_ack_zero}                                           -
+  u_regs        high_ack_zero       nor2   {address[5] reg_ack}                                              -
+  u_regs        address_low_zero    nor2   {address_low address_middle}                                      -
+  u_regs        address_low         or2    {address[0] address[1]}                                           -
+  u_regs        address_middle      or2    {address[3] address[4]}                                           -
 }
 
 set functions [dict create]
@@ -317,14 +329,16 @@ foreach {unit name kind inputs target} $changes {
   if {![dict exists $kinds $kind]} {
     stop "function $name has the unknown kind $kind"
   }
+  foreach option [dict get $kinds $kind] {
+    if {[llength $option] != [llength $inputs] + 1} {
+      stop "function $name has [llength $inputs] inputs, and its kind's [lindex $option 0] takes [llength $option] - 1"
+    }
+  }
   dict set functions $name [list $unit $kind $inputs $target]
 }
-set users [dict map {name function} $functions {list}]
 foreach {unit name kind inputs target} $changes {
   foreach signal $inputs {
-    if {[dict exists $functions $signal]} {
-      dict lappend users $signal $name
-    } elseif {![dict exists $nets $signal] && ![regexp {^(clock|reset):} $signal]} {
+    if {![dict exists $functions $signal] && ![dict exists $nets $signal] && ![regexp {^(clock|reset):} $signal]} {
       stop "function $name reads $signal, which is neither a found net nor a function"
     }
   }
@@ -332,7 +346,9 @@ foreach {unit name kind inputs target} $changes {
 
 # Spare choice
 # The rows that take over a D input go first, tightest setup slack at slow first, so that the nearest spares serve the
-# registers with the least time to spare. The slack is read on the start database's extracted wires.
+# registers with the least time to spare. The slack is read on the start database's extracted wires. Rows that one
+# master alone can take go before those that others can take too, so that ANDs made of muxes do not use up the muxes
+# near the registers.
 extract_parasitics -ext_model_file $kit/rcx_patterns_max.rules
 write_spef $results/start_slow.spef
 read_spef -corner slow $results/start_slow.spef
@@ -348,14 +364,110 @@ foreach {unit name kind inputs target} $changes {
   if {[llength $paths] == 0} {
     stop "$target's D input is not timed"
   }
-  lappend taking [list [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]] $name]
+  lappend taking [list [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]] \
+    [llength [dict get $kinds $kind]] $name]
 }
-set order [concat [lmap entry [lsort -real -index 0 $taking] {lindex $entry 1}] $order]
+set taking [lsort -integer -index 1 [lsort -real -index 0 $taking]]
+set order [concat [lmap entry $taking {lindex $entry 2}] $order]
 
+# Leaf nets of the clock, reset and scan enable trees
+# A leaf here feeds only the same pin of flip-flops, so a clock leaf that also clocks a clock gate is never taken. The
+# scan enable tree has inverter pairs among its buffers, so its leaves count only with the port's polarity. The
+# Liberty fanout limit of 8 binds the leaves as it binds every net.
+proc enable_root {net} {
+  set inverted 0
+  while {[set iterm [driver $net]] ne ""} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  expr {$inverted ? "" : $net}
+}
+
+set fanout_limit 8
+set leaves [dict create CLK {} RESET_B {} SCE {}]
+set roots [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_flops || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach pin {CLK RESET_B SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [dict exists $roots $net]} {
+      continue
+    }
+    set flops_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ([[$iterm getMTerm] getName] ne $pin ||
+          [[[$iterm getInst] getMaster] getName] ni $scan_flops)} {
+        set flops_only 0
+      }
+    }
+    dict set roots $net [expr {$pin eq "SCE" ? [enable_root $net] : [tree_root $net]}]
+    if {$flops_only} {
+      dict lappend leaves $pin $net
+    }
+  }
+}
+
+# The nearest leaf of a tree that has room for one more pin; the loads before the change are kept for the report.
+set leaf_before [dict create]
+proc leaf {pin root spare} {
+  lassign [centre $spare] x y
+  set best ""
+  foreach net [dict get $::leaves $pin] {
+    if {[dict get $::roots $net] ne $root || [loads $net] >= $::fanout_limit} {
+      continue
+    }
+    lassign [net_place $net] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    stop "no $pin leaf of the tree of [$root getName] has room"
+  }
+  if {![dict exists $::leaf_before $best]} {
+    dict set ::leaf_before $best [loads $best]
+  }
+  return $best
+}
+
+# Spare per function
+# Every option of a row's kind is weighed on the same spot, and a function's output takes at most the fanout limit
+# of readers, so that the nor2b cells fall back to ANDs once the clear's copy is full.
+set readers [dict map {name function} $functions {list}]
+foreach {unit name kind inputs target} $changes {
+  foreach signal $inputs {
+    if {[dict exists $functions $signal]} {
+      dict lappend readers $signal $name
+    }
+  }
+}
+set done {}
 set picked [dict create]
+set chosen [dict create]
+set users [dict create]
 set report [dict create]
 foreach name $order {
   lassign [dict get $functions $name] unit kind inputs target
+  if {$target eq "-" && ![dict exists $users $name] &&
+      [llength [lmap reader [dict get $readers $name] {if {$reader in $done} continue; set reader}]] == 0} {
+    lappend done $name
+    continue
+  }
+  lappend done $name
   set points {}
   foreach signal $inputs {
     if {[dict exists $picked $signal]} {
@@ -369,8 +481,8 @@ foreach name $order {
   if {$target ne "-"} {
     lappend points [centre [dict get $targets $target]]
   }
-  foreach user [dict get $users $name] {
-    if {[dict exists $picked $user]} {
+  if {[dict exists $users $name]} {
+    foreach user [dict get $users $name] {
       lappend points [centre [dict get $picked $user]]
     }
   }
@@ -380,10 +492,22 @@ foreach name $order {
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
 
-  set masters [lmap option [dict get $kinds $kind] {lindex $option 0}]
+  set options {}
+  foreach option [dict get $kinds $kind] {
+    set full 0
+    foreach pin [lrange $option 1 end] signal $inputs {
+      if {$pin ne "-" && [dict exists $functions $signal] && [dict exists $users $signal] &&
+          [llength [dict get $users $signal]] >= $fanout_limit} {
+        set full 1
+      }
+    }
+    if {!$full} {
+      dict set options [lindex $option 0] [lrange $option 1 end]
+    }
+  }
   set best ""
   foreach inst $free {
-    if {[[$inst getMaster] getName] ni $masters} {
+    if {![dict exists $options [[$inst getMaster] getName]]} {
       continue
     }
     lassign [centre $inst] spare_x spare_y
@@ -396,57 +520,39 @@ foreach name $order {
   if {$best eq ""} {
     stop "no free spare left for $name ($kind)"
   }
+  set pins [dict get $options [[$best getMaster] getName]]
   dict set picked $name $best
+  dict set chosen $name $pins
+  foreach pin $pins signal $inputs {
+    if {$pin ne "-" && [dict exists $functions $signal]} {
+      dict lappend users $signal $name
+    }
+  }
   set free [lsearch -all -inline -not -exact $free $best]
   regexp {^spare_([^_]+)_} [$best getName] -> region
-  dict set report $name [list $name [$best getName] [[$best getMaster] getName] $region [expr {$best_distance / 1000.0}]]
+  dict set report $name [list $name [$best getName] $kind [[$best getMaster] getName] $region \
+    [expr {$best_distance / 1000.0}]]
 }
+set used [lmap {unit name kind inputs target} $changes {
+  if {![dict exists $picked $name]} continue
+  list $unit $name $kind $inputs $target
+}]
+set used [concat {*}$used]
 
-puts "MECO: function            spare                               type              region   distance"
+puts "MECO: function            spare                               kind   type              region   distance"
 foreach {unit name kind inputs target} $changes {
-  puts [format "MECO: %-19s %-35s %-17s %-8s %6.1f um" {*}[dict get $report $name]]
+  if {[dict exists $report $name]} {
+    puts [format "MECO: %-19s %-35s %-6s %-17s %-8s %6.1f um" {*}[dict get $report $name]]
+  } else {
+    puts [format "MECO: %-19s not needed, no reader" $name]
+  }
 }
 set spare_counts [dict create]
 foreach row [dict values $report] {
-  dict incr spare_counts "[lindex $row 3] [lindex $row 2]"
+  dict incr spare_counts "[lindex $row 4] [lindex $row 3]"
 }
 foreach key [lsort [dict keys $spare_counts]] {
   puts "MECO: spares used in region $key: [dict get $spare_counts $key]"
-}
-
-# Leaf of a neighbour's clock or reset tree with room for one more pin
-# The Liberty fanout limit of 8 binds the trees' leaves as it binds every net.
-set fanout_limit 8
-
-proc leaf {pin neighbour spare} {
-  set net [pin_net $neighbour $pin]
-  if {[loads $net] < $::fanout_limit} {
-    return $net
-  }
-  set root [tree_root $net]
-  set best ""
-  lassign [centre $spare] x y
-  foreach insts [dict values $::registers] {
-    foreach inst $insts {
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [set candidate [$iterm getNet]] eq "NULL" || [loads $candidate] >= $::fanout_limit} {
-        continue
-      }
-      if {[tree_root $candidate] ne $root} {
-        continue
-      }
-      lassign [net_place $candidate] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $candidate
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq ""} {
-    stop "no leaf of [$neighbour getName]'s $pin tree has room"
-  }
-  return $best
 }
 
 # Rewiring
@@ -455,8 +561,8 @@ proc leaf {pin neighbour spare} {
 global_route -start_incremental
 set touched {}
 set outputs [dict create]
-dict for {name function} $functions {
-  set net_name [lindex $function 0]/$name
+foreach {unit name kind inputs target} $used {
+  set net_name $unit/$name
   if {[$block findNet $net_name] ne "NULL"} {
     stop "net $net_name exists already"
   }
@@ -481,22 +587,19 @@ proc join_pin {inst pin net} {
   lappend ::touched {*}$pair
 }
 
-foreach {unit name kind inputs target} $changes {
+foreach {unit name kind inputs target} $used {
   set spare [dict get $picked $name]
   set held [$spare isDoNotTouch]
   $spare setDoNotTouch 0
-  foreach option [dict get $kinds $kind] {
-    if {[lindex $option 0] eq [[$spare getMaster] getName]} {
-      set pins [lrange $option 1 end]
-    }
-  }
-  foreach pin $pins signal $inputs {
-    if {[dict exists $functions $signal]} {
+  foreach pin [dict get $chosen $name] signal $inputs {
+    if {$pin eq "-"} {
+      continue
+    } elseif {[dict exists $functions $signal]} {
       set net [dict get $outputs $signal]
     } elseif {[regexp {^clock:(.*)$} $signal -> neighbour]} {
-      set net [leaf CLK [register $neighbour] $spare]
+      set net [leaf CLK [tree_root [pin_net [register $neighbour] CLK]] $spare]
     } elseif {[regexp {^reset:(.*)$} $signal -> neighbour]} {
-      set net [leaf RESET_B [register $neighbour] $spare]
+      set net [leaf RESET_B [tree_root [pin_net [register $neighbour] RESET_B]] $spare]
     } else {
       set net [dict get $nets $signal]
     }
@@ -513,10 +616,102 @@ foreach {unit name kind inputs target} $changes {
   $spare setDoNotTouch $held
 }
 
+# Scan chains
+# Each new flip-flop goes into a chain of its clock behind the nearest chain flip-flop whose successor reads its Q
+# directly. A link into a synchronizer's second stage is never cut, and no chain's last flip-flop changes.
+proc clock_port {net} {
+  while {1} {
+    set net [tree_root $net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set iterm [driver $net]
+    if {$iterm eq "" || [[[$iterm getInst] getMaster] getName] ne $::clock_gate_master} {
+      stop "clock net [$net getName] reaches neither a port nor a clock gate"
+    }
+    set net [pin_net [$iterm getInst] CLK]
+  }
+}
+
+set chains {}
+set stream [open $::env(MECO_CHAINS)]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock length]} {
+    lappend chains [list $index $clock {}]
+  } elseif {[regexp {^  (\S+)$} $line -> name]} {
+    lset chains end 2 end+1 $name
+  } elseif {[string trim $line] ne ""} {
+    stop "$::env(MECO_CHAINS): unparsed line '$line'"
+  }
+}
+close $stream
+if {[llength $chains] == 0} {
+  stop "$::env(MECO_CHAINS) lists no chain"
+}
+
+set scan_enable [port_net $scan_enable_port]
+set stitched [dict create]
+foreach {unit name kind inputs target} $used {
+  if {$kind ne "flop"} {
+    continue
+  }
+  set spare [dict get $picked $name]
+  set clock [clock_port [pin_net $spare CLK]]
+  lassign [centre $spare] x y
+  set best ""
+  foreach chain $chains {
+    lassign $chain index chain_clock members
+    if {$chain_clock ne $clock} {
+      continue
+    }
+    for {set position 0} {$position < [llength $members] - 1} {incr position} {
+      set previous [instance [lindex $members $position]]
+      set next [instance [lindex $members $position+1]]
+      set link [pin_net $previous Q]
+      if {[pin_net $next SCD] ne $link || [pin_net $next D] eq $link} {
+        continue
+      }
+      lassign [centre $previous] previous_x previous_y
+      set distance [expr {abs($previous_x - $x) + abs($previous_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list [lsearch -exact $chains $chain] $position $previous $next]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    stop "no chain on $clock has a direct link to take $name"
+  }
+  lassign $best chain_position position previous next
+  set held [$spare isDoNotTouch]
+  $spare setDoNotTouch 0
+  join_pin $spare SCD [pin_net $previous Q]
+  join_pin $next SCD [dict get $outputs $name]
+  join_pin $spare SCE [leaf SCE $scan_enable $spare]
+  $spare setDoNotTouch $held
+  set members [linsert [lindex $chains $chain_position 2] $position+1 [$spare getName]]
+  lset chains $chain_position 2 $members
+  dict set stitched $name $chain_position
+  puts [format "MECO: %s into chain %d on %s after %s (%.1f um), before %s" $name [lindex $chains $chain_position 0] \
+    $clock [$previous getName] [expr {$best_distance / 1000.0}] [$next getName]]
+}
+
+set stream [open $results/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain index clock members
+  puts $stream "chain $index $clock [llength $members]"
+  foreach member $members {
+    puts $stream "  $member"
+  }
+}
+close $stream
+
 # Wired as listed
 # Each used spare keeps on its tie only the inputs that its function leaves low, and every touched net stays within the
 # fanout limit.
-foreach {unit name kind inputs target} $changes {
+foreach {unit name kind inputs target} $used {
   set spare [dict get $picked $name]
   foreach iterm [$spare getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
@@ -533,20 +728,20 @@ foreach net $touched {
     stop "net [$net getName] has no driver after the change"
   }
 }
-# The new flip-flops stay off the scan chains, with scan input and scan enable on their ties.
-foreach {unit name kind inputs target} $changes {
+foreach {unit name kind inputs target} $used {
   if {$kind ne "flop"} {
     continue
   }
   set spare [dict get $picked $name]
-  foreach pin {SCD SCE} {
-    if {![tied [$spare findITerm $pin]]} {
-      stop "[$spare getName]/$pin is not on its tie"
+  set line "MECO: $name on [$spare getName], leaves"
+  foreach pin {CLK RESET_B SCE} {
+    set net [pin_net $spare $pin]
+    if {[tied [$spare findITerm $pin]] || ![dict exists $leaf_before $net]} {
+      stop "[$spare getName]/$pin is not on a leaf of its tree"
     }
+    append line [format " %s %s (%d loads, %d after)" $pin [$net getName] [dict get $leaf_before $net] [loads $net]]
   }
-  puts [format "MECO: %s on %s, clock leaf %s (%d pins), reset leaf %s (%d pins), SCD and SCE tied low" \
-    $name [$spare getName] [[pin_net $spare CLK] getName] [loads [pin_net $spare CLK]] \
-    [[pin_net $spare RESET_B] getName] [loads [pin_net $spare RESET_B]]]
+  puts $line
 }
 
 # Incremental routing of the touched nets
@@ -643,7 +838,7 @@ proc new_path_slack {name delay scene} {
 
 proc new_paths {label verbose} {
   set worst [dict create]
-  foreach {unit name kind inputs target} $::changes {
+  foreach {unit name kind inputs target} $::used {
     set slacks {}
     foreach {delay scene} {max slow max fast min slow min fast} {
       set slack [new_path_slack $name $delay $scene]
@@ -665,30 +860,100 @@ proc new_paths {label verbose} {
   return [tcl::mathfunc::min {*}[dict values $worst]]
 }
 
-set functional [new_paths functional 1]
+# Hold at fast of every path that starts or ends at a new flip-flop, one line for each
+proc flop_hold {label} {
+  set worst ""
+  foreach {unit name kind inputs target} $::used {
+    if {$kind ne "flop"} {
+      continue
+    }
+    set cell [get_cells [[dict get $::picked $name] getName]]
+    foreach side {-from -to} {
+      set paths [find_timing_paths $side $cell -path_delay min -scenes fast -group_path_count 100 \
+        -endpoint_path_count 1]
+      foreach path $paths {
+        set slack [get_property $path slack]
+        puts [format "MECO: %s hold at fast %7.3f ns %s -> %s" $label $slack \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
 
-# New flip-flops against the neighbours whose clock leaves they share
-foreach {unit name kind inputs target} $changes {
+set functional [new_paths functional 1]
+set functional_flops [flop_hold functional]
+
+# New flip-flops against the nearest existing flip-flop of the same clock tree
+foreach {unit name kind inputs target} $used {
   if {$kind ne "flop"} {
     continue
   }
   set spare [dict get $picked $name]
-  regexp {clock:(\S+)} $inputs -> neighbour
+  set root [tree_root [pin_net $spare CLK]]
+  lassign [centre $spare] x y
+  set nearest ""
+  foreach insts [dict values $registers] {
+    foreach inst $insts {
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [dict get $roots [$iterm getNet]] ne $root} {
+        continue
+      }
+      lassign [centre $inst] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+  }
   set new_clock [get_pins [$spare getName]/CLK]
-  set old_clock [get_pins [[register $neighbour] getName]/CLK]
-  puts [format "MECO: %s clock arrival %.3f ns at slow, %.3f ns at fast, %s %.3f and %.3f ns" $name \
-    [get_property $new_clock arrival_max_rise] [get_property $new_clock arrival_min_rise] $neighbour \
-    [get_property $old_clock arrival_max_rise] [get_property $old_clock arrival_min_rise]]
+  set old_clock [get_pins [$nearest getName]/CLK]
+  puts [format "MECO: %s clock arrival %.3f ns at slow, %.3f ns at fast, nearest %s (%.1f um) %.3f and %.3f ns" \
+    $name [get_property $new_clock arrival_max_rise] [get_property $new_clock arrival_min_rise] [$nearest getName] \
+    [expr {$nearest_distance / 1000.0}] [get_property $old_clock arrival_max_rise] [get_property $old_clock arrival_min_rise]]
   report_checks -from [get_cells [$spare getName]] -path_delay max -scenes slow -digits 3
   report_checks -to [get_pins [$spare getName]/D] -path_delay min -scenes fast -digits 3
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [sta::max_fanout_violation_count]]
+puts [format "MECO: functional mode, whole block: %d slew, %d capacitance and %d fanout violations" {*}$electrical]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "MECO: functional mode, whole block: setup %.3f ns, hold %.3f ns" $setup $hold]
 
+# Shift mode, with the new chain links on their own
 read_sdc $::env(ECO_SHIFT_SDC)
 set shift [new_paths shift 0]
+set shift_flops [flop_hold shift]
+set links {}
+dict for {name chain_position} $stitched {
+  set spare [dict get $picked $name]
+  lassign [lindex $chains $chain_position] chain clock members
+  set position [lsearch -exact $members [$spare getName]]
+  set previous [instance [lindex $members $position-1]]
+  set next [instance [lindex $members $position+1]]
+  foreach {from to} [list $previous $spare $spare $next] {
+    set slacks {}
+    foreach {delay scene} {max slow max fast min slow min fast} {
+      set paths [find_timing_paths -from [get_cells [$from getName]] -to [get_pins [$to getName]/SCD] \
+        -path_delay $delay -scenes $scene]
+      if {[llength $paths] == 0} {
+        stop "the chain link [$from getName] -> [$to getName] is not timed in shift mode"
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      lappend slacks [format %7.3f $slack]
+      lappend links $slack
+    }
+    puts [format "MECO: chain %d link %s -> %s setup %s %s, hold %s %s ns (slow, fast)" $chain [$from getName] \
+      [$to getName] {*}$slacks]
+  }
+}
+report_checks -to [get_pins [[dict get $picked core_error_clear] getName]/SCD] -path_delay min -scenes fast -digits 3
 set shift_setup [sta::worst_slack -max]
 set shift_hold [sta::worst_slack -min]
 puts [format "MECO: shift mode, whole block: setup %.3f ns, hold %.3f ns" $shift_setup $shift_hold]
@@ -698,7 +963,12 @@ read_sdc $::env(ECO_SDC)
 if {$violations > 0 || $markers > 0 || $antenna_nets > 0} {
   stop "routing not clean: $violations router violations, $markers DRC markers, $antenna_nets antenna violations, see $results"
 }
-if {min($functional, $shift, $setup, $hold, $shift_setup, $shift_hold) < 0} {
+set worst [tcl::mathfunc::min $functional $shift $setup $hold $shift_setup $shift_hold {*}$links \
+  {*}[concat $functional_flops $shift_flops]]
+if {$worst < 0} {
   stop "timing not met, see the MECO lines above"
+}
+if {[tcl::mathop::+ {*}$electrical] > 0} {
+  stop "slew, capacitance or fanout over its limit, see the checks above"
 }
 puts [format "MECO: run time %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]

@@ -39,7 +39,7 @@ rcx = "build/kit_eco/rcx_patterns_min.rules"
 start = "build/edec_eco/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["TopMetal1", "TopVia1"]   # the grid's top, which carries no signal
-reason = "the ECO rewires spare cells into the status clear, which is a logic change, and its three flip-flops join leaf nets of the existing clock trees as new sinks, so logic, netlist and clock_tree cannot be kept; the function is proved by equiv against the synthesis of the changed RTL, and base_layers holds every cell of the edec_eco database, spares and fill included, with its master and place"
+reason = "the ECO rewires spare cells into the status clear, which is a logic change, and its four flip-flops join leaf nets of the existing clock trees as new sinks, so logic, netlist and clock_tree cannot be kept; the function is proved by equiv against the synthesis of the changed RTL, and base_layers holds every cell of the edec_eco database, spares and fill included, with its master and place"
 
 # Goals of the ECO
 # Only metal and vias may change, so no cell is added, removed, resized or moved.
