@@ -498,7 +498,10 @@ integration-figures:
 		--libs edec fast_1p32V_m40C '$(LAYOUT_FAST_LIBS)' \
 		--level edec_eco $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(BUILD)/signoff/edec_eco \
 		--libs edec_eco slow_1p08V_125C '$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)' \
-		--libs edec_eco fast_1p32V_m40C '$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
+		--libs edec_eco fast_1p32V_m40C '$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)' \
+		--level edec_meco $(MECO_DIR)/meco.odb $(MECO_DIR)/meco.def $(BUILD)/signoff/edec_meco \
+		--libs edec_meco slow_1p08V_125C '$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)' \
+		--libs edec_meco fast_1p32V_m40C '$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
 
 # Three bad inputs that must each stop it: a missing SPEF, the parasitics of the other level, and a sign-off report
 # without its IR drop section.

@@ -86,6 +86,11 @@ foreach line [split $annotation \n] {
   if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
     continue
   }
+
+  # A tie cell whose loads a metal-only ECO took over drives a net with no load and no wire
+  if {$pin ne "NULL" && [llength [[$pin getNet] getITerms]] == 1 && [llength [[$pin getNet] getBTerms]] == 0} {
+    continue
+  }
   lappend missing $name
 }
 if {$counted != 2} {

@@ -1,0 +1,98 @@
+Metal-only ECO: the stream-error clear from spare cells
+=======================================================
+
+The level ``edec_meco`` starts from the signed-off ``edec_eco`` database and changes only metal and vias. It builds
+the status clear of ``eco/status_clear.patch`` (the interface specification, "Stream error clear") from the spare
+pool of release 2.1: a write of 1 to STATUS bit 1 clears the stream-error flag and ERR_COUNT, and the ID register reads
+version 2. ``eco/meco.tcl`` finds every net it needs by register and instance name, checks the structure it relies on
+(for example that the flag's D input is a two-input OR of its own output and the error-fire net) and stops if the
+netlist differs, takes for each gate the nearest free spare of its kind, and joins the four new flip-flops to leaves
+of the existing clock, reset and scan-enable trees. It then reroutes the touched nets incrementally. No cell moves,
+none is added, removed or resized.
+
+The figures below come from ``make meco`` on commit 99df7d5, whose layout, ECO databases and mapping the recorded
+run of release 2.1 rebuilt identically (``runs/release_2_1.rst``). The script's own timing uses the derived kit with
+the maximum-RC rules for setup and the minimum-RC rules for hold, as the kit-update ECO does.
+
+Mapping
+-------
+
+The change takes 44 of the pool's 550 logic spares and no diode. The gates in front of the error registers are placed
+first, those that only one kind can build (the true multiplexers) ahead of the AND gates, because a first run that
+placed the AND gates first left the multiplexers far away and three pins over the 1 ns slew limit (worst 1.207 ns).
+The order now gives a worst slew of 0.750 ns at slow.
+
+=========  ==========================================================================================
+region     spares used
+=========  ==========================================================================================
+engine 0   3 ``sdfrbpq_1``, 6 ``and2``, 6 ``mux2``, 2 ``nor2b``, 2 ``buf_4``, ``buf_2``, 2 ``inv``,
+           ``xor2``, ``or2``, ``a21o``, ``nand2``, ``nor2`` (27)
+west       ``sdfrbpq_1``, 4 ``and2``, 3 ``mux2``, ``nor2b``, 2 ``nand2``, 3 ``nor2``, 2 ``or2``, ``a21o`` (17)
+=========  ==========================================================================================
+
+A count bit's "next state AND NOT clear" takes an ``and2`` on the inverted clear, a ``nor2b`` on the clear, or a
+``mux2`` with one input tied low, whichever is nearest. Engine 0's clusters nearest the error registers ran out of
+these, so bits 8, 9, 13 and 14 took spares of the west column's second cluster, 291 to 313 um away. Their paths are the
+worst new ones (+0.375 ns for bit 14 at slow). The register-side decode of the STATUS write and of the ID read takes
+the spares of the west column and of engine 0's first cluster, 16 to 245 um from their pins.
+
+New flip-flops
+--------------
+
+Each new flip-flop takes its clock, reset and scan-enable leaves among those that feed flip-flops of the same tree,
+nearest first, with room for every new sink under the fanout limit of 8. None takes a leaf that feeds a clock gate.
+Each is stitched into a chain of its own clock, after the nearest chain flip-flop of that clock, and the level writes
+its own chain listing (``build/edec_meco/scan_chains.txt``). Chain 0 grows from 1,075 to 1,077 flip-flops and chain 7
+from 462 to 464; no chain's end changes.
+
+=================  =======================  ===================  ========================  =============================
+flip-flop          clock leaf (loads)       reset leaf (loads)   chain, after              clock arrival slow / fast
+=================  =======================  ===================  ========================  =============================
+error_fire_last    ``clk`` tap engine 0     ``rst_n`` (5 -> 7)   0, an unstuffer register  2.623 / 0.965 ns (neighbour
+                   (7 -> 8)                                                                2.675 / 0.981)
+core_error_clear   ``clk`` tap west         ``rst_n`` (5 -> 7)   0, a status snapshot bit  2.589 / 0.977 ns (neighbour
+                   (7 -> 8)                                                                2.650 / 0.999)
+config_held_clear  launch clock gate        ``reg_rst_n``        7, a status copy bit      1.015 / 0.370 ns (neighbour
+                   (6 -> 7)                 (5 -> 6)                                       1.014 / 0.369)
+clear_pending      ``reg_clk`` (7 -> 8)     ``reg_rst_n``        7, a status copy bit      0.986 / 0.357 ns (neighbour
+                                            (6 -> 7)                                       0.963 / 0.349)
+=================  =======================  ===================  ========================  =============================
+
+The two core-side flip-flops share one reset leaf, which goes from 5 to 7 loads. Each new flip-flop's clock arrives
+within 61 ps of its nearest flip-flop on the same tree.
+
+Timing and checks
+-----------------
+
+=================================================  =========================================
+figure                                             ``make meco`` (the script's extraction)
+=================================================  =========================================
+nets rerouted                                      111
+new paths, functional setup at slow / fast         +0.375 / +4.492 ns
+new paths, hold at slow / fast                     +0.607 / +0.186 ns
+new paths, shift setup at slow                     +5.686 ns
+chain links, hold at fast                          +0.131 ns at least
+whole block, functional setup / hold               +0.375 / +0.076 ns
+whole block, shift setup / hold                    +4.391 / +0.080 ns
+router violations, DRC markers, antennas           0, 0, 0
+cells moved, added, removed or resized             0 of 118,027
+slew, capacitance and fanout violations            0
+=================================================  =========================================
+
+``make meco`` then finds no banned cell in ``meco.def`` or ``meco.v``, the outline, pins, macros and power grid
+identical to the start, and no cell changed (``eco/compare_cells.py``, which rejects a copy with one tie cell moved).
+The ECO's netlist is proved equal to the changed RTL (``make lec-meco-layout``). The scan flush shifts every chain at
+its listed length on ``meco.v`` and rejects the same netlist read with the start's chain listing, where chains 0 and 7
+deliver their pattern two cycles late; the four-state check finds no unknown control output after reset (2,408
+checks). The ECO itself takes about 18 s.
+
+No path needed repair, so no spare buffer was used, and the router cured no antenna violation, so no diode was used.
+
+The recorded run of commit 99df7d5 gave SIGNOFF PASS at ``edec_meco`` (30 checks, ``runs/signoff_meco_excerpt.txt``).
+Sign-off's own extraction puts the worst setup path at +0.443 ns at slow, the same count bit's new path, and hold at
++0.077 ns at fast, an SRAM write-data path that the ECO did not touch. Its frozen check passed 7 of 7 against the
+``edec_eco`` DEF (ports, pins, pin order, outline, base layers, and the TopMetal1 and TopVia1 grid), its goals counted
+0 cells added, removed, resized or moved and 119 nets rerouted, equivalence proved the ECO's netlist against the
+synthesis of the changed RTL, and the patched bench, coverage (99.6% of lines, 98.7% of branches), mutants (30 of 30,
+19 of 20 in control, drawn on the changed RTL) and the gate-level runs passed. Power on the workload is 40.34 mW,
+against 40.31 mW at ``edec_eco``.
