@@ -198,6 +198,19 @@ Sign-off reads +0.614 ns of setup at slow at the ECO level (functional mode, the
 +4.385 ns in shift mode (+4.458 ns frozen) and +0.079 ns of hold at fast (+0.077 ns frozen). The banned count and the
 comparison each rejected their bad input in the same run.
 
+Release 2.1: the ECO with the spare pool
+----------------------------------------
+
+In release 2.1 the frozen database carries the spare pool (``runs/spares.rst``), and the ECO leaves every spare where
+it is: ``scripts/check_spares.py`` finds all 750 pool cells at ``eco.def`` with the master, place, orientation and
+connections they had at placement, and rejects a DEF with one removed or a diode tied. In the recorded run of commit
+99df7d5 the ECO replaced 372 ``sg13g2_nand4_1`` and 120 ``sg13g2_nor4_1`` (984 cells added, 492 removed), and
+``make eco`` found 0 banned cells among the 118,027 instances of ``eco.def`` and of ``eco.v``, with the outline (518
+items), pins (192), SRAMs (8), power grid (38,490) and spares (750) identical to the frozen DEF. Sign-off gave
+SIGNOFF PASS with the frozen check 7 of 7, setup +0.672 ns and hold +0.077 ns, and the loop at +0.671 ns. The
+metal-only ECO on this database is recorded in ``runs/meco.rst``; its own acceptance (no banned cell, outline, pins,
+SRAMs and grid identical) holds against ``eco.def`` in the same way.
+
 What was not checked
 --------------------
 

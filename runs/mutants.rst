@@ -5,6 +5,25 @@ The sign-off mutant check (``signoff run signoff/edec.toml --only mutants``, def
 all modules and 20 more in control logic, and simulates them with the top-level bench. The draw follows the RTL, so
 each rework of the RTL gives new mutants under the same numbers.
 
+The metal-only ECO level
+------------------------
+
+At ``edec_meco`` the check draws its mutants from the changed RTL (the frozen RTL with ``eco/status_clear.patch``) and
+runs them with the patched bench, whose twelve runs carry the status clear's three new ones after three short runs of
+release 2.0 (``eco/status_clear_tb.runs``). In the recorded run of commit 99df7d5 it caught 30 of 30 and 19 of 20, the
+same as at ``edec``, and the survivor is again mutant 107 below, which the engine unit bench catches. The default draw
+puts no mutant into the changed logic. A draw with ``--seed 1`` (``signoff run signoff/edec_meco.toml --only
+design,bench,coverage,mutants --seed 1`` on the same RTL and bench) put one there, ``config_held_clear`` stuck at 1,
+and the new runs caught it; that draw caught 30 of 30 and 17 of 20, and its three control survivors lie in the
+sequencer, the bitmap cache and the arithmetic decoder, outside the change. They have no better test yet and are
+listed as open in the README.
+
+Fifteen faulty copies of the changed RTL written by hand, each a plausible slip in the clear (the clear winning over
+an error in its cycle, the capture cycle's error lost, a clear written on a launch edge dropped, the pending flag
+never cleared, a register reset that keeps the launch bit or the pending flag, a clear held for a whole round,
+ERR_INFO cleared, any STATUS write or a STATUS read clearing, address bit 5 ignored, the ID left at version 1, a count
+of 2 after one error, and the old RTL with only the version raised), were each rejected by at least one new run.
+
 Four engines
 ------------
 

@@ -31,6 +31,10 @@ area recovery, ECO     sign-off (PASS)       +0.669   0      +0.083   0         
 four engines, place    detailed placement    +1.191   0      n/a      n/a       n/a         53.7%
 four engines           sign-off (PASS)       +0.755   0      +0.077   0         0 (deck)    55.5%
 four engines, ECO      sign-off (PASS)       +0.614   0      +0.079   0         0 (deck)    55.7%, level ``edec_eco``
+spares, place          detailed placement    +1.150   0      n/a      n/a       n/a         54.1%
+spares                 sign-off (PASS)       +0.953   0      +0.074   0         0 (deck)    56.0%
+spares, ECO            sign-off (PASS)       +0.672   0      +0.077   0         0 (deck)    56.1%, level ``edec_eco``
+metal-only ECO         sign-off (PASS)       +0.443   0      +0.077   0         0 (deck)    56.1%, level ``edec_meco``
 =====================  ====================  =======  =====  =======  ========  ==========  ===========================
 
 The placement and tree rows give the flow's estimate, on ideal clocks at placement. "0 (deck)" is the kit's KLayout
@@ -92,6 +96,37 @@ The block's worst functional path at ``edec`` runs from the bitmap cache into th
 candidate row, +0.755 ns), and at ``edec_eco`` it is the loop itself (+0.614 ns). The sign-off figures come from ``make
 integration-figures`` (``doc/integration_figures.rst``) in the checkout of the recorded run, and the placement figures
 from ``make layout-report`` there.
+
+Release 2.1, the recorded run of commit 99df7d5 with the spare pool and the metal-only ECO level, at placement and
+at sign-off (``edec``, ``edec_eco``, then ``edec_meco``), taken as above.
+
+=========================  ==========  ==============  ==============  ==============
+path                       placement   sign-off, edec  sign-off, ECO   metal-only ECO
+=========================  ==========  ==============  ==============  ==============
+decision loop              +1.245 ns   +1.135 ns       +0.671 ns       +0.671 ns
+SRAM read (DOUT)           +1.191 ns   +1.019 ns       +1.011 ns       +1.011 ns
+stream input               +2.365 ns   +2.164 ns       +2.109 ns       +2.109 ns
+``m_axis_tready``          +1.393 ns   +1.159 ns       +1.086 ns       +1.086 ns
+write bus, engine 0        +2.570 ns   +2.564 ns       +2.446 ns       +2.449 ns
+ring credits, engine 0     +5.973 ns   +5.891 ns       +5.879 ns       +5.874 ns
+output credits, engine 0   +5.262 ns   +5.046 ns       +5.013 ns       +5.018 ns
+write bus, engine 3        +3.244 ns   +3.322 ns       +3.222 ns       +3.222 ns
+ring credits, engine 3     +5.494 ns   +5.496 ns       +5.438 ns       +5.438 ns
+output credits, engine 3   +5.397 ns   +5.269 ns       +5.242 ns       +5.242 ns
+=========================  ==========  ==============  ==============  ==============
+
+The "spares" rows are release 2.1: the same RTL and outline as release 2.0, with the pool of 550 logic spares, 25
+diodes and 175 tie cells placed after scan stitching (``runs/spares.rst``). Its worst functional path at ``edec`` is
++0.953 ns, and the decision loop keeps +1.135 ns; at ``edec_eco`` the loop is the worst path (+0.671 ns). The
+"metal-only ECO" row is the level ``edec_meco`` built by ``make meco`` from the ``edec_eco`` database
+(``runs/meco.rst``); its worst path is a new one, a count bit of the error clear whose spare lies 310 um away
+(+0.443 ns), and every other figure equals that of ``edec_eco`` within 5 ps. The loop and cross-strip paths of
+release 2.0 moved by less than 0.15 ns with the pool: the loop at ``edec`` sign-off rose from +0.996 to +1.135 ns and at
+``edec_eco`` from +0.613 to +0.671 ns. The one margin that fell by more than the few tens of ps that reruns of one
+layout with small changes have shown is ``m_axis_tready`` at ``edec_eco``, from +1.178 to +1.086 ns (and at ``edec``
+from +1.211 to +1.159 ns). The lowest cluster of the centre column stands at y = 155 um among the merger's registers,
+which this port reaches from the south edge, so the merger's cells there lie a little further apart; we did not trace
+the path further, and its margin stays over 1 ns.
 
 The "four engines" rows are release 2.0: the RTL of commit 30ac396 (34,942 cells after synthesis, 7,987
 flip-flops) in the outline derived from it (core 2,975.52 x 744.66 um). Its placement row is the flow's report on
