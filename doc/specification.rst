@@ -1935,7 +1935,8 @@ routing directions. The columns give less, 67 + 186 = 253 um in the west column 
 the keep-outs in the table below, and since registers may sit in the 30 um clearance beside a keep-out, this can
 hold a cluster's centre up to 70 um off the middle of its share. Together that gives at most 332 um in the worst
 corner of a tile. The floorplan check bounds the distance from every register to the centre of its nearest cluster
-by 330 um along the routing directions, and the placed layout measures 294 um, so the worst corner does not occur.
+by 330 um along the routing directions, and the placed layout of the recorded run of release 2.1 (commit 99df7d5)
+measures 286 um, so the worst corner does not occur.
 
 .. list-table::
    :header-rows: 1
