@@ -39,6 +39,10 @@ clocks, ``scan_en`` and ``test_mode`` held per mode, and clock pin arrivals equa
 2.075 to 2.410 ns at slow for ``edec``, 2.124 to 2.489 ns for ``edec_eco`` and ``edec_meco``). The read-back rejected
 its five bad inputs.
 
+CI (``.ci/run``) on a clean checkout of commit 15679f1 with an empty HOME passed its 22 stages in 7 minutes, among
+them the bench of ``edec_meco`` on the changed RTL with the patched bench, the failing runs of the clear's assertions
+and the early check of ``edec_meco`` on the changed RTL's synthesized netlist.
+
 Before and after
 ----------------
 

@@ -25,10 +25,13 @@ Releases are named by their commit, and the repository holds no tags.
   (`signoff run --release`, 30, 31 and 31 checks, the same figures) and built and read back the hand-off views of the
   three levels in both modes. The block is signed off at the three levels.
 - **Release 2.0** is commit be2d925, with four engines and eight SRAMs and no spare pool, signed off at `edec` and
-  `edec_eco` from the recorded run of commit 30ac396 (`runs/release_2_0.rst`).
+  `edec_eco` from the recorded run of commit 30ac396 (`runs/release_2_0.rst`). A clean checkout of it still
+  synthesizes to the same netlist byte for byte; `signoff lock` there now fails only on
+  `signoff/edec_meco.limits.toml`, the new level's locked limits, which that commit predates.
 - **Release 1.1** is commit 67f8050, with three engines, signed off at both levels from the recorded run of commit
-  075702b (`runs/release_1_1.rst`). A clean checkout of it still passes sign-off's lock, design and bench checks
-  (3 of 3) and synthesizes to its 26,074 cells; its layout and full sign-off were not rerun.
+  075702b (`runs/release_1_1.rst`). When release 2.0 was made, a clean checkout of it passed sign-off's lock, design
+  and bench checks and synthesized to its 26,074 cells; the lock has since gained the later releases' files, which
+  that commit predates, and its layout and full sign-off were not rerun.
 - **Release 1.0** is commit de81d8e, with three engines and about twice the cells of release 1.1, signed off at both
   levels (`runs/release.rst`).
 
@@ -166,4 +169,5 @@ project's sign-off. `build/` holds every result.
 | `make meco-bench`, `make meco-mutants` | sign-off's bench check, and its coverage and mutants, on the changed RTL and the patched bench |
 | `make meco-assertions-fails` | the failing runs of the status clear's crossing assertions, on the patched bench |
 
-CI runs `.ci/run`, which calls `make ci`.
+CI runs `.ci/run`, which calls `make ci`. On a clean checkout of commit 15679f1 with an empty HOME it passed its 22
+stages in 7 minutes; the commits after it change only the README and the records.
