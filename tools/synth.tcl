@@ -53,7 +53,12 @@ if {$num_engines ne ""} {
 } else {
     read_slang -top $top {*}$sources
 }
-read_sdc -read_dir /opt/signoff constraints/edec_func.sdc
+# Constraints: the functional mode of the clock that the layout closes at, which SYNTH_SDC names
+set constraints constraints/edec_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set constraints $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 # Wires and clock tree as OpenROAD's placer and tree builder make them. With the default figures the 32-bit
 # counters came out as ripple chains that missed the clock by 1 ns in the timing of the whole.
