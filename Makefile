@@ -53,7 +53,7 @@ endif
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS := design.json $(RTL_FILES) constraints/edec_func.sdc tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := design.json $(RTL_FILES) $(LAYOUT_SDC_FILES) tools/synth.tcl tools/tools.mk
 
 $(STAMPS)/synth: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) NUM_ENGINES=$(NUM_ENGINES))
@@ -165,9 +165,9 @@ early-eco: $(SYNTH_NETLIST) $(ECO_KIT)/manifest.txt
 
 eco-trial: eco-kit $(PLACED_DEF)
 	@mkdir -p $(BUILD)/eco_trial
-	ECO_DATABASE=$(PLACED_DEF) ECO_SDC=constraints/edec_func.sdc ECO_TRIAL_KIT=installed \
+	ECO_DATABASE=$(PLACED_DEF) ECO_SDC=$(LAYOUT_SDC) ECO_TRIAL_KIT=installed \
 		$(PNR) -exit eco/trial.tcl > $(BUILD)/eco_trial/installed.log 2>&1
-	ECO_DATABASE=$(PLACED_DEF) ECO_SDC=constraints/edec_func.sdc \
+	ECO_DATABASE=$(PLACED_DEF) ECO_SDC=$(LAYOUT_SDC) \
 		$(PNR) -exit eco/trial.tcl > $(BUILD)/eco_trial/derived.log 2>&1
 	grep -h 'loop setup slack' $(BUILD)/eco_trial/installed.log $(BUILD)/eco_trial/derived.log
 
@@ -175,7 +175,7 @@ eco-trial: eco-kit $(PLACED_DEF)
 ECO_DIR := $(BUILD)/edec_eco
 FROZEN_ODB := $(LAYOUT_DIR)/final.odb
 FROZEN_DEF := $(LAYOUT_DIR)/final.def
-ECO_SCRIPTS := eco/eco.tcl eco/replace_banned.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) $(SHIFT_SDC)
+ECO_SCRIPTS := eco/eco.tcl eco/replace_banned.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC_FILES) $(SHIFT_SDC)
 
 $(STAMPS)/eco: $(FROZEN_ODB) $(ECO_KIT)/manifest.txt FORCE
 	$(call content_stamp,$(FROZEN_ODB) $(ECO_KIT)/* $(ECO_SCRIPTS),$(PNR_VERSION))
@@ -278,7 +278,7 @@ MECO_SYNTH_DIR := $(MECO)/synth
 MECO_NETLIST := $(MECO_SYNTH_DIR)/$(TOP).v
 
 $(STAMPS)/meco-synth: $(MECO_DESIGN) FORCE
-	$(call content_stamp,$(MECO_RTL_FILES) constraints/edec_func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) NUM_ENGINES=$(NUM_ENGINES))
+	$(call content_stamp,$(MECO_RTL_FILES) $(LAYOUT_SDC_FILES) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) NUM_ENGINES=$(NUM_ENGINES))
 
 $(MECO_NETLIST): $(STAMPS)/meco-synth
 	$(call synthesize,$(MECO_SYNTH_DIR),$(MECO_DESIGN))
@@ -394,7 +394,7 @@ crossing-bench-fails:
 MECO_DIR := $(BUILD)/edec_meco
 MECO_START ?= $(ECO_DIR)/eco
 MECO_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
-MECO_SCRIPTS := eco/meco.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC) $(SHIFT_SDC)
+MECO_SCRIPTS := eco/meco.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_SDC_FILES) $(SHIFT_SDC)
 
 .PHONY: meco meco-checks-fail lec-meco-layout
 

@@ -1,7 +1,15 @@
 # Zebrafinch-EDEC, functional mode
 
 # Core clock
-create_clock -name clk -period 7.14 [get_ports clk]
+# 140 MHz, the product's clock. The constraints of the 160 MHz speed grade set the period and the bound of crossings
+# and asynchronous inputs before they read this file.
+if {![info exists ::edec_core_period]} {
+    set ::edec_core_period 7.14
+}
+if {![info exists ::edec_crossing_bound]} {
+    set ::edec_crossing_bound 7.0
+}
+create_clock -name clk -period $::edec_core_period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -96,18 +104,18 @@ foreach port [get_ports {scan_in* scan_out*}] {
 set core_side [all_registers -clock clk]
 # clk and reg_clk are asynchronous. Every path between them ends at the first stage of a two-flop synchronizer or
 # starts at configuration and status words that the crossing's handshake holds still, so each is bounded below one
-# core cycle. The status snapshot reaches the register clock only in the register side's copy.
-set_max_delay 7.0 -ignore_clock_latency -from $register_side -to $core_side
+# core cycle (by the setup uncertainty). The status snapshot reaches the register clock only in the register side's copy.
+set_max_delay $::edec_crossing_bound -ignore_clock_latency -from $register_side -to $core_side
 # No hold check between asynchronous clocks: the synchronizers absorb an early change.
 set_false_path -hold -from $register_side -to $core_side
 # The status snapshot, the acknowledge and the core's ready flag towards the register clock, bounded as above.
-set_max_delay 7.0 -ignore_clock_latency -from $core_side -to $register_side
+set_max_delay $::edec_crossing_bound -ignore_clock_latency -from $core_side -to $register_side
 # No hold check between asynchronous clocks, as above.
 set_false_path -hold -from $core_side -to $register_side
 
 # Asynchronous resets
 # rst_n and reg_rst_n assert at any time and are released through the reset synchronizers, so they get a delay bound
 # in place of a budget.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $::edec_crossing_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

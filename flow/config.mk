@@ -3,7 +3,11 @@
 # Design
 export DESIGN_NAME ?= edec_top
 export LAYOUT_NETLIST ?= build/synth/$(DESIGN_NAME).v
-export LAYOUT_SDC ?= constraints/edec_func.sdc
+# The layout closes at the 160 MHz speed grade's clock, whose constraints read the 140 MHz ones; synthesis takes the
+# same constraints.
+export LAYOUT_SDC ?= constraints/edec_func_g160.sdc
+export SYNTH_SDC ?= $(LAYOUT_SDC)
+LAYOUT_SDC_FILES := $(sort $(LAYOUT_SDC) constraints/edec_func.sdc)
 export SHIFT_SDC ?= constraints/edec_shift.sdc
 export LAYOUT_DIR ?= build/edec
 export LAYOUT_HOOKS ?= tools/layout_hooks.tcl

@@ -26,8 +26,8 @@ endef
 
 # Stages
 # The netlist and constraints are followed by content, so that another netlist under the same name is noticed.
-$(LAYOUT_DIR)/inputs.stamp: $(LAYOUT_NETLIST) $(LAYOUT_SDC) FORCE
-	$(call content_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC),$(PNR_VERSION) $(LAYOUT_NETLIST))
+$(LAYOUT_DIR)/inputs.stamp: $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) FORCE
+	$(call content_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES),$(PNR_VERSION) $(LAYOUT_NETLIST))
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/inputs.stamp flow/1_floorplan.tcl $(LAYOUT_SETTINGS)
 	$(call layout_stage,1_floorplan)
