@@ -2,6 +2,16 @@ include = ["signoff/edec.limits.toml", "signoff/edec_common.toml"]
 
 design = "design.json"
 
+# Modes, with the 140 MHz product's functional constraints
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edec_shift.sdc"]
+
 [files]
 synth = "build/synth/edec_top.v"
 def = "build/edec/final.def"

@@ -1,17 +1,8 @@
-# Sign-off entries shared by the edec level and its ECO levels
+# Sign-off entries shared by the edec level and its ECO levels. Each level names its modes, since the 160 MHz speed
+# grade's functional mode reads its own constraints.
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/edec_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/edec_shift.sdc"]
 
 # Scan
 

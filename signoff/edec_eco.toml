@@ -4,6 +4,16 @@ design = "design.json"
 
 # The signed-off edec database after the kit-update ECO (eco/eco.tcl). The RTL is the frozen level's, so equivalence
 # is proved against the frozen synthesized netlist, whose registers keep their names through the ECO.
+# Modes, with the 140 MHz product's functional constraints
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edec_shift.sdc"]
+
 [files]
 synth = "build/synth/edec_top.v"
 def = "build/edec_eco/eco.def"

@@ -5,6 +5,16 @@ design = "build/meco/design.json"
 
 # The signed-off edec_eco database after the metal-only ECO, which carries the status clear on rewired spare cells.
 # Equivalence is proved against the synthesis of the changed RTL.
+# Modes, with the 140 MHz product's functional constraints
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edec_shift.sdc"]
+
 [files]
 synth = "build/meco/synth/edec_top.v"
 def = "build/edec_meco/meco.def"
