@@ -169,7 +169,10 @@ proc clock_driver_input {net} {
 
 dict for {sram flops} $sram_capture {
   set nets [lsort -unique [lmap flop $flops {[$flop findITerm CLK] getNet}]]
-  for {set level 0} {$level < 3} {incr level} {
+  for {set level 0} {$level < $sram_clock_level} {incr level} {
+    set nets [lsort -unique [lmap net $nets {clock_driver_input $net}]]
+  }
+  for {} {$level < 3} {incr level} {
     set leaves [lsort -integer -index 1 [lmap net $nets {list $net [expr {[llength [$net getITerms]] - 1}]}]]
     lassign [lindex $leaves 0] leaf loads
     if {$loads < $max_port_fanout} {

@@ -126,6 +126,9 @@ set trunk_repeater_spacing 500.0
 set sram_clock_pin A_CLK
 set clock_cluster_size 8
 set clock_max_skew 0.15
+# The SRAMs' read data leaves about 0.24 ns at 6.25 ns for wires and skew, so each SRAM clock pin joins the tree this
+# many buffers above the leaves of its capture flops.
+set sram_clock_level 1
 set hold_margin 0.1
 
 # Routing
