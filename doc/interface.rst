@@ -6,11 +6,14 @@ Zebrafinch-EDEC takes compressed code blocks on a 32-bit AXI4-Stream slave port 
 on a 32-bit AXI4-Stream master port, both on the core clock ``clk``. A register port on ``reg_clk`` sets the
 configuration and reads status. This document gives everything that can be seen at these ports, enough to verify the
 block from them. The parameter NUM_ENGINES (3 to 5) shows in the ID register, in the busy bits of STATUS and in the
-number of performance register pairs. The block is built with four engines.
+number of performance register pairs. The block is built with four engines. The core clock runs at 140 MHz, or at
+160 MHz in the chip's faster product, which takes the same silicon. Apart from the clock period, everything in this
+document holds for both.
 
 All outputs of the block are driven from flip-flops. ``s_axis_tdata`` and the ``reg_*`` inputs go straight to
 registers, and ``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready`` pass through a few gates into flip-flops (the
-stream ready and the output registers' enables), so no path runs combinationally from an input to an output.
+stream ready, and the load of the output register and the valid flag of the skid register behind it), so no path runs
+combinationally from an input to an output.
 
 Ports
 =====
@@ -30,7 +33,7 @@ Ports
      - in
      - 1
      -
-     - 7.14 ns, 40 ns in shift mode
+     - 7.14 ns (6.25 ns at 160 MHz), 40 ns in shift mode
      - west
      - Core clock
    * - ``rst_n``
@@ -774,7 +777,7 @@ The specification gives the phases of a round at which each outcome applies.
 Stream error clear
 ------------------
 
-Version 2 of the block (ID version field 2, the metal-only revision of release 2.1) lets the host clear STATUS bit 1
+Version 2 of the block (ID version field 2, the metal-only revision) lets the host clear STATUS bit 1
 and ERR_COUNT without a core reset. The host writes STATUS (address 0x04) with bit 1 at 1, and the write is
 acknowledged like any other. Version 1 has no clear: a write to STATUS is ignored there, and STATUS bit 1 stays set
 until the next core reset.
@@ -830,7 +833,10 @@ because that round was loaded before the write and does not carry the clear. The
 round length L later, the next round another L later, and that round ends E cycles after its start, where E is the
 part of a round from its start to its end. A read answered at the edge after the round end is the first that is sure
 to return cleared-or-newer values. The clear acts one ``clk`` cycle after the capture, and the next capture comes
-several ``reg_clk`` cycles later, so that cycle adds nothing to the bounds.
+several ``reg_clk`` cycles later, so that cycle adds nothing to the bounds. The core also records each stream error
+one ``clk`` cycle after it has checked the word that carries it, and STATUS bit 1, ERR_COUNT and ERR_INFO reach the
+register port only through the round's snapshot. A core cycle is at most 7.14 ns, less than one ``reg_clk`` cycle, so the bounds below,
+and the other bounds of this document in ``reg_clk`` cycles, are the same at both clock rates of the core.
 
 .. list-table::
    :header-rows: 1
@@ -909,8 +915,8 @@ The host writes ``0x00000002`` to STATUS, and the write is acknowledged at edge 
      - The round ends, and its copy holds the values from before the clear.
    * - 6
      - The next round starts and carries the clear. About 20 ns later the core captures it and takes the round's
-       snapshot, still with ERR_COUNT 3, and one ``clk`` cycle (7 ns) after that the flag and the count are cleared.
-       A read of ERR_COUNT, requested after edge 4, is answered with 3.
+       snapshot, still with ERR_COUNT 3, and one ``clk`` cycle (7.14 ns, 6.25 ns at 160 MHz) after that the flag and the
+       count are cleared. A read of ERR_COUNT, requested after edge 4, is answered with 3.
    * - 10
      - The round ends, and its copy still holds STATUS ``0x00000007`` and ERR_COUNT 3.
    * - 12
@@ -1020,8 +1026,11 @@ Where requests meet
        configuration with ENABLE = 1, which after a core reset alone is the first round. STATUS bit 2 shows this one
        round later.
    * - Output back-pressure
-     - While ``m_axis_tready`` is low the word on ``m_axis`` is held. Nothing is lost or repeated. The engines stop
-       when their output buffers fill, and then ``s_axis_tready`` falls as rings and header slots fill.
+     - While ``m_axis_tready`` is low the word on ``m_axis`` is held. Nothing is lost or repeated. The block takes at
+       most one more word into a skid register behind the output, which gives it to the output as soon as
+       ``m_axis_tready`` is high again, so the output loses no cycle. The engines stop when their output buffers
+       fill, and then ``s_axis_tready`` falls as rings and header slots fill. Without back-pressure a word is not
+       delayed by the skid register.
 
 Resets at the ports
 ===================

@@ -22,7 +22,8 @@ keeps the compressed bytes in an input ring (a 256x32 SRAM), decodes one binary 
 significance and sign bitmaps in a second 256x32 SRAM, and packs the decoded bits into one word per 16 coefficients and
 bitplane. A merger sends these words on a 32-bit AXI4-Stream at the south edge, tagged with the block, the bitplane and
 the position. A register port on a separate clock sets the truncation bitplane, the nominal block size and the enable,
-and reads status. The core clock runs at 140 MHz, so the four engines decode up to 560 M decisions per second.
+and reads status. The core clock runs at 140 MHz, so the four engines decode up to 560 M decisions per second. The
+chip's faster product runs the same silicon at 160 MHz, 640 M decisions per second (see `Speed grade`_).
 
 The ports, the bit layout of the words and registers, and the rules seen at the ports are given in the interface
 specification. This document explains how the block produces that behaviour and how it is built.
@@ -74,7 +75,8 @@ before scan, for a design of about 33,000 cells with four engines.
      - Arithmetic decoder loop (A, Chigh, state update, renormalization)
      - 1,800
    * - ``edec_ctx_table``
-     - 24 adaptive contexts (state index and MPS), the probability table as logic, the candidates' rows and two bypasses
+     - 24 adaptive contexts with their probability rows, the probability table as logic for the update of the current
+       context, the candidates' rows and two bypasses
      - 600
    * - ``edec_ctxsel``
      - Neighbour counts and the two candidate contexts of the next decision
@@ -89,7 +91,7 @@ before scan, for a design of about 33,000 cells with four engines.
      - Group assembly, two-entry output FIFO, send register and output credits
      - 300
    * - ``edec_merger``
-     - Four-entry landing buffers, round-robin merge, AXI4-Stream output register
+     - Four-entry landing buffers, round-robin merge, AXI4-Stream output register with a skid register
      - 1,500
 
 The first synthesis of the full RTL counted 13,211 cells per engine, twice the estimate, and 63,983 cells with four
@@ -104,6 +106,10 @@ are sized to one decision per cycle. Synthesis then gave 6,840 to 6,896 cells pe
 engines and 34,211 with four (``runs/sizing.rst``). Four engines now come nearest 33,000 cells, so the block is built
 with NUM_ENGINES = 4, eight SRAMs and a peak rate of 560 M decisions per second (see `Throughput`_). The top-level
 testbench and its cases take the engine count from the RTL.
+
+Release 3.0 gives every context its whole probability row again, so that the candidate path of the decision loop meets
+6.25 ns (see `Decision loop`_). This costs 450 flip-flops per engine over the table of release 2.1, and the sizing
+record gives the cells by unit.
 
 Normal operation
 ================
@@ -162,7 +168,8 @@ trunc is the copy of TRUNC taken with header word 1. Header word B is the stream
 bus runs from the centre column along the strip, with one register stage in each engine tile that it crosses. The
 distributor issues at most one word every two cycles on the whole bus, whichever engine it is for, which matches the
 ring's write slots, so no ready signal crosses the strip. The parser serves one block at a time, so a rule per engine
-would not be faster, and the input accepts a payload at one word every two cycles (280 MB/s at 140 MHz).
+would not be faster, and the input accepts a payload at one word every two cycles (280 MB/s at 140 MHz, 320 MB/s at
+160 MHz).
 
 Input ring
 ----------
@@ -567,16 +574,16 @@ broken by speculation, and one decision completes in each cycle:
   value of decision n. A significance decision of 1 is followed by a sign decision of the same coefficient, and any
   other outcome moves on to the next coefficient, whose neighbour counts may include the coefficient just decided.
   The counts of the neighbours other than the current coefficient are formed a cycle ahead.
-* The context table keeps only the state index and the MPS bit of each context in flip-flops. While decision n is
-  computed, it reads the states of both candidates and looks up their probability rows (Qe, its LPS shift and the
-  MPS bit) in the probability table, which is logic. At the end of the cycle, decision n selects one of the rows,
-  and the selected row is registered for decision n+1, so the loop itself contains no context computation or table
-  lookup.
-* If the next candidate is the context that decision n is updating, the same-context bypass supplies the row of its
-  updated state (after NMPS, or after NLPS and SWITCH, or unchanged) in place of a read. These rows are looked up
-  from the registered state index of the current row, and decision n only selects one of them.
-* The new state is written into the table one cycle later, from a write-back register. If a candidate is the context
-  whose new state still waits there, the write-back bypass supplies that state ahead of the lookup.
+* The context table keeps the whole probability row of each context in flip-flops: Qe bits 14 to 1, the LPS shift,
+  the MPS bit and the state index. While decision n is computed, it reads the rows of both candidates. At the end of
+  the cycle, decision n selects one of them, and the selected row is registered for decision n+1, so neither the loop
+  nor the path of a candidate contains a table lookup.
+* If the next candidate is the context that decision n is updating, the same-context bypass supplies its updated row
+  in place of a read. The rows after NMPS and after NLPS and SWITCH are looked up in the probability table, which is
+  logic, from the registered state index of the current row, and the update kind of decision n only selects among
+  them and the unchanged row.
+* The updated row is written into the table one cycle later, from a write-back register. If a candidate is the context
+  whose row still waits there, the write-back bypass supplies the write-back register's row.
 * Renormalization is driven by tables, not counted. On the MPS path the shift is 0, 1 or 2 bits (A - Qe is at least
   ``0x29FF``). On the LPS path A becomes Qe, so the shift is the number of leading zeros of Qe, a property of the
   state that comes with the row. The loop selects one of these four shifts and does not count leading zeros. It does
@@ -593,53 +600,37 @@ The context table holds these registers:
    * - Register
      - Bits
      - Contents
-   * - Context state (24)
-     - 7
-     - State index and MPS bit of one context, set to (0, 0) when a block starts, on a clock gate of its own
+   * - Context row (24)
+     - 25
+     - Qe bits 14 to 1, LPS shift, MPS bit and state index of one context, set to the row of state 0 with MPS 0 when a
+       block starts, on a clock gate of its own
    * - Current row
      - 30
-     - Qe bits 14 to 1, LPS shift, MPS bit, state index and context number of the decision in progress
+     - The row and the context number of the decision in progress
    * - Write-back
-     - 13
-     - Valid bit, context number, state index and MPS bit of the last decision's update
+     - 31
+     - Valid bit, context number and updated row of the last decision
 
 Each context's clock gate opens only for the write-back of that context and for the start of a block, so all 24
-contexts take their data from the write-back register and need no multiplexer to hold their state. A next candidate
+contexts take their data from the write-back register and need no multiplexer to hold their row. A next candidate
 can only be a significance or refinement context and a sign candidate only a sign context, so each read covers 15 or
-9 contexts. Qe always has bit 15 clear and bit 0 set, so the current row keeps bits 14 to 1. The probability table
-is the 47-row table of the arithmetic decoder, and the LPS shift of a row is the number of leading zeros of its
-16-bit Qe (1 for ``0x5601``, 15 for ``0x0001``).
+9 contexts. Qe always has bit 15 clear and bit 0 set, so the rows keep bits 14 to 1. The probability table is the
+47-row table of the arithmetic decoder, and the LPS shift of a row is the number of leading zeros of its 16-bit Qe (1
+for ``0x5601``, 15 for ``0x0001``). Each row costs 18 flip-flops more than a state index and an MPS bit, in the 24
+contexts and in the write-back register, which makes 450 per engine and 1,800 with four engines.
 
-When a block starts, every context is set to (0, 0), the current row is loaded with context 0 at state 0 (Qe
-``0x5601``), and the write-back register is emptied. The first decision of a block is the significance decision of
-(0, 0) in its top bitplane, which has no significant neighbour, so it always uses context 0. The write-back register
-is valid only in the cycle after a decision in any case, so no update of the previous block can reach the new one
-through the bypass.
+A candidate's read passes only the decode of its context number, the AND-OR read of the stored rows and the two
+bypasses, which join the AND-OR as further inputs: the write-back register's row, and for the next candidate the
+updated row. The entries that a bypass replaces are masked by decodes of the registered context numbers, and the
+compares of the candidate with those numbers run beside the read. The two lookups of the table start from the current
+row's state index at the start of the cycle and are finished long before the decision, so a sign candidate and a next
+candidate of another context need no lookup at all.
 
-Two lookups of the table serve the three rows that a decision can need. A sign candidate exists only while the
-current decision is a significance decision, and then its MPS bit tells which update can still lead to the next
-coefficient: with MPS 0 an LPS gives a 1 and so the sign decision, and with MPS 1 only an LPS gives a 0. The
-lookups take these states:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Case
-     - First lookup
-     - Second lookup
-   * - Next candidate is another context
-     - Next candidate's state
-     - Sign candidate's state, or the state after NLPS when no sign decision can follow
-   * - Next candidate is the current context, no sign decision can follow
-     - State after NMPS
-     - State after NLPS
-   * - Next candidate is the current context, significance decision with MPS 0
-     - State after NMPS
-     - Sign candidate's state
-   * - Next candidate is the current context, significance decision with MPS 1
-     - State after NLPS
-     - Sign candidate's state
+When a block starts, every context is set to the row of state 0 with MPS 0 (Qe ``0x5601``, shift 1), the current row
+is loaded with context 0 at that row, and the write-back register is emptied. The first decision of a block is the
+significance decision of (0, 0) in its top bitplane, which has no significant neighbour, so it always uses context 0.
+The write-back register is valid only in the cycle after a decision in any case, so no update of the previous block
+can reach the new one through the bypass.
 
 As an example, take a later bitplane of a row in which coefficients (0, 0), (0, 1), (0, 3) and (0, 4) are already
 significant and positive, (0, 2) is not, and no coefficient of the next row is significant. Context 19 stands at
@@ -651,46 +642,52 @@ insignificant (0, 2), and sign context 15 (two positive neighbours).
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 20 16 14 20
+   :widths: 8 20 20 18 14 20
 
    * - Cycle
      - Decision
      - Row in use (context, state, Qe, shift)
      - Write-back register
-     - Stored state of context 19
-     - Next candidate and its state
+     - Stored row of context 19
+     - Next candidate and its row
    * - t
      - Refinement of (0, 0)
      - 19, 15, ``0x5401``, 1
      - (earlier update)
-     - 15
-     - 19, state 16 by the same-context bypass
+     - state 15
+     - 19, state 16, the updated row (same-context bypass)
    * - t+1
      - Refinement of (0, 1)
      - 19, 16, ``0x5101``, 1
-     - context 19, state 16
-     - 15
-     - 2, state 3 from the table
+     - context 19, row of state 16
+     - state 15
+     - 2, state 3, read from its stored row
    * - t+2
      - Significance of (0, 2)
      - 2, 3, ``0x0AC1``, 4
-     - context 19, state 17
-     - 16
-     - 19, state 17 by the write-back bypass
+     - context 19, row of state 17
+     - state 16
+     - 19, state 17, the write-back register's row (write-back bypass)
 
-In cycle t+2 the stored state of context 19 is 16, one update behind, and the write-back bypass supplies state 17
-(Qe ``0x4801``, shift 1) before the lookup. If (0, 2) becomes significant, decision t+3 is its sign decision with
-context 15, read from the table. A sign candidate is always a different context from the one in use, because a sign
-decision can only follow a significance decision, so it needs only the write-back bypass. The table checks in
-simulation that the row of every decision equals the table's row of its context's state, counting a state that
-waits in the write-back register, that each selected candidate lies in the range that its read covers, that a
-sign candidate is only offered while the decision in use has a significance context (0 to 8), and that each block
-starts from context 0 at state 0 with an empty write-back register.
+In cycle t the table looks up the rows of states 16 (NMPS) and 14 (NLPS) from the current row's state 15, and the MPS
+exchange selects the row of state 16, which becomes the next current row and, one cycle later, the write-back
+register's row. In cycle t+2 the stored row of context 19 is that of state 16, one update behind, and the write-back
+bypass supplies the row of state 17 (Qe ``0x4801``, shift 1). If (0, 2) becomes significant, decision t+3 is its sign
+decision with context 15, read from its stored row. A sign candidate is always a different context from the one in
+use, because a sign decision can only follow a significance decision, so it needs only the write-back bypass.
+
+The table checks in simulation that the row of every decision equals the stored row of its context, counting a row
+that waits in the write-back register, that every stored row and the write-back register's row equal the table's row
+of their own state index, that each selected candidate lies in the range that its read covers, that a sign candidate
+is only offered while the decision in use has a significance context (0 to 8), and that each block starts from
+context 0 at state 0 with an empty write-back register.
 
 The path through the loop inside one cycle is the 16-bit subtraction and the comparisons with Qe, the exchange
-decision, and the selections that the decision drives: the next candidate's row in the context table, the shifted A
-and Chigh in the decoder, and the next bits and fill of the bit buffer in the unstuffer. Each of these registers ends
-a path of the loop.
+decision, and the selections that the decision drives: the next candidate's row and the updated row in the context
+table, the shifted A and Chigh in the decoder, the next bits and fill of the bit buffer in the unstuffer, the window
+registers of the context selector, and the current word of the bitmap cache. Each of these registers ends a path of
+the loop. The bitmap cache takes the decision only at the clock gate of its current word and at the sign bit of a
+sign decision (see `Bitmap memory`_).
 
 Between blocks an engine makes no decision for 10 to 12 cycles when the next block already waits in its ring. The
 ring port releases the finished block in the cycle after the last decision, or one cycle later when a write-bus word
@@ -754,6 +751,13 @@ bitplane the current and below words are zero instead of read, so the SRAM does 
 only after the same block has written it. The words of rows and groups outside the block are never read or written,
 because the SRAM still holds an earlier block's bits there. Nothing is read for the bitplane after the last decoded
 one.
+
+The decision reaches the cache late in the cycle, so registers alone (the block start, the row end, the column and the
+kind of decision) select the next value of ``current``: the next row's word at a row end, the next group's word at a
+group end, and otherwise the word with the bits of a sign decision. The decision itself only opens the word's clock
+gate, which a significance decision of 1 keeps closed because the sign decision of the same coefficient follows, and
+gives its value as the sign bit of a sign decision to the words that take the updated current word. In the cache it
+thus drives the enables of the clock gates and the sign bits, and never a select of whole words.
 
 Rows of two to four words
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -881,13 +885,21 @@ ungated clock (see `Clock gating`_). While the FIFO is full and no credit is lef
 decision, whether it would end a group or not, because a significance decision in a group's last column settles the
 group end too late in the cycle to hold it alone. This is the output hold of the decision window.
 
-The merger grants one engine with a waiting word in each cycle, in round-robin order, straight into the output
-register that drives ``m_axis``, whenever that register is empty or its word is taken in this cycle. The choice of
-engine and the selection of its head word depend on registers only. ``m_axis_tready`` only enables the grant, which
-loads the output register, moves the landing buffer's read pointer and returns the credit, so it passes through a few
-gates into about 70 flip-flops, well inside the input budget of the port. A word that cannot leave waits in its
-landing buffer, so the merger needs no second output register to catch a word granted in the cycle where
-``m_axis_tready`` falls.
+The merger grants one engine with a waiting word in each cycle, in round-robin order, while its skid register is
+empty. The grant depends on registers only: the skid register's valid flag, the last grant, and a waiting flag for
+each landing buffer, which is registered from the buffer's next count and so equals a count above 0. A grant moves
+the landing buffer's read pointer and returns the credit. Its word goes into the output register that drives
+``m_axis`` when that register is empty or its word is taken in this cycle, and into the skid register otherwise. In
+a cycle that finds the skid register full, the merger grants nothing, and the output register takes the skid
+register's word as soon as it is free.
+
+``m_axis_tready`` therefore only steers these two registers. It passes a few gates into the load of the output register
+and the skid register's valid flag, about 60 flip-flops, and reaches none of the landing buffers' pointers and counts,
+the credits or the round-robin state. A word that is not held reaches the output register at the end of the cycle of its
+grant, so its latency is the same as without the skid register. When ``m_axis_tready`` falls, the merger grants at most
+one more word, into the skid register, and then stops, so the block holds at most one word more than the landing buffers
+and the output register. The skid register lies behind the grant, and its word has already returned its credit, so the
+credits and the depth of the landing buffers are not affected by it (see `Credit round trip`_).
 
 .. list-table::
    :header-rows: 1
@@ -923,18 +935,25 @@ landing buffer, so the merger needs no second output register to catch a word gr
      - 4
      - 58
      - tail entry, when a word arrives
+   * - Skid register
+     - merger
+     - 1
+     - 58 + 1
+     - the word at every grant, the valid flag at a grant while the output register is held
    * - Output register
      - merger
      - 1
      - 58
-     - at a grant, with ``m_axis_tvalid``
+     - while it is free, from the skid register if that is full and from the grant otherwise, with ``m_axis_tvalid``
 
 A word register of 58 bits with a load multiplexer costs about three cells per bit in this kit (the flip-flop, an
-AND-OR-invert gate and an inverter). The FIFO entries, the send register and the landing entries are therefore each
-loaded through a clock gate of their own (``edec_clock_gate``, opened by ``scan_en`` like all
+AND-OR-invert gate and an inverter). The FIFO entries, the send register, the landing entries and the skid register's
+word are therefore each loaded through a clock gate of their own (``edec_clock_gate``, opened by ``scan_en`` like all
 gates), and their flip-flops have neither a load multiplexer nor a reset. A count or a valid flag guards each of these
-registers, so no unwritten value is ever read. The output register stays on the ungated clock, so that the timing of
-the ``m_axis`` pins does not change.
+registers, so no unwritten value is ever read. The skid register's gate opens at every grant, whether the word stays
+there or not, so that ``m_axis_tready`` does not reach a gate enable. Its valid flag is reset by ``rst_n`` with
+``m_axis_tvalid``, so a core reset drops a word held there like the one on the output. The output register stays on
+the ungated clock, so that the timing of the ``m_axis`` pins does not change.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~
@@ -984,12 +1003,13 @@ Example
 ~~~~~~~
 
 Engines 1 (words A0, A1, ...) and 2 (words B0, B1, ...) have a word ready to send in every cycle, as in rows of width
-1, and ``m_axis_tready`` is low in cycles 5 to 7. Credits are counted at the start of each cycle, and the landing
-columns list the words that wait in each buffer, head first.
+1, and ``m_axis_tready`` is low in cycles 5 to 7. Credits are counted at the start of each cycle, the landing
+columns list the words that wait in each buffer, head first, and the skid and ``m_axis`` columns the words held there
+at the start of the cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 10 10 19 19 12 14
+   :widths: 7 7 9 9 17 17 9 9 12
 
    * - Cycle
      - Ready
@@ -998,11 +1018,13 @@ columns list the words that wait in each buffer, head first.
      - Landing 1
      - Landing 2
      - Granted
+     - Skid
      - ``m_axis``
    * - 0
      - 1
      - 4, 4
      - A0, B0
+     -
      -
      -
      -
@@ -1015,6 +1037,7 @@ columns list the words that wait in each buffer, head first.
      -
      -
      -
+     -
    * - 2
      - 1
      - 2, 2
@@ -1023,6 +1046,7 @@ columns list the words that wait in each buffer, head first.
      - B0
      - A0
      -
+     -
    * - 3
      - 1
      - 1, 1
@@ -1030,6 +1054,7 @@ columns list the words that wait in each buffer, head first.
      - A1
      - B0 B1
      - B0
+     -
      - A0
    * - 4
      - 1
@@ -1038,6 +1063,7 @@ columns list the words that wait in each buffer, head first.
      - A1 A2
      - B1 B2
      - A1
+     -
      - B0
    * - 5
      - 0
@@ -1045,6 +1071,7 @@ columns list the words that wait in each buffer, head first.
      - B4
      - A2 A3
      - B1 B2 B3
+     - B1
      -
      - A1
    * - 6
@@ -1052,23 +1079,26 @@ columns list the words that wait in each buffer, head first.
      - 1, 0
      - A5
      - A2 A3 A4
-     - B1 B2 B3
+     - B2 B3
      -
+     - B1
      - A1
    * - 7
      - 0
-     - 0, 0
-     -
+     - 0, 1
+     - B5
      - A2 A3 A4
-     - B1 B2 B3 B4
+     - B2 B3 B4
      -
+     - B1
      - A1
    * - 8
      - 1
      - 0, 0
      -
      - A2 A3 A4 A5
-     - B1 B2 B3 B4
+     - B2 B3 B4
+     -
      - B1
      - A1
    * - 9
@@ -1076,24 +1106,27 @@ columns list the words that wait in each buffer, head first.
      - 0, 0
      -
      - A2 A3 A4 A5
-     - B2 B3 B4
+     - B2 B3 B4 B5
      - A2
+     -
      - B1
    * - 10
      - 1
-     - 0, 1
-     - B5
+     - 0, 0
+     -
      - A3 A4 A5
-     - B2 B3 B4
+     - B2 B3 B4 B5
      - B2
+     -
      - A2
    * - 11
      - 1
      - 1, 0
      - A6
      - A3 A4 A5
-     - B3 B4
+     - B3 B4 B5
      - A3
+     -
      - B2
    * - 12
      - 1
@@ -1102,14 +1135,20 @@ columns list the words that wait in each buffer, head first.
      - A4 A5
      - B3 B4 B5
      - B3
+     -
      - A3
 
 Both engines spend all four credits in the first cycles and then get about one credit every other cycle, as the
-merger alternates between them. When ``m_axis_tready`` falls in cycle 5, A1 stays on the output and the grants stop.
-The words already sent still land, so in cycle 8 both buffers hold four words and both engines have no credit left,
-which is the fullest state that the credits allow. From cycle 8 on one word leaves per cycle, each engine can send
-again two cycles after a grant of its own, and the engines resume in cycles 10 (engine 2) and 11 (engine 1). With
-``m_axis_tready`` high throughout, the two engines would share one word per cycle in the same way from cycle 4 on.
+merger alternates between them. When ``m_axis_tready`` falls in cycle 5, A1 stays on the output, and B1, whose grant
+comes in the same cycle, goes into the skid register. Its credit returns to engine 2 as usual, which sends B5 in cycle
+7. The grants then stop while the skid register is full. The words already sent still land, so in cycle 9 both
+buffers hold four words and both engines have no credit left, which is the fullest state that the credits allow, with
+one word more in the skid register until cycle 8. In cycle 8 the output takes B1 from the skid register and the merger
+grants nothing, and from cycle 9 on one word is granted and leaves per cycle. Each engine can send again two cycles
+after a grant of its own, and the engines resume in cycles 11 (engine 1) and 12 (engine 2). The skid register costs the
+output no cycle, because the word that it takes in cycle 5 is the one that the output takes in cycle 8. With
+``m_axis_tready`` high throughout, the skid register stays empty, and the two engines share one word per cycle from
+cycle 4 on.
 The merger bench (``tb/edec_merge_tb.sv``) replays this example and checks the word on ``m_axis`` in each cycle.
 
 Hazards
@@ -1124,11 +1163,18 @@ Hazards
   and spends a credit only with the engine gate open, and an assertion checks that no word is sent with it closed.
   The send register's own gate sits behind the engine gate, so it loads only in a cycle where the send counts.
 * The grant is one-hot, which an assertion in the merger checks, so two engines never share a cycle of the output.
+* A grant into a full skid register would overwrite its word, and a skid register filled while the output is free
+  would hold a word back out of order. The merger asserts that no grant comes while the skid register is full, that
+  the skid register fills only in a cycle in which the output register holds a word that is not taken, and that it
+  empties into the output register in the first cycle in which that is free. It also asserts that each waiting flag
+  equals its buffer's count above 0.
 
 These assertions run in every bench run. The merger bench adds random senders and random ``m_axis_tready`` with the
 buffers often full, and checks that every word arrives once and in order per engine, that each engine holds its four
-credits again after a drain, and that an engine alone sends one word per cycle next to the centre column and two in
-three cycles one tile further out.
+credits again after a drain, that an engine alone sends one word per cycle next to the centre column and two in
+three cycles one tile further out, and that no more than one word waits beyond the landing buffers and the output
+register. Its cases also drop ``m_axis_tready`` in the cycle of a word with ``tlast`` and assert ``rst_n`` with the
+skid register full.
 
 Registers and the configuration crossing
 ----------------------------------------
@@ -1457,7 +1503,7 @@ same round and at the same capture as a configuration written at the same time.
 The clear needs no synchronizer of its own. The core reads ``config_held_clear`` only through ``capture``, which its
 synchronized request qualifies, at a time when the register side holds the launch register still, so the bit crosses in
 the same qualified way as ENABLE, TRUNC and GEOM. Its path from the launch register through the AND into
-``core_error_clear`` is a crossing path like the configuration bus, and the constraints bound it by the same 7 ns. The
+``core_error_clear`` is a crossing path like the configuration bus, and the constraints bound it in the same way. The
 pulse lasts exactly one core cycle, because ``capture`` does. The clear needs no acknowledge of its own either, because
 the round's handshake already keeps the launch bit still until the core has captured it. A separate handshake would cost
 two more synchronizers and a second round trip for nothing that the round does not already give.
@@ -1592,7 +1638,7 @@ Clocks
      - Scan shift
      - Logic
    * - ``clk``
-     - 7.14 ns (140 MHz)
+     - 7.14 ns (140 MHz), 6.25 ns (160 MHz) at the speed grade
      - 40 ns
      - Distributor, engines, merger, core side of the crossing
    * - ``reg_clk``
@@ -1602,7 +1648,9 @@ Clocks
 
 The two clocks are asynchronous. The only paths between them are the crossing's request, acknowledge and ready
 flag, each through a two-stage synchronizer, and the configuration and snapshot buses, which are held stable while
-they are sampled. In version 2 the clear bit of the launch register is part of the configuration bus.
+they are sampled. In version 2 the clear bit of the launch register is part of the configuration bus. The constraints
+bound every path between the clocks, and the paths from the two reset pins, below one core period by about the setup
+uncertainty: 7.0 ns from the 7.14 ns of the 140 MHz product, and 6.0 ns from the 6.25 ns of the speed grade.
 
 Resets
 ------
@@ -1667,16 +1715,16 @@ or a valid flag guards them.
      - The above and below words, the current word, the lookahead, and each of the four queue words
    * - ``edec_ctx_table`` (each)
      - 24
-     - The update of one context's state index and MPS
+     - The update of one context's row
    * - ``edec_merger``
-     - 16
-     - The landing of a word in each of the four entries of each engine
+     - 17
+     - The landing of a word in each of the four entries of each engine, and a grant for the skid register's word
    * - ``edec_cfg_sync``
      - 3
      - The launch register at a round start (not the first after a register reset), the core configuration with the
        snapshot in the capture cycle, and the register side's status copy at a round end
 
-With four engines the block has 163 clock gates, 36 in each engine.
+With four engines the block has 164 clock gates, 36 in each engine.
 
 A signal that a gated unit raises towards ungated logic holds its value while the gate is closed, so a stopped clock
 could repeat the event. The ring port therefore takes a word or a block release from the decode units only in a cycle
@@ -1737,6 +1785,13 @@ The padding after an early ``tlast`` keeps the engine in step with its credits. 
 first padding word, fills the rest of the block with ones, and ends the block like any other, and the word after the
 early ``tlast`` is taken as a new header. The earlier rule of discarding up to the next ``tlast`` would have thrown
 away the following good block. Discarded words are accepted and dropped, so a bad block does not stall the input.
+
+The distributor checks each word in the cycle in which it leaves the input buffer and registers the outcome:
+``error_fire``, with the code and the tag, is set at the end of that cycle, and the flag, ERR_COUNT and ERR_INFO take
+it at the end of the next. An error is thus recorded one core cycle after its check. The error registers reach the
+register port only through the status snapshot, so the port sees nothing of that cycle, and the register stage keeps
+the check of the head word off the paths into ERR_COUNT, which the metal-only ECO lengthens (see `Budget of the
+change`_).
 
 In version 1 only a core reset clears the flag and ERR_COUNT. In version 2 a register write also clears them. The
 distributor sees that clear as a one-cycle pulse on ``error_clear`` in the cycle after the capture cycle of the round
@@ -1888,10 +1943,10 @@ buffers to repair the timing of the new wires, and a diode for the antenna rule.
      - 2 each
      - Decode of a few bits in either polarity, without inverters
    * - ``sg13g2_and2_1``
-     - 3
+     - 5
      - Decode, and the gating of existing data by a new condition, one gate per bit
    * - ``sg13g2_nor2b_1``
-     - 1
+     - 2
      - An AND with one inverted input (``B_N & !A``) in one cell, such as a next state gated by a clear (next state
        AND NOT clear) without an inverter on the clear
    * - ``sg13g2_or2_1``
@@ -1917,26 +1972,40 @@ buffers to repair the timing of the new wires, and a diode for the antenna rule.
      - An antenna diode for a new net that a metal bridge cannot cure (see `Metal-only ECO`_). Its pin is left open,
        because a diode has no gate that could float.
 
-A cluster thus holds 22 logic spares with 50 input pins, which take 7 tie cells of at most 8 pins each, and the
-diode. No cell of the mix is on the kit update's banned list (see `Kit-update ECO`_), so the pool passes that ECO
-unchanged.
+A cluster thus holds 25 logic spares with 56 input pins, which take 7 tie cells of at most 8 pins each, and the
+diode. Nine of them are of the AND type (``and2``, ``nor2b`` and ``mux2``), the kinds that gate an existing bit by a
+new condition, which the count bits of the status clear took one per bit. No cell of the mix is on the kit update's
+banned list (see `Kit-update ECO`_), so the pool passes that ECO unchanged.
 
 A reserve of 1 to 2% of the block's cells is usual for such a pool. The plan counts from the 34,942 cells of release
-2.0, the cell count of its recorded sign-off run (commit 30ac396), of which 1.5% is 524 cells or 23.8 clusters. It
-rounds this up to 25 clusters, 550 logic spares or 1.57%, so that every engine tile gets the same five. The centre
-column gets 3 and the west column 2. A fix is most likely to touch the register file, the crossing, the distributor
-or the status logic, which the two columns hold, so each column gets at least two clusters.
+2.0, the cell count of its recorded sign-off run (commit 30ac396), of which 1.5% is 524 cells. Release 2.1 rounded
+this up to 25 clusters, so that every engine tile gets the same five, the centre column 3 and the west column 2. A fix
+is most likely to touch the register file, the crossing, the distributor or the status logic, which the two columns
+hold, so each column gets at least two clusters. Release 3.0 adds three clusters at the registers that such a fix
+feeds, two among the error registers and one among the launch register and the register file, which makes 28
+clusters and 700 logic spares, 2.0% of the 34,942 cells and less of release 3.0's own count.
 
-The clusters stand among the registers of their region, so the distance from a register to its nearest cluster
-follows from each cluster's share of the region. A tile has about 0.343 mm2 outside its SRAMs and their halos, so
-each of its five clusters serves a square of about 262 um, whose corners lie 262 um from its centre along the
-routing directions. The columns give less, 67 + 186 = 253 um in the west column (134 um wide, two clusters) and
-119 + 124 = 243 um in the centre column (238 um wide, three clusters). A cluster keeps its radius of 40 um clear of
-the keep-outs in the table below, and since registers may sit in the 30 um clearance beside a keep-out, this can
-hold a cluster's centre up to 70 um off the middle of its share. Together that gives at most 332 um in the worst
-corner of a tile. The floorplan check bounds the distance from every register to the centre of its nearest cluster
-by 330 um along the routing directions, and the placed layout of the recorded run of release 2.1 (commit 99df7d5)
-measures 286 um, so the worst corner does not occur.
+The clusters of a region stand among its registers, so the distance from a register to its nearest cluster follows
+from each cluster's share of the region. A tile has about 0.343 mm2 outside its SRAMs and their halos, so each of its
+five clusters serves a square of about 262 um, whose corners lie 262 um from its centre along the routing directions.
+The columns give less, 67 + 186 = 253 um in the west column (134 um wide, two clusters) and 119 + 124 = 243 um in the
+centre column (238 um wide, three clusters). A cluster keeps its radius of 40 um clear of the keep-outs in the table
+below, and since registers may sit in the 30 um clearance beside a keep-out, this can hold a cluster's centre up to
+70 um off the middle of its share. Together that gives at most 332 um in the worst corner of a tile. The floorplan
+check bounds the distance from every register to the centre of its nearest cluster by 330 um along the routing
+directions, and the placed layout of the recorded run of release 2.1 (commit 99df7d5) measures 286 um, so the worst
+corner does not occur.
+
+A rewired path at 6.25 ns cannot take a spare that far away, since each 100 um between a gate's pins and its spare
+cost the count bits of release 2.1 about 0.28 ns at slow (see `Budget of the change`_). The registers that a likely
+fix feeds therefore get spares of its kinds within about 150 um. These are the error registers (the error flag,
+ERR_COUNT, ERR_INFO and the registered detection), the launch register, and the register file's configuration,
+read-data and acknowledge registers. The floorplan check holds two more rules for them. Each of these registers has a
+cluster centre within 110 um, so that every spare of that cluster lies within 150 um. For each error register, the
+clusters whose centres lie within 110 um of it hold at least 18 AND-type spares, as many as the status clear takes
+for the count and the flag, and at least 3 ``mux2`` among them for the selects of the flag and of count bits 1 and 0.
+Two clusters give exactly 18, so the two among the error registers are placed close enough to serve all of them, and
+any cluster of the region nearby adds to the count.
 
 .. list-table::
    :header-rows: 1
@@ -1945,15 +2014,15 @@ measures 286 um, so the worst corner does not occur.
    * - Figure (plan)
      - Value
    * - Logic spares per cluster
-     - 22, with 50 input pins
-   * - Clusters: each engine tile, centre column, west column
-     - 5, 3, 2 (25 in all)
+     - 25, with 56 input pins, 9 of them of the AND type
+   * - Clusters: each engine tile, centre column, west column, at the error registers, at the launch register
+     - 5, 3, 2, 2, 1 (28 in all)
    * - Logic spares
-     - 550 (1.57% of 34,942 cells)
+     - 700 (2.0% of 34,942 cells)
    * - Antenna diodes (``sg13g2_antennanp``)
-     - 1 per cluster, 25 in all
+     - 1 per cluster, 28 in all
    * - Tie cells (``sg13g2_tielo``), at most 8 pins each
-     - 7 per cluster, 175 in all
+     - 7 per cluster, 196 in all
    * - Cluster radius, from the centre to every cell of the cluster
      - 40 um
    * - Keep-outs, which no cluster may reach into
@@ -1961,24 +2030,30 @@ measures 286 um, so the worst corner does not occur.
        pins' span, and the decision-loop regions
    * - Largest distance from a register to the centre of its nearest cluster, along the routing directions
      - 330 um
+   * - Largest distance from an error, launch or register-file register to the centre of its nearest cluster
+     - 110 um
+   * - AND-type spares and ``mux2`` in the clusters within 110 um of each error register
+     - at least 18, and at least 3 ``mux2`` among them
    * - Area of the pool with its diodes and tie cells
-     - 9,707 um2, 0.44% of the core
+     - about 11,630 um2, 0.53% of the core
 
 The layout places the pool by query after global placement and scan stitching, so that no spare joins a scan chain and
 the stitching's order stays as it was, and before detailed placement, which legalizes the spares with the other cells.
-The centres of a region's clusters are found from the flip-flop locations of that region, where a change will need
-its gates, and each centre is then moved out of the keep-outs grown by the radius. The clearance beyond the SRAM halos
-covers the rows of the SRAMs' pin registers, the strips keep the approaches to the pins free, and a decision-loop
-region keeps out spares because its density is set for the loop's own cells. Every input of every logic spare is tied
-low through tie cells, each driving at most 8 pins, and every output is left open. A spare flip-flop thus has D, SCD,
-SCE, CLK and RESET_B low, sits in reset with Q at 0, and is neither a clock sink nor part of a scan chain. Tied inputs
-keep every spare at a known state, and no spare switches. After legalization the spares, the diodes and the tie cells
-are fixed in place. Until a metal-only ECO uses them, no step removes, resizes, moves or rewires them: the clock tree,
-the repairs before and after routing, the shift-mode repair, the finish and the kit-update ECO all leave them alone,
-and the final and the ECO databases must hold every spare with the master and location at which it was placed.
+The centres of a region's clusters are found from the flip-flop locations of that region, where a change will need its
+gates, and those of the three added clusters from the locations of the registers that they serve, wherever placement has
+put them. Each centre is then moved out of the keep-outs grown by the radius and clear of the other clusters. The
+clearance beyond the SRAM halos covers the rows of the SRAMs' pin registers, the strips keep the approaches to the pins
+free, and a decision-loop region keeps out spares because its density is set for the loop's own cells. Every input of
+every logic spare is tied low through tie cells, each driving at most 8 pins, and every output is left open. A spare
+flip-flop thus has D, SCD, SCE, CLK and RESET_B low, sits in reset with Q at 0, and is neither a clock sink nor part of
+a scan chain. Tied inputs keep every spare at a known state, and no spare switches. After legalization the spares, the
+diodes and the tie cells are fixed in place. Until a metal-only ECO uses them, no step removes, resizes, moves or
+rewires them: the clock tree, the repairs before and after routing, the shift-mode repair, the finish and the kit-update
+ECO all leave them alone, and the final and the ECO databases must hold every spare with the master and location at
+which it was placed.
 
-The pool changes the frozen layout, so the ``edec`` and ``edec_eco`` levels of release 2.1 are signed off with it in
-place, and the metal-only ECO starts from that ``edec_eco`` database.
+The pool changes the frozen layout, so the ``edec`` and ``edec_eco`` levels are signed off with it in place, and the
+metal-only ECO starts from that ``edec_eco`` database.
 
 Power grid
 ----------
@@ -1993,14 +2068,14 @@ TopMetal1 pins.
 Clock distribution
 ------------------
 
-``clk`` enters on the west edge at mid-height. A trunk of placed buffers runs along the strip's axis with one tap
-per column, for the west column, each engine tile and the centre column, and every tap sits behind the same number
-of trunk buffers. The tree builder grows the leaf trees from the taps. Each tile tap feeds an ungated branch and the
-engine's gated branch (see `Clock gating`_). The cells of an engine hang on their tile's tap, and every other
-``clk`` register, the register stages of the links between the tiles included, on the tap nearest to it. The SRAM
-clock pins hang on the branch of their capture flip-flops, close to them, rather than on a separate macro tree: the
-ring SRAM on the ungated branch and the bitmap SRAM on the gated one. ``reg_clk`` has a small separate tree in the
-west column.
+``clk`` enters on the west edge at mid-height. A trunk of placed buffers runs along the strip's axis with one tap per
+column, for the west column, each engine tile and the centre column, and every tap sits behind the same number of trunk
+buffers. The tree builder grows the leaf trees from the taps. Each tile tap feeds an ungated branch and the engine's
+gated branch (see `Clock gating`_). The cells of an engine hang on their tile's tap, and every other ``clk`` register,
+the register stages of the links between the tiles included, on the tap nearest to it. The SRAM clock pins hang on the
+branch of their capture flip-flops, close to them, rather than on a separate macro tree: the ring SRAM on the ungated
+branch and the bitmap SRAM on the gated one. A macro's clock must arrive no later than that of its capture flip-flops
+(see `SRAM read path`_). ``reg_clk`` has a small separate tree in the west column.
 
 Most paths between units in different tiles start and end at flip-flops in neighbouring columns, through the register
 stages of the write bus, the credits, the output words and the output credits. Each engine's status (its busy flag
@@ -2020,8 +2095,8 @@ Both reset synchronizers, with their test bypass, sit in the west column beside 
 each run east over a trunk of placed buffers along the strip's axis, with a tap for every column that holds clears,
 and below each tap over leaf buffers clustered by location, at most eight loads to a buffer. In shift mode the
 bypass takes ``rst_n`` straight into this trunk, so its depth, and not the repairs, decides whether the clears of the
-far engine meet the 7 ns bound on asynchronous inputs. The layout builds the trunk before the electrical repair and
-keeps the repairs off it.
+far engine meet the bound on asynchronous inputs (see `Clocks`_). The layout builds the trunk before the electrical
+repair and keeps the repairs off it.
 
 Core area and outline
 ---------------------
@@ -2043,13 +2118,22 @@ plus its halos (477 um) and about 174 um of channels. The floorplan derived a co
 Release 1.1 had a core of 2,566.56 x 638.82 um with three engines, and release 1.0 one of 3,061.44 x 767.34 um from
 the netlist before the area recovery.
 
+Release 3.0 keeps this outline, its pins and the places of the SRAMs, because the chip's floorplan does not change
+with the speed grade. The stored rows of the context table add 1,800 flip-flops, and the skid register, the waiting
+flags and the registered error detection about 80 more. As scan flip-flops these take about 0.119 mm2, 5.4% of the
+core before the logic that they bring, so the routed utilization rises from the 56.0% of release 2.1 (the recorded
+run of 99df7d5) to over 61%. Each decision-loop region is sized from the area of its cells and grows by that of its
+table's 450 flip-flops.
+
 Cycle budget
 ------------
 
-At the slow corner (1.08 V, 125 C) a cycle of 7.14 ns loses 0.2 ns to clock uncertainty, about 0.5 ns to the
-clock-to-output delay and about 0.3 ns to the setup time of a scan flip-flop, which leaves 6.14 ns. The 5% derate of
-the on-chip variation reduces this to 6.14 / 1.05 = 5.85 ns, about 5.8 ns of logic. At about 0.23 ns for a loaded
-two-input gate at this corner that is roughly 25 gate levels, and the decision loop must fit into this.
+At the slow corner (1.08 V, 125 C) a cycle loses 0.2 ns to clock uncertainty, about 0.5 ns to the clock-to-output delay
+and about 0.3 ns to the setup time of a scan flip-flop, and the 5% derate of the on-chip variation applies to the rest.
+A cycle of 7.14 ns thus leaves 7.14 - 0.2 - 0.5 - 0.3 = 6.14 ns, and 6.14 / 1.05 = 5.85 ns, about 5.8 ns of logic. The
+speed grade's cycle of 6.25 ns leaves 6.25 - 0.2 - 0.5 - 0.3 = 5.25 ns, and 5.25 / 1.05 = 5.0 ns of logic. At about 0.23
+ns for a loaded two-input gate at this corner that is roughly 25 gate levels at 140 MHz and 22 at 160 MHz. The layout
+closes at 6.25 ns, so the decision loop must fit into 22 levels.
 
 The comparisons of A and Chigh with Qe take most of these levels, so after them the loop has room only for the
 selections that the decision drives and the buffering of its fan-out, a few levels. No arithmetic may follow the
@@ -2060,25 +2144,30 @@ full-size synthesis, section Four engines in the block) gives that path before a
 Loop margin
 -----------
 
-The decision loop must leave at least 0.3 ns of setup slack at the slow corner at freeze. The kit update raises the
-wire capacitance on Metal1 to Metal5 by 12% after freeze, and it lands on this loop. The loop is compact, kept inside
-its placement region, and about a quarter of its delay (1.45 ns of 5.8 ns) is taken as depending on wire capacitance.
-12% of that is 0.17 ns. The ECO's cell replacements land on the same paths. The decision selects its results by a
-one-hot choice (see `Decision loop`_), which synthesis maps to AND-OR gates, so a four-input multiplexer on the loop
-is no longer expected, but any one that remains becomes two levels of two-input multiplexers, about 0.13 ns, and
-each four-input NAND or NOR replaced on the path adds about 0.04 ns. The wire capacitance and one such multiplexer
-would use the whole 0.3 ns, so the margin has no reserve. Before freeze, a trial of the ECO on the placed database (banned cells replaced,
-derived RC) must therefore still show a non-negative loop slack at the slow corner.
+The decision loop must leave at least 0.3 ns of setup slack at the slow corner at freeze, with the speed grade's
+6.25 ns. The kit update raises the wire capacitance on Metal1 to Metal5 by 12% after freeze, and it lands on this
+loop. The loop is compact, kept inside its placement region, and about a quarter of its delay (1.25 ns of 5.0 ns) is
+taken as depending on wire capacitance. 12% of that is 0.15 ns. The ECO's cell replacements land on the same paths.
+The decision selects its results by a one-hot choice (see `Decision loop`_), which synthesis maps to AND-OR gates, so
+a four-input multiplexer on the loop is no longer expected, but any one that remains becomes two levels of two-input
+multiplexers, about 0.13 ns, and each four-input NAND or NOR replaced on the path adds about 0.04 ns. In the recorded
+run of 99df7d5 the kit update took 0.28 ns from the candidate path (+0.953 ns at ``edec``, +0.672 ns at
+``edec_eco``), which passes four replaced four-input NANDs, two in the context selector and two in the decode and
+the read of the table, and 0.16 ns from the loop proper (+1.031 and +0.872 ns into the bitmap cache's current
+word). The wire capacitance and the replaced cells thus use the whole 0.3 ns, so the margin has no reserve. Before
+freeze, a trial of the ECO on the placed database (banned cells replaced, derived RC) must therefore still show a
+non-negative loop slack at the slow corner.
 
-The table lookups of the context table are not part of the loop. A candidate row starts from registers of the
-context selector, the sequencer and the bitmap cache, passes the candidate context, the read of its state with the
-bypasses and the table, and ends at the current row, where the decision selects it. The rows after NMPS and NLPS
-start from the registered state index of the current row. The candidate context is ready after about half of the
-cycle, so the candidate path is about as long as the loop and must meet the cycle with the same 0.3 ns of margin. To
-keep it short, the entries that a bypass replaces are masked by decodes of the registered context numbers, and the
-compares of the candidate with those numbers run beside the read, so the candidate context passes only the decode,
-the read and the table. The candidate path does not lengthen the loop, because the decision still only drives the
-selection between finished rows.
+The table lookups of the context table lie on neither the loop nor the candidate path. A candidate row starts from
+registers of the context selector, the sequencer and the bitmap cache, passes the candidate context, the decode of its
+number and the read of the stored rows with the bypasses, and ends at the current row, where the decision selects it.
+The candidate context is ready after about half of the cycle, so the candidate path is about as long as the loop and
+must meet the cycle with the same 0.3 ns of margin. In the recorded run of 99df7d5, whose contexts held only their
+state, the worst candidate path at ``edec_eco`` spent 1.71 ns of its 5.81 ns between the read and the selection, in
+the table lookup and the buffer of its fan-out, and it would miss 6.25 ns by 0.22 ns. The stored rows take that lookup
+off the path. The read of 25 bits instead of 7 gives each decoded context number more loads, which costs a buffer
+level of it back. The candidate path does not lengthen the loop, because the decision still only drives the selection
+between finished rows.
 
 SRAM read path
 --------------
@@ -2087,24 +2176,35 @@ The macro's clock to ``A_DOUT`` delay at the slow corner is 5.13 to 5.44 ns over
 slew and load. Read data is captured in flip-flops at the macro's pins with no logic in between, so the load is a
 few femtofarads. With a clock slew of up to 0.35 ns at the macro the delay is about 5.25 ns, or 5.51 ns with the 5%
 derate. The cycle then leaves 7.14 - 0.2 - 5.51 - 0.3 = 1.13 ns, about 1.1 ns for the ``A_DOUT`` wires and the clock
-skew between the macro and its capture flip-flops. The SRAM inputs need 0.85 ns of hold at the slow corner and
-0.34 ns at the fast one, so their request flip-flops get hold buffering at both corners.
+skew between the macro and its capture flip-flops, and the speed grade's cycle leaves 6.25 - 0.2 - 5.51 - 0.3 =
+0.24 ns.
+
+Both must therefore stay small. The capture flip-flops sit at the macro's pins with no logic between, and the macro's
+clock pin hangs on the branch of its capture flip-flops (see `Clock distribution`_) with an arrival no later than
+theirs, so that the skew between them adds to the cycle rather than taking from it. An earlier macro clock also eases
+the hold of the macro's inputs. In the recorded run of 99df7d5 the read paths had +1.02 ns at ``edec`` and +1.01 ns at
+``edec_eco``, so the wires and the skew took about 0.11 ns of the 1.13 ns, which would leave about +0.13 ns at
+6.25 ns, and the SRAM clock pins arrived at slow at a mean of 2.414 ns against 2.496 ns for the flip-flops (the
+integration figures of that run). The SRAM inputs need 0.85 ns of hold at the slow corner and 0.34 ns at the fast one,
+so their request flip-flops get hold buffering at both corners.
 
 Throughput
 ----------
 
 Each engine completes one decision per cycle inside a block, so four engines at 140 MHz make 4 x 140 M =
-560 M decisions per second. A coefficient takes one decision in each decoded bitplane (significance or refinement)
-and one more sign decision in the bitplane where it becomes significant. Over b decoded bitplanes a coefficient
-therefore takes b or b + 1 decisions. For 1080p30 video in 4:2:0 there are 1,920 x 1,080 x 1.5 x 30 = 93.3 M
-coefficients per second. 560 M decisions per second are 6.0 decisions per coefficient, enough for five bitplanes and
-the sign decisions of all coefficients, or six bitplanes where few coefficients become significant. The truncation
-bitplane sets how many bitplanes are decoded.
+560 M decisions per second, and 640 M at the speed grade's 160 MHz. A coefficient takes one decision in each decoded
+bitplane (significance or refinement) and one more sign decision in the bitplane where it becomes significant. Over b
+decoded bitplanes a coefficient therefore takes b or b + 1 decisions. For 1080p30 video in 4:2:0 there are
+1,920 x 1,080 x 1.5 x 30 = 93.3 M coefficients per second. 560 M decisions per second are 6.0 decisions per
+coefficient, enough for five bitplanes and the sign decisions of all coefficients, or six bitplanes where few
+coefficients become significant. The speed grade's 640 M are 6.9 decisions per coefficient, enough for six bitplanes
+and the sign decisions of nearly all coefficients. The truncation bitplane sets how many bitplanes are decoded.
 
 A 64 x 64 block at six bitplanes takes between 4,096 x 6 = 24,576 and 4,096 x 7 = 28,672 decisions, at least
 24,576 cycles or 176 us. The input ring holds 1 KB, and the write bus fills one engine at one word every two cycles,
-4 bytes per 14.28 ns or 280 MB/s, so a full ring is written in 512 cycles (3.7 us). A payload of at most 1 KB is
-therefore written long before its engine needs it, and the next block waits in the ring.
+4 bytes per 14.28 ns or 280 MB/s (320 MB/s at 160 MHz), so a full ring is written in 512 cycles (3.7 us, 3.2 us at
+160 MHz). A payload of at most 1 KB is therefore written long before its engine needs it, and the next block waits in
+the ring.
 
 A payload P larger than 1 KB cannot wait in the ring. It streams in while its engine decodes, and the input is held
 for that block until its last word fits, which is when the engine has consumed P - 1,024 bytes. The estimate assumes
@@ -2162,12 +2262,13 @@ extraction rules. The frozen design keeps using the kit as installed, and its RT
 make still rebuilds it.
 
 The ECO script reads the signed-off database and replaces each banned instance by an equivalent of permitted cells: a
-four-input NAND by a two-input AND of its two earliest inputs and a three-input NAND, a four-input NOR by a two-input
-OR and a three-input NOR in the same way, and a four-input multiplexer by three two-input multiplexers in two levels. The RTL describes no tristate logic, so a
-tristate cell could only come from the flow's cell choices, and any found is replaced the same way by an equivalent of
-permitted cells. The script then re-times with the new parasitics, repairs with the derived cell lists and reroutes
-incrementally. The ECO has a separate sign-off configuration with the same limits and a table of the frozen database.
-It is accepted when both of these hold:
+four-input NAND by a two-input AND of its two earliest inputs and a three-input NAND, a four-input NOR by a two-input OR
+and a three-input NOR in the same way, and a four-input multiplexer by three two-input multiplexers in two levels. The
+RTL describes no tristate logic, so a tristate cell could only come from the flow's cell choices, and any found is
+replaced the same way by an equivalent of permitted cells. The script then re-times with the new parasitics and the
+speed grade's functional constraints, like the frozen layout (see `Speed grade`_), repairs with the derived cell lists
+and reroutes incrementally. The ECO has a separate sign-off configuration with the same limits and a table of the frozen
+database. It is accepted when both of these hold:
 
 * No banned instance remains anywhere in the ECO database, the clock tree and the hold buffers included.
 * The outline, the pins, the macro placement and the power grid are identical to the frozen database.
@@ -2175,12 +2276,14 @@ It is accepted when both of these hold:
 Metal-only ECO
 ==============
 
-Release 2.1 builds version 2 of the register map (see `Error clear`_) as the level ``edec_meco``, a change of metal
-and vias alone on the signed-off ``edec_eco`` database of release 2.1, which holds the spare pool. The base layers of
-that database, every cell in its place with the fill, stay as they are. No cell is moved, added, removed or resized,
-and the new logic comes from the spare cells that the frozen layout holds for this purpose (see `Spare cells`_).
+The level ``edec_meco`` builds version 2 of the register map (see `Error clear`_) as a change of metal and vias alone
+on the signed-off ``edec_eco`` database, which holds the spare pool. The base layers of that database, every cell in
+its place with the fill, stay as they are. No cell is moved, added, removed or resized, and the new logic comes from
+the spare cells that the frozen layout holds for this purpose (see `Spare cells`_). Release 2.1 made the change first.
+Release 3.0 makes the same change on its own RTL and database, and the speed grade signs off the result at 6.25 ns
+(see `Speed grade`_).
 
-The RTL and the testbench of release 2.0 stay as they are, because the frozen levels are rebuilt from them. The change
+The frozen RTL and the top-level testbench stay as they are, because the frozen levels are rebuilt from them. The change
 is kept as patches, which make applies to copies of the RTL and the testbench under ``build/``, and new test cases
 are new files beside the existing ones. Synthesis of the patched RTL with the frozen level's script and settings
 gives the netlist against which equivalence proves the ECO's result. That netlist shows which registers change and
@@ -2284,12 +2387,12 @@ synthesis already keeps, for example of address 0x04 for the read multiplexer, s
      -
      - 4 flip-flops, 42 gates
 
-The register-side parts and ``core_error_clear`` belong to the register file and the crossing in the west column. The
-error registers belong to the distributor, but placement puts them beside the status snapshot that reads them, at
-the west end of engine 0's tile, so they and ``error_fire_last`` draw on the clusters of the west column and engine 0.
-Each gate takes the nearest free spare of its kind, so the parts draw first on the clusters of their own column and
-take a kind that these lack from the nearest cluster that still holds one. The table counts the change's cells by
-kind against the clusters of each column and against the whole pool.
+The register-side parts and ``core_error_clear`` belong to the register file and the crossing in the west column.
+The error registers belong to the distributor, but placement puts them beside the status snapshot that reads them,
+and ``error_fire_last`` with them, so these parts draw on the two clusters at the error registers (see `Spare
+cells`_). Each gate takes the nearest free spare of its kind, so the parts draw first on the clusters nearest their
+pins and take a kind that these lack from the nearest cluster that still holds one. The table counts the change's
+cells by kind against these clusters and against the whole pool.
 
 .. list-table::
    :header-rows: 1
@@ -2299,110 +2402,239 @@ kind against the clusters of each column and against the whole pool.
      - Used, west column parts
      - Used, distributor parts
      - Held per cluster
-     - Held, west column (2)
-     - Held, engine 0 tile (5)
-     - Held, pool (25)
+     - Held, the two clusters at the error registers
+     - Held, west column with the cluster at the launch register (3)
+     - Held, pool (28)
    * - ``sdfrbpq_1``
      - 3
      - 1
      - 2
      - 4
-     - 10
-     - 50
+     - 6
+     - 56
    * - ``nor2``
      - 7
      - 0
      - 2
      - 4
-     - 10
-     - 50
+     - 6
+     - 56
    * - ``nand2``
      - 2
      - 0
      - 2
      - 4
-     - 10
-     - 50
+     - 6
+     - 56
    * - ``and2``
      - 6
      - 6
-     - 3
-     - 6
+     - 5
+     - 10
      - 15
-     - 75
+     - 140
    * - ``nor2b``
      - 0
      - 4
-     - 1
      - 2
-     - 5
-     - 25
+     - 4
+     - 6
+     - 56
    * - ``mux2``
      - 1
      - 7
      - 2
      - 4
-     - 10
-     - 50
+     - 6
+     - 56
    * - ``a21o``
      - 1
      - 1
      - 1
      - 2
-     - 5
-     - 25
+     - 3
+     - 28
    * - ``or2``
      - 1
      - 1
      - 2
      - 4
-     - 10
-     - 50
+     - 6
+     - 56
    * - ``xor2``
      - 0
      - 1
      - 1
      - 2
-     - 5
-     - 25
+     - 3
+     - 28
    * - ``inv``
      - 1
      - 1
      - 2
      - 4
-     - 10
-     - 50
+     - 6
+     - 56
    * - ``buf_4``
      - 0
      - 2
      - 1
      - 2
-     - 5
-     - 25
+     - 3
+     - 28
    * - Flip-flops, gates
      - 3, 19
      - 1, 23
-     - 2, 20
-     - 4, 40
-     - 10, 100
-     - 50, 500
+     - 2, 23
+     - 4, 46
+     - 6, 69
+     - 56, 644
 
-The west column's two clusters thus lack 3 ``nor2``, which come from the nearest clusters of engine 0's tile, which
-holds all that the distributor parts need. A count bit can also take an ``and2`` on the inverted clear, or a ``mux2``
-with one input tied low, in place of a ``nor2b``. The fallback of the launch clock takes a ninth ``mux2``. The change uses 4 of the pool's 50 flip-flops and
-42 of its 500 gates, 43 with the fallback, so most of the pool stays free for a later change.
+The two clusters at the error registers hold all that the distributor parts need once three count bits take an
+``and2`` on the inverted clear in place of a ``mux2`` with one input tied low, which leaves their four ``mux2`` for
+the selects of the flag and of bits 1 and 0 and one count bit. A count bit can also take an ``and2`` or a ``mux2`` in
+place of a ``nor2b``. The west column's three clusters lack one ``nor2``, which comes from the nearest cluster of
+engine 0's tile, and the fallback of the launch clock takes one more ``mux2``. The change uses 4 of the pool's 56
+flip-flops and 42 of its 644 gates, 43 with the fallback, so most of the pool stays free for a later change.
 
-Distances, leaves and slacks depend on where the legalization, the clock tree and the hold repair of release 2.1 put
-the cells, so the plan takes none of them from an earlier database. The ECO measures them by query on the release 2.1
-``edec_eco`` database, and the mapping that it builds is recorded with the ECO's run in the run records: the spares
+Distances, leaves and slacks depend on where the legalization, the clock tree and the hold repair put the cells, so
+the plan takes none of them from an earlier database. The ECO measures them by query on the ``edec_eco`` database that
+it starts from, and the mapping that it builds is recorded with the ECO's run in the run records: the spares
 used by kind and region, the distance from each gate's pins to its spare along the routing directions, the leaves that
 the new flip-flops take with their loads before and after, each new flip-flop's clock arrival against its nearest
 existing flip-flop, and the setup slack at the slow corner and the hold slack at the fast corner of every new path.
 
-The path from the launch bit through the AND into ``core_error_clear`` is a crossing path within the 7 ns of the
-constraints. The clear pulse runs unstaged from the crossing in the west column to the distributor, like the core
+The path from the launch bit through the AND into ``core_error_clear`` is a crossing path within the constraints' bound
+(see `Clocks`_). The clear pulse runs unstaged from the crossing in the west column to the distributor, like the core
 configuration (see `Clock distribution`_), so its path through its buffers and gates into the error registers is a
 single-cycle path of ``clk`` with the skew between the two taps. The paths from ``capture`` into ``core_error_clear``,
-from ``error_fire`` into ``error_fire_last``, from ``error_fire`` and ``error_fire_last`` through the XOR, AND or OR
-and the ``mux2`` into the flag and bits 1 and 0 of the count, and the old D inputs of the error registers, which each
-gain one gate and the wire to its spare, are single-cycle paths of ``clk`` as well.
+from ``error_fire`` into ``error_fire_last``, from ``error_fire`` and ``error_fire_last`` through the XOR, AND or OR and
+the ``mux2`` into the flag and bits 1 and 0 of the count, and the old D inputs of the error registers, which each gain
+one gate and the wire to its spare, are single-cycle paths of ``clk`` as well.
+
+At the speed grade these paths must meet 6.25 ns at slow with the kit update and meet hold at fast. The
+wire to a spare costs more than the spare's gate. In the recorded run of 99df7d5 the 16 count bits lost 0.24 to
+1.29 ns of setup slack at slow against ``edec_eco``, about 0.21 ns for the gate and 2.8 ps for each um from the gate's
+pins to its spare, with a scatter of up to 0.21 ns about that fit. Count bit 14, whose ``nor2b`` lay 310 um away, lost
+the 1.29 ns and gave the level's worst path, +0.443 ns, which would be -0.45 ns at 6.25 ns. With its spare within
+150 um (see `Spare cells`_) a rewired bit loses about 0.21 + 0.42 = 0.63 ns, of which 0.42 ns is wire, and at most
+about 0.85 ns. The paths into the error registers must therefore leave at least 0.9 ns at slow with the kit update
+before the change. The registered error detection is there for this (see `Stream errors`_). Their paths start at
+``error_fire`` and at the count itself instead of the read pointer of the input buffer, from which the count bits had
++1.21 to +1.96 ns at 7.14 ns at ``edec_eco`` in that run, +0.32 to +1.07 ns at 6.25 ns.
+
+Speed grade
+===========
+
+The chip's faster product runs the core clock at 160 MHz (6.25 ns) and takes the same silicon as the 140 MHz product,
+sorted at test. The database that the chip takes, that of ``edec_meco``, must therefore also sign off at 6.25 ns with
+the updated kit. A fourth level, ``edec_g160``, signs off exactly the files of ``edec_meco`` (the same routed database,
+GDS, netlist and changed RTL) with the functional clock at 6.25 ns. The register port, scan shift at 25 MHz, the port
+delays in ns, the clock uncertainties, the 5% derates, hold at the fast corner and the outline are the same as for the
+140 MHz product. Crossings and asynchronous inputs are bounded at 6.0 ns, below one core period by about the setup
+uncertainty, as the 7.0 ns of the 140 MHz product come from its 7.14 ns (see `Clocks`_). The grade's limit caps the
+longest bound of its constraints, so the bound of 6.0 ns applies in its shift mode as well.
+
+The frozen flow closes at 6.25 ns on the installed kit, so that the kit-update ECO and the metal-only ECO start from
+margin. Synthesis, the layout and both ECOs take the speed grade's functional constraints, in the outline of release
+2.1 with its pins and SRAM places unchanged (see `Core area and outline`_). The three 140 MHz levels ``edec``,
+``edec_eco`` and ``edec_meco`` keep the constraints of the 140 MHz product and are signed off with them, so the
+chip's database is signed off at both clocks.
+
+Budgets at 6.25 ns
+------------------
+
+A slack of a core-clock path at 7.14 ns loses 0.89 ns at 6.25 ns, and that of a crossing or an asynchronous input
+loses 1.0 ns with its bound. The port budgets leave 6.25 - 0.2 - 2.9 = 3.15 ns inside the block for the stream input
+and ``s_axis_tready``, and 6.25 - 0.2 - 3.2 = 2.85 ns for ``m_axis_tready`` and the decoded output, each for the path
+with its setup time or its clock-to-output delay. The table takes the sign-off timing at slow of the recorded run of
+99df7d5 at 7.14 ns, and for the write bus and the credits the integration figures of that run. It gives each path as it
+would stand at 6.25 ns with that layout, and the change that gives it margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 15 38
+
+   * - Path
+     - Release 2.1 at 7.14 ns (``edec`` / ``edec_eco``)
+     - At 6.25 ns unchanged
+     - Change
+   * - Decision loop, candidate path: context selector, sequencer or bitmap cache into the current row
+     - +0.953 / +0.672
+     - +0.063 / -0.218
+     - Whole rows in the contexts take the table lookup, 1.71 ns of the recorded path at ``edec_eco``, off the path
+       (see `Decision loop`_)
+   * - Decision loop, current row into the bitmap cache's current word and the enables of its clock gates
+     - +1.031 / +0.872
+     - +0.141 / -0.018
+     - The decision reaches the current word only at its clock gate and its sign bit, and no longer drives the select
+       of the whole word (see `Bitmap memory`_)
+   * - Decision loop, current row into the context selector's window and into the bit buffer
+     - +1.135 / +1.021, +1.197 / +0.999
+     - +0.245 / +0.131, +0.307 / +0.109
+     - No change of structure. Synthesis and layout at 6.25 ns must give them the loop margin, which placement shows
+       first (see `Loop margin`_)
+   * - SRAM read, ``A_DOUT`` into the capture flip-flops
+     - +1.020 / +1.013
+     - +0.13 / +0.12
+     - Capture flip-flops at the pins, and the macro's clock no later than theirs (see `SRAM read path`_)
+   * - Stream input, ``s_axis_tvalid`` into the register of ``s_axis_tready``
+     - +2.267 / +2.222
+     - +1.38 / +1.33
+     - None
+   * - ``s_axis_tready`` to its pin
+     - +3.179 / +3.142
+     - +2.29 / +2.25
+     - None
+   * - ``m_axis_tready`` into the output register
+     - +1.262 / +1.200
+     - +0.37 / +0.31
+     - The skid register leaves ``m_axis_tready`` only this load and the skid register's valid flag, about 60
+       flip-flops
+   * - ``m_axis_tready`` into the landing counts, pointers, credits and round-robin state
+     - +1.333 / +1.265
+     - +0.44 / +0.38
+     - The skid register takes these off ``m_axis_tready`` (see `Output packing, merging and ordering`_)
+   * - Decoded output, ``m_axis_*`` to the pins
+     - +2.643 / +2.584
+     - +1.75 / +1.69
+     - None
+   * - Merger grant, landing count into the output register
+     - +1.285 / +1.131
+     - +0.39 / +0.24
+     - Registered waiting flags take the count's compare off the grant
+   * - Write bus, engines 0 and 3
+     - +2.564, +3.322 / +2.446, +3.222
+     - +1.67, +2.43 / +1.56, +2.33
+     - None, one register stage in each tile crossed
+   * - Ring and output credits, engines 0 and 3, the least
+     - +5.046 / +5.013
+     - +4.16 / +4.12
+     - None
+   * - Crossings, register clock into core clock and back (bound 7.0 ns, 6.0 ns at the grade)
+     - +5.913, +6.180 / +5.873, +6.169
+     - +4.91, +5.18 / +4.87, +5.17
+     - None. At ``edec_meco`` the clear's launch bit has +5.692 ns, +4.69 ns against 6.0 ns
+   * - Asynchronous inputs, ``rst_n`` and ``reg_rst_n`` into their synchronizers (same bounds)
+     - +6.546 / +6.541
+     - +5.55 / +5.54
+     - None. In shift mode the far clears of ``edec_meco`` have +4.369 ns, +3.37 ns against 6.0 ns
+   * - Error registers, read pointer of the input buffer into ERR_COUNT and the flag
+     - +1.438 / +1.214
+     - +0.55 / +0.32
+     - Registered error detection (see `Stream errors`_)
+   * - Rewired count bits of the status clear, ``edec_meco``
+     - +0.443
+     - -0.45
+     - Spares within 150 um and the registered error detection (see `Budget of the change`_)
+   * - Block start, the ring port's head slot into the bitmap cache and the unstuffer
+     - +1.367 / +1.153
+     - +0.48 / +0.26
+     - None planned. The layout at 6.25 ns sizes it
+
+The integration figures of the same run time the port paths 0.10 to 0.11 ns tighter than sign-off does, so by them
+``m_axis_tready`` into the output register would keep +0.27 / +0.20 ns at 6.25 ns. Every path of the table must meet
+6.25 ns at slow in the frozen database with the installed kit and in both ECO databases with the updated kit, and the
+decision loop must leave its margin in the frozen one (see `Loop margin`_). RTL changes are judged on the placed design
+before any routing. Placed timing at slow at 6.25 ns, with scan, clock gates, the derates and the uncertainty in, and
+the kit-update trial on the placed design must come within about 5% of the period (0.31 ns).
