@@ -14,7 +14,7 @@ STAMPS := $(BUILD)/stamps
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout early-eco check-floorplan \
-	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails merge-bench crossing-bench crossing-bench-fails engine-bench ci \
+	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails merge-bench merge-bench-fails crossing-bench crossing-bench-fails engine-bench ci \
 	meco-design meco-synth lec-meco meco-assertions-fails early-meco meco-bench meco-mutants FORCE
 
 include tools/tools.mk
@@ -365,6 +365,27 @@ merge-bench:
 	@mkdir -p $(UNIT_BENCH_WORK)
 	@$(call simulate_unit,$(UNIT_BENCH_WORK)/merge.log,$(UNIT_BENCH_WORK)/cache,rtl/edec_clock_gate.sv rtl/edec_merger.sv tb/edec_merge_tb.sv,edec_merge_tb)
 
+# The merger bench and the merger's assertions, each seen to fail once on a copy of the merger whose grant ignores a
+# full skid register, once on one whose waiting flags lag the counts by a cycle, and once on one whose output
+# register never takes the skid register's word.
+MERGER_FAULT := $(BUILD)/merger_fault
+MERGER_FAULT_MESSAGES := grant:skid.register.filled.while.full waiting:waiting.flag.*disagrees.with.its.count \
+	skid:[0-9]*.words.held.after.the.edge
+
+merge-bench-fails:
+	@mkdir -p $(MERGER_FAULT)
+	@for entry in $(MERGER_FAULT_MESSAGES); do \
+		fault=$${entry%%:*}; message=$${entry#*:}; \
+		source=$$($(PYTHON) scripts/merger_fault.py --fault $$fault $(MERGER_FAULT)/$$fault) || exit 1; \
+		if $(call simulate_unit,$(MERGER_FAULT)/$$fault.log,$(MERGER_FAULT)/cache_$$fault,rtl/edec_clock_gate.sv $$source tb/edec_merge_tb.sv,edec_merge_tb); then \
+			echo "the merger bench passed the $$fault fault"; exit 1; fi; \
+		grep -q "^ERROR: .*edec_merger: $$message" $(MERGER_FAULT)/$$fault.log || \
+			{ echo "no merger assertion rejected the $$fault fault"; exit 1; }; \
+		grep -q '^ERROR: tb/edec_merge_tb.sv' $(MERGER_FAULT)/$$fault.log || \
+			{ echo "the merger bench's own checks passed the $$fault fault"; exit 1; }; \
+		echo "the merger bench and assertions reject the $$fault fault"; \
+	done
+
 engine-bench:
 	ENGINE_WORK=$(abspath $(BUILD))/unit/engine tests/unit/run_engine.sh
 
@@ -530,7 +551,7 @@ integration-figures-fails:
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench assertions-fails meco-bench meco-assertions-fails merge-bench crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco early-meco check-floorplan \
+CI_STAGES := bench assertions-fails meco-bench meco-assertions-fails merge-bench merge-bench-fails crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco early-meco check-floorplan \
 	scan-flush scan-flush-fails xcheck xcheck-fails xcheck-layout xcheck-layout-fails model-test
 
 ci:

@@ -1,8 +1,9 @@
 // We land each engine's output words in a four-entry buffer and return a credit for every
 // word taken out, so no ready travels back to the engines. One word per cycle is granted
-// round robin among the buffers straight into the output register, whenever that register
-// is empty or being taken, so a word waits in its landing buffer rather than in a second
-// output register.
+// round robin among the buffers, straight into the output register when m_axis is free and
+// into a skid register behind it when m_axis stalls. The grant waits only for the skid
+// register to be empty, so m_axis_tready reaches the two word registers and the block count
+// but never the grant, the landing counts or the credits.
 module edec_merger #(
   parameter int NUM_ENGINES = 4
 ) (
@@ -32,12 +33,14 @@ module edec_merger #(
   // Landing buffers
   logic [WIDTH-1:0]       head [NUM_ENGINES];
   logic [NUM_ENGINES-1:0] waiting;
+  logic [NUM_ENGINES-1:0] waiting_next;
   logic [NUM_ENGINES-1:0] grant;
 
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_landing
     logic [1:0]       write_pointer;
     logic [1:0]       read_pointer;
     logic [2:0]       count;
+    logic [2:0]       count_next;
     logic [WIDTH-1:0] arrived;
     logic [WIDTH-1:0] entry [DEPTH];
 
@@ -62,6 +65,8 @@ module edec_merger #(
       assign entry[i] = stored;
     end
 
+    assign count_next = count + 3'(in_valid[e]) - 3'(grant[e]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer <= 2'd0;
@@ -70,12 +75,12 @@ module edec_merger #(
       end else begin
         write_pointer <= write_pointer + 2'(in_valid[e]);
         read_pointer <= read_pointer + 2'(grant[e]);
-        count <= count + 3'(in_valid[e]) - 3'(grant[e]);
+        count <= count_next;
       end
     end
 
     assign head[e] = entry[read_pointer];
-    assign waiting[e] = count != 3'd0;
+    assign waiting_next[e] = count_next != 3'd0;
 
     // Overflow: a word may only land while its credit stands for a free entry
     always_ff @(posedge clk) begin
@@ -86,12 +91,25 @@ module edec_merger #(
           else $error("edec_merger: landing count %0d of engine %0d above the depth", count, e);
         assert (!grant[e] || count != 3'd0)
           else $error("edec_merger: credit returned to engine %0d with its buffer empty", e);
+        assert (waiting[e] == (count != 3'd0))
+          else $error("edec_merger: waiting flag %b of engine %0d disagrees with its count %0d", waiting[e], e, count);
       end
     end
   end
 
-  // Round-robin grant, whenever the output register is empty or being taken
-  logic                   output_free;
+  // The choice reads a flag per buffer taken from the next count, so no count decode lies
+  // ahead of the word multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= waiting_next;
+    end
+  end
+
+  // Round-robin grant, whenever the skid register is empty
+  logic                   skid_valid;
+  logic [WIDTH-1:0]       skid_word;
   logic [NUM_ENGINES-1:0] last_grant;
   logic [NUM_ENGINES-1:0] after_last;
   logic [NUM_ENGINES-1:0] upper;
@@ -100,7 +118,6 @@ module edec_merger #(
   logic [WIDTH-1:0]       granted_word;
   logic                   take;
 
-  // The choice and its word come from registers only, and m_axis_tready only enables the grant.
   always_comb begin
     after_last = ~(last_grant | (last_grant - NUM_ENGINES'(1)));
     upper = waiting & after_last;
@@ -108,8 +125,8 @@ module edec_merger #(
     chosen = candidates & ~(candidates - NUM_ENGINES'(1));
   end
 
-  assign grant = output_free ? chosen : '0;
-  assign take = output_free & (|waiting);
+  assign take = ~skid_valid & (|waiting);
+  assign grant = skid_valid ? '0 : chosen;
 
   always_comb begin
     granted_word = '0;
@@ -130,8 +147,14 @@ module edec_merger #(
     end
   end
 
-  // Output stage
+  // Output register
+  logic output_free;
+  logic output_valid_next;
+  logic skid_fill;
+  logic skid_valid_next;
+
   assign output_free = ~m_axis_tvalid | m_axis_tready;
+  assign output_valid_next = output_free ? (skid_valid | take) : 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,11 +162,44 @@ module edec_merger #(
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 25'd0;
       m_axis_tdata <= 32'd0;
-    end else if (output_free) begin
-      m_axis_tvalid <= take;
-      if (take) begin
+    end else begin
+      m_axis_tvalid <= output_valid_next;
+      if (output_free && skid_valid) begin
+        {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= skid_word;
+      end else if (output_free && take) begin
         {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= granted_word;
       end
+    end
+  end
+
+  // Skid register
+  // It fills only with a word granted in a cycle where m_axis stalls, and empties into the output register at the
+  // next transfer. Its gate opens in that one cycle, so m_axis_tready reaches a single gate enable here.
+  logic skid_clk;
+
+  assign skid_fill = take & m_axis_tvalid & ~m_axis_tready;
+  assign skid_valid_next = skid_valid ? ~m_axis_tready : skid_fill;
+
+  edec_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_fill),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_word <= '0;
+    end else begin
+      skid_word <= granted_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
     end
   end
 
@@ -160,10 +216,24 @@ module edec_merger #(
     end
   end
 
+  // Words in the output and skid registers before and after the edge
+  logic [2:0] held;
+  logic [2:0] held_next;
+
+  assign held = 3'(m_axis_tvalid) + 3'(skid_valid);
+  assign held_next = 3'(output_valid_next) + 3'(skid_valid_next);
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((grant & (grant - NUM_ENGINES'(1))) == '0)
         else $error("edec_merger: more than one engine granted");
+      assert (!(skid_valid && skid_fill))
+        else $error("edec_merger: skid register filled while full");
+      assert (!skid_valid || m_axis_tvalid)
+        else $error("edec_merger: skid register full behind an empty output register");
+      assert (held_next == held + 3'(take) - 3'(m_axis_tvalid & m_axis_tready))
+        else $error("edec_merger: %0d words held after the edge, %0d before, %0d granted, %0d sent", held_next, held,
+                    take, m_axis_tvalid & m_axis_tready);
     end
   end
 

@@ -122,9 +122,23 @@ module edec_merge_tb;
   int  last_transfer = -1;
   logic [31:0] trace [$];
 
+  // Cycle in which each word reached the merger, and the latency to m_axis that a lone engine must see
+  int arrival [NUM_ENGINES][$];
+  int fixed_latency = 0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (in_valid[e])
+          arrival[e].push_back(cycle);
+      end
+    end
+  end
+
   always @(negedge clk) begin
     if (rst_n && m_axis_tvalid && m_axis_tready) begin
       int e;
+      int landed;
       e = int'(m_axis_tdata[31:24]);
       trace.push_back(m_axis_tdata);
       if (e >= NUM_ENGINES || m_axis_tuser != 25'(e)) begin
@@ -134,6 +148,10 @@ module edec_merge_tb;
           fail($sformatf("engine %0d: word %0d arrived, expected %0d", e, m_axis_tdata[23:0], received[e]));
         if (m_axis_tlast != (received[e] % 5 == 4))
           fail($sformatf("engine %0d: tlast %b on word %0d", e, m_axis_tlast, received[e]));
+        landed = arrival[e].size() > 0 ? arrival[e].pop_front() : -1;
+        if (fixed_latency != 0 && cycle - landed != fixed_latency)
+          fail($sformatf("engine %0d: word %0d on m_axis %0d cycles after it landed, expected %0d", e, received[e],
+                         cycle - landed, fixed_latency));
         received[e]++;
         if (m_axis_tlast)
           blocks_seen++;
@@ -200,13 +218,25 @@ module edec_merge_tb;
 
     @(negedge clk);
     first = sent[e];
+    fixed_latency = 2;
     want = NUM_ENGINES'(1) << e;
     repeat (cycles) @(negedge clk);
     want = '0;
     if (sent[e] - first != words)
       fail($sformatf("engine %0d alone: %0d words sent in %0d cycles, expected %0d", e, sent[e] - first, cycles, words));
     drain();
+    fixed_latency = 0;
   endtask
+
+  // Cycles in which every landing buffer and the skid register are full, the most that the merger holds
+  int all_full = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && u_merger.skid_valid && u_merger.g_landing[0].count == 3'(CREDITS)
+        && u_merger.g_landing[1].count == 3'(CREDITS) && u_merger.g_landing[2].count == 3'(CREDITS)
+        && u_merger.g_landing[3].count == 3'(CREDITS))
+      all_full++;
+  end
 
   // Random senders and random m_axis_tready, with the buffers often full
   task automatic run_random();
@@ -218,6 +248,117 @@ module edec_merge_tb;
       for (int e = 0; e < NUM_ENGINES; e++)
         want[e] = $urandom(seed + t * 3 + e) % 4 != 0;
       m_axis_tready = (t / 500) % 2 == 0 ? $urandom(seed + t) % 3 != 0 : $urandom(seed + t) % 5 == 0;
+    end
+    drain();
+  endtask
+
+  // m_axis_tready falls for one to three cycles under each word with tlast, while the engines send most cycles
+  task automatic run_last_stalls(input int cycles);
+    int  seed;
+    int  stall_left;
+    logic released;
+
+    seed = 11;
+    stall_left = 0;
+    released = 1'b0;
+    for (int t = 0; t < cycles; t++) begin
+      @(negedge clk);
+      for (int e = 0; e < NUM_ENGINES; e++)
+        want[e] = $urandom(seed + t * 3 + e) % 8 != 0;
+      if (stall_left > 0) begin
+        stall_left--;
+        m_axis_tready = 1'b0;
+        released = stall_left == 0;
+      end else if (m_axis_tvalid && m_axis_tlast && !released) begin
+        stall_left = t % 3;
+        m_axis_tready = 1'b0;
+        released = stall_left == 0;
+      end else begin
+        m_axis_tready = 1'b1;
+        released = 1'b0;
+      end
+    end
+    drain();
+  endtask
+
+  // All engines send from empty buffers while m_axis_tready is low in cycles low_first to low_first + low_count - 1
+  // of every period, counted from the first send. Once m_axis_tvalid has risen it must stay high, so that every
+  // cycle with m_axis_tready high moves a word.
+  task automatic run_pattern(input int cycles, input int period, input int low_first, input int low_count);
+    logic started;
+    int   moved;
+    int   ready_cycles;
+
+    started = 1'b0;
+    moved = 0;
+    ready_cycles = 0;
+    @(negedge clk);
+    want = '1;
+    for (int t = 0; t < cycles; t++) begin
+      m_axis_tready = !(t % period >= low_first && t % period < low_first + low_count);
+      #1;
+      if (started && !m_axis_tvalid)
+        fail($sformatf("pattern %0d/%0d+%0d, cycle %0d: m_axis_tvalid fell with words waiting", period, low_first,
+                       low_count, t));
+      started = started | m_axis_tvalid;
+      if (started) begin
+        moved += int'(m_axis_tvalid && m_axis_tready);
+        ready_cycles += int'(m_axis_tready);
+      end
+      @(negedge clk);
+    end
+    if (moved != ready_cycles)
+      fail($sformatf("pattern %0d/%0d+%0d: %0d words moved in %0d cycles with m_axis_tready high", period, low_first,
+                     low_count, moved, ready_cycles));
+    drain();
+  endtask
+
+  // Core reset while the skid register holds a word. Both word registers and the buffers must be empty at once,
+  // and the words sent after the release arrive from the first on.
+  int words_before_reset = 0;
+  int blocks_before_reset = 0;
+
+  task automatic run_reset_with_skid();
+    int seed;
+
+    seed = 23;
+    @(negedge clk);
+    want = '1;
+    repeat (20) @(negedge clk);
+    m_axis_tready = 1'b0;
+    repeat (3) @(negedge clk);
+    if (!u_merger.skid_valid)
+      fail("reset test: the skid register is empty before the reset");
+    if (blocks_out != 32'(blocks_seen))
+      fail($sformatf("blocks_out %0d, %0d blocks seen before the reset", blocks_out, blocks_seen));
+
+    rst_n = 1'b0;
+    want = '0;
+    #1;
+    if (m_axis_tvalid || u_merger.skid_valid || u_merger.waiting != '0)
+      fail($sformatf("reset test: m_axis_tvalid %b, skid %b, waiting %b during the reset", m_axis_tvalid,
+                     u_merger.skid_valid, u_merger.waiting));
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      words_before_reset += received[e];
+      credits[e] = CREDITS;
+      sent[e] = 0;
+      received[e] = 0;
+      arrival[e].delete();
+    end
+    blocks_before_reset += blocks_seen;
+    blocks_seen = 0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    m_axis_tready = 1'b1;
+    repeat (3) @(negedge clk);
+    if (m_axis_tvalid)
+      fail("reset test: a word on m_axis after the reset before any was sent");
+
+    for (int t = 0; t < 4000; t++) begin
+      @(negedge clk);
+      for (int e = 0; e < NUM_ENGINES; e++)
+        want[e] = $urandom(seed + t * 3 + e) % 4 != 0;
+      m_axis_tready = $urandom(seed + t) % 3 != 0;
     end
     drain();
   endtask
@@ -238,12 +379,25 @@ module edec_merge_tb;
     run_rate(0, 134, 200);
     run_rate(3, 134, 200);
     run_random();
+    if (all_full == 0)
+      fail("random run: the landing buffers and the skid register were never full together");
+    run_last_stalls(4000);
+
+    // Stall every other cycle, three cycles in four, and one stall of one to three cycles at each start
+    run_pattern(200, 2, 1, 1);
+    run_pattern(200, 4, 1, 3);
+    for (int length = 1; length <= 3; length++)
+      for (int start = 0; start < 12; start++)
+        run_pattern(40, 1000, start, length);
+
+    run_reset_with_skid();
 
     if (blocks_out != 32'(blocks_seen))
       fail($sformatf("blocks_out %0d, %0d blocks seen", blocks_out, blocks_seen));
-    $display("merge bench: %0d words from engines 0 to 3 (%0d, %0d, %0d, %0d), %0d blocks",
-             received[0] + received[1] + received[2] + received[3], received[0], received[1], received[2], received[3],
-             blocks_seen);
+    $display("merge bench: %0d words before the core reset, %0d after (%0d, %0d, %0d, %0d), %0d blocks",
+             words_before_reset, received[0] + received[1] + received[2] + received[3], received[0], received[1],
+             received[2], received[3], blocks_before_reset + blocks_seen);
+    $display("merge bench: %0d cycles with every landing buffer and the skid register full", all_full);
     if (failures == 0)
       $display("BENCH PASS");
     else
