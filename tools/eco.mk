@@ -9,3 +9,8 @@ endef
 define sign_off_meco
 $(SIGNOFF) run signoff/edec_meco.toml --out $(1) -j 4 $(2)
 endef
+
+# The 160 MHz speed grade, on the metal-only ECO level's files: $(call sign_off_g160,OUT_DIR,OPTIONS)
+define sign_off_g160
+$(SIGNOFF) run signoff/edec_g160.toml --out $(1) -j 4 $(2)
+endef
