@@ -15,7 +15,7 @@ STAMPS := $(BUILD)/stamps
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout early-eco check-floorplan \
 	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails merge-bench merge-bench-fails crossing-bench crossing-bench-fails engine-bench ci \
-	meco-design meco-synth lec-meco meco-assertions-fails early-meco meco-bench meco-mutants FORCE
+	meco-design meco-synth lec-meco meco-assertions-fails early-meco early-g160 meco-bench meco-mutants FORCE
 
 include tools/tools.mk
 include tools/eco.mk
@@ -205,7 +205,8 @@ eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.v $(PLACED_DEF)
 	$(PYTHON) eco/compare_frozen.py --lef $(SRAM_LEF) $(FROZEN_DEF) $(ECO_DIR)/eco.def
 	$(PYTHON) scripts/check_spares.py $(PLACED_DEF) $(FROZEN_DEF) $(ECO_DIR)/eco.def
 
-# Hand-off views of the ECO database, timed with the updated kit and its rules for each RC corner, and their check
+# Hand-off views of the ECO database, timed with the updated kit and its rules for each RC corner, their check, and
+# the timing of the change of scan_en on them
 ECO_LIBS = $(ECO_KIT)/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/$(SRAM_MACRO)_$(2).lib
 HANDOFF_ECO_DIR ?= $(BUILD)/handoff_eco
 
@@ -216,8 +217,8 @@ ECO_HANDOFF_SETTINGS = RC_TCL=$(ECO_KIT)/setRC.tcl RCX_RULES=$(ECO_KIT)/rcx_patt
 	LAYOUT_FAST_LIBS='$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
 
 handoff-eco: eco
-	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_FROM=$(ECO_DIR)/eco HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
-		$(ECO_HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory handoff handoff-check scan-enable-timing HANDOFF_FROM=$(ECO_DIR)/eco \
+		HANDOFF_DIR=$(HANDOFF_ECO_DIR) $(ECO_HANDOFF_SETTINGS)
 
 # Each acceptance check is also run once on a bad input that it must reject: the frozen DEF, which still holds the
 # banned cells, a copy of the ECO's DEF with one SRAM moved, one without a spare gate, and one with a spare diode on
@@ -321,6 +322,10 @@ meco-assertions-fails: $(MECO_DESIGN)
 # with the derived kit, as for early-eco, and the changed RTL's bench, coverage and mutants
 early-meco: $(MECO_NETLIST) $(ECO_KIT)/manifest.txt
 	$(call sign_off_meco,$(BUILD)/signoff/early-meco,--early $(MECO_NETLIST))
+
+# The 160 MHz speed grade's constraints on the same netlist and kit
+early-g160: $(MECO_NETLIST) $(ECO_KIT)/manifest.txt
+	$(call sign_off_g160,$(BUILD)/signoff/early-g160,--early $(MECO_NETLIST))
 
 MECO_BENCH_CHECKS := design,bench
 MECO_MUTANT_CHECKS := design,bench,coverage,mutants
@@ -473,14 +478,16 @@ meco-scan-flush-fails: $(MECO_DIR)/meco.v $(MECO_CHAINS)
 meco-xcheck: $(MECO_DIR)/meco.v
 	$(PYTHON) scripts/xcheck.py --design layout --layout $(MECO_DIR)/meco.v --work $(MECO_XCHECK_WORK)
 
-# Hand-off views of the metal-only ECO database, timed as those of the kit-update ECO
+# Hand-off views of the metal-only ECO database, timed as those of the kit-update ECO, whose 160 MHz speed grade views
+# are the ones that the grade signs off
 HANDOFF_MECO_DIR ?= $(BUILD)/handoff_meco
 
 handoff-meco: meco
-	$(MAKE) --no-print-directory handoff handoff-check HANDOFF_FROM=$(MECO_DIR)/meco HANDOFF_DIR=$(HANDOFF_MECO_DIR) \
-		$(ECO_HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory handoff handoff-check scan-enable-timing HANDOFF_FROM=$(MECO_DIR)/meco \
+		HANDOFF_DIR=$(HANDOFF_MECO_DIR) $(ECO_HANDOFF_SETTINGS)
 
-# Full sign-off, outside CI: the edec level, its kit-update ECO level, then the metal-only ECO level
+# Full sign-off, outside CI: the edec level, its kit-update ECO level, the metal-only ECO level, then the 160 MHz speed
+# grade on the metal-only ECO level's files
 # SIGNOFF_OPTIONS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 
@@ -492,14 +499,16 @@ signoff: synth $(FINAL_TARGET)
 	$(MAKE) --no-print-directory meco-design meco-synth lec-meco meco meco-checks-fail lec-meco-layout
 	$(MAKE) --no-print-directory meco-scan-flush meco-scan-flush-fails meco-xcheck
 	$(call sign_off_meco,$(BUILD)/signoff/edec_meco,$(SIGNOFF_OPTIONS))
+	$(call sign_off_g160,$(BUILD)/signoff/edec_g160,$(SIGNOFF_OPTIONS))
 
-# Release: the release bars of the three levels, then the hand-off views of each, read back
+# Release: the release bars of the four levels, then the hand-off views of each database, read back
 release: synth $(FINAL_TARGET) eco
 	$(MAKE) --no-print-directory meco-design meco-synth meco
 	$(call sign_off,$(BUILD)/signoff/edec-release,--release)
 	$(call sign_off_eco,$(BUILD)/signoff/edec_eco-release,--release)
 	$(call sign_off_meco,$(BUILD)/signoff/edec_meco-release,--release)
-	$(MAKE) --no-print-directory handoff handoff-check handoff-check-fails
+	$(call sign_off_g160,$(BUILD)/signoff/edec_g160-release,--release)
+	$(MAKE) --no-print-directory handoff handoff-check handoff-check-fails scan-enable-timing scan-enable-timing-fails
 	$(MAKE) --no-print-directory handoff-eco
 	$(MAKE) --no-print-directory handoff-meco
 
@@ -551,7 +560,7 @@ integration-figures-fails:
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench assertions-fails meco-bench meco-assertions-fails merge-bench merge-bench-fails crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco early-meco check-floorplan \
+CI_STAGES := bench assertions-fails meco-bench meco-assertions-fails merge-bench merge-bench-fails crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco early-meco early-g160 check-floorplan \
 	scan-flush scan-flush-fails xcheck xcheck-fails xcheck-layout xcheck-layout-fails model-test
 
 ci:

@@ -94,18 +94,19 @@ foreach port [get_ports {scan_in* scan_out*}] {
 set core_side [all_registers -clock clk]
 # clk and reg_clk stay asynchronous while the chains shift, and no chain mixes them. Every functional path between
 # them ends at the first stage of a two-flop synchronizer or starts at configuration and status words that the
-# crossing's handshake holds still, so each is bounded as in the functional mode.
-set_max_delay 7.0 -ignore_clock_latency -from $register_side -to $core_side
+# crossing's handshake holds still, so each is bounded as in the functional mode. The bound is the 160 MHz speed
+# grade's 6.0 ns, the tighter of the two products', so that both take the same shift constraints.
+set_max_delay 6.0 -ignore_clock_latency -from $register_side -to $core_side
 # No hold check between asynchronous clocks: the synchronizers absorb an early change.
 set_false_path -hold -from $register_side -to $core_side
 # Status and the handshake's acknowledge towards the register clock, bounded as above.
-set_max_delay 7.0 -ignore_clock_latency -from $core_side -to $register_side
+set_max_delay 6.0 -ignore_clock_latency -from $core_side -to $register_side
 # No hold check between asynchronous clocks, as above.
 set_false_path -hold -from $core_side -to $register_side
 
 # Asynchronous resets
 # With the synchronizers bypassed, rst_n and reg_rst_n reach every register's clear, so they get a delay bound in
 # place of a budget.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -15,28 +15,24 @@ foreach lib $::env(LAYOUT_[string toupper $corner]_LIBS) {
 }
 read_db $::env(HANDOFF_FROM).odb
 
-# The port drivers of the constraints would count into every arc of the view, so a copy without them is read.
-set channel [open $::env(HANDOFF_SDC)]
-set lines [split [read $channel] \n]
-close $channel
-set constraints $work/${name}_${view}_view.sdc
-set channel [open $constraints w]
-foreach line $lines {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $channel $line
-  }
-}
-close $channel
-
+# The port drivers of the constraints would count into every arc of the view, so set_driving_cell does nothing
+# while they are read. A copy of the file without those lines would miss the ones of a file that it sources, as the
+# 160 MHz speed grade's constraints source the 140 MHz ones.
+rename set_driving_cell handoff_set_driving_cell
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $constraints
+read_sdc $::env(HANDOFF_SDC)
+rename set_driving_cell {}
+rename handoff_set_driving_cell set_driving_cell
+write_sdc $work/${name}_${view}_view.sdc
+
 source $::env(RC_TCL)
 set_dont_use $dont_use_cells
 
 # Parasitics
-# The functional view's session extracts the corner and writes its SPEF. The shift view's session reads that SPEF,
-# so that both modes are timed on the parasitics that are handed off. The timer sees extracted wires only once they
-# are read back as SPEF.
+# The 140 MHz functional view's session extracts the corner and writes its SPEF. The sessions of the corner's shift
+# and speed grade views read that SPEF, so that every mode is timed on the parasitics that are handed off. The timer
+# sees extracted wires only once they are read back as SPEF.
 if {[info exists ::env(HANDOFF_RULES)]} {
   extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
   write_spef $spef
@@ -49,6 +45,7 @@ write_timing_model -library_name ${name}_$view -cell_name $name $out/${name}_$vi
 # reported with the derates unset, after the model is written.
 set figures [open $work/${name}_${view}_clocks.txt w]
 foreach clock [all_clocks] {
+  puts $figures "[get_name $clock] period [format %.5f [get_property $clock period]]"
   puts $figures "[get_name $clock] mean [format %.5f [mean_clock_arrival [get_name $clock]]]"
 }
 unset_timing_derate

@@ -15,7 +15,8 @@ ROUTED_PICTURE := runs/edec_routed.png
 KLAYOUT ?= klayout
 
 .PHONY: layout-place layout-report layout-picture layout-check layout-check-fails layout-cts layout-route layout-final \
-	layout-gds layout-routed-picture handoff handoff-check handoff-check-fails
+	layout-gds layout-routed-picture handoff handoff-check handoff-check-fails scan-enable-timing \
+	scan-enable-timing-fails
 
 # $(call layout_stage,NAME) runs flow/NAME.tcl and keeps its log
 define layout_stage
@@ -101,14 +102,21 @@ layout-gds: $(LAYOUT_DIR)/final.gds
 # minimum. Sign-off scales the capacitance of the installed kit's nominal rules for the maximum and minimum RC, and
 # rules with the same spread (RC_SCALE_max and RC_SCALE_min) are written here. A kit with rules for each RC corner
 # names them in RCX_MAX_RULES and RCX_MIN_RULES.
-# The functional mode has a view at each corner. The shift mode has one at slow and one at fast, for the chip's setup
-# and hold while the chains shift, and each is timed on the SPEF that the functional view of its corner writes.
+# The functional mode of the 140 MHz product has a view at each corner, and so has that of the 160 MHz speed grade.
+# The shift mode, which both products share, has one at slow and one at fast, for the chip's setup and hold while the
+# chains shift. The 140 MHz functional view of each corner writes its SPEF, and the other views of that corner are
+# timed on it.
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_FUNC_SDC := constraints/edec_func.sdc
+HANDOFF_G160_SDC := constraints/edec_func_g160.sdc
+HANDOFF_G160_SDC_FILES := $(HANDOFF_G160_SDC) $(HANDOFF_FUNC_SDC)
 HANDOFF_SHIFT_VIEWS := shift_slow shift_fast
+HANDOFF_G160_VIEWS := g160_slow g160_typ g160_fast
 HANDOFF_TIMING := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),_slow.lib _max.spef _typ.lib _nom.spef _fast.lib _min.spef) \
-	$(foreach view,$(HANDOFF_SHIFT_VIEWS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).lib)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc _shift.sdc) $(HANDOFF_TIMING)
-HANDOFF_CLOCKS := $(foreach view,slow typ fast $(HANDOFF_SHIFT_VIEWS),$(HANDOFF_WORK)/$(DESIGN_NAME)_$(view)_clocks.txt)
+	$(foreach view,$(HANDOFF_SHIFT_VIEWS) $(HANDOFF_G160_VIEWS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc _g160.sdc _shift.sdc) $(HANDOFF_TIMING)
+HANDOFF_CLOCKS := $(foreach view,slow typ fast $(HANDOFF_SHIFT_VIEWS) $(HANDOFF_G160_VIEWS),\
+	$(HANDOFF_WORK)/$(DESIGN_NAME)_$(view)_clocks.txt)
 RCX_MAX_RULES ?= $(HANDOFF_WORK)/rcx_patterns_max.rules
 RCX_MIN_RULES ?= $(HANDOFF_WORK)/rcx_patterns_min.rules
 
@@ -130,8 +138,11 @@ HANDOFF_SDC=$(2) HANDOFF_OUT=$@ $(PNR) -exit flow/handoff_sdc.tcl > $(HANDOFF_WO
 	|| { tail -30 $(HANDOFF_WORK)/handoff_sdc_$(1).log; exit 1; }
 endef
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(HANDOFF_FROM).odb flow/handoff_sdc.tcl $(LAYOUT_SDC)
-	$(call handoff_constraints,func,$(LAYOUT_SDC))
+$(HANDOFF_DIR)/$(DESIGN_NAME).sdc: $(HANDOFF_FROM).odb flow/handoff_sdc.tcl $(HANDOFF_FUNC_SDC)
+	$(call handoff_constraints,func,$(HANDOFF_FUNC_SDC))
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_g160.sdc: $(HANDOFF_FROM).odb flow/handoff_sdc.tcl $(HANDOFF_G160_SDC_FILES)
+	$(call handoff_constraints,g160,$(HANDOFF_G160_SDC))
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(HANDOFF_FROM).odb flow/handoff_sdc.tcl $(SHIFT_SDC)
 	$(call handoff_constraints,shift,$(SHIFT_SDC))
@@ -148,16 +159,16 @@ endef
 HANDOFF_TIMING_INPUTS = $(HANDOFF_FROM).odb flow/handoff_liberty.tcl
 
 $(HANDOFF_DIR)/%_slow.lib $(HANDOFF_DIR)/%_max.spef $(HANDOFF_WORK)/%_slow_clocks.txt: \
-		$(HANDOFF_TIMING_INPUTS) $(LAYOUT_SDC) $(RCX_MAX_RULES)
-	$(call handoff_timing,slow,slow,max,$(LAYOUT_SDC),$(RCX_MAX_RULES))
+		$(HANDOFF_TIMING_INPUTS) $(HANDOFF_FUNC_SDC) $(RCX_MAX_RULES)
+	$(call handoff_timing,slow,slow,max,$(HANDOFF_FUNC_SDC),$(RCX_MAX_RULES))
 
 $(HANDOFF_DIR)/%_typ.lib $(HANDOFF_DIR)/%_nom.spef $(HANDOFF_WORK)/%_typ_clocks.txt: \
-		$(HANDOFF_TIMING_INPUTS) $(LAYOUT_SDC) $(RCX_RULES)
-	$(call handoff_timing,typ,typ,nom,$(LAYOUT_SDC),$(RCX_RULES))
+		$(HANDOFF_TIMING_INPUTS) $(HANDOFF_FUNC_SDC) $(RCX_RULES)
+	$(call handoff_timing,typ,typ,nom,$(HANDOFF_FUNC_SDC),$(RCX_RULES))
 
 $(HANDOFF_DIR)/%_fast.lib $(HANDOFF_DIR)/%_min.spef $(HANDOFF_WORK)/%_fast_clocks.txt: \
-		$(HANDOFF_TIMING_INPUTS) $(LAYOUT_SDC) $(RCX_MIN_RULES)
-	$(call handoff_timing,fast,fast,min,$(LAYOUT_SDC),$(RCX_MIN_RULES))
+		$(HANDOFF_TIMING_INPUTS) $(HANDOFF_FUNC_SDC) $(RCX_MIN_RULES)
+	$(call handoff_timing,fast,fast,min,$(HANDOFF_FUNC_SDC),$(RCX_MIN_RULES))
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_slow.lib $(HANDOFF_WORK)/$(DESIGN_NAME)_shift_slow_clocks.txt &: \
 		$(HANDOFF_TIMING_INPUTS) $(SHIFT_SDC) $(HANDOFF_DIR)/$(DESIGN_NAME)_max.spef
@@ -167,16 +178,35 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_fast.lib $(HANDOFF_WORK)/$(DESIGN_NAME)_shif
 		$(HANDOFF_TIMING_INPUTS) $(SHIFT_SDC) $(HANDOFF_DIR)/$(DESIGN_NAME)_min.spef
 	$(call handoff_timing,shift_fast,fast,min,$(SHIFT_SDC))
 
+$(HANDOFF_DIR)/$(DESIGN_NAME)_g160_slow.lib $(HANDOFF_WORK)/$(DESIGN_NAME)_g160_slow_clocks.txt &: \
+		$(HANDOFF_TIMING_INPUTS) $(HANDOFF_G160_SDC_FILES) $(HANDOFF_DIR)/$(DESIGN_NAME)_max.spef
+	$(call handoff_timing,g160_slow,slow,max,$(HANDOFF_G160_SDC))
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_g160_typ.lib $(HANDOFF_WORK)/$(DESIGN_NAME)_g160_typ_clocks.txt &: \
+		$(HANDOFF_TIMING_INPUTS) $(HANDOFF_G160_SDC_FILES) $(HANDOFF_DIR)/$(DESIGN_NAME)_nom.spef
+	$(call handoff_timing,g160_typ,typ,nom,$(HANDOFF_G160_SDC))
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_g160_fast.lib $(HANDOFF_WORK)/$(DESIGN_NAME)_g160_fast_clocks.txt &: \
+		$(HANDOFF_TIMING_INPUTS) $(HANDOFF_G160_SDC_FILES) $(HANDOFF_DIR)/$(DESIGN_NAME)_min.spef
+	$(call handoff_timing,g160_fast,fast,min,$(HANDOFF_G160_SDC))
+
 handoff: $(HANDOFF_VIEWS)
 
 # Read-back check of the views, and its failure on an abstract without one port, on one whose TopMetal1 obstruction
 # covers the whole die as release 1.0 wrote it, on a slow view without the arcs of one port, on a shift view without
-# the arcs of one scan output, and on shift constraints that leave scan_en free
-HANDOFF_CHECK = $(PYTHON) scripts/check_views.py --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --sdc $(LAYOUT_SDC) \
+# the arcs of one scan output, on shift constraints that leave scan_en free, and on a 140 MHz slow view in place of
+# the speed grade's. The speed grade's constraints set the period and source the 140 MHz ones, so the check reads
+# them as handed off.
+HANDOFF_CHECK = $(PYTHON) scripts/check_views.py --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --sdc $(HANDOFF_FUNC_SDC) \
 	--settings flow/settings.tcl \
 	$(foreach corner,slow typ fast,--clocks $(corner)=$(HANDOFF_WORK)/$(DESIGN_NAME)_$(corner)_clocks.txt) \
-	$(foreach corner,slow fast,--shift-clocks $(corner)=$(HANDOFF_WORK)/$(DESIGN_NAME)_shift_$(corner)_clocks.txt)
+	$(foreach corner,slow fast,--shift-clocks $(corner)=$(HANDOFF_WORK)/$(DESIGN_NAME)_shift_$(corner)_clocks.txt) \
+	--g160-sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_g160.sdc
 HANDOFF_LIBERTY = $(foreach corner,slow typ fast,--liberty $(corner)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_G160 = $(foreach corner,slow typ fast,\
+	--g160-liberty $(corner)=$(HANDOFF_DIR)/$(DESIGN_NAME)_g160_$(corner).lib \
+	--g160-clocks $(corner)=$(HANDOFF_WORK)/$(DESIGN_NAME)_g160_$(corner)_clocks.txt)
+HANDOFF_BAD_G160 = $(subst $(DESIGN_NAME)_g160_slow,$(DESIGN_NAME)_slow,$(HANDOFF_G160))
 HANDOFF_SHIFT = --shift-sdc $(SHIFT_SDC) \
 	$(foreach corner,slow fast,--shift-liberty $(corner)=$(HANDOFF_DIR)/$(DESIGN_NAME)_shift_$(corner).lib)
 HANDOFF_BAD_LIBERTY = $(subst $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib,$(HANDOFF_WORK)/bad_arc_slow.lib,$(HANDOFF_LIBERTY))
@@ -185,13 +215,13 @@ HANDOFF_BAD_SHIFT_ARC = $(subst $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_slow.lib,$(H
 HANDOFF_BAD_SHIFT_SDC = $(subst $(SHIFT_SDC),$(HANDOFF_WORK)/bad_scan_en_shift.sdc,$(HANDOFF_SHIFT))
 
 handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
-	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT)
+	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT) $(HANDOFF_G160)
 
 handoff-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
 	@mkdir -p $(HANDOFF_WORK)
 	@sed '/^  PIN s_axis_tvalid$$/,/^  END s_axis_tvalid$$/d' $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
 		> $(HANDOFF_WORK)/bad_port.lef
-	@if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad_port.lef $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT) \
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad_port.lef $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT) $(HANDOFF_G160) \
 		> $(HANDOFF_WORK)/bad_port.log 2>&1; then \
 		echo "check_views passed an abstract without s_axis_tvalid"; exit 1; fi; \
 	grep -q '^views: FAIL lef: s_axis_tvalid has no pin$$' $(HANDOFF_WORK)/bad_port.log \
@@ -199,7 +229,7 @@ handoff-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
 	@awk '$$1 == "SIZE" { width = $$2; height = $$4 } $$1 == "END" { top = 0 } top && $$1 == "RECT" { next } { print } \
 		$$1 == "LAYER" && $$2 == "TopMetal1" && obstruction { top = 1; print "     RECT  0 0 " width " " height " ;" } \
 		$$1 == "OBS" { obstruction = 1 }' $(HANDOFF_DIR)/$(DESIGN_NAME).lef > $(HANDOFF_WORK)/bad_obstruction.lef
-	@if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad_obstruction.lef $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT) \
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/bad_obstruction.lef $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT) $(HANDOFF_G160) \
 		> $(HANDOFF_WORK)/bad_obstruction.log 2>&1; then \
 		echo "check_views passed an abstract whose obstruction covers the supply pins"; exit 1; fi; \
 	grep -q '^views: FAIL lef: supply pin VDD has [0-9]* of [0-9]* shapes under an obstruction$$' \
@@ -207,7 +237,7 @@ handoff-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
 	@awk '/^    pin\("m_axis_tvalid"\)/ { port = 1 } port && /^    }/ { port = 0 } \
 		port && /^      timing\(\)/ { arc = 1 } !arc { print } arc && /^      }$$/ { arc = 0 }' \
 		$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib > $(HANDOFF_WORK)/bad_arc_slow.lib
-	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_BAD_LIBERTY) $(HANDOFF_SHIFT) \
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_BAD_LIBERTY) $(HANDOFF_SHIFT) $(HANDOFF_G160) \
 		> $(HANDOFF_WORK)/bad_arc.log 2>&1; then \
 		echo "check_views passed a slow view without the arcs of m_axis_tvalid"; exit 1; fi; \
 	grep -q '^views: FAIL slow: m_axis_tvalid has no arc$$' $(HANDOFF_WORK)/bad_arc.log \
@@ -215,17 +245,60 @@ handoff-check-fails: $(HANDOFF_VIEWS) $(HANDOFF_CLOCKS) scripts/check_views.py
 	@awk '/^    pin\("scan_out\[7\]"\)/ { port = 1 } port && /^    }/ { port = 0 } \
 		port && /^      timing\(\)/ { arc = 1 } !arc { print } arc && /^      }$$/ { arc = 0 }' \
 		$(HANDOFF_DIR)/$(DESIGN_NAME)_shift_slow.lib > $(HANDOFF_WORK)/bad_arc_shift_slow.lib
-	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_BAD_SHIFT_ARC) \
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_BAD_SHIFT_ARC) $(HANDOFF_G160) \
 		> $(HANDOFF_WORK)/bad_shift_arc.log 2>&1; then \
 		echo "check_views passed a shift view without the arcs of scan_out[7]"; exit 1; fi; \
 	grep -q '^views: FAIL shift slow: scan_out\[7\] has no clock-to-output arc from reg_clk$$' \
 		$(HANDOFF_WORK)/bad_shift_arc.log && echo "check_views rejects a shift view without a scan output's arcs"
 	@sed '/^set_case_analysis 1 \[get_ports scan_en\]$$/d' $(SHIFT_SDC) > $(HANDOFF_WORK)/bad_scan_en_shift.sdc
-	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_BAD_SHIFT_SDC) \
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_BAD_SHIFT_SDC) $(HANDOFF_G160) \
 		> $(HANDOFF_WORK)/bad_scan_en.log 2>&1; then \
 		echo "check_views passed shift constraints that leave scan_en free"; exit 1; fi; \
 	grep -q '^views: FAIL shift: the shift constraints do not hold scan_en at 1$$' $(HANDOFF_WORK)/bad_scan_en.log \
 		&& echo "check_views rejects shift constraints that leave scan_en free"
+	@if $(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT) $(HANDOFF_BAD_G160) \
+		> $(HANDOFF_WORK)/bad_g160.log 2>&1; then \
+		echo "check_views passed the 140 MHz slow view as the speed grade's"; exit 1; fi; \
+	grep -q '^views: FAIL g160 slow: clk period 7.14 ns in the view.s session, 6.25 ns in the g160 constraints$$' \
+		$(HANDOFF_WORK)/bad_g160.log && echo "check_views rejects a 140 MHz view in place of the speed grade's"
+
+# Change of scan_en between shift and capture, at slow and fast on the handed-off parasitics of each corner
+SCAN_ENABLE_SDC := constraints/edec_scan_enable.sdc
+SCAN_ENABLE_INPUTS = $(HANDOFF_FROM).odb flow/scan_enable_timing.tcl $(SCAN_ENABLE_SDC) $(SHIFT_SDC) \
+	$(HANDOFF_DIR)/$(DESIGN_NAME)_max.spef $(HANDOFF_DIR)/$(DESIGN_NAME)_min.spef
+
+# $(call scan_enable_timing,CORNER,RC_CORNER,SDC,NAME) times one corner into $(HANDOFF_WORK)/NAME.tsv and NAME.log
+define scan_enable_timing
+mkdir -p $(HANDOFF_WORK); \
+SCAN_ENABLE_CORNER=$(1) SCAN_ENABLE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef SCAN_ENABLE_SDC=$(3) \
+	SCAN_ENABLE_FROM=$(HANDOFF_FROM) SCAN_ENABLE_OUT=$(HANDOFF_WORK)/$(4).tsv \
+	$(PNR) -exit flow/scan_enable_timing.tcl > $(HANDOFF_WORK)/$(4).log 2>&1
+endef
+
+scan-enable-timing: $(SCAN_ENABLE_INPUTS)
+	@$(call scan_enable_timing,slow,max,$(SCAN_ENABLE_SDC),scan_enable_slow); status=$$?; \
+		grep -h '^scan enable:\|^Error' $(HANDOFF_WORK)/scan_enable_slow.log; exit $$status
+	@$(call scan_enable_timing,fast,min,$(SCAN_ENABLE_SDC),scan_enable_fast); status=$$?; \
+		grep -h '^scan enable:\|^Error' $(HANDOFF_WORK)/scan_enable_fast.log; exit $$status
+
+# The view must reject constraints that budget scan_en at 99% of the shift period, and the shift constraints, which
+# hold scan_en at 1 and so leave every pin unreached.
+SCAN_ENABLE_BAD_SDC = $(HANDOFF_WORK)/bad_scan_enable_budget.sdc
+
+scan-enable-timing-fails: $(SCAN_ENABLE_INPUTS)
+	@mkdir -p $(HANDOFF_WORK)
+	@printf '%s\n' 'source $(abspath $(SCAN_ENABLE_SDC))' 'foreach clock {clk reg_clk} {' \
+		'    set budget [expr {0.99 * [get_property [get_clocks $$clock] period]}]' \
+		'    set_input_delay {*}[at_mean_arrival $$clock] -max $$budget -add_delay [get_ports scan_en]' '}' \
+		> $(SCAN_ENABLE_BAD_SDC)
+	@if $(call scan_enable_timing,slow,max,$(SCAN_ENABLE_BAD_SDC),bad_scan_enable_budget); then \
+		echo "scan enable timing passed scan_en budgeted at 99% of the shift period"; exit 1; fi; \
+	grep -q '^scan enable: FAIL slow: setup slack -[0-9.]* ns at ' $(HANDOFF_WORK)/bad_scan_enable_budget.log && \
+		echo "scan enable timing rejects a negative setup slack"
+	@if $(call scan_enable_timing,slow,max,$(SHIFT_SDC),bad_scan_enable_held); then \
+		echo "scan enable timing passed scan_en held at 1"; exit 1; fi; \
+	grep -q '^scan enable: FAIL slow: setup: [0-9]* of [0-9]* pins unreached, first ' \
+		$(HANDOFF_WORK)/bad_scan_enable_held.log && echo "scan enable timing rejects unreached pins"
 
 # Picture of the routed layout
 $(ROUTED_PICTURE): $(LAYOUT_DIR)/final.def flow/picture.tcl

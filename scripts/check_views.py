@@ -1,4 +1,4 @@
-"""Reads back the hand-off abstract and the timing views of both modes against the routed netlist, constraints and
+"""Reads back the hand-off abstract and the timing views of each mode against the routed netlist, constraints and
 pin and scan settings."""
 
 import argparse
@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 LATENCY_TOLERANCE = 0.001
+CORE_CLOCK = "clk"
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|\\\n|[{}();:,]|[^\s{}();:,"]+', re.S)
 
 
@@ -76,6 +77,13 @@ def sdc_ports(path):
     if not clocks:
         raise Unreadable(f"constraints: no clock on a port in {path}")
     return clocks, constants
+
+
+# Periods that the constraints give as numbers; a period set from a variable is left out.
+def sdc_periods(path):
+    text = read_text(path, "constraints")
+    return {name: float(period) for name, period in
+            re.findall(r"^\s*create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)\s", text, re.M)}
 
 
 def settings(path):
@@ -406,8 +414,40 @@ def check_scan(report, corner, pins, ports, values):
                  + ", ".join(f"{count} on {clock}" for clock, count in counts.items()) + ")", problems)
 
 
-# The ports that functional mode holds at 0 enable scan and test, and shift mode holds each of them at 1.
-def check_test_controls(report, func_constants, shift_constants, values, cells):
+# Each view is timed at the periods of its own mode's constraints, where they give them as numbers, and the speed
+# grade's core clock is not the 140 MHz product's.
+def check_periods(report, modes, periods, figures):
+    problems = []
+    found = {}
+    for mode, (_, libraries, _) in modes.items():
+        for corner in libraries:
+            tag = corner if mode == "func" else f"{mode} {corner}"
+            view = {clock: value for (clock, key), value in figures[tag].items() if key == "period"}
+            if not view:
+                raise Unreadable(f"{tag}: no period figures")
+            for clock, value in sorted(view.items()):
+                found.setdefault(mode, {}).setdefault(clock, set()).add(round(value, 4))
+                if clock in periods[mode] and abs(value - periods[mode][clock]) > 1e-4:
+                    problems.append(f"{tag}: {clock} period {value:g} ns in the view's session, "
+                                    f"{periods[mode][clock]:g} ns in the {mode} constraints")
+    for mode, clocks in found.items():
+        for clock, values in sorted(clocks.items()):
+            if len(values) > 1:
+                problems.append(f"{mode}: views timed at {clock} periods of "
+                                f"{' and '.join(f'{value:g}' for value in sorted(values))} ns")
+    if "g160" in found and found["g160"].get(CORE_CLOCK) == found["func"].get(CORE_CLOCK):
+        problems.append(f"g160: views timed at {CORE_CLOCK} "
+                        f"{' and '.join(f'{value:g}' for value in sorted(found['g160'].get(CORE_CLOCK, [])))} ns, "
+                        f"as the 140 MHz functional views")
+    summary = ", ".join(f"{mode} " + " ".join(f"{clock} {'/'.join(f'{value:g}' for value in sorted(values))}"
+                                              for clock, values in sorted(clocks.items())) + " ns"
+                        for mode, clocks in found.items())
+    report.check(f"periods: {summary}", problems)
+
+
+# The ports that functional mode holds at 0 enable scan and test, and shift mode holds each of them at 1. The speed
+# grade's functional mode holds them as the 140 MHz product's does.
+def check_test_controls(report, func_constants, shift_constants, values, cells, grade_constants=None):
     controls = sorted(func_constants)
     enable = values["scan_enable_port"][0]
     problems = [] if enable in controls else [f"shift: functional mode does not hold {enable}"]
@@ -420,10 +460,14 @@ def check_test_controls(report, func_constants, shift_constants, values, cells):
             problems.append(f"shift: the shift constraints hold {port} at {shift_constants[port]}, not 1")
     problems += [f"shift: the shift constraints also hold {port}, which functional mode leaves free"
                  for port in sorted(set(shift_constants) - set(func_constants))]
+    if grade_constants is not None and grade_constants != func_constants:
+        problems.append(f"g160: the speed grade's constraints hold {sorted(grade_constants.items())}, "
+                        f"not {sorted(func_constants.items())} as the 140 MHz functional mode")
     for tag, cell in cells.items():
         pins = liberty_pins(cell)
         problems += [f"{tag}: {port} has no pin" for port in controls if port not in pins]
-    report.check(f"shift: {' and '.join(controls)} held at 1 in shift and at 0 in functional mode, each a pin of "
+    functional = "the functional modes of both products" if grade_constants is not None else "functional mode"
+    report.check(f"shift: {' and '.join(controls)} held at 1 in shift and at 0 in {functional}, each a pin of "
                  f"all {len(cells)} views", problems)
 
 
@@ -448,10 +492,18 @@ def main():
     parser.add_argument("--clocks", action="append", default=[], help="CORNER=PATH of the clock figures")
     parser.add_argument("--shift-liberty", action="append", default=[], help="CORNER=PATH of a shift view")
     parser.add_argument("--shift-clocks", action="append", default=[], help="CORNER=PATH of the clock figures")
+    parser.add_argument("--g160-sdc", help="the speed grade's functional constraints as handed off")
+    parser.add_argument("--g160-liberty", action="append", default=[], help="CORNER=PATH of a speed grade view")
+    parser.add_argument("--g160-clocks", action="append", default=[], help="CORNER=PATH of the clock figures")
     arguments = parser.parse_args()
     modes = {"func": (arguments.sdc, pairs(arguments.liberty, "--liberty"), pairs(arguments.clocks, "--clocks")),
              "shift": (arguments.shift_sdc, pairs(arguments.shift_liberty, "--shift-liberty"),
                        pairs(arguments.shift_clocks, "--shift-clocks"))}
+    if arguments.g160_sdc or arguments.g160_liberty or arguments.g160_clocks:
+        if not arguments.g160_sdc:
+            sys.exit("check_views: speed grade views named without --g160-sdc")
+        modes["g160"] = (arguments.g160_sdc, pairs(arguments.g160_liberty, "--g160-liberty"),
+                         pairs(arguments.g160_clocks, "--g160-clocks"))
     report = Report()
     try:
         for mode, (_, libraries, figures) in modes.items():
@@ -465,14 +517,19 @@ def main():
         check_lef(report, read_lef(arguments.lef), ports, values)
         cells = {}
         constants = {}
+        periods = {}
+        clock_figures = {}
         for mode, (sdc, libraries, figures) in modes.items():
             clocks, constants[mode] = sdc_ports(sdc)
+            periods[mode] = sdc_periods(sdc)
             for corner, path in libraries.items():
                 tag = corner if mode == "func" else f"{mode} {corner}"
                 library, cells[tag] = read_liberty(path, tag)
-                check_liberty(report, tag, library, cells[tag], read_clocks(figures[corner], tag), ports, unread,
+                clock_figures[tag] = read_clocks(figures[corner], tag)
+                check_liberty(report, tag, library, cells[tag], clock_figures[tag], ports, unread,
                               clocks, set(constants[mode]), values)
-        check_test_controls(report, constants["func"], constants["shift"], values, cells)
+        check_periods(report, modes, periods, clock_figures)
+        check_test_controls(report, constants["func"], constants["shift"], values, cells, constants.get("g160"))
     except Unreadable as error:
         print(f"views: FAIL cannot read {error}")
         report.failures += 1
