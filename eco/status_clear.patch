@@ -168,20 +168,21 @@ Register write that clears the stream-error flag and ERR_COUNT, with ID version 
    output logic                     error_seen,
    output logic [15:0]              error_count,
    output logic [14:0]              error_info,
-@@ -302,16 +305,36 @@
-     endcase
+@@ -322,16 +325,37 @@
+     end
    end
  
 +  // A clear comes in the cycle after the core's capture, whose status snapshot holds the
-+  // errors before the capture cycle. So an error in the capture cycle or in the cycle of the
-+  // clear is counted after the clear, and every error shows in one of the two.
++  // errors recorded before the capture cycle. So an error recorded in the capture cycle or in
++  // the cycle of the clear is counted after the clear, and every error shows in one of the
++  // two.
 +  logic error_fire_last;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      error_fire_last <= 1'b0;
 +    end else begin
-+      error_fire_last <= error_fire;
++      error_fire_last <= error_record;
 +    end
 +  end
 +
@@ -190,23 +191,23 @@ Register write that clears the stream-error flag and ERR_COUNT, with ID version 
        error_seen <= 1'b0;
        error_count <= 16'd0;
        error_info <= 15'd0;
--    end else if (error_fire) begin
+-    end else if (error_record) begin
 -      error_seen <= 1'b1;
--      error_info <= {error_code, error_tag};
+-      error_info <= {error_record_code, error_record_tag};
 -      if (error_count != 16'hffff) begin
 -        error_count <= error_count + 16'd1;
 +    end else begin
 +      if (error_clear) begin
-+        error_seen <= error_fire | error_fire_last;
-+        error_count <= 16'(error_fire) + 16'(error_fire_last);
-+      end else if (error_fire) begin
++        error_seen <= error_record | error_fire_last;
++        error_count <= 16'(error_record) + 16'(error_fire_last);
++      end else if (error_record) begin
 +        error_seen <= 1'b1;
 +        if (error_count != 16'hffff) begin
 +          error_count <= error_count + 16'd1;
 +        end
 +      end
-+      if (error_fire) begin
-+        error_info <= {error_code, error_tag};
++      if (error_record) begin
++        error_info <= {error_record_code, error_record_tag};
        end
      end
    end

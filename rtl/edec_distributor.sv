@@ -302,14 +302,34 @@ module edec_distributor #(
     endcase
   end
 
+  // Error record stage
+  // An error is recorded one cycle after the parser finds it, so the path from the head word through the header
+  // checks ends at these flip-flops. The status reaches the register port only through the crossing's snapshot, so
+  // the extra cycle shows nowhere else.
+  logic        error_record;
+  logic [2:0]  error_record_code;
+  logic [11:0] error_record_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_record <= 1'b0;
+      error_record_code <= 3'd0;
+      error_record_tag <= 12'd0;
+    end else begin
+      error_record <= error_fire;
+      error_record_code <= error_code;
+      error_record_tag <= error_tag;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_seen <= 1'b0;
       error_count <= 16'd0;
       error_info <= 15'd0;
-    end else if (error_fire) begin
+    end else if (error_record) begin
       error_seen <= 1'b1;
-      error_info <= {error_code, error_tag};
+      error_info <= {error_record_code, error_record_tag};
       if (error_count != 16'hffff) begin
         error_count <= error_count + 16'd1;
       end
