@@ -1,4 +1,5 @@
-# Spare cells: clusters among the registers of each column and engine tile, inputs tied low, off the scan chains
+# Spare cells: clusters among the registers of each column and engine tile and among the status registers, inputs tied
+# low, off the scan chains
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -63,21 +64,32 @@ foreach region [$block getRegions] {
   }
 }
 
-# Registers by column and tile, where global placement put them
+# Registers by column and tile, where global placement put them, and the status registers among them
 set tiles [layout_tiles]
 set registers [dict create]
+set status_registers {}
 foreach inst [$block getInsts] {
   if {![is_scan_flop [$inst getMaster]]} {
     continue
   }
   lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
   foreach tile $tiles {
     if {$x >= [lindex $tile 1] && $x < [lindex $tile 2]} {
-      dict lappend registers [lindex $tile 0] [list $x [expr {($y0 + $y1) / 2}]]
+      dict lappend registers [lindex $tile 0] [list $x $y]
       break
     }
   }
+  foreach pattern $spare_status_registers {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend status_registers [list $x $y [$inst getName]]
+      break
+    }
+  }
+}
+if {[llength $status_registers] == 0} {
+  error "spares: no register matches $spare_status_registers"
 }
 
 proc nearest {point centres} {
@@ -96,9 +108,10 @@ proc nearest {point centres} {
   return $best
 }
 
-# Cluster centres by k-means of the registers' locations. The first centres stand in the middle of equal shares of
-# the registers, taken along their wider spread.
-proc register_centres {points count} {
+# Cluster centres by k-means of the registers' locations, beside fixed centres that take their share of the
+# registers but stay where they are. The first free centres stand in the middle of equal shares of the registers,
+# taken along their wider spread.
+proc register_centres {points count fixed} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -108,6 +121,7 @@ proc register_centres {points count} {
   for {set part 0} {$part < $count} {incr part} {
     lappend centres [lindex $sorted [expr {int(($part + 0.5) * [llength $sorted] / $count)}]]
   }
+  set first [llength $fixed]
   for {set round 0} {$round < 100} {incr round} {
     for {set part 0} {$part < $count} {incr part} {
       set sum_x($part) 0.0
@@ -115,7 +129,10 @@ proc register_centres {points count} {
       set members($part) 0
     }
     foreach point $points {
-      set part [nearest $point $centres]
+      set part [expr {[nearest $point [concat $fixed $centres]] - $first}]
+      if {$part < 0} {
+        continue
+      }
       set sum_x($part) [expr {$sum_x($part) + [lindex $point 0]}]
       set sum_y($part) [expr {$sum_y($part) + [lindex $point 1]}]
       incr members($part)
@@ -136,7 +153,8 @@ proc register_centres {points count} {
   return $centres
 }
 
-# Moves a centre out of every keep-out grown by the cluster's radius, by the shortest way that stays in bounds
+# Moves a centre out of every keep-out grown by the cluster's radius, by the shortest way that stays in bounds. A
+# cluster placed before keeps a square of its radius and the spacing margin out, so no two clusters overlap.
 proc clear_centre {centre bounds} {
   lassign $centre x y
   lassign $bounds bound_x0 bound_y0 bound_x1 bound_y1
@@ -145,7 +163,7 @@ proc clear_centre {centre bounds} {
   set radius $::spare_cluster_radius
   for {set step 0} {$step < 20} {incr step} {
     set inside {}
-    foreach keepout $::keepouts {
+    foreach keepout [concat $::keepouts $::cluster_keepouts] {
       lassign $keepout x0 y0 x1 y1
       if {$x > $x0 - $radius && $x < $x1 + $radius && $y > $y0 - $radius && $y < $y1 + $radius} {
         set inside $keepout
@@ -171,123 +189,396 @@ proc clear_centre {centre bounds} {
   error [format "spares: no room for a cluster near %.1f %.1f" {*}$centre]
 }
 
-set centres {}
-foreach tile $tiles {
-  lassign $tile name x0 x1
-  set kind [expr {[string match engine* $name] ? "engine" : $name}]
-  set count [dict get $spare_clusters $kind]
-  if {![dict exists $registers $name] || [llength [dict get $registers $name]] < $count} {
-    error "spares: $name holds too few registers for $count clusters"
-  }
-  set bounds [list [expr {$x0 + $spare_cluster_radius}] [expr {$core_y0 + $spare_cluster_radius}] \
-    [expr {$x1 - $spare_cluster_radius}] [expr {$core_y1 - $spare_cluster_radius}]]
-  set index 0
-  foreach centre [register_centres [dict get $registers $name] $count] {
-    lappend centres [list $name $index {*}[clear_centre $centre $bounds]]
-    incr index
-  }
-}
-
-# Clusters may not overlap.
-foreach first $centres {
-  foreach second $centres {
-    lassign $first name index x y
-    lassign $second other other_index other_x other_y
-    if {$first ne $second && hypot($other_x - $x, $other_y - $y) < 2 * $spare_cluster_radius} {
-      error [format "spares: clusters %s %d and %s %d stand %.1f um apart" $name $index $other $other_index \
-        [expr {hypot($other_x - $x, $other_y - $y)}]]
-    }
-  }
-}
-
-# Cells of one cluster, each tie cell ahead of the spares that it serves
+# Masters of one cluster in layout order, each tie cell ahead of the spares that it serves
 proc spare_kind {master} {
   regsub {^sg13g2_} $master {} kind
   regsub {_1$} $kind {} kind
   return [string map {_ {}} $kind]
 }
 
-proc make_cluster {prefix} {
+proc input_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return $pins
+}
+
+proc cluster_order {mix} {
+  set order {}
+  set tie_pins $::max_port_fanout
+  foreach {master_name count} $mix {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spares: master $master_name is not in the LEF"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      if {[$master getType] ne "CORE_ANTENNACELL"} {
+        foreach pin [input_pins $master] {
+          if {$tie_pins == $::max_port_fanout} {
+            lappend order $::spare_tie
+            set tie_pins 0
+          }
+          incr tie_pins
+        }
+      }
+      lappend order $master_name
+    }
+  }
+  return $order
+}
+
+proc make_cluster {prefix mix} {
   set block [ord::get_db_block]
   set tie_master [[ord::get_db] findMaster $::spare_tie]
   set cells {}
   set tie_net NULL
   set tie_pins 0
   set ties 0
-  foreach {master_name count} $::spare_mix {
+  set counts [dict create]
+  foreach master_name [cluster_order $mix] {
+    if {$master_name eq $::spare_tie} {
+      continue
+    }
     set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "spares: master $master_name is not in the LEF"
-    }
-    for {set index 0} {$index < $count} {incr index} {
-      set inst [odb::dbInst_create $block $master ${prefix}_[spare_kind $master_name]_$index]
-      # The diode's pin stays open for the change that needs it
-      if {[$master getType] eq "CORE_ANTENNACELL"} {
-        lappend cells $inst
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-          continue
-        }
-        if {$tie_net eq "NULL" || $tie_pins == $::max_port_fanout} {
-          set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$ties]
-          set tie_net [odb::dbNet_create $block ${prefix}_tie_${ties}_low]
-          [$tie findITerm L_LO] connect $tie_net
-          lappend cells $tie
-          set tie_pins 0
-          incr ties
-        }
-        $iterm connect $tie_net
-        incr tie_pins
-      }
+    set kind [spare_kind $master_name]
+    dict incr counts $kind
+    set inst [odb::dbInst_create $block $master ${prefix}_${kind}_[expr {[dict get $counts $kind] - 1}]]
+    # The diode's pin stays open for the change that needs it
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
       lappend cells $inst
+      continue
     }
+    foreach pin [input_pins $master] {
+      if {$tie_net eq "NULL" || $tie_pins == $::max_port_fanout} {
+        set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$ties]
+        set tie_net [odb::dbNet_create $block ${prefix}_tie_${ties}_low]
+        [$tie findITerm L_LO] connect $tie_net
+        lappend cells $tie
+        set tie_pins 0
+        incr ties
+      }
+      [$inst findITerm $pin] connect $tie_net
+      incr tie_pins
+    }
+    lappend cells $inst
   }
   return $cells
 }
 
-# Rows of the cluster at the fill of the surrounding logic, centred on the cluster's centre, from the south up
+# Rows of the cluster at the fill of the surrounding logic, centred on the cluster's centre, from the south up, as the
+# lower left corner of each cell
 set row_orients [dict create]
 foreach row [$block getRows] {
   dict set row_orients [[$row getBBox] yMin] [$row getOrient]
 }
 
-proc place_cluster {cells x y} {
+proc cluster_plan {widths x y} {
   set fill $::spare_fill
-  set width 0.0
-  foreach inst $cells {
-    set width [expr {$width + [microns [[$inst getMaster] getWidth]]}]
-  }
+  set width [tcl::mathop::+ {*}$widths]
   set rows [expr {max(1, round(sqrt($width * $::row_height / $fill) / $::row_height))}]
   set length [expr {$width / $rows / $fill}]
   set lines {}
   set line {}
   set used 0.0
-  foreach inst $cells {
-    set pitch [expr {[microns [[$inst getMaster] getWidth]] / $fill}]
+  foreach cell_width $widths {
+    set pitch [expr {$cell_width / $fill}]
     if {[llength $line] > 0 && $used + $pitch > $length} {
       lappend lines [list $used $line]
       set line {}
       set used 0.0
     }
-    lappend line $inst
+    lappend line $cell_width
     set used [expr {$used + $pitch}]
   }
   lappend lines [list $used $line]
   set row_y [expr {$::core_y0 + round(($y - [llength $lines] * $::row_height / 2 - $::core_y0) / $::row_height) * $::row_height}]
+  set plan {}
   foreach entry $lines {
     lassign $entry used line
     set cursor [expr {$x - $used / 2}]
-    set orient [dict get $::row_orients [dbu $row_y]]
-    foreach inst $line {
-      set site_x [expr {$::core_x0 + round(($cursor - $::core_x0) / $::site_width) * $::site_width}]
-      $inst setOrient $orient
-      $inst setLocation [dbu $site_x] [dbu $row_y]
-      $inst setPlacementStatus PLACED
-      set cursor [expr {$cursor + [microns [[$inst getMaster] getWidth]] / $fill}]
+    foreach cell_width $line {
+      lappend plan [list [expr {$::core_x0 + round(($cursor - $::core_x0) / $::site_width) * $::site_width}] $row_y]
+      set cursor [expr {$cursor + $cell_width / $fill}]
     }
     set row_y [expr {$row_y + $::row_height}]
+  }
+  return $plan
+}
+
+proc place_cluster {cells x y} {
+  set widths [lmap inst $cells {microns [[$inst getMaster] getWidth]}]
+  foreach inst $cells corner [cluster_plan $widths $x $y] {
+    lassign $corner site_x row_y
+    $inst setOrient [dict get $::row_orients [dbu $row_y]]
+    $inst setLocation [dbu $site_x] [dbu $row_y]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Centres of the cells of a mix's cluster at x y, as {master x y}
+proc planned_cells {mix x y} {
+  set order [cluster_order $mix]
+  set widths [lmap master_name $order {microns [[[ord::get_db] findMaster $master_name] getWidth]}]
+  set cells {}
+  foreach master_name $order cell_width $widths corner [cluster_plan $widths $x $y] {
+    lassign $corner site_x row_y
+    lappend cells [list $master_name [expr {$site_x + $cell_width / 2}] [expr {$row_y + $::row_height / 2}]]
+  }
+  return $cells
+}
+
+# Status clusters
+# Every status register must have each kind of spare_status_kinds within spare_status_reach, less the margin that
+# legalization takes, counted from the planned cells of the status clusters. While one falls short, the next cluster
+# goes on a free grid point that brings the most of them within reach. A candidate is judged by its centre and the
+# offset of the nearest cell of each kind in its cluster, which never underrates a distance.
+set centres {}
+set cluster_keepouts {}
+set status_bound [expr {$spare_status_reach - $spare_status_margin}]
+set status_kinds $spare_status_kinds
+set best {}
+foreach point $status_registers {
+  lappend best [lrepeat [llength $status_kinds] Inf]
+}
+
+proc cover {mix x y} {
+  set cells [planned_cells $mix $x $y]
+  set index 0
+  foreach point $::status_registers distances $::best {
+    lassign $point register_x register_y
+    foreach cell $cells {
+      lassign $cell master cell_x cell_y
+      set kind [lsearch -exact $::status_kinds $master]
+      if {$kind >= 0} {
+        set distance [expr {abs($cell_x - $register_x) + abs($cell_y - $register_y)}]
+        if {$distance < [lindex $distances $kind]} {
+          lset distances $kind $distance
+        }
+      }
+    }
+    lset ::best $index $distances
+    incr index
+  }
+}
+
+set offsets [lrepeat [llength $status_kinds] Inf]
+foreach cell [planned_cells $spare_status_mix [expr {($core_x0 + $core_x1) / 2}] [expr {($core_y0 + $core_y1) / 2}]] {
+  lassign $cell master cell_x cell_y
+  set kind [lsearch -exact $status_kinds $master]
+  if {$kind >= 0} {
+    set offset [expr {abs($cell_x - ($core_x0 + $core_x1) / 2) + abs($cell_y - ($core_y0 + $core_y1) / 2)}]
+    lset offsets $kind [expr {min([lindex $offsets $kind], $offset)}]
+  }
+}
+if {"Inf" in $offsets} {
+  error "spares: the status mix lacks a kind of $status_kinds"
+}
+
+# A grid point clear of the keep-outs, or else the points where it leaves the first keep-out that it lies in, along x
+# and y, so that a narrow gap between two keep-outs is found too
+proc free_points {x y bounds} {
+  if {[clear_of_keepouts $x $y]} {
+    return [list [list $x $y]]
+  }
+  lassign $bounds bound_x0 bound_y0 bound_x1 bound_y1
+  set radius $::spare_cluster_radius
+  set points {}
+  foreach keepout [concat $::keepouts $::cluster_keepouts] {
+    lassign $keepout x0 y0 x1 y1
+    if {$x > $x0 - $radius && $x < $x1 + $radius && $y > $y0 - $radius && $y < $y1 + $radius} {
+      foreach {exit_x exit_y} [list [expr {$x0 - $radius}] $y [expr {$x1 + $radius}] $y \
+                                    $x [expr {$y0 - $radius}] $x [expr {$y1 + $radius}]] {
+        if {$exit_x >= $bound_x0 && $exit_x <= $bound_x1 && $exit_y >= $bound_y0 && $exit_y <= $bound_y1 &&
+            [clear_of_keepouts $exit_x $exit_y]} {
+          lappend points [list $exit_x $exit_y]
+        }
+      }
+      break
+    }
+  }
+  return $points
+}
+
+proc clear_of_keepouts {x y} {
+  set radius $::spare_cluster_radius
+  foreach keepout $::keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x > $x0 - $radius && $x < $x1 + $radius && $y > $y0 - $radius && $y < $y1 + $radius} {
+      return 0
+    }
+  }
+  foreach centre $::centres {
+    if {hypot([lindex $centre 2] - $x, [lindex $centre 3] - $y) < 2 * $radius + $::spare_spacing_margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set status_counts [dict create]
+while 1 {
+  # Registers short of a kind, each with the centre distance that would bring all its missing kinds within reach
+  set short {}
+  foreach point $status_registers distances $best {
+    set need Inf
+    foreach distance $distances offset $offsets {
+      if {$distance > $status_bound} {
+        set need [expr {min($need, $status_bound - $offset)}]
+      }
+    }
+    if {$need ne "Inf"} {
+      lappend short [list {*}[lrange $point 0 1] $need]
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  if {[tcl::mathop::+ {*}[dict values $status_counts] 0] == $spare_status_clusters_max} {
+    error "spares: $spare_status_clusters_max status clusters leave [llength $short] status registers short of a kind"
+  }
+
+  # Free grid points around the short registers, and for each the short registers that it would bring within reach
+  set xs [lmap point $short {lindex $point 0}]
+  set ys [lmap point $short {lindex $point 1}]
+  set x0 [expr {max($core_x0 + $spare_cluster_radius, [tcl::mathfunc::min {*}$xs] - $status_bound)}]
+  set x1 [expr {min($core_x1 - $spare_cluster_radius, [tcl::mathfunc::max {*}$xs] + $status_bound)}]
+  set y0 [expr {max($core_y0 + $spare_cluster_radius, [tcl::mathfunc::min {*}$ys] - $status_bound)}]
+  set y1 [expr {min($core_y1 - $spare_cluster_radius, [tcl::mathfunc::max {*}$ys] + $status_bound)}]
+  set candidates {}
+  set reachers [lrepeat [llength $short] 0]
+  set spots [dict create]
+  for {set grid_x $x0} {$grid_x <= $x1} {set grid_x [expr {$grid_x + $spare_status_step}]} {
+    for {set grid_y $y0} {$grid_y <= $y1} {set grid_y [expr {$grid_y + $spare_status_step}]} {
+      foreach spot [free_points $grid_x $grid_y [list $x0 $y0 $x1 $y1]] {
+        dict set spots [format "%.2f %.2f" {*}$spot] {}
+      }
+    }
+  }
+  foreach spot [dict keys $spots] {
+    lassign $spot x y
+    set reached {}
+    set spread 0.0
+    set index 0
+    foreach point $short {
+      lassign $point register_x register_y need
+      set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+      if {$distance <= $need} {
+        lappend reached $index
+        lset reachers $index [expr {[lindex $reachers $index] + 1}]
+        set spread [expr {$spread + $distance}]
+      }
+      incr index
+    }
+    if {[llength $reached] > 0} {
+      lappend candidates [list $x $y $reached $spread]
+    }
+  }
+
+  # The register with the fewest such points goes first, so that none is left in a gap between clusters, on the one of
+  # its points that reaches the most others, the nearest of them on a tie
+  set hardest -1
+  foreach count $reachers index [lsearch -all $reachers *] {
+    if {$count == 0} {
+      lassign [lindex $short $index] x y
+      error [format "spares: no room for a status cluster that reaches the register at %.1f %.1f" $x $y]
+    }
+    if {$hardest < 0 || $count < [lindex $reachers $hardest]} {
+      set hardest $index
+    }
+  }
+  set chosen ""
+  foreach candidate $candidates {
+    lassign $candidate x y reached spread
+    if {$hardest ni $reached} {
+      continue
+    }
+    set gain [llength $reached]
+    if {$chosen eq "" || $gain > [lindex $chosen 0] || ($gain == [lindex $chosen 0] && $spread < [lindex $chosen 1])} {
+      set chosen [list $gain $spread $x $y]
+    }
+  }
+  lassign $chosen gain spread x y
+  foreach tile $tiles {
+    if {$x >= [lindex $tile 1] && $x < [lindex $tile 2]} {
+      set name [lindex $tile 0]
+    }
+  }
+  dict incr status_counts $name
+  lappend centres [list ${name}_s[expr {[dict get $status_counts $name] - 1}] $spare_status_mix $x $y]
+  set half [expr {$spare_cluster_radius + $spare_spacing_margin}]
+  lappend cluster_keepouts [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+  cover $spare_status_mix $x $y
+  puts [format "spares: status cluster %s_s%d at %.1f %.1f brings %d of %d short status registers within reach" \
+    $name [expr {[dict get $status_counts $name] - 1}] $x $y $gain [llength $short]]
+}
+
+# Common clusters
+# Each status cluster stands in for one of the clusters planned for its tile, as long as every register of the tile
+# stays as near to a cluster as the planned clusters would keep it in a tile without keep-outs (spare_reach less the
+# clearance and radius). The common clusters settle among the registers that the status clusters leave.
+proc reach_of {points centres} {
+  set reach 0.0
+  foreach point $points {
+    lassign $point x y
+    set closest Inf
+    foreach centre $centres {
+      set closest [expr {min($closest, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
+    }
+    set reach [expr {max($reach, $closest)}]
+  }
+  return $reach
+}
+
+set fixed [lmap centre $centres {lrange $centre 2 3}]
+set common {}
+foreach tile $tiles {
+  lassign $tile name x0 x1
+  set kind [expr {[string match engine* $name] ? "engine" : $name}]
+  set planned [dict get $spare_clusters $kind]
+  if {![dict exists $registers $name] || [llength [dict get $registers $name]] < $planned} {
+    error "spares: $name holds too few registers for $planned clusters"
+  }
+  set points [dict get $registers $name]
+  set bounds [list [expr {$x0 + $spare_cluster_radius}] [expr {$core_y0 + $spare_cluster_radius}] \
+    [expr {$x1 - $spare_cluster_radius}] [expr {$core_y1 - $spare_cluster_radius}]]
+  set standing [expr {[dict exists $status_counts $name] ? [dict get $status_counts $name] : 0}]
+  set bound [expr {$spare_reach - $spare_clearance - $spare_cluster_radius}]
+  for {set count [expr {max(0, $planned - $standing)}]} {$count <= $planned} {incr count} {
+    set saved $cluster_keepouts
+    set placed {}
+    foreach centre [expr {$count > 0 ? [register_centres $points $count $fixed] : {}}] {
+      set centre [clear_centre $centre $bounds]
+      lappend placed $centre
+      set half [expr {$spare_cluster_radius + $spare_spacing_margin}]
+      lappend cluster_keepouts [list [expr {[lindex $centre 0] - $half}] [expr {[lindex $centre 1] - $half}] \
+        [expr {[lindex $centre 0] + $half}] [expr {[lindex $centre 1] + $half}]]
+    }
+    if {$count == $planned || [reach_of $points [concat $fixed $common $placed]] <= $bound} {
+      break
+    }
+    set cluster_keepouts $saved
+  }
+  set index 0
+  foreach centre $placed {
+    lappend centres [list ${name}_c$index $spare_mix {*}$centre]
+    lappend common $centre
+    incr index
+  }
+  puts [format "spares: %s has %d common and %d status clusters, %d planned" $name [llength $placed] $standing $planned]
+}
+
+# Clusters may not overlap.
+foreach first $centres {
+  foreach second $centres {
+    lassign $first name mix x y
+    lassign $second other other_mix other_x other_y
+    if {$first ne $second && hypot($other_x - $x, $other_y - $y) < 2 * $spare_cluster_radius + $spare_spacing_margin} {
+      error [format "spares: clusters %s and %s stand %.1f um apart" $name $other \
+        [expr {hypot($other_x - $x, $other_y - $y)}]]
+    }
   }
 }
 
@@ -298,9 +589,9 @@ proc place_cluster {cells x y} {
 set listing [open $::env(LAYOUT_DIR)/spares.txt w]
 set total 0
 foreach centre $centres {
-  lassign $centre name index x y
-  set prefix ${spare_prefix}${name}_c$index
-  set cells [make_cluster $prefix]
+  lassign $centre name mix x y
+  set prefix ${spare_prefix}$name
+  set cells [make_cluster $prefix $mix]
   place_cluster $cells $x $y
   foreach inst $cells {
     if {[[$inst getMaster] getName] eq $spare_tie} {
@@ -327,6 +618,13 @@ dict for {name points} $registers {
   }
 }
 puts [format "spares: %d clusters, %d cells, every register within %.0f um of a cluster" [llength $centres] $total $reach]
+
+set worst 0.0
+foreach distances $best {
+  set worst [expr {max($worst, [tcl::mathfunc::max {*}$distances])}]
+}
+puts [format "spares: %d status clusters, every one of %d status registers within %.0f um of each of %d kinds as planned" \
+  [tcl::mathop::+ {*}[dict values $status_counts] 0] [llength $status_registers] $worst [llength $status_kinds]]
 
 report_design_area
 save_stage 6_1_spares

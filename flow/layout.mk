@@ -322,9 +322,10 @@ $(LAYOUT_PICTURE): $(PLACED_DEF) flow/picture.tcl
 
 layout-picture: $(LAYOUT_PICTURE)
 
-# Floorplan and scan check, and its failure on a layout with a stream pin moved to the west edge, and on one with a
-# spare gate missing, another spare on the west pin approach and a spare diode on a tie net
-BAD_LAYOUTS := $(LAYOUT_DIR)/bad_pin_side.def $(LAYOUT_DIR)/bad_spares.def
+# Floorplan and scan check, and its failure on a layout with a stream pin moved to the west edge, on one with a
+# spare gate missing, another spare on the west pin approach and a spare diode on a tie net, and on one with a count
+# bit of the error registers moved out of reach of every spare AND gate
+BAD_LAYOUTS := $(LAYOUT_DIR)/bad_pin_side.def $(LAYOUT_DIR)/bad_spares.def $(LAYOUT_DIR)/bad_status_reach.def
 
 $(BAD_LAYOUTS): $(LAYOUT_DIR)/bad_%.def: $(PLACED_DEF) scripts/check_floorplan_bad.tcl
 	CHECK_DEF=$(PLACED_DEF) BAD_DEF=$@ BAD_KIND=$* $(PNR) -exit scripts/check_floorplan_bad.tcl \
@@ -347,9 +348,15 @@ layout-check-fails: $(BAD_LAYOUTS)
 			$(LAYOUT_LOGS)/check_floorplan_bad_spares.log && \
 		grep -q '^check: FAIL spare cluster spare_engine1_c0 holds 7 tie cells for 47 pins, not 6$$' \
 			$(LAYOUT_LOGS)/check_floorplan_bad_spares.log && \
-		grep -q '^check: FAIL spare spare_west_c1_inv_0 lies in the keep-out of west pin approach$$' \
+		grep -q '^check: FAIL spare spare_west_[cs][0-9]*_inv_0 lies in the keep-out of west pin approach$$' \
 			$(LAYOUT_LOGS)/check_floorplan_bad_spares.log && \
 		grep -q '^check: FAIL spare diode spare_centre_c2_antennanp_0 pin A is on spare_centre_c2_tie_6_low, not open$$' \
 			$(LAYOUT_LOGS)/check_floorplan_bad_spares.log
+	CHECK_DEF=$(LAYOUT_DIR)/bad_status_reach.def $(PNR) -exit scripts/check_floorplan.tcl \
+		> $(LAYOUT_LOGS)/check_floorplan_bad_status_reach.log 2>&1; \
+		status=$$?; grep -h '^check: FAIL' $(LAYOUT_LOGS)/check_floorplan_bad_status_reach.log; \
+		if [ $$status -eq 0 ]; then echo "check: passed a layout with a count bit out of reach of the spare AND gates"; exit 1; fi; \
+		grep -q '^check: FAIL status register u_distributor/error_count\[14\]\S* lies [0-9]* um from the nearest spare sg13g2_and2_1, over 150 um$$' \
+			$(LAYOUT_LOGS)/check_floorplan_bad_status_reach.log
 
 CHECK_FLOORPLAN := $(MAKE) --no-print-directory layout-check layout-check-fails

@@ -84,8 +84,8 @@ set pin_register_fill 0.8
 set setup_margin 0.1
 
 # Spare cells
-# Every cluster holds the same mix, none of it on the kit update's banned list: 22 logic spares with 50 input pins,
-# held low by 7 tie cells at no more than max_port_fanout pins a tie, so the flip-flops sit in reset. The antenna
+# Every common cluster holds the same mix, none of it on the kit update's banned list: 22 logic spares with 50 input
+# pins, held low by 7 tie cells at no more than max_port_fanout pins a tie, so the flip-flops sit in reset. The antenna
 # diode is there for a rewired net that breaks an antenna rule. Its pin is left open, because a diode has no gate to
 # float and a tie would only have to be cut again when the diode is used.
 # Clusters follow each region's share of the cells: 20% for each engine tile, 13% for the centre column and 6% for
@@ -103,9 +103,34 @@ set spare_prefix spare_
 # every cell within 20 um of its centre, and legalization moved cells up to 10 um further.
 set spare_fill 0.6
 set spare_cluster_radius 40.0
+# Planned centres stand this much more than twice the radius apart, because legalization shifts a cluster's centroid.
+set spare_spacing_margin 5.0
 # Clusters stay this far beyond the SRAM halos, which covers the four rows of SRAM pin registers, and off the core's
 # edge where the pins come in.
 set spare_clearance 30.0
+# Status clusters
+# At 6.25 ns a rewired path of 300 um no longer fits, and a fix of the status, the stream errors or the register map
+# feeds the distributor's error registers, the crossing's status and launch registers and the register file. So each of
+# these registers has every kind of spare_status_kinds within spare_status_reach along x and y, measured to the cell.
+# Small clusters, 7 of whose 15 logic spares are AND-type (and2, nor2b, and a mux2 with one input tied low), are placed
+# among these registers until that holds, and the common clusters settle around them. The a21o is there for the next
+# state of a set-and-hold flag, because a status cluster can stand in for every common cluster of the west column. Their
+# 34 input pins take 5 tie cells. The margin covers legalization, which moved cells up to 10 um.
+set spare_status_registers {u_distributor/error_* u_cfg_sync/status_* u_cfg_sync/config_held_* u_cfg_sync/launch_* u_regs/*}
+set spare_status_mix {
+  sg13g2_sdfrbpq_1 1 sg13g2_and2_1 3 sg13g2_nor2b_1 2 sg13g2_mux2_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_or2_1 1
+  sg13g2_xor2_1 1 sg13g2_a21o_1 1 sg13g2_inv_1 1 sg13g2_buf_2 1 sg13g2_antennanp 1
+}
+set spare_status_kinds {
+  sg13g2_and2_1 sg13g2_nor2b_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_a21o_1
+  sg13g2_sdfrbpq_1
+}
+set spare_status_reach 150.0
+set spare_status_margin 15.0
+set spare_status_step 10.0
+set spare_status_clusters_max 16
+# The pool's logic spares against the block's other cells
+set spare_share 0.02
 # Bound on the distance along x and y from any register to its nearest cluster. An engine tile without its SRAMs and
 # halos, shared by five clusters, gives each a square of 262 um, whose corners lie 262 um from its centre, and the
 # keep-outs can hold a cluster up to the clearance and radius (70 um) off that centre.

@@ -527,9 +527,10 @@ if {$gate_faults == 0 && $fanout <= $max_port_fanout} {
   fail "$scan_enable_port drives $fanout pins with no buffer tree"
 }
 
-# Spare cells: the planned clusters in each column and tile, each with the planned mix, every logic input on a tie
-# cell of its own cluster and no more tie cells than its pins need, diode pins and outputs open, fixed, within the
-# cluster's radius, clear of the keep-outs and near every register
+# Spare cells: the planned clusters in each column and tile and the status clusters, each with its planned mix, every
+# logic input on a tie cell of its own cluster and no more tie cells than its pins need, diode pins and outputs open,
+# fixed, within the cluster's radius, clear of the keep-outs, near every register, and every kind of the status mix
+# near every status register
 set units [$block getDbUnitsPerMicron]
 set tiles {}
 if {[info exists sram(0,ring)] && [info exists sram(1,ring)]} {
@@ -595,8 +596,8 @@ foreach inst [$block getInsts] {
   if {![string match ${spare_prefix}* $name]} {
     continue
   }
-  if {[regexp "^${spare_prefix}(\[a-z0-9\]+)_c(\[0-9\]+)_" $name -> region index]} {
-    dict lappend clusters [list $region $index] $inst
+  if {[regexp "^${spare_prefix}(\[a-z0-9\]+)_(\[cs\])(\[0-9\]+)_" $name -> region type index]} {
+    dict lappend clusters [list $region $type $index] $inst
   } else {
     fail "spare $name names no region and cluster"
   }
@@ -607,16 +608,24 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-set planned_mix [dict create {*}$spare_mix]
+set planned_mixes [dict create c [dict create {*}$spare_mix] s [dict create {*}$spare_status_mix]]
 set radius [expr {$spare_cluster_radius * $units}]
 set totals [dict create]
 set centroids {}
 set region_counts [dict create]
+set status_counts [dict create]
+set status_clusters 0
 set spare_faults 0
 dict for {key cells} $clusters {
-  lassign $key region index
-  set cluster ${spare_prefix}${region}_c$index
-  dict incr region_counts $region
+  lassign $key region type index
+  set cluster ${spare_prefix}${region}_$type$index
+  set planned_mix [dict get $planned_mixes $type]
+  if {$type eq "c"} {
+    dict incr region_counts $region
+  } else {
+    dict incr status_counts $region
+    incr status_clusters
+  }
   set mix [dict create]
   set ties 0
   set sum_x 0.0
@@ -723,20 +732,46 @@ dict for {key cells} $clusters {
   }
 }
 
-# Clusters by region
+# Clusters by region: a status cluster may stand in for a planned common cluster of its region
 set planned 0
 foreach tile $tiles {
   set region [lindex $tile 0]
   set want [dict get $spare_clusters [expr {[string match engine* $region] ? "engine" : $region}]]
   incr planned $want
   set have [expr {[dict exists $region_counts $region] ? [dict get $region_counts $region] : 0}]
-  if {$have != $want} {
-    fail "$have spare clusters in $region, not $want"
+  set standing [expr {[dict exists $status_counts $region] ? [dict get $status_counts $region] : 0}]
+  if {$have > $want || $have + $standing < $want} {
+    fail "$have common and $standing status spare clusters in $region, for $want planned"
     incr spare_faults
   }
 }
-if {[dict size $clusters] != $planned} {
-  fail "[dict size $clusters] spare clusters, not the $planned planned"
+if {[dict size $clusters] < $planned} {
+  fail "[dict size $clusters] spare clusters, fewer than the $planned planned"
+  incr spare_faults
+}
+if {$status_clusters > $spare_status_clusters_max} {
+  fail "$status_clusters status clusters, over the $spare_status_clusters_max allowed"
+  incr spare_faults
+}
+
+# Share of the pool: logic spares against the other cells, fill, taps and end caps aside
+set logic_spares 0
+set others 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+    continue
+  }
+  if {![string match ${spare_prefix}* [$inst getName]]} {
+    incr others
+  } elseif {[$master getName] ne $spare_tie && [$master getType] ne "CORE_ANTENNACELL"} {
+    incr logic_spares
+  }
+}
+set share [expr {$others == 0 ? 1.0 : double($logic_spares) / $others}]
+if {$share > $spare_share} {
+  fail [format "%d logic spares, %.2f %% of %d other cells, over %.0f %%" $logic_spares [expr {100 * $share}] $others \
+    [expr {100 * $spare_share}]]
   incr spare_faults
 }
 
@@ -772,14 +807,78 @@ if {[llength $centroids] == 0 || $reach > $spare_reach * $units} {
   incr spare_faults
 }
 
+# Status reach: every status register within the bound of a spare of each kind, counted to the cell
+set kind_cells [dict create]
+dict for {key cells} $clusters {
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {$master in $spare_status_kinds} {
+      dict lappend kind_cells $master [centre_of $inst]
+    }
+  }
+}
+set status_registers 0
+set status_worst 0.0
+set status_worst_case ""
+set short 0
+foreach inst $flops {
+  set name [string map {\\ {}} [$inst getName]]
+  set matched 0
+  foreach pattern $spare_status_registers {
+    if {[string match $pattern $name]} {
+      set matched 1
+      break
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  incr status_registers
+  lassign [centre_of $inst] x y
+  foreach master $spare_status_kinds {
+    set nearest Inf
+    if {[dict exists $kind_cells $master]} {
+      foreach point [dict get $kind_cells $master] {
+        set nearest [expr {min($nearest, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+      }
+    }
+    if {$nearest > $spare_status_reach * $units} {
+      if {$short < 20} {
+        fail [format "status register %s lies %s um from the nearest spare %s, over %.0f um" $name \
+          [expr {$nearest eq "Inf" ? "Inf" : [format %.0f [microns $nearest]]}] $master $spare_status_reach]
+      }
+      incr short
+    } elseif {$nearest > $status_worst} {
+      set status_worst $nearest
+      set status_worst_case "$name $master"
+    }
+  }
+}
+if {$status_registers == 0} {
+  fail "no register matches $spare_status_registers"
+  incr spare_faults
+} elseif {$short > 0} {
+  fail "$short status register and kind pairs beyond $spare_status_reach um"
+  incr spare_faults
+}
+
 if {$spare_faults == 0} {
   pass [format "%d spare clusters (%s), %d cells: %s" [dict size $clusters] \
-    [join [lmap tile $tiles {format "%s %d" [lindex $tile 0] [dict get $region_counts [lindex $tile 0]]}] ", "] \
+    [join [lmap tile $tiles {
+      set region [lindex $tile 0]
+      format "%s %d + %d" $region [expr {[dict exists $region_counts $region] ? [dict get $region_counts $region] : 0}] \
+        [expr {[dict exists $status_counts $region] ? [dict get $status_counts $region] : 0}]
+    }] ", "] \
     [tcl::mathop::+ {*}[dict values $totals]] [join [lmap {master count} [lsort -stride 2 $totals] {format "%d %s" $count $master}] ", "]]
   pass [format "spares tied low in their clusters at %d pins a tie at most, diode pins and outputs open, fixed, within %.0f um of their centres, clear of SRAMs, pin approaches and loop regions" \
     $max_port_fanout $spare_cluster_radius]
   pass [format "spare clusters at least %.0f um apart, every register within %.0f um of one (bound %.0f um, %s)" \
     [microns $spacing] [microns $reach] $spare_reach $farthest_register]
+  pass [format "%d status clusters, every one of %d status registers within %.0f um of a spare of each of %d kinds (bound %.0f um, %s)" \
+    $status_clusters $status_registers [microns $status_worst] [llength $spare_status_kinds] $spare_status_reach \
+    $status_worst_case]
+  pass [format "%d logic spares, %.2f %% of %d other cells (bound %.0f %%)" $logic_spares [expr {100 * $share}] $others \
+    [expr {100 * $spare_share}]]
 }
 
 if {$failures > 0} {

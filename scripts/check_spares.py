@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Holds the spare cells of later layouts to the placed one: each spare and tie cell present, fixed, with the same
-# master, location, orientation and pin connections, and each spare diode with its pin open
+# master, location, orientation and pin connections, and each spare diode with its pin open. Lists the placed spares
+# of each region by master.
 import argparse
 import re
 import sys
@@ -47,6 +48,22 @@ def spares(path, prefix):
 def tied_diodes(cells, diodes):
     return [f"{name} {' '.join(f'{pin}={net}' for pin, net in sorted(cell[5].items()))}"
             for name, cell in sorted(cells.items()) if cell[0] in diodes and cell[5]]
+
+
+def by_region(placed, prefix):
+    """Spares of each region by master, ties aside, with the region's common and status clusters, or a bad name"""
+    name = re.compile(rf"^{re.escape(prefix)}([a-z0-9]+)_([cs])(\d+)_")
+    regions = {}
+    for cell, (master, *_) in placed.items():
+        match = name.match(cell)
+        if not match:
+            return None, cell
+        region, kind, index = match.groups()
+        entry = regions.setdefault(region, {"c": set(), "s": set(), "masters": {}})
+        entry[kind].add(index)
+        if master != "sg13g2_tielo":
+            entry["masters"][master] = entry["masters"].get(master, 0) + 1
+    return regions, None
 
 
 def compare(placed, path, prefix, diodes):
@@ -103,6 +120,12 @@ def main():
     pins = sum(len(cell[5]) for cell in placed.values())
     print(f"spares: {args.placed}: {len(placed)} cells with {pins} connected pins: "
           + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
+    regions, stray = by_region(placed, args.prefix)
+    if stray:
+        sys.exit(f"spares: FAIL {args.placed}: {stray} names no region and cluster")
+    for region, entry in sorted(regions.items()):
+        print(f"spares: {region}: {len(entry['c'])} common and {len(entry['s'])} status clusters, "
+              + ", ".join(f"{count} {master.removeprefix('sg13g2_')}" for master, count in sorted(entry["masters"].items())))
     passed = [compare(placed, path, args.prefix, diodes) for path in args.layouts]
     print("PASS" if all(passed) else "FAIL")
     sys.exit(0 if all(passed) else 1)
