@@ -118,11 +118,15 @@ proc net_place {net} {
   stop "net [$net getName] has no driver"
 }
 
-# The net at the top of a buffer tree: a clock gate's output, a reset synchronizer's or a port's net
-proc tree_root {net} {
+# The net that a net copies through buffers and inverters, and whether the copy is inverted
+proc value_root {net} {
+  set inverted 0
   while {[set iterm [driver $net]] ne ""} {
     set inst [$iterm getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
       break
     }
     foreach input [$inst getITerms] {
@@ -131,7 +135,15 @@ proc tree_root {net} {
       }
     }
   }
-  return $net
+  list $net $inverted
+}
+
+# The net at the top of a tree: a clock gate's output, a reset synchronizer's or a port's net. The tree builder and
+# the repairs use inverter pairs as well as buffers, so a net behind an odd number of inverters has no root of the
+# same value and gives an empty name.
+proc tree_root {net} {
+  lassign [value_root $net] root inverted
+  expr {$inverted ? "" : $root}
 }
 
 # Nets of the change's inputs, by register and instance name
@@ -150,7 +162,9 @@ foreach gate [list $launch_gate $capture_gate] {
 dict set nets launch_load [pin_net $launch_gate GATE]
 dict set nets capture [pin_net $capture_gate GATE]
 
-# The error flag's D input is error_seen | error_fire in a two-input OR
+# The error flag's D input is error_seen | error_record in a two-input OR, where error_record is the flip-flop of the
+# record stage, whose output may reach the OR through buffers and inverter pairs. The change reads the flip-flop's
+# own output, which drives only the first of these cells and a scan link.
 set error_seen [register u_distributor/error_seen]
 set seen_gate [driver [pin_net $error_seen D]]
 if {$seen_gate eq "" || ![string match sg13g2_or2_* [[[$seen_gate getInst] getMaster] getName]]} {
@@ -162,11 +176,15 @@ foreach iterm [[$seen_gate getInst] getITerms] {
     lappend seen_inputs [$iterm getNet]
   }
 }
-set fire [lsearch -all -inline -not -exact $seen_inputs [pin_net $error_seen Q]]
-if {[llength $seen_inputs] != 2 || [llength $fire] != 1} {
+set record [lsearch -all -inline -not -exact $seen_inputs [pin_net $error_seen Q]]
+if {[llength $seen_inputs] != 2 || [llength $record] != 1} {
   stop "error_seen's OR does not take error_seen's own Q and one other net"
 }
-dict set nets error_fire [lindex $fire 0]
+set error_record [register u_distributor/error_record]
+if {[value_root [lindex $record 0]] ne [list [pin_net $error_record Q] 0]} {
+  stop "error_seen's OR takes [[lindex $record 0] getName], which is no copy of error_record's output"
+}
+dict set nets error_record [pin_net $error_record Q]
 
 # Flip-flops whose D input the change takes over, and their D nets as the change finds them
 set targets [dict create error_seen $error_seen]
@@ -269,14 +287,14 @@ puts "MECO: [llength $free] free spare cells"
 # readers are all placed without it is left out, as the clear's copy is when no nor2b is taken.
 #
 # The distributor's registers come first. On the clear the flag takes fire | fire_last, which is the OR of their sum's
-# two bits, count bit 0 takes fire ^ fire_last, bit 1 fire & fire_last, and the other bits D & !clear. The error-fire
-# net already has five loads, so it feeds only error_fire_last, the XOR and the AND. Two buffers share the clear's
-# complement among the ANDs of bits 2 to 15, and a third copies the clear for the nor2b cells among them. Then the
-# crossing's three flip-flops: core_error_clear, which registers capture & config_held_clear on the ungated core clock
-# beside the error registers, config_held_clear in the launch register and clear_pending on reg_clk. Last the register
-# port: select is an access with the address at 0 or 4, which reads ID when write and address bit 2 are low and
-# requests a clear on a write of 1 to bit 1 of STATUS. An ID read forces bit 1 of the read data high and bit 0 low, so
-# the version reads 2.
+# two bits, count bit 0 takes fire ^ fire_last, bit 1 fire & fire_last, and the other bits D & !clear, where fire is the
+# record stage's error_record, one cycle behind the parser. Only error_fire_last, the XOR and the AND read error_record,
+# because its net and buffers already drive the enables of the error registers. Two buffers share the clear's complement
+# among the ANDs of bits 2 to 15, and a third copies the clear for the nor2b cells among them. Then the crossing's three
+# flip-flops: core_error_clear, which registers capture & config_held_clear on the ungated core clock beside the error
+# registers, config_held_clear in the launch register and clear_pending on reg_clk. Last the register port: select is an
+# access with the address at 0 or 4, which reads ID when write and address bit 2 are low and requests a clear on a write
+# of 1 to bit 1 of STATUS. An ID read forces bit 1 of the read data high and bit 0 low, so the version reads 2.
 set changes {
   u_distributor error_seen_next     mux2   {error_seen.d cleared_seen core_error_clear}                      error_seen
   u_distributor count_0             mux2   {error_count[0].d fire_odd core_error_clear}                      error_count[0]
@@ -296,9 +314,9 @@ set changes {
   u_distributor count_14            andnot {error_count[14].d error_clear_n_high error_clear_copy}            error_count[14]
   u_distributor count_15            andnot {error_count[15].d error_clear_n_high error_clear_copy}            error_count[15]
   u_distributor cleared_seen        or2    {fire_odd fire_both}                                              -
-  u_distributor fire_odd            xor2   {error_fire error_fire_last}                                      -
-  u_distributor fire_both           and2   {error_fire error_fire_last}                                      -
-  u_distributor error_fire_last     flop   {error_fire clock:u_distributor/error_seen reset:u_distributor/error_seen} -
+  u_distributor fire_odd            xor2   {error_record error_fire_last}                                    -
+  u_distributor fire_both           and2   {error_record error_fire_last}                                    -
+  u_distributor error_fire_last     flop   {error_record clock:u_distributor/error_seen reset:u_distributor/error_seen} -
   u_distributor error_clear_copy    buf    {core_error_clear}                                                -
   u_distributor error_clear_n_low   buf    {error_clear_n}                                                   -
   u_distributor error_clear_n_high  buf    {error_clear_n}                                                   -
@@ -371,28 +389,8 @@ set taking [lsort -integer -index 1 [lsort -real -index 0 $taking]]
 set order [concat [lmap entry $taking {lindex $entry 2}] $order]
 
 # Leaf nets of the clock, reset and scan enable trees
-# A leaf here feeds only the same pin of flip-flops, so a clock leaf that also clocks a clock gate is never taken. The
-# scan enable tree has inverter pairs among its buffers, so its leaves count only with the port's polarity. The
-# Liberty fanout limit of 8 binds the leaves as it binds every net.
-proc enable_root {net} {
-  set inverted 0
-  while {[set iterm [driver $net]] ne ""} {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_inv_* $master]} {
-      set inverted [expr {!$inverted}]
-    } elseif {![string match sg13g2_buf_* $master]} {
-      break
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        set net [$input getNet]
-      }
-    }
-  }
-  expr {$inverted ? "" : $net}
-}
-
+# A leaf here feeds only the same pin of flip-flops, so a clock leaf that also clocks a clock gate is never taken. A
+# leaf counts only with its root's polarity. The Liberty fanout limit of 8 binds the leaves as it binds every net.
 set fanout_limit 8
 set leaves [dict create CLK {} RESET_B {} SCE {}]
 set roots [dict create]
@@ -412,7 +410,7 @@ foreach inst [$block getInsts] {
         set flops_only 0
       }
     }
-    dict set roots $net [expr {$pin eq "SCE" ? [enable_root $net] : [tree_root $net]}]
+    dict set roots $net [tree_root $net]
     if {$flops_only} {
       dict lappend leaves $pin $net
     }
@@ -441,6 +439,51 @@ proc leaf {pin root spare} {
   if {![dict exists $::leaf_before $best]} {
     dict set ::leaf_before $best [loads $best]
   }
+  return $best
+}
+
+# The net of a found signal's tree of buffers and inverters nearest to a spare that carries the same value and has
+# room for one more load under the fanout limit, so that a new load goes to another copy instead of over the limit
+proc with_room {net spare} {
+  if {[loads $net] < $::fanout_limit} {
+    return $net
+  }
+  lassign [value_root $net] root polarity
+  set tree [list [list $root 0]]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    lassign [lindex $tree $index] member inverted
+    foreach iterm [$member getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend tree [list [$output getNet] [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]]
+        }
+      }
+    }
+  }
+  lassign [centre $spare] x y
+  set best ""
+  foreach entry $tree {
+    lassign $entry candidate inverted
+    if {$inverted != $polarity || [loads $candidate] >= $::fanout_limit || [llength [$candidate getBTerms]] > 0} {
+      continue
+    }
+    lassign [net_place $candidate] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    stop "[$net getName] has [loads $net] loads, and no copy of it has room for [$spare getName]"
+  }
+  puts [format "MECO: [$spare getName] reads [$best getName] (%d loads), a copy of [$net getName] (%d loads)" \
+    [loads $best] [loads $net]]
   return $best
 }
 
@@ -601,7 +644,7 @@ foreach {unit name kind inputs target} $used {
     } elseif {[regexp {^reset:(.*)$} $signal -> neighbour]} {
       set net [leaf RESET_B [tree_root [pin_net [register $neighbour] RESET_B]] $spare]
     } else {
-      set net [dict get $nets $signal]
+      set net [with_room [dict get $nets $signal] $spare]
     }
     join_pin $spare $pin $net
   }
