@@ -154,25 +154,36 @@ proc register_centres {points count fixed} {
 }
 
 # Moves a centre out of every keep-out grown by the cluster's radius, by the shortest way that stays in bounds. A
-# cluster placed before keeps a square of its radius and the spacing margin out, so no two clusters overlap.
+# cluster placed before keeps a square of its radius and the spacing margin out, so no two clusters overlap. Where
+# that way leads back into a keep-out that it has left, as between an SRAM halo and a cluster beside it, the centre
+# goes to the nearest free point of a grid of spare_status_step in bounds instead.
+proc blocking_keepout {x y} {
+  set radius $::spare_cluster_radius
+  foreach keepout [concat $::keepouts $::cluster_keepouts] {
+    lassign $keepout x0 y0 x1 y1
+    if {$x > $x0 - $radius && $x < $x1 + $radius && $y > $y0 - $radius && $y < $y1 + $radius} {
+      return $keepout
+    }
+  }
+  return ""
+}
+
 proc clear_centre {centre bounds} {
   lassign $centre x y
   lassign $bounds bound_x0 bound_y0 bound_x1 bound_y1
   set x [expr {min(max($x, $bound_x0), $bound_x1)}]
   set y [expr {min(max($y, $bound_y0), $bound_y1)}]
   set radius $::spare_cluster_radius
-  for {set step 0} {$step < 20} {incr step} {
-    set inside {}
-    foreach keepout [concat $::keepouts $::cluster_keepouts] {
-      lassign $keepout x0 y0 x1 y1
-      if {$x > $x0 - $radius && $x < $x1 + $radius && $y > $y0 - $radius && $y < $y1 + $radius} {
-        set inside $keepout
-        break
-      }
-    }
+  set left {}
+  while 1 {
+    set inside [blocking_keepout $x $y]
     if {$inside eq ""} {
       return [list $x $y]
     }
+    if {$inside in $left} {
+      break
+    }
+    lappend left $inside
     lassign $inside x0 y0 x1 y1
     set exits {}
     foreach {exit_x exit_y} [list [expr {$x0 - $radius}] $y [expr {$x1 + $radius}] $y \
@@ -186,7 +197,23 @@ proc clear_centre {centre bounds} {
     }
     lassign [lindex [lsort -real -index 0 $exits] 0] distance x y
   }
-  error [format "spares: no room for a cluster near %.1f %.1f" {*}$centre]
+
+  lassign $centre centre_x centre_y
+  set nearest ""
+  set nearest_distance Inf
+  for {set grid_x $bound_x0} {$grid_x <= $bound_x1} {set grid_x [expr {$grid_x + $::spare_status_step}]} {
+    for {set grid_y $bound_y0} {$grid_y <= $bound_y1} {set grid_y [expr {$grid_y + $::spare_status_step}]} {
+      set distance [expr {abs($grid_x - $centre_x) + abs($grid_y - $centre_y)}]
+      if {$distance < $nearest_distance && [blocking_keepout $grid_x $grid_y] eq ""} {
+        set nearest [list $grid_x $grid_y]
+        set nearest_distance $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    error [format "spares: no room for a cluster near %.1f %.1f" {*}$centre]
+  }
+  return $nearest
 }
 
 # Masters of one cluster in layout order, each tie cell ahead of the spares that it serves
@@ -332,36 +359,40 @@ proc planned_cells {mix x y} {
 
 # Status clusters
 # Every status register must have each kind of spare_status_kinds within spare_status_reach, less the margin that
-# legalization takes, counted from the planned cells of the status clusters. While one falls short, the next cluster
-# goes on a free grid point that brings the most of them within reach. A candidate is judged by its centre and the
-# offset of the nearest cell of each kind in its cluster, which never underrates a distance.
+# legalization takes, counted from the planned cells of the status clusters. A candidate spot is judged by its centre
+# and the offset of the nearest cell of each kind in its cluster, and the cells themselves are counted once it is taken.
 set centres {}
 set cluster_keepouts {}
 set status_bound [expr {$spare_status_reach - $spare_status_margin}]
 set status_kinds $spare_status_kinds
-set best {}
+set no_distances {}
 foreach point $status_registers {
-  lappend best [lrepeat [llength $status_kinds] Inf]
+  lappend no_distances [lrepeat [llength $status_kinds] Inf]
 }
 
-proc cover {mix x y} {
-  set cells [planned_cells $mix $x $y]
+# Nearest planned cell of each kind to each status register, with a cluster added at x y
+proc cover {best mix x y} {
+  set cells {}
+  foreach cell [planned_cells $mix $x $y] {
+    lassign $cell master cell_x cell_y
+    set kind [lsearch -exact $::status_kinds $master]
+    if {$kind >= 0} {
+      lappend cells $kind $cell_x $cell_y
+    }
+  }
   set index 0
-  foreach point $::status_registers distances $::best {
+  foreach point $::status_registers distances $best {
     lassign $point register_x register_y
-    foreach cell $cells {
-      lassign $cell master cell_x cell_y
-      set kind [lsearch -exact $::status_kinds $master]
-      if {$kind >= 0} {
-        set distance [expr {abs($cell_x - $register_x) + abs($cell_y - $register_y)}]
-        if {$distance < [lindex $distances $kind]} {
-          lset distances $kind $distance
-        }
+    foreach {kind cell_x cell_y} $cells {
+      set distance [expr {abs($cell_x - $register_x) + abs($cell_y - $register_y)}]
+      if {$distance < [lindex $distances $kind]} {
+        lset distances $kind $distance
       }
     }
-    lset ::best $index $distances
+    lset best $index $distances
     incr index
   }
+  return $best
 }
 
 set offsets [lrepeat [llength $status_kinds] Inf]
@@ -377,130 +408,318 @@ if {"Inf" in $offsets} {
   error "spares: the status mix lacks a kind of $status_kinds"
 }
 
-# A grid point clear of the keep-outs, or else the points where it leaves the first keep-out that it lies in, along x
-# and y, so that a narrow gap between two keep-outs is found too
-proc free_points {x y bounds} {
-  if {[clear_of_keepouts $x $y]} {
-    return [list [list $x $y]]
-  }
-  lassign $bounds bound_x0 bound_y0 bound_x1 bound_y1
-  set radius $::spare_cluster_radius
-  set points {}
-  foreach keepout [concat $::keepouts $::cluster_keepouts] {
-    lassign $keepout x0 y0 x1 y1
-    if {$x > $x0 - $radius && $x < $x1 + $radius && $y > $y0 - $radius && $y < $y1 + $radius} {
-      foreach {exit_x exit_y} [list [expr {$x0 - $radius}] $y [expr {$x1 + $radius}] $y \
-                                    $x [expr {$y0 - $radius}] $x [expr {$y1 + $radius}]] {
-        if {$exit_x >= $bound_x0 && $exit_x <= $bound_x1 && $exit_y >= $bound_y0 && $exit_y <= $bound_y1 &&
-            [clear_of_keepouts $exit_x $exit_y]} {
-          lappend points [list $exit_x $exit_y]
-        }
+# Centre distance within which a cluster brings every missing kind within reach, for each status register, or -1 where
+# none is missing
+proc status_needs {best} {
+  set needs {}
+  foreach distances $best {
+    set need Inf
+    foreach distance $distances offset $::offsets {
+      if {$distance > $::status_bound} {
+        set need [expr {min($need, $::status_bound - $offset)}]
       }
-      break
     }
+    lappend needs [expr {$need eq "Inf" ? -1 : $need}]
   }
-  return $points
+  return $needs
 }
 
-proc clear_of_keepouts {x y} {
+# Spots
+# Grid points over the status registers clear of the keep-outs by the cluster's radius, and where a grid point lies in
+# a keep-out, the points where it leaves that keep-out along x and y, so that a narrow gap between two keep-outs is
+# found too. A placed cluster keeps other centres twice its radius and the spacing margin away, and adds the grid's
+# points on the square of that half width around it, so that the next cluster can stand close beside it.
+set reach_limit [expr {$status_bound - [tcl::mathfunc::min {*}$offsets]}]
+set status_spacing [expr {2 * $spare_cluster_radius + $spare_spacing_margin}]
+set xs [lmap point $status_registers {lindex $point 0}]
+set ys [lmap point $status_registers {lindex $point 1}]
+set spot_x0 [expr {max($core_x0 + $spare_cluster_radius, [tcl::mathfunc::min {*}$xs] - $status_bound)}]
+set spot_x1 [expr {min($core_x1 - $spare_cluster_radius, [tcl::mathfunc::max {*}$xs] + $status_bound)}]
+set spot_y0 [expr {max($core_y0 + $spare_cluster_radius, [tcl::mathfunc::min {*}$ys] - $status_bound)}]
+set spot_y1 [expr {min($core_y1 - $spare_cluster_radius, [tcl::mathfunc::max {*}$ys] + $status_bound)}]
+set grid_xs {}
+for {set grid_x $spot_x0} {$grid_x <= $spot_x1} {set grid_x [expr {$grid_x + $spare_status_step}]} {
+  lappend grid_xs $grid_x
+}
+set grid_ys {}
+for {set grid_y $spot_y0} {$grid_y <= $spot_y1} {set grid_y [expr {$grid_y + $spare_status_step}]} {
+  lappend grid_ys $grid_y
+}
+
+proc keepout_at {x y} {
   set radius $::spare_cluster_radius
   foreach keepout $::keepouts {
     lassign $keepout x0 y0 x1 y1
     if {$x > $x0 - $radius && $x < $x1 + $radius && $y > $y0 - $radius && $y < $y1 + $radius} {
-      return 0
+      return $keepout
     }
   }
-  foreach centre $::centres {
-    if {hypot([lindex $centre 2] - $x, [lindex $centre 3] - $y) < 2 * $radius + $::spare_spacing_margin} {
+  return ""
+}
+
+proc free_spot {x y} {
+  return [expr {$x >= $::spot_x0 && $x <= $::spot_x1 && $y >= $::spot_y0 && $y <= $::spot_y1 &&
+                [keepout_at $x $y] eq ""}]
+}
+
+set static_spots [dict create]
+foreach grid_x $grid_xs {
+  foreach grid_y $grid_ys {
+    set keepout [keepout_at $grid_x $grid_y]
+    if {$keepout eq ""} {
+      dict set static_spots [format "%.2f %.2f" $grid_x $grid_y] {}
+      continue
+    }
+    lassign $keepout x0 y0 x1 y1
+    set radius $spare_cluster_radius
+    foreach {exit_x exit_y} [list [expr {$x0 - $radius}] $grid_y [expr {$x1 + $radius}] $grid_y \
+                                  $grid_x [expr {$y0 - $radius}] $grid_x [expr {$y1 + $radius}]] {
+      if {[free_spot $exit_x $exit_y]} {
+        dict set static_spots [format "%.2f %.2f" $exit_x $exit_y] {}
+      }
+    }
+  }
+}
+set static_spots [dict keys $static_spots]
+
+proc ring_spots {x y} {
+  set key "$x $y"
+  if {[info exists ::spot_rings($key)]} {
+    return $::spot_rings($key)
+  }
+  set half $::status_spacing
+  set spots {}
+  foreach grid_x $::grid_xs {
+    if {$grid_x > $x - $half && $grid_x < $x + $half} {
+      foreach spot_y [list [expr {$y - $half}] [expr {$y + $half}]] {
+        if {[free_spot $grid_x $spot_y]} {
+          lappend spots [format "%.2f %.2f" $grid_x $spot_y]
+        }
+      }
+    }
+  }
+  foreach grid_y $::grid_ys {
+    if {$grid_y > $y - $half && $grid_y < $y + $half} {
+      foreach spot_x [list [expr {$x - $half}] [expr {$x + $half}]] {
+        if {[free_spot $spot_x $grid_y]} {
+          lappend spots [format "%.2f %.2f" $spot_x $grid_y]
+        }
+      }
+    }
+  }
+  set ::spot_rings($key) $spots
+  return $spots
+}
+
+proc clear_of_clusters {spot placed} {
+  lassign $spot x y
+  foreach centre $placed {
+    if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) < $::status_spacing} {
       return 0
     }
   }
   return 1
 }
 
-set status_counts [dict create]
-while 1 {
-  # Registers short of a kind, each with the centre distance that would bring all its missing kinds within reach
-  set short {}
-  foreach point $status_registers distances $best {
-    set need Inf
-    foreach distance $distances offset $offsets {
-      if {$distance > $status_bound} {
-        set need [expr {min($need, $status_bound - $offset)}]
-      }
-    }
-    if {$need ne "Inf"} {
-      lappend short [list {*}[lrange $point 0 1] $need]
-    }
-  }
-  if {[llength $short] == 0} {
-    break
-  }
-  if {[tcl::mathop::+ {*}[dict values $status_counts] 0] == $spare_status_clusters_max} {
-    error "spares: $spare_status_clusters_max status clusters leave [llength $short] status registers short of a kind"
-  }
+# Status registers within the widest need of a spot, as index and distance
+set indexed {}
+set index 0
+foreach point $status_registers {
+  lappend indexed [list [lindex $point 0] $index]
+  incr index
+}
+set register_xs {}
+set register_ids {}
+foreach entry [lsort -real -index 0 $indexed] {
+  lappend register_xs [lindex $entry 0]
+  lappend register_ids [lindex $entry 1]
+}
 
-  # Free grid points around the short registers, and for each the short registers that it would bring within reach
-  set xs [lmap point $short {lindex $point 0}]
-  set ys [lmap point $short {lindex $point 1}]
-  set x0 [expr {max($core_x0 + $spare_cluster_radius, [tcl::mathfunc::min {*}$xs] - $status_bound)}]
-  set x1 [expr {min($core_x1 - $spare_cluster_radius, [tcl::mathfunc::max {*}$xs] + $status_bound)}]
-  set y0 [expr {max($core_y0 + $spare_cluster_radius, [tcl::mathfunc::min {*}$ys] - $status_bound)}]
-  set y1 [expr {min($core_y1 - $spare_cluster_radius, [tcl::mathfunc::max {*}$ys] + $status_bound)}]
-  set candidates {}
-  set reachers [lrepeat [llength $short] 0]
-  set spots [dict create]
-  for {set grid_x $x0} {$grid_x <= $x1} {set grid_x [expr {$grid_x + $spare_status_step}]} {
-    for {set grid_y $y0} {$grid_y <= $y1} {set grid_y [expr {$grid_y + $spare_status_step}]} {
-      foreach spot [free_points $grid_x $grid_y [list $x0 $y0 $x1 $y1]] {
-        dict set spots [format "%.2f %.2f" {*}$spot] {}
-      }
+proc spot_reach {spot} {
+  if {[info exists ::spot_registers($spot)]} {
+    return $::spot_registers($spot)
+  }
+  lassign $spot x y
+  set limit $::reach_limit
+  set reached {}
+  set position [expr {max(0, [lsearch -sorted -real -bisect $::register_xs [expr {$x - $limit}]])}]
+  foreach register_x [lrange $::register_xs $position end] index [lrange $::register_ids $position end] {
+    if {$register_x > $x + $limit} {
+      break
+    }
+    set distance [expr {abs($register_x - $x) + abs([lindex $::status_registers $index 1] - $y)}]
+    if {$distance <= $limit} {
+      lappend reached $index $distance
     }
   }
-  foreach spot [dict keys $spots] {
-    lassign $spot x y
-    set reached {}
-    set spread 0.0
-    set index 0
-    foreach point $short {
-      lassign $point register_x register_y need
-      set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
-      if {$distance <= $need} {
-        lappend reached $index
-        lset reachers $index [expr {[lindex $reachers $index] + 1}]
-        set spread [expr {$spread + $distance}]
-      }
-      incr index
-    }
-    if {[llength $reached] > 0} {
-      lappend candidates [list $x $y $reached $spread]
-    }
-  }
+  set ::spot_registers($spot) $reached
+  return $reached
+}
 
-  # The register with the fewest such points goes first, so that none is left in a gap between clusters, on the one of
-  # its points that reaches the most others, the nearest of them on a tie
-  set hardest -1
-  foreach count $reachers index [lsearch -all $reachers *] {
-    if {$count == 0} {
-      lassign [lindex $short $index] x y
-      error [format "spares: no room for a status cluster that reaches the register at %.1f %.1f" $x $y]
-    }
-    if {$hardest < 0 || $count < [lindex $reachers $hardest]} {
-      set hardest $index
+foreach spot $static_spots {
+  foreach {index distance} [spot_reach $spot] {
+    lappend static_reach($index) $spot
+  }
+}
+
+# Spots clear of the placed clusters that reach each short status register
+proc register_spots {placed needs} {
+  set available [dict create]
+  foreach spot $::static_spots {
+    dict set available $spot {}
+  }
+  foreach centre $placed {
+    foreach spot [ring_spots {*}$centre] {
+      dict set available $spot {}
     }
   }
-  set chosen ""
-  foreach candidate $candidates {
-    lassign $candidate x y reached spread
-    if {$hardest ni $reached} {
+  set spots_of [dict create]
+  foreach spot [dict keys $available] {
+    if {![clear_of_clusters $spot $placed]} {
       continue
     }
-    set gain [llength $reached]
-    if {$chosen eq "" || $gain > [lindex $chosen 0] || ($gain == [lindex $chosen 0] && $spread < [lindex $chosen 1])} {
-      set chosen [list $gain $spread $x $y]
+    foreach {index distance} [spot_reach $spot] {
+      if {$distance <= [lindex $needs $index]} {
+        dict lappend spots_of $index $spot
+      }
     }
   }
-  lassign $chosen gain spread x y
+  return $spots_of
+}
+
+# Lookahead: every register that a cluster at the spot leaves short must keep a free spot that reaches it. Where the
+# cluster brings some of a register's kinds within reach, the register's need grows, so its spots are looked up again.
+proc reaching_spot {spots register need placed} {
+  lassign $register register_x register_y
+  foreach spot $spots {
+    lassign $spot x y
+    if {abs($x - $register_x) + abs($y - $register_y) <= $need && [clear_of_clusters $spot $placed]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc keeps_spots {spot placed needs next_needs spots_of} {
+  set next_placed [concat $placed [list $spot]]
+  foreach index [lsearch -all -exact -not $next_needs -1] {
+    set need [lindex $next_needs $index]
+    set register [lindex $::status_registers $index]
+    if {$need == [lindex $needs $index]} {
+      if {[reaching_spot [dict get $spots_of $index] $register $need [list $spot]] ||
+          [reaching_spot [ring_spots {*}$spot] $register $need $next_placed]} {
+        continue
+      }
+      return 0
+    }
+    set spots [expr {[info exists ::static_reach($index)] ? $::static_reach($index) : {}}]
+    foreach centre $next_placed {
+      lappend spots {*}[ring_spots {*}$centre]
+    }
+    if {![reaching_spot $spots $register $need $next_placed]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Search
+# Each step takes the short register with the fewest free spots and ranks its spots, the one that reaches the most
+# short registers first and the nearest of them on a tie. A spot that fails the lookahead is passed over. Where a
+# register is still left without a spot, or the clusters run out, the search goes back and takes a later spot at some
+# step. The spot of rank n costs n deviations from the first choice, and each pass allows one more than the last, so
+# that every single change is tried before any two, within spare_status_trials steps in all.
+set status_trials 0
+set status_passed 0
+set status_stranded ""
+
+proc place_status {placed best allowed} {
+  incr ::status_trials
+  set needs [status_needs $best]
+  set short [lsearch -all -exact -not $needs -1]
+  if {[llength $short] == 0} {
+    return [list done {}]
+  }
+  if {[llength $placed] == $::spare_status_clusters_max} {
+    return failed
+  }
+  set spots_of [register_spots $placed $needs]
+  set hardest -1
+  set fewest Inf
+  foreach index $short {
+    set count [expr {[dict exists $spots_of $index] ? [llength [dict get $spots_of $index]] : 0}]
+    if {$count == 0} {
+      if {[llength $placed] == 0} {
+        set ::status_stranded [lindex $::status_registers $index]
+      }
+      return failed
+    }
+    if {$count < $fewest} {
+      set hardest $index
+      set fewest $count
+    }
+  }
+
+  set candidates {}
+  foreach spot [dict get $spots_of $hardest] {
+    set gain 0
+    set spread 0.0
+    foreach {index distance} [spot_reach $spot] {
+      if {$distance <= [lindex $needs $index]} {
+        incr gain
+        set spread [expr {$spread + $distance}]
+      }
+    }
+    lappend candidates [list $spot $gain $spread]
+  }
+  set candidates [lsort -integer -decreasing -index 1 [lsort -real -index 2 $candidates]]
+  set rank 0
+  foreach candidate $candidates {
+    if {$::status_trials >= $::spare_status_trials} {
+      break
+    }
+    lassign $candidate spot gain
+    lassign $spot x y
+    set next [cover $best $::spare_status_mix $x $y]
+    if {![keeps_spots $spot $placed $needs [status_needs $next] $spots_of]} {
+      incr ::status_passed
+      continue
+    }
+    if {$rank > $allowed} {
+      set ::status_limited 1
+      break
+    }
+    set result [place_status [concat $placed [list $spot]] $next [expr {$allowed - $rank}]]
+    if {[lindex $result 0] eq "done"} {
+      return [list done [concat [list [list $x $y $gain [llength $short]]] [lindex $result 1]]]
+    }
+    incr rank
+  }
+  return failed
+}
+
+# A pass that the deviation limit never cut short has tried every layout.
+for {set allowed 0} {$status_trials < $spare_status_trials} {incr allowed} {
+  set status_limited 0
+  set status_passed 0
+  set result [place_status {} $no_distances $allowed]
+  if {[lindex $result 0] eq "done" || $status_stranded ne "" || !$status_limited} {
+    break
+  }
+}
+if {[lindex $result 0] ne "done"} {
+  if {$status_stranded ne ""} {
+    error [format "spares: no room for a status cluster that reaches the register at %.1f %.1f" \
+      {*}[lrange $status_stranded 0 1]]
+  }
+  error [format "spares: %d steps found no layout of up to %d status clusters that reaches every status register" \
+    $status_trials $spare_status_clusters_max]
+}
+
+set best $no_distances
+set status_counts [dict create]
+foreach step [lindex $result 1] {
+  lassign $step x y gain short
   foreach tile $tiles {
     if {$x >= [lindex $tile 1] && $x < [lindex $tile 2]} {
       set name [lindex $tile 0]
@@ -510,10 +729,12 @@ while 1 {
   lappend centres [list ${name}_s[expr {[dict get $status_counts $name] - 1}] $spare_status_mix $x $y]
   set half [expr {$spare_cluster_radius + $spare_spacing_margin}]
   lappend cluster_keepouts [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
-  cover $spare_status_mix $x $y
+  set best [cover $best $spare_status_mix $x $y]
   puts [format "spares: status cluster %s_s%d at %.1f %.1f brings %d of %d short status registers within reach" \
-    $name [expr {[dict get $status_counts $name] - 1}] $x $y $gain [llength $short]]
+    $name [expr {[dict get $status_counts $name] - 1}] $x $y $gain $short]
 }
+puts [format "spares: status clusters found in %d steps, up to %d deviations, %d spots passed over by the lookahead" \
+  $status_trials $allowed $status_passed]
 
 # Common clusters
 # Each status cluster stands in for one of the clusters planned for its tile, as long as every register of the tile

@@ -129,6 +129,8 @@ set spare_status_reach 150.0
 set spare_status_margin 15.0
 set spare_status_step 10.0
 set spare_status_clusters_max 16
+# The search for the status clusters' spots stops after this many steps, of about 4 ms each.
+set spare_status_trials 2000
 # The pool's logic spares against the block's other cells
 set spare_share 0.02
 # Bound on the distance along x and y from any register to its nearest cluster. An engine tile without its SRAMs and
