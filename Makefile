@@ -15,7 +15,8 @@ STAMPS := $(BUILD)/stamps
 .DELETE_ON_ERROR:
 .PHONY: all synth sim cases model-test lec lec-synth lec-layout early early-synth early-layout early-eco check-floorplan \
 	scan-flush scan-flush-fails xcheck xcheck-fails own-checks eco-kit eco-trial eco eco-checks-fail handoff-eco signoff release bench assertions-fails merge-bench merge-bench-fails crossing-bench crossing-bench-fails engine-bench ci \
-	meco-design meco-synth lec-meco meco-assertions-fails early-meco early-g160 meco-bench meco-mutants FORCE
+	meco-design meco-synth lec-meco meco-assertions-fails meco-clear-fails early-meco early-g160 meco-bench meco-mutants \
+	mqdec-proof mqdec-proof-fails FORCE
 
 include tools/tools.mk
 include tools/eco.mk
@@ -318,6 +319,36 @@ meco-assertions-fails: $(MECO_DESIGN)
 		exit 1; fi; \
 	echo "the crossing's assertions reject a launch bit loaded outside a launch"
 
+# The patched bench's clear runs, each seen to fail once: the register resets at a clear's capture on a copy whose
+# register reset keeps the launched clear, the late synchronizers on one that carries the clear a round late, the
+# slow clk on one whose core takes the held clear in every cycle of a round, and the saturation on one whose ERR_COUNT
+# counts on past 0xFFFF. The late synchronizers' run must also fail with the nominal clocks' bound, which shows that
+# its clk bursts do lengthen the rounds.
+# $(call clear_fault_run,FAULT,TEST,MESSAGE,COPY)
+define clear_fault_run
+sources=$$($(PYTHON) scripts/crossing_fault.py --design $(MECO_DESIGN) --fault $(1) $(MECO_FAULT)/$(1)_rtl) || exit 1; \
+	$(call simulate_run,$(MECO_FAULT)/$(1)_$(2).log,$(MECO_FAULT)/$(1)_cache,$$sources,+test=$(2),$(MECO_BENCH)); \
+	if ! grep -q '^BENCH FAIL: .*$(3)' $(MECO_FAULT)/$(1)_$(2).log; then \
+		echo "$(2) passed a copy $(4): $$(tail -1 $(MECO_FAULT)/$(1)_$(2).log)"; exit 1; fi; \
+	echo "$(2) rejects a copy $(4)"
+endef
+
+MECO_LATE_BOUND_BENCH := $(MECO_FAULT)/late_bound_tb.sv
+
+meco-clear-fails: $(MECO_DESIGN)
+	@mkdir -p $(MECO_FAULT)
+	@$(call clear_fault_run,launch_kept,clear_capture_reset,register reset .* ns into the round,whose register reset keeps the launched clear)
+	@$(call clear_fault_run,clear_late,clear_late,edges after the acknowledge. expected,that carries the clear a round late)
+	@$(call clear_fault_run,clear,clear_slow,so an error was lost,whose core takes the held clear in every cycle of a round)
+	@$(call clear_fault_run,count_wraps,clear_saturation,ERR_COUNT 2 ERR_INFO,whose ERR_COUNT counts on past 0xFFFF)
+	@sed 's/clear_seen_edges = clear_bound(functional_period_ns, 1.b1);/clear_seen_edges = CLEAR_SEEN_EDGES;/' \
+		$(MECO_BENCH) > $(MECO_LATE_BOUND_BENCH)
+	@if cmp -s $(MECO_BENCH) $(MECO_LATE_BOUND_BENCH); then echo "the late synchronizers' bound was not found"; exit 1; fi
+	@$(call simulate_run,$(MECO_FAULT)/late_bound.log,$(MECO_FAULT)/late_bound_cache,$(MECO_RTL_FILES),+test=clear_late,$(MECO_LATE_BOUND_BENCH)); \
+	if ! grep -q '^BENCH FAIL: .*edges after the acknowledge, expected' $(MECO_FAULT)/late_bound.log; then \
+		echo "clear_late passed the changed RTL with the nominal clocks' bound: $$(tail -1 $(MECO_FAULT)/late_bound.log)"; exit 1; fi; \
+	echo "clear_late fails the changed RTL with the nominal clocks' bound, so its rounds are longer"
+
 # Sign-off of the metal-only ECO level before its layout exists: the constraints on the changed synthesized netlist
 # with the derived kit, as for early-eco, and the changed RTL's bench, coverage and mutants
 early-meco: $(MECO_NETLIST) $(ECO_KIT)/manifest.txt
@@ -413,6 +444,20 @@ crossing-bench-fails:
 		echo "the crossing bench passed a launch register loaded in the first round after a register reset"; exit 1; fi; \
 	grep -q '^ERROR: .*register reset with .*capture at edge 3 0 ps off.*: \(capture\|launch register changed\) 0 ps after' $(CROSSING_FAULT)/hold.log && \
 		echo "the crossing bench rejects a launch register loaded in the first round after a register reset"
+
+# Mutant 102 of the seed-1 draw, proved unable to change the arithmetic decoder, and the same proof seen to fail
+# with the term cut in the top group of the compare, which the bench catches
+MQDEC_PROOF := $(BUILD)/mqdec_proof
+
+mqdec-proof:
+	$(PYTHON) scripts/mqdec_mutant_proof.py $(MQDEC_PROOF)/group1
+
+mqdec-proof-fails:
+	@mkdir -p $(MQDEC_PROOF)
+	@if $(PYTHON) scripts/mqdec_mutant_proof.py $(MQDEC_PROOF)/group3 --group 3 > $(MQDEC_PROOF)/group3.log; then \
+		echo "the proof holds with the top group's term cut: $$(tail -1 $(MQDEC_PROOF)/group3.log)"; exit 1; fi; \
+	grep -q '^not proved: mutant of group 3' $(MQDEC_PROOF)/group3.log && \
+		echo "the proof fails with the top group's term cut: $$(tail -1 $(MQDEC_PROOF)/group3.log)"
 
 # Metal-only ECO on the kit-update database, its GDS, and the acceptance checks against the database it started from
 # MECO_START names that database and its DEF without their suffix, and MECO_CHAINS the scan chains it holds, which the
@@ -560,7 +605,7 @@ integration-figures-fails:
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.
-CI_STAGES := bench assertions-fails meco-bench meco-assertions-fails merge-bench merge-bench-fails crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco early-meco early-g160 check-floorplan \
+CI_STAGES := bench assertions-fails meco-bench meco-assertions-fails meco-clear-fails mqdec-proof mqdec-proof-fails merge-bench merge-bench-fails crossing-bench crossing-bench-fails engine-bench synth $(PLACE_TARGET) lec-layout early-layout early-eco early-meco early-g160 check-floorplan \
 	scan-flush scan-flush-fails xcheck xcheck-fails xcheck-layout xcheck-layout-fails model-test
 
 ci:

@@ -868,6 +868,12 @@ and the other bounds of this document in ``reg_clk`` cycles, are the same at bot
      - 37 (1.48 us)
      - 29
 
+The rows follow one rule. Let c be the number of ``reg_clk`` cycles that three ``clk`` cycles take, rounded up, or four
+``clk`` cycles with synchronizers one edge late. Then L = 2c + 4 and E = c + 3, or L = 2c + 6 and E = c + 4 with late
+synchronizers. The same rule gives the bound while ``clk`` runs slower than ``reg_clk``. With ``clk`` at 100 ns, for
+example, c is 8, L is 20 and E is 11, so reads return cleared-or-newer values from 52 cycles (2.08 us) after the
+acknowledge. STALE can then read 1 between copies (see `Status copy`_), which changes nothing in these bounds.
+
 The bounds hold while both clocks run and neither reset acts. After a register reset the first round carries no new
 values (see `Configuration crossing`_), so a clear acknowledged before that round's copy is carried by the second
 round. Its bound counts from the round end that takes the first copy after the reset, after which reads find STALE

@@ -722,12 +722,13 @@ class Distributor:
             self.clear_pending = False
 
     def event(self, kind):
-        # A late reset comes after the core has taken the clear written before it.
-        if kind in (EVENT_CORE_RESET_LATE, EVENT_REG_RESET_LATE):
+        # A late reset comes after the core has taken the clear written before it. A reset at the capture may
+        # come on either side of it, and the model takes the side where the clear stands.
+        if kind in (EVENT_CORE_RESET_LATE, EVENT_REG_RESET_LATE, EVENT_REG_RESET_CAPTURE):
             self.take_clear()
         if kind in (EVENT_CORE_RESET, EVENT_CORE_RESET_LATE):
             self.status.reset()
-        elif kind in (EVENT_REG_RESET, EVENT_REG_RESET_LATE):
+        elif kind in (EVENT_REG_RESET, EVENT_REG_RESET_LATE, EVENT_REG_RESET_CAPTURE):
             self.clear_pending = False
             self.enable = 0
             self.trunc = 0
@@ -824,6 +825,9 @@ class Distributor:
         for record in records:
             if record[0] == "word":
                 self.word(record[1], record[2])
+            elif record[0] == "repeat":
+                for _ in range(record[1]):
+                    self.word(record[2], record[3])
             elif record[0] == "reg":
                 self.write(record[1], record[2])
             elif record[0] == "expect":
@@ -861,7 +865,9 @@ OP_REG = 0x1
 OP_IDLE = 0x2
 OP_EXPECT = 0x3
 OP_EVENT = 0x4
+OP_REPEAT = 0x5   # one word sent the given number of times on consecutive core cycles
 OP_END = 0xF
+REPEAT_LIMIT = 1 << 24
 
 # Expectation records: STATUS bit 1, ERR_COUNT and ERR_INFO
 EXPECT_NOW = 0       # once every clear before is taken and every error before is counted
@@ -878,7 +884,10 @@ EVENT_CLOCK_START = 6
 EVENT_PHASE = 7            # the next STATUS write is acknowledged at this phase of the bench's round grid
 EVENT_ERROR_RUN = 8        # the STATUS write and the run of error words after it, one word per core cycle
 EVENT_ERROR_EDGE = 9       # the error word and STATUS write that follow meet at this signed offset in core cycles
-TIMING_EVENTS = (EVENT_CLOCK_STOP, EVENT_CLOCK_START, EVENT_PHASE, EVENT_ERROR_RUN, EVENT_ERROR_EDGE)
+EVENT_REG_RESET_CAPTURE = 10  # reg_rst_n asserted this many ns after the start of the round that carries the clear
+EVENT_TEST_CLOCK = 11      # the run's own clk from here (argument 1), the functional clk again (argument 0)
+TIMING_EVENTS = (EVENT_CLOCK_STOP, EVENT_CLOCK_START, EVENT_PHASE, EVENT_ERROR_RUN, EVENT_ERROR_EDGE,
+                 EVENT_TEST_CLOCK)
 
 
 def stimulus_line(record):
@@ -895,6 +904,10 @@ def stimulus_line(record):
                  | ((flag & 1) << 16) | (info & 0x7FFF))
     elif kind == "event":
         value = (OP_EVENT << 60) | ((record[2] & 0xFF) << 8) | (record[1] & 0xFF)
+    elif kind == "repeat":
+        if not 0 < record[1] < REPEAT_LIMIT:
+            raise ValueError("repeat count %d out of range" % record[1])
+        value = (OP_REPEAT << 60) | (record[1] << 33) | ((record[3] & 1) << 32) | (record[2] & 0xFFFFFFFF)
     elif kind == "end":
         value = OP_END << 60
     else:
@@ -926,6 +939,8 @@ def parse_stimulus_line(line):
                 value & 0x7FFF)
     if opcode == OP_EVENT:
         return ("event", value & 0xFF, (value >> 8) & 0xFF)
+    if opcode == OP_REPEAT:
+        return ("repeat", (value >> 33) & (REPEAT_LIMIT - 1), value & 0xFFFFFFFF, (value >> 32) & 1)
     if opcode == OP_END:
         return ("end",)
     raise ValueError("unknown opcode in " + line)

@@ -121,8 +121,14 @@ class Case:
             meta.append("// tag 0x%03x %dx%d top %d trunc %d payload %d bytes decisions %d%s" % (
                 block.tag, block.width, block.height, block.top, block.trunc, block.length, count,
                 " error %d" % block.error if block.error else ""))
-        for code, tag in errors:
-            meta.append("// stream error code %d tag 0x%03x" % (code, tag))
+        runs = []
+        for error in errors:
+            if runs and runs[-1][0] == error:
+                runs[-1][1] += 1
+            else:
+                runs.append([error, 1])
+        for (code, tag), count in runs:
+            meta.append("// stream error code %d tag 0x%03x%s" % (code, tag, " (%d times)" % count if count > 1 else ""))
         meta += ["// " + text for text in self.notes]
         perf = [BANNER, "// engines, then the decision-window cycles of all blocks while m_axis_tready stays high",
                 "// then the decisions of engines 0 to %d, each %08x where the specification leaves it open" % (
@@ -866,8 +872,180 @@ def clear_resets():
     return case
 
 
+# Payload words of a starved block come one every STARVED_GAP cycles, about twice the time that the engine
+# takes to decode a word of these blocks.
+STARVED_GAP = 64
+
+
+def starved():
+    case = Case("starved", trunc=0)
+    rng = random.Random(1700)
+    tag = 0x780
+    keeper = constant_block(64, 32, 0)
+    keeper_decisions = model.count_decisions(keeper, 3, 0)
+    placement = []
+
+    # The engines wait for payload bits in the middle of a block, also between a significance decision and its
+    # sign. Block e goes to engine e: the keepers K go to engines 0 to e - 1 first, and each outlasts the starved
+    # block with a margin of two. The idle gap lets every engine finish before the next wave.
+    for engine in range(BENCH_ENGINES):
+        for held in range(engine):
+            case.block(tag, 3, keeper, 0)
+            placement.append(held)
+            tag += 1
+        coeffs = dense_block(rng, 20, 12, 6, 0.6)
+        block = StreamBlock(tag, 6, 20, 12, model.encode_block(coeffs, 6, 0))
+        records = block.records()
+        for index, record in enumerate(records):
+            case.items.append(record)
+            if index >= 2:
+                case.idle(STARVED_GAP)
+        placement.append(engine)
+        tag += 1
+        cycles = (2 + STARVED_GAP) * len(records)
+        if engine and 2 * cycles > keeper_decisions:
+            raise AssertionError("starved: a keeper may end before the starved block of engine %d" % engine)
+        case.idle(settle_cycles(max(keeper_decisions, cycles)))
+    case.place(placement)
+    case.note("one starved 20x12 block on each engine, payload words %d cycles apart" % STARVED_GAP)
+    return case
+
+
+def clear_error_words(case, tag, count):
+    """Error words on consecutive tags, codes 1 and 3 in turn, and the (code, tag) of each."""
+    words = []
+    for index in range(count):
+        code = model.ERR_BAD_HEADER if (tag + index) % 2 else model.ERR_EARLY_TLAST
+        case.error_word(tag + index, code)
+        words.append((code, tag + index))
+    return words
+
+
+def restore_configuration(case):
+    case.reg(REG_GEOM, model.GEOM_RESET)
+    case.reg(REG_TRUNC, 0)
+    case.reg(REG_CTRL, 1)
+
+
+# Times of the register resets in clear_capture_reset, in ns after the start of the round that carries the clear.
+# They fall between the edges of the locked clk, across the whole first reg_clk cycle of the round.
+CAPTURE_RESET_TIMES = range(1, 40, 2)
+
+
+def clear_capture_reset():
+    case = Case("clear_capture_reset", trunc=0)
+    tag = 0xC00
+
+    # The register reset before the sweep puts the bench's round grid in step with the design.
+    case.event(model.EVENT_REG_RESET)
+    restore_configuration(case)
+
+    # Each reset leaves the clear either taken (line 0) or dropped (line 1), and the clear written again after it
+    # then shows in full.
+    for time in CAPTURE_RESET_TIMES:
+        clear_error_words(case, tag, 2)
+        tag += 2
+        case.expect(EXPECT_OLD)
+        kept = case.model_state().status.values()
+        case.write_status()
+        case.event(model.EVENT_REG_RESET_CAPTURE, time)
+        case.expect(EXPECT_NOW, 0)
+        case.expect(EXPECT_NOW, 1, kept)
+        restore_configuration(case)
+        case.write_status()
+        case.expect(EXPECT_NOW)
+    case.note("register resets %d to %d ns after the start of the round that carries the clear" % (
+        CAPTURE_RESET_TIMES[0], CAPTURE_RESET_TIMES[-1]))
+    return case
+
+
+def clear_clocks():
+    case = Case("clear_clocks", trunc=0)
+    tag = 0xD00
+
+    # The bench plays this case with its clock of the test between the two events: clk in bursts that make the
+    # synchronizers late, or clk slower than reg_clk.
+    case.event(model.EVENT_TEST_CLOCK, 1)
+
+    # Clears after gaps that move them over the phases of the round
+    for gap in (0, 3, 7, 12, 18, 25, 33):
+        clear_error_words(case, tag, 2)
+        tag += 2
+        case.expect(EXPECT_OLD)
+        case.idle(gap)
+        case.write_status()
+        case.expect(EXPECT_NOW)
+    clear_error_words(case, tag, 1)
+    tag += 1
+    case.expect(EXPECT_OLD)
+    case.write_status()
+    case.write_status()
+    case.expect(EXPECT_NOW)
+
+    # Run of errors on consecutive core cycles across the clear's edge, as in clear_cycle
+    clear_error_words(case, tag, ERROR_RUN + 1)
+    tag += ERROR_RUN + 1
+    case.expect(EXPECT_OLD)
+    old = case.model_state().status.values()
+    case.event(model.EVENT_ERROR_RUN)
+    case.write_status()
+    run = clear_error_words(case, tag, ERROR_RUN)
+    outcomes = [model.clear_outcome(old, run, edge) for edge in range(ERROR_RUN + 1)]
+    for edge, (snapshot, _) in enumerate(outcomes):
+        case.expect(EXPECT_SNAPSHOT, edge, snapshot)
+    for edge, (_, after) in enumerate(outcomes):
+        case.expect(EXPECT_NOW, edge, after)
+    case.write_status()
+    case.expect(EXPECT_NOW)
+    case.event(model.EVENT_TEST_CLOCK, 0)
+    case.note("clears after gaps of 0 to 33 cycles, two back to back, and one across a run of %d errors" % ERROR_RUN)
+    return case
+
+
+def clear_saturation():
+    case = Case("clear_saturation", trunc=0)
+    tag = 0xE00
+    limit = model.ERR_COUNT_LIMIT
+
+    # ERR_COUNT one below the limit, at it, and held there by three more errors
+    case.items.append(("repeat", limit - 1, (model.SYNC << 20) | (tag << 8) | 3, 1))
+    tag += 1
+    case.expect(EXPECT_NOW)
+    clear_error_words(case, tag, 1)
+    tag += 1
+    case.expect(EXPECT_NOW)
+    clear_error_words(case, tag, 3)
+    tag += 3
+    case.expect(EXPECT_NOW)
+    if case.model_state().status.count != limit:
+        raise AssertionError("clear_saturation: ERR_COUNT does not saturate")
+
+    # A clear of the saturated count, then a saturated count whose clear meets a run of errors on consecutive
+    # core cycles. The count before the clear stays above every count after it.
+    case.write_status()
+    case.expect(EXPECT_NOW)
+    case.items.append(("repeat", limit + 9, (model.SYNC << 20) | (tag << 8) | 3, 1))
+    tag += 1
+    case.expect(EXPECT_OLD)
+    old = case.model_state().status.values()
+    case.event(model.EVENT_ERROR_RUN)
+    case.write_status()
+    run = clear_error_words(case, tag, ERROR_RUN)
+    outcomes = [model.clear_outcome(old, run, edge) for edge in range(ERROR_RUN + 1)]
+    for edge, (snapshot, _) in enumerate(outcomes):
+        case.expect(EXPECT_SNAPSHOT, edge, snapshot)
+    for edge, (_, after) in enumerate(outcomes):
+        case.expect(EXPECT_NOW, edge, after)
+    case.write_status()
+    case.expect(EXPECT_NOW)
+    case.note("ERR_COUNT saturated twice by a repeated error word, cleared alone and across a run of %d errors" %
+              ERROR_RUN)
+    return case
+
+
 CASES = (workload, backpressure, truncation, round_phases, geometry, errors, large, carry, short_blocks,
-         resets_pre, resets_post, first_access, narrow, credits, status_clear, clear_cycle, clear_resets)
+         resets_pre, resets_post, first_access, narrow, credits, status_clear, clear_cycle, clear_resets, starved,
+         clear_capture_reset, clear_clocks, clear_saturation)
 
 
 def main():

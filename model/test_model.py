@@ -368,6 +368,24 @@ def test_distributor_takes_clears():
     raise AssertionError("an expectation that the model does not give passed")
 
 
+def test_repeated_words_and_resets_at_a_capture():
+    # A repeated error word counts each copy and saturates ERR_COUNT
+    word = (model.SYNC << 20) | (0x123 << 8) | 3
+    items = [("repeat", model.ERR_COUNT_LIMIT + 2, word, 1), ("expect", model.EXPECT_NOW, 0, 1, 0xFFFF, 0x3123),
+             ("reg", model.REG_STATUS, 2), ("event", model.EVENT_REG_RESET_CAPTURE, 21),
+             ("expect", model.EXPECT_NOW, 0, 0, 0, 0x3123)]
+    distributor = run_blocks(items)
+    assert len(distributor.errors) == model.ERR_COUNT_LIMIT + 2 and distributor.enable == 0
+    line = model.stimulus_line(items[0])
+    assert line == "50020003edc12303" and model.parse_stimulus_line(line) == items[0]
+    for count in (0, model.REPEAT_LIMIT):
+        try:
+            model.stimulus_line(("repeat", count, word, 1))
+        except ValueError:
+            continue
+        raise AssertionError("a repeat of %d words was written" % count)
+
+
 def test_stimulus_and_expected_lines():
     assert model.stimulus_line(("word", 0xEDC0010B, 1)) == "00000001edc0010b"
     assert model.stimulus_line(("reg", 2, 6)) == "1000000200000006"

@@ -96,3 +96,82 @@ Sign-off's own extraction puts the worst setup path at +0.443 ns at slow, the sa
 synthesis of the changed RTL, and the patched bench, coverage (99.6% of lines, 98.7% of branches), mutants (30 of 30,
 19 of 20 in control, drawn on the changed RTL) and the gate-level runs passed. Power on the workload is 40.34 mW,
 against 40.31 mW at ``edec_eco``.
+
+Clear runs of release 3.0
+-------------------------
+
+The review of release 2.1 found four cases of the status clear that the patched bench did not play. Release 3.0 adds
+a run for each to ``eco/status_clear_tb.patch``, with its case written by ``model/gen_cases.py``, and places them in
+the existing runs of ``eco/status_clear_tb.runs``. Each checks the values read at the register port against the
+interface specification (Stream error clear, and Where requests meet), not the core's timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Run (case)
+     - Clocks
+     - Checks
+   * - ``clear_capture_reset`` (``clear_capture_reset``)
+     - ``clk`` locked at a fifth of ``reg_clk``
+     - Twenty register resets 1 to 39 ns after the start of the round that carries a clear, between ``clk`` edges.
+       STATUS bit 1 and ERR_COUNT show the clear either taken or dropped, together, from the first copy after the
+       reset and still a bound later, and ERR_INFO is kept. A later reset never drops a clear that an earlier one
+       let stand, and both outcomes occur. The clear is then written again and must show.
+   * - ``clear_late`` (``clear_clocks``)
+     - ``clk`` in bursts, rounds of 6 to 8 ``reg_clk`` cycles
+     - Seven clears after gaps of 0 to 33 cycles, two back to back, and one across a run of 40 errors on
+       consecutive core cycles, with the bound of 22 cycles for late synchronizers. Every error counts once.
+   * - ``clear_slow`` (``clear_clocks``)
+     - ``clk`` at 100 ns, rounds of 20 cycles
+     - The same case with the bound of 52 cycles that the rule of Stream error clear gives for this clock, and STALE
+       allowed between copies.
+   * - ``clear_saturation`` (``clear_saturation``)
+     - ``clk`` locked
+     - ERR_COUNT at 0xFFFE, at 0xFFFF and held there by three more errors, a clear of the saturated count, and a
+       clear of a saturated count across a run of 40 errors. ERR_COUNT counts real errors, one repeated
+       header word 0 with ``tlast`` (code 3) on consecutive core cycles, 131,122 in all. No value is forced.
+
+No synchronizer resolves late in simulation, and the bench may not reach into the design, so ``clear_late`` makes
+the core answer late instead. In each ``reg_clk`` cycle ``clk`` runs either four cycles early in the cycle or, in
+three cycles of four at random, two cycles late in it. The core needs three edges to answer an edge of the request,
+so after a late cycle its answer reaches the register side one edge later, as it does when a synchronizer stage
+resolves one edge late. A monitor on a copy of the RTL saw rounds of 6, 7 and 8 cycles (37, 45 and 57 of them). That
+the bursts lengthen the rounds is itself checked: with the bound of the nominal clocks, 17 cycles, the run fails on
+the changed RTL (``ERR_COUNT reads 2 18 edges after the acknowledge, expected 0``). The late answer comes from the
+core side, not from a stage that resolves late, so the snapshot is taken up to one ``reg_clk`` cycle later than it
+would be. The interface leaves that split free.
+
+``make meco-design meco-bench`` passed all twelve runs, in 9.3 s of simulation together (``build/signoff/meco-bench``).
+The new runs print, for example, ``register resets up to 19 ns into the round dropped the clear, from 21 ns on it
+stood`` and ``run of 40 errors: the clear's edge met error 19, 21 counted after the clear`` (saturation). ``make
+meco-clear-fails`` shows each run fail once on a copy of the changed RTL (``scripts/crossing_fault.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Run
+     - Faulty copy
+     - First failure
+   * - ``clear_capture_reset``
+     - A register reset keeps the launched clear
+     - ``register reset 1 ns into the round that carries the clear: STATUS bit 1 1 and ERR_COUNT 0 in the first
+       copy after the reset, 0 and 0 later``
+   * - ``clear_late``
+     - The clear rides the second round after the write
+     - ``STATUS reads 00000007 24 edges after the acknowledge, expected bit 1 0``
+   * - ``clear_slow``
+     - The core takes the held clear in every cycle of a round
+     - ``run of 40 errors: the highest ERR_COUNT read is 41, the snapshot of the clear's round holds 52, so an error
+       was lost``
+   * - ``clear_saturation``
+     - ERR_COUNT counts on past 0xFFFF
+     - ``STATUS bit 1 1 ERR_COUNT 2 ERR_INFO 00003e04, expected 1 65535 3e04``
+
+Some things stay unchecked. STATUS bit 1 and ERR_COUNT take the clear from one register of the core, so no faulty
+copy that keeps that register splits them, and the check that a reset never leaves them on different sides was seen
+to fail only through the faulty copy above, whose copies disagree over time. The bound for a slow ``clk`` rests on the
+interface's rule that the core answers within three ``clk`` cycles, and the run tries it at 100 ns only. The count
+saturates only after 65,535 errors, so the saturation run is the longest of the new ones, 1.1 ms of simulated time
+and about 1 s in the bench check.

@@ -15,14 +15,104 @@ same as at ``edec``, and the survivor is again mutant 107 below, which the engin
 puts no mutant into the changed logic. A draw with ``--seed 1`` (``signoff run signoff/edec_meco.toml --only
 design,bench,coverage,mutants --seed 1`` on the same RTL and bench) put one there, ``config_held_clear`` stuck at 1,
 and the new runs caught it; that draw caught 30 of 30 and 17 of 20, and its three control survivors lie in the
-sequencer, the bitmap cache and the arithmetic decoder, outside the change. They have no better test yet and are
-listed as open in the README.
+sequencer, the bitmap cache and the arithmetic decoder, outside the change. Release 3.0 gives one of them a test and
+shows the other two to be equivalent (`Seed-1 survivors`_ below).
 
 Fifteen faulty copies of the changed RTL written by hand, each a plausible slip in the clear (the clear winning over
 an error in its cycle, the capture cycle's error lost, a clear written on a launch edge dropped, the pending flag
 never cleared, a register reset that keeps the launch bit or the pending flag, a clear held for a whole round,
 ERR_INFO cleared, any STATUS write or a STATUS read clearing, address bit 5 ignored, the ID left at version 1, a count
 of 2 after one error, and the old RTL with only the version raised), were each rejected by at least one new run.
+
+Seed-1 survivors
+~~~~~~~~~~~~~~~~
+
+We drew the same mutants again with ``signoff run signoff/edec_meco.toml --only design,bench,coverage,mutants --seed 1
+--out build/signoff/meco-mutants-seed1 -j 4`` on the changed RTL and the patched bench of commit 77e40b0. It caught 30
+of 30 and 17 of 20 as before, with mutants 3, 94 and 100 proved equivalent and replaced, and left these three:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 34 16
+
+   * - Mutant
+     - Change
+     - Answer
+     - Result
+   * - 92
+     - Engine 0 sequencer, the value of ``kind_sign`` after ``end else if (advance)`` stuck at 0, so a sign decision
+       that has to wait a cycle is lost and the engine decides the coefficient's significance once more
+     - New case starved in the run ``carry,starved``: a block on each engine whose payload words come 64 cycles apart
+     - caught (``carry,starved``)
+   * - 101
+     - Engine 0 bitmap cache, ``writes_on & group_last`` stuck at 0 in ``read_allowed``, so the fill of a row of two
+       or more words may read in a cycle in which a group can end
+     - None possible, the term never holds a read (argued below)
+     - equivalent
+   * - 102
+     - Engine 2 arithmetic decoder, in the compare of A with 2Qe that gives ``interval_low``, the input
+       ``less2[2]`` of ``same2[3] & less2[2]`` stuck at 0
+     - None possible, proved equal for every Qe of the table (``make mqdec-proof``)
+     - equivalent
+
+The same command with the starved case in the patched bench (output folder ``build/signoff/meco-mutants-seed1-new``)
+catches 92 in the run ``carry,starved``, and only 101 and 102 survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, seed-1 draw on the changed RTL
+     - Before
+     - With the starved case
+   * - Mutants caught, all modules
+     - 30 of 30
+     - 30 of 30
+   * - Mutants caught, control logic
+     - 17 of 20 (92, 101, 102 survive)
+     - 18 of 20 (101, 102 survive)
+   * - Lines covered
+     - 1,242 of 1,247
+     - 1,242 of 1,247
+   * - Branches covered
+     - 609 of 617
+     - 610 of 617
+
+A sign decision follows, in the next cycle, a significance decision that found its coefficient significant. Mutant 92
+clears ``kind_sign`` in every cycle without a decision, so it shows only if the engine waits in that cycle. The packer
+and the bitmap cache cannot turn from ready to waiting while the position stands still, so only the bit buffer can hold
+the loop there. It runs short mainly when the ring holds no payload word, and no run of the bench starves an engine like
+that. A monitor on a copy of the RTL counted no cycle with a sign decision waiting, in any engine, in the twelve runs.
+The case starved deals one 20x12 block with top bitplane 6 to each engine in turn, while all-zero 64x32 blocks hold the
+engines below it, and sends each payload word 64 cycles after the one before, about twice the time that an engine takes
+to decode one. The same monitor counts 230 to 282 waiting sign decisions per engine in it, and the bench checks the
+output words and the decisions of each engine as placed. The mutant check's run of mutant 92 fails at the third output
+word of the starved block on engine 0::
+
+    BENCH FAIL: block 780 word 2: got tuser 0f00604 tlast 0 tdata 64047644, expected tuser 0f00604 tlast 0 tdata 08040a44 (cycle 69468, 496002000)
+
+Mutant 101 only matters in rows of two or more words, which have 17 columns or more. There ``read_allowed`` gates the
+reads of the fill, which loads the above, current and below words of the next group. A fill starts at a release: the
+block start, a row start, or the step from column 8 of a group that is not the last of its row. It then takes exactly
+the three cycles after the release, one word each. Nothing else holds it, because a read waits only for
+``read_allowed`` and a zero or copied word only for an arriving read, and the reads of the fill before arrived at
+least three cycles before the release, since releases lie at least eight column steps apart. In those three cycles
+the position moves by three columns at most, to column 11 after the step from column 8, or to column 2 after a block
+or row start. A group ends at its column 15 or at the row end, which lies at column 16 or later in these rows, so no
+fill word is due in a cycle with ``writes_on & group_last`` at 1. The term never holds a read, and the mutant changes
+no signal. A monitor on a copy of the RTL found no fill read held by the term in the twelve runs, the starved case and
+the 18 engine unit runs. The mutant check's proof did not finish within its minute, so it counts 101 as a survivor.
+
+Mutant 102 cuts a term of the compare of A with 2Qe, in the group of bits 7 to 4. The term decides only when A and
+2Qe agree in bits 15 to 6 and A is below 2Qe in bits 5 and 4. A is always normalized (bit 15 set), so 2Qe must have
+bit 15 set, which only the four largest Qe of the table have (0x5601, 0x5401, 0x5101, 0x4801), and all of them have
+0 in bits 5 and 4 of 2Qe. ``scripts/mqdec_mutant_proof.py`` proves this on the decoder's own RTL, with its two
+registers made inputs, in 64 SAT proofs: that every one of the 32 distinct (Qe, shift) rows of the context table keeps
+A normalized after a decision, and that for every Qe of the table and every normalized A the decoder with the term
+cut gives the same outputs and the same next A and C. The context table loads its current row only from its initial
+row or from the probability table, so Qe never takes another value. ``make mqdec-proof`` runs the proof, and ``make
+mqdec-proof-fails`` cuts the same term of the top group instead, which the bench catches, and requires the proof to
+fail (60 of 64 hold, the four largest Qe fail).
 
 Four engines
 ------------

@@ -2,7 +2,8 @@
 crossing's assertions, or, for the crossing bench, the status copy taken at every round end whatever the core's
 ready flag says, or the launch register loaded already in the first round after a register reset. For the changed RTL
 of the metal-only ECO level, the error clear given in every cycle of a round, or its launch bit loaded at every
-register clock edge, for the clear's assertions."""
+register clock edge, for the clear's assertions, and for the clear runs of the patched bench the launched clear kept
+through a register reset, the clear carried one round late, or ERR_COUNT counting on past 0xFFFF."""
 
 import argparse
 import json
@@ -77,6 +78,34 @@ CLEAR_EVERY_EDGE = """
 LAUNCH_GATE = "  edec_clock_gate u_launch_gate (\n"
 
 
+KEPT_LAUNCH_RESET = """      config_held_enable <= 1'b0;
+      config_held_clear <= 1'b0;
+"""
+KEPT_LAUNCH = """      config_held_enable <= 1'b0;
+"""
+PENDING = """    if (!reg_rst_n) begin
+      clear_pending <= 1'b0;
+    end else if (reg_status_clear) begin
+      clear_pending <= 1'b1;
+    end else if (launch_load) begin
+      clear_pending <= 1'b0;
+    end
+"""
+PENDING_ROUND_LATE = """    if (!reg_rst_n) begin
+      clear_waiting <= 1'b0;
+      clear_pending <= 1'b0;
+    end else if (reg_status_clear) begin
+      clear_waiting <= 1'b1;
+    end else if (launch_load) begin
+      clear_waiting <= 1'b0;
+      clear_pending <= clear_waiting;
+    end
+"""
+PENDING_DECLARED = "  logic clear_pending;\n"
+SATURATED = "        if (error_count != 16'hffff) begin\n"
+WRAPPING = "        if (1'b1) begin\n"
+
+
 def clear_in_every_cycle(text):
     if text.count(CLEAR_PULSE) != 1:
         sys.exit("crossing_fault: the core side's error clear was not found")
@@ -90,8 +119,30 @@ def clear_at_every_edge(text):
     return text.replace(LAUNCH_GATE, CLEAR_EVERY_EDGE.lstrip("\n") + "\n" + LAUNCH_GATE)
 
 
+def launch_kept_through_reset(text):
+    if text.count(KEPT_LAUNCH_RESET) != 1:
+        sys.exit("crossing_fault: the register reset of the launched clear was not found")
+    return text.replace(KEPT_LAUNCH_RESET, KEPT_LAUNCH)
+
+
+def clear_one_round_late(text):
+    if text.count(PENDING) != 1 or text.count(PENDING_DECLARED) != 1:
+        sys.exit("crossing_fault: the pending clear was not found")
+    text = text.replace(PENDING_DECLARED, PENDING_DECLARED + "  logic clear_waiting;\n")
+    return text.replace(PENDING, PENDING_ROUND_LATE)
+
+
+def count_past_limit(text):
+    if text.count(SATURATED) != 1:
+        sys.exit("crossing_fault: the saturation of ERR_COUNT was not found")
+    return text.replace(SATURATED, WRAPPING)
+
+
 FAULTS = {"truncation": load_truncation_always, "ready": copy_without_ready, "hold": load_in_first_round,
-          "clear": clear_in_every_cycle, "clear_launch": clear_at_every_edge}
+          "clear": clear_in_every_cycle, "clear_launch": clear_at_every_edge,
+          "launch_kept": launch_kept_through_reset, "clear_late": clear_one_round_late,
+          "count_wraps": count_past_limit}
+FAULTY_FILE = {"count_wraps": "edec_distributor.sv"}
 
 
 def main():
@@ -108,14 +159,15 @@ def main():
     for name in design["files"]:
         source = REPOSITORY / name
         text = source.read_text()
-        if source.name == "edec_cfg_sync.sv":
+        if source.name == FAULTY_FILE.get(arguments.fault, "edec_cfg_sync.sv"):
             text = FAULTS[arguments.fault](text)
             changed = True
         copy = arguments.folder / source.name
         copy.write_text(text)
         copies.append(str(copy))
     if not changed:
-        sys.exit("crossing_fault: edec_cfg_sync.sv is not among the design's files")
+        sys.exit("crossing_fault: %s is not among the design's files" % FAULTY_FILE.get(arguments.fault,
+                                                                                  "edec_cfg_sync.sv"))
     print(" ".join(copies))
 
 

@@ -93,11 +93,13 @@ Open:
   of the changed RTL by 0.25 ns on the merger's BLOCKS_OUT count; the layouts meet the clock with the margins above.
 - The mutant check of sign-off runs the top-level bench only, and one control mutant survives there at each level (a
   bitmap read after a block's last decision, which changes neither output nor rate); the engine unit bench catches it
-  (`runs/mutants.rst`). A draw with another seed on the changed RTL left three control mutants surviving outside the
-  change (sequencer, bitmap cache, arithmetic decoder) that have no better test yet.
-- The patched bench does not test a register reset that meets the capture of a clear, late synchronizers, or `clk`
-  slower than `reg_clk` together with a clear; ERR_COUNT saturating together with a clear is tested on the reference
-  model only.
+  (`runs/mutants.rst`). The seed-1 draw on the changed RTL left three control mutants outside the change: the starved
+  case of the patched bench now catches the sequencer's, and the bitmap cache's and the arithmetic decoder's change
+  no signal (argued, and proved by `make mqdec-proof`), so they stay survivors of that draw, which catches 18 of 20.
+- The patched bench emulates late synchronizers by running `clk` in bursts, since no synchronizer resolves late in
+  simulation, and checks the bound for a `clk` slower than `reg_clk` at 100 ns only. STATUS bit 1 and ERR_COUNT take
+  the clear from one register, so its check that a register reset never splits them was seen to fail only on a copy
+  whose copies disagree over time (`runs/meco.rst`).
 - The metal-only ECO's worst path (+0.443 ns) is a count bit of the clear whose spare lies 310 um away, because the
   clusters nearest the error registers ran out of AND-type spares; `m_axis_tready` at `edec_eco` lost 0.09 ns with the
   pool (`runs/runs.rst`).
@@ -156,7 +158,7 @@ project's sign-off. `build/` holds every result.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with coverage and mutants, the bench of the metal-only ECO level on the changed RTL and the patched bench, the failing runs of the crossing's assertions (the clear's too) and of the crossing bench, the merger, crossing and engine unit benches, synthesis, layout through placement with the spare pool, equivalence of the placed netlist, early sign-off of all three levels (the metal-only ECO level on the changed RTL's synthesized netlist), floorplan check, scan flush, four-state checks and the model's self-test |
+| `make ci` | the test command: bench with coverage and mutants, the bench of the metal-only ECO level on the changed RTL and the patched bench, the failing runs of the crossing's assertions (the clear's too), of the patched bench's clear runs and of the crossing bench, the proof of mutant 102 and its failing form, the merger, crossing and engine unit benches, synthesis, layout through placement with the spare pool, equivalence of the placed netlist, early sign-off of all three levels (the metal-only ECO level on the changed RTL's synthesized netlist), floorplan check, scan flush, four-state checks and the model's self-test |
 | `make synth` | synthesis; cell counts per unit in `build/synth/units.txt` |
 | `make layout-gds` | layout from floorplan to the routed database and GDS |
 | `make eco` | the kit-update ECO on the routed database, its GDS, the banned-cell count and the comparison with the frozen layout |
@@ -168,6 +170,8 @@ project's sign-off. `build/` holds every result.
 | `make meco-synth` | the status clear's patches of `eco/` applied to copies under `build/meco` (`make meco-design`), and their synthesis with the frozen level's settings; `make lec-meco` proves it equal to the changed RTL |
 | `make meco-bench`, `make meco-mutants` | sign-off's bench check, and its coverage and mutants, on the changed RTL and the patched bench |
 | `make meco-assertions-fails` | the failing runs of the status clear's crossing assertions, on the patched bench |
+| `make meco-clear-fails` | the patched bench's clear runs with a register reset at the capture, late synchronizers, a slow `clk` and ERR_COUNT saturated, each failing once on a faulty copy of the changed RTL |
+| `make mqdec-proof`, `make mqdec-proof-fails` | the proof that mutant 102 of the seed-1 draw changes nothing in the arithmetic decoder, and the same proof failing on a change that the bench catches |
 
 CI runs `.ci/run`, which calls `make ci`. On a clean checkout of commit 15679f1 with an empty HOME it passed its 22
 stages in 7 minutes; the commits after it change only the README and the records.
