@@ -1,9 +1,9 @@
 // The 24 adaptive contexts of one engine and the probability row of the current decision.
-// Each context keeps only its state index and MPS bit, behind a clock gate of its own. While a decision
-// is computed we read the states of both candidate contexts of the next decision and look up their rows
-// in the probability table, which is logic, so the decision only selects one of two finished rows.
-// Updates are written back a cycle late from a register, and two bypasses cover a candidate that is
-// the context being updated or the one whose update still waits to be written.
+// Each context keeps its whole row (Qe, LPS shift, MPS bit and state index), behind a clock gate of its own.
+// While a decision is computed we read the rows of both candidate contexts of the next decision, so the
+// decision only selects one of the rows read. The updated row is looked up early from the current row's
+// state index, written back a cycle late from a register, and two bypasses cover a candidate that is the
+// context being updated or the one whose update still waits to be written.
 module edec_ctx_table (
   input  logic       clk,
   input  logic       rst_n,
@@ -42,7 +42,6 @@ module edec_ctx_table (
     logic [5:0]  index;
   } row_t;
 
-  localparam state_t INITIAL_STATE = '{index: 6'd0, mps: 1'b0};
   localparam row_t INITIAL_ROW = '{qe: 14'h2B00, shift: 4'd1, mps: 1'b0, index: 6'd0};
 
   // Probability table (ISO/IEC 15444-1 Table C.2)
@@ -170,27 +169,25 @@ module edec_ctx_table (
     table_row = '{qe: probability.qe, shift: probability.shift, mps: state.mps, index: state.index};
   endfunction
 
-  state_t     states [CONTEXTS];
+  row_t       rows [CONTEXTS];
   row_t       current;
   logic [4:0] current_context;
 
-  // States of the current context after NMPS, and after NLPS and SWITCH
-  state_t nmps_state;
-  state_t nlps_state;
-  state_t current_state;
-  state_t updated_state;
+  // Rows of the current context after NMPS, and after NLPS and SWITCH, from the current row's registers
+  row_t nmps_row;
+  row_t nlps_row;
+  row_t updated_row;
 
-  assign nmps_state = '{index: table_nmps(current.index), mps: current.mps};
-  assign nlps_state = '{index: table_nlps(current.index), mps: current.mps ^ table_switch(current.index)};
-  assign current_state = '{index: current.index, mps: current.mps};
+  assign nmps_row = table_row('{index: table_nmps(current.index), mps: current.mps});
+  assign nlps_row = table_row('{index: table_nlps(current.index), mps: current.mps ^ table_switch(current.index)});
 
   always_comb begin
     if (update_nlps) begin
-      updated_state = nlps_state;
+      updated_row = nlps_row;
     end else if (update_nmps) begin
-      updated_state = nmps_state;
+      updated_row = nmps_row;
     end else begin
-      updated_state = current_state;
+      updated_row = current;
     end
   end
 
@@ -198,7 +195,7 @@ module edec_ctx_table (
   // drives this register and the bypasses. A write follows each decision exactly once.
   logic       write_valid;
   logic [4:0] write_context;
-  state_t     write_state;
+  row_t       write_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,19 +208,19 @@ module edec_ctx_table (
   end
 
   always_ff @(posedge clk) begin
-    write_state <= updated_state;
+    write_row <= updated_row;
   end
 
-  // Context states. Each context's clock gate opens for its write and for init, so all contexts take
+  // Context rows. Each context's clock gate opens for its write and for init, so all contexts take
   // the same data input and need no hold multiplexer.
-  state_t write_data;
+  row_t write_data;
 
-  assign write_data = init ? INITIAL_STATE : write_state;
+  assign write_data = init ? INITIAL_ROW : write_row;
 
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
-    logic   enable;
-    logic   context_clk;
-    state_t stored;
+    logic enable;
+    logic context_clk;
+    row_t stored;
 
     assign enable = init | (write_valid && write_context == 5'(i));
 
@@ -238,10 +235,10 @@ module edec_ctx_table (
       stored <= write_data;
     end
 
-    assign states[i] = stored;
+    assign rows[i] = stored;
   end
 
-  // Candidate states. A next candidate is a significance or refinement context and a sign candidate a
+  // Candidate rows. A next candidate is a significance or refinement context and a sign candidate a
   // sign context, so each read covers only its own contexts. The bypasses join the read as further
   // inputs of its AND-OR rather than as multiplexers behind it. Each entry that a bypass replaces is
   // masked by a decode of the registered context numbers, so the late candidate number only drives
@@ -249,12 +246,12 @@ module edec_ctx_table (
   localparam logic [CONTEXTS-1:0] NEXT_CONTEXTS = 24'hFC01FF;
   localparam logic [CONTEXTS-1:0] SIGN_CONTEXTS = 24'h03FE00;
 
-  function automatic state_t stored_state(input state_t table_states [CONTEXTS], input logic [4:0] number,
-                                          input logic [CONTEXTS-1:0] allowed);
-    stored_state = '0;
+  function automatic row_t stored_row(input row_t table_rows [CONTEXTS], input logic [4:0] number,
+                                      input logic [CONTEXTS-1:0] allowed);
+    stored_row = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
       if (allowed[i] && number == 5'(i)) begin
-        stored_state = stored_state | table_states[i];
+        stored_row = stored_row | table_rows[i];
       end
     end
   endfunction
@@ -280,46 +277,20 @@ module edec_ctx_table (
   assign next_written = write_valid && !written_current && (next_context == write_context);
   assign sign_written = write_valid && sign_pending && (sign_context == write_context);
 
-  // Two lookups serve three rows. A next candidate that is the current context needs no read, so the
-  // first lookup takes the state after NMPS instead, and the second the state after NLPS unless a sign
-  // decision may follow. In that case the significance decision's MPS tells which update can still lead
-  // to the next coefficient (NMPS or none for MPS 0, NLPS for MPS 1), and the first lookup takes that one.
-  state_t same_state;
-  state_t lookup_state;
-  state_t second_state;
-
-  assign same_state = (sign_pending && current.mps) ? nlps_state : nmps_state;
-  assign lookup_state = stored_state(states, next_context, NEXT_CONTEXTS & ~current_entry & ~written_entry)
-                      | (same_context ? same_state : '0)
-                      | (next_written ? write_state : '0);
-  assign second_state = stored_state(states, sign_context, SIGN_CONTEXTS & ~written_entry & {CONTEXTS{sign_pending}})
-                      | (sign_written ? write_state : '0)
-                      | (sign_pending ? '0 : nlps_state);
-
-  // Candidate rows with the same-context bypass
-  row_t lookup_row;
-  row_t second_row;
+  // The same-context bypass takes the updated row, which the update kind selects last
   row_t next_row;
+  row_t sign_row;
   row_t chosen_row;
 
-  assign lookup_row = table_row(lookup_state);
-  assign second_row = table_row(second_state);
-
-  always_comb begin
-    if (!same_context) begin
-      next_row = lookup_row;
-    end else if (update_nlps) begin
-      next_row = sign_pending ? lookup_row : second_row;
-    end else if (update_nmps) begin
-      next_row = lookup_row;
-    end else begin
-      next_row = current;
-    end
-  end
+  assign next_row = stored_row(rows, next_context, NEXT_CONTEXTS & ~current_entry & ~written_entry)
+                  | (next_written ? write_row : '0)
+                  | (same_context ? updated_row : '0);
+  assign sign_row = stored_row(rows, sign_context, SIGN_CONTEXTS & ~written_entry & {CONTEXTS{sign_pending}})
+                  | (sign_written ? write_row : '0);
 
   // The current decision is a significance decision whenever a sign decision may follow, so the
   // sign candidate never equals the context being updated and needs only the write-back bypass.
-  assign chosen_row = (decision && sign_pending) ? second_row : next_row;
+  assign chosen_row = (decision && sign_pending) ? sign_row : next_row;
 
   // Row of the current decision
   always_ff @(posedge clk or negedge rst_n) begin
@@ -339,22 +310,23 @@ module edec_ctx_table (
   assign lps_shift = current.shift;
   assign mps = current.mps;
 
-  // Checks of the bypasses and the restricted reads
-  state_t context_state;
+  // Checks of the stored rows, the bypasses and the restricted reads
+  row_t context_row;
 
-  assign context_state = (write_valid && write_context == current_context)
-                       ? write_state
-                       : stored_state(states, current_context, '1);
+  assign context_row = written_current ? write_row : stored_row(rows, current_context, '1);
 
   always_ff @(posedge clk) begin
     if (rst_n && decide && !init) begin
       assert (current_context < 5'(CONTEXTS))
         else $error("edec_ctx_table: context %0d out of range", current_context);
-      assert (current.index == context_state.index && current.mps == context_state.mps)
+      assert (current.index == context_row.index && current.mps == context_row.mps)
         else $error("edec_ctx_table: context %0d decides with state (%0d, %0d), its state is (%0d, %0d)",
-                    current_context, current.index, current.mps, context_state.index, context_state.mps);
-      assert (current == table_row(context_state))
+                    current_context, current.index, current.mps, context_row.index, context_row.mps);
+      assert (current == table_row('{index: context_row.index, mps: context_row.mps}))
         else $error("edec_ctx_table: row of context %0d does not match the table row of its state",
+                    current_context);
+      assert (current == context_row)
+        else $error("edec_ctx_table: row of context %0d differs from the row that the context holds",
                     current_context);
       if (decision && sign_pending) begin
         assert (sign_context < 5'(CONTEXTS) && SIGN_CONTEXTS[sign_context])
