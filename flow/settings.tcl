@@ -27,7 +27,9 @@ set west_column_share 0.045
 set centre_column_share 0.08
 set macro_halo 30.0
 set channel_blockages 0
-set placement_growth 0.08
+# The context rows of release 3.0 take about six more points of the frozen core than the netlist it was sized from, so
+# placement may reach ten points above the starting utilization.
+set placement_growth 0.10
 set loop_region_density 0.65
 set edge_unit_density 0.55
 set track_pitch_x 0.48
