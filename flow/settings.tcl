@@ -92,14 +92,15 @@ set setup_margin 0.1
 # float and a tie would only have to be cut again when the diode is used.
 # Clusters follow each region's share of the cells: 20% for each engine tile, 13% for the centre column and 6% for
 # the west column give 4.8, 3.1 and 1.5 clusters of 24. The west column holds the register port and the crossing, so
-# it gets two, which makes 25.
+# it gets two, which makes 25. With release 3.0's context rows a register in an engine's channel between its SRAMs lay
+# 334 um from the nearest of five clusters, so each engine tile gets six, 29 in all.
 set spare_mix {
   sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 3 sg13g2_nor2b_1 1 sg13g2_or2_1 2
   sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_inv_1 2 sg13g2_mux2_1 2 sg13g2_a21o_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1
   sg13g2_buf_4 1 sg13g2_antennanp 1
 }
 set spare_tie sg13g2_tielo
-set spare_clusters {west 2 engine 5 centre 3}
+set spare_clusters {west 2 engine 6 centre 3}
 set spare_prefix spare_
 # A cluster of 30 cells, 103 um of row, is laid out at the fill of the logic around it in 7 rows of 24 um, which puts
 # every cell within 20 um of its centre, and legalization moved cells up to 10 um further.
