@@ -18,8 +18,13 @@ review of the same kind, of release 2.1's changes to the specification and the i
 write that clears the stream errors, the spare-cell pool and the metal-only ECO that builds the clear from it. It
 worked the change's gates and flip-flops against the spares within reach, the new flip-flops' clock and reset leaves
 with their skew, hold and fanout, the crossing with the new bit at each reset and with a stopped clock, the scan flush
-and the four-state check with the pool in place, and the kit update's banned list against the pool's mix. Each row gives the failing case, its severity, the fix now in the
-design and the testbench run (``+test=`` name) or flow step that covers it.
+and the four-state check with the pool in place, and the kit update's banned list against the pool's mix. Rows 60 to
+73 come from a fifth review of the same kind, of release 3.0's changes for the 160 MHz speed grade. It worked the
+decision loop's new structure for each context class at a bitplane and a block boundary and with a stall in the cycle
+of a late select, each new register stage against the credits, the ring depth and the reset of its domain, the skid
+register under back-pressure, at ``tlast`` and across a core reset, the kit update's cost on the new loop, and the
+status clear's spare paths at 6.25 ns. Each row gives the failing case, its severity, the fix now in the design and the
+testbench run (``+test=`` name) or flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +451,118 @@ design and the testbench run (``+test=`` name) or flow step that covers it.
      - low
      - Counts are quoted from one run, the 34,942 cells of release 2.0's recorded sign-off.
      - None (text)
+   * - 60
+     - When the next candidate was both the context in use and the context in the write-back register, as whenever
+       one context decides three times in a row (context 0 at the start of a top bitplane), both bypasses were
+       enabled and the read ORed the rows of two states, a Qe of ``0x3C01`` that belongs to no state.
+     - high
+     - The same-context bypass takes priority. The write-back register's row joins the read only when its context is
+       not the one in use, and the stored rows of both contexts are masked.
+     - The context table's assertion that the row in use equals the row that its context holds, in every bench run
+       (``make bench``, ``make engine-bench``)
+   * - 61
+     - The same-context bypass puts the update kind's select and the read's OR after the decision, so the statement
+       that the decision only selects finished rows was false, and the path from the current row into the current
+       row and into the write-back register had no budget at 6.25 ns.
+     - high
+     - The specification states it as a loop path and lists it in the budget at 6.25 ns with its release 2.1 figures.
+       The flat one-hot selection proposed was not made, because the placed loop, whose figure includes these
+       endpoints, kept +0.864 ns and +0.714 ns in the kit trial (commit 315c806).
+     - Placed loop slack and the kit trial (``make layout-place``, ``make eco-trial``), and sign-off slack at
+       ``edec_g160``, recorded run of release 3.0
+   * - 62
+     - All contexts took their data from the write-back register, so a block start loaded the last row of the block
+       before into every context, and the next block's first decision in any context but 0 read a wrong Qe while
+       every check of the table still passed.
+     - medium
+     - One shared 25-bit select at the write-back register's output gives the row of state 0 with MPS 0 at a block
+       start, when every context's gate opens.
+     - The comparison with the reference model in the top-level bench, whose workload decodes two blocks on each
+       engine (``make bench``). The table's assertions would not see a wrong start row, as the specification notes.
+   * - 63
+     - By the specification's own estimate the kit update cost the loop 0.31 ns against a margin of 0.3 ns, and the
+       acceptance rules disagreed: a non-negative placed kit trial in one section, within 5% of the period in another.
+     - medium
+     - One criterion: placed slack and the placed kit trial each within about 5% of the period (-0.31 ns or better)
+       before routing, and no negative setup slack at sign-off with the kit update. The cost is measured instead of
+       estimated, 0.150 ns on the placed loop (+0.864 to +0.714 ns, commit 315c806). No don't-use setting for the
+       four-input cells was added.
+     - Placed loop slack and the kit trial (``make layout-place``, ``make eco-trial``), and sign-off slack at
+       ``edec_eco``, ``edec_meco`` and ``edec_g160``, recorded run of release 3.0
+   * - 64
+     - The merger's waiting flags had no stated reset. A flag set before a core reset survived it, because a grant
+       during the reset wrapped the empty buffer's count to 7, and after the release the merger sent stale words and
+       returned credits that no packer had spent.
+     - medium
+     - ``rst_n`` clears the waiting flags, the last grant, the credit register, the skid register's word and valid
+       flag and the output register, as the specification and the interface now state.
+     - Merger bench, core reset with the skid full and words in the landing buffers: waiting flags clear during the
+       reset, no word after the release before a new send, never more than four credits (``make merge-bench``)
+   * - 65
+     - The error registers were placed in the centre column in one section and beside the status snapshot in
+       another, 1.3 mm apart, and the clear's wire, the spare rules and the ECO's budget depended on which held.
+     - medium
+     - Given once, from the integrated layout of commit 61edbad: the flag, ERR_COUNT and ERR_INFO at the west end of
+       engine 0's tile beside the snapshot, the error record between them and the parser, which placement draws west
+       into the tiles of engines 0 and 1. The long wires lie on the stream input and after the error record, and
+       ``core_error_clear`` takes a spare 19 um from its pins. Placement needed no group of its own for this.
+     - Floorplan check, 150 um rule for every error register (``make check-floorplan``), the distances of the mapping
+       in ``make meco``, and sign-off slack at ``edec_g160``, recorded run of release 3.0
+   * - 66
+     - Moving three count bits to an ``and2`` on the inverted clear gave that net 9 loads on one ``inv_1``, over
+       the fan-out limit of 8.
+     - low
+     - The ECO hangs a load beyond 8 on a copy of the same value with room: a buffered copy of the clear for the
+       ``nor2b`` cells and two buffers of the complement for the ``and2`` cells (4 flip-flops and 40 gates in the run
+       of 61edbad).
+     - ``make meco`` (fanout check of the whole block)
+   * - 67
+     - Release 2.1's loop slack was quoted as +1.135 / +0.671 ns and as +0.953 / +0.672 ns, which implied a kit cost
+       of 0.46 ns against the 0.28 ns measured.
+     - low
+     - One path with both figures, the candidate path at +0.953 / +0.672 ns (recorded run of 99df7d5). The +1.135 ns
+       belong to the window path at ``edec``.
+     - None (text)
+   * - 68
+     - The port budget was given as about 2.8 ns for both ports in one place and as 3.15 and 2.85 ns in the
+       specification.
+     - low
+     - The specification's figures stand: 6.25 - 0.2 - 2.9 = 3.15 ns for the stream input and 6.25 - 0.2 - 3.2 =
+       2.85 ns for ``m_axis_tready`` and the output. The 2.8 ns was a round figure of the tighter one.
+     - Port timing in sign-off at ``edec_g160``, recorded run of release 3.0
+   * - 69
+     - The crossing bounds were said to be one period less the setup uncertainty, which gives 6.05 and 6.94 ns, so the
+       7.0 ns bound does not follow the rule.
+     - low
+     - Both are stated as round figures below one core period. The grade's 6.0 ns also lies below 6.05 ns, and the
+       140 MHz levels keep 7.0 ns as their limits fix it. The shift constraints use 6.0 ns for both products.
+     - Crossing and reset bounds in sign-off at the four levels, recorded run of release 3.0
+   * - 70
+     - The units table still gave 600 cells for the context table, which holds 661 flip-flops in release 3.0.
+     - low
+     - The table is marked as the first estimates, the context table's row gives its 661 flip-flops, and the sizing
+       record gives the cells by unit.
+     - The sizing record's table of release 3.0
+   * - 71
+     - The statement that ``m_axis_tready`` steers only two registers left out BLOCKS_OUT. Counting at the grant would
+       count a block whose ``tlast`` word still waits in the skid register.
+     - low
+     - A registered transfer flag (``m_axis_tvalid & m_axis_tready & m_axis_tlast``) feeds BLOCKS_OUT one cycle
+       later. ``m_axis_tready`` reaches it and the skid register's gate enable, both listed with their slacks
+       (+0.849 and +1.044 ns at ``edec_g160``, integrated sign-off of 61edbad).
+     - Merger bench, BLOCKS_OUT against the blocks seen, with stalls at ``tlast`` (``make merge-bench``), and sign-off
+       slack at ``edec_g160``, recorded run of release 3.0
+   * - 72
+     - The packer's FIFO tail entry and count and the bitmap SRAM wrapper's write data end loop paths, but were in
+       neither the loop's list nor the table at 6.25 ns.
+     - low
+     - Both are listed, with their release 2.1 figures (+1.910 / +1.789, +1.844 / +1.675 and +1.654 / +1.486 ns at
+       7.14 ns).
+     - Sign-off slack at ``edec_g160``, recorded run of release 3.0
+   * - 73
+     - The distributor path said to miss the synthesis estimate at 7.14 ns matched no path of the specification.
+     - low
+     - Named: the input buffer's read pointer into ERR_COUNT, which missed by 0.13 ns at commit 30ac396 (sizing
+       record). The error record closes it: +0.875 ns into the record and +1.271 ns into the error registers at
+       ``edec_g160`` (integrated sign-off of 61edbad).
+     - Synthesis estimate (``make synth``), and sign-off slack at ``edec_g160``, recorded run of release 3.0

@@ -11,9 +11,10 @@ number of performance register pairs. The block is built with four engines. The 
 document holds for both.
 
 All outputs of the block are driven from flip-flops. ``s_axis_tdata`` and the ``reg_*`` inputs go straight to
-registers, and ``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready`` pass through a few gates into flip-flops (the
-stream ready, and the load of the output register and the valid flag of the skid register behind it), so no path runs
-combinationally from an input to an output.
+registers, and ``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready`` pass through a few gates into flip-flops and
+one clock gate's enable (the stream ready, the load of the output register, the valid flag and the clock gate of the
+skid register behind it, and the flag from which BLOCKS_OUT counts), so no path runs combinationally from an input to
+an output.
 
 Ports
 =====
@@ -574,7 +575,8 @@ written word are ignored. The version field of ID tells the two apart.
      - BLOCKS_OUT
      - RO
      - 0
-     - Blocks whose word with ``tlast`` has been transferred since the core reset, 32 bits, wrapping
+     - Blocks whose word with ``tlast`` has been transferred since the core reset, each counted one ``clk`` cycle
+       after that transfer, 32 bits, wrapping
    * - 0x10 + 2e
      - PERF_DECISIONS[e]
      - RO
@@ -833,10 +835,11 @@ because that round was loaded before the write and does not carry the clear. The
 round length L later, the next round another L later, and that round ends E cycles after its start, where E is the
 part of a round from its start to its end. A read answered at the edge after the round end is the first that is sure
 to return cleared-or-newer values. The clear acts one ``clk`` cycle after the capture, and the next capture comes
-several ``reg_clk`` cycles later, so that cycle adds nothing to the bounds. The core also records each stream error
-one ``clk`` cycle after it has checked the word that carries it, and STATUS bit 1, ERR_COUNT and ERR_INFO reach the
-register port only through the round's snapshot. A core cycle is at most 7.14 ns, less than one ``reg_clk`` cycle, so the bounds below,
-and the other bounds of this document in ``reg_clk`` cycles, are the same at both clock rates of the core.
+several ``reg_clk`` cycles later, so that cycle adds nothing to the bounds. An error is recorded in the ``clk`` cycle
+at whose end STATUS bit 1, ERR_COUNT and ERR_INFO take it, one cycle after the core has checked the word that carries
+it, and these registers reach the register port only through the round's snapshot. A core cycle is at most 7.14 ns,
+less than one ``reg_clk`` cycle, so the bounds below, and the other bounds of this document in ``reg_clk`` cycles, are
+the same at both clock rates of the core.
 
 .. list-table::
    :header-rows: 1
@@ -1036,7 +1039,8 @@ Where requests meet
        most one more word into a skid register behind the output, which gives it to the output as soon as
        ``m_axis_tready`` is high again, so the output loses no cycle. The engines stop when their output buffers
        fill, and then ``s_axis_tready`` falls as rings and header slots fill. Without back-pressure a word is not
-       delayed by the skid register.
+       delayed by the skid register. Under back-pressure the words of different engines can interleave differently
+       from release 2.1, while the order within a block is as given under `Ordering`_.
 
 Resets at the ports
 ===================
@@ -1056,8 +1060,9 @@ rising edge of its clock after its release.
      - Unchanged until the core receives ENABLE = 0, then low at the next header word 0 until the host sets
        ENABLE again.
    * - ``m_axis_*``
-     - ``m_axis_tvalid`` is low during the reset, and a word not yet transferred is lost. All blocks in flight are
-       lost. Output resumes with the words of new blocks.
+     - ``m_axis_tvalid`` is low during the reset, and a word not yet transferred is lost, the one in the skid
+       register included. All blocks in flight are lost. Output resumes with the words of new blocks, and no word of
+       a block from before the reset follows the release.
      - Unaffected. Blocks already accepted finish and their words are sent.
    * - ``reg_ack``, ``reg_rdata``
      - The port works throughout and answers every access in two cycles. Registers 0x04 to 0x1F keep a copy taken

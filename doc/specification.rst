@@ -31,8 +31,9 @@ specification. This document explains how the block produces that behaviour and 
 Units
 =====
 
-Each module sits in a file of the same name under ``rtl/``. The cell counts in the table are the plan's estimates
-before scan, for a design of about 33,000 cells with four engines.
+Each module sits in a file of the same name under ``rtl/``. The cell counts in the table are the plan's first
+estimates before scan, for a design of about 33,000 cells with four engines. They were not revised, and the sizing
+record (``runs/sizing.rst``) gives the synthesized cells of each unit for each release.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,7 @@ before scan, for a design of about 33,000 cells with four engines.
    * - ``edec_ctx_table``
      - 24 adaptive contexts with their probability rows, the probability table as logic for the update of the current
        context, the candidates' rows and two bypasses
-     - 600
+     - 600 (release 3.0: 661 flip-flops alone)
    * - ``edec_ctxsel``
      - Neighbour counts and the two candidate contexts of the next decision
      - 900
@@ -108,8 +109,10 @@ with NUM_ENGINES = 4, eight SRAMs and a peak rate of 560 M decisions per second 
 testbench and its cases take the engine count from the RTL.
 
 Release 3.0 gives every context its whole probability row again, so that the candidate path of the decision loop meets
-6.25 ns (see `Decision loop`_). This costs 450 flip-flops per engine over the table of release 2.1, and the sizing
-record gives the cells by unit.
+6.25 ns (see `Decision loop`_). The table then holds 24 x 25 + 30 + 31 = 661 flip-flops, 450 more than the 211 of
+release 2.1 (commit 30ac396 in the sizing record), before its read logic. The merger's skid register, waiting flags and
+transfer flag and the distributor's error record add 80 flip-flops to the block. The sizing record gives the cells by
+unit of release 3.0 from its recorded run.
 
 Normal operation
 ================
@@ -576,14 +579,16 @@ broken by speculation, and one decision completes in each cycle:
   The counts of the neighbours other than the current coefficient are formed a cycle ahead.
 * The context table keeps the whole probability row of each context in flip-flops: Qe bits 14 to 1, the LPS shift,
   the MPS bit and the state index. While decision n is computed, it reads the rows of both candidates. At the end of
-  the cycle, decision n selects one of them, and the selected row is registered for decision n+1, so neither the loop
-  nor the path of a candidate contains a table lookup.
+  the cycle, decision n selects one of them, and the selected row is registered for decision n+1, so no table lookup
+  follows the decision or lies on the path of a candidate.
 * If the next candidate is the context that decision n is updating, the same-context bypass supplies its updated row
   in place of a read. The rows after NMPS and after NLPS and SWITCH are looked up in the probability table, which is
-  logic, from the registered state index of the current row, and the update kind of decision n only selects among
-  them and the unchanged row.
-* The updated row is written into the table one cycle later, from a write-back register. If a candidate is the context
-  whose row still waits there, the write-back bypass supplies the write-back register's row.
+  logic, from the registered state index of the current row, and the update kind of decision n selects among them and
+  the unchanged row late in the cycle. In this case the decision drives a selection ahead of the read's OR, so the
+  path through the bypass is a loop path of its own (see below).
+* The updated row is written into the table one cycle later, from a write-back register that takes it at every edge.
+  If a candidate is the context whose row still waits there, and not the context in use, the write-back bypass
+  supplies the write-back register's row.
 * Renormalization is driven by tables, not counted. On the MPS path the shift is 0, 1 or 2 bits (A - Qe is at least
   ``0x29FF``). On the LPS path A becomes Qe, so the shift is the number of leading zeros of Qe, a property of the
   state that comes with the row. The loop selects one of these four shifts and does not count leading zeros. It does
@@ -602,35 +607,65 @@ The context table holds these registers:
      - Contents
    * - Context row (24)
      - 25
-     - Qe bits 14 to 1, LPS shift, MPS bit and state index of one context, set to the row of state 0 with MPS 0 when a
-       block starts, on a clock gate of its own
+     - Qe bits 14 to 1, LPS shift, MPS bit and state index of one context, on a clock gate of its own, without reset
    * - Current row
      - 30
-     - The row and the context number of the decision in progress
+     - The row and the context number of the decision in progress, reset to context 0 at state 0 and loaded with it
+       at a block start
    * - Write-back
      - 31
-     - Valid bit, context number and updated row of the last decision
+     - Valid bit and context number of the last decision, reset by ``rst_n``, and its updated row, taken at every
+       edge without reset
 
-Each context's clock gate opens only for the write-back of that context and for the start of a block, so all 24
-contexts take their data from the write-back register and need no multiplexer to hold their row. A next candidate
-can only be a significance or refinement context and a sign candidate only a sign context, so each read covers 15 or
-9 contexts. Qe always has bit 15 clear and bit 0 set, so the rows keep bits 14 to 1. The probability table is the
-47-row table of the arithmetic decoder, and the LPS shift of a row is the number of leading zeros of its 16-bit Qe (1
-for ``0x5601``, 15 for ``0x0001``). Each row costs 18 flip-flops more than a state index and an MPS bit, in the 24
-contexts and in the write-back register, which makes 450 per engine and 1,800 with four engines.
+Each context's clock gate opens for the write-back of that context and for the start of a block. All 24 contexts
+take one data input, the output of a single 25-bit select behind the write-back register, which gives the row of state
+0 with MPS 0 (Qe ``0x5601``, shift 1) at a block start and the write-back register's row otherwise. No context needs a
+multiplexer to hold its row, and a block start loads the initial row whatever the write-back register still holds
+from the block before. A next candidate can only be a significance or refinement context and a sign candidate only a
+sign context, so each read covers 15 or 9 contexts. Qe always has bit 15 clear and bit 0 set, so the rows keep bits 14
+to 1. The probability table is the 47-row table of the arithmetic decoder, and the LPS shift of a row is the number of
+leading zeros of its 16-bit Qe (1 for ``0x5601``, 15 for ``0x0001``). Each row costs 18 flip-flops more than a state
+index and an MPS bit, in the 24 contexts and in the write-back register, which makes 450 per engine and 1,800 with
+four engines.
 
-A candidate's read passes only the decode of its context number, the AND-OR read of the stored rows and the two
-bypasses, which join the AND-OR as further inputs: the write-back register's row, and for the next candidate the
-updated row. The entries that a bypass replaces are masked by decodes of the registered context numbers, and the
-compares of the candidate with those numbers run beside the read. The two lookups of the table start from the current
-row's state index at the start of the cycle and are finished long before the decision, so a sign candidate and a next
-candidate of another context need no lookup at all.
+A candidate's read is an AND-OR over the stored rows of its range, and the bypasses join it as further inputs.
+Decodes of the registered context numbers mask the stored rows that a bypass replaces, and the compares of the
+candidate with those numbers run beside the decode of its own number. For the next candidate exactly one input is
+enabled:
 
-When a block starts, every context is set to the row of state 0 with MPS 0 (Qe ``0x5601``, shift 1), the current row
-is loaded with context 0 at that row, and the write-back register is emptied. The first decision of a block is the
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Input of the next candidate's read
+     - Enabled when
+   * - Updated row (same-context bypass)
+     - The candidate is the context in use
+   * - Write-back register's row (write-back bypass)
+     - The write-back register is valid and holds the candidate's context, and that context is not the one in use
+   * - Stored row of the candidate
+     - The candidate is neither of these
+
+The same-context bypass thus takes priority. After two decisions in a row on one context, the write-back register
+holds the context in use with a row one update behind the updated row, and that row must not join the OR. The sign
+candidate takes the write-back register's row when the register is valid and holds the candidate's context, and its
+stored row otherwise. The two lookups of the table start from the current row's state index at the start of the cycle
+and are finished long before the decision, so a sign candidate and a next candidate of another context need no lookup
+at all.
+
+For example, in the top bitplane of a block whose coefficients (0, 0), (0, 1) and (0, 2) have no significant
+neighbour, the first three significance decisions all use context 0. Decision 0 runs at state 0 and gives a 0 by an
+MPS exchange, so the same-context bypass supplies the row of state 1 for decision 1, and the write-back register takes
+context 0 with that row. Decision 1 also gives an MPS exchange. Its next candidate, context 0, is the context in use
+and the one in the write-back register, so only the updated row is enabled, that of state 2 (Qe ``0x1801``, shift 3),
+while the write-back register's row of state 1 and the stored row of state 0 are masked. Had both bypasses been
+enabled, the OR of the rows of states 1 and 2 would have given a Qe of ``0x3C01``, which belongs to no state.
+
+When a block starts, every context takes the initial row through the select above, the current row is loaded with
+context 0 at that row, and the write-back register's valid bit falls. The first decision of a block is the
 significance decision of (0, 0) in its top bitplane, which has no significant neighbour, so it always uses context 0.
-The write-back register is valid only in the cycle after a decision in any case, so no update of the previous block
-can reach the new one through the bypass.
+The write-back register is valid only in the cycle after a decision, and a block start comes at least 10 cycles after
+the last decision of the block before, so no update of that block can reach the new one through the bypass.
 
 As an example, take a later bitplane of a row in which coefficients (0, 0), (0, 1), (0, 3) and (0, 4) are already
 significant and positive, (0, 2) is not, and no coefficient of the next row is significant. Context 19 stands at
@@ -676,18 +711,33 @@ bypass supplies the row of state 17 (Qe ``0x4801``, shift 1). If (0, 2) becomes 
 decision with context 15, read from its stored row. A sign candidate is always a different context from the one in
 use, because a sign decision can only follow a significance decision, so it needs only the write-back bypass.
 
-The table checks in simulation that the row of every decision equals the stored row of its context, counting a row
-that waits in the write-back register, that every stored row and the write-back register's row equal the table's row
-of their own state index, that each selected candidate lies in the range that its read covers, that a sign candidate
-is only offered while the decision in use has a significance context (0 to 8), and that each block starts from
-context 0 at state 0 with an empty write-back register.
+Assertions in the table check at every decision that the row in use equals the table's row of its context's state
+and the row that the context holds, counting a row that waits in the write-back register, that each selected
+candidate lies in the range that its read covers, and that a sign candidate is only offered while the decision in
+use has a significance context (0 to 8). A further assertion checks that each block starts from context 0 at state 0
+with an empty write-back register. A read that ORed two rows fails the second check at once. A block start that
+loaded a wrong row into every context would pass them all, because each row would still match its own state, and
+only the comparison of the decoded words with the reference model finds it, in the second block of an engine.
 
 The path through the loop inside one cycle is the 16-bit subtraction and the comparisons with Qe, the exchange
-decision, and the selections that the decision drives: the next candidate's row and the updated row in the context
-table, the shifted A and Chigh in the decoder, the next bits and fill of the bit buffer in the unstuffer, the window
-registers of the context selector, and the current word of the bitmap cache. Each of these registers ends a path of
-the loop. The bitmap cache takes the decision only at the clock gate of its current word and at the sign bit of a
-sign decision (see `Bitmap memory`_).
+decision, and the selections that the decision drives. Each of these registers ends a path of the loop:
+
+* the current row, through the selection between the next and the sign candidate's row, and, when the next candidate
+  is the context in use, also through the update kind's select of the updated row, its AND with the same-context hit
+  and the OR of the read ahead of that selection,
+* the write-back register's row, through the update kind's select of the updated row,
+* A and Chigh in the decoder, and the next bits and fill of the bit buffer in the unstuffer,
+* the window registers of the context selector,
+* the current word of the bitmap cache, through its clock gate's enable and the select of its next word, and the
+  bitmap SRAM wrapper's input register, which takes the word with the sign bit of a sign decision that ends a group
+  (see `Rows of two to four words`_),
+* the packer's FIFO tail entry, which takes the word being formed at every decision, and the FIFO count, which the
+  group end moves.
+
+The same-context hit is a compare of the next candidate with the registered context number and settles with the
+candidate, before the decision. After the comparisons the path into the current row therefore adds the update kind's
+select, the AND and at least one OR level to the selection of the other loop paths, and the budget at 6.25 ns lists
+it as a loop path of its own (see `Budgets at 6.25 ns`_).
 
 Between blocks an engine makes no decision for 10 to 12 cycles when the next block already waits in its ring. The
 ring port releases the finished block in the cycle after the last decision, or one cycle later when a write-bus word
@@ -751,13 +801,6 @@ bitplane the current and below words are zero instead of read, so the SRAM does 
 only after the same block has written it. The words of rows and groups outside the block are never read or written,
 because the SRAM still holds an earlier block's bits there. Nothing is read for the bitplane after the last decoded
 one.
-
-The decision reaches the cache late in the cycle, so registers alone (the block start, the row end, the column and the
-kind of decision) select the next value of ``current``: the next row's word at a row end, the next group's word at a
-group end, and otherwise the word with the bits of a sign decision. The decision itself only opens the word's clock
-gate, which a significance decision of 1 keeps closed because the sign decision of the same coefficient follows, and
-gives its value as the sign bit of a sign decision to the words that take the updated current word. In the cache it
-thus drives the enables of the clock gates and the sign bits, and never a select of whole words.
 
 Rows of two to four words
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -888,18 +931,26 @@ group end too late in the cycle to hold it alone. This is the output hold of the
 The merger grants one engine with a waiting word in each cycle, in round-robin order, while its skid register is
 empty. The grant depends on registers only: the skid register's valid flag, the last grant, and a waiting flag for
 each landing buffer, which is registered from the buffer's next count and so equals a count above 0. A grant moves
-the landing buffer's read pointer and returns the credit. Its word goes into the output register that drives
-``m_axis`` when that register is empty or its word is taken in this cycle, and into the skid register otherwise. In
-a cycle that finds the skid register full, the merger grants nothing, and the output register takes the skid
-register's word as soon as it is free.
+the landing buffer's read pointer and sets the credit register, which returns the credit. Its word goes into the
+output register that drives ``m_axis`` when that register is empty or its word is taken in this cycle, and into the
+skid register otherwise. A cycle that finds the skid register full grants nothing, and the output register takes the
+skid register's word as soon as it is free.
 
-``m_axis_tready`` therefore only steers these two registers. It passes a few gates into the load of the output register
-and the skid register's valid flag, about 60 flip-flops, and reaches none of the landing buffers' pointers and counts,
-the credits or the round-robin state. A word that is not held reaches the output register at the end of the cycle of its
-grant, so its latency is the same as without the skid register. When ``m_axis_tready`` falls, the merger grants at most
-one more word, into the skid register, and then stops, so the block holds at most one word more than the landing buffers
-and the output register. The skid register lies behind the grant, and its word has already returned its credit, so the
-credits and the depth of the landing buffers are not affected by it (see `Credit round trip`_).
+``m_axis_tready`` therefore steers only the output stage. It passes a few gates into the load of the output register
+and ``m_axis_tvalid`` (59 flip-flops), the skid register's valid flag, the enable of the skid register's clock gate and
+the transfer flag from which BLOCKS_OUT counts, and it reaches none of the landing buffers' pointers and counts, the
+credits or the round-robin state. The transfer flag registers ``m_axis_tvalid & m_axis_tready & m_axis_tlast``, and
+the 32-bit count adds it one cycle later. BLOCKS_OUT thus counts a block one cycle after its last word has left, and
+never while that word still waits in the skid register.
+
+With ``m_axis_tready`` high the skid register stays empty, and each word reaches the output register at the end of the
+cycle of its grant, as in release 2.1. The merger's output matched that of release 2.1 cycle for cycle over 50,000
+cycles in this case (commit 9c37c6c). When ``m_axis_tready`` falls, the merger grants at most one more word, into the
+skid register, and then stops. The merger then holds at most 4 x 4 + 2 words, one more than in release 2.1, and as a
+word granted in a stalled cycle waits in the skid register instead of its landing buffer, the interleaving of the
+engines' words under back-pressure can differ from that of release 2.1. The order within a block and among the words
+of one engine does not change. The skid register lies behind the grant, and its word has already returned its credit,
+so the credits and the depth of the landing buffers are not affected by it (see `Credit round trip`_).
 
 .. list-table::
    :header-rows: 1
@@ -935,25 +986,43 @@ credits and the depth of the landing buffers are not affected by it (see `Credit
      - 4
      - 58
      - tail entry, when a word arrives
+   * - Waiting flags
+     - merger, per engine
+     -
+     - 1
+     - every cycle, from the landing buffer's next count above 0
    * - Skid register
      - merger
      - 1
      - 58 + 1
-     - the word at every grant, the valid flag at a grant while the output register is held
+     - the word when a grant meets an output register whose word is not taken, the valid flag every cycle
    * - Output register
      - merger
      - 1
      - 58
      - while it is free, from the skid register if that is full and from the grant otherwise, with ``m_axis_tvalid``
+   * - Transfer flag
+     - merger
+     -
+     - 1
+     - every cycle, from ``m_axis_tvalid & m_axis_tready & m_axis_tlast``, for BLOCKS_OUT
 
 A word register of 58 bits with a load multiplexer costs about three cells per bit in this kit (the flip-flop, an
 AND-OR-invert gate and an inverter). The FIFO entries, the send register, the landing entries and the skid register's
 word are therefore each loaded through a clock gate of their own (``edec_clock_gate``, opened by ``scan_en`` like all
-gates), and their flip-flops have neither a load multiplexer nor a reset. A count or a valid flag guards each of these
-registers, so no unwritten value is ever read. The skid register's gate opens at every grant, whether the word stays
-there or not, so that ``m_axis_tready`` does not reach a gate enable. Its valid flag is reset by ``rst_n`` with
-``m_axis_tvalid``, so a core reset drops a word held there like the one on the output. The output register stays on
-the ungated clock, so that the timing of the ``m_axis`` pins does not change.
+gates), and their flip-flops have no load multiplexer. A count or a valid flag guards each of these registers, so no
+unwritten value is ever read, and only the skid register's word has a reset. Its gate opens only in a cycle in which a
+grant meets an output register whose word is not taken (``skid_fill``), so ``m_axis_tready`` reaches this one gate
+enable as well. The output register stays on the ungated clock, so that the timing of the ``m_axis`` pins does not
+change.
+
+A core reset clears every register of the merger that holds or announces a word or a credit: the landing buffers'
+counts and pointers, the waiting flags, the last grant, the credit register, the skid register's word and valid flag,
+the output register with ``m_axis_tvalid``, the transfer flag and BLOCKS_OUT. Words held anywhere in the merger are
+dropped, and after the release no word leaves and no credit returns until an engine sends a new word. Without its
+reset, a waiting flag set before the reset would survive it, because a grant during the reset wraps the empty
+buffer's next count to 7, and after the release the merger would send stale words and return credits that no packer
+had spent.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~
@@ -1164,17 +1233,23 @@ Hazards
   The send register's own gate sits behind the engine gate, so it loads only in a cycle where the send counts.
 * The grant is one-hot, which an assertion in the merger checks, so two engines never share a cycle of the output.
 * A grant into a full skid register would overwrite its word, and a skid register filled while the output is free
-  would hold a word back out of order. The merger asserts that no grant comes while the skid register is full, that
-  the skid register fills only in a cycle in which the output register holds a word that is not taken, and that it
-  empties into the output register in the first cycle in which that is free. It also asserts that each waiting flag
-  equals its buffer's count above 0.
+  would hold a word back out of order. The merger asserts that the skid register never fills while it is full, that
+  it holds a word only behind a full output register, and that the words held in the two registers change at each
+  edge by the grants less the transfers, so a word that the output register fails to take from the skid register is
+  reported. It also asserts that each waiting flag equals its buffer's count above 0 and that no grant finds its
+  buffer empty.
 
 These assertions run in every bench run. The merger bench adds random senders and random ``m_axis_tready`` with the
 buffers often full, and checks that every word arrives once and in order per engine, that each engine holds its four
 credits again after a drain, that an engine alone sends one word per cycle next to the centre column and two in
 three cycles one tile further out, and that no more than one word waits beyond the landing buffers and the output
-register. Its cases also drop ``m_axis_tready`` in the cycle of a word with ``tlast`` and assert ``rst_n`` with the
-skid register full.
+register. Its cases also drop ``m_axis_tready`` in the cycle of a word with ``tlast`` and assert ``rst_n`` with the skid
+register full and words in the landing buffers, and BLOCKS_OUT must equal the blocks seen before the reset and at the
+end of the run. The reset case checks that
+the waiting flags, the skid register and ``m_axis_tvalid`` are clear during the reset, that no word appears after the
+release before a new one is sent, and that no engine ever holds more than its four credits. Copies of the merger whose
+grant ignores a full skid register, whose waiting flags lag the counts by a cycle, or whose output register never
+takes the skid register's word each fail the bench and an assertion (``make merge-bench-fails``).
 
 Registers and the configuration crossing
 ----------------------------------------
@@ -1253,7 +1328,7 @@ synchronizers.
    * - Last cycle's error (``error_fire_last``, in the distributor), version 2
      - ``clk``
      - 1
-     - Every edge, from ``error_fire``
+     - Every edge, from ``error_record``
      - 0
    * - Snapshot (``status_held``)
      - ``clk``
@@ -1495,9 +1570,9 @@ same round and at the same capture as a configuration written at the same time.
   ``capture & config_held_clear``. It is thus 1 for the one cycle after the capture cycle of a round that carries the
   clear, the clearing cycle, and it drives the distributor's ``error_clear``.
 * The distributor's flip-flop ``error_fire_last``, also on the ungated ``clk`` and reset by ``rst_n``, takes
-  ``error_fire`` at every edge, so in the clearing cycle it holds the error of the capture cycle. At the end of the
-  clearing cycle the distributor sets ``error_seen`` to ``error_fire | error_fire_last`` and ``error_count`` to
-  ``error_fire + error_fire_last`` (0, 1 or 2), and loads ERR_INFO only when an error fires, as before (see
+  ``error_record`` at every edge, so in the clearing cycle it holds the error recorded in the capture cycle. At the end
+  of the clearing cycle the distributor sets ``error_seen`` to ``error_record | error_fire_last`` and ``error_count``
+  to ``error_record + error_fire_last`` (0, 1 or 2), and loads ERR_INFO only when an error is recorded, as before (see
   `Stream errors`_).
 
 The clear needs no synchronizer of its own. The core reads ``config_held_clear`` only through ``capture``, which its
@@ -1510,15 +1585,15 @@ two more synchronizers and a second round trip for nothing that the round does n
 
 The snapshot of the round is taken at the capture edge, one cycle before the clear acts, from the error registers'
 outputs before that edge. It holds every error up to the cycle before the capture cycle, and the clear removes exactly
-these. An error that fires in the capture cycle is recorded at the same edge, after the snapshot has sampled the
-registers, and one in the clearing cycle later still. The new count starts with both, the first through
+these. An error recorded in the capture cycle reaches the error registers at the capture edge, after the snapshot has
+sampled them, and one recorded in the clearing cycle later still. The new count starts with both, the first through
 ``error_fire_last``, so every error shows either in the snapshot of the round that carries the clear or in the count
 after the clear, and none in both. The next round's snapshot holds that count with the errors recorded since. Without
 ``error_fire_last`` the cycle by which the registered pulse trails the snapshot would lose an error of the capture
-cycle, which only ERR_INFO would still show. Errors can fire in consecutive cycles, for example for one-word blocks
-(``tlast`` on header word 0) that arrive one per cycle, so the count after the clear can be 2. The next capture needs
-the request to fall and rise again, several register cycles later, so the clearing cycle is over long before it. The
-time after which reads return cleared-or-newer values therefore depends on the rounds alone, and the interface
+cycle, which only ERR_INFO would still show. Errors can be recorded in consecutive cycles, for example for one-word
+blocks (``tlast`` on header word 0) that arrive one per cycle, so the count after the clear can be 2. The next capture
+needs the request to fall and rise again, several register cycles later, so the clearing cycle is over long before it.
+The time after which reads return cleared-or-newer values therefore depends on the rounds alone, and the interface
 specification, section Stream error clear, derives it.
 
 The resets and a stopped clock act on the clear as follows:
@@ -1622,7 +1697,7 @@ Hazards
    * - A stream error in the capture cycle of a clear, which the round's snapshot misses and a clear to 0 would
        remove, or errors in both the capture and the clearing cycle (version 2)
      - ``error_fire_last`` carries the error of the capture cycle into the clearing cycle, where the count takes
-       ``error_fire + error_fire_last``. A bench that fires errors in the capture cycle, the clearing cycle and both
+       ``error_record + error_fire_last``. A bench that records errors in the capture cycle, the clearing cycle and both
        must find the snapshot's count and the count after the clear adding up to the errors sent, with a count of 2
        after the clear in the last case.
 
@@ -1649,8 +1724,11 @@ Clocks
 The two clocks are asynchronous. The only paths between them are the crossing's request, acknowledge and ready
 flag, each through a two-stage synchronizer, and the configuration and snapshot buses, which are held stable while
 they are sampled. In version 2 the clear bit of the launch register is part of the configuration bus. The constraints
-bound every path between the clocks, and the paths from the two reset pins, below one core period by about the setup
-uncertainty: 7.0 ns from the 7.14 ns of the 140 MHz product, and 6.0 ns from the 6.25 ns of the speed grade.
+bound every path between the clocks, and the paths from the two reset pins, by a round figure below one core period:
+7.0 ns for the 140 MHz product and 6.0 ns for the speed grade. The grade's bound also lies below its period less the
+setup uncertainty (6.05 ns). The 140 MHz bound lies 0.14 ns below its period, inside the uncertainty of 0.2 ns, and
+stays as the limits of the 140 MHz levels fix it. The shift mode bounds the same paths at 6.0 ns for both products
+(see `Modes`_).
 
 Resets
 ------
@@ -1679,6 +1757,19 @@ The functional mode (``func``) has ``scan_en`` and ``test_mode`` at 0 and the cl
 mode (``shift``) both are 1 and both clocks run at 40 ns. ``scan_en`` opens all clock gates through their test
 enable, and ``test_mode`` bypasses both reset synchronizers, so the asynchronous reset pins are driven from
 ``rst_n`` and ``reg_rst_n`` directly.
+
+Both products take the same shift constraints. They bound the crossings and the paths from the reset pins at the
+speed grade's 6.0 ns, the tighter of the two products' bounds, which the grade's limits require of every mode. The
+shift setup slack of the 140 MHz levels thus falls by 1 ns and stays at about +3.4 ns (+3.381 ns for the whole block
+in the metal-only ECO's report on the integrated database of commit 61edbad).
+
+A further set of constraints times the change of ``scan_en`` between shift and capture. It takes the shift constraints
+with ``scan_en`` left free, gives ``scan_en`` an input delay of 45% of the shift period (18 ns) on each clock, and
+times its paths to the scan enable of every scan flip-flop and the test enable of every clock gate against the shift
+clock of the register behind them. Spare flip-flops, whose scan enables sit on tie cells, count only once a metal-only
+ECO joins them to the ``scan_en`` tree. With the flow of commit cd7905f on release 2.1's RTL laid out at 6.25 ns, the
+view reaches 8,150 pins (7,987 scan enables and 163 test enables of clock gates), with a setup slack at slow of
++15.674 ns at ``edec`` and +15.398 ns at ``edec_eco`` and a hold slack at fast of +0.020 and +0.024 ns.
 
 Clock gating
 ------------
@@ -1715,10 +1806,11 @@ or a valid flag guards them.
      - The above and below words, the current word, the lookahead, and each of the four queue words
    * - ``edec_ctx_table`` (each)
      - 24
-     - The update of one context's row
+     - The write-back of one context's row, and the start of a block
    * - ``edec_merger``
      - 17
-     - The landing of a word in each of the four entries of each engine, and a grant for the skid register's word
+     - The landing of a word in each of the four entries of each engine, and a grant that meets a stalled output
+       for the skid register's word
    * - ``edec_cfg_sync``
      - 3
      - The launch register at a round start (not the first after a register reset), the core configuration with the
@@ -1786,19 +1878,20 @@ first padding word, fills the rest of the block with ones, and ends the block li
 early ``tlast`` is taken as a new header. The earlier rule of discarding up to the next ``tlast`` would have thrown
 away the following good block. Discarded words are accepted and dropped, so a bad block does not stall the input.
 
-The distributor checks each word in the cycle in which it leaves the input buffer and registers the outcome:
-``error_fire``, with the code and the tag, is set at the end of that cycle, and the flag, ERR_COUNT and ERR_INFO take
-it at the end of the next. An error is thus recorded one core cycle after its check. The error registers reach the
-register port only through the status snapshot, so the port sees nothing of that cycle, and the register stage keeps
-the check of the head word off the paths into ERR_COUNT, which the metal-only ECO lengthens (see `Budget of the
-change`_).
+The distributor checks each word in the cycle in which it leaves the input buffer, and its error record registers
+the outcome at every edge: ``error_record``, the code in ``error_record_code`` and the tag in ``error_record_tag``. We
+say that an error is recorded in a cycle when ``error_record`` is high in it. The flag, ERR_COUNT and ERR_INFO take
+the error at the end of that cycle, one core cycle after the check of its word, and ERR_INFO loads from the registered
+code and tag. The error registers reach the register port only through the status snapshot, so the port sees nothing
+of that cycle. The record stage keeps the check of the head word off the paths into the error registers, which the
+metal-only ECO lengthens (see `Budget of the change`_).
 
 In version 1 only a core reset clears the flag and ERR_COUNT. In version 2 a register write also clears them. The
 distributor sees that clear as a one-cycle pulse on ``error_clear`` in the cycle after the capture cycle of the round
-that carries it, the clearing cycle (see `Error clear`_). A register ``error_fire_last`` holds ``error_fire`` of the
-cycle before, which in the clearing cycle is the capture cycle. On the pulse the flag takes
-``error_fire | error_fire_last`` and the count ``error_fire + error_fire_last``, while ERR_INFO loads only when an error
-fires, as at any other edge. An error in the capture cycle or in the clearing cycle is therefore counted after the
+that carries it, the clearing cycle (see `Error clear`_). A register ``error_fire_last`` holds ``error_record`` of the
+cycle before, which in the clearing cycle is the capture cycle. On the pulse the flag takes ``error_record |
+error_fire_last`` and the count ``error_record + error_fire_last``, while ERR_INFO loads whenever an error is recorded,
+as at any other edge. An error recorded in the capture cycle or in the clearing cycle is therefore counted after the
 clear, with the flag at 1, ERR_COUNT 1 and that error in ERR_INFO. An error in each gives ERR_COUNT 2, and ERR_INFO
 holds the second. The round's snapshot, taken at the capture edge, holds the count of every earlier error, and the next
 snapshot holds the errors from the capture cycle on, so each error is counted once. A clear that won over an error would
@@ -1856,9 +1949,9 @@ as long as the output does not hold it (see `Throughput`_). An empty block has n
 Physical plan
 =============
 
-All sizes and margins in this section are planned estimates. Measured figures are recorded under ``runs/`` with the
-runs that produce them, the cell counts of synthesis in ``runs/sizing.rst`` and the figures of the layout after
-layout.
+Sizes and margins in this section are planned estimates unless a run is named with them. Measured figures are
+recorded under ``runs/`` with the runs that produce them, the cell counts of synthesis in ``runs/sizing.rst`` and the
+figures of the layout after layout.
 
 Floorplan
 ---------
@@ -1926,131 +2019,185 @@ From release 2.1 the frozen layout holds a pool of spare cells, so that a later 
 vias alone (see `Metal-only ECO`_). The pool is sized for a small change, such as a new register bit with its
 crossing, a small state machine with its decode, or the gating of an existing count. It is placed in clusters, each
 of which holds what such a change needs at one spot: a few flip-flops, gates for the next state and the decode,
-buffers to repair the timing of the new wires, and a diode for the antenna rule.
+buffers to repair the timing of the new wires, and a diode for the antenna rule. The common clusters are spread over
+the columns and tiles. Release 3.0 adds smaller status clusters among the registers that a fix of the status, the
+stream errors or the register map feeds, so that such a fix finds its gates close by at 6.25 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 30 12 12 46
 
    * - Cell
-     - Per cluster
+     - Per common cluster
+     - Per status cluster
      - Use
    * - ``sg13g2_sdfrbpq_1``
      - 2
+     - 1
      - New register bits. It is the design's own scan flip-flop with reset, so a new bit gets a reset and the same
        timing as its neighbours. It has no enable, so a load enable takes a ``mux2`` or a leaf of a gated clock.
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 2 each
+     - 1 each
      - Decode of a few bits in either polarity, without inverters
    * - ``sg13g2_and2_1``
-     - 5
+     - 3
+     - 3
      - Decode, and the gating of existing data by a new condition, one gate per bit
    * - ``sg13g2_nor2b_1``
+     - 1
      - 2
      - An AND with one inverted input (``B_N & !A``) in one cell, such as a next state gated by a clear (next state
        AND NOT clear) without an inverter on the clear
    * - ``sg13g2_or2_1``
      - 2
+     - 1
      - Decode, and a new term on an existing bit
-   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
-     - 1 each
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 1
+     - A compare or a counter bit
+   * - ``sg13g2_xnor2_1``
+     - 1
+     -
      - A compare or a counter bit
    * - ``sg13g2_inv_1``
      - 2
+     - 1
      - Polarity
    * - ``sg13g2_mux2_1``
      - 2
+     - 2
      - A load enable or a select, or an AND with an inverted input when one data input is tied low
-   * - ``sg13g2_a21o_1``, ``sg13g2_o21ai_1``
-     - 1 each
-     - The next state of a set-and-hold flag in one cell (the ``o21ai`` is the kit's only OR-AND cell)
-   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
-     - 1 each
+   * - ``sg13g2_a21o_1``
+     - 1
+     - 1
+     - The next state of a set-and-hold flag in one cell
+   * - ``sg13g2_o21ai_1``
+     - 1
+     -
+     - The kit's only OR-AND cell
+   * - ``sg13g2_buf_2``
+     - 1
+     - 1
      - A long new wire, a fan-out above the limit of 8, or a hold repair
+   * - ``sg13g2_buf_4``
+     - 1
+     -
+     - As ``buf_2``, for a longer wire or more loads
    * - ``sg13g2_antennanp``
+     - 1
      - 1
      - An antenna diode for a new net that a metal bridge cannot cure (see `Metal-only ECO`_). Its pin is left open,
        because a diode has no gate that could float.
 
-A cluster thus holds 25 logic spares with 56 input pins, which take 7 tie cells of at most 8 pins each, and the
-diode. Nine of them are of the AND type (``and2``, ``nor2b`` and ``mux2``), the kinds that gate an existing bit by a
-new condition, which the count bits of the status clear took one per bit. No cell of the mix is on the kit update's
-banned list (see `Kit-update ECO`_), so the pool passes that ECO unchanged.
+A common cluster thus holds 22 logic spares with 50 input pins, which take 7 tie cells of at most 8 pins each, and
+the diode. A status cluster holds 15 logic spares with 34 input pins on 5 tie cells, and the diode. Seven of these 15
+are of the AND type (``and2``, ``nor2b`` and ``mux2``), the kinds that gate an existing bit by a new condition, which
+the count bits of the status clear take one per bit. The status cluster keeps an ``a21o`` because it can stand in
+for a common cluster of the west column (see below). No cell of either mix is on the kit update's banned list (see
+`Kit-update ECO`_), so the pool passes that ECO unchanged.
 
-A reserve of 1 to 2% of the block's cells is usual for such a pool. The plan counts from the 34,942 cells of release
-2.0, the cell count of its recorded sign-off run (commit 30ac396), of which 1.5% is 524 cells. Release 2.1 rounded
-this up to 25 clusters, so that every engine tile gets the same five, the centre column 3 and the west column 2. A fix
+A reserve of 1 to 2% of the block's cells is usual for such a pool. Release 2.1 counted from the 34,942 cells of
+release 2.0, the cell count of its recorded sign-off run (commit 30ac396), of which 1.5% is 524 cells, and rounded this
+up to 25 common clusters, so that every engine tile gets the same five, the centre column 3 and the west column 2. A fix
 is most likely to touch the register file, the crossing, the distributor or the status logic, which the two columns
-hold, so each column gets at least two clusters. Release 3.0 adds three clusters at the registers that such a fix
-feeds, two among the error registers and one among the launch register and the register file, which makes 28
-clusters and 700 logic spares, 2.0% of the 34,942 cells and less of release 3.0's own count.
+hold, so each column gets at least two clusters. The floorplan check bounds the logic spares of release 3.0 by 2% of
+the block's other cells.
 
-The clusters of a region stand among its registers, so the distance from a register to its nearest cluster follows
-from each cluster's share of the region. A tile has about 0.343 mm2 outside its SRAMs and their halos, so each of its
-five clusters serves a square of about 262 um, whose corners lie 262 um from its centre along the routing directions.
-The columns give less, 67 + 186 = 253 um in the west column (134 um wide, two clusters) and 119 + 124 = 243 um in the
-centre column (238 um wide, three clusters). A cluster keeps its radius of 40 um clear of the keep-outs in the table
-below, and since registers may sit in the 30 um clearance beside a keep-out, this can hold a cluster's centre up to
-70 um off the middle of its share. Together that gives at most 332 um in the worst corner of a tile. The floorplan
-check bounds the distance from every register to the centre of its nearest cluster by 330 um along the routing
-directions, and the placed layout of the recorded run of release 2.1 (commit 99df7d5) measures 286 um, so the worst
-corner does not occur.
+The common clusters of a region stand among its registers, so the distance from a register to its nearest cluster
+follows from each cluster's share of the region. A tile has about 0.343 mm2 outside its SRAMs and their halos, so each
+of its five clusters serves a square of about 262 um, whose corners lie 262 um from its centre along the routing
+directions. The columns give less, 67 + 186 = 253 um in the west column (134 um wide, two clusters) and 119 + 124 =
+243 um in the centre column (238 um wide, three clusters). A cluster keeps its radius of 40 um clear of the keep-outs
+in the table below, and since registers may sit in the 30 um clearance beside a keep-out, this can hold a cluster's
+centre up to 70 um off the middle of its share. Together that gives at most 332 um in the worst corner of a tile. The
+floorplan check bounds the distance from every register to the centre of its nearest cluster by 330 um along the
+routing directions.
 
 A rewired path at 6.25 ns cannot take a spare that far away, since each 100 um between a gate's pins and its spare
-cost the count bits of release 2.1 about 0.28 ns at slow (see `Budget of the change`_). The registers that a likely
-fix feeds therefore get spares of its kinds within about 150 um. These are the error registers (the error flag,
-ERR_COUNT, ERR_INFO and the registered detection), the launch register, and the register file's configuration,
-read-data and acknowledge registers. The floorplan check holds two more rules for them. Each of these registers has a
-cluster centre within 110 um, so that every spare of that cluster lies within 150 um. For each error register, the
-clusters whose centres lie within 110 um of it hold at least 18 AND-type spares, as many as the status clear takes
-for the count and the flag, and at least 3 ``mux2`` among them for the selects of the flag and of count bits 1 and 0.
-Two clusters give exactly 18, so the two among the error registers are placed close enough to serve all of them, and
-any cluster of the region nearby adds to the count.
+cost the count bits of release 2.1 about 0.28 ns at slow (see `Budget of the change`_). The status registers therefore
+get every kind that a likely fix takes (``and2``, ``nor2b``, ``mux2``, ``nand2``, ``nor2``, ``or2``, ``xor2``,
+``a21o`` and the flip-flop) within 150 um along the routing directions, measured from the register to the spare cell
+itself. The status registers are the distributor's error registers with the error record (``error_*``), the
+crossing's snapshot, status copy and launch registers (``status_*``, ``config_held_*``, ``launch_*``) and the whole
+register file, 853 registers in all.
+
+The layout places the status clusters first, after global placement, by a search over candidate spots among the
+status registers. Each step takes the register that is still short of some kind and has the fewest free spots that
+would serve it, and tries its spots in order, the one that serves the most short registers first. A spot that would
+leave another short register without any free spot is passed over, and where a register is left without a spot, or
+the 16 status clusters allowed are used up, the search goes back and takes a later spot at an earlier step. The
+distances are counted to the planned cells with a margin of 15 um for legalization. The common clusters then settle
+among the registers by k-means, as in release 2.1, and a status cluster stands in for one of the common clusters
+planned for its tile as long as every register of the tile stays within 260 um of a cluster, the 330 um bound less the
+clearance and the radius.
+
+The error registers lie where placement puts them, since the distributor has no placement region. In the integrated
+layout of commit 61edbad the error flag, ERR_COUNT and ERR_INFO lie at the west end of engine 0's tile (x 250 to 435 um)
+beside the status snapshot (x 20 to 365 um), which reads them, and the error record lies between them and the parser (x
+530 to 720 um). Placement drew the distributor's input buffer and parser westward too, into the logic bands of engines 0
+and 1 (x 690 to 1,030 um), while the stream pins stay in the centre column (from x 1,477 um) and most of the port
+register near them (x 840 to 1,500 um). The long wires of the error path therefore lie ahead of the parser, on the
+stream input, and after the error record, where a path starts at a flip-flop. The path from the input buffer's read
+pointer into the error record runs about 200 um, and the error record lies 270 to 530 um from the error registers. The
+status clusters stand among the error registers, so the gates that the status clear adds sit near the registers that
+they feed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
-   * - Figure (plan)
-     - Value
-   * - Logic spares per cluster
-     - 25, with 56 input pins, 9 of them of the AND type
-   * - Clusters: each engine tile, centre column, west column, at the error registers, at the launch register
-     - 5, 3, 2, 2, 1 (28 in all)
-   * - Logic spares
-     - 700 (2.0% of 34,942 cells)
-   * - Antenna diodes (``sg13g2_antennanp``)
-     - 1 per cluster, 28 in all
-   * - Tie cells (``sg13g2_tielo``), at most 8 pins each
-     - 7 per cluster, 196 in all
+   * - Figure
+     - Rule
+     - Integrated netlist (commit 3e3e001)
+   * - Status clusters, west column and engine 0's tile
+     - at most 16
+     - 13 (5 and 8)
+   * - Clusters in all
+     - at least the 25 planned, a status cluster counting for its region
+     - 36
+   * - Logic spares, against the block's other cells
+     - at most 2%
+     - 701, 1.72% of 40,786
+   * - Spare cells with diodes and tie cells
+     -
+     - 963
+   * - Largest distance from a status register to the nearest spare of each kind
+     - 150 um
+     - 135 um
+   * - Largest distance from a register to the centre of its nearest cluster
+     - 330 um
+     - 272 um
+   * - Least distance between two cluster centres
+     - 85 um
+     - 87 um
    * - Cluster radius, from the centre to every cell of the cluster
      - 40 um
+     -
    * - Keep-outs, which no cluster may reach into
      - Each SRAM with its halo and a further 30 um, a strip 30 um deep along each edge that holds pins over the
        pins' span, and the decision-loop regions
-   * - Largest distance from a register to the centre of its nearest cluster, along the routing directions
-     - 330 um
-   * - Largest distance from an error, launch or register-file register to the centre of its nearest cluster
-     - 110 um
-   * - AND-type spares and ``mux2`` in the clusters within 110 um of each error register
-     - at least 18, and at least 3 ``mux2`` among them
-   * - Area of the pool with its diodes and tie cells
-     - about 11,630 um2, 0.53% of the core
+     -
+
+The floorplan check holds these rules on the placed layout: the mix of every cluster, its tie cells and open outputs
+and diode pins, its radius, the keep-outs, the count of clusters by region with the status clusters that stand in,
+the 2% bound, the 330 um bound for every register and the 150 um bound for every status register and kind. It fails on
+a copy of the placed layout in which one status register, ``error_count[14]``, is moved away, with the message that
+the register lies 398 um from the nearest ``sg13g2_and2_1``, over 150 um.
 
 The layout places the pool by query after global placement and scan stitching, so that no spare joins a scan chain and
 the stitching's order stays as it was, and before detailed placement, which legalizes the spares with the other cells.
-The centres of a region's clusters are found from the flip-flop locations of that region, where a change will need its
-gates, and those of the three added clusters from the locations of the registers that they serve, wherever placement has
-put them. Each centre is then moved out of the keep-outs grown by the radius and clear of the other clusters. The
-clearance beyond the SRAM halos covers the rows of the SRAMs' pin registers, the strips keep the approaches to the pins
-free, and a decision-loop region keeps out spares because its density is set for the loop's own cells. Every input of
-every logic spare is tied low through tie cells, each driving at most 8 pins, and every output is left open. A spare
-flip-flop thus has D, SCD, SCE, CLK and RESET_B low, sits in reset with Q at 0, and is neither a clock sink nor part of
-a scan chain. Tied inputs keep every spare at a known state, and no spare switches. After legalization the spares, the
-diodes and the tie cells are fixed in place. Until a metal-only ECO uses them, no step removes, resizes, moves or
-rewires them: the clock tree, the repairs before and after routing, the shift-mode repair, the finish and the kit-update
-ECO all leave them alone, and the final and the ECO databases must hold every spare with the master and location at
-which it was placed.
+Each centre is moved out of the keep-outs grown by the radius and clear of the other clusters. The clearance beyond
+the SRAM halos covers the rows of the SRAMs' pin registers, the strips keep the approaches to the pins free, and a
+decision-loop region keeps out spares because its density is set for the loop's own cells. Every input of every logic
+spare is tied low through tie cells of its own cluster, each driving at most 8 pins, and every output is left open. A
+spare flip-flop thus has D, SCD, SCE, CLK and RESET_B low, sits in reset with Q at 0, and is neither a clock sink nor
+part of a scan chain. Tied inputs keep every spare at a known state, and no spare switches. After legalization the
+spares, the diodes and the tie cells are fixed in place. Until a metal-only ECO uses them, no step removes, resizes,
+moves or rewires them: the clock tree, the repairs before and after routing, the shift-mode repair, the finish and the
+kit-update ECO all leave them alone, and the final and the ECO databases must hold every spare with the master and
+location at which it was placed.
 
 The pool changes the frozen layout, so the ``edec`` and ``edec_eco`` levels are signed off with it in place, and the
 metal-only ECO starts from that ``edec_eco`` database.
@@ -2073,9 +2220,10 @@ column, for the west column, each engine tile and the centre column, and every t
 buffers. The tree builder grows the leaf trees from the taps. Each tile tap feeds an ungated branch and the engine's
 gated branch (see `Clock gating`_). The cells of an engine hang on their tile's tap, and every other ``clk`` register,
 the register stages of the links between the tiles included, on the tap nearest to it. The SRAM clock pins hang on the
-branch of their capture flip-flops, close to them, rather than on a separate macro tree: the ring SRAM on the ungated
-branch and the bitmap SRAM on the gated one. A macro's clock must arrive no later than that of its capture flip-flops
-(see `SRAM read path`_). ``reg_clk`` has a small separate tree in the west column.
+branch of their capture flip-flops rather than on a separate macro tree: the ring SRAM on the ungated branch and the
+bitmap SRAM on the gated one. Each SRAM clock pin joins that branch one buffer above the leaves of its capture
+flip-flops, so that the macro's clock arrives a buffer delay before theirs (see `SRAM read path`_). ``reg_clk`` has a
+small separate tree in the west column.
 
 Most paths between units in different tiles start and end at flip-flops in neighbouring columns, through the register
 stages of the write bus, the credits, the output words and the output credits. Each engine's status (its busy flag
@@ -2084,9 +2232,11 @@ one register stage in each tile that it crosses and one in the centre column, so
 late for the western engines and e + 1 cycles late for the eastern ones (0, 1, 3 and 4 cycles with four engines). A
 snapshot therefore shows each engine's busy flag and counters a few cycles older than BLOCKS_IN and BLOCKS_OUT. A few
 buses are not staged: the core configuration and the core's ready flag from the west column to the distributor, the
-blocks and error figures from the centre column into the snapshot, and the resets. They change only at a capture, a
-stream event or a reset, and they are timed as single-cycle paths with the skew between the taps that they join,
-which sign-off includes.
+block counts and the error registers into the snapshot, the clear pulse of version 2 into the error registers, and the
+resets. They change only at a capture, a stream event or a reset, and they are timed as single-cycle paths with the
+skew between the taps that they join, which sign-off includes. Placement keeps the error registers and the block
+counts beside the snapshot (see `Spare cells`_), so the events that they count cross the strip instead, and
+``m_axis_tready`` runs along the strip to the transfer flag beside BLOCKS_OUT (see `Budgets at 6.25 ns`_).
 
 Reset distribution
 ------------------
@@ -2120,10 +2270,12 @@ the netlist before the area recovery.
 
 Release 3.0 keeps this outline, its pins and the places of the SRAMs, because the chip's floorplan does not change
 with the speed grade. The stored rows of the context table add 1,800 flip-flops, and the skid register, the waiting
-flags and the registered error detection about 80 more. As scan flip-flops these take about 0.119 mm2, 5.4% of the
-core before the logic that they bring, so the routed utilization rises from the 56.0% of release 2.1 (the recorded
-run of 99df7d5) to over 61%. Each decision-loop region is sized from the area of its cells and grows by that of its
-table's 450 flip-flops.
+flags, the transfer flag and the error record 80 more. As scan flip-flops these take about 0.119 mm2, 5.4% of the core
+before the logic that they bring. Placement at 6.25 ns with the context rows (commit 315c806) reached 60.3%
+utilization, against the 52% from which the outline was sized, so the floorplan check lets placement reach ten points
+above that start (commit db8652e). The routed utilization comes from the recorded run of release 3.0, against the
+56.0% of release 2.1 (the recorded run of 99df7d5). Each decision-loop region is sized from the area of its cells and
+grows with its table's 450 flip-flops.
 
 Cycle budget
 ------------
@@ -2144,30 +2296,40 @@ full-size synthesis, section Four engines in the block) gives that path before a
 Loop margin
 -----------
 
-The decision loop must leave at least 0.3 ns of setup slack at the slow corner at freeze, with the speed grade's
-6.25 ns. The kit update raises the wire capacitance on Metal1 to Metal5 by 12% after freeze, and it lands on this
-loop. The loop is compact, kept inside its placement region, and about a quarter of its delay (1.25 ns of 5.0 ns) is
-taken as depending on wire capacitance. 12% of that is 0.15 ns. The ECO's cell replacements land on the same paths.
-The decision selects its results by a one-hot choice (see `Decision loop`_), which synthesis maps to AND-OR gates, so
-a four-input multiplexer on the loop is no longer expected, but any one that remains becomes two levels of two-input
-multiplexers, about 0.13 ns, and each four-input NAND or NOR replaced on the path adds about 0.04 ns. In the recorded
-run of 99df7d5 the kit update took 0.28 ns from the candidate path (+0.953 ns at ``edec``, +0.672 ns at
-``edec_eco``), which passes four replaced four-input NANDs, two in the context selector and two in the decode and
-the read of the table, and 0.16 ns from the loop proper (+1.031 and +0.872 ns into the bitmap cache's current
-word). The wire capacitance and the replaced cells thus use the whole 0.3 ns, so the margin has no reserve. Before
-freeze, a trial of the ECO on the placed database (banned cells replaced, derived RC) must therefore still show a
-non-negative loop slack at the slow corner.
+The kit update raises the wire capacitance on Metal1 to Metal5 by 12% after freeze and replaces every four-input
+NAND, NOR and multiplexer, and both land on the decision loop. Release 2.1 measured the cost on its worst loop path,
+the candidate path, in the recorded run of 99df7d5: +0.953 ns at ``edec`` and +0.672 ns at ``edec_eco``, 0.28 ns on a
+path through four four-input NANDs that the update replaced. An estimate from the wire share gives about the same.
+Taking a quarter of the 5.0 ns of logic as wire, 12% of it is 0.15 ns, and each replaced four-input NAND or NOR adds
+about 0.04 ns. Neither figure covers the loop of release 3.0, whose reads are wider and whose loop regions hold 450
+more flip-flops each, so release 3.0 measures the cost instead of reserving a margin for it. One criterion decides:
 
-The table lookups of the context table lie on neither the loop nor the candidate path. A candidate row starts from
-registers of the context selector, the sequencer and the bitmap cache, passes the candidate context, the decode of its
-number and the read of the stored rows with the bypasses, and ends at the current row, where the decision selects it.
-The candidate context is ready after about half of the cycle, so the candidate path is about as long as the loop and
-must meet the cycle with the same 0.3 ns of margin. In the recorded run of 99df7d5, whose contexts held only their
-state, the worst candidate path at ``edec_eco`` spent 1.71 ns of its 5.81 ns between the read and the selection, in
-the table lookup and the buffer of its fan-out, and it would miss 6.25 ns by 0.22 ns. The stored rows take that lookup
-off the path. The read of 25 bits instead of 7 gives each decoded context number more loads, which costs a buffer
-level of it back. The candidate path does not lengthen the loop, because the decision still only drives the selection
-between finished rows.
+* Before any routing, on the placed design at slow at 6.25 ns with scan, clock gates, the derates and the uncertainty
+  in, the worst setup slack, the decision loop's included, and the loop slack of the kit-update trial on the placed
+  database (banned cells replaced, derived RC) must each come within about 5% of the period, -0.31 ns or better. RTL
+  changes are judged there, while they are cheap.
+* At sign-off no setup slack at slow may be negative, the loop's included: at ``edec`` with the installed kit, and at
+  ``edec_eco``, ``edec_meco`` and ``edec_g160`` with the updated kit.
+
+With the context rows (commit 315c806) placement gave the decision loop +0.864 ns, on its path from the current row
+into the context selector's window count, and the kit-update trial +0.714 ns, so the update cost the placed loop 0.150
+ns. The means over four synthesis seeds were +0.743 and +0.624 ns. The loop's slack at each level at its clock comes
+from the recorded run of release 3.0.
+
+The candidate path passes no table lookup any more. A candidate row starts from registers of
+the context selector, the sequencer and the bitmap cache, passes the candidate context, the decode of its number and
+the read of the stored rows with the bypasses, and ends at the current row, where the decision selects it. The
+candidate context is ready after about half of the cycle, so the candidate path is about as long as the loop and is
+held to the same criterion. In the recorded run of 99df7d5, whose contexts held only their state, the worst candidate
+path at ``edec_eco`` spent 1.71 ns of its 5.81 ns between the read and the selection, in the table lookup and the buffer
+of its fan-out, and it would miss 6.25 ns by 0.22 ns. The stored rows take that lookup off the path. The read of 25
+bits instead of 7 gives each decoded context number more loads, which costs a buffer level of it back. The candidate
+paths from the context selector belong to the placed loop's figure above. Those from the sequencer and the bitmap
+cache come from the recorded run.
+
+The lookups still lie on the same-context path, but ahead of the decision: they start from the current row's state
+index at the start of the cycle, and only the update kind's select of their results follows the comparisons (see
+`Decision loop`_).
 
 SRAM read path
 --------------
@@ -2187,6 +2349,12 @@ the hold of the macro's inputs. In the recorded run of 99df7d5 the read paths ha
 6.25 ns, and the SRAM clock pins arrived at slow at a mean of 2.414 ns against 2.496 ns for the flip-flops (the
 integration figures of that run). The SRAM inputs need 0.85 ns of hold at the slow corner and 0.34 ns at the fast one,
 so their request flip-flops get hold buffering at both corners.
+
+At 6.25 ns that margin is too thin, so each SRAM clock pin joins the tree one buffer above the leaves of its capture
+flip-flops, which brings the macro's clock a buffer delay earlier than theirs. On release 2.1's RTL laid out at 6.25 ns
+this took the read paths at the frozen level from +0.075 to +0.259 ns at slow (commit 9770315). In the integrated
+sign-off of commit 61edbad (slack only) a read of the bitmap SRAM was the worst path of ``edec_g160``, at +0.092 ns
+with the updated kit.
 
 Throughput
 ----------
@@ -2293,6 +2461,14 @@ nearest free spare of that type to the pins that the gate joins. Each used spare
 cells to the new nets, and the existing pins whose logic changes, such as the D inputs of the error registers, are
 moved from their old nets to the outputs of the new gates.
 
+The output of the error record reaches the enables of the error registers through buffers and inverter pairs, and
+release 3.0's patch taps the flip-flop's own output, which drives only the first of these cells and a scan link. Where
+a new load would take a net beyond the fan-out limit of 8, the ECO hangs it
+on another copy of the same value in that net's tree of buffers and inverters, the nearest one with room, instead of
+on the net itself. The ECO of release 2.1 had no such rule and failed on the database of release 3.0 with a net of 9
+loads. The tree builder and the repairs use inverter pairs as well as buffers, so the leaf search below follows them
+and takes a leaf only with its root's polarity.
+
 The change's four new flip-flops take their clock, reset and scan connections from the existing trees and chains, in
 metal alone. The ECO tries the candidate leaves nearest first. A leaf that takes n new sinks, on a clock, a reset or
 ``scan_en``, must drive at most 8 - n loads before the change, so that it stays within the fan-out limit of 8 also
@@ -2338,19 +2514,20 @@ listing with the four new flip-flops in place, and the scan flush runs on it.
 Budget of the change
 --------------------
 
-The change needs four flip-flops and 42 gates when no net of the existing netlist can be reused. A decode that
-synthesis already keeps, for example of address 0x04 for the read multiplexer, saves some of them.
+The change needs four flip-flops and about 42 gates when no net of the existing netlist can be reused, and a decode
+that synthesis already keeps, for example of address 0x04 for the read multiplexer, saves some of them. The ECO's run
+on the integrated database of commit 61edbad used 4 flip-flops and 40 gates:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 30
+   :widths: 30 40 30
 
    * - Part
      - Function
-     - Cells
-   * - Decode of a STATUS write with bit 1 (``status_clear``)
-     - AND of the access, the write, ``write_data[1]`` and address 0x04, ten inputs
-     - 9: ``nor2`` x4, ``nand2`` x2, ``and2`` x3
+     - Cells (run of 61edbad)
+   * - Decode of a STATUS write with bit 1 (``status_clear``), and the ID version in read-data bits 1 and 0
+     - AND of the access, the write, ``write_data[1]`` and address 0x04. An ID read forces bit 1 high and bit 0 low.
+     - 13: ``nor2`` x4, ``nand2`` x3, ``or2`` x2, ``mux2`` x2, ``and2``, ``a21o``
    * - Pending flag (``clear_pending``)
      - Set by ``status_clear``, held unless ``launch_load``
      - Flip-flop, ``a21o``, ``inv``
@@ -2361,167 +2538,141 @@ synthesis already keeps, for example of address 0x04 for the read multiplexer, s
      - Takes ``capture & config_held_clear`` at every ``clk`` edge
      - Flip-flop, ``and2``
    * - Last cycle's error (``error_fire_last``)
-     - Takes ``error_fire`` at every ``clk`` edge
+     - Takes ``error_record`` at every ``clk`` edge
      - Flip-flop
    * - Error count bits 15 to 2
      - Each D input AND NOT the clear
-     - 14: ``nor2b`` x4 on the clear, ``mux2`` x4 with one data input tied low, ``and2`` x5 and ``a21o`` with its
-       third input tied low on the inverted clear
+     - 14: ``and2`` x7 on the inverted clear, ``nor2b`` x5 on the clear, ``mux2`` x2 with one data input tied low
    * - Error count bit 1
-     - ``error_fire & error_fire_last`` on the clear, else the old D input
+     - ``error_record & error_fire_last`` on the clear, else the old D input
      - ``and2``, ``mux2``
    * - Error count bit 0
-     - ``error_fire ^ error_fire_last`` on the clear, else the old D input
+     - ``error_record ^ error_fire_last`` on the clear, else the old D input
      - ``xor2``, ``mux2``
    * - Error flag
-     - ``error_fire | error_fire_last`` on the clear, else the old D input
+     - ``error_record | error_fire_last`` on the clear, else the old D input
      - ``or2``, ``mux2``
    * - Fan-out of the clear
-     - The inverted clear for the ``and2`` and ``a21o`` cells, and buffers for the clear's 12 loads under the limit
-       of 8
-     - ``inv``, ``buf_4`` x2
-   * - ID version, read-data bits 1 and 0
-     - Bit 1 gains the term of address 0, bit 0 loses it
-     - Decode of address 0 (``nor2`` x3, ``and2`` x2), ``or2``, ``mux2``
+     - A copy of the clear for the ``nor2b`` cells, and the inverted clear shared by two buffers among the ``and2``
+       cells, so that no net drives more than 8 loads
+     - ``inv``, ``buf_2`` x3
    * - Total
      -
-     - 4 flip-flops, 42 gates
+     - 4 flip-flops, 40 gates
 
-The register-side parts and ``core_error_clear`` belong to the register file and the crossing in the west column.
-The error registers belong to the distributor, but placement puts them beside the status snapshot that reads them,
-and ``error_fire_last`` with them, so these parts draw on the two clusters at the error registers (see `Spare
-cells`_). Each gate takes the nearest free spare of its kind, so the parts draw first on the clusters nearest their
-pins and take a kind that these lack from the nearest cluster that still holds one. The table counts the change's
-cells by kind against these clusters and against the whole pool.
+The clear and its complement feed one gate of every error register, more loads than one net may drive within the
+fan-out limit of 8. The ECO hangs the loads beyond 8 on a copy of the same value with room, so a buffered copy of the
+clear takes the ``nor2b`` cells and two buffers of the complement share the ``and2`` cells.
+
+Each gate takes the nearest free spare of its kind to the pins that it joins, so the change draws on the status
+clusters among the error, launch and register-file registers. Release 3.0's status clusters lie in the west column and
+at the west end of engine 0's tile, and the run of 61edbad took its cells there:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 28 18 18 18 18
 
    * - Cell
-     - Used, west column parts
-     - Used, distributor parts
-     - Held per cluster
-     - Held, the two clusters at the error registers
-     - Held, west column with the cluster at the launch register (3)
-     - Held, pool (28)
+     - Used, west column
+     - Used, engine 0's tile
+     - Per status cluster
+     - Per common cluster
    * - ``sdfrbpq_1``
-     - 3
+     - 0
+     - 4
      - 1
      - 2
-     - 4
-     - 6
-     - 56
-   * - ``nor2``
-     - 7
-     - 0
-     - 2
-     - 4
-     - 6
-     - 56
    * - ``nand2``
      - 2
-     - 0
+     - 1
+     - 1
      - 2
-     - 4
-     - 6
-     - 56
+   * - ``nor2``
+     - 3
+     - 1
+     - 1
+     - 2
    * - ``and2``
-     - 6
-     - 6
-     - 5
-     - 10
-     - 15
-     - 140
+     - 1
+     - 9
+     - 3
+     - 3
    * - ``nor2b``
      - 0
-     - 4
+     - 5
      - 2
-     - 4
-     - 6
-     - 56
-   * - ``mux2``
      - 1
-     - 7
+   * - ``mux2``
      - 2
-     - 4
-     - 6
-     - 56
+     - 5
+     - 2
+     - 2
    * - ``a21o``
      - 1
      - 1
      - 1
-     - 2
-     - 3
-     - 28
+     - 1
    * - ``or2``
+     - 2
      - 1
      - 1
      - 2
-     - 4
-     - 6
-     - 56
    * - ``xor2``
      - 0
      - 1
      - 1
-     - 2
-     - 3
-     - 28
+     - 1
    * - ``inv``
-     - 1
-     - 1
-     - 2
-     - 4
-     - 6
-     - 56
-   * - ``buf_4``
      - 0
      - 2
      - 1
      - 2
+   * - ``buf_2``
+     - 0
      - 3
-     - 28
+     - 1
+     - 1
    * - Flip-flops, gates
-     - 3, 19
-     - 1, 23
-     - 2, 23
-     - 4, 46
-     - 6, 69
-     - 56, 644
+     - 0, 11
+     - 4, 29
+     - 1, 14
+     - 2, 20
 
-The two clusters at the error registers hold all that the distributor parts need once three count bits take an
-``and2`` on the inverted clear in place of a ``mux2`` with one input tied low, which leaves their four ``mux2`` for
-the selects of the flag and of bits 1 and 0 and one count bit. A count bit can also take an ``and2`` or a ``mux2`` in
-place of a ``nor2b``. The west column's three clusters lack one ``nor2``, which comes from the nearest cluster of
-engine 0's tile, and the fallback of the launch clock takes one more ``mux2``. The change uses 4 of the pool's 56
-flip-flops and 42 of its 644 gates, 43 with the fallback, so most of the pool stays free for a later change.
+The change thus took 44 of the pool's 701 logic spares, and most of the pool stays free for a later change. Every gate
+on a ``clk`` path lay within 144 um of its pins. Two spares lay beyond 150 um, gates of the register port's address
+decode at 160.6 and 172.7 um, on ``reg_clk`` paths with about 37 ns of slack. ``core_error_clear`` took a spare
+flip-flop in the status cluster beside the error registers, 19 um from its pins, so the clear pulse runs a short way
+to its loads.
 
 Distances, leaves and slacks depend on where the legalization, the clock tree and the hold repair put the cells, so
-the plan takes none of them from an earlier database. The ECO measures them by query on the ``edec_eco`` database that
-it starts from, and the mapping that it builds is recorded with the ECO's run in the run records: the spares
-used by kind and region, the distance from each gate's pins to its spare along the routing directions, the leaves that
-the new flip-flops take with their loads before and after, each new flip-flop's clock arrival against its nearest
-existing flip-flop, and the setup slack at the slow corner and the hold slack at the fast corner of every new path.
+the budget takes none of them from an earlier database. The ECO measures them by query on the ``edec_eco`` database
+that it starts from, and the mapping that it builds is recorded with the ECO's run in the run records: the spares used
+by kind and region, the distance from each gate's pins to its spare along the routing directions, the leaves that the
+new flip-flops take with their loads before and after, each new flip-flop's clock arrival against its nearest existing
+flip-flop, and the setup slack at the slow corner and the hold slack at the fast corner of every new path.
 
 The path from the launch bit through the AND into ``core_error_clear`` is a crossing path within the constraints' bound
-(see `Clocks`_). The clear pulse runs unstaged from the crossing in the west column to the distributor, like the core
-configuration (see `Clock distribution`_), so its path through its buffers and gates into the error registers is a
-single-cycle path of ``clk`` with the skew between the two taps. The paths from ``capture`` into ``core_error_clear``,
-from ``error_fire`` into ``error_fire_last``, from ``error_fire`` and ``error_fire_last`` through the XOR, AND or OR and
-the ``mux2`` into the flag and bits 1 and 0 of the count, and the old D inputs of the error registers, which each gain
-one gate and the wire to its spare, are single-cycle paths of ``clk`` as well.
+(see `Clocks`_). The clear pulse runs unstaged from ``core_error_clear`` through its buffers and gates into the error
+registers, a single-cycle path of ``clk`` between flip-flops that hang on the taps of the west column and of engine 0's
+tile, with the skew between them. The paths from ``capture`` into ``core_error_clear``, from ``error_record`` into
+``error_fire_last``, from ``error_record`` and ``error_fire_last`` through the XOR, AND or OR and the ``mux2`` into the
+flag and bits 1 and 0 of the count, and the old D inputs of the error registers, which each gain one gate and the wire
+to its spare, are single-cycle paths of ``clk`` as well.
 
-At the speed grade these paths must meet 6.25 ns at slow with the kit update and meet hold at fast. The
-wire to a spare costs more than the spare's gate. In the recorded run of 99df7d5 the 16 count bits lost 0.24 to
-1.29 ns of setup slack at slow against ``edec_eco``, about 0.21 ns for the gate and 2.8 ps for each um from the gate's
-pins to its spare, with a scatter of up to 0.21 ns about that fit. Count bit 14, whose ``nor2b`` lay 310 um away, lost
-the 1.29 ns and gave the level's worst path, +0.443 ns, which would be -0.45 ns at 6.25 ns. With its spare within
-150 um (see `Spare cells`_) a rewired bit loses about 0.21 + 0.42 = 0.63 ns, of which 0.42 ns is wire, and at most
-about 0.85 ns. The paths into the error registers must therefore leave at least 0.9 ns at slow with the kit update
-before the change. The registered error detection is there for this (see `Stream errors`_). Their paths start at
-``error_fire`` and at the count itself instead of the read pointer of the input buffer, from which the count bits had
-+1.21 to +1.96 ns at 7.14 ns at ``edec_eco`` in that run, +0.32 to +1.07 ns at 6.25 ns.
+At the speed grade these paths must meet 6.25 ns at slow with the kit update and meet hold at fast. The wire to a
+spare costs more than the spare's gate. In the recorded run of 99df7d5 the 16 count bits lost 0.24 to 1.29 ns of setup
+slack at slow against ``edec_eco``, about 0.21 ns for the gate and 2.8 ps for each um from the gate's pins to its
+spare, with a scatter of up to 0.21 ns about that fit. Count bit 14, whose ``nor2b`` lay 310 um away, lost the
+1.29 ns and gave the level's worst path, +0.443 ns, which would be -0.45 ns at 6.25 ns. With its spare within 150 um
+(see `Spare cells`_) a rewired bit loses about 0.21 + 0.42 = 0.63 ns, of which 0.42 ns is wire, and at most about
+0.85 ns. The paths into the error registers must therefore leave at least 0.9 ns at slow with the kit update before
+the change. The error record is there for this (see `Stream errors`_). Their paths start at ``error_record`` and at the
+count itself instead of the read pointer of the input buffer, from which the count bits had +1.21 to +1.96 ns at
+7.14 ns at ``edec_eco`` in that run, +0.32 to +1.07 ns at 6.25 ns.
+
+In the ECO's run on the integrated database of commit 61edbad, at 6.25 ns with the kit update, the new paths had at
+least +1.218 ns of setup slack at slow and +4.186 ns at fast, and at least +0.461 ns of hold slack at slow and
++0.151 ns at fast. The tightest new scan link had +0.136 ns of hold at fast, and the whole block +0.090 ns of setup.
 
 Speed grade
 ===========
@@ -2531,9 +2682,9 @@ sorted at test. The database that the chip takes, that of ``edec_meco``, must th
 the updated kit. A fourth level, ``edec_g160``, signs off exactly the files of ``edec_meco`` (the same routed database,
 GDS, netlist and changed RTL) with the functional clock at 6.25 ns. The register port, scan shift at 25 MHz, the port
 delays in ns, the clock uncertainties, the 5% derates, hold at the fast corner and the outline are the same as for the
-140 MHz product. Crossings and asynchronous inputs are bounded at 6.0 ns, below one core period by about the setup
-uncertainty, as the 7.0 ns of the 140 MHz product come from its 7.14 ns (see `Clocks`_). The grade's limit caps the
-longest bound of its constraints, so the bound of 6.0 ns applies in its shift mode as well.
+140 MHz product. Crossings and asynchronous inputs are bounded at 6.0 ns, a round figure below the grade's period
+less the setup uncertainty (see `Clocks`_). The grade's limits cap the longest bound of every mode, so the shift
+constraints, which both products share, take 6.0 ns as well (see `Modes`_).
 
 The frozen flow closes at 6.25 ns on the installed kit, so that the kit-update ECO and the metal-only ECO start from
 margin. Synthesis, the layout and both ECOs take the speed grade's functional constraints, in the outline of release
@@ -2549,35 +2700,53 @@ loses 1.0 ns with its bound. The port budgets leave 6.25 - 0.2 - 2.9 = 3.15 ns i
 and ``s_axis_tready``, and 6.25 - 0.2 - 3.2 = 2.85 ns for ``m_axis_tready`` and the decoded output, each for the path
 with its setup time or its clock-to-output delay. The table takes the sign-off timing at slow of the recorded run of
 99df7d5 at 7.14 ns, and for the write bus and the credits the integration figures of that run. It gives each path as it
-would stand at 6.25 ns with that layout, and the change that gives it margin.
+would stand at 6.25 ns with that layout, and the change of release 3.0 with the figures measured so far. The recorded
+run of release 3.0 gives every path at every level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 17 15 38
+   :widths: 26 16 14 44
 
    * - Path
      - Release 2.1 at 7.14 ns (``edec`` / ``edec_eco``)
      - At 6.25 ns unchanged
-     - Change
+     - Release 3.0
    * - Decision loop, candidate path: context selector, sequencer or bitmap cache into the current row
      - +0.953 / +0.672
      - +0.063 / -0.218
      - Whole rows in the contexts take the table lookup, 1.71 ns of the recorded path at ``edec_eco``, off the path
-       (see `Decision loop`_)
-   * - Decision loop, current row into the bitmap cache's current word and the enables of its clock gates
-     - +1.031 / +0.872
-     - +0.141 / -0.018
-     - The decision reaches the current word only at its clock gate and its sign bit, and no longer drives the select
-       of the whole word (see `Bitmap memory`_)
+       (see `Decision loop`_). Placed, the paths from the context selector have at least the loop's worst slack,
+       +0.864 ns (commit 315c806)
+   * - Decision loop, current row into the current row (same-context bypass) and into the write-back register
+     - +1.515 / +1.336, +2.850 / +2.705
+     - +0.63 / +0.45, +1.96 / +1.82
+     - The updated row, selected late by the update kind, passes the AND-OR of the next candidate's read and the
+       selection against the sign candidate's row (see `Decision loop`_). Placed, at least the loop's worst slack,
+       +0.864 ns (commit 315c806)
    * - Decision loop, current row into the context selector's window and into the bit buffer
      - +1.135 / +1.021, +1.197 / +0.999
      - +0.245 / +0.131, +0.307 / +0.109
-     - No change of structure. Synthesis and layout at 6.25 ns must give them the loop margin, which placement shows
-       first (see `Loop margin`_)
+     - No change of structure. The worst path of the placed loop runs into the window count, +0.864 ns, and +0.714 ns
+       in the kit-update trial (commit 315c806, see `Loop margin`_)
+   * - Decision loop, current row into the bitmap cache's current word and the enables of its clock gates
+     - +1.031 / +0.872
+     - +0.141 / -0.018
+     - No change of structure. The layout at 6.25 ns closes it: +0.487 ns at ``edec_g160`` in the integrated sign-off
+       of commit 61edbad (slack only), whose bitmap cache is that of release 3.0
+   * - Decision loop, current row into the packer's FIFO tail entry and into its count
+     - +1.910 / +1.789, +1.844 / +1.675
+     - +1.02 / +0.90, +0.95 / +0.79
+     - None
+   * - Decision loop, current row into the bitmap SRAM wrapper's write data (sign bit at a group end)
+     - +1.654 / +1.486
+     - +0.76 / +0.60
+     - None
    * - SRAM read, ``A_DOUT`` into the capture flip-flops
      - +1.020 / +1.013
      - +0.13 / +0.12
-     - Capture flip-flops at the pins, and the macro's clock no later than theirs (see `SRAM read path`_)
+     - Each SRAM clock pin one buffer above its capture flip-flops' leaves: +0.075 to +0.259 ns at the frozen level
+       (commit 9770315), and +0.092 ns at ``edec_g160`` in the integrated sign-off of commit 61edbad (see `SRAM read
+       path`_)
    * - Stream input, ``s_axis_tvalid`` into the register of ``s_axis_tready``
      - +2.267 / +2.222
      - +1.38 / +1.33
@@ -2589,12 +2758,16 @@ would stand at 6.25 ns with that layout, and the change that gives it margin.
    * - ``m_axis_tready`` into the output register
      - +1.262 / +1.200
      - +0.37 / +0.31
-     - The skid register leaves ``m_axis_tready`` only this load and the skid register's valid flag, about 60
-       flip-flops
+     - The skid register leaves ``m_axis_tready`` the output register with ``m_axis_tvalid``, the skid register's valid
+       flag and gate enable, and the transfer flag (see `Output packing, merging and ordering`_). Worst placed path
+       from ``m_axis_tready`` +0.670 to +0.920 ns (commit 9c37c6c). At ``edec_g160`` in the integrated sign-off of
+       commit 61edbad: +0.388 ns into the output register, +0.849 ns into the transfer flag, which placement puts
+       beside BLOCKS_OUT at the west end of engine 0's tile, +1.044 ns at the skid register's gate enable and +1.126
+       ns into its valid flag
    * - ``m_axis_tready`` into the landing counts, pointers, credits and round-robin state
      - +1.333 / +1.265
      - +0.44 / +0.38
-     - The skid register takes these off ``m_axis_tready`` (see `Output packing, merging and ordering`_)
+     - The skid register takes these off ``m_axis_tready``
    * - Decoded output, ``m_axis_*`` to the pins
      - +2.643 / +2.584
      - +1.75 / +1.69
@@ -2618,23 +2791,26 @@ would stand at 6.25 ns with that layout, and the change that gives it margin.
    * - Asynchronous inputs, ``rst_n`` and ``reg_rst_n`` into their synchronizers (same bounds)
      - +6.546 / +6.541
      - +5.55 / +5.54
-     - None. In shift mode the far clears of ``edec_meco`` have +4.369 ns, +3.37 ns against 6.0 ns
+     - None. In shift mode the far clears of ``edec_meco`` have +4.369 ns, +3.37 ns against the 6.0 ns that the shift
+       constraints now set for both products
    * - Error registers, read pointer of the input buffer into ERR_COUNT and the flag
      - +1.438 / +1.214
      - +0.55 / +0.32
-     - Registered error detection (see `Stream errors`_)
+     - The error record (see `Stream errors`_). This is the distributor path whose synthesis estimate missed 7.14 ns by
+       0.13 ns at commit 30ac396 (``runs/sizing.rst``). At ``edec_g160`` in the integrated sign-off of commit 61edbad:
+       +0.875 ns from the read pointer into the error record, +1.271 ns from the error record through the metal-only
+       ECO's gates into the error registers
    * - Rewired count bits of the status clear, ``edec_meco``
      - +0.443
      - -0.45
-     - Spares within 150 um and the registered error detection (see `Budget of the change`_)
+     - Status clusters within 150 um and the error record (see `Budget of the change`_). New paths at least +1.218 ns
+       in the ECO's run on the integrated database of commit 61edbad
    * - Block start, the ring port's head slot into the bitmap cache and the unstuffer
      - +1.367 / +1.153
      - +0.48 / +0.26
      - None planned. The layout at 6.25 ns sizes it
 
 The integration figures of the same run time the port paths 0.10 to 0.11 ns tighter than sign-off does, so by them
-``m_axis_tready`` into the output register would keep +0.27 / +0.20 ns at 6.25 ns. Every path of the table must meet
-6.25 ns at slow in the frozen database with the installed kit and in both ECO databases with the updated kit, and the
-decision loop must leave its margin in the frozen one (see `Loop margin`_). RTL changes are judged on the placed design
-before any routing. Placed timing at slow at 6.25 ns, with scan, clock gates, the derates and the uncertainty in, and
-the kit-update trial on the placed design must come within about 5% of the period (0.31 ns).
+``m_axis_tready`` into the output register would keep +0.27 / +0.20 ns at 6.25 ns unchanged. Every path of the table
+must meet 6.25 ns at slow in the frozen database with the installed kit and in both ECO databases with the updated kit,
+and RTL changes are judged on the placed design before any routing, by the criterion under `Loop margin`_.
