@@ -2100,14 +2100,16 @@ for a common cluster of the west column (see below). No cell of either mix is on
 
 A reserve of 1 to 2% of the block's cells is usual for such a pool. Release 2.1 counted from the 34,942 cells of
 release 2.0, the cell count of its recorded sign-off run (commit 30ac396), of which 1.5% is 524 cells, and rounded this
-up to 25 common clusters, so that every engine tile gets the same five, the centre column 3 and the west column 2. A fix
+up to 25 common clusters, so that every engine tile gets the same five, the centre column 3 and the west column 2.
+With release 3.0's context rows a register in an engine's channel between its two SRAMs lay 334 um from the nearest of
+five clusters, so each tile now gets six, 29 common clusters in all. A fix
 is most likely to touch the register file, the crossing, the distributor or the status logic, which the two columns
 hold, so each column gets at least two clusters. The floorplan check bounds the logic spares of release 3.0 by 2% of
 the block's other cells.
 
 The common clusters of a region stand among its registers, so the distance from a register to its nearest cluster
 follows from each cluster's share of the region. A tile has about 0.343 mm2 outside its SRAMs and their halos, so each
-of its five clusters serves a square of about 262 um, whose corners lie 262 um from its centre along the routing
+of five clusters serves a square of about 262 um, whose corners lie 262 um from its centre along the routing
 directions. The columns give less, 67 + 186 = 253 um in the west column (134 um wide, two clusters) and 119 + 124 =
 243 um in the centre column (238 um wide, three clusters). A cluster keeps its radius of 40 um clear of the keep-outs
 in the table below, and since registers may sit in the 30 um clearance beside a keep-out, this can hold a cluster's
@@ -2150,28 +2152,28 @@ they feed.
 
    * - Figure
      - Rule
-     - Integrated netlist (commit 3e3e001)
-   * - Status clusters, west column and engine 0's tile
+     - Integrated netlist with the context rows (commit 78ca8e6)
+   * - Status clusters, west column, engine 0's and engine 1's tiles
      - at most 16
-     - 13 (5 and 8)
+     - 13 (6, 6 and 1)
    * - Clusters in all
-     - at least the 25 planned, a status cluster counting for its region
-     - 36
+     - at least the 29 planned, a status cluster counting for its region
+     - 37
    * - Logic spares, against the block's other cells
      - at most 2%
-     - 701, 1.72% of 40,786
+     - 723, 1.60% of 45,088
    * - Spare cells with diodes and tie cells
      -
-     - 963
+     - 993
    * - Largest distance from a status register to the nearest spare of each kind
      - 150 um
-     - 135 um
+     - 136 um
    * - Largest distance from a register to the centre of its nearest cluster
      - 330 um
-     - 272 um
+     - 298 um
    * - Least distance between two cluster centres
-     - 85 um
-     - 87 um
+     - twice the radius, 80 um
+     - 83 um
    * - Cluster radius, from the centre to every cell of the cluster
      - 40 um
      -
