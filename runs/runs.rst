@@ -124,9 +124,15 @@ diodes and 175 tie cells placed after scan stitching (``runs/spares.rst``). Its 
 release 2.0 moved by less than 0.15 ns with the pool: the loop at ``edec`` sign-off rose from +0.996 to +1.135 ns and at
 ``edec_eco`` from +0.613 to +0.671 ns. The one margin that fell by more than the few tens of ps that reruns of one
 layout with small changes have shown is ``m_axis_tready`` at ``edec_eco``, from +1.178 to +1.086 ns (and at ``edec``
-from +1.211 to +1.159 ns). The lowest cluster of the centre column stands at y = 155 um among the merger's registers,
-which this port reaches from the south edge, so the merger's cells there lie a little further apart; we did not trace
-the path further, and its margin stays over 1 ns.
+from +1.211 to +1.159 ns). Timed again on the recorded databases for release 3.0, the path reproduces both figures
+exactly (+1.1779 and +1.0862 ns). It runs from the south-edge port (x 1,600 um) through an input buffer, then 348 um of
+wire north to the grant logic at y = 310 um, and back 314 um south to ``m_axis_tuser[0]`` at y = 61 um. Of the
+0.092 ns lost, the data path accounts for 0.022 ns (the return wire grew from 297.5 to 314.3 um, with one more fan-out
+buffer), because the lowest clusters of the centre column (y = 155 and 345 um) stand between the output register row
+and the grant logic. The capture clock came 0.031 ns later, which helps, and the rest is the port budget's reference:
+the mean clock arrival at the registers, from which the input delay counts, moved 0.101 ns later (2.703 to 2.804 ns)
+as the clock tree changed with the pool. Release 3.0 takes ``m_axis_tready`` off the grant altogether
+(``runs/speed_grade.rst``).
 
 The "four engines" rows are release 2.0: the RTL of commit 30ac396 (34,942 cells after synthesis, 7,987
 flip-flops) in the outline derived from it (core 2,975.52 x 744.66 um). Its placement row is the flow's report on

@@ -211,3 +211,45 @@ same netlist byte for byte from run to run: three runs of the RTL of 30ac396 (th
 eight and three threads on a clean checkout of 782a051) gave one netlist, with the MD5 sum
 fcaaa1ec6db37c43f901ee0dcc734d65 for ``build/synth/edec_top.v`` in each. The layout meets the clock with
 margin: the recorded sign-off of release 2.0 gives its slack (``runs/release_2_0.rst``).
+
+Release 3.0: the 160 MHz speed grade
+------------------------------------
+
+Synthesis now works to the grade's 6.25 ns. Engine 0 per instance, from ``build/synth/units.txt`` of three runs:
+release 2.1 as recorded (commit 99df7d5, 7.14 ns), the same RTL synthesized at 6.25 ns (content of commit 67b782b),
+and release 3.0's RTL (commit 78ca8e6, in the first full run of ``make signoff`` on a clean checkout).
+
+=========================  =============  ================  =============  ==========
+unit                       2.1, 7.14 ns   2.1 RTL, 6.25 ns  3.0, 6.25 ns   3.0 flip-flops
+=========================  =============  ================  =============  ==========
+edec_engine (each)         6,989          7,079             7,916          1,720
+edec_bitmap                1,776          1,769             1,771          298
+edec_unstuff               1,123          1,110             1,112          92
+edec_ctx_table             1,085          1,122             1,967          661
+edec_inbuf                 860            858               861            180
+edec_mqdec                 723            747               735            32
+edec_packer                535            569               570            213
+edec_sequencer             341            346               347            62
+edec_ctxsel                330            348               340            30
+engine's own cells         216            210               213            152
+edec_merger                2,262          2,255             2,476          1,119
+edec_distributor           2,221          2,213             2,237          524
+edec_cfg_sync              1,663          1,663             1,665          1,031
+edec_regs                  559            555               557            72
+edec_top glue              289            289               288            240
+outside the engines        6,994          6,975             7,223          2,986
+block                      34,950         35,291            38,887         9,866
+logic cells                33,257         33,676            36,817
+area (um2, SRAMs)          1,036,352      1,037,399         1,145,218
+synthesis estimate         missed 0.13    missed 0.25       missed 0.36
+=========================  =============  ================  =============  ==========
+
+The context table grows by 882 cells in each engine, 450 of them flip-flops: every context holds its whole
+probability row of 25 bits instead of a state index and MPS bit of 7, and the write-back register holds the updated
+row (specification, Decision loop). The merger gains the skid register and the registered waiting flags (63
+flip-flops, 214 cells), and the distributor the error record (16 flip-flops). The other units move by a few per cent
+from run to run, as synthesis maps the flat block anew. Each engine now takes 7,916 cells, over the 7,500 aimed at,
+and the block 38,887 against about 33,000; both stay listed in the README. The synthesis estimate of release 3.0 at
+6.25 ns misses by 0.36 ns on ``m_axis_tready`` into the output register (in the run of the distributor's change alone,
+on the distributor's word count); it adds no register stage there, because the layout meets these paths with its
+repair (``runs/speed_grade.rst``).
