@@ -16,3 +16,8 @@ sdc = ["constraints/edec_shift.sdc"]
 synth = "build/synth/edec_top.v"
 def = "build/edec/final.def"
 gds = "build/edec/final.gds"
+
+# Power, on the workload with clk at the 140 MHz product's period
+
+[power]
+workload = "test=workload"

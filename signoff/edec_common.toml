@@ -48,8 +48,3 @@ reason = "configuration and status words held still in the sending clock and tak
 what = "unread_input"
 names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register map has no field at these bits of a write (GEOM leaves bits 6 and 7 free, and no register is wider than 14 bits), so writes ignore them"
-
-# Power
-
-[power]
-workload = "test=workload"

@@ -69,3 +69,8 @@ figure = "cells_resized"    # recorded
 
 [[goal]]
 figure = "nets_rerouted"    # recorded
+
+# Power, on the workload with clk at the 140 MHz product's period
+
+[power]
+workload = "test=workload"

@@ -80,3 +80,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"    # recorded
+
+# Power, on the workload with clk at the speed grade's 6.25 ns
+
+[power]
+workload = "test=workload +period_ns=6.25"

@@ -76,3 +76,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"    # recorded
+
+# Power, on the workload with clk at the 140 MHz product's period
+
+[power]
+workload = "test=workload"
