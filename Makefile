@@ -559,31 +559,41 @@ release: synth $(FINAL_TARGET) eco
 
 # Figures of the integration notes, from the routed database and the sign-off run of each level
 # The databases, DEFs and sign-off runs are read by path and are not prerequisites, so this target never rebuilds a
-# layout or reruns sign-off. A missing input, or a sign-off run of another layout, stops it.
+# layout or reruns sign-off. A missing input, or a sign-off run of another layout or another clock, stops it.
+# The three 140 MHz levels keep the product's constraints, while edec_g160 times the files of edec_meco at 6.25 ns.
 .PHONY: integration-figures integration-figures-fails
 FIGURES_DIR := $(BUILD)/integration_figures
 FIGURES_DOC := doc/integration_figures.rst
-FIGURES_RUN = $(PYTHON) scripts/integration_figures.py --pnr '$(PNR)' --work $(FIGURES_DIR) --threads 4 \
-	--sdc $(LAYOUT_SDC) --shift-sdc constraints/edec_shift.sdc --chains $(SCAN_CHAINS)
+FIGURES_FUNC_SDC := constraints/edec_func.sdc
+FIGURES_G160_SDC := constraints/edec_func_g160.sdc
+FIGURES_RUN = $(PYTHON) scripts/integration_figures.py --pnr '$(PNR)' --threads 4 \
+	--shift-sdc constraints/edec_shift.sdc --chains $(SCAN_CHAINS)
 
 integration-figures:
-	$(FIGURES_RUN) --out $(FIGURES_DOC) \
-		--level edec $(FROZEN_ODB) $(FROZEN_DEF) $(BUILD)/signoff/edec \
+	$(FIGURES_RUN) --work $(FIGURES_DIR) --out $(FIGURES_DOC) \
+		--level edec $(FROZEN_ODB) $(FROZEN_DEF) $(BUILD)/signoff/edec --sdc edec $(FIGURES_FUNC_SDC) \
 		--libs edec slow_1p08V_125C '$(LAYOUT_SLOW_LIBS)' \
 		--libs edec fast_1p32V_m40C '$(LAYOUT_FAST_LIBS)' \
 		--level edec_eco $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(BUILD)/signoff/edec_eco \
+		--sdc edec_eco $(FIGURES_FUNC_SDC) \
 		--libs edec_eco slow_1p08V_125C '$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)' \
 		--libs edec_eco fast_1p32V_m40C '$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)' \
 		--level edec_meco $(MECO_DIR)/meco.odb $(MECO_DIR)/meco.def $(BUILD)/signoff/edec_meco \
+		--sdc edec_meco $(FIGURES_FUNC_SDC) \
 		--libs edec_meco slow_1p08V_125C '$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)' \
-		--libs edec_meco fast_1p32V_m40C '$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
+		--libs edec_meco fast_1p32V_m40C '$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)' \
+		--level edec_g160 $(MECO_DIR)/meco.odb $(MECO_DIR)/meco.def $(BUILD)/signoff/edec_g160 \
+		--sdc edec_g160 $(FIGURES_G160_SDC) \
+		--libs edec_g160 slow_1p08V_125C '$(call ECO_LIBS,slow_1p08V_125C,slow_1p08V_125C)' \
+		--libs edec_g160 fast_1p32V_m40C '$(call ECO_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)'
 
-# Three bad inputs that must each stop it: a missing SPEF, the parasitics of the other level, and a sign-off report
-# without its IR drop section.
+# Four bad inputs that must each stop it: a missing SPEF, the parasitics of the other level, a sign-off report
+# without its IR drop section, and the 160 MHz constraints on a level signed off at 140 MHz.
 FIGURES_BAD := $(FIGURES_DIR)/bad
+figures_signed_period = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["period_clk_ns"])' $(1)/report.json)
 FIGURES_SESSION = FIGURES_LEVEL=$(1) FIGURES_CORNER=slow_1p08V_125C FIGURES_ODB=$(2) FIGURES_LIBS='$(3)' \
-	FIGURES_SPEF=$(4) FIGURES_SDC=$(LAYOUT_SDC) FIGURES_OUT=$(FIGURES_BAD)/$(1).tsv LAYOUT_THREADS=4 \
-	$(PNR) -exit flow/integration_figures.tcl
+	FIGURES_SPEF=$(4) FIGURES_SDC=$(FIGURES_FUNC_SDC) FIGURES_PERIOD=$(call figures_signed_period,$(BUILD)/signoff/$(1)) \
+	FIGURES_OUT=$(FIGURES_BAD)/$(1).tsv LAYOUT_THREADS=4 $(PNR) -exit flow/integration_figures.tcl
 
 integration-figures-fails:
 	@mkdir -p $(FIGURES_BAD)/signoff
@@ -597,11 +607,18 @@ integration-figures-fails:
 		echo "integration figures reject the other level's SPEF"
 	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; json.dump(report, open(sys.argv[2], "w"))' \
 		$(BUILD)/signoff/edec/report.json $(FIGURES_BAD)/signoff/report.json
-	@if $(FIGURES_RUN) --out $(FIGURES_BAD)/integration_figures.rst --level edec $(FROZEN_ODB) $(FROZEN_DEF) \
-		$(FIGURES_BAD)/signoff --libs edec slow_1p08V_125C '$(LAYOUT_SLOW_LIBS)' > $(FIGURES_BAD)/no_ir.log 2>&1; then \
+	@if $(FIGURES_RUN) --work $(FIGURES_BAD) --out $(FIGURES_BAD)/integration_figures.rst \
+		--level edec $(FROZEN_ODB) $(FROZEN_DEF) $(FIGURES_BAD)/signoff --sdc edec $(FIGURES_FUNC_SDC) \
+		--libs edec slow_1p08V_125C '$(LAYOUT_SLOW_LIBS)' > $(FIGURES_BAD)/no_ir.log 2>&1; then \
 		echo "integration figures passed a report without IR drop"; exit 1; fi; \
 	grep -q 'integration figures: FAIL .* has no IR drop section' $(FIGURES_BAD)/no_ir.log && \
 		echo "integration figures reject a report without IR drop"
+	@if $(FIGURES_RUN) --work $(FIGURES_BAD) --out $(FIGURES_BAD)/integration_figures.rst \
+		--level edec $(FROZEN_ODB) $(FROZEN_DEF) $(BUILD)/signoff/edec --sdc edec $(FIGURES_G160_SDC) \
+		--libs edec slow_1p08V_125C '$(LAYOUT_SLOW_LIBS)' > $(FIGURES_BAD)/other_period.log 2>&1; then \
+		echo "integration figures passed the 160 MHz constraints on edec"; exit 1; fi; \
+	grep -q 'integration figures: FAIL .* clocks clk at 6.25 ns, but the sign-off run of edec at 7.14 ns' \
+		$(FIGURES_BAD)/other_period.log && echo "integration figures reject the 160 MHz constraints on edec"
 
 # Continuous integration
 # Each stage runs even after an earlier one failed, so that one landing shows every failure.

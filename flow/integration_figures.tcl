@@ -6,6 +6,7 @@ set database $::env(FIGURES_ODB)
 set libraries $::env(FIGURES_LIBS)
 set parasitics $::env(FIGURES_SPEF)
 set constraints $::env(FIGURES_SDC)
+set signed_period $::env(FIGURES_PERIOD)
 set out $::env(FIGURES_OUT)
 
 set_thread_count $::env(LAYOUT_THREADS)
@@ -24,6 +25,9 @@ foreach path $libraries {
   if {![file isfile $path]} {
     error "integration figures: missing Liberty $path"
   }
+}
+if {![string is double -strict $signed_period]} {
+  error "integration figures: no clk period of the sign-off run of $level given"
 }
 
 foreach path $libraries {
@@ -59,6 +63,16 @@ if {[llength $used] > 0} {
 
 set ::clock_tree_built 1
 read_sdc $constraints
+
+# Constraints of the level's own speed grade
+# The SPEF and the database cannot tell a 7.14 ns run from a 6.25 ns one, so the period is held against the one that
+# sign-off timed this level at.
+set period [get_property [get_clocks clk] period]
+if {abs($period - $signed_period) > 0.0005} {
+  error "integration figures: $constraints clocks clk at [format %g $period] ns, but the sign-off run of $level at\
+    $signed_period ns"
+}
+
 read_spef $parasitics
 
 # Parasitics on every net that drives a load
@@ -141,6 +155,9 @@ unset_timing_derate
 puts $channel "input\tdatabase\t$database"
 puts $channel "input\tspef\t$parasitics"
 puts $channel "input\tsdc\t$constraints"
+foreach clock {clk reg_clk} {
+  puts $channel [format "period\t%s\t%.4f" $clock [get_property [get_clocks $clock] period]]
+}
 foreach path $libraries {
   puts $channel "input\tliberty\t$path"
 }

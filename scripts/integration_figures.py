@@ -19,6 +19,7 @@ CLOCKS = ["clk", "reg_clk"]
 PATHS = ["loop", "sram_read", "stream_input", "output_ready"]
 FAR_ENGINE_PATHS = ["write_bus", "ring_credits", "output_credits"]
 EDGES = ["north", "south", "west", "east"]
+POWER_GROUPS = ["clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
 
 
 class FiguresError(Exception):
@@ -85,15 +86,37 @@ def read_signoff(level, folder):
     for rail in RAILS:
         rails[rail]["supply"] = float(supply.group(1))
 
-    wanted = ["clock_latency_ns", "clock_skew_ns", "core_width_um", "core_height_um"]
+    wanted = ["clock_latency_ns", "clock_skew_ns", "core_width_um", "core_height_um", "period_clk_ns",
+              "power_mw", "leakage_power_mw"] + POWER_GROUPS
     for clock in CLOCKS:
         for corner in ["slow_1p08V_125C", "fast_1p32V_m40C"]:
             wanted.append(f"clock_arrival_{clock}_func_{corner}_ns")
     missing = [name for name in wanted if name not in figures]
     if missing:
         raise FiguresError(f"{report_path} lacks the figures {', '.join(missing)}")
+
+    # Workload power
+    power = checks.get("power")
+    if not power or not power.get("items"):
+        raise FiguresError(f"{report_path} has no power section")
+    workload = None
+    workload_period = None
+    for item in power["items"]:
+        if item.get("name") == "total":
+            workload = re.match(r"^[\d.]+ mW on the run (.+), mode (\S+), corner (\S+)$", item.get("text", ""))
+            if not workload:
+                raise FiguresError(f"{report_path}: power line not understood: {item.get('text')}")
+        elif item.get("name") == "period/clk":
+            workload_period = re.search(r" runs clk at ([\d.]+) ns", item.get("text", ""))
+            if not workload_period:
+                raise FiguresError(f"{report_path}: power line not understood: {item.get('text')}")
+    if workload is None or workload_period is None:
+        raise FiguresError(f"{report_path} gives no total power or no clock of its workload")
     return {"path": report_path, "verdict": report.get("verdict"), "rails": rails,
-            "figures": {name: float(figures[name]) for name in wanted}, "notes": ir.get("notes", [])}
+            "figures": {name: float(figures[name]) for name in wanted}, "notes": ir.get("notes", []),
+            "power": {"run": workload.group(1), "mode": workload.group(2), "corner": workload.group(3),
+                      "period": float(workload_period.group(1)), "status": power.get("status"),
+                      "notes": power.get("notes", [])}}
 
 
 # Pins of the routed DEF
@@ -265,14 +288,14 @@ def read_periods(path):
 
 # Timing sessions
 
-def run_timing(pnr, level, corner, database, libraries, spef, sdc, work, threads):
+def run_timing(pnr, level, corner, database, libraries, spef, sdc, signed_period, work, threads):
     out = Path(work) / f"{level}_{corner}.tsv"
     log = Path(work) / f"{level}_{corner}.log"
     if out.exists():
         out.unlink()
     environment = dict(os.environ, FIGURES_LEVEL=level, FIGURES_CORNER=corner, FIGURES_ODB=str(database),
                        FIGURES_LIBS=" ".join(libraries), FIGURES_SPEF=str(spef), FIGURES_SDC=str(sdc),
-                       FIGURES_OUT=str(out), LAYOUT_THREADS=str(threads))
+                       FIGURES_PERIOD=f"{signed_period:g}", FIGURES_OUT=str(out), LAYOUT_THREADS=str(threads))
     with open(log, "w") as stream:
         status = subprocess.run(shlex.split(pnr) + ["-exit", str(TIMING_SCRIPT)], env=environment,
                                 stdout=stream, stderr=subprocess.STDOUT).returncode
@@ -283,6 +306,7 @@ def run_timing(pnr, level, corner, database, libraries, spef, sdc, work, threads
         raise FiguresError(f"timing of {level} at {corner} failed: {detail}")
     clocks = {}
     paths = {}
+    periods = {}
     registers = None
     for line in out.read_text().splitlines():
         fields = line.split("\t")
@@ -293,11 +317,18 @@ def run_timing(pnr, level, corner, database, libraries, spef, sdc, work, threads
             registers = int(fields[1])
         elif fields[0] == "path" and len(fields) == 5:
             paths[fields[1]] = {"slack": float(fields[2]), "start": fields[3], "end": fields[4]}
+        elif fields[0] == "period" and len(fields) == 3:
+            periods[fields[1]] = float(fields[2])
         elif fields[0] != "input":
             raise FiguresError(f"{out}: line not understood: {line}")
     for clock in CLOCKS:
         if (clock, "flops") not in clocks:
             raise FiguresError(f"{out} gives no flip-flop arrival of {clock}")
+        if clock not in periods:
+            raise FiguresError(f"{out} gives no period of {clock}")
+    if abs(periods["clk"] - signed_period) > 0.0005:
+        raise FiguresError(f"{out} times clk at {periods['clk']:g} ns, but {level} was signed off at "
+                           f"{signed_period:g} ns")
     if registers is None:
         raise FiguresError(f"{out} gives no register count")
     for label in PATHS:
@@ -307,7 +338,7 @@ def run_timing(pnr, level, corner, database, libraries, spef, sdc, work, threads
         engines = [label for label in paths if re.fullmatch(rf"{kind}_\d+", label)]
         if len(engines) != 2:
             raise FiguresError(f"{out} gives {len(engines)} {kind} paths, not one for each far engine")
-    return clocks, paths
+    return clocks, paths, periods
 
 
 # Fragment
@@ -337,6 +368,15 @@ def shown_path(path):
     return Path(path).name if Path(path).is_absolute() else str(path)
 
 
+def names(items):
+    items = list(items)
+    return items[0] if len(items) == 1 else f"{', '.join(items[:-1])} and {items[-1]}"
+
+
+def period(value):
+    return f"{value:g}"
+
+
 def write_fragment(out, levels, chains, chain_path, periods, shift_sdc):
     lines = [f".. Generated by {TARGET} from the routed databases and their sign-off runs. Do not edit.", ""]
 
@@ -345,10 +385,14 @@ def write_fragment(out, levels, chains, chain_path, periods, shift_sdc):
     lines += paragraph("Each figure below comes from the routed database and the sign-off run of its level. A database "
                        "is named with the first 12 digits of its SHA-256. The timing takes the sign-off run's "
                        "parasitics of each corner and the Liberty below, where a file without a folder is the "
-                       "installed kit's.")
+                       "installed kit's. Each level is timed with the functional-mode constraints of its speed "
+                       "grade, and the target stops if their period of ``clk`` differs from the one that the level's "
+                       "sign-off run reports.")
     rows = [[f"``{level['name']}``", f"``{level['database']}`` ({level['hash']})",
-             f"``{level['signoff_dir']}`` ({level['signoff']['verdict']})"] for level in levels]
-    lines += table(["Level", "Routed database", "Sign-off run (verdict)"], rows, [16, 48, 36])
+             f"``{level['signoff_dir']}`` ({level['signoff']['verdict']})", f"``{level['sdc']}``",
+             period(level["periods"]["clk"])] for level in levels]
+    lines += table(["Level", "Routed database", "Sign-off run (verdict)", "Constraints", "``clk`` (ns)"], rows,
+                   [12, 30, 24, 24, 10])
     rows = []
     for level in levels:
         for corner in level["corners"]:
@@ -361,11 +405,12 @@ def write_fragment(out, levels, chains, chain_path, periods, shift_sdc):
     lines += heading("Clock insertion delay")
     lines += paragraph("The insertion delay is the arrival of the rising clock edge at the clock pins of the "
                        "registers, counted from the edge at the block's clock pin. Each corner is timed in a session "
-                       "of its own on the routed database, with the Liberty of that corner, the functional-mode "
-                       "constraints and the parasitics that sign-off extracted at that corner. The delays are "
-                       "nominal, because the constraints' 5% derate for on-chip variation is removed before the "
-                       "arrivals are taken. Skew is the maximum less the minimum arrival of the pins in the row. "
-                       "The SRAM clock pins are listed apart from the flip-flops, and the row marked all takes both.")
+                       "of its own on the routed database, with the Liberty of that corner, the level's "
+                       "functional-mode constraints and the parasitics that sign-off extracted at that corner. The "
+                       "delays are nominal, because the constraints' 5% derate for on-chip variation is removed "
+                       "before the arrivals are taken. Skew is the maximum less the minimum arrival of the pins in "
+                       "the row. The SRAM clock pins are listed apart from the flip-flops, and the row marked all "
+                       "takes both.")
     rows = []
     for level in levels:
         for clock in CLOCKS:
@@ -421,8 +466,13 @@ def write_fragment(out, levels, chains, chain_path, periods, shift_sdc):
                        "and of the write bus, the ring credits and the output credits of the two engines farthest "
                        "from the centre column, in functional mode at the slow corner, with sign-off's parasitics "
                        "and the constraints' 5% derate. Paths into scan data inputs are left out. The kit update's "
-                       "12% more wire capacitance lands on the loop, which is why its margin is followed at both "
-                       "levels.")
+                       "12% more wire capacitance lands on the loop, which is why its margin is followed at every "
+                       "level.")
+    grades = {}
+    for level in levels:
+        grades.setdefault(level["periods"]["clk"], []).append(f"``{level['name']}``")
+    lines += paragraph("The slack is taken at the ``clk`` period of each level's constraints: "
+                       + names(f"{names(members)} at {period(value)} ns" for value, members in grades.items()) + ".")
     rows = []
     labels = {"loop": "decision loop", "sram_read": "SRAM read", "stream_input": "stream input",
               "output_ready": "``m_axis_tready``", "write_bus": "write bus, engine {}",
@@ -436,9 +486,9 @@ def write_fragment(out, levels, chains, chain_path, periods, shift_sdc):
             path = found[label]
             kind = label.rsplit("_", 1)[0] if label not in labels else label
             text = labels[kind].format(label.rsplit("_", 1)[1]) if kind != label else labels[label]
-            rows.append([f"``{level['name']}``", text, number(path["slack"], 3),
+            rows.append([f"``{level['name']}``", period(level["periods"]["clk"]), text, number(path["slack"], 3),
                          f"``{path['start']}``", f"``{path['end']}``"])
-    lines += table(["Level", "Paths", "Slack (ns)", "Start", "End"], rows, [10, 14, 10, 33, 33])
+    lines += table(["Level", "``clk`` (ns)", "Paths", "Slack (ns)", "Start", "End"], rows, [10, 7, 14, 9, 30, 30])
 
     # IR drop
     lines += heading("IR drop")
@@ -459,6 +509,27 @@ def write_fragment(out, levels, chains, chain_path, periods, shift_sdc):
     lines += table(["Level", "Rail", "Supply (V)", "Drop (mV)", "Share (%)", "Limit (%)", "Sign-off",
                     "Left for the chip (%)", "Worst point x, y (um)"], rows, [10, 6, 8, 8, 8, 8, 8, 22, 22])
 
+    # Workload power
+    lines += heading("Workload power")
+    runs = sorted({(level["signoff"]["power"]["run"], level["signoff"]["power"]["mode"],
+                    level["signoff"]["power"]["corner"]) for level in levels})
+    text = ("The power is sign-off's, from the activity of the bench's workload with ``clk`` at the level's period. "
+            "The columns from clock network to SRAMs split the total by the kind of cell. ")
+    text += " ".join(f"The workload run is ``{run}`` in mode ``{mode}`` at the {corner} corner." for run, mode, corner
+                     in runs)
+    notes = sorted({note for level in levels for note in level["signoff"]["power"]["notes"]})
+    if notes:
+        text += " Sign-off notes that " + "; ".join(notes) + "."
+    lines += paragraph(text)
+    rows = []
+    for level in levels:
+        figures = level["signoff"]["figures"]
+        rows.append([f"``{level['name']}``", period(level["signoff"]["power"]["period"]),
+                     number(figures["power_mw"], 2)] + [number(figures[group], 2) for group in POWER_GROUPS]
+                    + [number(figures["leakage_power_mw"] * 1000, 1), level["signoff"]["power"]["status"]])
+    lines += table(["Level", "``clk`` (ns)", "Total (mW)", "Clock network (mW)", "Registers (mW)", "Logic (mW)",
+                    "SRAMs (mW)", "Leakage (uW)", "Sign-off"], rows, [12, 9, 10, 12, 11, 10, 10, 11, 8])
+
     # Pins
     first = levels[0]
     same = all(level["pins"] == first["pins"] for level in levels[1:])
@@ -472,11 +543,11 @@ def write_fragment(out, levels, chains, chain_path, periods, shift_sdc):
             "lower left corner, x along the north and south edges and y along the west and east edges. A bus gives "
             "the range of its bits, which may enclose other pins.")
     if len(levels) > 1:
-        names = ", ".join(f"``{level['name']}``" for level in levels[1:])
+        others = names(f"``{level['name']}``" for level in levels[1:])
         if same:
-            text += f" The routed DEF of {names} has the same die, pins and supply pins."
+            text += f" The routed DEF of {others} has the same die, pins and supply pins."
         else:
-            text += f" The routed DEF of {names} differs, and each level has tables of its own."
+            text += f" The routed DEF of {others} differs, and each level has tables of its own."
     lines += paragraph(text)
     for level in shown:
         if not same:
@@ -509,7 +580,7 @@ def write_fragment(out, levels, chains, chain_path, periods, shift_sdc):
     lines += heading("Scan chains")
     text = f"The chains are those of the stitching report ``{chain_path}`` of ``{first['name']}``."
     if len(levels) > 1:
-        others = ", ".join(f"``{level['name']}``" for level in levels[1:])
+        others = names(f"``{level['name']}``" for level in levels[1:])
         text += f" No chain report of {others} is read."
     text += (f" In shift mode ``{shift_sdc}`` clocks ``clk`` at {number(periods['clk'], 0)} ns and ``reg_clk`` at "
              f"{number(periods['reg_clk'], 0)} ns.")
@@ -539,7 +610,8 @@ def main():
     parser.add_argument("--level", nargs=4, action="append", required=True,
                         metavar=("NAME", "DATABASE", "DEF", "SIGNOFF"))
     parser.add_argument("--libs", nargs=3, action="append", required=True, metavar=("LEVEL", "CORNER", "FILES"))
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--sdc", nargs=2, action="append", required=True, metavar=("LEVEL", "FILE"),
+                        help="functional-mode constraints of a level")
     parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--work", required=True)
@@ -561,21 +633,32 @@ def main():
             if not corners:
                 raise FiguresError(f"no corner given for {name}")
             libraries = {corner: files.split() for level, corner, files in arguments.libs if level == name}
+            constraints = [path for level, path in arguments.sdc if level == name]
+            if len(constraints) != 1:
+                raise FiguresError(f"{len(constraints)} constraint files given for {name}, not one")
+            require_file(constraints[0], "constraints")
             spef = {corner: require_file(Path(signoff_dir) / "parasitics" / f"{corner}.spef", "SPEF")
                     for corner in corners}
             levels.append({"name": name, "database": database, "hash": short_hash(database),
                            "signoff_dir": signoff_dir, "signoff": signoff, "corners": corners,
-                           "libraries": libraries, "spef": spef, "pins": summarize_pins(def_path)})
+                           "libraries": libraries, "spef": spef, "sdc": constraints[0],
+                           "pins": summarize_pins(def_path)})
+        named = {name for name, *_ in arguments.level}
+        for level, _ in arguments.sdc + [(level, corner) for level, corner, _ in arguments.libs]:
+            if level not in named:
+                raise FiguresError(f"constraints or Liberty given for {level}, which is not a level")
         chains = read_chains(arguments.chains)
         periods = read_periods(arguments.shift_sdc)
 
         Path(arguments.work).mkdir(parents=True, exist_ok=True)
         for level in levels:
             level["timing"] = {}
+            level["paths"] = {}
             for corner in level["corners"]:
-                level["timing"][corner], level.setdefault("paths", {})[corner] = run_timing(
+                level["timing"][corner], level["paths"][corner], level["periods"] = run_timing(
                     arguments.pnr, level["name"], corner, level["database"], level["libraries"][corner],
-                    level["spef"][corner], arguments.sdc, arguments.work, arguments.threads)
+                    level["spef"][corner], level["sdc"], level["signoff"]["figures"]["period_clk_ns"],
+                    arguments.work, arguments.threads)
                 flops = level["timing"][corner][("clk", "flops")]
                 print(f"integration figures: {level['name']} {corner} clk mean {flops['mean']:.3f} ns, "
                       f"skew {flops['max'] - flops['min']:.3f} ns")
