@@ -97,6 +97,29 @@ synthesis of the changed RTL, and the patched bench, coverage (99.6% of lines, 9
 19 of 20 in control, drawn on the changed RTL) and the gate-level runs passed. Power on the workload is 40.34 mW,
 against 40.31 mW at ``edec_eco``.
 
+Rebased for release 3.0
+-----------------------
+
+Release 3.0 registers the distributor's error detection, so the clear now works on the error record: the flag's OR
+and the count bits take the record's output, and ``error_fire_last`` keeps the record of the cycle before. The first
+run of the old script on the 6.25 ns database stopped (``MECO: net net10242 has 9 loads after the change``): it tapped a
+repair copy of the old error flag that already had six loads. The script now taps the error record's own output,
+hands a load to a copy of the same value with room where a net is full, and follows inverter pairs in the clock tree.
+The recorded run of commit b9db4ec (``make meco``) gives, at 6.25 ns with the derived kit:
+
+.. code-block:: text
+
+   MECO: functional new paths, worst: setup 0.881 ns at slow, 4.066 ns at fast, hold 0.472 ns at slow, 0.155 ns at fast
+   MECO: shift new paths, worst: setup 5.009 ns at slow, 5.613 ns at fast, hold 0.472 ns at slow, 0.155 ns at fast
+   MECO: functional mode, whole block: setup 0.009 ns, hold 0.068 ns
+   MECO: 117105 cells, 0 moved, added, removed or resized
+   MECO: functional count_14            setup   0.881   4.069, hold   0.907   0.330 ns (slow, fast)
+
+The change took 44 spares, 24 in engine 0's tile and 20 in the west column, 41 of them from the status clusters. Count
+bit 14's gate now lies 37 um from its register, against 310 um in release 2.1, and the count bits' worst paths are
+their carry chain. The tightest new scan link holds +0.073 ns at fast. Sign-off at ``edec_meco`` (7.14 ns) and at
+``edec_g160`` (6.25 ns) passed on these files (``runs/release_3_0.rst``).
+
 Clear runs of release 3.0
 -------------------------
 

@@ -35,6 +35,15 @@ spares, place          detailed placement    +1.150   0      n/a      n/a       
 spares                 sign-off (PASS)       +0.953   0      +0.074   0         0 (deck)    56.0%
 spares, ECO            sign-off (PASS)       +0.672   0      +0.077   0         0 (deck)    56.1%, level ``edec_eco``
 metal-only ECO         sign-off (PASS)       +0.443   0      +0.077   0         0 (deck)    56.1%, level ``edec_meco``
+2.1 RTL at 6.25 ns     detailed placement    +0.301   0      n/a      n/a       n/a         54.2%, 6.25 ns from here on
+2.1 RTL at 6.25 ns     sign-off, slack only  +0.075   0      +0.057   n/a       n/a         ``edec`` at 6.25 ns
+SRAM clock one up      sign-off, slack only  +0.259   0      +0.052   n/a       n/a         ``edec`` at 6.25 ns
+context rows, place    detailed placement    +0.301   0      n/a      n/a       n/a         60.8%
+release 3.0            sign-off (PASS)       +1.070   0      +0.075   0         0 (deck)    62.9%, 7.14 ns
+release 3.0, ECO       sign-off (PASS)       +0.939   0      +0.077   0         0 (deck)    63.1%, ``edec_eco``
+release 3.0, MECO      sign-off (PASS)       +0.939   0      +0.073   0         0 (deck)    63.1%, ``edec_meco``
+160 MHz grade          sign-off (FAIL)       +0.049   0      +0.073   0         0 (deck)    power workload at 7.14 ns
+160 MHz grade          sign-off (PASS)       +0.049   0      +0.073   0         0 (deck)    ``edec_g160``, 6.25 ns
 =====================  ====================  =======  =====  =======  ========  ==========  ===========================
 
 The placement and tree rows give the flow's estimate, on ideal clocks at placement. "0 (deck)" is the kit's KLayout
@@ -42,6 +51,12 @@ deck with its extra rules, and LVS passed in the same runs. The first sign-off f
 ``signoff/pending`` and on a bench run that raised scan_en; the second passed every check (``runs/signoff.rst``).
 The kit-update ECO row is the level ``edec_eco``, built by ``make eco`` from the second sign-off's database and timed
 with the derived kit (``runs/eco.rst``).
+
+The rows from "2.1 RTL at 6.25 ns" on are release 3.0, whose synthesis, layout and ECOs close at 6.25 ns
+(``runs/speed_grade.rst``): release 2.1's RTL at the new clock, the SRAM clocks hung one buffer up, the context rows
+at placement (``make layout-report`` in the recorded run's checkout), and the recorded sign-off of the four levels
+(``runs/release_3_0.rst``), whose first ``edec_g160`` run failed only because its power workload ran at 7.14 ns.
+Slack there is at each level's clock: 7.14 ns for the first three levels and 6.25 ns for the grade.
 
 The last three rows come from the closure of the first full pass. "chain ends" is the layout whose scan chains end
 on flip-flops known after reset (``runs/scan_ends.rst``). Its first release run failed only on the recovery of the
@@ -114,6 +129,30 @@ write bus, engine 3        +3.244 ns   +3.322 ns       +3.222 ns       +3.222 ns
 ring credits, engine 3     +5.494 ns   +5.496 ns       +5.438 ns       +5.438 ns
 output credits, engine 3   +5.397 ns   +5.269 ns       +5.242 ns       +5.242 ns
 =========================  ==========  ==============  ==============  ==============
+
+Release 3.0, the recorded runs of commits b9db4ec and 3c74666, at placement (6.25 ns) and at sign-off (``edec``,
+``edec_eco`` and ``edec_meco`` at 7.14 ns, ``edec_g160`` at 6.25 ns on ``edec_meco``'s files), taken as above.
+
+=========================  ==========  ==============  ==============  ==============  ==============
+path                       placement   sign-off, edec  sign-off, ECO   metal-only ECO  160 MHz grade
+=========================  ==========  ==============  ==============  ==============  ==============
+decision loop              +0.828 ns   +1.070 ns       +1.313 ns       +1.313 ns       +0.423 ns
+SRAM read (DOUT)           +0.301 ns   +1.174 ns       +1.165 ns       +1.165 ns       +0.275 ns
+stream input               +1.505 ns   +2.320 ns       +2.255 ns       +2.255 ns       +1.365 ns
+``m_axis_tready``          +0.967 ns   +1.466 ns       +1.412 ns       +1.412 ns       +0.522 ns
+write bus, engine 0        +2.449 ns   +3.243 ns       +3.058 ns       +3.058 ns       +2.168 ns
+ring credits, engine 0     +5.108 ns   +5.872 ns       +5.852 ns       +5.852 ns       +4.962 ns
+output credits, engine 0   +3.684 ns   +4.580 ns       +4.489 ns       +4.489 ns       +3.599 ns
+write bus, engine 3        +2.229 ns   +3.095 ns       +2.907 ns       +2.907 ns       +2.017 ns
+ring credits, engine 3     +4.804 ns   +5.721 ns       +5.694 ns       +5.694 ns       +4.804 ns
+output credits, engine 3   +4.543 ns   +5.336 ns       +5.321 ns       +5.321 ns       +4.431 ns
+=========================  ==========  ==============  ==============  ==============  ==============
+
+The loop group here is that of the integration figures. The worst path of ``edec_g160`` (+0.049 ns) is also a loop
+path, from the context table's current row into the bitmap cache's current word, which that group leaves out; at
+7.14 ns the same path reads +0.939 ns at the two ECO levels. The placement column is at 6.25 ns on ideal clocks, so
+it compares with the grade's column, where the SRAM read keeps +0.275 ns with the SRAM clocks one buffer above their
+capture flip-flops. ``m_axis_tready`` no longer reaches the grant, and its worst endpoint is the output register.
 
 The "spares" rows are release 2.1: the same RTL and outline as release 2.0, with the pool of 550 logic spares, 25
 diodes and 175 tie cells placed after scan stitching (``runs/spares.rst``). Its worst functional path at ``edec`` is
