@@ -56,9 +56,10 @@ $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench
 	exit $$failed; }
 endef
 
-# Sign-off: $(call sign_off,OUT_DIR,OPTIONS)
+# Sign-off: $(call sign_off,OUT_DIR,OPTIONS), with SIGNOFF_JOBS checks at a time
+SIGNOFF_JOBS ?= 4
 define sign_off
-$(SIGNOFF) run signoff/edec.toml --out $(1) -j 4 $(2)
+$(SIGNOFF) run signoff/edec.toml --out $(1) -j $(SIGNOFF_JOBS) $(2)
 endef
 
 # One bench run on given sources, for a check that must fail: $(call simulate_run,LOG,CACHE_DIR,SOURCES,PLUSARGS[,BENCH])
