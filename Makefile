@@ -361,6 +361,10 @@ early-g160: $(MECO_NETLIST) $(ECO_KIT)/manifest.txt
 MECO_BENCH_CHECKS := design,bench
 MECO_MUTANT_CHECKS := design,bench,coverage,mutants
 
+# The bench checks run eight simulations at a time: CI runs its stages one after another, so four left the machine
+# half idle. Full sign-off runs keep four, since they share the machine with other runs.
+bench meco-bench meco-mutants: SIGNOFF_JOBS := 8
+
 meco-bench: $(MECO_DESIGN) $(ECO_KIT)/manifest.txt
 	$(call sign_off_meco,$(BUILD)/signoff/meco-bench,--only $(MECO_BENCH_CHECKS))
 
