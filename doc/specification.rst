@@ -1767,9 +1767,12 @@ A further set of constraints times the change of ``scan_en`` between shift and c
 with ``scan_en`` left free, gives ``scan_en`` an input delay of 45% of the shift period (18 ns) on each clock, and
 times its paths to the scan enable of every scan flip-flop and the test enable of every clock gate against the shift
 clock of the register behind them. Spare flip-flops, whose scan enables sit on tie cells, count only once a metal-only
-ECO joins them to the ``scan_en`` tree. With the flow of commit cd7905f on release 2.1's RTL laid out at 6.25 ns, the
-view reaches 8,150 pins (7,987 scan enables and 163 test enables of clock gates), with a setup slack at slow of
-+15.674 ns at ``edec`` and +15.398 ns at ``edec_eco`` and a hold slack at fast of +0.020 and +0.024 ns.
+ECO joins them to the ``scan_en`` tree. In the release run of release 3.0 (``make release`` on a clean checkout of
+commit 0085f5b) the view reaches 10,030 pins at ``edec`` and ``edec_eco`` (9,866 scan enables and 164 test enables of
+clock gates, with 61 spare flip-flops left out) and 10,034 at ``edec_meco``, whose ECO joins four spares. Setup slack
+at slow is +15.193, +14.823 and +14.823 ns, into a clock gate's test enable in the merger, and hold slack at fast
++0.003, +0.002 and +0.002 ns, at a register of the configuration synchronizer that the port net reaches before its
+buffer tree. With the flow of commit cd7905f on release 2.1's RTL, the hold slack at fast was +0.020 ns at ``edec``.
 
 Clock gating
 ------------

@@ -44,6 +44,8 @@ release 3.0, ECO       sign-off (PASS)       +0.939   0      +0.077   0         
 release 3.0, MECO      sign-off (PASS)       +0.939   0      +0.073   0         0 (deck)    63.1%, ``edec_meco``
 160 MHz grade          sign-off (FAIL)       +0.049   0      +0.073   0         0 (deck)    power workload at 7.14 ns
 160 MHz grade          sign-off (PASS)       +0.049   0      +0.073   0         0 (deck)    ``edec_g160``, 6.25 ns
+record of 0085f5b      sign-off (PASS)       +1.070   0      +0.075   0         0 (deck)    the four levels, as above
+release bars           sign-off (PASS)       +1.070   0      +0.075   0         0 (base)    ``make release``, 4 levels
 =====================  ====================  =======  =====  =======  ========  ==========  ===========================
 
 The placement and tree rows give the flow's estimate, on ideal clocks at placement. "0 (deck)" is the kit's KLayout
@@ -56,6 +58,10 @@ The rows from "2.1 RTL at 6.25 ns" on are release 3.0, whose synthesis, layout a
 (``runs/speed_grade.rst``): release 2.1's RTL at the new clock, the SRAM clocks hung one buffer up, the context rows
 at placement (``make layout-report`` in the recorded run's checkout), and the recorded sign-off of the four levels
 (``runs/release_3_0.rst``), whose first ``edec_g160`` run failed only because its power workload ran at 7.14 ns.
+The record ran again on clean checkouts of commit 0085f5b and gave SIGNOFF PASS at the four levels with the same
+figures, and ``make release`` there passed the release bars of the four levels; those two rows give ``edec``'s figures
+and stand for all four, which equal the rows above. The release bars leave out the kit's extra rule decks at this
+size, so their DRC column, "0 (base)", is the kit's deck without those rules.
 Slack there is at each level's clock: 7.14 ns for the first three levels and 6.25 ns for the grade.
 
 The last three rows come from the closure of the first full pass. "chain ends" is the layout whose scan chains end
