@@ -39,7 +39,7 @@ after it) with an empty HOME, so that all four levels pass from one commit. ``ma
 gave SIGNOFF PASS at ``edec`` (29 checks) and ``edec_eco`` (30), with every project check of both passing with its
 failing run, in 215 minutes for these two levels (the first record took 149 for three), since up to three other
 sign-off runs shared the machine; its sign-off of ``edec`` alone took 120 minutes, 85 of them in one of the kit's extra
-rule decks. So that the record fitted the session, that run was stopped once it had started ``edec_meco``'s sign-off,
+rule decks. So that the record finished sooner, that run was stopped once it had started ``edec_meco``'s sign-off,
 and two further clean checkouts of the same commit, started 80 minutes earlier, had run the same make targets and
 sign-off commands as ``make signoff`` for the last two levels side by side. One ran ``make synth layout-gds eco``, the
 metal-only ECO's targets (``meco-design meco-synth lec-meco meco meco-checks-fail lec-meco-layout``, then
@@ -70,7 +70,7 @@ CI (``.ci/run``) on a clean checkout of commit 98255a6 (commit 0085f5b with sign
 simulations at a time) with an empty HOME passed its 27 stages in 23 minutes 10 seconds on an otherwise idle machine,
 over the 20 minutes aimed at; the simulator's builds of the whole design, one core each, take most of it. On 0085f5b,
 with the checks at four, it passed in 26 minutes 46 seconds while the release run and two sign-off runs shared the
-machine, and on commit b9db4ec, in an earlier session, in 14 minutes 43 seconds while two sign-off runs shared it. Among the new stages are the early check of ``edec_g160`` on the
+machine, and on commit b9db4ec, earlier, in 14 minutes 43 seconds while two sign-off runs shared it. Among the new stages are the early check of ``edec_g160`` on the
 changed RTL's synthesized netlist, the failing runs of the merger bench and of the clear's new runs, and the proof of
 the arithmetic decoder's mutant.
 
