@@ -434,8 +434,8 @@ crossing-bench:
 	@$(call simulate_unit,$(UNIT_BENCH_WORK)/crossing.log,$(UNIT_BENCH_WORK)/cache,$(RTL_FILES) tb/edec_crossing_tb.sv,edec_crossing_tb)
 
 # The crossing bench, seen to fail once on a copy of the RTL whose register side takes the status copy at every
-# round end, also at one that a core reset cut, and once on a copy that loads the launch register already in the
-# first round after a register reset.
+# round end, also at one that a core reset cut, once on a copy whose core reset presets the core's half of the
+# handshake, and once on a copy whose register reset presets the register side's half.
 crossing-bench-fails:
 	@mkdir -p $(CROSSING_FAULT)
 	@sources=$$($(PYTHON) scripts/crossing_fault.py --fault ready $(CROSSING_FAULT)/ready_rtl) || exit 1; \
@@ -443,11 +443,16 @@ crossing-bench-fails:
 		echo "the crossing bench passed a status copy that ignores the core's ready flag"; exit 1; fi; \
 	grep -q '^ERROR: .*the status copy holds no whole snapshot' $(CROSSING_FAULT)/ready.log && \
 		echo "the crossing bench rejects a status copy that ignores the core's ready flag"
-	@sources=$$($(PYTHON) scripts/crossing_fault.py --fault hold $(CROSSING_FAULT)/hold_rtl) || exit 1; \
-	if $(call simulate_unit,$(CROSSING_FAULT)/hold.log,$(CROSSING_FAULT)/hold_cache,$$sources tb/edec_crossing_tb.sv,edec_crossing_tb); then \
-		echo "the crossing bench passed a launch register loaded in the first round after a register reset"; exit 1; fi; \
-	grep -q '^ERROR: .*register reset with .*capture at edge 3 0 ps off.*: \(capture\|launch register changed\) 0 ps after' $(CROSSING_FAULT)/hold.log && \
-		echo "the crossing bench rejects a launch register loaded in the first round after a register reset"
+	@sources=$$($(PYTHON) scripts/crossing_fault.py --fault core_preset $(CROSSING_FAULT)/core_preset_rtl) || exit 1; \
+	if $(call simulate_unit,$(CROSSING_FAULT)/core_preset.log,$(CROSSING_FAULT)/core_preset_cache,$$sources tb/edec_crossing_tb.sv,edec_crossing_tb); then \
+		echo "the crossing bench passed a core reset that presets the core's half of the handshake"; exit 1; fi; \
+	grep -q '^ERROR: .*core reset [0-9]* ns after a round end, 1 clk cycles of 7.14 ns: a round after the release took 2 register cycles' $(CROSSING_FAULT)/core_preset.log && \
+		echo "the crossing bench rejects a core reset that presets the core's half of the handshake"
+	@sources=$$($(PYTHON) scripts/crossing_fault.py --fault register_preset $(CROSSING_FAULT)/register_preset_rtl) || exit 1; \
+	if $(call simulate_unit,$(CROSSING_FAULT)/register_preset.log,$(CROSSING_FAULT)/register_preset_cache,$$sources tb/edec_crossing_tb.sv,edec_crossing_tb); then \
+		echo "the crossing bench passed a register reset that presets the register side's half of the handshake"; exit 1; fi; \
+	grep -q '^ERROR: .*register reset with .*100.00 ns clk: CFG_CURRENT is 1 while the core holds' $(CROSSING_FAULT)/register_preset.log && \
+		echo "the crossing bench rejects a register reset that presets the register side's half of the handshake"
 
 # Mutant 102 of the seed-1 draw, proved unable to change the arithmetic decoder, and the same proof seen to fail
 # with the term cut in the top group of the compare, which the bench catches

@@ -105,6 +105,9 @@ set core_side [all_registers -clock clk]
 # clk and reg_clk are asynchronous. Every path between them ends at the first stage of a two-flop synchronizer or
 # starts at configuration and status words that the crossing's handshake holds still, so each is bounded below one
 # core cycle (by the setup uncertainty). The status snapshot reaches the register clock only in the register side's copy.
+# The handshake's reset, applied while both resets are, releases with either of them and finds the other clock's
+# handshake registers with their inputs at their reset values (see the specification's configuration crossing), so
+# its release into the other clock is bounded in the same way.
 set_max_delay $::edec_crossing_bound -ignore_clock_latency -from $register_side -to $core_side
 # No hold check between asynchronous clocks: the synchronizers absorb an early change.
 set_false_path -hold -from $register_side -to $core_side

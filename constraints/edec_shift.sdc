@@ -93,8 +93,9 @@ foreach port [get_ports {scan_in* scan_out*}] {
 # Clock-domain crossings
 set core_side [all_registers -clock clk]
 # clk and reg_clk stay asynchronous while the chains shift, and no chain mixes them. Every functional path between
-# them ends at the first stage of a two-flop synchronizer or starts at configuration and status words that the
-# crossing's handshake holds still, so each is bounded as in the functional mode. The bound is the 160 MHz speed
+# them ends at the first stage of a two-flop synchronizer, starts at configuration and status words that the
+# crossing's handshake holds still, or is the release of the handshake's reset, so each is bounded as in the
+# functional mode. The bound is the 160 MHz speed
 # grade's 6.0 ns, the tighter of the two products', so that both take the same shift constraints.
 set_max_delay 6.0 -ignore_clock_latency -from $register_side -to $core_side
 # No hold check between asynchronous clocks: the synchronizers absorb an early change.

@@ -41,17 +41,18 @@ Register write that clears the stream-error flag and ERR_COUNT, with ID version 
    logic [31:0] snapshot_value;
 --- a/rtl/edec_cfg_sync.sv
 +++ b/rtl/edec_cfg_sync.sv
-@@ -5,7 +5,8 @@
- // edge after the register side has dropped the request it copies the whole snapshot, if
+@@ -6,7 +6,9 @@
  // the core's ready flag says that a capture without a core reset filled it, and status
  // reads are answered from that copy. Only request, acknowledge and the ready flag pass
--// through synchronizers.
-+// through synchronizers. A clear of the stream errors rides the launch register as one more
-+// held bit, and the core registers it in the capture cycle and applies it one cycle later.
+ // through synchronizers. Neither reset alone touches the handshake, so the rounds run on in
+-// step through a reset of either side.
++// step through a reset of either side. A clear of the stream errors rides the launch
++// register as one more held bit, and the core registers it in the capture cycle and applies
++// it one cycle later.
  module edec_cfg_sync #(
    parameter int NUM_ENGINES = 4
  ) (
-@@ -18,6 +19,7 @@
+@@ -19,6 +21,7 @@
    input  logic [5:0]                reg_width,
    input  logic [5:0]                reg_height,
    input  logic                      reg_written,
@@ -59,7 +60,7 @@ Register write that clears the stream-error flag and ERR_COUNT, with ID version 
    output logic                      cfg_current,
    output logic                      status_stale,
    output logic                      status_core_ready,
-@@ -37,6 +39,7 @@
+@@ -38,6 +41,7 @@
    output logic [4:0]                core_trunc,
    output logic [5:0]                core_width,
    output logic [5:0]                core_height,
@@ -67,16 +68,16 @@ Register write that clears the stream-error flag and ERR_COUNT, with ID version 
    input  logic                      error_seen,
    input  logic [15:0]               error_count,
    input  logic [14:0]               error_info,
-@@ -159,11 +162,15 @@
-   // A register reset can leave the core owing the capture of the round that it cut, when
-   // clk stopped after the request passed its synchronizer, and the acknowledge of that late
-   // capture can end our first round. So the first round after the reset leaves this register
--  // as it is. The reset clears only ENABLE, which the distributor registers again, so a
--  // capture that meets the clear takes either value.
-+  // as it is. The reset clears ENABLE, which the distributor registers again, and the held
-+  // error clear, so that a clear the core has taken is not taken again in that first round.
-+  // A capture that meets the reset takes either value of ENABLE, and the core's clear
-+  // register either value of the clear.
+@@ -179,11 +183,15 @@
+ 
+   // Launch register
+   // Loaded at every round start, also during a register reset, when the register file holds
+-  // its reset values. The reset clears only ENABLE, which the distributor registers again, so
+-  // a capture that meets the clear takes either value.
++  // its reset values. The reset clears ENABLE, which the distributor registers again, and the
++  // held error clear, so that a clear that the core has not captured is dropped and none is
++  // given from an unknown bit after power-up. A capture that meets the reset takes either
++  // value of ENABLE, and the core's clear register either value of the clear.
    logic launch_load;
    logic launch_clk;
 +  logic clear_pending;
@@ -84,8 +85,8 @@ Register write that clears the stream-error flag and ERR_COUNT, with ID version 
 +  logic config_held_clear;
    logic [CONFIG_WIDTH-2:0] config_held_fields;
  
-   assign launch_load = round_start & ~launch_hold;
-@@ -183,11 +190,26 @@
+   assign launch_load = round_start;
+@@ -195,11 +203,26 @@
      .gated_clk   (launch_clk)
    );
  
@@ -112,7 +113,7 @@ Register write that clears the stream-error flag and ERR_COUNT, with ID version 
      end
    end
  
-@@ -252,6 +274,19 @@
+@@ -273,6 +296,19 @@
      end
    end
  
@@ -132,7 +133,7 @@ Register write that clears the stream-error flag and ERR_COUNT, with ID version 
    edec_clock_gate u_capture_gate (
      .clk         (clk),
      .enable      (capture),
-@@ -316,6 +351,14 @@
+@@ -337,6 +373,14 @@
      else $error("edec_cfg_sync: core_width changed outside a capture cycle");
    assert property (@(posedge clk) disable iff (!rst_n) !capture |=> status_held === $past(status_held))
      else $error("edec_cfg_sync: status snapshot changed outside a capture cycle");

@@ -5,7 +5,8 @@
 // edge after the register side has dropped the request it copies the whole snapshot, if
 // the core's ready flag says that a capture without a core reset filled it, and status
 // reads are answered from that copy. Only request, acknowledge and the ready flag pass
-// through synchronizers.
+// through synchronizers. Neither reset alone touches the handshake, so the rounds run on in
+// step through a reset of either side.
 module edec_cfg_sync #(
   parameter int NUM_ENGINES = 4
 ) (
@@ -59,15 +60,33 @@ module edec_cfg_sync #(
   logic [STATUS_WIDTH-1:0] status_held;
   logic [STATUS_WIDTH-1:0] status_copy;
 
+  // Handshake reset
+  // A reset of one side that preset its half of the handshake could give an acknowledge
+  // that answers no request, or drop a request whose acknowledge is still on its way, while
+  // the other side is in the middle of a round. The other side would take it for a step of
+  // the round, and from then on the two sides would stay one phase apart. So the request, the
+  // acknowledge and their synchronizers are reset only while both resets are applied, through
+  // one kit OR cell, so that synthesis builds nothing else into the reset. The release of
+  // either reset ends it and finds each of these registers with its input at its reset value:
+  // the request is 0 and stays 0 until the second register edge after the release, because
+  // the acknowledge synchronizer leaves reset at 1, and the core side's registers are all 0.
+  // Only the first stage of the acknowledge synchronizer can take a new value at once, and it
+  // is there to settle. Otherwise a core reset only holds the ready flag at 0, so that a round
+  // whose capture it meets ends without a copy, and a register reset does not stop the rounds.
+  logic crossing_rst_n;
+
+  sg13g2_or2_1 u_crossing_reset (
+    .A (rst_n),
+    .B (reg_rst_n),
+    .X (crossing_rst_n)
+  );
+
   // Request, acknowledge and ready synchronizers
-  // The first two leave reset at 1. After a register reset the request stays low until the
-  // core's acknowledge has really been seen low. During a core reset the acknowledge reads
-  // as given and core_ready is 0, so an open round ends without a capture and without a copy.
   edec_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (crossing_rst_n),
     .d     (round_request),
     .q     (request_seen)
   );
@@ -76,7 +95,7 @@ module edec_cfg_sync #(
     .RESET_VALUE (1'b1)
   ) u_ack_sync (
     .clk   (reg_clk),
-    .rst_n (reg_rst_n),
+    .rst_n (crossing_rst_n),
     .d     (round_ack),
     .q     (ack_seen)
   );
@@ -99,31 +118,34 @@ module edec_cfg_sync #(
   logic round_end;
   logic copy_load;
   logic written_in_round;
-  logic launch_hold;
 
   assign round_start = ~round_request & ~ack_seen;
   assign request_drop = round_request & ack_seen;
   assign copy_load = round_end & ready_seen;
 
+  always_ff @(posedge reg_clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      round_request <= 1'b0;
+    end else if (round_start) begin
+      round_request <= 1'b1;
+    end else if (request_drop) begin
+      round_request <= 1'b0;
+    end
+  end
+
+  // A round open at the release of a register reset counts as written, since its launch
+  // register may hold values from before the reset.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      round_request <= 1'b0;
       round_end <= 1'b0;
       written_in_round <= 1'b1;
       cfg_current <= 1'b0;
     end else begin
-      if (round_start) begin
-        round_request <= 1'b1;
-      end else if (request_drop) begin
-        round_request <= 1'b0;
-      end
-
       round_end <= request_drop;
 
-      // A write flagged at the start edge is already in the launch register. A round that
-      // keeps the launch register as it was carries no new values and counts as written.
+      // A write flagged at the start edge is already in the launch register.
       if (round_start) begin
-        written_in_round <= launch_hold;
+        written_in_round <= 1'b0;
       end else if (reg_written) begin
         written_in_round <= 1'b1;
       end
@@ -156,25 +178,15 @@ module edec_cfg_sync #(
   assign status_stale = &copy_age;
 
   // Launch register
-  // A register reset can leave the core owing the capture of the round that it cut, when
-  // clk stopped after the request passed its synchronizer, and the acknowledge of that late
-  // capture can end our first round. So the first round after the reset leaves this register
-  // as it is. The reset clears only ENABLE, which the distributor registers again, so a
-  // capture that meets the clear takes either value.
+  // Loaded at every round start, also during a register reset, when the register file holds
+  // its reset values. The reset clears only ENABLE, which the distributor registers again, so
+  // a capture that meets the clear takes either value.
   logic launch_load;
   logic launch_clk;
   logic config_held_enable;
   logic [CONFIG_WIDTH-2:0] config_held_fields;
 
-  assign launch_load = round_start & ~launch_hold;
-
-  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
-    if (!reg_rst_n) begin
-      launch_hold <= 1'b1;
-    end else if (round_start) begin
-      launch_hold <= 1'b0;
-    end
-  end
+  assign launch_load = round_start;
 
   edec_clock_gate u_launch_gate (
     .clk         (reg_clk),
@@ -240,15 +252,24 @@ module edec_cfg_sync #(
 
   assign capture = request_seen & ~round_ack;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      round_ack <= 1'b1;
-      core_ready <= 1'b0;
+  // The acknowledge rises in the capture cycle and falls once the request is seen low, so it
+  // follows the synchronized request one cycle later. A capture during a core reset takes a
+  // snapshot but leaves the ready flag at 0 and the configuration at its reset values.
+  always_ff @(posedge clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      round_ack <= 1'b0;
     end else if (capture) begin
       round_ack <= 1'b1;
-      core_ready <= 1'b1;
     end else if (~request_seen) begin
       round_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else if (capture) begin
+      core_ready <= 1'b1;
     end
   end
 

@@ -1,6 +1,8 @@
 """Copies of the RTL with a fault in the crossing: TRUNC loaded in every cycle outside the capture cycle, for the
 crossing's assertions, or, for the crossing bench, the status copy taken at every round end whatever the core's
-ready flag says, or the launch register loaded already in the first round after a register reset. For the changed RTL
+ready flag says, a core reset that presets the core's half of the handshake (its acknowledge and request synchronizer
+to 1), or a register reset that presets the register side's half (its request to 0 and acknowledge synchronizer to
+1). For the changed RTL
 of the metal-only ECO level, the error clear given in every cycle of a round, or its launch bit loaded at every
 register clock edge, for the clear's assertions, and for the clear runs of the patched bench the launched clear kept
 through a register reset, the clear carried one round late, or ERR_COUNT counting on past 0xFFFF."""
@@ -32,10 +34,42 @@ LOADED_ALWAYS = """
 QUALIFIED_COPY = "  assign copy_load = round_end & ready_seen;\n"
 UNQUALIFIED_COPY = "  assign copy_load = round_end;\n"
 
-HELD_LOAD = "  assign launch_load = round_start & ~launch_hold;\n"
-FIRST_ROUND_LOAD = "  assign launch_load = round_start;\n"
-HELD_ROUND_WRITTEN = "        written_in_round <= launch_hold;\n"
-FIRST_ROUND_CLEAN = "        written_in_round <= 1'b0;\n"
+REQUEST_SYNC = """  edec_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_request_sync (
+    .clk   (clk),
+    .rst_n (crossing_rst_n),
+"""
+REQUEST_SYNC_PRESET = """  edec_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+"""
+ACK_RESET = """  always_ff @(posedge clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      round_ack <= 1'b0;
+"""
+ACK_PRESET = """  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_ack <= 1'b1;
+"""
+ACK_SYNC = """  ) u_ack_sync (
+    .clk   (reg_clk),
+    .rst_n (crossing_rst_n),
+"""
+ACK_SYNC_PRESET = """  ) u_ack_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+"""
+REQUEST_RESET = """  always_ff @(posedge reg_clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      round_request <= 1'b0;
+"""
+REQUEST_PRESET = """  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      round_request <= 1'b0;
+"""
 
 
 def load_truncation_always(text):
@@ -56,10 +90,16 @@ def copy_without_ready(text):
     return text.replace(QUALIFIED_COPY, UNQUALIFIED_COPY)
 
 
-def load_in_first_round(text):
-    if text.count(HELD_LOAD) != 1 or text.count(HELD_ROUND_WRITTEN) != 1:
-        sys.exit("crossing_fault: the launch register's hold after a register reset was not found")
-    return text.replace(HELD_LOAD, FIRST_ROUND_LOAD).replace(HELD_ROUND_WRITTEN, FIRST_ROUND_CLEAN)
+def core_half_preset(text):
+    if text.count(REQUEST_SYNC) != 1 or text.count(ACK_RESET) != 1:
+        sys.exit("crossing_fault: the core side's handshake reset was not found")
+    return text.replace(REQUEST_SYNC, REQUEST_SYNC_PRESET).replace(ACK_RESET, ACK_PRESET)
+
+
+def register_half_preset(text):
+    if text.count(ACK_SYNC) != 1 or text.count(REQUEST_RESET) != 1:
+        sys.exit("crossing_fault: the register side's handshake reset was not found")
+    return text.replace(ACK_SYNC, ACK_SYNC_PRESET).replace(REQUEST_RESET, REQUEST_PRESET)
 
 
 CLEAR_PULSE = "      core_error_clear <= capture & config_held_clear;\n"
@@ -138,7 +178,8 @@ def count_past_limit(text):
     return text.replace(SATURATED, WRAPPING)
 
 
-FAULTS = {"truncation": load_truncation_always, "ready": copy_without_ready, "hold": load_in_first_round,
+FAULTS = {"truncation": load_truncation_always, "ready": copy_without_ready, "core_preset": core_half_preset,
+          "register_preset": register_half_preset,
           "clear": clear_in_every_cycle, "clear_launch": clear_at_every_edge,
           "launch_kept": launch_kept_through_reset, "clear_late": clear_one_round_late,
           "count_wraps": count_past_limit}

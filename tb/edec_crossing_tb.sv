@@ -1,5 +1,5 @@
-// Crossing testbench of edec_top: status copy, stopped core clock, resets at every phase of a crossing round, and the
-// input held while no engine qualifies
+// Crossing testbench of edec_top: status copy, stopped core clock, resets at every phase of a crossing round, short
+// resets after a round end, and the input held while no engine qualifies
 `timescale 1ns/1ps
 
 module edec_crossing_tb;
@@ -89,6 +89,7 @@ module edec_crossing_tb;
   // test restarts it at chosen times. reg_clk runs at an odd phase to it.
   bit clk_running = 1'b1;
   bit clk_shifted = 1'b0;
+  bit clk_paused = 1'b0;
   realtime shifted_half = CLK_HALF;
 
   initial
@@ -98,12 +99,14 @@ module edec_crossing_tb;
         clk = ~clk;
     end
 
-  // first rising edge at the given time, then free running until clk_shifted is cleared
+  // first rising edge at the given time, then free running until clk_shifted is cleared, and stopped low while
+  // clk_paused is set
   task automatic restart_clk_at(input longint at_ps);
     #((at_ps - now_ps()) / 1000.0);
     clk_shifted = 1'b1;
     fork
       while (clk_shifted) begin
+        wait (!clk_paused);
         clk = 1'b1;
         #shifted_half;
         clk = 1'b0;
@@ -131,6 +134,7 @@ module edec_crossing_tb;
   int stale_reads = 0;
   int threshold_reads = 0;
   int pending_cases = 0;
+  int moved_restarts = 0;
   int reload_edge_cases = 0;
   int late_captures = 0;
   int flags_at_round_end = 0;
@@ -209,6 +213,29 @@ module edec_crossing_tb;
       last_capture_ps = now_ps();
     end
   end
+
+  // The first capture after each core reset, which sets the ready flag, so that later snapshots read STATUS bit 2
+  // as 1
+  longint ready_capture_ps = -1;
+  bit ready_captured = 1'b0;
+
+  always @(posedge clk or negedge dut.core_rst_n)
+    if (!dut.core_rst_n) begin
+      ready_captured = 1'b0;
+    end else if (dut.u_cfg_sync.capture && !ready_captured) begin
+      ready_captured = 1'b1;
+      ready_capture_ps = now_ps();
+    end
+
+  // Round starts, and the end of each register reset, at the edge after which the register side leaves it
+  longint round_start_list [$];
+  longint reg_release_ps = -1;
+
+  always @(posedge dut.u_cfg_sync.round_request)
+    round_start_list.push_back(now_ps());
+
+  always @(posedge dut.reg_core_rst_n)
+    reg_release_ps = now_ps();
 
   // Distributor's counts and engine choice
   // A value in an engine's credit register in cycle y reaches the distributor's counts of free header slots and free
@@ -379,16 +406,22 @@ module edec_crossing_tb;
   longint copy_capture_ps = -1;
   longint cut_round_ps = -1;
   longint copy_times [$];
+  logic copy_ready_list [$];
+  logic [31:0] copy_blocks_list [$];
+  longint round_end_list [$];
 
   always @(posedge reg_clk or negedge reg_rst_n)
     if (!reg_rst_n) begin
       model_age = STALE_AGE;
     end else if (dut.u_cfg_sync.round_end) begin
+      round_end_list.push_back(now_ps());
       if (dut.u_cfg_sync.copy_load) begin
         model_age = 1;
         last_copy_ps = now_ps();
         copy_capture_ps = last_capture_ps;
         copy_times.push_back(last_copy_ps);
+        copy_ready_list.push_back(dut.u_cfg_sync.status_held[STATUS_BITS-1]);
+        copy_blocks_list.push_back(snapshot_word(dut.u_cfg_sync.status_held, ADDR_BLOCKS_IN));
         copies++;
       end else begin
         model_age = STALE_AGE;
@@ -413,15 +446,31 @@ module edec_crossing_tb;
     return copies_between(from_ps, answer_at_ps) > 0;
   endfunction
 
-  // STATUS after a register reset: STALE until the first copy, CFG_CURRENT 0 after it, because the first round
-  // keeps the launch register as it was, and 1 from the second copy on
+  // STATUS after a register reset, with no write since: STALE until the first copy, and CFG_CURRENT 1 once a round
+  // that started after the register side left the reset has ended. A round that was open when it left the reset
+  // may carry a launch register from before it. Bit 2 is 1 in a copy of a snapshot taken after the first capture
+  // since the last core reset.
   function automatic logic [31:0] status_after_reg_reset(input longint release_ps, input longint answer_at_ps,
-                                                          input logic core_ready);
+                                                          input longint capture_at_ps);
+    bit clean_round;
+    longint start_ps;
     int copies;
+
     copies = copies_between(release_ps, answer_at_ps);
+    // a round ends after its own start and before the next round starts
+    clean_round = 1'b0;
+    for (int e = round_end_list.size() - 1; e >= 0 && round_end_list[e] > reg_release_ps; e--)
+      if (round_end_list[e] < answer_at_ps) begin
+        start_ps = -1;
+        for (int n = round_start_list.size() - 1; n >= 0 && start_ps < 0; n--)
+          if (round_start_list[n] < round_end_list[e])
+            start_ps = round_start_list[n];
+        if (start_ps > reg_release_ps)
+          clean_round = 1'b1;
+      end
     if (copies == 0)
-      return STALE_BIT;
-    return {29'd0, core_ready, 1'b0, copies >= 2};
+      return STALE_BIT | 32'(clean_round);
+    return {29'd0, capture_at_ps > ready_capture_ps, 1'b0, clean_round};
   endfunction
 
   // Register port
@@ -429,6 +478,7 @@ module edec_crossing_tb;
   // reset, which lasts until the second rising edge after the release. A read returns the copy as it stood before
   // the answer edge, with STALE from the age of that copy.
   longint answer_ps;
+  longint answer_capture_ps;
 
   task automatic reg_transfer(input bit write, input logic [5:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata);
@@ -470,6 +520,7 @@ module edec_crossing_tb;
       current_before = dut.cfg_current;
     end
     answer_ps = now_ps() - longint'(REG_PERIOD * 500.0);
+    answer_capture_ps = capture_before;
     rdata = reg_rdata;
     trunc_at_answer = dut.core_trunc;
     if (edges > longest_answer)
@@ -971,9 +1022,10 @@ module edec_crossing_tb;
     if (value !== 32'd0)
       fail($sformatf("%s: BLOCKS_IN reads %h in the first access, expected 0", what, value));
     reg_read(ADDR_STATUS, value);
-    if (value !== status_after_reg_reset(release_ps, answer_ps, 1'b1))
+    if (value !== status_after_reg_reset(release_ps, answer_ps, answer_capture_ps))
       fail($sformatf("%s: STATUS reads %h after %0d copies, expected %h", what, value,
-                     copies_between(release_ps, answer_ps), status_after_reg_reset(release_ps, answer_ps, 1'b1)));
+                     copies_between(release_ps, answer_ps),
+                     status_after_reg_reset(release_ps, answer_ps, answer_capture_ps)));
     expect_read(ADDR_CTRL, 32'd0, what);
     await_read(ADDR_STATUS, 32'h5, what);
     expect_read(ADDR_BLOCKS_IN, blocks, what);
@@ -982,9 +1034,8 @@ module edec_crossing_tb;
     await_read(ADDR_STATUS, 32'h5, {what, ", ENABLE written"});
   endtask
 
-  // Both resets at once at a given phase of a round, released together or one of them five cycles later. STATUS
-  // steps through 0x8, 0x0 and 0x5 and nothing else: the first copy is taken before the core's first capture
-  // after its reset, in a round that keeps the launch register as it was.
+  // Both resets at once at a given phase of a round, released together or one of them five cycles later. Every
+  // STATUS read until it reaches 0x5 must give what the register reset's model above gives.
   task automatic both_resets_at(input int phase);
     logic [31:0] value;
     logic [31:0] expected;
@@ -1014,7 +1065,7 @@ module edec_crossing_tb;
     end
     for (int n = 0; n < 100 && value !== 32'h5; n++) begin
       reg_read(ADDR_STATUS, value);
-      expected = status_after_reg_reset(release_ps, answer_ps, copies_between(release_ps, answer_ps) >= 2);
+      expected = status_after_reg_reset(release_ps, answer_ps, answer_capture_ps);
       if (value !== expected)
         fail($sformatf("%s: STATUS reads %h after %0d copies, expected %h", what, value,
                        copies_between(release_ps, answer_ps), expected));
@@ -1030,20 +1081,21 @@ module edec_crossing_tb;
   // Register reset with a capture pending
   // clk stops once the core's request synchronizer has taken the request of a round (with both stages high, or the
   // first only), so the capture is still to come. reg_rst_n is pulsed while it is stopped, and clk restarts so that
-  // the pending capture falls on a given reg_clk edge after the reset, or between two. Edge 3 is where a register
-  // side that reloaded the launch register in its first round after the reset would reload it. clk restarts at
-  // 140 MHz, and at 50 MHz, twice the rate of reg_clk, which is the slowest that the specification allows here.
-  // The core must never take a mix, and CFG_CURRENT must not read 1 before the core holds the register file's values.
+  // the pending capture falls on a given reg_clk edge after the reset, or between two. A register side that took the
+  // reset for the end of the open round would start its next round and load the launch register at edge 3. clk
+  // restarts at 140 MHz, at 50 MHz, and at 10 MHz, slower than reg_clk. The core must never take a mix, and
+  // CFG_CURRENT must not read 1 before the core holds the register file's values.
   localparam int PENDING_EDGES = 5;
   localparam int PENDING_OFFSETS = 4;
   localparam longint PENDING_OFFSET_PS [PENDING_OFFSETS] = '{-200, 0, 200, 20000};
-  localparam int PENDING_RATES = 2;
-  localparam realtime PENDING_HALF [PENDING_RATES] = '{CLK_HALF, REG_PERIOD / 4.0};
+  localparam int PENDING_RATES = 3;
+  localparam realtime PENDING_HALF [PENDING_RATES] = '{CLK_HALF, REG_PERIOD / 4.0, 50.0};
 
   task automatic reg_reset_pending(input int rate, input int stages, input int edge_index, input int offset);
     logic [31:0] value;
     longint reset_end_ps;
     longint capture_ps;
+    longint restart_ps;
     int captures_before;
     string what;
 
@@ -1086,7 +1138,15 @@ module edec_crossing_tb;
     if (edge_index == 3 && PENDING_OFFSET_PS[offset] == 0)
       reload_edge_cases++;
     shifted_half = PENDING_HALF[rate];
-    restart_clk_at(capture_ps - (stages == 2 ? 0 : 2 * longint'(shifted_half * 1000.0)));
+    restart_ps = capture_ps - (stages == 2 ? 0 : 2 * longint'(shifted_half * 1000.0));
+
+    // a slow clk that would have to restart before now restarts at once, and captures later
+    if (restart_ps <= now_ps()) begin
+      restart_ps = now_ps() + 1000;
+      capture_ps = restart_ps + (stages == 2 ? 0 : 2 * longint'(shifted_half * 1000.0));
+      moved_restarts++;
+    end
+    restart_clk_at(restart_ps);
     while (now_ps() <= capture_ps)
       @(posedge clk);
     if (whole.size() != captures_before + 1 || last_capture_ps != capture_ps)
@@ -1110,6 +1170,152 @@ module edec_crossing_tb;
     watch_what = "";
   endtask
 
+  // Short resets after a round end
+  // A reset of either side asserted 1 to 40 ns after a round end (R4), while the register side waits to see the
+  // acknowledge low, and lasting one to five clk cycles, with clk at 140 MHz, 160 MHz, 50 MHz and 10 MHz; and a core
+  // reset of one to five 140 MHz cycles while clk stops from 1 to 40 ns after a round end for three register cycles.
+  // The crossing's assertions run throughout. Afterwards the two sides must be in step:
+  // - the rounds last as many register cycles as the four before the reset, six with clk at 140 MHz or 160 MHz;
+  // - after a core reset, the first copy reads STATUS bit 2 as 0 with BLOCKS_IN cleared, and the second as 1;
+  // - after a register reset, the first copy holds the core's BLOCKS_IN with bit 2 at 1.
+  localparam int SHORT_RATES = 4;
+  localparam realtime SHORT_HALF [SHORT_RATES] = '{CLK_HALF, 3.125, 10.0, 50.0};
+  localparam int SHORT_OFFSETS = 40;
+  localparam int SHORT_LENGTHS = 5;
+  localparam int SHORT_ROUNDS = 6;
+  localparam int SHORT_CORE = 0;
+  localparam int SHORT_REG = 1;
+  localparam int SHORT_STOPPED = 2;
+  localparam string SHORT_NAMES [3] = '{"core reset", "register reset", "core reset with clk stopped"};
+  int short_cases = 0;
+  int short_rounds_checked = 0;
+
+  function automatic int round_cycles(input int n);
+    // to the nearest cycle, since reg_clk's half periods add up with a picosecond of rounding
+    return int'((round_start_list[n + 1] - round_start_list[n] + longint'(REG_PERIOD * 500.0)) /
+                longint'(REG_PERIOD * 1000.0));
+  endfunction
+
+  task automatic short_reset(input int side, input int rate, input int length, input int offset_ns);
+    longint end_ps;
+    longint release_ps;
+    longint rounds_from_ps;
+    longint length_ps;
+    int first_round;
+    int first_copy;
+    int before_min;
+    int before_max;
+    int starts_before;
+    int copies_before;
+    int cycles;
+    string what;
+
+    length_ps = length * 2 * longint'(SHORT_HALF[rate] * 1000.0);
+    what = $sformatf("%s %0d ns after a round end, %0d clk cycles of %0.2f ns", SHORT_NAMES[side], offset_ns, length,
+                     2 * SHORT_HALF[rate]);
+    short_cases++;
+
+    // counters away from zero, and four undisturbed rounds before the reset
+    if (blocks_since_reset == 0)
+      send_blocks(1);
+    starts_before = round_start_list.size();
+    for (int n = 0; n < 200 && round_start_list.size() < starts_before + 5; n++)
+      @(negedge reg_clk);
+    if (round_start_list.size() < starts_before + 5) begin
+      fail({what, ": the rounds do not run before the reset"});
+      return;
+    end
+    before_min = 1000;
+    before_max = 0;
+    for (int n = round_start_list.size() - 5; n < round_start_list.size() - 1; n++) begin
+      cycles = round_cycles(n);
+      before_min = cycles < before_min ? cycles : before_min;
+      before_max = cycles > before_max ? cycles : before_max;
+    end
+    if (rate <= 1 && (before_min != 6 || before_max != 6))
+      fail($sformatf("%s: rounds of %0d to %0d cycles before the reset, six expected", what, before_min, before_max));
+
+    // the reset, from a round end: round_end rises one edge before it, when the request falls
+    @(posedge dut.u_cfg_sync.round_end);
+    @(posedge reg_clk);
+    end_ps = now_ps();
+    copies_before = copy_times.size();
+    #(offset_ns * 1.0);
+    if (side == SHORT_STOPPED) begin
+      clk_paused = 1'b1;
+      if (clk)
+        @(negedge clk);
+    end
+    if (side == SHORT_REG) begin
+      reg_rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+      blocks_since_reset = 0;
+    end
+    #(length_ps / 1000.0);
+    if (side == SHORT_REG)
+      reg_rst_n = 1'b1;
+    else
+      rst_n = 1'b1;
+    release_ps = now_ps();
+    rounds_from_ps = release_ps;
+    if (side == SHORT_STOPPED) begin
+      #(3 * REG_PERIOD);
+      clk_paused = 1'b0;
+      rounds_from_ps = now_ps();
+    end
+
+    // rounds after the release, or after the restart of a stopped clk
+    for (int n = 0; n < 400 && (round_start_list.size() == 0 || round_start_list[$] <= rounds_from_ps); n++)
+      @(negedge reg_clk);
+    first_round = round_start_list.size() - 1;
+    for (int n = 0; n < 400 && round_start_list.size() < first_round + SHORT_ROUNDS + 1; n++)
+      @(negedge reg_clk);
+    if (round_start_list.size() < first_round + SHORT_ROUNDS + 1) begin
+      fail({what, ": the rounds stop after the release"});
+      return;
+    end
+    for (int n = first_round; n < first_round + SHORT_ROUNDS; n++) begin
+      cycles = round_cycles(n);
+      short_rounds_checked++;
+      if (cycles < before_min || cycles > before_max)
+        fail($sformatf("%s: a round after the release took %0d register cycles, %0d to %0d before the reset", what,
+                       cycles, before_min, before_max));
+    end
+
+    // copies after the release
+    for (int n = 0; n < 400 && copy_times.size() < copies_before + 2; n++)
+      @(negedge reg_clk);
+    first_copy = -1;
+    for (int c = copies_before; c < copy_times.size() && first_copy < 0; c++)
+      if (copy_times[c] > release_ps)
+        first_copy = c;
+    if (first_copy < 0 || first_copy + 1 >= copy_times.size()) begin
+      fail({what, ": no two copies after the release"});
+    end else if (side == SHORT_REG) begin
+      if (copy_ready_list[first_copy] !== 1'b1 || copy_blocks_list[first_copy] !== 32'(blocks_since_reset))
+        fail($sformatf("%s: the first copy after the release reads bit 2 as %b and BLOCKS_IN %0d, expected 1 and %0d",
+                       what, copy_ready_list[first_copy], copy_blocks_list[first_copy], blocks_since_reset));
+    end else begin
+      if (copy_ready_list[first_copy] !== 1'b0 || copy_blocks_list[first_copy] !== 32'd0)
+        fail($sformatf("%s: the first copy after the release reads bit 2 as %b and BLOCKS_IN %0d, expected 0 and 0",
+                       what, copy_ready_list[first_copy], copy_blocks_list[first_copy]));
+      if (copy_ready_list[first_copy + 1] !== 1'b1)
+        fail({what, ": the second copy after the release reads bit 2 as 0"});
+      if (rate <= 1 && copy_times[first_copy] > release_ps + longint'(RELEASED_COPY * REG_PERIOD * 1000.0))
+        fail($sformatf("%s: the first copy after the release came %0d ns after it, more than %0d cycles", what,
+                       (copy_times[first_copy] - release_ps) / 1000, RELEASED_COPY));
+    end
+
+    if (side == SHORT_REG) begin
+      reg_write(ADDR_CTRL, 32'd1);
+      await_read(ADDR_STATUS, 32'h5, {what, ", ENABLE written"});
+    end else begin
+      await_read(ADDR_STATUS, 32'h5, {what, ", after"});
+      expect_read(ADDR_BLOCKS_IN, 32'd0, {what, ", after"});
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
     logic [31:0] expected;
@@ -1131,7 +1337,7 @@ module edec_crossing_tb;
       fail($sformatf("STATUS reads %h in the first access after both resets, expected %h", value, STALE_BIT));
     for (int n = 0; n < 100 && value !== 32'h5; n++) begin
       reg_read(ADDR_STATUS, value);
-      expected = status_after_reg_reset(release_ps, answer_ps, copies_between(release_ps, answer_ps) >= 2);
+      expected = status_after_reg_reset(release_ps, answer_ps, answer_capture_ps);
       if (value !== expected)
         fail($sformatf("STATUS reads %h after both resets and %0d copies, expected %h", value,
                        copies_between(release_ps, answer_ps), expected));
@@ -1183,6 +1389,21 @@ module edec_crossing_tb;
             reg_reset_pending(rate, stages, edge_index, offset);
     config_watch = 1'b0;
 
+    // short resets after a round end, at each clk rate on the pending test's shifted clock
+    reg_write(ADDR_CTRL, 32'd1);
+    for (int rate = 0; rate < SHORT_RATES; rate++) begin
+      shifted_half = SHORT_HALF[rate];
+      await_read(ADDR_STATUS, 32'h5, $sformatf("clk at %0.2f ns", 2 * SHORT_HALF[rate]));
+      for (int side = SHORT_CORE; side <= SHORT_REG; side++)
+        for (int length = 1; length <= SHORT_LENGTHS; length++)
+          for (int offset_ns = 1; offset_ns <= SHORT_OFFSETS; offset_ns++)
+            short_reset(side, rate, length, offset_ns);
+    end
+    shifted_half = CLK_HALF;
+    for (int length = 1; length <= SHORT_LENGTHS; length++)
+      for (int offset_ns = 1; offset_ns <= SHORT_OFFSETS; offset_ns++)
+        short_reset(SHORT_STOPPED, 0, length, offset_ns);
+
     $display("crossing bench: %0d reads, longest answer %0d edges, %0d copies, %0d rounds ended without a copy",
              reads, longest_answer, copies, cut_rounds);
     $display("crossing bench: %0d core resets, %0d of them after R2 with a copy at R4, %0d mixed snapshots in the core",
@@ -1202,8 +1423,13 @@ module edec_crossing_tb;
       fail($sformatf("only %0d of %0d stops read STATUS at the STALE threshold", threshold_reads, PHASES));
     if (writes_at_r3 == 0 || writes_at_r4 == 0 || flags_at_round_end == 0)
       fail("no TRUNC write took effect at R3 or at R4, or no write flag met a round end");
+    $display("crossing bench: %0d short resets after a round end, %0d rounds after them checked", short_cases,
+             short_rounds_checked);
     if (reload_edge_cases == 0)
       fail("no pending capture met edge 3 after a register reset");
+    if (short_cases != SHORT_RATES * 2 * SHORT_LENGTHS * SHORT_OFFSETS + SHORT_LENGTHS * SHORT_OFFSETS ||
+        short_rounds_checked != short_cases * SHORT_ROUNDS)
+      fail("not every short reset ran to its checks");
     if (choice_checks == 0)
       fail("no engine choice was checked");
     if (fail_count == 0)
