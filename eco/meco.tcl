@@ -207,19 +207,19 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-set launch_hold [register u_cfg_sync/launch_hold]
+set round_written [register u_cfg_sync/written_in_round]
 set held_enable [register u_cfg_sync/config_held_enable]
 if {[tree_root [pin_net $held_enable CLK]] ne [pin_net $launch_gate GCLK]} {
   stop "config_held_enable is not clocked by the launch clock gate's tree"
 }
-if {[tree_root [pin_net $launch_hold CLK]] ne [port_net reg_clk]} {
-  stop "launch_hold is not clocked by the ungated reg_clk tree"
+if {[tree_root [pin_net $round_written CLK]] ne [port_net reg_clk]} {
+  stop "written_in_round is not clocked by the ungated reg_clk tree"
 }
 if {[tree_root [pin_net $error_seen CLK]] ne [port_net clk]} {
   stop "error_seen is not clocked by the ungated clk tree"
 }
 set reg_reset [tree_root [pin_net [register u_regs/request] RESET_B]]
-foreach inst [list $launch_hold $held_enable] {
+foreach inst [list $round_written $held_enable] {
   if {[tree_root [pin_net $inst RESET_B]] ne $reg_reset} {
     stop "[$inst getName] is not reset by the reg_rst_n tree of the register port"
   }
@@ -324,7 +324,7 @@ set changes {
   u_cfg_sync    core_error_clear    flop   {capture_clear clock:u_distributor/error_seen reset:u_distributor/error_seen} -
   u_cfg_sync    capture_clear       and2   {capture config_held_clear}                                       -
   u_cfg_sync    config_held_clear   flop   {clear_pending clock:u_cfg_sync/config_held_enable reset:u_cfg_sync/config_held_enable} -
-  u_cfg_sync    clear_pending       flop   {clear_pending_next clock:u_cfg_sync/launch_hold reset:u_cfg_sync/launch_hold} -
+  u_cfg_sync    clear_pending       flop   {clear_pending_next clock:u_cfg_sync/written_in_round reset:u_cfg_sync/written_in_round} -
   u_cfg_sync    clear_pending_next  a21o   {clear_pending launch_idle status_clear}                          -
   u_cfg_sync    launch_idle         inv    {launch_load}                                                     -
   u_regs        id_read_one         a21o   {select id_address reg_rdata[1].d}                                reg_rdata[1]

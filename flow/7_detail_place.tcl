@@ -85,6 +85,9 @@ foreach port $reset_ports {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "RESET_B" && [is_scan_flop [$inst getMaster]]} {
         lappend clears $iterm
+      } elseif {[string match sg13g2_or2_* $master] && [$inst getName] eq "u_cfg_sync/u_crossing_reset"} {
+        # The crossing's handshake reset, applied while both resets are, hangs on both trees like a clear.
+        lappend clears $iterm
       } elseif {[string match sg13g2_buf_* $master]} {
         lappend pending [[$inst findITerm X] getNet]
         incr removed
