@@ -275,13 +275,14 @@ testbench run (``+test=`` name) or flow step that covers it.
        capture owed. After the restart its acknowledge could end the first round after the reset, and a restart at
        that round's start made the capture sample the launch register while it loaded.
      - medium
-     - The first round after a register reset keeps the launch register and counts as stale, and the reset clears
-       the launch register's ENABLE, so any capture in that round takes a whole configuration with ENABLE 0. The
-       specification states that ``clk`` must then run at least twice as fast as ``reg_clk``.
-     - ``edec_crossing_tb``, 80 register resets with the capture owed and ``clk`` restarted at 140 and 50 MHz around
-       the first five ``reg_clk`` edges after the reset, with checks that no capture comes within 1 ns of a launch
-       register change and that CFG_CURRENT never reads 1 while the core's configuration differs from the registers.
-       A copy that loads the launch register already in the first round, as the RTL did, fails it at edge 3
+     - Neither reset alone touches the crossing's handshake (specification, section Handshake reset), so the round
+       stays open through a register reset and the owed capture answers it whenever ``clk`` restarts, at any rate.
+       Every capture takes a launch register that only a later round start changes, with the ENABLE that the reset
+       clears.
+     - ``edec_crossing_tb``, 120 register resets with the capture owed and ``clk`` restarted at 140, 50 and 10 MHz
+       around the first five ``reg_clk`` edges after the reset, with checks that no capture comes within 1 ns of a
+       launch register change and that CFG_CURRENT never reads 1 while the core's configuration differs from the
+       registers. A copy whose register reset presets the register side's half of the handshake fails it at 10 MHz
        (``make crossing-bench-fails``)
    * - 37
      - Both documents said that no round starts during a core reset, while a round whose low acknowledge the register

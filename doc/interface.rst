@@ -417,8 +417,9 @@ The words of one block come in a fixed order: bitplanes from the top down, then 
 q = 0 up. ``m_axis_tlast`` is set on the last word of each block and on no other word.
 
 The order between blocks is free. Blocks decode on different engines and finish in any order, and the words of
-different blocks may interleave word by word. The downstream logic must sort words by tag. Blocks with discarded
-headers (see `Stream errors`_) produce no words.
+different blocks may interleave word by word. The downstream logic must sort words by tag. Tags must differ among the blocks in flight, from header word 0 until
+the block's last word has been transferred. The block does not check them. Blocks with discarded headers (see
+`Stream errors`_) produce no words.
 
 Stream errors
 =============
@@ -624,11 +625,12 @@ Registers 0x04 to 0x1F, except STATUS bits 0 and 3, read the status copy, a snap
 ``clk`` cycle of a crossing round. STATUS bits 0 and 3 are kept on the register side. After a register reset, and
 until the first copy after it, registers 0x04 to 0x1F read 0 apart from STALE, so STATUS reads ``0x00000008``. The
 snapshot of a round is taken before that round's configuration is applied, so after a core reset STATUS bit 2 reads
-1 from the second copy on. The first round after a register reset carries no new configuration (see `Configuration
-crossing`_), so CFG_CURRENT reads 1 from the second copy after it on. After both resets, with no write since and no
-block received, STATUS reads ``0x00000008`` until the first round ends, ``0x00000000`` after it and ``0x00000005``
-after the second. After a register reset alone it reads ``0x00000008``, then ``0x00000004`` and then
-``0x00000005``.
+1 from the second copy on. CFG_CURRENT reads 1 after a register reset once a round that started after the reset has
+ended (see `Configuration crossing`_). After both resets, with no write since and no block received, STATUS reads
+``0x00000008`` until the first copy, or ``0x00000009`` once a round has ended while the core is still in its reset,
+then ``0x00000001`` from the first copy and ``0x00000005`` from the second. After a register reset alone it reads
+``0x00000008`` until the first copy, then ``0x00000004`` until a round that started after the reset has ended, and
+``0x00000005`` from then on.
 
 Configuration crossing
 ----------------------
@@ -644,13 +646,14 @@ rounds: under 20 ``reg_clk`` cycles with the nominal clocks, and up to 28 while 
 ``reg_clk``. A host that needs a new value to apply from a known point in the stream writes it, waits until
 CFG_CURRENT reads 1 and only then sends the next block.
 
-After a register reset, CFG_CURRENT reads 0 until the end of the second round after the reset. The first round
-delivers ENABLE 0 with the TRUNC and GEOM of the last round before the reset, whole, and a write made before it
-applies in the second round. The core's first capture after the reset therefore takes ENABLE 0 and a whole
-configuration, also when ``clk`` was stopped during the round that the reset cut and the core makes that round's
-capture only after the restart. For the rounds after such a restart to keep their order, ``clk`` must run at least
-twice as fast as ``reg_clk`` (50 MHz with the nominal ``reg_clk``) until the second round after the reset has ended. A
-slower ``clk`` after such a stop is not covered.
+Neither reset stops the rounds, and a reset of either side, of any length and at any phase of a round, leaves the
+two sides in step. During a register reset each round start loads the register file's reset values, and the reset
+clears the ENABLE that the open round carries at once. The core's first capture after the assertion therefore takes
+ENABLE 0 (or either value of ENABLE if it meets the assertion), and the first capture of a round that started after
+the assertion takes the reset values of TRUNC and GEOM, whole. A round that is open when the register reset ends may
+carry values from before it, so CFG_CURRENT reads 0 until the end of the first round that starts after the reset has
+ended, at most two rounds. A write made after the reset applies in the first round that starts after the write, as
+always. This holds whatever ``clk`` does, also when it stopped during a round and restarts at any rate.
 
 Status copy
 -----------
@@ -704,7 +707,8 @@ copies.
        are not cleared.
      - 1 until the first copy after the release
 
-The bounds in cycles allow each synchronizer to resolve one edge late. With the nominal clocks and no late
+The bounds in cycles allow each synchronizer to resolve one edge late. Edges of a divided ``reg_clk`` that coincide
+with edges of ``clk`` count as a synchronizer one edge late in every bound. With the nominal clocks and no late
 synchronizer, a stopped ``clk`` sets STALE within 19 cycles of its last edge, and a restarted one brings a new copy
 within 4 cycles of its first edge when a round is open, or 7 when the core still has to answer the end of the last
 round.
@@ -737,14 +741,17 @@ the round's snapshot. The round stays open.
 Core reset during a round
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` can be asserted at any phase of a round, and the register port answers throughout. Every copy is still one
-whole snapshot. It is either the last one taken before the assertion or one taken after the release, never a mix of
-the two. A round that the reset cuts ends without a copy, and STALE then reads 1 from the following edge. At most one
-round starts during the reset, and only when the register side had already seen the acknowledge low at the assertion.
-That round also ends without a copy, so the copy taken before the reset ages, and STALE reads 1 from at most 17 cycles
-after the assertion, whichever phase it met, until the first copy after the release. The first round after the release
-brings a copy with the counters cleared and STATUS bit 2 at 0, within 18 cycles of the release when ``clk`` is at
-least as fast as ``reg_clk``, and the second round sets bit 2.
+``rst_n`` can be asserted at any phase of a round and for any length, and the register port answers throughout.
+The rounds go on during the reset while ``clk`` runs, and the core answers each request as usual, but the reset holds
+the core's ready flag at 0. A round whose snapshot the reset may have cut, and every round that ends while the reset
+lasts, therefore ends without a copy, and STALE reads 1 from the edge after it. Every copy is still one whole
+snapshot. It is either the last one taken before the assertion or one taken after the release, never a mix of the
+two. Once a round has ended without a copy, STALE reads 1 until the first copy after the release, and it reads 1 from
+at most 17 cycles after the assertion, whichever phase it met, while the reset lasts. The first round whose capture
+comes after the release brings a copy with the counters cleared and STATUS bit 2 at 0, within 18 cycles of the
+release when ``clk`` is at least as fast as ``reg_clk``, and the next round sets bit 2. A short reset that meets no
+capture, for example one asserted after a round end and released before the next capture, ends no round without a
+copy: the copy taken before it stays current, and the next copy reads STATUS bit 2 as 0 with the counters cleared.
 
 For example, take the nominal clocks, no write pending, and a copy with BLOCKS_IN = 25 taken at the end of the last
 round. The next round starts at edge 0, and ``rst_n`` is asserted 10 ns later, before the core takes the round's
@@ -756,25 +763,27 @@ snapshot.
 
    * - Edge
      - Event
-   * - 1, 2
-     - The core's acknowledge reads as given during the reset, and the register side sees it at edge 2.
+   * - 0
+     - The round starts. About 20 ns later the core takes the round's snapshot and raises the acknowledge, and the
+       reset keeps the ready flag at 0.
    * - 4
-     - The round ends without a copy. A read answered at this edge returns BLOCKS_IN = 25 and STATUS
-       ``0x00000005``.
+     - The round ends without a copy, because the register side found the ready flag at 0. A read answered at this
+       edge returns BLOCKS_IN = 25 and STATUS ``0x00000005``.
    * - 5
-     - Reads return BLOCKS_IN = 25 and STATUS ``0x0000000D``, with STALE 1. No further round starts while the reset
-       lasts, because the register side waits for an acknowledge low.
+     - Reads return BLOCKS_IN = 25 and STATUS ``0x0000000D``, with STALE 1. The rounds go on, starting at edges 6,
+       12 and so on, and each ends without a copy while the reset lasts.
    * - 40
-     - ``rst_n`` is released.
-   * - 47
-     - The first round after the release ends, and its copy has BLOCKS_IN = 0 and STATUS ``0x00000001``.
-   * - 53
-     - The second round ends, and STATUS reads ``0x00000005``.
+     - The round that started at edge 36 ends without a copy, and ``rst_n`` is released just after this edge.
+   * - 46
+     - The round that started at edge 42, whose capture came after the release, ends. Reads from edge 47 on return
+       its copy, with BLOCKS_IN = 0 and STATUS ``0x00000001``.
+   * - 52
+     - The next round ends, and STATUS reads ``0x00000005`` from edge 53.
 
 Had ``rst_n`` been asserted one cycle later, after the round's snapshot but before the register side could rely on
 it, the round would also have ended without a copy. Had it been asserted at edge 3, the copy of edge 4 would hold
-the round's snapshot, taken before the reset, and STALE would read 1 from edge 19, when that copy is 15 cycles old.
-The specification gives the phases of a round at which each outcome applies.
+the round's snapshot, taken before the reset, and STALE would read 1 from edge 11, after the next round has ended
+without a copy. The specification gives the phases of a round at which each outcome applies.
 
 Stream error clear
 ------------------
@@ -785,7 +794,7 @@ acknowledged like any other. Version 1 has no clear: a write to STATUS is ignore
 until the next core reset.
 
 The clear is carried to the core like a configuration write, by the first crossing round that starts after the write's
-acknowledge and carries new values, which every round does but the first after a register reset. The core takes it at
+acknowledge. The core takes it at
 that round's capture edge, which ends the capture cycle, and acts on it at the end of the next ``clk`` cycle, the
 clearing cycle. The clear removes from STATUS bit 1 and ERR_COUNT every error recorded before the capture cycle, also
 one recorded after the write's acknowledge. The round's status snapshot, taken at the capture edge, still holds all of
@@ -843,33 +852,28 @@ the same at both clock rates of the core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 8 8 26 26
+   :widths: 40 10 10 40
 
    * - Clocks
      - L
      - E
      - Cleared-or-newer from (``reg_clk`` cycles after the clear's ``reg_ack`` rises)
-     - After a register reset, for a clear acknowledged before the first copy (cycles after that copy)
    * - Nominal, no synchronizer late
      - 6
      - 4
      - 2L + E + 1 = 17 (680 ns)
-     - 2L + 1 = 13
    * - Nominal, synchronizers one edge late
      - 8
      - 5
      - 22 (880 ns)
-     - 17
    * - ``clk`` at least as fast as ``reg_clk``, no synchronizer late
      - 10
      - 6
      - 27
-     - 21
    * - ``clk`` at least as fast as ``reg_clk``, synchronizers one edge late
      - 14
      - 8
      - 37 (1.48 us)
-     - 29
 
 The rows follow one rule. Let c be the number of ``reg_clk`` cycles that three ``clk`` cycles take, rounded up, or four
 ``clk`` cycles with synchronizers one edge late. Then L = 2c + 4 and E = c + 3, or L = 2c + 6 and E = c + 4 with late
@@ -877,20 +881,8 @@ synchronizers. The same rule gives the bound while ``clk`` runs slower than ``re
 example, c is 8, L is 20 and E is 11, so reads return cleared-or-newer values from 52 cycles (2.08 us) after the
 acknowledge. STALE can then read 1 between copies (see `Status copy`_), which changes nothing in these bounds.
 
-The bounds hold while both clocks run and neither reset acts. After a register reset the first round carries no new
-values (see `Configuration crossing`_), so a clear acknowledged before that round's copy is carried by the second
-round. Its bound counts from the round end that takes the first copy after the reset, after which reads find STALE
-at 0, and is 2L + 1 cycles, as in the last column, because the second round starts at most L - E cycles after that
-copy. A clear acknowledged at or after that copy follows the bound of the fourth column.
-
-Counted from the acknowledge, the wait for a clear before the first copy can exceed the fourth column. Take the
-nominal clocks and a clear whose request is held through the reset. The synchronized reset ends at edge X0, the clear
-is registered at X1 and acknowledged at X2, and the first round starts at X3 and takes the first copy at X7. The
-second round starts at X9 and carries the clear, the third starts at X15 and captures the cleared values, and it ends
-at X19, so reads return cleared-or-newer values from X20. That is 13 cycles after the first copy but 18 after the
-acknowledge, against 17 in the fourth column. With synchronizers one edge late the first round starts at X4 and its
-copy comes at X9, and reads return cleared-or-newer values from X26, 17 cycles after the copy and 24 after the
-acknowledge, against 22.
+The bounds hold while both clocks run and no core reset acts. A clear can only be written once a register reset has
+ended, and every round start loads the launch register, so the bounds hold after a register reset as well.
 
 The host sees neither the capture nor the clearing cycle, so at the ports the clear takes effect somewhere between its
 acknowledge and the bound. An error whose word is accepted (``s_axis_tvalid`` and ``s_axis_tready`` high at a
@@ -1013,8 +1005,8 @@ Where requests meet
        count from the first ``clk`` edge after the restart, and reads meanwhile return the copy with STALE as
        given under `Status copy`_.
    * - Clear during ``rst_n``
-     - No effect beyond the reset, which clears STATUS bit 1, ERR_COUNT and ERR_INFO. The core takes no capture
-       during the reset. A clear carried by a round whose capture the reset prevents is dropped, and a clear that
+     - No effect beyond the reset, which clears STATUS bit 1, ERR_COUNT and ERR_INFO. A capture during the reset
+       gives no clear, so a clear carried by a round whose capture falls in the reset is dropped, and a clear that
        still waits is taken at the first capture after the reset. That capture also delivers ENABLE, and
        ``s_axis_tready`` stays low until the clear has acted, so the clear finds no error to clear.
    * - Clear during ``reg_rst_n``
@@ -1022,9 +1014,8 @@ Where requests meet
        it still waits or rides a round whose capture has not happened, and a clear already captured stands. If the
        assertion comes shortly before the capture edge that takes a clear, the clear acts either on both STATUS bit 1
        and ERR_COUNT or on neither, never on part of them. If STATUS bit 1 still reads 1 once STALE reads 0 after
-       the reset, the host writes the clear again. A clear written after the reset is carried by the second round
-       after it at the earliest, because the first round carries no new values. For a clear acknowledged before
-       the first copy after the reset, the bound counts from that copy (see `Stream error clear`_).
+       the reset, the host writes the clear again. A clear written after the reset is carried by the first round that
+       starts after its acknowledge, within the bounds of `Stream error clear`_.
    * - Register access during ``reg_rst_n``
      - No acknowledge. A request that is held high through the reset is served once the reset ends.
    * - Register access in the first cycle after ``reg_rst_n``
@@ -1045,8 +1036,10 @@ Where requests meet
 Resets at the ports
 ===================
 
-Each reset can be applied alone and at any time. A reset is active from its asynchronous assertion until the second
-rising edge of its clock after its release.
+Each reset can be applied alone, at any time and for any length. A reset is active from its asynchronous assertion
+until the second rising edge of its clock after its release. After power-up, and after a scan test, both resets must be
+active together at least once before the block is used, because the crossing's handshake is reset only while both
+are (see `Configuration crossing`_).
 
 .. list-table::
    :header-rows: 1
@@ -1056,7 +1049,10 @@ rising edge of its clock after its release.
      - Core reset ``rst_n`` alone
      - Register reset ``reg_rst_n`` alone
    * - ``s_axis_tready``
-     - Low during the reset and until the first round after it has delivered the configuration with ENABLE = 1.
+     - Low during the reset and until the first round after it has delivered the configuration with ENABLE = 1. The
+       first word accepted after the reset is taken as header word 0, so the front end restarts at a block boundary.
+       A word from inside a block is parsed as header word 0, and without the sync pattern it gives a code 1 error
+       and a discard up to its ``tlast``.
      - Unchanged until the core receives ENABLE = 0, then low at the next header word 0 until the host sets
        ENABLE again.
    * - ``m_axis_*``
@@ -1078,9 +1074,8 @@ rising edge of its clock after its release.
    * - Configuration
      - Kept in the register file and delivered again by the first round after the reset.
      - Returns to the reset values (ENABLE = 0, TRUNC = 0, GEOM = ``0x3F3F``). The core's first capture after the
-       reset takes ENABLE 0 with its previous TRUNC and GEOM, whole, also when it is the late capture of a round that
-       the reset cut, and the second round after the reset delivers the reset values (see `Configuration
-       crossing`_ for the clock that this needs).
+       assertion takes ENABLE 0, and the first capture of a round that started after the assertion takes the reset
+       values, whole (see `Configuration crossing`_).
 
 With ``test_mode`` at 1 the synchronizers are bypassed, so a reset is active exactly while its pin is low and needs
 no edge of its clock. A core reset that is asserted and released while ``clk`` is stopped has the outcome given in

@@ -309,7 +309,7 @@ follows:
 * Bytes are concatenated, most significant bit first.
 * A byte at or below ``0x8F`` that follows an ``0xFF`` contributes only its 7 low bits. Its top bit is a carry,
   which is added to the bits before it. The carry turns the ``0xFF`` into ``0x00`` and carries on into the earlier
-  bits.
+  bits. A carry with no bit before it, which no encoder makes, is dropped.
 * An ``0xFF`` followed by a byte above ``0x8F`` is a marker. From that ``0xFF`` on, the bit stream is all ones, and
   the unstuffer reads no further words of the block.
 * Bytes past the declared payload length, including the unused bytes of the last payload word, read as ``0xFF``, so
@@ -1310,10 +1310,20 @@ synchronizers.
      - 1
      - Set by a clear, cleared at each load of the launch register unless a clear sets it at the same edge
      - 0
+   * - Request (``round_request``) and its synchronizer in the core side
+     - ``reg_clk``, ``clk``
+     - 1 + 2
+     - At the start and the end of each round
+     - 0, only while both resets are applied (see `Handshake reset`_)
+   * - Acknowledge (``round_ack``) and its synchronizer in the register side
+     - ``clk``, ``reg_clk``
+     - 1 + 2
+     - In the capture cycle, and when the request is seen low
+     - Acknowledge 0 and synchronizer 1, only while both resets are applied
    * - Launch register (``config_held``)
      - ``reg_clk``
      - 18, 19 in version 2
-     - At the start of each round but the first after a register reset
+     - At the start of each round
      - ENABLE 0, in version 2 also the clear bit, other bits none
    * - Core configuration (``core_enable``, ``core_trunc``, ``core_width``, ``core_height``)
      - ``clk``
@@ -1364,10 +1374,10 @@ through its own synchronizer and drops the request. At the next edge, the round 
 the core's snapshot if it has seen the ready flag, and updates CFG_CURRENT and the copy age. The core side drops the
 acknowledge when it sees the request low, and the register side starts the next round when it sees the acknowledge
 low. A write therefore reaches the core in the first round that starts after it, and each round resends the whole
-configuration, so the core recovers its copy after either reset without help from software. The launch register
-sits behind a clock gate that opens at the round start (except in the first round after a register reset, see
-`Register reset alone`_), the core configuration and the snapshot share one that opens in the capture cycle, and the
-status copy has one that opens at the round end. All three gates open with ``scan_en``.
+configuration, so the core recovers its copy after either reset without help from software. Neither reset alone
+stops the rounds (see `Handshake reset`_). The launch register sits behind a clock gate that opens at the round start,
+the core configuration and the snapshot share one that opens in the capture cycle, and the status copy has one that
+opens at the round end. All three gates open with ``scan_en``.
 
 CFG_CURRENT follows the writes to CTRL, TRUNC and GEOM. The launch register takes the register file's values from
 before the round-start edge, so a write that takes effect at that edge or later is not in the round. Such a write
@@ -1403,8 +1413,8 @@ The flag passes a two-stage synchronizer of its own, and the register side takes
 first stage sampled it set at R2. The flag rises in the same core cycle as the acknowledge, and the register side
 looks at it one edge later than at the acknowledge, so a flag set with the acknowledge is seen even when its
 synchronizer resolves one edge late. A reset within the capture cycle can leave a short pulse on the flag before its
-clear acts. The same reset raises the acknowledge at once, and the flag's first stage samples the flag one cycle
-after the acknowledge's first stage has taken the acknowledge, so the pulse is never seen.
+clear acts. The flag's first stage samples the flag that decides the copy one cycle after the acknowledge's first
+stage has taken the acknowledge of that capture, so the pulse is over long before and is never seen.
 
 STALE comes from the copy age, a 4-bit counter on the register side. It is set to 1 when the copy is taken and to
 15 at a round end without a copy or by ``reg_rst_n``, and otherwise counts up by one at each edge and holds at 15.
@@ -1414,8 +1424,10 @@ interval between round ends while ``clk`` runs at least as fast as ``reg_clk``:
 
 * The request falls at R3. The core sees it low at its second edge after R3 and drops the acknowledge at its third,
   at most three core cycles later, which is at most three register cycles.
-* The register side samples the low acknowledge at the next edge, at R3 + 3 at the latest, sees it at the edge after
-  and starts the next round one edge later, at R3 + 5 at the latest.
+* The register side samples the low acknowledge at its first edge after the fall, at R3 + 3 at the latest, sees it at
+  the edge after and starts the next round one edge later, at R3 + 5 at the latest. When the core's third edge
+  coincides with R3 + 3, as with a ``reg_clk`` divided from ``clk`` in phase, the acknowledge falls just after that
+  edge and is sampled at R3 + 4, which the bounds count as a synchronizer one edge late.
 * The capture follows the round start in the same way within three register cycles, so the request falls at most
   five cycles after the start, and the round ends one edge after that.
 
@@ -1467,14 +1479,35 @@ either, so every engine keeps its one decision per cycle. Each 32-bit counter st
 flag that marks the lower half as all ones, which is the two extra bits per engine in the table, so that no carry
 runs through all 32 bits in one core cycle.
 
+Handshake reset
+~~~~~~~~~~~~~~~
+
+The request and the acknowledge form a four-phase handshake, and each side sees the other's steps only through its
+synchronizer. A reset of one side that preset its half, for example to "captured, acknowledge given" or to "request
+low", could give an acknowledge that answers no request, or drop a request whose acknowledge is still on its way,
+while the other side is in the middle of a round. The other side would take it for the next step of the round, and
+the two sides would then stay one phase apart, with rounds of two register cycles and copies taken while the core
+captures. So neither reset alone touches the handshake. The request, the acknowledge and their synchronizers are
+reset only while both resets are applied, through one kit OR cell of the two synchronized resets, to a request and an
+acknowledge of 0, a request synchronizer of 0 and an acknowledge synchronizer of 1.
+
+The release of either reset ends the handshake reset, and it finds each of these registers with its input at its
+reset value. The request stays 0 until the second register edge after the release, because the acknowledge
+synchronizer leaves reset at 1, so when the register reset ends first, the core side's registers, whose release is
+not timed to ``clk``, all have inputs of 0. When the core reset ends first, only the first stage of the acknowledge
+synchronizer can take a new value at once, and that stage is there to settle. The release's paths into the other
+clock are bounded like the crossing's other paths (see `Clocks`_). A handshake that never had its reset starts in an
+unknown state, so the integration notes ask for both resets together once after power-up and after a scan test.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-During ``rst_n`` the core side's acknowledge and its request synchronizer are held at 1, which reads as "captured,
-waiting for the request to fall", and the ready flag is held at 0. The core never captures during the reset, and a
-round that was open ends on the register side as soon as it sees that acknowledge. The snapshot has no reset, and
-the core reset does not touch the register side's copy. The outcome depends on the phase of the round, given by the
-edges of the table above, at which ``rst_n`` is asserted.
+While ``clk`` runs, the core side answers each request during ``rst_n`` as at any other time, so the rounds go on and
+keep their length, and each capture still loads the snapshot. The reset holds the ready flag at 0 and the core
+configuration at its reset values, so a round whose flag the register side samples after the assertion ends without
+a copy, and no capture loads the configuration until the reset has ended. The snapshot has no reset, and the core
+reset does not touch the register side's copy. The outcome at the round that the assertion meets depends on its
+phase, given by the edges of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -1494,61 +1527,49 @@ edges of the table above, at which ``rst_n`` is asserted.
      -
    * - After R2 and up to R4
      - The round's snapshot, taken before the reset
-     - 1 once the copy is 15 cycles old
+     - 1 once a later round has ended without a copy
    * - After R4 and before the next R0
-     - No copy. If the register side has already seen the acknowledge low, the next round still starts and ends
-       without a copy as in the first row.
-     - 1 once the copy is 15 cycles old, or from the end of that round
+     - The copy of R4 stands. The next round ends without a copy if its capture falls in the reset, as in the first
+       row, and otherwise its copy takes the cleared counters with STATUS bit 2 at 0.
+     - 1 once a later round has ended without a copy
 
-At most one round starts during the reset: the one for which the register side's synchronizer had already taken the
-acknowledge low before the assertion (the last row of the table). That round sees the forced acknowledge and ends
-without a copy, and after it the register side waits for an acknowledge low that the core gives only after the
-release. The core side then sees the request low and drops the acknowledge, and the register side starts a round two
-or three edges later. That round's capture takes core ready 0 and the cleared counters and sets the ready flag, so its
-copy reads STATUS bit 2 as 0, and the bit reads 1 from the second copy on. We drop the snapshot of a round that the
-reset reaches between the capture and R2 although it is whole, because the register side cannot tell it from one whose
-capture the reset cut. A fresh copy follows one round after the release anyway. The cut round ends on the register
-side like any other, so CFG_CURRENT may rise at its end although the core is in reset with its reset values, as it may
-already read 1 during any core reset. No block is accepted before the first round after the reset has delivered the
-configuration, so a host that waits for CFG_CURRENT before it sends a block still gets the new values.
+Every round that ends while the reset lasts ends without a copy, so STALE reads 1 from the first of them until the
+first copy after the release. The first capture after the release takes core ready 0 and the cleared counters and
+sets the ready flag, so its round's copy reads STATUS bit 2 as 0, and the bit reads 1 from the next copy on. A reset of
+any length ends so. A short one that meets no capture, asserted after R4 and released before the next capture, ends no
+round without a copy, and the next copy still reads bit 2 as 0, because the reset cleared the flag. We drop the
+snapshot of a round that the reset reaches between the capture and R2 although it is whole, because the register side
+cannot tell it from one whose capture the reset cut. A fresh copy follows one round after the release anyway.
+CFG_CURRENT follows the rounds as usual, so it may read 1 while the core is in reset with its reset values. No block is
+accepted before the first capture after the reset has delivered the configuration, so a host that waits for
+CFG_CURRENT before it sends a block still gets the new values. While ``clk`` is stopped the open round waits for its
+capture, as at any other time, and the reset ends two ``clk`` edges after the restart.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-``reg_rst_n`` clears the request, the round state, CFG_CURRENT and the status copy, and sets the copy age to 15. The
-acknowledge synchronizer leaves reset at 1, so the register side starts its first round only after it has seen the
-acknowledge low. For example, with ``reg_rst_n`` falling at R1, the core has already captured and holds its
-acknowledge high. It sees the request low two or three core cycles later and drops the acknowledge. The register
-side comes out of reset, and an access in its first cycle reads 0 from BLOCKS_IN and ``0x00000008`` from STATUS. The
-core's ready flag is still set, so the first round after the reset takes a copy, after which the status registers
-read the core's values again, STATUS with ``0x00000004`` until the second round ends and ``0x00000005`` after it. The
-copy is cleared asynchronously, so a copy edge that meets the assertion leaves no partial copy behind. The core's
-snapshot is not touched by the register reset.
+``reg_rst_n`` clears CFG_CURRENT, the round-end flag, the ready flag's synchronizer and the status copy, sets the copy
+age to 15 and clears the launch register's ENABLE. It touches neither the request nor the acknowledge, so the rounds
+go on through the reset and the core captures in each as usual. An access in the first cycle after the reset reads 0
+from BLOCKS_IN and ``0x00000008`` from STATUS. The first round end after the reset at which the ready flag is seen
+takes a copy of the core's snapshot, with its counters unchanged, and STATUS then reads ``0x00000004``, or
+``0x00000005`` once a round that started after the reset has ended. The core's snapshot is not touched by the register
+reset.
 
-An acknowledge seen low does not show that the core has finished with the round that the reset cut. If ``clk``
-stopped after the core's request synchronizer had taken the request and before the capture, the capture is still
-owed, and it comes at the first edges of ``clk`` after the restart, whenever that is. Say the synchronized reset ends
-at X0, the register side sees the low acknowledge at X2 and starts its first round at X3. A restart between X2 and X3
-makes the late capture take the launch register as it stood before the reset, and its acknowledge would end the first
-round. A restart at X3 would make it sample the launch register while it loads.
+Every round start loads the launch register, also during the reset, when the register file holds its reset values. A
+load at the edge where the reset is asserted can take a mix of old and reset values of TRUNC and GEOM. Each bit has
+settled long before the core samples it a synchronizer's delay later, the core takes the mix whole, as it would take
+two writes that reach it in different rounds, and the next round start replaces it. The clear of ENABLE is the one
+change of the launch register that the core can sample outside a load. It is a single bit, either value makes a whole
+configuration with the other bits, and the distributor registers the core's ENABLE again before it uses it. A round
+that is open when the reset ends may carry values from before the reset, so the reset marks the round as written, and
+CFG_CURRENT rises at the end of the first round that starts after the reset, at the earliest. In version 2 the reset
+also clears the launch register's clear bit and the pending clear, with the outcome given under `Error clear`_.
 
-The first round after a register reset therefore leaves the launch register as it is, with its clock gate closed, and
-counts as stale. Only the second round loads the register file's values, and CFG_CURRENT rises at its end at the
-earliest. Every capture in the first round, the late one included, takes a launch register that does not change.
-The register reset clears the launch register's ENABLE bit, and its other bits have no reset, so such a capture takes
-ENABLE 0 with the TRUNC and GEOM of the last round before the reset, and the core accepts no new block with them.
-After power-up the first round delivers ENABLE 0 with unknown TRUNC and GEOM in the same way. The clear of ENABLE is
-the one change of the launch register in version 1 that the core can sample. It is a single bit, either value makes a
-whole configuration with the other bits, and the distributor registers the core's ENABLE again before it uses it. In
-version 2 the reset also clears the launch register's clear bit, with the outcome given under `Error clear`_.
-
-The late capture is taken whole whenever ``clk`` restarts. The order of the rounds after it needs ``clk`` to run at
-least twice as fast as ``reg_clk`` (50 MHz with the nominal ``reg_clk``) from its restart until the second round after
-the reset has ended, which the nominal clocks do. A slower ``clk`` can answer the first round's own request only after
-the register side has taken the late capture's acknowledge for it and started the second round, and that answer can
-then meet the second round's load. Without a stop during a pending capture, ``clk`` only has to run at least as fast
-as ``reg_clk``, because the core then makes the late capture before the register side first samples the
-acknowledge after the reset.
+A capture that the core owes when ``clk`` has stopped belongs to the open round, which the reset leaves open, so it
+comes after the restart, whenever that is and at whatever rate ``clk`` then runs, and takes a launch register that only
+a later round start changes. After power-up, the handshake reset keeps the first round from starting before both
+resets have been applied, and that round already loads the register file's values.
 
 Error clear
 ~~~~~~~~~~~
@@ -1599,12 +1620,11 @@ specification, section Stream error clear, derives it.
 The resets and a stopped clock act on the clear as follows:
 
 * Register reset. ``reg_rst_n`` clears ``clear_pending`` and ``config_held_clear`` asynchronously. A clear that the core
-  has captured stands, and one that it has not yet captured is dropped, whether it was still pending or rode a round
-  that the reset cut, the late capture of such a round after a stopped ``clk`` included. The first round after the reset
-  does not load the launch register (see `Register reset alone`_), so its captures all take the clear bit at 0, and a
-  clear written after the reset waits for the second round. Without the reset of the bit that first round would repeat a
-  clear that the core had already captured, and so clear the errors recorded since, and after power-up it would deliver
-  an unknown clear.
+  has captured stands, and one that it has not yet captured is dropped, whether it was still pending or rode the round
+  that was open at the assertion, a capture that a stopped ``clk`` owes included. Every load after the assertion takes
+  the cleared ``clear_pending``, so no capture after the reset takes a clear until one is written after it, and the
+  first round that starts after that write's acknowledge carries it. Without the reset of the bit a clear written before
+  the reset would still reach the core, and after power-up an unknown clear would.
 * Register reset meeting a capture. The clear bit falls asynchronously, so a capture edge that meets the fall can make
   ``core_error_clear`` take either value. It is the only flip-flop that samples the bit, and the 17 error registers all
   take its output one cycle later, so the flag and ERR_COUNT are either both cleared or both kept. Like ``core_enable``,
@@ -1614,14 +1634,14 @@ The resets and a stopped clock act on the clear as follows:
   could leave ERR_COUNT a mix of old and cleared bits. The case arises only when a register reset meets the capture of a
   round that carries a clear, and the interface tells the host to write the clear again after a register reset if STATUS
   bit 1 still reads 1.
-* Core reset. During ``rst_n`` the acknowledge reads 1, so ``capture`` is 0 and no pulse is given. The reset clears the
-  flag, the count and ERR_INFO itself, and ``core_error_clear`` and ``error_fire_last`` with them, so a pulse captured
-  just before the assertion is dropped together with the errors that it would have cleared. A clear carried by a round
-  whose capture the reset prevents is dropped, because the next load takes the cleared ``clear_pending``. A clear still
+* Core reset. During ``rst_n`` the reset holds ``core_error_clear`` at 0, so a capture during the reset gives no pulse.
+  The reset clears the flag, the count and ERR_INFO itself, and ``error_fire_last`` with them, so a pulse captured just
+  before the assertion is dropped together with the errors that it would have cleared. A clear carried by a round whose
+  capture falls in the reset is dropped, because the next load takes the cleared ``clear_pending``. A clear still
   pending is taken at the first capture after the release, which also delivers ENABLE. The distributor registers ENABLE
   again before it raises ``s_axis_tready``, so no word is accepted and no error recorded before the clear acts, and the
-  clear changes nothing. The release cannot meet a capture, because the first capture after it follows a new round
-  start.
+  clear changes nothing. A capture at the edge that ends the reset still finds the reset acting at that edge and counts
+  as one during the reset.
 * ``clk`` stopped. The register side accepts the clear and keeps it pending, or holds it in the launch register of a
   round that waits for its capture. The pulse comes from ``capture``, which needs ``clk`` edges, so the clear is taken
   once, at the capture of the round that carries it, after the restart. A stop in the clearing cycle leaves
@@ -1657,23 +1677,30 @@ Hazards
        snapshot, that STALE reads 0 at a copy age of 14 and 1 at 15, and that a new copy clears it once ``clk`` runs
        again.
    * - A register reset while the core samples the configuration or the register side takes the copy
-     - The launch register has no reset except on ENABLE, the acknowledge synchronizer resets to 1, and the copy is
-       cleared asynchronously. The crossing testbench asserts ``reg_rst_n`` at the same edges as ``rst_n`` below and
-       checks the first accesses after it and the return of the copy.
-   * - A register reset while ``clk`` is stopped with a capture owed, whose late capture meets the first round
-     - The first round after the reset does not load the launch register and counts as stale. The crossing
-       testbench stops ``clk`` with one or both synchronizer stages holding the request, pulses ``reg_rst_n`` and
-       restarts ``clk`` at 140 MHz and at 50 MHz so that the capture falls 0.2 ns before, at and 0.2 ns after each of
-       the first five ``reg_clk`` edges after the reset, and 20 ns after each. Throughout, it checks that no capture
-       comes within 1 ns of a change of the launch register's TRUNC, width and height bits, and that CFG_CURRENT
-       never reads 1 while the core's configuration differs from the register file. A copy of the RTL that loads the
-       launch register in the first round already fails it (``make crossing-bench-fails``).
-   * - A ``clk`` that runs slower than twice ``reg_clk`` after such a stop
-     - Not covered. The first round's own capture can then meet the second round's load (see `Register reset
-       alone`_).
+     - The launch register has no reset except on ENABLE, the rounds run on, and the copy is cleared asynchronously.
+       The crossing testbench asserts ``reg_rst_n`` at the same edges as ``rst_n`` below and checks the first
+       accesses after it and the return of the copy.
+   * - A reset of one side while the other is in the middle of a round, which could put the two sides one phase
+       apart
+     - Neither reset alone touches the handshake (see `Handshake reset`_). The crossing testbench applies resets of
+       either side, one to five ``clk`` cycles long, 1 to 40 ns after a round end (R4), with ``clk`` at 140, 160, 50
+       and 10 MHz, and core resets of one to five 140 MHz cycles while ``clk`` stops for three register cycles. After
+       each it checks that the next six rounds take as many cycles as the four before the reset (six at 140 and
+       160 MHz), that the first copy after a core reset reads STATUS bit 2 as 0 with BLOCKS_IN cleared and the next
+       as 1, that the first copy after a register reset holds the core's BLOCKS_IN, and, throughout, the crossing's
+       assertions. Copies of the RTL whose core reset presets the core's half of the handshake, or whose register
+       reset presets the register side's half, fail it (``make crossing-bench-fails``).
+   * - A register reset while ``clk`` is stopped with a capture owed
+     - The round stays open through the reset, so the owed capture answers it after the restart and takes a launch
+       register that only a later round start changes. The crossing testbench stops ``clk`` with one or both
+       synchronizer stages holding the request, pulses ``reg_rst_n`` and restarts ``clk`` at 140 MHz, 50 MHz and
+       10 MHz so that the capture falls 0.2 ns before, at and 0.2 ns after each of the first five ``reg_clk`` edges
+       after the reset, and 20 ns after each, or at once where a 10 MHz ``clk`` cannot restart that early.
+       Throughout, it checks that no capture comes within 1 ns of a change of the launch register's TRUNC, width and
+       height bits, and that CFG_CURRENT never reads 1 while the core's configuration differs from the register
+       file. The copy of the RTL whose register reset presets its half of the handshake fails it at 10 MHz.
    * - A core reset while a round is open
-     - The acknowledge and the request synchronizer reset to 1, so the round ends, and the ready flag resets to 0,
-       so the round ends without a copy.
+     - The core side answers the round as usual, and the ready flag resets to 0, so the round ends without a copy.
    * - A core reset asserted within the capture cycle, which can leave a mix of old values and cleared counters in
        the core's snapshot
      - The ready flag is clear when it is sampled at R2, so the register side does not copy that snapshot, and the
@@ -1722,8 +1749,9 @@ Clocks
      - Register port and register file, register side of the crossing
 
 The two clocks are asynchronous. The only paths between them are the crossing's request, acknowledge and ready
-flag, each through a two-stage synchronizer, and the configuration and snapshot buses, which are held stable while
-they are sampled. In version 2 the clear bit of the launch register is part of the configuration bus. The constraints
+flag, each through a two-stage synchronizer, the configuration and snapshot buses, which are held stable while
+they are sampled, and the release of the handshake reset, which finds the other clock's handshake registers with
+their inputs at their reset values (see `Handshake reset`_). In version 2 the clear bit of the launch register is part of the configuration bus. The constraints
 bound every path between the clocks, and the paths from the two reset pins, by a round figure below one core period:
 7.0 ns for the 140 MHz product and 6.0 ns for the speed grade. The grade's bound also lies below its period less the
 setup uncertainty (6.05 ns). The 140 MHz bound lies 0.14 ns below its period, inside the uncertainty of 0.2 ns, and
@@ -1743,9 +1771,9 @@ core again. Until that round has completed, the core has no configuration and ``
 SRAM contents survive but are not used, because each ring starts empty and the bitmaps are rebuilt from zero.
 
 A register reset (``reg_rst_n``) alone returns the register file to its reset values (ENABLE = 0, TRUNC = 0, GEOM =
-``0x3F3F``), keeps ``reg_ack`` low and restarts the register side of the crossing with its request low, waiting for
-the acknowledge to fall. The core takes ENABLE 0 with its first capture after the reset and refuses new blocks from
-then on, and it keeps its last TRUNC and GEOM until the second round after the reset delivers the reset values. In
+``0x3F3F``), keeps ``reg_ack`` low and leaves the crossing's rounds running. The core takes ENABLE 0 with its first
+capture after the assertion and refuses new blocks from then on, and it takes the reset TRUNC and GEOM with the first
+capture of a round that started after the assertion. In
 version 2 the register reset also drops a clear of the stream errors that the core has not yet captured. Blocks already
 accepted finish and their words are sent. The register port answers again from the first cycle after the synchronized
 reset ends.
@@ -2251,7 +2279,8 @@ each run east over a trunk of placed buffers along the strip's axis, with a tap 
 and below each tap over leaf buffers clustered by location, at most eight loads to a buffer. In shift mode the
 bypass takes ``rst_n`` straight into this trunk, so its depth, and not the repairs, decides whether the clears of the
 far engine meet the bound on asynchronous inputs (see `Clocks`_). The layout builds the trunk before the electrical
-repair and keeps the repairs off it.
+repair and keeps the repairs off it. The crossing's handshake reset is an OR cell of the two synchronized resets
+beside the crossing, whose inputs hang on the two trees like clears.
 
 Core area and outline
 ---------------------
