@@ -337,7 +337,7 @@ MECO_LATE_BOUND_BENCH := $(MECO_FAULT)/late_bound_tb.sv
 
 meco-clear-fails: $(MECO_DESIGN)
 	@mkdir -p $(MECO_FAULT)
-	@$(call clear_fault_run,launch_kept,clear_capture_reset,register reset .* ns into the round,whose register reset keeps the launched clear)
+	@$(call clear_fault_run,launch_kept,clear_capture_reset,register resets all let stand the clear,whose register reset keeps the launched clear)
 	@$(call clear_fault_run,clear_late,clear_late,edges after the acknowledge. expected,that carries the clear a round late)
 	@$(call clear_fault_run,clear,clear_slow,so an error was lost,whose core takes the held clear in every cycle of a round)
 	@$(call clear_fault_run,count_wraps,clear_saturation,ERR_COUNT 2 ERR_INFO,whose ERR_COUNT counts on past 0xFFFF)
