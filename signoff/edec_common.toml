@@ -27,6 +27,12 @@ modes = ["func"]
 reason = "each reset asserts asynchronously and is released through its two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second", "u_reg_reset_sync.second"]
+modes = ["func"]
+reason = "the crossing's handshake reset, an OR of the two synchronized resets that acts only while both do; its release by either reset finds the other clock's handshake registers with their inputs at their reset values (the request held at 0 until the second register edge, the core side's registers at 0), so only the first stage of the acknowledge synchronizer can change, and it is there to settle"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
