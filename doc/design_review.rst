@@ -253,7 +253,8 @@ testbench run (``+test=`` name) or flow step that covers it.
        a capture.
      - low
      - The interface states the cut round and that CFG_CURRENT can rise during the reset.
-     - ``edec_crossing_tb`` core resets at many phases; a copy that drops the acknowledge during the reset fails it
+     - ``edec_crossing_tb`` core resets at every edge of a round and short ones after a round end, with the outcome at
+       each round end checked
    * - 34
      - The interface gave a round as 0.3 to 0.4 us, the specification 6 to 8 register cycles.
      - low
@@ -288,7 +289,8 @@ testbench run (``+test=`` name) or flow step that covers it.
      - Both documents said that no round starts during a core reset, while a round whose low acknowledge the register
        side had already seen at the assertion still starts.
      - low
-     - At most one round starts during the reset, and it ends without a copy.
+     - The rounds go on during a core reset, and every round that ends while it lasts ends without a copy
+       (specification, section Core reset alone).
      - ``edec_crossing_tb`` core resets at every edge of a round (237 resets), with the check that no copy is taken
        during the reset
    * - 38
@@ -383,8 +385,9 @@ testbench run (``+test=`` name) or flow step that covers it.
        cleared values can be read 18 ``reg_clk`` cycles after the acknowledge, against the bound of 17 (24 against 22
        with late synchronizers).
      - medium
-     - The interface gives the bound after a register reset as its own case, counted from the first copy after the
-       reset.
+     - Every round start loads the launch register, also the first after a register reset, so a clear written after
+       the reset rides the first round that starts after its acknowledge and the ordinary bound holds (interface
+       specification, section Stream error clear).
      - ``clear_resets`` (a clear as the first access after a register reset, read against the bound)
    * - 50
      - The plan clocked a new flip-flop from the leaf that feeds the capture clock gate's input, about three stage
