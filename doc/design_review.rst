@@ -291,7 +291,7 @@ testbench run (``+test=`` name) or flow step that covers it.
      - low
      - The rounds go on during a core reset, and every round that ends while it lasts ends without a copy
        (specification, section Core reset alone).
-     - ``edec_crossing_tb`` core resets at every edge of a round (237 resets), with the check that no copy is taken
+     - ``edec_crossing_tb`` core resets at every edge of a round (238 resets), with the check that no copy is taken
        during the reset
    * - 38
      - The outcome of a write whose flag reaches the crossing at the round-end edge (a write at R3) was not stated.
