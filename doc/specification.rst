@@ -1795,12 +1795,11 @@ A further set of constraints times the change of ``scan_en`` between shift and c
 with ``scan_en`` left free, gives ``scan_en`` an input delay of 45% of the shift period (18 ns) on each clock, and
 times its paths to the scan enable of every scan flip-flop and the test enable of every clock gate against the shift
 clock of the register behind them. Spare flip-flops, whose scan enables sit on tie cells, count only once a metal-only
-ECO joins them to the ``scan_en`` tree. In the release run of release 3.0 (``make release`` on a clean checkout of
-commit 0085f5b) the view reaches 10,030 pins at ``edec`` and ``edec_eco`` (9,866 scan enables and 164 test enables of
-clock gates, with 61 spare flip-flops left out) and 10,034 at ``edec_meco``, whose ECO joins four spares. Setup slack
-at slow is +15.193, +14.823 and +14.823 ns, into a clock gate's test enable in the merger, and hold slack at fast
-+0.003, +0.002 and +0.002 ns, at a register of the configuration synchronizer that the port net reaches before its
-buffer tree. With the flow of commit cd7905f on release 2.1's RTL, the hold slack at fast was +0.020 ns at ``edec``.
+ECO joins them to the ``scan_en`` tree. In release 3.1 (``make scan-enable-timing`` on the recorded database of
+``edec``, commit 25aba8e) the view reaches 10,029 pins (9,865 scan enables and 164 test enables of clock gates, with 62
+spare flip-flops left out). Setup slack at slow is +14.847 ns, at a context-table register of engine 1, and hold
+slack at fast +0.055 ns, at a register of the crossing's snapshot. The views of ``edec_eco`` and ``edec_meco`` were
+not timed for release 3.1; in release 3.0 they gave +0.002 ns of hold at fast.
 
 Clock gating
 ------------
@@ -2153,8 +2152,8 @@ cost the count bits of release 2.1 about 0.28 ns at slow (see `Budget of the cha
 get every kind that a likely fix takes (``and2``, ``nor2b``, ``mux2``, ``nand2``, ``nor2``, ``or2``, ``xor2``,
 ``a21o`` and the flip-flop) within 150 um along the routing directions, measured from the register to the spare cell
 itself. The status registers are the distributor's error registers with the error record (``error_*``), the
-crossing's snapshot, status copy and launch registers (``status_*``, ``config_held_*``, ``launch_*``) and the whole
-register file, 853 registers in all.
+crossing's snapshot, status copy and launch registers (``status_*``, ``config_held_*``) and the whole register file,
+852 registers in all.
 
 The layout places the status clusters first, after global placement, by a search over candidate spots among the
 status registers. Each step takes the register that is still short of some kind and has the fewest free spots that
@@ -2183,28 +2182,28 @@ they feed.
 
    * - Figure
      - Rule
-     - Integrated netlist with the context rows (commit 78ca8e6)
+     - Recorded layout of release 3.1 (commit 25aba8e)
    * - Status clusters, west column, engine 0's and engine 1's tiles
      - at most 16
-     - 13 (6, 6 and 1)
+     - 14 (6, 8 and 0)
    * - Clusters in all
      - at least the 29 planned, a status cluster counting for its region
-     - 37
+     - 38
    * - Logic spares, against the block's other cells
      - at most 2%
-     - 723, 1.60% of 45,088
+     - 738, 1.64% of 45,016
    * - Spare cells with diodes and tie cells
      -
-     - 993
+     - 1,014
    * - Largest distance from a status register to the nearest spare of each kind
      - 150 um
-     - 136 um
+     - 132 um
    * - Largest distance from a register to the centre of its nearest cluster
      - 330 um
-     - 298 um
+     - 320 um
    * - Least distance between two cluster centres
      - twice the radius, 80 um
-     - 83 um
+     - 85 um
    * - Cluster radius, from the centre to every cell of the cluster
      - 40 um
      -

@@ -46,6 +46,10 @@ release 3.0, MECO      sign-off (PASS)       +0.939   0      +0.073   0         
 160 MHz grade          sign-off (PASS)       +0.049   0      +0.073   0         0 (deck)    ``edec_g160``, 6.25 ns
 record of 0085f5b      sign-off (PASS)       +1.070   0      +0.075   0         0 (deck)    the four levels, as above
 release bars           sign-off (PASS)       +1.070   0      +0.075   0         0 (base)    ``make release``, 4 levels
+release 3.1            sign-off (PASS)       +1.137   0      +0.077   0         0 (deck)    63.1%, 7.14 ns
+release 3.1, ECO       sign-off (PASS)       +1.108   0      +0.075   0         0 (deck)    63.3%, ``edec_eco``
+release 3.1, MECO      sign-off (PASS)       +1.108   0      +0.075   0         0 (deck)    63.3%, ``edec_meco``
+release 3.1, grade     sign-off (PASS)       +0.218   0      +0.075   0         0 (deck)    ``edec_g160``, 6.25 ns
 =====================  ====================  =======  =====  =======  ========  ==========  ===========================
 
 The placement and tree rows give the flow's estimate, on ideal clocks at placement. "0 (deck)" is the kit's KLayout
@@ -63,6 +67,9 @@ figures, and ``make release`` there passed the release bars of the four levels; 
 and stand for all four, which equal the rows above. The release bars leave out the kit's extra rule decks at this
 size, so their DRC column, "0 (base)", is the kit's deck without those rules.
 Slack there is at each level's clock: 7.14 ns for the first three levels and 6.25 ns for the grade.
+
+The rows "release 3.1" are the recorded runs of commit 25aba8e, whose crossing resets its handshake only while both
+resets are applied (``runs/handshake_reset.rst``, ``runs/release_3_1.rst``), each level in a clean checkout of its own.
 
 The last three rows come from the closure of the first full pass. "chain ends" is the layout whose scan chains end
 on flip-flops known after reset (``runs/scan_ends.rst``). Its first release run failed only on the recovery of the

@@ -253,3 +253,15 @@ and the block 38,887 against about 33,000; both stay listed in the README. The s
 6.25 ns misses by 0.36 ns on ``m_axis_tready`` into the output register (in the run of the distributor's change alone,
 on the distributor's word count); it adds no register stage there, because the layout meets these paths with its
 repair (``runs/speed_grade.rst``).
+
+Release 3.1: the crossing's handshake reset
+-------------------------------------------
+
+The mend of the crossing (commit ca40252) removes the launch register's hold flip-flop and moves the handshake's
+resets onto one OR cell. Synthesis of commit 25aba8e in the recorded run of release 3.1 (``build/synth/units.txt``):
+38,688 cells and 9,865 flip-flops, 38,680 cells and 37,129 logic cells in sign-off's count. Each engine takes 7,864
+cells, the units outside the engines 7,232 (``edec_cfg_sync`` 1,662, ``edec_merger`` 2,471, ``edec_distributor`` 2,247,
+``edec_regs`` 562, glue 290). The crossing itself changes by a few cells; the rest of the difference from release
+3.0 comes from synthesis mapping the flat block anew, as above. Both figures stay over the 7,500 and 6,000 aimed at
+and stay listed in the README. The synthesis estimate at 6.25 ns now misses by 0.65 ns, on a distributor path from
+``read_pointer`` into ``words_left``; the layouts meet the clock at every level, the speed grade's included.
