@@ -1020,7 +1020,7 @@ Where requests meet
      - No acknowledge. A request that is held high through the reset is served once the reset ends.
    * - Register access in the first cycle after ``reg_rst_n``
      - Served as usual. RW registers read their reset values, and registers 0x04 to 0x1F read 0 with STATUS
-       reading ``0x00000008`` until the first round after the reset ends.
+       reading ``0x00000008`` until the first copy after the reset.
    * - Stream word during ``rst_n``, or before the core has its configuration
      - Not accepted, ``s_axis_tready`` is low. It is accepted once a round after the reset has delivered the
        configuration with ENABLE = 1, which after a core reset alone is the first round. STATUS bit 2 shows this one
@@ -1066,7 +1066,7 @@ are (see `Configuration crossing`_).
        reset brings the reset values of the counters. CFG_CURRENT can rise during the reset, and no block is
        accepted before the first round after the reset has delivered the configuration.
      - ``reg_ack`` is low during the reset. From the first cycle after it the port answers as usual, and registers
-       0x04 to 0x1F read 0, with STALE set, until the first round after the reset ends.
+       0x04 to 0x1F read 0, with STALE set, until the first copy after the reset.
    * - STATUS bit 1, ERR_COUNT, ERR_INFO
      - Cleared in the core, and read as 0 from the first copy after the reset until the next stream error.
      - Unchanged in the core. In version 2 a clear that the core has not yet captured is dropped (see `Where
